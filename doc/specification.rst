@@ -1,0 +1,452 @@
+Westerly-TRS specification
+==========================
+
+Westerly-TRS is the terrain-return synthesizer of the radar altimeter test
+set. Once per frame it takes the aircraft state, walks a 64 x 64-post
+elevation tile, and accumulates the return power and Doppler-weighted power
+of each post into 512 range bins of 1.25 m. The bins of frame n stream out to
+the RF synthesizer while frame n+1 accumulates. It is one flat block,
+``westerly_trs``, in IHP SG13G2 at 120 MHz, with twelve SRAM macros and two
+facet lanes.
+
+What is seen at the ports and registers is in the interface note. This note
+gives the function, the arithmetic, the units and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+     - planned cells
+   * - ``trs_axil_regs``
+     - ``axil_clk``
+     - AXI4-Lite slave, configuration and status registers
+     - 1,500
+   * - ``trs_frame_in``
+     - ``clk``
+     - frame-state stream slave, holds the next frame's constants
+     - 400
+   * - ``trs_map_dma``
+     - ``clk``
+     - map stream slave, row framing, bank writes in idle cycles, row-valid
+       bits, fill slot, row count
+     - 1,000
+   * - ``trs_map_seq``
+     - ``clk``
+     - frame start, tile walk, post coordinates, one post a cycle to each lane
+     - 1,500
+   * - ``trs_lane`` x ``LANES``
+     - ``clk``
+     - range, bin, incidence weight, power, Doppler, Doppler-weighted power
+     - 11,500 each
+   * - ``trs_acc_pair`` x 2 ``LANES``
+     - ``clk``
+     - one buffer set of one lane: P and D macros, read-modify-write with
+       forwarding, drain and clear ports
+     - 900 each
+   * - ``trs_readout``
+     - ``clk``
+     - clear sweep, drain of every lane's finished set, lane sum, output FIFO
+     - 2,000
+   * - ``trs_clkrst``
+     - both
+     - reset synchronizers and the test-mode bypass
+     - 100
+
+Wrappers hold every kit cell that the RTL names: ``trs_sram_1p512x64``,
+``trs_sram_2p512x32``, ``trs_clkgate`` (``sg13g2_slgcp_1``) and ``trs_sync``.
+
+``LANES`` sets the size (1 to 3, built at 2). A frame takes
+ceil(4,096 / ``LANES``) cycles: 2,048 at 2 and 1,366 at 3. At 1 it takes
+4,096 cycles, 34 us, which misses the 58,000 frames/s target. The macro count
+is 4 map banks plus 4 accumulators a lane, 12 at ``LANES`` = 2.
+
+Data flow
+---------
+
+Tile and banks
+~~~~~~~~~~~~~~
+
+Row slot s holds words 32s to 32s+31. Word w lives in bank w mod 4 at
+address w div 4. A word holds two posts of 32 bits each, elevation in the low
+half and backscatter in the high half.
+
+Frame walk
+~~~~~~~~~~
+
+At frame start the sequencer latches the fill slot F, the row-valid bits,
+the row count N and the configuration. It reads the 64 slots in the order
+F, F+1, ... F+63 (mod 64), so logical row k is slot (F + k) mod 64 and the
+oldest row comes first. Logical row k lies at
+
+    y_k = ``TILE_Y0`` + (N - 64 + k) x ``POST_SPACING``  (mod 2^20)
+
+so the row committed as number n lies at ``TILE_Y0`` + n x ``POST_SPACING``.
+The sequencer forms y_k and x_c = ``TILE_X0`` + c x ``POST_SPACING`` as
+running sums.
+
+In frame order the posts are numbered q = 64k + c, and post q goes to lane
+q mod ``LANES``. At ``LANES`` = 2 the sequencer reads one word a cycle in
+order, so each bank is read once in four cycles, and lane 0 takes the even
+post, lane 1 the odd. At ``LANES`` = 3 it reads words w and w+1 together on
+alternate cycles, 1.5 words a cycle through a one-post carry register;
+consecutive words are in different banks. The last cycle of a frame at
+``LANES`` = 3 carries one post, for lane 0.
+
+A post is valid when its row was valid at the frame start. Posts of invalid
+rows run down the lanes with valid low, so a frame always takes the same
+number of cycles. A frame's constants travel with a frame token beside its
+first post, and each lane stage switches its copy when the token passes, so
+frames follow each other with no bubble.
+
+Map scroll
+~~~~~~~~~~
+
+The DMA writes each beat into its bank in a cycle in which the sequencer does
+not read that bank; a one-word holding register per bank takes a beat that
+collides and writes it in the next cycle. The rules for open, commit, early
+and missing ``tlast`` are in the interface note, section "Map stream".
+
+Because a frame reads the fill slot first, in its first 32 cycles, the DMA
+can open it from cycle 32 on and trails the sequencer by one slot. At full
+scroll rate about 62 rows commit per frame, and each frame leaves out the one
+row that is open at its start.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+All values are integers. ``>>`` is an arithmetic shift right (floor
+division by a power of two), products are exact, and no intermediate value
+wraps unless stated. Frame constants are ``px``, ``py``, ``pz``, ``vx``,
+``vy``, ``vz``, ``inv_h``, ``r0`` from the frame beat. For a post at x_c and
+y_k with elevation e (signed 16 bits) and backscatter s (unsigned 16 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - width
+   * - offsets
+     - dx = x_c - px, dy = y_k - py, dz = 4e - pz
+     - 21 bits signed
+   * - range squared
+     - r2 = dx^2 + dy^2 + dz^2
+     - 42 bits
+   * - range
+     - r = floor(sqrt(r2)), two result bits a stage
+     - 21 bits
+   * - bin
+     - b = (r >> 4) - r0; in the window when 0 <= b <= 511
+     - 18 bits signed
+   * - range over altitude
+     - x = r x inv_h (r/h with 24 fraction bits)
+     - 37 bits
+   * - reciprocal
+     - y = 32768 if x < 2^24, else the seed and Newton step below
+     - 16 bits, 1.0 = 32768
+   * - incidence weight
+     - w = y (h/r, at most 1.0)
+     - 16 bits
+   * - power
+     - p = s x w
+     - 31 bits unsigned
+   * - inverse range
+     - ir = (inv_h x y) >> 15 (2^24 / r)
+     - 16 bits
+   * - line-of-sight product
+     - vd = vx dx + vy dy + vz dz
+     - 35 bits signed
+   * - Doppler
+     - fd = (vd x ir) >> 24
+     - 13 bits signed
+   * - Doppler-weighted power
+     - pd = (p x fd) >> 12
+     - 32 bits signed
+
+The reciprocal for x >= 2^24: let t be the index of the top set bit of x
+(24 to 36) and e = t - 24. The mantissa m = x >> (t - 15) lies in 2^15 to
+2^16 - 1. With i = (m >> 10) & 31 the seed is
+y0 = round(2^21 / (65 + 2i)), given by the table below. One Newton step
+gives u = (m y0) >> 15, y1 = (y0 (2^16 - u)) >> 15 and y = y1 >> e.
+Over every m, y1 is within 2.6e-4 of 2^30 / m (about 12 bits) and at most
+32,760.
+
+.. code-block:: text
+
+   i  0..7   32264 31301 30394 29537 28728 27962 27236 26546
+   i  8..15  25891 25267 24672 24105 23564 23046 22550 22075
+   i 16..23  21620 21183 20764 20361 19973 19600 19240 18893
+   i 24..31  18559 18236 17924 17623 17332 17050 16777 16513
+
+The bounds hold by construction: |vd| <= |v| r and ir <= 2^24 / r, so
+|fd| <= |v| + 1 <= 3,548, and |p fd| < 2^43.
+
+A post adds p to ``P_acc[b]`` and pd to ``Pd_acc[b]`` of its lane's current
+set when it is valid and in the window. Both accumulators wrap modulo 2^32.
+The readout adds the lanes' accumulators for each bin and saturates, as the
+interface note gives.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The lane delivers the bin two cycles ahead of p and pd. For post j the bin is
+the port B read address in cycle j; DOUT is registered at the macro pins at
+edge j+2; the add runs in cycle j+2 and writes through port A at edge j+3.
+Posts j+1 and j+2 cannot see that write, so each sum takes the youngest
+in-flight sum on the same address from two forward registers, with the
+compare made one stage early. Post j+2's read would meet post j's write on
+the same address and edge, which the macro does not resolve, so its read is
+not issued when that compare hits. The loop is the read register or a
+forward register, a 3:1 select, a 32-bit add, and the write port and forward
+register.
+
+Readout
+~~~~~~~
+
+When a frame's last post has left every lane's accumulate pipeline, the
+readout drains that set: bins 0 to 511, a port B read of every lane's P and
+D macro, and a port A write of zero two cycles later. DOUT is registered at
+the pins, carried to the readout, summed across lanes and pushed into an
+8-entry FIFO. Reads are issued only with FIFO credit for every read in
+flight. After core reset the readout first clears every accumulator in a
+512-cycle sweep.
+
+Status
+~~~~~~
+
+Only levels cross from ``clk`` to ``axil_clk``, because an ``axil_clk`` edge
+sees only every second core edge. An event flag is a sticky flop on ``clk``
+next to its source. The AXI4-Lite write of 1 to a flag raises a clear strobe
+for one ``axil_clk`` cycle, which two core edges sample; the core turns the
+first of them into a one-cycle clear, and set wins over clear. The status
+register keeps bit 1 reserved for an overflow flag.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - SDC name
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - ``clk``
+     - 8.333 ns
+     - 40 ns
+   * - AXI4-Lite
+     - ``axil_clk``
+     - ``axil_clk``
+     - 16.666 ns, synchronous
+     - 40 ns
+
+The chip divides ``axil_clk`` from the core source, phase-aligned. The SDC
+declares both clocks from time 0 with no clock groups, so the two domains are
+timed against each other as synchronous paths with no synchronizers.
+Configuration is sampled by the core at frame start and status crosses as
+levels.
+
+Every functional flop of a domain takes that domain's synchronized reset,
+which is asserted and released on a clock edge. One domain's reset therefore
+never changes a flop between the other domain's edges, and the crossings stay
+timed paths during a reset of either side. The spare flops take the same
+reset. The minimum reset lengths are in the interface note.
+
+Modes are ``func`` and ``shift``. ``test_mode`` forces every clock gate open
+and bypasses the reset synchronizers. ``scan_en`` selects shift and disables
+the SRAMs (MEN low), so shift leaves their contents untouched. In ``shift``
+both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1 by case
+analysis. Uncertainty is 250 ps setup on ``clk`` and 500 ps on ``axil_clk``,
+and 50 ps hold, in both modes.
+
+Clock gates (``trs_clkgate``, test enable from ``test_mode``) cut the clock
+of each lane and the readout when idle, and of each configuration register
+when it is not written.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - clock to DOUT, slow
+   * - map bank
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.5 x 191.3
+     - 6.56 ns
+   * - accumulator
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 8
+     - 685.5 x 219.8
+     - 6.70 ns
+
+- All signal pins are on Metal2 along the bottom long edge. Power pins are
+  Metal4 stripes over the full height, and Metal1 to Metal4 are blocked.
+- BIST pins are tied low, bit masks high, and A_DLY and B_DLY to 1. Tied
+  pins share tie cells, eight pins each.
+- Orientation is R0 or MX only, so every pin edge faces a logic channel.
+- SRAM read to register is the tightest path: 6.70 x 1.05 + 0.32 (scan
+  flop setup) + 0.25 = 7.61 ns of 8.333, which leaves about 0.7 ns for wire
+  and skew. Every DOUT flop is placed within about 50 um of its pin, and the
+  macro clock pin is not clocked later than its capture flops.
+- The slow Liberty asks up to about 1 ns of hold on address and data pins, so
+  about 40 delay cells a macro are expected beside the pins.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long edges west and east. Utilization is
+standard-cell area (every cell but filler) over row area, on the final
+layout, and the target is 52%. Counted bottom-up, about 9,000 scan flops at
+63.5 um^2 and about 24,000 other cells, with clock, repair, hold, spares and
+decap, come to about 0.9 mm^2. At 52% that needs about 1.73 mm^2 of rows.
+With 1.81 mm^2 of macros and the keep-out the core is about 1,580 x 2,370 um
+and the die about 1,620 x 2,430 um. The macro stacks set the smallest core at
+about 1,525 x 2,290 um for this arrangement. After the first full pass the
+outline is recomputed from the measured cell area.
+
+.. list-table:: Regions, north to south (core coordinates)
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - contents
+   * - north quad
+     - 1,830 to 2,370
+     - lane 0 accumulators: P macros on top (R0, pins down), D macros below
+       (MX, pins up), a 100 um channel between with both pairs' logic; set 0
+       west, set 1 east
+   * - middle band
+     - 935 to 1,825
+     - west: map banks as two face-to-face pairs (R0 over MX, 60 um channels
+       open west and east); east: sequencer output, lane 0, and the readout
+       against the east edge
+   * - south quad
+     - 385 to 925
+     - lane 1 accumulators, arranged as the north quad
+   * - bottom strip
+     - 0 to 375
+     - lane 1 and the AXI4-Lite block, west of the keep-out
+
+- About 90 um stays free on the west and east of each quad. The west strip
+  holds the input registers of the west pins. The east strip carries each
+  lane into its quad channel and the drain data out to the readout.
+- If the bottom strip is over about 60% after placement, lane 1 is split at
+  its square-root output and its front half moves into the middle band below
+  lane 0.
+- The keep-out is 300 x 300 um at the die's southeast corner, for the chip's
+  process monitor: a placement blockage and a routing blockage on Metal1 to
+  TopMetal1, grid included. The block's LEF carries it as an obstruction.
+- Channels hold logic, delay cells and buffers only, with no decap. Soft
+  blockages keep unrelated logic out of them.
+- Pins: the west edge carries, from north to south, the frame state, clocks
+  and resets, the map stream and AXI4-Lite. The waveform stream is on the
+  east edge, and the test ports on the south edge.
+- Macro and pin placement are scripts that find the macros by their role in
+  the hierarchy and place them from the outline.
+
+Power grid
+----------
+
+- VDD and VSS enter at five TopMetal2 taps each, three on the north edge
+  (x near W/6, W/2 and 5W/6) and two on the south edge (x near W/5 and 3W/5,
+  clear of the keep-out). The taps are the only supply pins and the feed
+  points of the IR check. No other TopMetal2 shape is drawn, and every
+  TopMetal2 pair keeps 5 um where TM2.bR applies.
+- TopMetal1 straps run north to south over the whole height. A TopMetal1
+  collector under each tap row joins one net's straps, and the other net's
+  straps pass under it on short Metal5 bridges with via stacks at both ends,
+  so the two nets never cross on one layer.
+- The keep-out cuts the south feed of the straps above it. A TopMetal1 bar
+  along the top of the keep-out, tied to the south collector west of it,
+  feeds them from the south too.
+- Metal5 straps run east to west over the rows and over every macro, crossing
+  the macros' Metal4 VDD!, VDDARRAY! and VSS! stripes. Metal1 follows the
+  rows.
+- Power at typical is about 120 mW. The limit of 2% at 1.25 times full-rate
+  power is 1.6% at the workload's power. The end-fed strap drop is about
+  I x 0.021 ohm x (H/W) x (pitch/width) / 8; with 8 um straps at 100 um
+  pitch a net it is about 0.4%, and the via stacks, bridges and Metal5 take
+  the rest.
+- Decap is at least 5% of the row area, inserted before detailed routing,
+  outside the channels.
+
+Clock tree
+----------
+
+- One ``clk`` tree and one ``axil_clk`` tree with the same target insertion
+  delay, so that the synchronous crossings hold at the fast corner. Leaf
+  clusters of 8 at most (the kit's fanout limit).
+- Sinks group by region: each quad channel (its 8 macro clock pins and about
+  600 flops), the map channels (4 macros, about 300 flops), each lane, the
+  readout. The macro clock pins sit on the same leaf level as their DOUT
+  capture flops.
+- Gated branches are balanced with the free ones. Clock-pin slew is at most
+  150 ps at typical.
+
+Test
+----
+
+- Full scan with muxed-D scan flops, eight chains: seven on ``clk`` and one on
+  ``axil_clk``, so no chain mixes clocks. About 1,300 flops a ``clk`` chain.
+  No chain ends on a synchronizer's first stage.
+- A scan shift simulation of the final netlist flushes a pattern through
+  every chain.
+
+Spares and the late change
+--------------------------
+
+- Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
+  flop) are placed after global placement so that every point of every row,
+  channels included, lies within 100 um of a group: about 110 to 140 groups.
+  Gate inputs are tied. The spare flop has only D tied: its clock is its
+  region's clock before the tree is built, its reset is the core's
+  synchronized reset, and it is on a scan chain. A change then rewires D and
+  Q alone.
+- The expected late change, a sticky overflow flag in ``STATUS`` bit 1,
+  takes a spare flop and a few gates beside each accumulator pair and beside
+  the status read mux, and keeps every base layer as frozen.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - frame
+     - 2,048 cycles = 17.07 us, 58,600 frames/s
+   * - drain
+     - 512 beats plus about 10 cycles, starting about 40 cycles into the
+       next frame, so up to about 1,490 cycles of ``m_wave_tready`` low are
+       absorbed without delaying frames
+   * - frame-state input
+     - 2.9 ns outside, 5.18 ns inside to the first register
+   * - waveform output
+     - 4.2 ns outside, 3.88 ns from the output register
+   * - AXI4-Lite
+     - 7.5 ns outside, 8.67 ns inside
+   * - SRAM read to register
+     - about 0.7 ns of wire and skew at slow with OCV
+   * - accumulate loop
+     - about 4 ns including wires, in 8.08 ns
+   * - clock skew at port registers
+     - 3% of the period or 500 ps of the mean (with macros)
+
+The frame is 8.333 ns x 2,048 = 17.07 us. The inside budgets are the period
+less the outside budget, the uncertainty and about 0.25 ns of clock-to-output
+or setup; for AXI4-Lite 16.666 - 7.5 - 0.5 = 8.67 ns.
