@@ -1,6 +1,9 @@
 include = "signoff/westerly_trs.limits.toml"
 design = "design.json"
 
+# The AXI4-Lite clock is divided from the core source and phase-aligned.
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/westerly_trs/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/westerly_trs/base/6_final.odb"
@@ -21,3 +24,34 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["flow/constraints/westerly_trs.sdc", "flow/constraints/westerly_trs_scan.sdc"]
 vars = { MODE = "shift" }
+
+[timing]
+# Longest bound on the asynchronous resets, one core cycle less its setup uncertainty.
+max_delay_ns = 8.0
+
+# Every port is driven by a chip-level buffer and sees one buffer input and a short wire.
+# The scan ports in every mode, and the stream ports in shift, get 2 ns outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous to both clocks and enters a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds both resets high through shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
