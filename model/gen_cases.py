@@ -350,40 +350,36 @@ def wrap_scenario():
     return scenario
 
 
-def check_scenario(name, scenario):
-    """Raise when a scenario does not exercise what its name says."""
-    wraps = {"P": False, "Pd": False}
-    saturated = {"P high": False, "Pd high": False, "Pd low": False}
-    for power, doppler in scenario.accumulators():
-        for b in range(model.BINS):
-            true_power = []
-            true_doppler = []
-            for lane in range(LANES):
-                true_power.append(power[lane][b])
-                true_doppler.append(model.to_signed(doppler[lane][b], 32))
-            total_power = sum(true_power)
-            total_doppler = sum(true_doppler)
-            saturated["P high"] |= total_power > (1 << 32) - 1
-            saturated["Pd high"] |= total_doppler > (1 << 31) - 1
-            saturated["Pd low"] |= total_doppler < -(1 << 31)
+OVERFLOW_FLAGS = {"P wrap", "Pd wrap", "P high", "Pd high", "Pd low"}
+
+
+def overflow_flags(scenario):
+    """Which lane wraps and readout saturations the scenario reaches."""
     snapshot = scenario.snapshot()
+    flags = set()
     for frame in scenario.frames:
-        for lane in range(LANES):
-            sums = [0] * model.BINS
-            doppler_sums = [0] * model.BINS
-            for post in model.frame_posts(snapshot):
-                if post.q % LANES != lane or not post.valid:
-                    continue
-                result = model.lane_post(frame, post.x, post.y, post.elev, post.sigma)
-                if result.in_window:
-                    sums[result.bin] += result.p
-                    doppler_sums[result.bin] += result.pd
-            wraps["P"] |= max(sums) > (1 << 32) - 1
-            wraps["Pd"] |= any(not model.fits_signed(value, 32) for value in doppler_sums)
-    expected = name == "wrap"
-    for label, seen in list(wraps.items()) + list(saturated.items()):
-        if seen != expected:
-            raise SystemExit(f"{name}: {label} wrap or saturation is {seen}, expected {expected}")
+        power = [[0] * model.BINS for _ in range(LANES)]
+        doppler = [[0] * model.BINS for _ in range(LANES)]
+        for post in model.frame_posts(snapshot):
+            result = model.lane_post(frame, post.x, post.y, post.elev, post.sigma)
+            if post.valid and result.in_window:
+                power[post.q % LANES][result.bin] += result.p
+                doppler[post.q % LANES][result.bin] += result.pd
+
+        for b in range(model.BINS):
+            if any(lane[b] > model.ACC_MASK for lane in power):
+                flags.add("P wrap")
+            if any(not model.fits_signed(lane[b], 32) for lane in doppler):
+                flags.add("Pd wrap")
+            power_sum = sum(lane[b] & model.ACC_MASK for lane in power)
+            doppler_sum = sum(model.to_signed(lane[b], 32) for lane in doppler)
+            if power_sum > model.ACC_MASK:
+                flags.add("P high")
+            if doppler_sum >= 1 << 31:
+                flags.add("Pd high")
+            if doppler_sum < -(1 << 31):
+                flags.add("Pd low")
+    return flags
 
 
 def scenarios():
@@ -399,7 +395,10 @@ def main():
 
     write_hex(folder / "lane_vectors.hex", lane_vectors(), 80)
     for name, scenario in scenarios().items():
-        check_scenario(name, scenario)
+        flags = overflow_flags(scenario)
+        wanted = OVERFLOW_FLAGS if name == "wrap" else set()
+        if flags != wanted:
+            raise SystemExit(f"{name} reaches {sorted(flags)}, not {sorted(wanted)}")
         scenario.write(folder, name)
 
 

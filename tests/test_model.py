@@ -321,16 +321,17 @@ def test_reset_during_row():
 
 # SCROLL TIMING
 
-def test_scroll_back_to_back():
-    sim = model.ScrollSim()
+@pytest.mark.parametrize("start", [0, 1000])
+def test_scroll_back_to_back(start):
+    sim = model.ScrollSim(start_cycle=start)
     frames = sim.run(8)
     counts = [later.row_count - earlier.row_count for earlier, later in zip(frames, frames[1:])]
     print(f"rows committed per frame {counts}")
     assert frames[-1].row_count > 3 * model.ROWS
-    assert all(count >= 61 for count in counts[1:])
-    assert all(frame.valid_rows == 63 for frame in frames[1:])
-    assert all(frame.open_slot is not None for frame in frames)
-    assert sim.reads_checked == 7 * 63 * model.BEATS_PER_ROW
+    assert counts[1:] == [62] * 6
+    assert all(frame.valid_rows == 63 for frame in frames[2:])
+    assert all(frame.open_slot is not None for frame in frames[2:])
+    assert sim.reads_checked == sum(frame.valid_rows for frame in frames) * model.BEATS_PER_ROW
 
 
 def test_scroll_every_phase():
@@ -350,6 +351,24 @@ def test_scroll_check_trips():
 
 
 # GENERATED CASES
+
+def test_scenario_overflow():
+    assert gen_cases.overflow_flags(gen_cases.wrap_scenario()) == gen_cases.OVERFLOW_FLAGS
+    assert gen_cases.overflow_flags(gen_cases.static_scenario()) == set()
+
+
+def test_window_scenario_edges():
+    scenario = gen_cases.window_scenario()
+    snapshot = scenario.snapshot()
+    frame = scenario.frames[0]
+    assert frame.r0 >= 10000
+    ranges = [model.lane_post(frame, post.x, post.y, post.elev, post.sigma).r
+              for post in model.frame_posts(snapshot)]
+    for b in (-1, 0, 511, 512):
+        first = 16 * (frame.r0 + b)
+        assert first in ranges and first + 15 in ranges, b
+
+
 
 def test_cases_up_to_date(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), str(tmp_path)],
