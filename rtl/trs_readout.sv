@@ -1,0 +1,362 @@
+// Buffer set control, accumulator clear and drain, lane sum and waveform stream.
+module trs_readout #(
+  parameter int LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        core_rst_n,
+  input  logic                        test_mode,
+
+  input  logic [1:0]                  set_claim,
+  output logic [1:0]                  set_free,
+  output logic                        init_done,
+
+  input  logic [LANES-1:0][1:0]       frame_done,
+  output logic [1:0]                  drain_rd_en,
+  output logic [1:0][8:0]             drain_rd_addr,
+  output logic [1:0]                  clr_wr_en,
+  output logic [1:0][8:0]             clr_wr_addr,
+  input  logic [LANES-1:0][1:0][31:0] drain_p,
+  input  logic [LANES-1:0][1:0][31:0] drain_d,
+
+  output logic [63:0]                 m_wave_tdata,
+  output logic                        m_wave_tvalid,
+  input  logic                        m_wave_tready,
+  output logic                        m_wave_tlast
+);
+
+  localparam int FIFO_DEPTH = 8;
+  localparam int SUM_WIDTH = 34;           // three lanes at most
+
+  typedef enum logic [1:0] {
+    FREE,
+    ACCUMULATE,
+    READY,
+    DRAIN
+  } set_state_t;
+
+  // CLEAR SWEEP
+  logic       sweep_active;
+  logic [8:0] sweep_addr;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_addr <= 9'd0;
+      init_done <= 1'b0;
+    end else begin
+      if (sweep_active) begin
+        sweep_addr <= sweep_addr + 9'd1;
+      end
+      if (sweep_active && sweep_addr == 9'd511) begin
+        sweep_active <= 1'b0;
+      end
+      init_done <= ~sweep_active;
+    end
+  end
+
+  // FRAME DONE CAPTURE
+  logic [LANES-1:0][1:0] frame_done_q;
+  logic [1:0][LANES-1:0] done_seen;
+  logic [1:0][LANES-1:0] done_next;
+  logic [1:0]            all_done;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        done_next[s][l] = done_seen[s][l] | frame_done_q[l][s];
+      end
+      all_done[s] = &done_next[s];
+    end
+  end
+
+  // DRAIN ENGINE
+  localparam logic [3:0] CREDITS = 4'(FIFO_DEPTH);
+
+  logic       drain_busy;
+  logic       drain_set;
+  logic [9:0] read_bin;                    // bit 9 marks every read issued
+  logic [3:0] reserved;                    // reads in flight and FIFO entries
+  logic       read_issue;
+  logic       drain_start;
+  logic       start_set;
+  logic       zero_last;                   // zero write of bin 511 this cycle
+  logic       fifo_pop;
+
+  set_state_t [1:0] set_state;
+
+  assign drain_start = ~drain_busy & (set_state[0] == READY | set_state[1] == READY);
+  assign start_set = set_state[0] != READY;
+  assign read_issue = drain_busy & ~read_bin[9] & (reserved != CREDITS);
+
+  // SET STATE
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_done_q <= '0;
+      done_seen <= '0;
+      set_state <= {FREE, FREE};
+    end else begin
+      frame_done_q <= frame_done;
+      for (int s = 0; s < 2; s++) begin
+        case (set_state[s])
+          FREE: begin
+            if (set_claim[s] && init_done) begin
+              set_state[s] <= ACCUMULATE;
+            end
+          end
+          ACCUMULATE: begin
+            done_seen[s] <= done_next[s];
+            if (all_done[s]) begin
+              set_state[s] <= READY;
+              done_seen[s] <= '0;
+            end
+          end
+          READY: begin
+            if (drain_start && start_set == s[0]) begin
+              set_state[s] <= DRAIN;
+            end
+          end
+          default: begin
+            if (zero_last && drain_set == s[0]) begin
+              set_state[s] <= FREE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      set_free[s] = init_done & (set_state[s] == FREE);
+    end
+  end
+
+  // DRAIN READS AND ZERO WRITES
+  logic [1:0] read_en_q;
+  logic [8:0] read_addr_q;
+  logic       read_last_q;
+  logic [1:0] hold_en;
+  logic [8:0] hold_addr;
+  logic       hold_last;
+  logic [1:0] clr_en_q;
+  logic [8:0] clr_addr_q;
+  logic       clr_last_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drain_busy <= 1'b0;
+      drain_set <= 1'b0;
+      read_bin <= 10'd0;
+      read_en_q <= 2'b00;
+      read_addr_q <= 9'd0;
+      read_last_q <= 1'b0;
+      hold_en <= 2'b00;
+      hold_addr <= 9'd0;
+      hold_last <= 1'b0;
+      clr_en_q <= 2'b00;
+      clr_addr_q <= 9'd0;
+      clr_last_q <= 1'b0;
+    end else begin
+      if (drain_start) begin
+        drain_busy <= 1'b1;
+        drain_set <= start_set;
+        read_bin <= 10'd0;
+      end else if (zero_last) begin
+        drain_busy <= 1'b0;
+      end else if (read_issue) begin
+        read_bin <= read_bin + 10'd1;
+      end
+
+      read_en_q[0] <= read_issue & ~drain_set;
+      read_en_q[1] <= read_issue & drain_set;
+      read_addr_q <= read_bin[8:0];
+      read_last_q <= read_issue & (read_bin[8:0] == 9'd511);
+
+      hold_en <= read_en_q;
+      hold_addr <= read_addr_q;
+      hold_last <= read_last_q;
+
+      if (sweep_active) begin
+        clr_en_q <= 2'b11;
+        clr_addr_q <= sweep_addr;
+      end else begin
+        clr_en_q <= hold_en;
+        clr_addr_q <= hold_addr;
+      end
+      clr_last_q <= hold_last;
+    end
+  end
+
+  assign zero_last = clr_last_q;
+
+  assign drain_rd_en = read_en_q;
+  assign drain_rd_addr = {read_addr_q, read_addr_q};
+  assign clr_wr_en = clr_en_q;
+  assign clr_wr_addr = {clr_addr_q, clr_addr_q};
+
+  // DATA VALID PIPELINE
+  // Stages follow a read issued in cycle d: DOUT in d+1, the pair's read
+  // register in d+2, the carry register in d+3, the lane sum in d+4 and
+  // the FIFO write at the edge after.
+  logic [4:1] stage_valid;
+  logic [4:1] stage_last;
+  logic [2:1] stage_set;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_valid <= '0;
+      stage_last <= '0;
+      stage_set <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], |read_en_q};
+      stage_last <= {stage_last[3:1], read_last_q};
+      stage_set <= {stage_set[1], read_en_q[1]};
+    end
+  end
+
+  // CREDIT AND FIFO POINTERS
+  logic [2:0] write_ptr;
+  logic [2:0] read_ptr;
+  logic [3:0] fifo_count;
+  logic       fifo_push;
+
+  assign fifo_push = stage_valid[4];
+  assign fifo_pop = (fifo_count != 4'd0) & (~m_wave_tvalid | m_wave_tready);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reserved <= 4'd0;
+      write_ptr <= 3'd0;
+      read_ptr <= 3'd0;
+      fifo_count <= 4'd0;
+      m_wave_tvalid <= 1'b0;
+    end else begin
+      reserved <= reserved + 4'(read_issue) - 4'(fifo_pop);
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      if (fifo_push) begin
+        write_ptr <= write_ptr + 3'd1;
+      end
+      if (fifo_pop) begin
+        read_ptr <= read_ptr + 3'd1;
+      end
+      if (fifo_pop) begin
+        m_wave_tvalid <= 1'b1;
+      end else if (m_wave_tready) begin
+        m_wave_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // DATAPATH CLOCK GATE
+  logic gate_open;
+  logic gclk;
+
+  assign gate_open = sweep_active | drain_busy | (|stage_valid[4:2]) | (fifo_count != 4'd0) | m_wave_tvalid;
+
+  trs_clkgate u_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (test_mode),
+    .gclk        (gclk)
+  );
+
+  // CARRY REGISTERS
+  // The pairs sit in the quad channels and the readout at the east edge, so
+  // the read data get a full cycle of wire before any arithmetic.
+  logic [LANES-1:0][31:0] carry_p;
+  logic [LANES-1:0][31:0] carry_d;
+
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      carry_p <= '0;
+      carry_d <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        carry_p[l] <= drain_p[l][stage_set[2]];
+        carry_d[l] <= drain_d[l][stage_set[2]];
+      end
+    end
+  end
+
+  // LANE SUM
+  logic [SUM_WIDTH-1:0] lane_sum_p;
+  logic [SUM_WIDTH-1:0] lane_sum_d;
+  logic [SUM_WIDTH-1:0] sum_p_q;
+  logic [SUM_WIDTH-1:0] sum_d_q;
+
+  always_comb begin
+    lane_sum_p = '0;
+    lane_sum_d = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_sum_p = lane_sum_p + {{(SUM_WIDTH-32){1'b0}}, carry_p[l]};
+      lane_sum_d = lane_sum_d + {{(SUM_WIDTH-32){carry_d[l][31]}}, carry_d[l]};
+    end
+  end
+
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_p_q <= '0;
+      sum_d_q <= '0;
+    end else begin
+      sum_p_q <= lane_sum_p;
+      sum_d_q <= lane_sum_d;
+    end
+  end
+
+  // SATURATE
+  logic [31:0] sat_p;
+  logic [31:0] sat_d;
+  logic        d_in_range;
+
+  assign d_in_range = (&sum_d_q[SUM_WIDTH-1:31]) | ~(|sum_d_q[SUM_WIDTH-1:31]);
+
+  always_comb begin
+    if (|sum_p_q[SUM_WIDTH-1:32]) begin
+      sat_p = 32'hffff_ffff;
+    end else begin
+      sat_p = sum_p_q[31:0];
+    end
+    if (d_in_range) begin
+      sat_d = sum_d_q[31:0];
+    end else if (sum_d_q[SUM_WIDTH-1]) begin
+      sat_d = 32'h8000_0000;
+    end else begin
+      sat_d = 32'h7fff_ffff;
+    end
+  end
+
+  // OUTPUT FIFO
+  logic [FIFO_DEPTH-1:0][64:0] fifo_data;
+
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fifo_data <= '0;
+    end else if (fifo_push) begin
+      fifo_data[write_ptr] <= {stage_last[4], sat_d, sat_p};
+    end
+  end
+
+  // OUTPUT REGISTER
+  // m_wave_tready goes straight into the load enable through fifo_pop, so a
+  // stall never drops or repeats a beat.
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      m_wave_tdata <= 64'd0;
+      m_wave_tlast <= 1'b0;
+    end else if (fifo_pop) begin
+      m_wave_tdata <= fifo_data[read_ptr][63:0];
+      m_wave_tlast <= fifo_data[read_ptr][64];
+    end
+  end
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      lanes_supported: assert (LANES >= 1 && LANES <= 3);
+      one_set_waiting: assert (!(set_state[0] == READY && set_state[1] == READY));
+      claim_when_free: assert ((set_claim & ~set_free) == 2'b00);
+      fifo_no_overflow: assert (!(fifo_push && fifo_count == 4'(FIFO_DEPTH) && !fifo_pop));
+    end
+  end
+
+endmodule
