@@ -66,7 +66,8 @@ def flight_vectors(rng, count):
     """Aircraft over terrain, with the window placed near the post."""
     vectors = []
     for _ in range(count):
-        height = metres(math.exp(rng.uniform(math.log(50), math.log(10000))))
+        octave = rng.randrange(8)
+        height = rng.randrange(metres(50) << octave, min(metres(100) << octave, metres(10000)))
         reach = min(3 * height, 400000)
         terrain = rng.randrange(-2000, 2000)
         px = rng.randrange(-200000, 200000)
@@ -242,12 +243,17 @@ def static_scenario():
     scenario = Scenario(config)
     rng = random.Random(1)
 
-    # rolling terrain, about 350 m of relief
+    # rolling terrain, about 350 m of relief, from a coarse grid of heights
+    # Integer interpolation only, so that the cases do not depend on the libm.
+    mean_elev = 576
+    coarse = [[mean_elev + rng.randrange(-560, 560) for _ in range(9)] for _ in range(9)]
     for row in range(model.ROWS):
         for column in range(model.COLUMNS):
-            height = (180 + 110 * math.sin(row / 9.0 + 0.4) * math.cos(column / 13.0)
-                      + 60 * math.sin((row + 2 * column) / 7.0) + rng.uniform(-4, 4))
-            scenario.elev[row][column] = round(height / 0.3125)
+            i, u = divmod(row, 8)
+            j, v = divmod(column, 8)
+            height = ((8 - u) * (8 - v) * coarse[i][j] + u * (8 - v) * coarse[i + 1][j]
+                      + (8 - u) * v * coarse[i][j + 1] + u * v * coarse[i + 1][j + 1])
+            scenario.elev[row][column] = height // 64 + rng.randrange(-12, 13)
             scenario.sigma[row][column] = rng.randrange(40, 600)
 
     # four flight states
@@ -259,7 +265,7 @@ def static_scenario():
     )
     for east, north, altitude, velocity in states:
         height = metres(altitude)
-        frame = model.Frame(metres(east), metres(north), metres(180) + height, *velocity,
+        frame = model.Frame(metres(east), metres(north), 4 * mean_elev + height, *velocity,
                             inverse_altitude(height), 0)
         ranges = [model.lane_post(frame, *scenario.post_xy(row, column),
                                   scenario.elev[row][column], 0).r

@@ -169,7 +169,6 @@ def lane_post(frame, x, y, elev, sigma):
     return LanePost(in_window, b, p, pd, dx, dy, dz, r2, r, ratio, w, ir, vd, fd)
 
 
-
 # MAP WORDS
 
 def encode_map_beat(even_elev, even_sigma, odd_elev, odd_sigma):
