@@ -183,6 +183,10 @@ Over every m, y1 is within 2.6e-4 of 2^30 / m (about 12 bits) and at most
    i 16..23  21620 21183 20764 20361 19973 19600 19240 18893
    i 24..31  18559 18236 17924 17623 17332 17050 16777 16513
 
+The inverse range ir has 16 bits, so its step is about 1% of 1/r at 12 km
+and 2.3% at 30 km, and the Doppler of far posts is that coarse. The
+incidence weight is good to about 2^-12 over every altitude.
+
 The bounds hold by construction: |vd| <= |v| r and ir <= 2^24 / r, so
 |fd| <= |v| + 1 <= 3,548, and |p fd| < 2^43.
 
