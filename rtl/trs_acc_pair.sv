@@ -39,8 +39,9 @@ module trs_acc_pair #(
   logic        add_valid;                  // stage 2, add and write
   logic [8:0]  add_bin;
   logic        add_last;
-  logic        add_hit_near;
-  logic        add_hit_far;
+  logic        add_from_near;
+  logic        add_from_far;
+  logic        add_from_read;
   logic [31:0] near_p;                     // stage 3, last written sum
   logic [31:0] near_d;
   logic [31:0] far_p;                      // stage 4, the sum before it
@@ -72,8 +73,9 @@ module trs_acc_pair #(
       add_valid <= 1'b0;
       add_bin <= 9'd0;
       add_last <= 1'b0;
-      add_hit_near <= 1'b0;
-      add_hit_far <= 1'b0;
+      add_from_near <= 1'b0;
+      add_from_far <= 1'b0;
+      add_from_read <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       read_valid <= post_valid;
@@ -83,30 +85,23 @@ module trs_acc_pair #(
       add_valid <= read_valid;
       add_bin <= read_bin;
       add_last <= read_last;
-      add_hit_near <= read_hit_near;
-      add_hit_far <= read_hit_far;
+      add_from_near <= read_hit_near;
+      add_from_far <= ~read_hit_near & read_hit_far;
+      add_from_read <= ~read_hit_near & ~read_hit_far;
       frame_done <= add_last;
     end
   end
 
   // ADD
+  // The select is one-hot and decoded a stage early, so each select flop
+  // drives one AND-OR level in front of the adders.
   logic [31:0] base_p;
   logic [31:0] base_d;
   logic [31:0] sum_p;
   logic [31:0] sum_d;
 
-  always_comb begin
-    if (add_hit_near) begin
-      base_p = near_p;
-      base_d = near_d;
-    end else if (add_hit_far) begin
-      base_p = far_p;
-      base_d = far_d;
-    end else begin
-      base_p = rd_q_p;
-      base_d = rd_q_d;
-    end
-  end
+  assign base_p = ({32{add_from_near}} & near_p) | ({32{add_from_far}} & far_p) | ({32{add_from_read}} & rd_q_p);
+  assign base_d = ({32{add_from_near}} & near_d) | ({32{add_from_far}} & far_d) | ({32{add_from_read}} & rd_q_d);
 
   assign sum_p = base_p + acc_p;
   assign sum_d = base_d + acc_pd;

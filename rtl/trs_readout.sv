@@ -326,14 +326,36 @@ module trs_readout #(
   end
 
   // OUTPUT FIFO
-  logic [FIFO_DEPTH-1:0][64:0] fifo_data;
+  // Each entry has its own clock gate, open only for the edge that writes
+  // it. This replaces a load-enable mux on all 520 entry bits.
+  logic [64:0] fifo_in;
+  logic [64:0] fifo_row [FIFO_DEPTH];
 
-  always_ff @(posedge gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fifo_data <= '0;
-    end else if (fifo_push) begin
-      fifo_data[write_ptr] <= {stage_last[4], sat_d, sat_p};
+  assign fifo_in = {stage_last[4], sat_d, sat_p};
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [64:0] entry_data;
+
+    assign entry_write = fifo_push & (write_ptr == 3'(e));
+
+    trs_clkgate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_data <= '0;
+      end else begin
+        entry_data <= fifo_in;
+      end
     end
+
+    assign fifo_row[e] = entry_data;
   end
 
   // OUTPUT REGISTER
@@ -344,8 +366,8 @@ module trs_readout #(
       m_wave_tdata <= 64'd0;
       m_wave_tlast <= 1'b0;
     end else if (fifo_pop) begin
-      m_wave_tdata <= fifo_data[read_ptr][63:0];
-      m_wave_tlast <= fifo_data[read_ptr][64];
+      m_wave_tdata <= fifo_row[read_ptr][63:0];
+      m_wave_tlast <= fifo_row[read_ptr][64];
     end
   end
 
