@@ -196,10 +196,10 @@ module trs_readout #(
 
   // DATA VALID PIPELINE
   // Stages follow a read issued in cycle d: DOUT in d+1, the pair's read
-  // register in d+2, the carry register in d+3, the lane sum in d+4 and
-  // the FIFO write at the edge after.
-  logic [4:1] stage_valid;
-  logic [4:1] stage_last;
+  // register in d+2, the carry register in d+3, and the lane sum is
+  // written into the FIFO at the edge after.
+  logic [3:1] stage_valid;
+  logic [3:1] stage_last;
   logic [2:1] stage_set;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -208,36 +208,36 @@ module trs_readout #(
       stage_last <= '0;
       stage_set <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], |read_en_q};
-      stage_last <= {stage_last[3:1], read_last_q};
+      stage_valid <= {stage_valid[2:1], |read_en_q};
+      stage_last <= {stage_last[2:1], read_last_q};
       stage_set <= {stage_set[1], read_en_q[1]};
     end
   end
 
   // CREDIT AND FIFO POINTERS
-  logic [2:0] write_ptr;
-  logic [2:0] read_ptr;
+  logic [FIFO_DEPTH-1:0] write_sel;        // one-hot pointers
+  logic [FIFO_DEPTH-1:0] read_sel;
   logic [3:0] fifo_count;
   logic       fifo_push;
 
-  assign fifo_push = stage_valid[4];
+  assign fifo_push = stage_valid[3];
   assign fifo_pop = (fifo_count != 4'd0) & (~m_wave_tvalid | m_wave_tready);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reserved <= 4'd0;
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
+      write_sel <= FIFO_DEPTH'(1);
+      read_sel <= FIFO_DEPTH'(1);
       fifo_count <= 4'd0;
       m_wave_tvalid <= 1'b0;
     end else begin
       reserved <= reserved + 4'(read_issue) - 4'(fifo_pop);
       fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
       if (fifo_push) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_sel <= {write_sel[FIFO_DEPTH-2:0], write_sel[FIFO_DEPTH-1]};
       end
       if (fifo_pop) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_sel <= {read_sel[FIFO_DEPTH-2:0], read_sel[FIFO_DEPTH-1]};
       end
       if (fifo_pop) begin
         m_wave_tvalid <= 1'b1;
@@ -251,7 +251,7 @@ module trs_readout #(
   logic gate_open;
   logic gclk;
 
-  assign gate_open = sweep_active | drain_busy | (|stage_valid[4:2]) | (fifo_count != 4'd0) | m_wave_tvalid;
+  assign gate_open = sweep_active | drain_busy | (|stage_valid[3:2]) | (fifo_count != 4'd0) | m_wave_tvalid;
 
   trs_clkgate u_gate (
     .clk         (clk),
@@ -281,8 +281,6 @@ module trs_readout #(
   // LANE SUM
   logic [SUM_WIDTH-1:0] lane_sum_p;
   logic [SUM_WIDTH-1:0] lane_sum_d;
-  logic [SUM_WIDTH-1:0] sum_p_q;
-  logic [SUM_WIDTH-1:0] sum_d_q;
 
   always_comb begin
     lane_sum_p = '0;
@@ -293,32 +291,22 @@ module trs_readout #(
     end
   end
 
-  always_ff @(posedge gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      sum_p_q <= '0;
-      sum_d_q <= '0;
-    end else begin
-      sum_p_q <= lane_sum_p;
-      sum_d_q <= lane_sum_d;
-    end
-  end
-
   // SATURATE
   logic [31:0] sat_p;
   logic [31:0] sat_d;
   logic        d_in_range;
 
-  assign d_in_range = (&sum_d_q[SUM_WIDTH-1:31]) | ~(|sum_d_q[SUM_WIDTH-1:31]);
+  assign d_in_range = (&lane_sum_d[SUM_WIDTH-1:31]) | ~(|lane_sum_d[SUM_WIDTH-1:31]);
 
   always_comb begin
-    if (|sum_p_q[SUM_WIDTH-1:32]) begin
+    if (|lane_sum_p[SUM_WIDTH-1:32]) begin
       sat_p = 32'hffff_ffff;
     end else begin
-      sat_p = sum_p_q[31:0];
+      sat_p = lane_sum_p[31:0];
     end
     if (d_in_range) begin
-      sat_d = sum_d_q[31:0];
-    end else if (sum_d_q[SUM_WIDTH-1]) begin
+      sat_d = lane_sum_d[31:0];
+    end else if (lane_sum_d[SUM_WIDTH-1]) begin
       sat_d = 32'h8000_0000;
     end else begin
       sat_d = 32'h7fff_ffff;
@@ -331,14 +319,14 @@ module trs_readout #(
   logic [64:0] fifo_in;
   logic [64:0] fifo_row [FIFO_DEPTH];
 
-  assign fifo_in = {stage_last[4], sat_d, sat_p};
+  assign fifo_in = {stage_last[3], sat_d, sat_p};
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
     logic        entry_write;
     logic        entry_clk;
     logic [64:0] entry_data;
 
-    assign entry_write = fifo_push & (write_ptr == 3'(e));
+    assign entry_write = fifo_push & write_sel[e];
 
     trs_clkgate u_gate (
       .clk         (clk),
@@ -361,13 +349,22 @@ module trs_readout #(
   // OUTPUT REGISTER
   // m_wave_tready goes straight into the load enable through fifo_pop, so a
   // stall never drops or repeats a beat.
+  logic [64:0] fifo_head;
+
+  always_comb begin
+    fifo_head = '0;
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      fifo_head = fifo_head | ({65{read_sel[e]}} & fifo_row[e]);
+    end
+  end
+
   always_ff @(posedge gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       m_wave_tdata <= 64'd0;
       m_wave_tlast <= 1'b0;
     end else if (fifo_pop) begin
-      m_wave_tdata <= fifo_row[read_ptr][63:0];
-      m_wave_tlast <= fifo_row[read_ptr][64];
+      m_wave_tdata <= fifo_head[63:0];
+      m_wave_tlast <= fifo_head[64];
     end
   end
 
