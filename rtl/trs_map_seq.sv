@@ -1,0 +1,328 @@
+// Map sequencer that starts frames, walks the tile and hands posts to the lanes.
+module trs_map_seq #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   core_rst_n,
+
+  input  logic                   frame_held,
+  input  logic [127:0]           frame_beat,
+  output logic                   frame_take,
+
+  input  logic                   init_done,
+  input  logic [1:0]             set_free,
+  output logic [1:0]             set_claim,
+
+  input  logic [19:0]            cfg_tile_x0,
+  input  logic [19:0]            cfg_tile_y0,
+  input  logic [15:0]            cfg_post_spacing,
+
+  input  logic [63:0]            row_valid,
+  input  logic                   row_opening,
+  input  logic [5:0]             fill_slot,
+  input  logic [19:0]            row_rel_y,
+  output logic [63:0]            slot_free,
+
+  output logic [3:0]             seq_rd_en,
+  output logic [3:0][8:0]        seq_rd_addr,
+  input  logic [3:0][63:0]       bank_dout,
+
+  output logic [LANES-1:0]       post_issue,
+  output logic [LANES-1:0]       post_valid,
+  output logic [LANES-1:0][19:0] post_x,
+  output logic [LANES-1:0][19:0] post_y,
+  output logic [LANES-1:0][15:0] post_elev,
+  output logic [LANES-1:0][15:0] post_sigma,
+  output logic                   post_first,
+  output logic                   post_last,
+  output logic                   post_set,
+  output logic [127:0]           frame_const,
+
+  output logic                   frame_active,
+  output logic [31:0]            frame_count,
+  output logic                   drain_late,
+  input  logic                   clr_drain_late
+);
+
+  localparam int POSTS = 4096;
+  localparam logic [12:0] LAST_FIRST_POST = 13'(POSTS - LANES);
+
+  // FRAME START
+  logic        walk_on;
+  logic        walk_end;
+  logic        walk_done;
+  logic        next_set;
+  logic        start;
+  logic [12:0] gen_post [LANES];           // post index of each lane in this walk cycle
+
+  assign walk_end = gen_post[0] >= LAST_FIRST_POST;
+  assign walk_done = ~walk_on | walk_end;
+  assign next_set = frame_count[0];
+  assign start = frame_held & init_done & walk_done & set_free[next_set];
+  assign frame_take = start;
+  assign set_claim = {start & next_set, start & ~next_set};
+
+  trs_event_flag u_drain_late (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .event_in     (frame_held & walk_done & ~set_free[next_set]),
+    .clear_strobe (clr_drain_late),
+    .flag         (drain_late)
+  );
+
+  // FRAME LATCH
+  // A slot that the DMA opens on the start edge still shows valid here, so
+  // its bit is cleared on the way in.
+  logic [63:0]  opening_mask;
+  logic [63:0]  start_valid;
+  logic [5:0]   walk_fill;
+  logic [63:0]  walk_valid;
+  logic [19:0]  walk_x0;
+  logic [19:0]  walk_y0;
+  logic [15:0]  walk_spacing;
+  logic [19:0]  walk_rel_y;
+  logic         walk_set;
+  logic [127:0] walk_beat;
+
+  assign opening_mask = row_opening ? (64'd1 << fill_slot) : 64'd0;
+  assign start_valid = row_valid & ~opening_mask;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      walk_fill <= fill_slot;
+      walk_valid <= start_valid;
+      walk_x0 <= cfg_tile_x0;
+      walk_y0 <= cfg_tile_y0;
+      walk_spacing <= cfg_post_spacing;
+      walk_rel_y <= row_rel_y;
+      walk_set <= next_set;
+      walk_beat <= frame_beat;
+    end
+  end
+
+  // The lanes copy the constants on post_first, five edges after the start,
+  // so the latched beat serves as frame_const without a second copy.
+  assign frame_const = walk_beat;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      walk_on <= 1'b0;
+      frame_count <= 32'd0;
+      for (int l = 0; l < LANES; l++) begin
+        gen_post[l] <= 13'(l);
+      end
+    end else begin
+      if (start) begin
+        walk_on <= 1'b1;
+        frame_count <= frame_count + 32'd1;
+      end else if (walk_end) begin
+        walk_on <= 1'b0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (start) begin
+          gen_post[l] <= 13'(l);
+        end else if (walk_on) begin
+          gen_post[l] <= gen_post[l] + 13'(LANES);
+        end
+      end
+    end
+  end
+
+  assign frame_active = walk_on;
+
+  // WALK
+  // Post q is half q mod 2 of word q div 2. A lane reads its word when it
+  // takes the low half; a high half comes from the word read with the low
+  // half, in this cycle or, at one and three lanes, the cycle before.
+  logic [LANES-1:0]       gen_issue;
+  logic [LANES-1:0]       gen_read;
+  logic [LANES-1:0]       gen_valid;
+  logic [LANES-1:0]       gen_new_row;
+  logic [LANES-1:0]       gen_row_done;
+  logic [LANES-1:0][5:0]  gen_slot;
+  logic [LANES-1:0][1:0]  gen_bank;
+  logic [LANES-1:0]       gen_half;
+  logic                   gen_first;
+  logic                   gen_last;
+  logic [3:0]             read_en;
+  logic [3:0][8:0]        read_addr;
+
+  always_comb begin
+    read_en = 4'd0;
+    read_addr = '0;
+    for (int l = 0; l < LANES; l++) begin
+      gen_issue[l] = walk_on & ~gen_post[l][12];
+      gen_half[l] = gen_post[l][0];
+      gen_bank[l] = gen_post[l][2:1];
+      gen_slot[l] = walk_fill + gen_post[l][11:6];
+      gen_valid[l] = walk_valid[gen_slot[l]];
+      gen_new_row[l] = gen_post[l][5:0] < 6'(LANES);
+      gen_read[l] = gen_issue[l] & ~gen_half[l];
+      gen_row_done[l] = gen_read[l] & (gen_post[l][5:1] == 5'd31);
+      for (int b = 0; b < 4; b++) begin
+        if (gen_read[l] && gen_bank[l] == 2'(b)) begin
+          read_en[b] = 1'b1;
+          read_addr[b] = read_addr[b] | {gen_slot[l], gen_post[l][5:3]};
+        end
+      end
+    end
+  end
+
+  assign gen_first = walk_on & (gen_post[0] == 13'd0);
+  assign gen_last = walk_on & walk_end;
+
+  // SLOT FREE
+  // A slot becomes free on the edge that issues the read of its last word.
+  // The DMA opens it at the earliest on the edge after, which the read has
+  // already passed.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_free <= {64{1'b1}};
+    end else if (start) begin
+      slot_free <= ~start_valid;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (gen_row_done[l]) begin
+          slot_free[gen_slot[l]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // READ STAGE
+  logic [LANES-1:0]      read_issue;
+  logic [LANES-1:0]      read_valid;
+  logic [LANES-1:0]      read_new_row;
+  logic [LANES-1:0][1:0] read_bank;
+  logic [LANES-1:0]      read_half;
+  logic                  read_first;
+  logic                  read_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seq_rd_en <= 4'd0;
+      read_issue <= '0;
+      read_first <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      seq_rd_en <= read_en;
+      read_issue <= gen_issue;
+      read_first <= gen_first;
+      read_last <= gen_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_rd_addr <= read_addr;
+    read_valid <= gen_valid;
+    read_new_row <= gen_new_row;
+    read_bank <= gen_bank;
+    read_half <= gen_half;
+  end
+
+  // MACRO STAGE
+  logic [LANES-1:0]      mem_issue;
+  logic [LANES-1:0]      mem_valid;
+  logic [LANES-1:0]      mem_new_row;
+  logic [LANES-1:0][1:0] mem_bank;
+  logic [LANES-1:0]      mem_half;
+  logic                  mem_first;
+  logic                  mem_last;
+
+  always_ff @(posedge clk) begin
+    mem_valid <= read_valid;
+    mem_new_row <= read_new_row;
+    mem_bank <= read_bank;
+    mem_half <= read_half;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mem_issue <= '0;
+      mem_first <= 1'b0;
+      mem_last <= 1'b0;
+    end else begin
+      mem_issue <= read_issue;
+      mem_first <= read_first;
+      mem_last <= read_last;
+    end
+  end
+
+  // WORD STAGE
+  // DOUT goes straight into these registers with no logic in front, because
+  // the macro read is the longest path of the block.
+  logic [3:0][63:0]      dout_q;
+  logic [LANES-1:0]      word_issue;
+  logic [LANES-1:0]      word_valid;
+  logic [LANES-1:0]      word_new_row;
+  logic [LANES-1:0][1:0] word_bank;
+  logic [LANES-1:0]      word_half;
+  logic                  word_first;
+  logic                  word_last;
+
+  always_ff @(posedge clk) begin
+    dout_q <= bank_dout;
+    word_valid <= mem_valid;
+    word_new_row <= mem_new_row;
+    word_bank <= mem_bank;
+    word_half <= mem_half;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_issue <= '0;
+      word_first <= 1'b0;
+      word_last <= 1'b0;
+    end else begin
+      word_issue <= mem_issue;
+      word_first <= mem_first;
+      word_last <= mem_last;
+    end
+  end
+
+  // POST STAGE
+  // The steps are copied on the token because the next frame may latch a
+  // new spacing while this frame's last posts are still here.
+  logic [19:0] lane_step;
+  logic [19:0] wrap_step;
+  logic [15:0] row_step;
+  logic [19:0] start_step;
+  logic [19:0] start_y;
+
+  assign start_step = 20'(LANES) * 20'(walk_spacing);
+  assign start_y = walk_y0 + walk_rel_y - {walk_spacing[13:0], 6'd0};
+
+  always_ff @(posedge clk) begin
+    if (word_first) begin
+      lane_step <= start_step;
+      wrap_step <= start_step - {walk_spacing[13:0], 6'd0};
+      row_step <= walk_spacing;
+      post_set <= walk_set;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (word_first) begin
+        post_x[l] <= walk_x0 + 20'(l) * 20'(walk_spacing);
+        post_y[l] <= start_y;
+      end else if (word_issue[l]) begin
+        post_x[l] <= post_x[l] + (word_new_row[l] ? wrap_step : lane_step);
+        post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(row_step) : 20'd0);
+      end
+      {post_sigma[l], post_elev[l]} <= word_half[l] ? dout_q[word_bank[l]][63:32] : dout_q[word_bank[l]][31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      post_issue <= '0;
+      post_valid <= '0;
+      post_first <= 1'b0;
+      post_last <= 1'b0;
+    end else begin
+      post_issue <= word_issue;
+      post_valid <= word_issue & word_valid;
+      post_first <= word_first;
+      post_last <= word_last;
+    end
+  end
+
+endmodule
