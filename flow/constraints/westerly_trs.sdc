@@ -53,21 +53,21 @@ source /opt/signoff/sdc.tcl
 
 # FRAME STATE
 set outside [at_mean_arrival clk]
-set frame_inputs [get_ports {s_frame_tdata[*] s_frame_tvalid}]
+set frame_inputs [get_ports {s_frame_tdata* s_frame_tvalid}]
 set_input_delay {*}$outside -max 2.9 $frame_inputs
 set_input_delay {*}$outside -min 0.0 $frame_inputs
 set_output_delay {*}$outside -max 2.9 [get_ports s_frame_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports s_frame_tready]
 
 # MAP STREAM
-set map_inputs [get_ports {s_map_tdata[*] s_map_tvalid s_map_tlast}]
+set map_inputs [get_ports {s_map_tdata* s_map_tvalid s_map_tlast}]
 set_input_delay {*}$outside -max 3.3 $map_inputs
 set_input_delay {*}$outside -min 0.0 $map_inputs
 set_output_delay {*}$outside -max 3.3 [get_ports s_map_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports s_map_tready]
 
 # WAVEFORM
-set wave_outputs [get_ports {m_wave_tdata[*] m_wave_tvalid m_wave_tlast}]
+set wave_outputs [get_ports {m_wave_tdata* m_wave_tvalid m_wave_tlast}]
 set_input_delay {*}$outside -max 4.2 [get_ports m_wave_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_wave_tready]
 set_output_delay {*}$outside -max 4.2 $wave_outputs
@@ -76,12 +76,12 @@ set_output_delay {*}$outside -min 0.0 $wave_outputs
 # AXI4-LITE
 set outside [at_mean_arrival axil_clk]
 set axil_inputs [get_ports {
-    s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
-    s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready
+    s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+    s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready
 }]
 set axil_outputs [get_ports {
-    s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
-    s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid
+    s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
+    s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid
 }]
 set_input_delay {*}$outside -max 7.5 $axil_inputs
 set_input_delay {*}$outside -min 0.0 $axil_inputs
