@@ -60,13 +60,11 @@ module trs_readout #(
   logic [1:0][LANES-1:0] done_next;
   logic [1:0]            all_done;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int l = 0; l < LANES; l++) begin
-        done_next[s][l] = done_seen[s][l] | frame_done_q[l][s];
-      end
-      all_done[s] = &done_next[s];
+  for (genvar s = 0; s < 2; s++) begin : g_done
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign done_next[s][l] = done_seen[s][l] | frame_done_q[l][s];
     end
+    assign all_done[s] = &done_next[s];
   end
 
   // DRAIN ENGINE
@@ -260,58 +258,51 @@ module trs_readout #(
     .gclk        (gclk)
   );
 
-  // CARRY REGISTERS
+  // CARRY REGISTERS AND LANE SUM
   // The pairs sit in the quad channels and the readout at the east edge, so
   // the read data get a full cycle of wire before any arithmetic.
-  logic [LANES-1:0][31:0] carry_p;
-  logic [LANES-1:0][31:0] carry_d;
-
-  always_ff @(posedge gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      carry_p <= '0;
-      carry_d <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        carry_p[l] <= drain_p[l][stage_set[2]];
-        carry_d[l] <= drain_d[l][stage_set[2]];
-      end
-    end
-  end
-
-  // LANE SUM
+  logic [SUM_WIDTH-1:0] partial_p [LANES+1];
+  logic [SUM_WIDTH-1:0] partial_d [LANES+1];
   logic [SUM_WIDTH-1:0] lane_sum_p;
   logic [SUM_WIDTH-1:0] lane_sum_d;
 
-  always_comb begin
-    lane_sum_p = '0;
-    lane_sum_d = '0;
-    for (int l = 0; l < LANES; l++) begin
-      lane_sum_p = lane_sum_p + {{(SUM_WIDTH-32){1'b0}}, carry_p[l]};
-      lane_sum_d = lane_sum_d + {{(SUM_WIDTH-32){carry_d[l][31]}}, carry_d[l]};
+  assign partial_p[0] = '0;
+  assign partial_d[0] = '0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_carry
+    logic [31:0] carry_p;
+    logic [31:0] carry_d;
+
+    always_ff @(posedge gclk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        carry_p <= 32'd0;
+        carry_d <= 32'd0;
+      end else if (stage_set[2]) begin
+        carry_p <= drain_p[l][1];
+        carry_d <= drain_d[l][1];
+      end else begin
+        carry_p <= drain_p[l][0];
+        carry_d <= drain_d[l][0];
+      end
     end
+
+    assign partial_p[l+1] = partial_p[l] + {{(SUM_WIDTH-32){1'b0}}, carry_p};
+    assign partial_d[l+1] = partial_d[l] + {{(SUM_WIDTH-32){carry_d[31]}}, carry_d};
   end
+
+  assign lane_sum_p = partial_p[LANES];
+  assign lane_sum_d = partial_d[LANES];
 
   // SATURATE
   logic [31:0] sat_p;
   logic [31:0] sat_d;
+  logic        p_over;
   logic        d_in_range;
 
+  assign p_over = |lane_sum_p[SUM_WIDTH-1:32];
   assign d_in_range = (&lane_sum_d[SUM_WIDTH-1:31]) | ~(|lane_sum_d[SUM_WIDTH-1:31]);
-
-  always_comb begin
-    if (|lane_sum_p[SUM_WIDTH-1:32]) begin
-      sat_p = 32'hffff_ffff;
-    end else begin
-      sat_p = lane_sum_p[31:0];
-    end
-    if (d_in_range) begin
-      sat_d = lane_sum_d[31:0];
-    end else if (lane_sum_d[SUM_WIDTH-1]) begin
-      sat_d = 32'h8000_0000;
-    end else begin
-      sat_d = 32'h7fff_ffff;
-    end
-  end
+  assign sat_p = p_over ? 32'hffff_ffff : lane_sum_p[31:0];
+  assign sat_d = d_in_range ? lane_sum_d[31:0] : (lane_sum_d[SUM_WIDTH-1] ? 32'h8000_0000 : 32'h7fff_ffff);
 
   // OUTPUT FIFO
   // Each entry has its own clock gate, open only for the edge that writes
