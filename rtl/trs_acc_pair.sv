@@ -52,7 +52,7 @@ module trs_acc_pair #(
   // READ ISSUE
   // A post whose bin equals the bin being written two posts earlier skips
   // its read, because the macro does not resolve a read and a write on one
-  // address at one edge. Its sum takes the far forward register instead.
+  // address at one edge. Its sum takes a forward register instead.
   logic write_collide;
   logic post_read;
 
