@@ -153,11 +153,15 @@ on the reset ports.
    * - ``set_max_delay -ignore_clock_latency 8.0``
      - ``rst_n``, ``axil_rst_n``
      - both resets are asynchronous to both clocks and enter two-stage
-       synchronizers, so they have no input delay and need a bound instead
+       synchronizers, so they need a bound in place of a clocked check
    * - ``set_false_path -hold``
      - ``rst_n``, ``axil_rst_n``
      - the synchronizer settles an edge that lands near the clock, so a
        hold check on the first stage has no meaning
+
+Each reset also has an input delay of 0 on its own clock. It gives the
+first synchronizer stage a clocked arrival, so the timer does not list it as
+an unconstrained endpoint, and the bound then replaces the clocked check.
 
 The bound is the core period less its setup uncertainty, rounded down
 (8.333 - 0.25 = 8.08, taken as 8.0 ns). It keeps each reset within one core

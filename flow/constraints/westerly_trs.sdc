@@ -90,6 +90,11 @@ set_output_delay {*}$outside -min 0.0 $axil_outputs
 
 # RESETS
 # Both resets are asynchronous to the clocks and enter two-stage synchronizers.
+# A zero input delay gives the first stage a clocked arrival, which keeps it
+# out of the unconstrained endpoints. The bound below replaces that check.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock axil_clk [get_ports axil_rst_n]
+
 # The bound keeps each port within one core cycle of its first stage.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n axil_rst_n}]
 
