@@ -60,3 +60,14 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite response is OKAY, so both response codes are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+    "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+    "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+    "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+    "s_axil_wstrb[3]",
+]
+reason = "address bits 1:0 are ignored and no register has a writable bit above 19, so the top data byte lane is never read"
