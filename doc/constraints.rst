@@ -49,8 +49,8 @@ Ports
 
 Every input is driven by an ``sg13g2_buf_4`` and every output drives 10 fF.
 That load is one ``sg13g2_buf_4`` input (3.5 fF) and about 40 um of signal
-wire at the platform's 0.17 fF/um, which is what the chip needs to place its
-first buffer beside the block's edge. The clock ports take the same driver.
+wire at the platform's 0.17 fF/um, so the chip must place its first buffer
+within about 40 um of each output. The clock ports take the same driver.
 
 The budgets below count from the mean clock arrival at the port registers,
 through ``at_mean_arrival``. Before the clock tree is built that is the
