@@ -28,90 +28,84 @@ module trs_map_dma (
   input  logic             clr_row_error
 );
 
-  localparam int DEPTH = 3;
-
-  // PIN REGISTERS
+  // INPUT REGISTERS
+  // The pin registers load only while tready is high. A beat that is not
+  // taken when they reload moves to the skid register, and tready is low
+  // whenever both could be full after the next edge.
   logic [63:0] pin_data;
   logic        pin_last;
   logic        pin_valid;
-  logic        pin_taken;                  // tready at the edge that loaded the pins
-  logic        pin_beat;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        skid_valid;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        accept;
+  logic        pin_kept;
+  logic        skid_kept;
+  logic        skid_load;
+
+  assign head_valid = skid_valid | pin_valid;
+  assign head_data = skid_valid ? skid_data : pin_data;
+  assign head_last = skid_valid ? skid_last : pin_last;
+  assign pin_kept = pin_valid & ~(accept & ~skid_valid);
+  assign skid_kept = skid_valid & ~accept;
+  assign skid_load = s_map_tready & pin_kept;
 
   always_ff @(posedge clk) begin
-    pin_data <= s_map_tdata;
-    pin_last <= s_map_tlast;
+    if (s_map_tready) begin
+      pin_data <= s_map_tdata;
+      pin_last <= s_map_tlast;
+    end
+    if (skid_load) begin
+      skid_data <= pin_data;
+      skid_last <= pin_last;
+    end
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pin_valid <= 1'b0;
-      pin_taken <= 1'b0;
-    end else begin
-      pin_valid <= s_map_tvalid;
-      pin_taken <= s_map_tready;
-    end
-  end
-
-  assign pin_beat = pin_valid & pin_taken;
-
-  // SKID BUFFER
-  // tready is a register and the pins are seen one edge late, so up to two
-  // beats arrive after a stall is known. Three entries keep one beat a cycle.
-  logic [DEPTH-1:0][64:0] skid_entry;
-  logic [1:0]             skid_write;
-  logic [1:0]             skid_read;
-  logic [1:0]             skid_count;
-  logic [1:0]             skid_count_next;
-  logic                   head_valid;
-  logic [63:0]            head_data;
-  logic                   head_last;
-  logic                   accept;
-
-  assign head_valid = skid_count != 2'd0;
-  assign head_data = skid_entry[skid_read][63:0];
-  assign head_last = skid_entry[skid_read][64];
-  assign skid_count_next = skid_count + 2'(pin_beat) - 2'(accept);
-
-  always_ff @(posedge clk) begin
-    if (pin_beat) begin
-      skid_entry[skid_write] <= {pin_last, pin_data};
-    end
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      skid_write <= 2'd0;
-      skid_read <= 2'd0;
-      skid_count <= 2'd0;
+      skid_valid <= 1'b0;
       s_map_tready <= 1'b0;
     end else begin
-      if (pin_beat) begin
-        skid_write <= (skid_write == 2'(DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
-      end
-      if (accept) begin
-        skid_read <= (skid_read == 2'(DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
-      end
-      skid_count <= skid_count_next;
-      s_map_tready <= (3'(skid_count_next) + 3'(s_map_tready)) < 3'(DEPTH);
+      pin_valid <= s_map_tready ? s_map_tvalid : pin_kept;
+      skid_valid <= skid_kept | skid_load;
+      s_map_tready <= ~((skid_kept | skid_load) & (s_map_tready | pin_kept));
     end
   end
 
   // ROW FRAMING
-  logic [4:0] beat_index;
-  logic       dropping;                    // after a missing tlast, up to the next tlast
-  logic [1:0] head_bank;
-  logic       hold_busy;
-  logic       write_beat;
-  logic       commit;
-  logic       early_last;
-  logic       missing_last;
-  logic [3:0] hold_valid;
+  // A beat whose bank is read by the sequencer, or still held by the wait
+  // register, goes into the wait register. Its bank is never read in two
+  // cycles in a row, so the wait register always writes on the next cycle.
+  logic [4:0]  beat_index;
+  logic        dropping;                   // after a missing tlast, up to the next tlast
+  logic [1:0]  head_bank;
+  logic [8:0]  head_addr;
+  logic        head_conflict;
+  logic        head_blocked;
+  logic        write_beat;
+  logic        write_direct;
+  logic        commit;
+  logic        early_last;
+  logic        missing_last;
+  logic        wait_valid;
+  logic [1:0]  wait_bank;
+  logic [8:0]  wait_addr;
+  logic [63:0] wait_data;
+  logic        wait_write;
 
   assign head_bank = beat_index[1:0];
-  assign hold_busy = hold_valid[head_bank] & seq_rd_en[head_bank];
-  assign row_opening = head_valid & ~dropping & ~row_open & slot_free[fill_slot] & ~hold_busy;
-  assign accept = head_valid & (dropping | ((row_open | slot_free[fill_slot]) & ~hold_busy));
+  assign head_addr = {fill_slot, beat_index[4:2]};
+  assign wait_write = wait_valid & ~seq_rd_en[wait_bank];
+  assign head_conflict = seq_rd_en[head_bank] | (wait_valid & (wait_bank == head_bank));
+  assign head_blocked = head_conflict & wait_valid & ~wait_write;
+  assign row_opening = head_valid & ~dropping & ~row_open & slot_free[fill_slot] & ~head_blocked;
+  assign accept = head_valid & (dropping | ((row_open | slot_free[fill_slot]) & ~head_blocked));
   assign write_beat = accept & ~dropping;
+  assign write_direct = write_beat & ~head_conflict;
   assign commit = write_beat & head_last & (beat_index == 5'd31);
   assign early_last = write_beat & head_last & (beat_index != 5'd31);
   assign missing_last = write_beat & ~head_last & (beat_index == 5'd31);
@@ -150,36 +144,41 @@ module trs_map_dma (
     end
   end
 
-  // BANK HOLDING REGISTERS
-  // Every beat waits one cycle here. A sequencer read of the same bank wins
-  // and the write goes in the next cycle, which that bank never reads.
-  logic [3:0][8:0]  hold_addr;
-
+  // WAIT REGISTER
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (write_beat && head_bank == 2'(b)) begin
-        hold_addr[b] <= {fill_slot, beat_index[4:2]};
-        bank_din[b] <= head_data;
-      end
+    if (write_beat && head_conflict) begin
+      wait_bank <= head_bank;
+      wait_addr <= head_addr;
+      wait_data <= head_data;
     end
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      hold_valid <= 4'd0;
+      wait_valid <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        hold_valid[b] <= (write_beat && head_bank == 2'(b)) | (hold_valid[b] & seq_rd_en[b]);
-      end
+      wait_valid <= (write_beat & head_conflict) | (wait_valid & ~wait_write);
     end
   end
 
   // BANK PORTS
+  logic [3:0] wait_here;
+  logic [3:0] head_here;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_men[b] = seq_rd_en[b] | hold_valid[b];
-      bank_wen[b] = hold_valid[b] & ~seq_rd_en[b];
-      bank_addr[b] = seq_rd_en[b] ? seq_rd_addr[b] : hold_addr[b];
+      wait_here[b] = wait_valid & (wait_bank == 2'(b));
+      head_here[b] = write_direct & (head_bank == 2'(b));
+      bank_wen[b] = ~seq_rd_en[b] & (wait_here[b] | head_here[b]);
+      bank_men[b] = seq_rd_en[b] | bank_wen[b];
+      bank_din[b] = wait_here[b] ? wait_data : head_data;
+      if (seq_rd_en[b]) begin
+        bank_addr[b] = seq_rd_addr[b];
+      end else if (wait_here[b]) begin
+        bank_addr[b] = wait_addr;
+      end else begin
+        bank_addr[b] = head_addr;
+      end
     end
   end
 

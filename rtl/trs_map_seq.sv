@@ -45,21 +45,20 @@ module trs_map_seq #(
 );
 
   localparam int POSTS = 4096;
-  localparam logic [12:0] LAST_FIRST_POST = 13'(POSTS - LANES);
+  localparam int CYCLES = (POSTS + LANES - 1) / LANES;
 
   // FRAME START
   logic        walk_on;
+  logic [11:0] walk_cycle;
   logic        walk_end;
   logic        walk_done;
   logic        next_set;
   logic        start;
-  logic [12:0] gen_post [LANES];           // post index of each lane in this walk cycle
 
-  assign walk_end = gen_post[0] >= LAST_FIRST_POST;
+  assign walk_end = walk_cycle == 12'(CYCLES - 1);
   assign walk_done = ~walk_on | walk_end;
   assign next_set = frame_count[0];
   assign start = frame_held & init_done & walk_done & set_free[next_set];
-  assign frame_take = start;
   assign set_claim = {start & next_set, start & ~next_set};
 
   trs_event_flag u_drain_late (
@@ -70,60 +69,42 @@ module trs_map_seq #(
     .flag         (drain_late)
   );
 
-  // FRAME LATCH
-  // A slot that the DMA opens on the start edge still shows valid here, so
-  // its bit is cleared on the way in.
-  logic [63:0]  opening_mask;
-  logic [63:0]  start_valid;
-  logic [5:0]   walk_fill;
-  logic [63:0]  walk_valid;
-  logic [19:0]  walk_x0;
-  logic [19:0]  walk_y0;
-  logic [15:0]  walk_spacing;
-  logic [19:0]  walk_rel_y;
-  logic         walk_set;
-  logic [127:0] walk_beat;
+  // The beat stays in the frame input until the lanes have copied it on
+  // post_first, so it is taken then and not on the start edge. The walk
+  // lasts far longer, so the held beat cannot start a second frame.
+  assign frame_take = post_first;
+  assign frame_const = frame_beat;
 
-  assign opening_mask = row_opening ? (64'd1 << fill_slot) : 64'd0;
-  assign start_valid = row_valid & ~opening_mask;
+  // FRAME LATCH
+  logic [5:0]  walk_fill;
+  logic [19:0] walk_x0;
+  logic [19:0] walk_y0;                    // y of logical row 0
+  logic [15:0] walk_spacing;
+  logic        walk_set;
 
   always_ff @(posedge clk) begin
     if (start) begin
       walk_fill <= fill_slot;
-      walk_valid <= start_valid;
       walk_x0 <= cfg_tile_x0;
-      walk_y0 <= cfg_tile_y0;
+      walk_y0 <= cfg_tile_y0 + row_rel_y - {cfg_post_spacing[13:0], 6'd0};
       walk_spacing <= cfg_post_spacing;
-      walk_rel_y <= row_rel_y;
       walk_set <= next_set;
-      walk_beat <= frame_beat;
     end
   end
-
-  // The lanes copy the constants on post_first, five edges after the start,
-  // so the latched beat serves as frame_const without a second copy.
-  assign frame_const = walk_beat;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       walk_on <= 1'b0;
+      walk_cycle <= 12'd0;
       frame_count <= 32'd0;
-      for (int l = 0; l < LANES; l++) begin
-        gen_post[l] <= 13'(l);
-      end
     end else begin
       if (start) begin
         walk_on <= 1'b1;
+        walk_cycle <= 12'd0;
         frame_count <= frame_count + 32'd1;
-      end else if (walk_end) begin
-        walk_on <= 1'b0;
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (start) begin
-          gen_post[l] <= 13'(l);
-        end else if (walk_on) begin
-          gen_post[l] <= gen_post[l] + 13'(LANES);
-        end
+      end else if (walk_on) begin
+        walk_on <= ~walk_end;
+        walk_cycle <= walk_cycle + 12'd1;
       end
     end
   end
@@ -131,9 +112,11 @@ module trs_map_seq #(
   assign frame_active = walk_on;
 
   // WALK
-  // Post q is half q mod 2 of word q div 2. A lane reads its word when it
-  // takes the low half; a high half comes from the word read with the low
-  // half, in this cycle or, at one and three lanes, the cycle before.
+  // Post q of the frame goes to lane q mod LANES in cycle q div LANES, and
+  // is half q mod 2 of word q div 2. A lane reads its word when it takes
+  // the low half. A high half comes from the word read for the low half, in
+  // this cycle or, at one and three lanes, in the cycle before.
+  logic [LANES-1:0][12:0] gen_post;
   logic [LANES-1:0]       gen_issue;
   logic [LANES-1:0]       gen_read;
   logic [LANES-1:0]       gen_valid;
@@ -151,14 +134,15 @@ module trs_map_seq #(
     read_en = 4'd0;
     read_addr = '0;
     for (int l = 0; l < LANES; l++) begin
-      gen_issue[l] = walk_on & ~gen_post[l][12];
+      gen_post[l] = 13'(walk_cycle) * 13'(LANES) + 13'(l);
+      gen_issue[l] = walk_on & (gen_post[l] < 13'(POSTS));
       gen_half[l] = gen_post[l][0];
       gen_bank[l] = gen_post[l][2:1];
       gen_slot[l] = walk_fill + gen_post[l][11:6];
-      gen_valid[l] = walk_valid[gen_slot[l]];
+      gen_valid[l] = ~slot_free[gen_slot[l]];
       gen_new_row[l] = gen_post[l][5:0] < 6'(LANES);
       gen_read[l] = gen_issue[l] & ~gen_half[l];
-      gen_row_done[l] = gen_read[l] & (gen_post[l][5:1] == 5'd31);
+      gen_row_done[l] = gen_issue[l] & (gen_post[l][5:0] == 6'd63);
       for (int b = 0; b < 4; b++) begin
         if (gen_read[l] && gen_bank[l] == 2'(b)) begin
           read_en[b] = 1'b1;
@@ -168,18 +152,24 @@ module trs_map_seq #(
     end
   end
 
-  assign gen_first = walk_on & (gen_post[0] == 13'd0);
+  assign gen_first = walk_on & (walk_cycle == 12'd0);
   assign gen_last = walk_on & walk_end;
 
   // SLOT FREE
-  // A slot becomes free on the edge that issues the read of its last word.
-  // The DMA opens it at the earliest on the edge after, which the read has
-  // already passed.
+  // During a walk a slot is free once its last post is issued or if it was
+  // invalid at the start, so the inverted bit is also the row-valid bit of
+  // a slot not yet read. A slot that the DMA opens on the start edge still
+  // shows valid, so its bit is cleared on the way in. The DMA opens a freed
+  // slot at the earliest one edge after the read of its last word.
+  logic [63:0] opening_mask;
+
+  assign opening_mask = row_opening ? (64'd1 << fill_slot) : 64'd0;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_free <= {64{1'b1}};
     end else if (start) begin
-      slot_free <= ~start_valid;
+      slot_free <= ~row_valid | opening_mask;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (gen_row_done[l]) begin
@@ -281,31 +271,27 @@ module trs_map_seq #(
   end
 
   // POST STAGE
-  // The steps are copied on the token because the next frame may latch a
-  // new spacing while this frame's last posts are still here.
+  // The spacing is copied on the token because the next frame may latch a
+  // new one while this frame's last posts are still here.
+  logic [15:0] post_spacing;
   logic [19:0] lane_step;
   logic [19:0] wrap_step;
-  logic [15:0] row_step;
-  logic [19:0] start_step;
-  logic [19:0] start_y;
 
-  assign start_step = 20'(LANES) * 20'(walk_spacing);
-  assign start_y = walk_y0 + walk_rel_y - {walk_spacing[13:0], 6'd0};
+  assign lane_step = 20'(LANES) * 20'(post_spacing);
+  assign wrap_step = lane_step - {post_spacing[13:0], 6'd0};
 
   always_ff @(posedge clk) begin
     if (word_first) begin
-      lane_step <= start_step;
-      wrap_step <= start_step - {walk_spacing[13:0], 6'd0};
-      row_step <= walk_spacing;
+      post_spacing <= walk_spacing;
       post_set <= walk_set;
     end
     for (int l = 0; l < LANES; l++) begin
       if (word_first) begin
         post_x[l] <= walk_x0 + 20'(l) * 20'(walk_spacing);
-        post_y[l] <= start_y;
+        post_y[l] <= walk_y0;
       end else if (word_issue[l]) begin
         post_x[l] <= post_x[l] + (word_new_row[l] ? wrap_step : lane_step);
-        post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(row_step) : 20'd0);
+        post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(post_spacing) : 20'd0);
       end
       {post_sigma[l], post_elev[l]} <= word_half[l] ? dout_q[word_bank[l]][63:32] : dout_q[word_bank[l]][31:0];
     end
