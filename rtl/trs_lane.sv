@@ -25,7 +25,8 @@ module trs_lane (
 
   // Registers are named by the stage whose edge loads them: s4_r2 is loaded
   // at edge 4 after the post inputs. acc_bin leaves at stage 26, acc_p and
-  // acc_pd at stage 28.
+  // acc_pd at stage 28. Every product is reduced to a carry-save pair in one
+  // stage and added in the next.
 
   localparam logic [14:0] SEED [32] = '{
     15'd32264, 15'd31301, 15'd30394, 15'd29537, 15'd28728, 15'd27962, 15'd27236, 15'd26546,
@@ -33,6 +34,50 @@ module trs_lane (
     15'd21620, 15'd21183, 15'd20764, 15'd20361, 15'd19973, 15'd19600, 15'd19240, 15'd18893,
     15'd18559, 15'd18236, 15'd17924, 15'd17623, 15'd17332, 15'd17050, 15'd16777, 15'd16513
   };
+
+  // CARRY-SAVE REDUCTION
+
+  localparam int ROWS = 20;
+  localparam int BITS = 51;
+
+  typedef logic [BITS-1:0] row_t;
+  typedef row_t rows_t [ROWS];
+  typedef struct packed {
+    row_t carry;
+    row_t sum;
+  } pair_t;
+
+  // Three rows become two, level by level, until a sum and a carry row are
+  // left. Rows are summed modulo 2^51. Unused rows must be zero and come last.
+  function automatic pair_t carry_save(input rows_t rows);
+    rows_t level;
+    row_t  a;
+    row_t  b;
+    row_t  c;
+    int    count;
+    int    kept;
+    level = rows;
+    count = ROWS;
+    while (count > 2) begin
+      kept = 0;
+      for (int i = 0; i < count; i += 3) begin
+        a = level[i];
+        b = (i + 1 < count) ? level[i+1] : '0;
+        c = (i + 2 < count) ? level[i+2] : '0;
+        if (i + 2 < count) begin
+          level[kept] = a ^ b ^ c;
+          level[kept+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          kept += 2;
+        end else begin
+          level[kept] = a;
+          level[kept+1] = b;
+          kept += (i + 1 < count) ? 2 : 1;
+        end
+      end
+      count = kept;
+    end
+    return '{carry: level[1], sum: level[0]};
+  endfunction
 
   // CLOCK GATE
 
@@ -64,12 +109,12 @@ module trs_lane (
 
   // CONTROL PIPELINE
 
-  logic [15:1] live_q;      // issued from a valid row
+  logic [15:1]  live_q;     // issued from a valid row
   logic [26:16] hit_q;      // live and in the window
-  logic [26:1] last_q;
-  logic [26:1] set_q;
-  logic [21:1] first_q;
-  logic        in_window;
+  logic [26:1]  last_q;
+  logic [26:1]  set_q;
+  logic [21:1]  first_q;
+  logic         in_window;
 
   always_ff @(posedge gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -99,9 +144,7 @@ module trs_lane (
   logic signed [11:0] s1_vz;
   logic        [15:0] s1_inv_h;
   logic        [15:0] s1_r0;
-  logic signed [11:0] s2_vx;
-  logic signed [11:0] s2_vy;
-  logic signed [11:0] s2_vz;
+  logic        [11:0] s2_v [3];
   logic        [15:0] s15_inv_h;
   logic        [15:0] s15_r0;
   logic        [15:0] s22_inv_h;
@@ -118,9 +161,9 @@ module trs_lane (
       s1_r0 <= frame_const[127:112];
     end
     if (first_q[1]) begin
-      s2_vx <= s1_vx;
-      s2_vy <= s1_vy;
-      s2_vz <= s1_vz;
+      s2_v[0] <= s1_vx;
+      s2_v[1] <= s1_vy;
+      s2_v[2] <= s1_vz;
     end
     if (first_q[14]) begin
       s15_inv_h <= s1_inv_h;
@@ -153,76 +196,103 @@ module trs_lane (
 
   // OFFSETS
 
-  // Both differences are formed so that the magnitude needs no negation.
-  logic signed [20:0] dx;
-  logic signed [20:0] dy;
-  logic signed [20:0] dz;
-  logic        [19:0] dx_neg;
-  logic        [19:0] dy_neg;
-  logic        [19:0] dz_neg;
   logic signed [17:0] elev_units;
-  logic signed [20:0] s2_dx;
-  logic signed [20:0] s2_dy;
-  logic signed [20:0] s2_dz;
-  logic        [19:0] s2_ax;
-  logic        [19:0] s2_ay;
-  logic        [19:0] s2_az;
+  logic signed [20:0] offset [3];
+  logic        [19:0] offset_neg [3];
+  logic signed [20:0] s2_d [3];
+  logic        [19:0] s2_a [3];
 
   assign elev_units = {s1_elev, 2'b00};
-  assign dx = 21'(s1_x) - 21'(s1_px);
-  assign dy = 21'(s1_y) - 21'(s1_py);
-  assign dz = 21'(elev_units) - 21'(s1_pz);
-  assign dx_neg = 20'(21'(s1_px) - 21'(s1_x));
-  assign dy_neg = 20'(21'(s1_py) - 21'(s1_y));
-  assign dz_neg = 20'(21'(s1_pz) - 21'(elev_units));
+  assign offset[0] = 21'(s1_x) - 21'(s1_px);
+  assign offset[1] = 21'(s1_y) - 21'(s1_py);
+  assign offset[2] = 21'(elev_units) - 21'(s1_pz);
+
+  // Both differences are formed so that the magnitude needs no negation.
+  assign offset_neg[0] = 20'(21'(s1_px) - 21'(s1_x));
+  assign offset_neg[1] = 20'(21'(s1_py) - 21'(s1_y));
+  assign offset_neg[2] = 20'(21'(s1_pz) - 21'(elev_units));
 
   always_ff @(posedge gclk) begin
-    s2_dx <= dx;
-    s2_dy <= dy;
-    s2_dz <= dz;
-    s2_ax <= dx[20] ? dx_neg : dx[19:0];
-    s2_ay <= dy[20] ? dy_neg : dy[19:0];
-    s2_az <= dz[20] ? dz_neg : dz[19:0];
+    for (int axis = 0; axis < 3; axis++) begin
+      s2_d[axis] <= offset[axis];
+      s2_a[axis] <= offset[axis][20] ? offset_neg[axis] : offset[axis][19:0];
+    end
   end
 
   // SQUARES AND LINE OF SIGHT
 
-  logic        [19:0] s3_xhh;
-  logic        [19:0] s3_xhl;
-  logic        [19:0] s3_xll;
-  logic        [19:0] s3_yhh;
-  logic        [19:0] s3_yhl;
-  logic        [19:0] s3_yll;
-  logic        [19:0] s3_zhh;
-  logic        [19:0] s3_zhl;
-  logic        [19:0] s3_zll;
-  logic signed [32:0] s3_vdx;
-  logic signed [32:0] s3_vdy;
-  logic signed [32:0] s3_vdz;
-  logic signed [34:0] vd_q [4:24];
+  logic [39:0] s3_square_sum [3];
+  logic [39:0] s3_square_carry [3];
+  logic [34:0] s3_sight_sum [3];
+  logic [34:0] s3_sight_carry [3];
 
-  always_ff @(posedge gclk) begin
-    s3_xhh <= 20'(s2_ax[19:10] * s2_ax[19:10]);
-    s3_xhl <= 20'(s2_ax[19:10] * s2_ax[9:0]);
-    s3_xll <= 20'(s2_ax[9:0] * s2_ax[9:0]);
-    s3_yhh <= 20'(s2_ay[19:10] * s2_ay[19:10]);
-    s3_yhl <= 20'(s2_ay[19:10] * s2_ay[9:0]);
-    s3_yll <= 20'(s2_ay[9:0] * s2_ay[9:0]);
-    s3_zhh <= 20'(s2_az[19:10] * s2_az[19:10]);
-    s3_zhl <= 20'(s2_az[19:10] * s2_az[9:0]);
-    s3_zll <= 20'(s2_az[9:0] * s2_az[9:0]);
-    s3_vdx <= 33'(s2_vx) * 33'(s2_dx);
-    s3_vdy <= 33'(s2_vy) * 33'(s2_dy);
-    s3_vdz <= 33'(s2_vz) * 33'(s2_dz);
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    rows_t             square_rows;
+    rows_t             sight_rows;
+    pair_t       square_pair;
+    pair_t       sight_pair;
+
+    // Folded square: row i holds a[i] 2^2i and a[i] a[j] 2^(i+j+1) for j > i.
+    always_comb begin
+      for (int i = 0; i < ROWS; i++) begin
+        square_rows[i] = '0;
+        if (s2_a[axis][i]) begin
+          square_rows[i] = ((row_t'(s2_a[axis]) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
+        end
+      end
+    end
+
+    // Signed velocity times signed offset, the top velocity bit weighing -2^11
+    always_comb begin
+      for (int i = 0; i < ROWS; i++) begin
+        sight_rows[i] = '0;
+      end
+      for (int i = 0; i < 11; i++) begin
+        sight_rows[i] = s2_v[axis][i] ? row_t'(s2_d[axis]) << i : '0;
+      end
+      sight_rows[11] = s2_v[axis][11] ? ~(row_t'(s2_d[axis]) << 11) : '0;
+      sight_rows[12] = row_t'(s2_v[axis][11]);
+    end
+
+    assign square_pair = carry_save(square_rows);
+    assign sight_pair = carry_save(sight_rows);
+
+    always_ff @(posedge gclk) begin
+      s3_square_sum[axis] <= 40'(square_pair.sum);
+      s3_square_carry[axis] <= 40'(square_pair.carry);
+      s3_sight_sum[axis] <= 35'(sight_pair.sum);
+      s3_sight_carry[axis] <= 35'(sight_pair.carry);
+    end
   end
 
-  always_ff @(posedge gclk) begin
-    radicand_q[4] <= 42'({s3_xhh, s3_xll}) + 42'({s3_yhh, s3_yll}) + 42'({s3_zhh, s3_zll})
-           + (42'(s3_xhl) << 11) + (42'(s3_yhl) << 11) + (42'(s3_zhl) << 11);
-    vd_q[4] <= 35'(s3_vdx) + 35'(s3_vdy) + 35'(s3_vdz);
+  // RANGE SQUARED AND LINE OF SIGHT SUMS
+
+  rows_t             r2_rows;
+  rows_t             vd_rows;
+  pair_t       r2_pair;
+  pair_t       vd_pair;
+  logic [41:0]       radicand_q [4:14];   // r2, consumed from the top
+  logic [34:0]       vd_q [4:24];
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      r2_rows[i] = '0;
+      vd_rows[i] = '0;
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      r2_rows[2*axis] = row_t'(s3_square_sum[axis]);
+      r2_rows[2*axis+1] = row_t'(s3_square_carry[axis]);
+      vd_rows[2*axis] = row_t'(s3_sight_sum[axis]);
+      vd_rows[2*axis+1] = row_t'(s3_sight_carry[axis]);
+    end
   end
 
+  assign r2_pair = carry_save(r2_rows);
+  assign vd_pair = carry_save(vd_rows);
+
   always_ff @(posedge gclk) begin
+    radicand_q[4] <= 42'(r2_pair.sum + r2_pair.carry);
+    vd_q[4] <= 35'(vd_pair.sum + vd_pair.carry);
     for (int k = 5; k <= 24; k++) begin
       vd_q[k] <= vd_q[k-1];
     end
@@ -230,38 +300,24 @@ module trs_lane (
 
   // SQUARE ROOT
 
-  // Restoring, two result bits a stage from stage 5 to 14 and the last bit at
-  // stage 15. After n result bits the remainder is at most twice the root, so
-  // each stage keeps only n + 1 remainder bits. Up to stage 14 the root has at
-  // most 20 bits and the remainder 21.
-  function automatic logic [40:0] root_step(
-    input logic [20:0] remainder,
-    input logic [19:0] root,
-    input logic [1:0]  pair
-  );
-    logic [22:0] widened;
-    logic [22:0] trial;
-    widened = {remainder, pair};
-    trial = 23'({root, 2'b01});
-    if (widened >= trial) begin
-      return {21'(widened - trial), root[18:0], 1'b1};
-    end
-    return {widened[20:0], root[18:0], 1'b0};
-  endfunction
-
-  logic [41:0] radicand_q [4:14];
+  // Restoring, radix 4 from stage 5 to 14 and the last bit at stage 15. With
+  // root q and four new radicand bits in w, digit d is the largest of 1 to 3
+  // with w >= (8q + d) d, else 0, and all three trials run in parallel. After
+  // n result bits the remainder is at most 2q, so each stage keeps n + 1 bits.
   logic [20:0] remainder_q [5:14];
   logic [19:0] root_q [5:14];
   logic [20:0] s15_r;
 
   for (genvar k = 5; k <= 14; k++) begin : g_root
-    localparam logic [20:0] KEEP = 21'((1 << (2 * (k - 4) + 1)) - 1);
-    logic [20:0] remainder_in;
-    logic [19:0] root_in;
-    logic [20:0] remainder_mid;
-    logic [19:0] root_mid;
-    logic [20:0] remainder_out;
-    logic [19:0] root_out;
+    localparam logic [25:0] KEEP = 26'((1 << (2 * (k - 4) + 1)) - 1);
+    logic [20:0]       remainder_in;
+    logic [19:0]       root_in;
+    logic [25:0]       widened;
+    logic [25:0]       less_one;      // w - (8q + 1)
+    logic [25:0]       less_two;      // w - (16q + 4)
+    logic [25:0]       less_three;    // w - (24q + 9)
+    rows_t             three_rows;
+    pair_t       three_pair;
 
     if (k == 5) begin : g_head
       assign remainder_in = '0;
@@ -271,13 +327,39 @@ module trs_lane (
       assign root_in = root_q[k-1];
     end
 
-    assign {remainder_mid, root_mid} = root_step(remainder_in, root_in, radicand_q[k-1][41:40]);
-    assign {remainder_out, root_out} = root_step(remainder_mid, root_mid, radicand_q[k-1][39:38]);
+    assign widened = {1'b0, remainder_in, radicand_q[k-1][41:38]};
+    assign less_one = widened - {3'b000, root_in, 3'b001};
+    assign less_two = widened - {2'b00, root_in, 4'b0100};
+
+    // w - 16q - 8q - 9 as w + ~16q + ~8q - 7
+    always_comb begin
+      for (int i = 0; i < ROWS; i++) begin
+        three_rows[i] = '0;
+      end
+      three_rows[0] = row_t'(widened);
+      three_rows[1] = ~(row_t'(root_in) << 4);
+      three_rows[2] = ~(row_t'(root_in) << 3);
+      three_rows[3] = -row_t'(7);
+    end
+
+    assign three_pair = carry_save(three_rows);
+    assign less_three = 26'(three_pair.sum + three_pair.carry);
 
     always_ff @(posedge gclk) begin
       radicand_q[k] <= radicand_q[k-1] << 4;
-      remainder_q[k] <= remainder_out & KEEP;
-      root_q[k] <= root_out;
+      if (!less_three[25]) begin
+        remainder_q[k] <= 21'(less_three & KEEP);
+        root_q[k] <= {root_in[17:0], 2'd3};
+      end else if (!less_two[25]) begin
+        remainder_q[k] <= 21'(less_two & KEEP);
+        root_q[k] <= {root_in[17:0], 2'd2};
+      end else if (!less_one[25]) begin
+        remainder_q[k] <= 21'(less_one & KEEP);
+        root_q[k] <= {root_in[17:0], 2'd1};
+      end else begin
+        remainder_q[k] <= 21'(widened & KEEP);
+        root_q[k] <= {root_in[17:0], 2'd0};
+      end
     end
   end
 
@@ -296,8 +378,10 @@ module trs_lane (
 
   logic signed [17:0] bin_offset;
   logic        [8:0]  bin_q [16:26];
-  logic        [28:0] s16_xl;
-  logic        [28:0] s16_xh;
+  rows_t              x_rows;
+  pair_t              x_pair;
+  logic        [36:0] s16_x_sum;
+  logic        [36:0] s16_x_carry;
   logic        [36:0] s17_x;
 
   assign bin_offset = 18'(s15_r[20:4]) - 18'(s15_r0);
@@ -310,30 +394,43 @@ module trs_lane (
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      x_rows[i] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      x_rows[i] = s15_inv_h[i] ? row_t'(s15_r) << i : '0;
+    end
+  end
+
+  assign x_pair = carry_save(x_rows);
+
   always_ff @(posedge gclk) begin
-    s16_xl <= 29'(s15_r * s15_inv_h[7:0]);
-    s16_xh <= 29'(s15_r * s15_inv_h[15:8]);
-    s17_x <= 37'(s16_xl) + (37'(s16_xh) << 8);
+    s16_x_sum <= 37'(x_pair.sum);
+    s16_x_carry <= 37'(x_pair.carry);
+    s17_x <= s16_x_sum + s16_x_carry;
   end
 
   // RECIPROCAL
 
-  // The mantissa takes the 16 bits below and at the top set bit t of x.
-  logic [15:0] mantissa;
-  logic [3:0]  exponent;
-  logic [15:0] s18_m;
-  logic [14:0] seed_q [18:21];
-  logic [3:0]  exponent_q [18:22];
-  logic        small_q [18:22];
-  logic [23:0] s19_ul;
-  logic [22:0] s19_uh;
-  logic [15:0] s20_u;
-  logic [22:0] s21_ql;
-  logic [22:0] s21_qh;
-  logic [15:0] s22_w;
-  logic [31:0] newton;
-
-  assign newton = (32'(seed_q[21]) << 16) - 32'(s21_ql) - (32'(s21_qh) << 8);
+  // The mantissa is the 16 bits of x from its top set bit t down.
+  logic [15:0]       mantissa;
+  logic [3:0]        exponent;
+  logic [15:0]       s18_m;
+  logic [14:0]       seed_q [18:21];
+  logic [3:0]        exponent_q [18:22];
+  logic              small_q [18:22];
+  rows_t             u_rows;
+  rows_t             newton_rows;
+  pair_t       u_pair;
+  pair_t       newton_pair;
+  logic [30:0]       s19_u_sum;
+  logic [30:0]       s19_u_carry;
+  logic [15:0]       s20_u;
+  logic [30:0]       s21_newton_sum;
+  logic [30:0]       s21_newton_carry;
+  logic [30:0]       newton;
+  logic [15:0]       s22_w;
 
   always_comb begin
     mantissa = s17_x[24:9];
@@ -360,33 +457,69 @@ module trs_lane (
     end
   end
 
+  // u = m y0, then y0 (2^16 - u) as y0 ~u + y0
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      u_rows[i] = '0;
+      newton_rows[i] = '0;
+    end
+    for (int i = 0; i < 15; i++) begin
+      u_rows[i] = seed_q[18][i] ? row_t'(s18_m) << i : '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      newton_rows[i] = s20_u[i] ? '0 : row_t'(seed_q[20]) << i;
+    end
+    newton_rows[16] = row_t'(seed_q[20]);
+  end
+
+  assign u_pair = carry_save(u_rows);
+  assign newton_pair = carry_save(newton_rows);
+  assign newton = s21_newton_sum + s21_newton_carry;
+
   always_ff @(posedge gclk) begin
-    s19_ul <= 24'(s18_m * seed_q[18][7:0]);
-    s19_uh <= 23'(s18_m * seed_q[18][14:8]);
-    s20_u <= 16'((32'(s19_ul) + (32'(s19_uh) << 8)) >> 15);
-    s21_ql <= 23'(seed_q[20] * s20_u[7:0]);
-    s21_qh <= 23'(seed_q[20] * s20_u[15:8]);
+    s19_u_sum <= 31'(u_pair.sum);
+    s19_u_carry <= 31'(u_pair.carry);
+    s20_u <= 16'((s19_u_sum + s19_u_carry) >> 15);
+    s21_newton_sum <= 31'(newton_pair.sum);
+    s21_newton_carry <= 31'(newton_pair.carry);
     s22_w <= small_q[21] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[21];
   end
 
   // POWER AND INVERSE RANGE
 
-  logic [23:0] s23_pl;
-  logic [23:0] s23_ph;
-  logic [23:0] s23_il;
-  logic [23:0] s23_ih;
-  logic [30:0] p_q [24:28];
-  logic [15:0] s24_ir;
-  logic [31:0] inverse_range;
+  rows_t             p_rows;
+  rows_t             ir_rows;
+  pair_t       p_pair;
+  pair_t       ir_pair;
+  logic [30:0]       s23_p_sum;
+  logic [30:0]       s23_p_carry;
+  logic [30:0]       s23_ir_sum;
+  logic [30:0]       s23_ir_carry;
+  logic [30:0]       p_q [24:28];
+  logic [30:0]       inverse_range;
+  logic [15:0]       s24_ir;
 
-  assign inverse_range = 32'(s23_il) + (32'(s23_ih) << 8);
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      p_rows[i] = '0;
+      ir_rows[i] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      p_rows[i] = s22_w[i] ? row_t'(sigma_q[22]) << i : '0;
+      ir_rows[i] = s22_w[i] ? row_t'(s22_inv_h) << i : '0;
+    end
+  end
+
+  assign p_pair = carry_save(p_rows);
+  assign ir_pair = carry_save(ir_rows);
+  assign inverse_range = s23_ir_sum + s23_ir_carry;
 
   always_ff @(posedge gclk) begin
-    s23_pl <= 24'(sigma_q[22] * s22_w[7:0]);
-    s23_ph <= 24'(sigma_q[22] * s22_w[15:8]);
-    s23_il <= 24'(s22_inv_h * s22_w[7:0]);
-    s23_ih <= 24'(s22_inv_h * s22_w[15:8]);
-    p_q[24] <= 31'(s23_pl) + (31'(s23_ph) << 8);
+    s23_p_sum <= 31'(p_pair.sum);
+    s23_p_carry <= 31'(p_pair.carry);
+    s23_ir_sum <= 31'(ir_pair.sum);
+    s23_ir_carry <= 31'(ir_pair.carry);
+    p_q[24] <= s23_p_sum + s23_p_carry;
     s24_ir <= 16'(inverse_range >> 15);
     for (int k = 25; k <= 28; k++) begin
       p_q[k] <= p_q[k-1];
@@ -395,26 +528,48 @@ module trs_lane (
 
   // DOPPLER
 
-  logic signed [42:0] s25_fl;
-  logic signed [42:0] s25_fh;
-  logic signed [50:0] doppler;
-  logic signed [12:0] s26_fd;
-  logic        [36:0] s27_dl;
-  logic signed [37:0] s27_dh;
-  logic signed [43:0] weighted;
-  logic signed [31:0] s28_pd;
+  rows_t             fd_rows;
+  rows_t             pd_rows;
+  pair_t       fd_pair;
+  pair_t       pd_pair;
+  logic [36:0]       s25_fd_sum;
+  logic [36:0]       s25_fd_carry;
+  logic [36:0]       doppler;
+  logic [12:0]       s26_fd;
+  logic [43:0]       s27_pd_sum;
+  logic [43:0]       s27_pd_carry;
+  logic [43:0]       weighted;
+  logic [31:0]       s28_pd;
 
-  // fd and pd are exact floors, so both are bit slices of the full sums.
-  assign doppler = 51'(s25_fl) + (51'(s25_fh) <<< 8);
-  assign weighted = 44'(signed'({1'b0, s27_dl})) + (44'(s27_dh) <<< 6);
+  // Signed vd times unsigned ir, then unsigned p times signed fd. fd and pd
+  // are floors, so both are bit slices of the exact two's complement sums.
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      fd_rows[i] = '0;
+      pd_rows[i] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      fd_rows[i] = s24_ir[i] ? row_t'(signed'(vd_q[24])) << i : '0;
+    end
+    for (int i = 0; i < 12; i++) begin
+      pd_rows[i] = s26_fd[i] ? row_t'(p_q[26]) << i : '0;
+    end
+    pd_rows[12] = s26_fd[12] ? ~(row_t'(p_q[26]) << 12) : '0;
+    pd_rows[13] = row_t'(s26_fd[12]);
+  end
+
+  assign fd_pair = carry_save(fd_rows);
+  assign pd_pair = carry_save(pd_rows);
+  assign doppler = s25_fd_sum + s25_fd_carry;
+  assign weighted = s27_pd_sum + s27_pd_carry;
 
   always_ff @(posedge gclk) begin
-    s25_fl <= 43'(vd_q[24]) * 43'(signed'({1'b0, s24_ir[7:0]}));
-    s25_fh <= 43'(vd_q[24]) * 43'(signed'({1'b0, s24_ir[15:8]}));
-    s26_fd <= 13'(doppler >>> 24);
-    s27_dl <= 37'(p_q[26] * s26_fd[5:0]);
-    s27_dh <= 38'(signed'({1'b0, p_q[26]})) * 38'(signed'(s26_fd[12:6]));
-    s28_pd <= 32'(weighted >>> 12);
+    s25_fd_sum <= 37'(fd_pair.sum);
+    s25_fd_carry <= 37'(fd_pair.carry);
+    s26_fd <= 13'(doppler >> 24);
+    s27_pd_sum <= 44'(pd_pair.sum);
+    s27_pd_carry <= 44'(pd_pair.carry);
+    s28_pd <= 32'(weighted >> 12);
   end
 
   // OUTPUTS
