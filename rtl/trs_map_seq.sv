@@ -92,16 +92,24 @@ module trs_map_seq #(
     end
   end
 
+  // The carry into the upper half of the frame count is registered, which
+  // splits the 32-bit increment. Starts are far enough apart for it to
+  // settle.
+  logic count_carry;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       walk_on <= 1'b0;
       walk_cycle <= 12'd0;
       frame_count <= 32'd0;
+      count_carry <= 1'b0;
     end else begin
+      count_carry <= &frame_count[15:0];
       if (start) begin
         walk_on <= 1'b1;
         walk_cycle <= 12'd0;
-        frame_count <= frame_count + 32'd1;
+        frame_count[15:0] <= frame_count[15:0] + 16'd1;
+        frame_count[31:16] <= frame_count[31:16] + 16'(count_carry);
       end else if (walk_on) begin
         walk_on <= ~walk_end;
         walk_cycle <= walk_cycle + 12'd1;
@@ -273,12 +281,13 @@ module trs_map_seq #(
   // POST STAGE
   // The spacing is copied on the token because the next frame may latch a
   // new one while this frame's last posts are still here.
+  // A lane that moves to a new row steps back by 64 posts in the same sum.
   logic [15:0] post_spacing;
   logic [19:0] lane_step;
-  logic [19:0] wrap_step;
+  logic [19:0] row_back;
 
   assign lane_step = 20'(LANES) * 20'(post_spacing);
-  assign wrap_step = lane_step - {post_spacing[13:0], 6'd0};
+  assign row_back = {post_spacing[13:0], 6'd0};
 
   always_ff @(posedge clk) begin
     if (word_first) begin
@@ -290,7 +299,7 @@ module trs_map_seq #(
         post_x[l] <= walk_x0 + 20'(l) * 20'(walk_spacing);
         post_y[l] <= walk_y0;
       end else if (word_issue[l]) begin
-        post_x[l] <= post_x[l] + (word_new_row[l] ? wrap_step : lane_step);
+        post_x[l] <= post_x[l] + lane_step - (word_new_row[l] ? row_back : 20'd0);
         post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(post_spacing) : 20'd0);
       end
       {post_sigma[l], post_elev[l]} <= word_half[l] ? dout_q[word_bank[l]][63:32] : dout_q[word_bank[l]][31:0];
