@@ -214,3 +214,13 @@ judges the periods, uncertainty, derates, port budgets, driver and load,
 unconstrained endpoints and the reasons of the exceptions. Slack, the clock
 tree and the reference pins are judged only by a whole run on the routed
 layout.
+
+On a netlist synthesized from the current RTL (flat, slow Liberty, SRAMs by
+their Liberty, about 68,000 cells) the early run passes its sdc,
+constrained and exceptions checks in both modes. It times 24,812 endpoints,
+and the 4 exceptions (two case analyses, the bound and the hold cut) cover
+4,368 of them. On the same netlist the crossings check passes in both modes,
+and structure lists only the scan ports, which stay unread and constant
+until the chains are stitched. Slack, hold repair, port skew and the
+reference pins after the tree have not been checked yet, because no placed
+database exists.
