@@ -451,6 +451,14 @@ Sizes and margins
    * - clock skew at port registers
      - 3% of the period or 500 ps of the mean (with macros)
 
-The frame is 8.333 ns x 2,048 = 17.07 us. The inside budgets are the period
-less the outside budget, the uncertainty and about 0.25 ns of clock-to-output
-or setup; for AXI4-Lite 16.666 - 7.5 - 0.5 = 8.67 ns.
+The frame is 8.333 ns x 2,048 = 17.07 us. An inside budget is the period
+less the outside budget and the setup uncertainty (for AXI4-Lite
+16.666 - 7.5 - 0.5 = 8.67 ns); the register's own clock-to-output or setup
+comes out of it.
+
+Every input is taken as driven by an ``sg13g2_buf_4`` and every output as
+loaded with 10 fF, one ``sg13g2_buf_4`` input and about 40 um of wire, so the
+chip places its first buffer within about 40 um of each output. The test
+ports (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``) have 2.0 ns
+outside on their clock in both modes. Both resets are held high through
+scan shift.
