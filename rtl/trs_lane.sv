@@ -79,6 +79,63 @@ module trs_lane (
     return '{carry: level[1], sum: level[0]};
   endfunction
 
+  // Radix-4 Booth digits of a two's complement multiplier, {negative, two,
+  // one} for each of 11 digits
+  function automatic logic [32:0] booth_digits(input logic [21:0] multiplier);
+    logic [22:0] bits;
+    logic [32:0] digits;
+    bits = {multiplier, 1'b0};
+    for (int j = 0; j < 11; j++) begin
+      digits[3*j] = bits[2*j+1] ^ bits[2*j];
+      digits[3*j+1] = (bits[2*j+2] & !bits[2*j+1] & !bits[2*j]) | (!bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      digits[3*j+2] = bits[2*j+2] & !(bits[2*j+1] & bits[2*j]);
+    end
+    return digits;
+  endfunction
+
+  // Booth rows of a multiplicand, sign or zero extended to a row. Each digit
+  // row is width bits, enough for twice the multiplicand as a signed number.
+  // The sign extension is replaced by the usual prefix bits (s s ~s on the
+  // first row, ~s 1 on the others, ones above the last), and the +1 of a
+  // negated digit goes into the free low bits of the next row. The +1 of the
+  // last digit takes row count, which stays zero for an unsigned multiplier
+  // whose top digit is never negative.
+  function automatic rows_t booth_rows(
+    input row_t        multiplicand,
+    input logic [32:0] digits,
+    input int          width,
+    input int          count
+  );
+    rows_t rows;
+    row_t  magnitude;
+    row_t  value;
+    row_t  prefix;
+    row_t  low;
+    logic  sign;
+    logic  negative;
+    for (int i = 0; i < ROWS; i++) begin
+      rows[i] = '0;
+    end
+    low = (row_t'(1) << (width - 1)) - row_t'(1);
+    for (int j = 0; j < count; j++) begin
+      negative = digits[3*j+2];
+      magnitude = digits[3*j] ? multiplicand : digits[3*j+1] ? multiplicand << 1 : '0;
+      value = negative ? ~magnitude : magnitude;
+      sign = |(value & (row_t'(1) << (width - 1)));
+      if (j == 0) begin
+        prefix = (row_t'(sign) << (width - 1)) | (row_t'(sign) << width) | (row_t'(!sign) << (width + 1));
+      end else begin
+        prefix = (row_t'(!sign) << (width - 1)) | (row_t'(1) << width);
+      end
+      if (j == count - 1) begin
+        prefix = prefix | ~((row_t'(1) << (width + 1)) - row_t'(1));
+      end
+      rows[j] = rows[j] | (((value & low) | prefix) << (2 * j));
+      rows[j+1] = row_t'(negative) << (2 * j);
+    end
+    return rows;
+  endfunction
+
   // CLOCK GATE
 
   logic       gclk;
@@ -135,7 +192,8 @@ module trs_lane (
   // FRAME CONSTANTS
 
   // Each copy loads from the copy upstream when the token reaches its stage,
-  // so two tokens must be at least 14 cycles apart. Frames are far longer.
+  // so two tokens must be at least 21 cycles apart. Frames are far longer.
+  // The velocities and inv_h at stage 15 are kept as Booth digits.
   logic signed [19:0] s1_px;
   logic signed [19:0] s1_py;
   logic signed [19:0] s1_pz;
@@ -144,8 +202,8 @@ module trs_lane (
   logic signed [11:0] s1_vz;
   logic        [15:0] s1_inv_h;
   logic        [15:0] s1_r0;
-  logic        [11:0] s2_v [3];
-  logic        [15:0] s15_inv_h;
+  logic        [17:0] s2_v_digits [3];
+  logic        [26:0] s15_inv_h_digits;
   logic        [15:0] s15_r0;
   logic        [15:0] s22_inv_h;
 
@@ -161,16 +219,16 @@ module trs_lane (
       s1_r0 <= frame_const[127:112];
     end
     if (first_q[1]) begin
-      s2_v[0] <= s1_vx;
-      s2_v[1] <= s1_vy;
-      s2_v[2] <= s1_vz;
+      s2_v_digits[0] <= 18'(booth_digits(22'(s1_vx)));
+      s2_v_digits[1] <= 18'(booth_digits(22'(s1_vy)));
+      s2_v_digits[2] <= 18'(booth_digits(22'(s1_vz)));
     end
     if (first_q[14]) begin
-      s15_inv_h <= s1_inv_h;
+      s15_inv_h_digits <= 27'(booth_digits(22'(s1_inv_h)));
       s15_r0 <= s1_r0;
     end
     if (first_q[21]) begin
-      s22_inv_h <= s15_inv_h;
+      s22_inv_h <= s1_inv_h;
     end
   end
 
@@ -221,45 +279,28 @@ module trs_lane (
 
   // SQUARES AND LINE OF SIGHT
 
-  logic [39:0] s3_square_sum [3];
-  logic [39:0] s3_square_carry [3];
+  // A carry-save pair is exact only modulo its width, so each pair is kept as
+  // wide as the sum it goes into (42 bits for r2).
+  logic [41:0] s3_square_sum [3];
+  logic [41:0] s3_square_carry [3];
   logic [34:0] s3_sight_sum [3];
   logic [34:0] s3_sight_carry [3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    rows_t             square_rows;
-    rows_t             sight_rows;
+    rows_t       square_rows;
+    rows_t       sight_rows;
     pair_t       square_pair;
     pair_t       sight_pair;
 
-    // Folded square: row i holds a[i] 2^2i and a[i] a[j] 2^(i+j+1) for j > i.
-    always_comb begin
-      for (int i = 0; i < ROWS; i++) begin
-        square_rows[i] = '0;
-        if (s2_a[axis][i]) begin
-          square_rows[i] = ((row_t'(s2_a[axis]) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
-        end
-      end
-    end
-
-    // Signed velocity times signed offset, the top velocity bit weighing -2^11
-    always_comb begin
-      for (int i = 0; i < ROWS; i++) begin
-        sight_rows[i] = '0;
-      end
-      for (int i = 0; i < 11; i++) begin
-        sight_rows[i] = s2_v[axis][i] ? row_t'(s2_d[axis]) << i : '0;
-      end
-      sight_rows[11] = s2_v[axis][11] ? ~(row_t'(s2_d[axis]) << 11) : '0;
-      sight_rows[12] = row_t'(s2_v[axis][11]);
-    end
+    assign square_rows = booth_rows(row_t'(s2_a[axis]), booth_digits(22'(s2_a[axis])), 22, 11);
+    assign sight_rows = booth_rows(row_t'(s2_d[axis]), 33'(s2_v_digits[axis]), 22, 6);
 
     assign square_pair = carry_save(square_rows);
     assign sight_pair = carry_save(sight_rows);
 
     always_ff @(posedge gclk) begin
-      s3_square_sum[axis] <= 40'(square_pair.sum);
-      s3_square_carry[axis] <= 40'(square_pair.carry);
+      s3_square_sum[axis] <= 42'(square_pair.sum);
+      s3_square_carry[axis] <= 42'(square_pair.carry);
       s3_sight_sum[axis] <= 35'(sight_pair.sum);
       s3_sight_carry[axis] <= 35'(sight_pair.carry);
     end
@@ -267,12 +308,20 @@ module trs_lane (
 
   // RANGE SQUARED AND LINE OF SIGHT SUMS
 
+  // Both sums stay in carry-save form until stage 5, where the first root
+  // step is short.
+
   rows_t             r2_rows;
   rows_t             vd_rows;
   pair_t       r2_pair;
   pair_t       vd_pair;
-  logic [41:0]       radicand_q [4:14];   // r2, consumed from the top
-  logic [34:0]       vd_q [4:24];
+  logic [41:0]       s4_r2_sum;
+  logic [41:0]       s4_r2_carry;
+  logic [34:0]       s4_vd_sum;
+  logic [34:0]       s4_vd_carry;
+  logic [41:0]       r2;
+  logic [41:0]       radicand_q [5:14];   // r2, consumed from the top
+  logic [34:0]       vd_q [5:24];
 
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
@@ -291,9 +340,17 @@ module trs_lane (
   assign vd_pair = carry_save(vd_rows);
 
   always_ff @(posedge gclk) begin
-    radicand_q[4] <= 42'(r2_pair.sum + r2_pair.carry);
-    vd_q[4] <= 35'(vd_pair.sum + vd_pair.carry);
-    for (int k = 5; k <= 24; k++) begin
+    s4_r2_sum <= 42'(r2_pair.sum);
+    s4_r2_carry <= 42'(r2_pair.carry);
+    s4_vd_sum <= 35'(vd_pair.sum);
+    s4_vd_carry <= 35'(vd_pair.carry);
+  end
+
+  assign r2 = s4_r2_sum + s4_r2_carry;
+
+  always_ff @(posedge gclk) begin
+    vd_q[5] <= s4_vd_sum + s4_vd_carry;
+    for (int k = 6; k <= 24; k++) begin
       vd_q[k] <= vd_q[k-1];
     end
   end
@@ -310,6 +367,7 @@ module trs_lane (
 
   for (genvar k = 5; k <= 14; k++) begin : g_root
     localparam logic [25:0] KEEP = 26'((1 << (2 * (k - 4) + 1)) - 1);
+    logic [41:0]       radicand_in;
     logic [20:0]       remainder_in;
     logic [19:0]       root_in;
     logic [25:0]       widened;
@@ -320,14 +378,16 @@ module trs_lane (
     pair_t       three_pair;
 
     if (k == 5) begin : g_head
+      assign radicand_in = r2;
       assign remainder_in = '0;
       assign root_in = '0;
     end else begin : g_body
+      assign radicand_in = radicand_q[k-1];
       assign remainder_in = remainder_q[k-1];
       assign root_in = root_q[k-1];
     end
 
-    assign widened = {1'b0, remainder_in, radicand_q[k-1][41:38]};
+    assign widened = {1'b0, remainder_in, radicand_in[41:38]};
     assign less_one = widened - {3'b000, root_in, 3'b001};
     assign less_two = widened - {2'b00, root_in, 4'b0100};
 
@@ -346,7 +406,7 @@ module trs_lane (
     assign less_three = 26'(three_pair.sum + three_pair.carry);
 
     always_ff @(posedge gclk) begin
-      radicand_q[k] <= radicand_q[k-1] << 4;
+      radicand_q[k] <= radicand_in << 4;
       if (!less_three[25]) begin
         remainder_q[k] <= 21'(less_three & KEEP);
         root_q[k] <= {root_in[17:0], 2'd3};
@@ -394,14 +454,7 @@ module trs_lane (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      x_rows[i] = '0;
-    end
-    for (int i = 0; i < 16; i++) begin
-      x_rows[i] = s15_inv_h[i] ? row_t'(s15_r) << i : '0;
-    end
-  end
+  assign x_rows = booth_rows(row_t'(s15_r), 33'(s15_inv_h_digits), 23, 9);
 
   assign x_pair = carry_save(x_rows);
 
@@ -427,10 +480,12 @@ module trs_lane (
   logic [30:0]       s19_u_sum;
   logic [30:0]       s19_u_carry;
   logic [15:0]       s20_u;
+  logic [15:0]       u_complement;
   logic [30:0]       s21_newton_sum;
   logic [30:0]       s21_newton_carry;
   logic [30:0]       newton;
-  logic [15:0]       s22_w;
+  logic [15:0]       weight;
+  logic [26:0]       s22_w_digits;
 
   always_comb begin
     mantissa = s17_x[24:9];
@@ -458,23 +513,18 @@ module trs_lane (
   end
 
   // u = m y0, then y0 (2^16 - u) as y0 ~u + y0
+  assign u_complement = ~s20_u;
+
   always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      u_rows[i] = '0;
-      newton_rows[i] = '0;
-    end
-    for (int i = 0; i < 15; i++) begin
-      u_rows[i] = seed_q[18][i] ? row_t'(s18_m) << i : '0;
-    end
-    for (int i = 0; i < 16; i++) begin
-      newton_rows[i] = s20_u[i] ? '0 : row_t'(seed_q[20]) << i;
-    end
-    newton_rows[16] = row_t'(seed_q[20]);
+    u_rows = booth_rows(row_t'(s18_m), booth_digits(22'(seed_q[18])), 18, 8);
+    newton_rows = booth_rows(row_t'(u_complement), booth_digits(22'(seed_q[20])), 18, 8);
+    newton_rows[9] = row_t'(seed_q[20]);
   end
 
   assign u_pair = carry_save(u_rows);
   assign newton_pair = carry_save(newton_rows);
   assign newton = s21_newton_sum + s21_newton_carry;
+  assign weight = small_q[21] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[21];
 
   always_ff @(posedge gclk) begin
     s19_u_sum <= 31'(u_pair.sum);
@@ -482,7 +532,7 @@ module trs_lane (
     s20_u <= 16'((s19_u_sum + s19_u_carry) >> 15);
     s21_newton_sum <= 31'(newton_pair.sum);
     s21_newton_carry <= 31'(newton_pair.carry);
-    s22_w <= small_q[21] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[21];
+    s22_w_digits <= 27'(booth_digits(22'(weight)));
   end
 
   // POWER AND INVERSE RANGE
@@ -497,22 +547,16 @@ module trs_lane (
   logic [30:0]       s23_ir_carry;
   logic [30:0]       p_q [24:28];
   logic [30:0]       inverse_range;
-  logic [15:0]       s24_ir;
+  logic [15:0]       ir;
+  logic [26:0]       s24_ir_digits;
 
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      p_rows[i] = '0;
-      ir_rows[i] = '0;
-    end
-    for (int i = 0; i < 16; i++) begin
-      p_rows[i] = s22_w[i] ? row_t'(sigma_q[22]) << i : '0;
-      ir_rows[i] = s22_w[i] ? row_t'(s22_inv_h) << i : '0;
-    end
-  end
+  assign p_rows = booth_rows(row_t'(sigma_q[22]), 33'(s22_w_digits), 18, 9);
+  assign ir_rows = booth_rows(row_t'(s22_inv_h), 33'(s22_w_digits), 18, 9);
 
   assign p_pair = carry_save(p_rows);
   assign ir_pair = carry_save(ir_rows);
   assign inverse_range = s23_ir_sum + s23_ir_carry;
+  assign ir = 16'(inverse_range >> 15);
 
   always_ff @(posedge gclk) begin
     s23_p_sum <= 31'(p_pair.sum);
@@ -520,7 +564,7 @@ module trs_lane (
     s23_ir_sum <= 31'(ir_pair.sum);
     s23_ir_carry <= 31'(ir_pair.carry);
     p_q[24] <= s23_p_sum + s23_p_carry;
-    s24_ir <= 16'(inverse_range >> 15);
+    s24_ir_digits <= 27'(booth_digits(22'(ir)));
     for (int k = 25; k <= 28; k++) begin
       p_q[k] <= p_q[k-1];
     end
@@ -535,7 +579,8 @@ module trs_lane (
   logic [36:0]       s25_fd_sum;
   logic [36:0]       s25_fd_carry;
   logic [36:0]       doppler;
-  logic [12:0]       s26_fd;
+  logic signed [12:0] fd;
+  logic [20:0]       s26_fd_digits;
   logic [43:0]       s27_pd_sum;
   logic [43:0]       s27_pd_carry;
   logic [43:0]       weighted;
@@ -543,30 +588,19 @@ module trs_lane (
 
   // Signed vd times unsigned ir, then unsigned p times signed fd. fd and pd
   // are floors, so both are bit slices of the exact two's complement sums.
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      fd_rows[i] = '0;
-      pd_rows[i] = '0;
-    end
-    for (int i = 0; i < 16; i++) begin
-      fd_rows[i] = s24_ir[i] ? row_t'(signed'(vd_q[24])) << i : '0;
-    end
-    for (int i = 0; i < 12; i++) begin
-      pd_rows[i] = s26_fd[i] ? row_t'(p_q[26]) << i : '0;
-    end
-    pd_rows[12] = s26_fd[12] ? ~(row_t'(p_q[26]) << 12) : '0;
-    pd_rows[13] = row_t'(s26_fd[12]);
-  end
+  assign fd_rows = booth_rows(row_t'(signed'(vd_q[24])), 33'(s24_ir_digits), 36, 9);
+  assign pd_rows = booth_rows(row_t'(p_q[26]), 33'(s26_fd_digits), 33, 7);
 
   assign fd_pair = carry_save(fd_rows);
   assign pd_pair = carry_save(pd_rows);
   assign doppler = s25_fd_sum + s25_fd_carry;
+  assign fd = 13'(doppler >> 24);
   assign weighted = s27_pd_sum + s27_pd_carry;
 
   always_ff @(posedge gclk) begin
     s25_fd_sum <= 37'(fd_pair.sum);
     s25_fd_carry <= 37'(fd_pair.carry);
-    s26_fd <= 13'(doppler >> 24);
+    s26_fd_digits <= 21'(booth_digits(22'(fd)));
     s27_pd_sum <= 44'(pd_pair.sum);
     s27_pd_carry <= 44'(pd_pair.carry);
     s28_pd <= 32'(weighted >> 12);
