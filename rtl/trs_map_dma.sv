@@ -8,7 +8,6 @@ module trs_map_dma (
   output logic             s_map_tready,
   input  logic             s_map_tlast,
 
-  input  logic [15:0]      cfg_post_spacing,
   input  logic [63:0]      slot_free,
   input  logic [3:0]       seq_rd_en,
   input  logic [3:0][8:0]  seq_rd_addr,
@@ -20,8 +19,7 @@ module trs_map_dma (
 
   output logic [63:0]      row_valid,
   output logic [5:0]       fill_slot,
-  output logic [15:0]      row_count,
-  output logic [19:0]      row_rel_y,
+  output logic [19:0]      row_count,
   output logic             row_opening,
   output logic             row_open,
   output logic             row_error,
@@ -117,8 +115,7 @@ module trs_map_dma (
       row_open <= 1'b0;
       row_valid <= 64'd0;
       fill_slot <= 6'd0;
-      row_count <= 16'd0;
-      row_rel_y <= 20'd0;
+      row_count <= 20'd0;
     end else begin
       if (write_beat) begin
         beat_index <= head_last ? 5'd0 : beat_index + 5'd1;
@@ -138,8 +135,7 @@ module trs_map_dma (
         row_open <= 1'b0;
         row_valid[fill_slot] <= 1'b1;
         fill_slot <= fill_slot + 6'd1;
-        row_count <= row_count + 16'd1;
-        row_rel_y <= row_rel_y + 20'(cfg_post_spacing);
+        row_count <= row_count + 20'd1;
       end
     end
   end

@@ -20,7 +20,7 @@ module trs_map_seq #(
   input  logic [63:0]            row_valid,
   input  logic                   row_opening,
   input  logic [5:0]             fill_slot,
-  input  logic [19:0]            row_rel_y,
+  input  logic [19:0]            row_count,
   output logic [63:0]            slot_free,
 
   output logic [3:0]             seq_rd_en,
@@ -78,7 +78,6 @@ module trs_map_seq #(
   // FRAME LATCH
   logic [5:0]  walk_fill;
   logic [19:0] walk_x0;
-  logic [19:0] walk_y0;                    // y of logical row 0
   logic [15:0] walk_spacing;
   logic        walk_set;
 
@@ -86,9 +85,47 @@ module trs_map_seq #(
     if (start) begin
       walk_fill <= fill_slot;
       walk_x0 <= cfg_tile_x0;
-      walk_y0 <= cfg_tile_y0 + row_rel_y - {cfg_post_spacing[13:0], 6'd0};
       walk_spacing <= cfg_post_spacing;
       walk_set <= next_set;
+    end
+  end
+
+  // ROW ORIGIN
+  // y of logical row 0 is TILE_Y0 + (N - 64) x POST_SPACING. Six spacing
+  // bits a cycle are added into a carry-save pair, so the product is whole
+  // after three cycles, one before the token resolves the pair. Later
+  // cycles add zero. Carry-save keeps the step to six full-adder levels.
+  logic [19:0] y_sum;
+  logic [19:0] y_carry;
+  logic [19:0] y_row;
+  logic [15:0] y_spacing;
+  logic [19:0] next_sum;
+  logic [19:0] next_carry;
+  logic [19:0] partial;
+  logic [19:0] carry_in;
+
+  always_comb begin
+    next_sum = y_sum;
+    next_carry = y_carry;
+    for (int i = 0; i < 6; i++) begin
+      partial = y_spacing[i] ? (y_row << i) : 20'd0;
+      carry_in = next_carry;
+      next_carry = ((next_sum & carry_in) | (next_sum & partial) | (carry_in & partial)) << 1;
+      next_sum = next_sum ^ carry_in ^ partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      y_sum <= cfg_tile_y0;
+      y_carry <= 20'd0;
+      y_row <= row_count - 20'd64;
+      y_spacing <= cfg_post_spacing;
+    end else begin
+      y_sum <= next_sum;
+      y_carry <= next_carry;
+      y_row <= {y_row[13:0], 6'd0};
+      y_spacing <= {6'd0, y_spacing[15:6]};
     end
   end
 
@@ -297,7 +334,7 @@ module trs_map_seq #(
     for (int l = 0; l < LANES; l++) begin
       if (word_first) begin
         post_x[l] <= walk_x0 + 20'(l) * 20'(walk_spacing);
-        post_y[l] <= walk_y0;
+        post_y[l] <= y_sum + y_carry;
       end else if (word_issue[l]) begin
         post_x[l] <= post_x[l] + lane_step - (word_new_row[l] ? row_back : 20'd0);
         post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(post_spacing) : 20'd0);

@@ -77,7 +77,7 @@ module westerly_trs #(
   logic [31:0] frame_count;
   logic [5:0]  fill_slot;
   logic        row_open;
-  logic [15:0] row_count;
+  logic [19:0] row_count;
 
   trs_axil_regs #(.LANES(LANES)) u_regs (
     .axil_clk         (axil_clk),
@@ -112,7 +112,7 @@ module westerly_trs #(
     .st_frame_count   (frame_count),
     .st_fill_slot     (fill_slot),
     .st_row_open      (row_open),
-    .st_row_count     (row_count)
+    .st_row_count     (row_count[15:0])
   );
 
   // FRAME INPUT
@@ -142,7 +142,6 @@ module westerly_trs #(
   logic [3:0][63:0] bank_din;
   logic [3:0][63:0] bank_dout;
   logic [63:0]      row_valid;
-  logic [19:0]      row_rel_y;
   logic             row_opening;
 
   trs_map_dma u_dma (
@@ -152,7 +151,6 @@ module westerly_trs #(
     .s_map_tvalid     (s_map_tvalid),
     .s_map_tready     (s_map_tready),
     .s_map_tlast      (s_map_tlast),
-    .cfg_post_spacing (cfg_post_spacing),
     .slot_free        (slot_free),
     .seq_rd_en        (seq_rd_en),
     .seq_rd_addr      (seq_rd_addr),
@@ -163,7 +161,6 @@ module westerly_trs #(
     .row_valid        (row_valid),
     .fill_slot        (fill_slot),
     .row_count        (row_count),
-    .row_rel_y        (row_rel_y),
     .row_opening      (row_opening),
     .row_open         (row_open),
     .row_error        (row_error),
@@ -214,7 +211,7 @@ module westerly_trs #(
     .row_valid        (row_valid),
     .row_opening      (row_opening),
     .fill_slot        (fill_slot),
-    .row_rel_y        (row_rel_y),
+    .row_count        (row_count),
     .slot_free        (slot_free),
     .seq_rd_en        (seq_rd_en),
     .seq_rd_addr      (seq_rd_addr),
