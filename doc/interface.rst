@@ -235,9 +235,9 @@ out of that frame.
 The Nth row committed after core reset (N from 0) lies at
 y = ``TILE_Y0`` + N x ``POST_SPACING``, and column c of every row at
 x = ``TILE_X0`` + c x ``POST_SPACING``, both modulo 2^20 as signed 20-bit
-range units. ``POST_SPACING`` must stay the same from the first commit on.
-The block adds the spacing of the moment at each commit, so the rows of a
-tile whose spacing was changed do not lie on one grid.
+range units. Each frame uses the ``TILE_X0``, ``TILE_Y0`` and
+``POST_SPACING`` that it latched at its start, so a change of any of them,
+or an AXI4-Lite reset, moves every row from the next frame on.
 
 Map writes use the cycles in which the sequencer does not read the bank.
 A one-word holding register per bank absorbs a collision, so one beat a

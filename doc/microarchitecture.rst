@@ -134,9 +134,6 @@ On ``clk``. The ``s_map_*`` ports of the top, and:
    * - signal
      - dir
      - description
-   * - ``cfg_post_spacing[15:0]``
-     - in
-     - added to ``row_rel_y`` on each commit
    * - ``slot_free[63:0]``
      - in
      - from the sequencer, a register: the slot may be opened
@@ -147,10 +144,9 @@ On ``clk``. The ``s_map_*`` ports of the top, and:
        ``bank_din[3:0][63:0]``
      - out
      - bank macro ports: the sequencer's read, else a pending write
-   * - ``row_valid[63:0]``, ``fill_slot[5:0]``, ``row_count[15:0]``,
-       ``row_rel_y[19:0]``
+   * - ``row_valid[63:0]``, ``fill_slot[5:0]``, ``row_count[19:0]``
      - out
-     - registers; ``row_rel_y`` is N x ``POST_SPACING`` modulo 2^20
+     - registers; ``row_count`` is N modulo 2^20
    * - ``row_opening``
      - out
      - high in the cycle whose edge opens the fill slot
@@ -182,8 +178,7 @@ On ``clk``. Parameter ``LANES``.
    * - ``cfg_tile_x0``, ``cfg_tile_y0``, ``cfg_post_spacing``
      - in
      - latched at frame start
-   * - ``row_valid``, ``row_opening``, ``fill_slot``, ``row_count``,
-       ``row_rel_y``
+   * - ``row_valid``, ``row_opening``, ``fill_slot``, ``row_count``
      - in
      - latched at frame start; the fill slot is left out when
        ``row_opening`` is high on that edge
