@@ -28,12 +28,43 @@ module trs_lane (
   // acc_pd at stage 28. Every product is reduced to a carry-save pair in one
   // stage and added in the next.
 
-  localparam logic [14:0] SEED [32] = '{
-    15'd32264, 15'd31301, 15'd30394, 15'd29537, 15'd28728, 15'd27962, 15'd27236, 15'd26546,
-    15'd25891, 15'd25267, 15'd24672, 15'd24105, 15'd23564, 15'd23046, 15'd22550, 15'd22075,
-    15'd21620, 15'd21183, 15'd20764, 15'd20361, 15'd19973, 15'd19600, 15'd19240, 15'd18893,
-    15'd18559, 15'd18236, 15'd17924, 15'd17623, 15'd17332, 15'd17050, 15'd16777, 15'd16513
-  };
+  // Reciprocal seed round(2^21 / (65 + 2i))
+  function automatic logic [14:0] seed(input logic [4:0] i);
+    case (i)
+      5'd0: return 15'd32264;
+      5'd1: return 15'd31301;
+      5'd2: return 15'd30394;
+      5'd3: return 15'd29537;
+      5'd4: return 15'd28728;
+      5'd5: return 15'd27962;
+      5'd6: return 15'd27236;
+      5'd7: return 15'd26546;
+      5'd8: return 15'd25891;
+      5'd9: return 15'd25267;
+      5'd10: return 15'd24672;
+      5'd11: return 15'd24105;
+      5'd12: return 15'd23564;
+      5'd13: return 15'd23046;
+      5'd14: return 15'd22550;
+      5'd15: return 15'd22075;
+      5'd16: return 15'd21620;
+      5'd17: return 15'd21183;
+      5'd18: return 15'd20764;
+      5'd19: return 15'd20361;
+      5'd20: return 15'd19973;
+      5'd21: return 15'd19600;
+      5'd22: return 15'd19240;
+      5'd23: return 15'd18893;
+      5'd24: return 15'd18559;
+      5'd25: return 15'd18236;
+      5'd26: return 15'd17924;
+      5'd27: return 15'd17623;
+      5'd28: return 15'd17332;
+      5'd29: return 15'd17050;
+      5'd30: return 15'd16777;
+      default: return 15'd16513;
+    endcase
+  endfunction
 
   // CARRY-SAVE REDUCTION
 
@@ -41,7 +72,7 @@ module trs_lane (
   localparam int BITS = 51;
 
   typedef logic [BITS-1:0] row_t;
-  typedef row_t rows_t [ROWS];
+  typedef logic [ROWS-1:0][BITS-1:0] rows_t;
   typedef struct packed {
     row_t carry;
     row_t sum;
@@ -76,7 +107,7 @@ module trs_lane (
       end
       count = kept;
     end
-    return '{carry: level[1], sum: level[0]};
+    return {level[1], level[0]};
   endfunction
 
   // Radix-4 Booth digits of a two's complement multiplier, {negative, two,
@@ -500,7 +531,7 @@ module trs_lane (
 
   always_ff @(posedge gclk) begin
     s18_m <= mantissa;
-    seed_q[18] <= SEED[mantissa[14:10]];
+    seed_q[18] <= seed(mantissa[14:10]);
     exponent_q[18] <= exponent;
     small_q[18] <= s17_x[36:24] == 13'd0;
     for (int k = 19; k <= 21; k++) begin
