@@ -463,7 +463,7 @@ module westerly_trs_tb;
 
     // tile states a start in the window may take
     cand_count = 0;
-    last_state = 2 * rows_opened;
+    last_state = rows_committed + rows_opened;
     foreach (cfg_pick[j]) begin
       for (int state = 0; state <= last_state; state++) begin
         if (map_state_enter(state) > hi)
@@ -479,9 +479,11 @@ module westerly_trs_tb;
         for (int b = 0; b < BINS; b++)
           cand_frame[cand_count][b] = work_frame[b];
         cand_miss[cand_count] = 0;
-        cand_text[cand_count] = $sformatf("%0d rows%s, x0 %h y0 %h spacing %0d", state / 2,
-                                          (state % 2) ? " and one open" : "", cfg_events[cfg_pick[j]].x0,
-                                          cfg_events[cfg_pick[j]].y0, cfg_events[cfg_pick[j]].spacing);
+        cand_text[cand_count] = $sformatf("%0d rows, x0 %h y0 %h spacing %0d", state / 2,
+                                          cfg_events[cfg_pick[j]].x0, cfg_events[cfg_pick[j]].y0,
+                                          cfg_events[cfg_pick[j]].spacing);
+        if (state % 2 == 1)
+          cand_text[cand_count] = {cand_text[cand_count], ", fill slot open"};
         cand_count++;
       end
     end
@@ -856,6 +858,13 @@ module westerly_trs_tb;
           best = c;
       fail($sformatf("output frame %0d: %0d of 512 bins differ from the closest candidate (%s)", k,
                      cand_miss[best], cand_text[best]));
+    end
+    for (int c = 0; c < cand_count; c++) begin
+      if (cand_miss[c] == 0) begin
+        $display("output frame %0d: start in [%0d, %0d], %0d candidates, matches %s", k, frame_lo[k],
+                 frame_hi[k], cand_count, cand_text[c]);
+        break;
+      end
     end
     if (cand_count > 1)
       frames_ambiguous++;
@@ -1493,6 +1502,7 @@ module westerly_trs_tb;
     // scrolling begins once frame 1 has surely latched the whole tile
     wait_first_valid(0);
     scroll_on = 1;
+    map_stall_from = cycle + FRAME_CYCLES;
     wait_frames_done(6);
     scroll_on = 0;
 

@@ -1,0 +1,269 @@
+Westerly-TRS verification
+=========================
+
+The top-level testbench (module ``westerly_trs_tb``) drives ``westerly_trs``
+through its ports alone and checks every waveform beat, every AXI4-Lite
+response and every handshake rule of the interface note. It is written from
+the interface note and the specification, section "Lane arithmetic", without
+reference to the RTL. The sign-off command builds it with Verilator and runs
+it once for each entry of the bench plusargs in the design description, with
+the default ``LANES`` of 2.
+
+Bench
+-----
+
+- ``clk`` runs at the ``+period_ns`` value and ``axil_clk`` at twice that
+  period, rising with every second ``clk`` edge. Core edges are counted from
+  time 0, and the AXI4-Lite edges are the odd counts.
+- The frame and map streams and ``m_wave_tready`` are driven on the rising
+  edge from one process, which samples every port before the design's edge.
+  Data is random whenever valid is low.
+- The AXI4-Lite master drives on the falling ``clk`` edge, because Verilator
+  commits the nonblocking assignments of a timed process ahead of the
+  design's own edge. Separate processes serve the write and read channels,
+  so a read and a write can overlap.
+- Both resets change on a falling ``clk`` edge, half a cycle from any rising
+  edge of either clock.
+- Every run has a watchdog of 8,000 to 30,000 core cycles, and every wait
+  has its own time limit.
+
+Scoreboard
+----------
+
+We keep the tile history of the current core reset epoch at the map port: the
+handshake edge of every open and commit, and the words of every committed
+row, following the row rules of the interface note (open on the first beat,
+commit on ``tlast`` at beat 31, early and missing ``tlast``). The
+configuration history records the edge on which each register changes,
+which is the edge before ``bvalid`` is first seen, and an AXI4-Lite reset as
+a change to 0 on one of the first three ``axil_clk`` edges after it falls.
+
+A frame's output is the sum over the rows that its start latched, in the lane
+arithmetic of the specification, with each lane's accumulators wrapping
+modulo 2^32 and the lane sum saturated as the interface note gives. Column c
+goes to lane c mod 2. Every run first checks the bench's lane arithmetic
+against all of the model's lane vectors, and each scenario run checks the
+bench's whole frames against the model's expected frames, before the design
+is started.
+
+The ports do not show the edge on which a frame starts. For frame k we use
+the window
+
+- lo = the largest of the frame beat's handshake edge + 1, lo of frame k-1
+  + 2,048, and the reset release + 1 + 512,
+- hi = the first edge on which frame k's first output beat is valid, less
+  2,048 and less 4.
+
+The 4 edges are the least latency from the last post to an output beat: three
+edges through the accumulate loop and one through the drain read. The
+interface note gives no latency from a map handshake to its open or commit,
+so we allow up to 6 edges. Every tile state (rows committed, and whether the
+fill slot is open) and every configuration that a start in the window could
+latch gives a candidate frame, and every output frame must equal one
+candidate exactly, bin for bin. A frame that mixed two tile states, read an
+open slot or lost a row matches none of them. At full scroll rate a commit
+lands near nearly every frame start, so most frames have two to four
+candidates, and the runs print each frame's window, its number of
+candidates and the one it matched.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 36 8
+
+   * - run
+     - drives
+     - checks
+     - review
+   * - ``workload``
+     - the static scenario tile loaded while no frame runs, six frames back
+       to back with ``m_wave_tready`` high, the map scrolling at one beat a
+       cycle from the end of frame 1
+     - every beat; frames 0 and 1 against the model's frames; 2,048 cycles
+       between every pair of ``tlast`` beats, printed as
+       ``FIGURE frame_cycles``
+     - R3
+   * - ``stalls``
+     - random valid gaps on both input streams, ``m_wave_tready`` high in
+       55% of cycles, random AXI4-Lite valid delays and ``bready`` and
+       ``rready`` stalls, AXI4-Lite traffic that leaves the configuration
+       unchanged
+     - every beat once and in order; no response without a request, every
+       response held until its ready; register reads
+     - R2
+   * - ``reset_core``
+     - ``rst_n`` for 40 cycles in mid output frame, mid row and mid frame,
+       with AXI4-Lite reads and writes during it
+     - ready and valid low in reset; ``s_frame_tready`` low for 512 cycles
+       after it; configuration kept, status at reset values and a clear
+       ignored during it; the cut frame ends with no ``tlast``; the rest of
+       the row starts a new row; frames after it
+     - R7, R8
+   * - ``reset_axil``
+     - ``axil_rst_n`` with a write response pending, a read held from inside
+       the reset until it is taken, frames and scrolling around it
+     - AXI4-Lite ready and valid low in reset; the read taken within four
+       edges of the release and reading 0; frames keep 2,048 cycles and
+       their latched configuration
+     - R8
+   * - ``reset_min``
+     - random traffic, then in random order: ``rst_n`` alone, ``axil_rst_n``
+       alone, and both with a random offset, each for 4 cycles of its clock;
+       either reset at each of 6 core cycles after a status clear is taken;
+       either reset after a configuration write that lands at a frame start
+     - ready and valid low in every reset; flags, registers and frames after
+       every episode; a clear lost to an AXI4-Lite reset is taken only as
+       the flag still set
+     - R8
+   * - ``rows``
+     - ``tlast`` on beat 0 and on beat 30, 33- and 45-beat rows, a row with
+       no ``tlast`` that swallows the next row, a core reset after beat 20;
+       then 150 rows, some short, long or paused, starting 65 cycles apart
+       while frames run
+     - ``MAP_STATUS`` and ``ROW_ERROR`` after each row; frames against the
+       row rules; row starts in all 32 phases of the slot period
+     - R3, R7
+   * - ``window``
+     - the model's window scenario
+     - frames against the model; the scenario has posts on bins -1, 0, 511
+       and 512 with ``r0`` at least 256
+     - R1
+   * - ``wrap``
+     - the model's wrap scenario
+     - frames against the model; the scenario wraps both lane accumulators
+       and saturates both lane sums
+     -
+   * - ``status``
+     - an early ``tlast`` on each core phase; an early ``tlast`` from 8
+       cycles before to 8 cycles after a ``ROW_ERROR`` clear is taken
+     - the flag set on both phases; cleared for early events and kept for
+       late ones, with one step between
+     - R11
+   * - ``drain``
+     - ``m_wave_tready`` low for 1,490 and 1,700 cycles, then twice for one
+       cycle past the measured margin, from the first beat of every second
+       frame
+     - no delay and no ``DRAIN_LATE`` at 1,490; a delay and ``DRAIN_LATE``
+       at 1,700; a delay of exactly one cycle and ``DRAIN_LATE`` on each
+       core phase
+     - R14, R11
+   * - ``regs``
+     - every register after reset, all 16 byte strobes, byte offsets,
+       writes to read-only and 23 unmapped addresses, a read during a write,
+       an open row and a running frame
+     - reset values, field widths, unchanged read-only and unmapped
+       registers, old or new value on the read during a write,
+       ``MAP_STATUS``, ``FRAME_ACTIVE`` and ``FRAME_COUNT``
+     -
+   * - ``scroll``
+     - rows at one beat a cycle from core reset on, four frames back to back
+     - at least 60 rows committed in every frame time, more than 128 rows,
+       no map stall over 80 cycles, ``MAP_STATUS`` at the end
+     - R3
+
+Reset windows
+~~~~~~~~~~~~~
+
+A domain is in reset from at most the third edge of its clock after the
+reset port falls, so the bench samples its ready and valid outputs as low from
+the fourth edge after the fall to the first edge after the rise.
+``s_frame_tready`` must then stay low for 512 more ``clk`` edges. Every
+AXI4-Lite response must be first seen two ``axil_clk`` edges after the edge
+that took the request.
+
+Results
+-------
+
+The table gives the runs on the RTL at the commit that adds this note, built
+with Verilator 5.046. All twelve runs together took 5 to 10 s, depending on
+the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frames checked
+     - more than one candidate
+     - notes
+   * - ``workload``
+     - 6
+     - 4
+     - ``frame_cycles`` 2,048; 392 rows committed
+   * - ``stalls``
+     - 5
+     - 3
+     - 893 AXI4-Lite transfers
+   * - ``reset_core``
+     - 5
+     - 4
+     - one output frame cut after 303 beats
+   * - ``reset_axil``
+     - 5
+     - 3
+     -
+   * - ``reset_min``
+     - 9
+     - 4
+     -
+   * - ``rows``
+     - 5
+     - 3
+     - 32 of 32 phases
+   * - ``window``
+     - 3
+     - 0
+     -
+   * - ``wrap``
+     - 3
+     - 0
+     -
+   * - ``status``
+     - 0
+     - 0
+     - a flag is kept for events from 2 core cycles after the clear is taken
+   * - ``drain``
+     - 9
+     - 0
+     - ``m_wave_tready`` may stay low for 1,499 cycles
+   * - ``regs``
+     - 1
+     - 0
+     -
+   * - ``scroll``
+     - 4
+     - 4
+     - 268 rows committed, longest map stall 64 cycles
+
+Four-state check
+----------------
+
+``tests/x_after_reset/run.sh`` runs the RTL in Icarus from an all-X start.
+Both resets are held for 12 core cycles, then the test writes and reads a
+register and sends one map row of unknown data, and runs past the end of the
+accumulator clear sweep. It fails if any ready or valid output, ``tlast``,
+``bresp``, ``rresp`` or ``scan_out`` is unknown on any edge from the fourth
+``axil_clk`` edge of reset on, or if the ID read or ``s_frame_tready`` shows
+that the design is not running.
+
+Icarus does not read the SystemVerilog of the lane and the sequencer, so the
+script first elaborates the RTL with the synthesis front end (Yosys with
+``read_slang`` and ``proc``, no optimization) and simulates that netlist with
+the kit's standard cells and SRAM models. A multiplexer with an unknown select
+is more pessimistic there than an ``if`` in the RTL.
+
+The check passes on the RTL. On a copy of the RTL whose ``s_axil_bvalid``
+flop has no reset it fails from the first checked edge.
+
+Not checked
+-----------
+
+- The edge on which a frame starts, and the edge on which a clear acts, are
+  not visible at the ports. The bench checks the window and the single step
+  that they imply, not the exact edge.
+- ``LANES`` other than 2, because the bench never overrides parameters.
+- ``test_mode`` and ``scan_en`` stay at 0. Scan shift is covered by its own
+  simulation.
+- The runs on the synthesized and the final netlist (gate-level) have not
+  been made yet.
