@@ -23,10 +23,10 @@ module trs_lane (
   output logic [31:0]  acc_pd
 );
 
-  // Registers are named by the stage whose edge loads them: s4_r2 is loaded
-  // at edge 4 after the post inputs. acc_bin leaves at stage 26, acc_p and
-  // acc_pd at stage 28. Every product is reduced to a carry-save pair in one
-  // stage and added in the next.
+  // A register named sN_ or indexed N is loaded at edge N after the post
+  // inputs (s4_r2_sum at edge 4). acc_bin leaves at stage 26, acc_p and acc_pd
+  // at stage 28. Every product is reduced to a carry-save pair in one stage
+  // and added in the next.
 
   // Reciprocal seed round(2^21 / (65 + 2i))
   function automatic logic [14:0] seed(input logic [4:0] i);
@@ -126,10 +126,10 @@ module trs_lane (
 
   // Booth rows of a multiplicand, sign or zero extended to a row. Each digit
   // row is width bits, enough for twice the multiplicand as a signed number.
-  // The sign extension is replaced by the usual prefix bits (s s ~s on the
-  // first row, ~s 1 on the others, ones above the last), and the +1 of a
-  // negated digit goes into the free low bits of the next row. The +1 of the
-  // last digit takes row count, which stays zero for an unsigned multiplier
+  // The sign extension is replaced by the usual prefix bits, ~s s s over the
+  // first row, 1 ~s over the others and ones over the last. The +1 of a
+  // negated digit goes into the free low bits of the next row, and that of the
+  // last digit into row count, which stays zero for an unsigned multiplier
   // whose top digit is never negative.
   function automatic rows_t booth_rows(
     input row_t        multiplicand,
@@ -144,9 +144,7 @@ module trs_lane (
     row_t  low;
     logic  sign;
     logic  negative;
-    for (int i = 0; i < ROWS; i++) begin
-      rows[i] = '0;
-    end
+    rows = '0;
     low = (row_t'(1) << (width - 1)) - row_t'(1);
     for (int j = 0; j < count; j++) begin
       negative = digits[3*j+2];
@@ -344,8 +342,8 @@ module trs_lane (
 
   rows_t             r2_rows;
   rows_t             vd_rows;
-  pair_t       r2_pair;
-  pair_t       vd_pair;
+  pair_t             r2_pair;
+  pair_t             vd_pair;
   logic [41:0]       s4_r2_sum;
   logic [41:0]       s4_r2_carry;
   logic [34:0]       s4_vd_sum;
@@ -355,10 +353,8 @@ module trs_lane (
   logic [34:0]       vd_q [5:24];
 
   always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      r2_rows[i] = '0;
-      vd_rows[i] = '0;
-    end
+    r2_rows = '0;
+    vd_rows = '0;
     for (int axis = 0; axis < 3; axis++) begin
       r2_rows[2*axis] = row_t'(s3_square_sum[axis]);
       r2_rows[2*axis+1] = row_t'(s3_square_carry[axis]);
@@ -388,10 +384,11 @@ module trs_lane (
 
   // SQUARE ROOT
 
-  // Restoring, radix 4 from stage 5 to 14 and the last bit at stage 15. With
-  // root q and four new radicand bits in w, digit d is the largest of 1 to 3
-  // with w >= (8q + d) d, else 0, and all three trials run in parallel. After
-  // n result bits the remainder is at most 2q, so each stage keeps n + 1 bits.
+  // Restoring, radix 4 from stage 5 to 14 and the last bit at stage 15. The
+  // remainder is widened by four radicand bits, and digit d is the largest of
+  // 1 to 3 whose trial (8q + d) d it covers, else 0. The three trials run in
+  // parallel. After n result bits the remainder is at most 2q, so each stage
+  // keeps n + 1 bits.
   logic [20:0] remainder_q [5:14];
   logic [19:0] root_q [5:14];
   logic [20:0] s15_r;
@@ -402,11 +399,11 @@ module trs_lane (
     logic [20:0]       remainder_in;
     logic [19:0]       root_in;
     logic [25:0]       widened;
-    logic [25:0]       less_one;      // w - (8q + 1)
-    logic [25:0]       less_two;      // w - (16q + 4)
-    logic [25:0]       less_three;    // w - (24q + 9)
+    logic [25:0]       less_one;      // widened - (8q + 1)
+    logic [25:0]       less_two;      // widened - (16q + 4)
+    logic [25:0]       less_three;    // widened - (24q + 9)
     rows_t             three_rows;
-    pair_t       three_pair;
+    pair_t             three_pair;
 
     if (k == 5) begin : g_head
       assign radicand_in = r2;
@@ -422,11 +419,9 @@ module trs_lane (
     assign less_one = widened - {3'b000, root_in, 3'b001};
     assign less_two = widened - {2'b00, root_in, 4'b0100};
 
-    // w - 16q - 8q - 9 as w + ~16q + ~8q - 7
+    // widened - 16q - 8q - 9 as widened + ~16q + ~8q - 7
     always_comb begin
-      for (int i = 0; i < ROWS; i++) begin
-        three_rows[i] = '0;
-      end
+      three_rows = '0;
       three_rows[0] = row_t'(widened);
       three_rows[1] = ~(row_t'(root_in) << 4);
       three_rows[2] = ~(row_t'(root_in) << 3);
@@ -506,8 +501,8 @@ module trs_lane (
   logic              small_q [18:22];
   rows_t             u_rows;
   rows_t             newton_rows;
-  pair_t       u_pair;
-  pair_t       newton_pair;
+  pair_t             u_pair;
+  pair_t             newton_pair;
   logic [30:0]       s19_u_sum;
   logic [30:0]       s19_u_carry;
   logic [15:0]       s20_u;
@@ -570,8 +565,8 @@ module trs_lane (
 
   rows_t             p_rows;
   rows_t             ir_rows;
-  pair_t       p_pair;
-  pair_t       ir_pair;
+  pair_t             p_pair;
+  pair_t             ir_pair;
   logic [30:0]       s23_p_sum;
   logic [30:0]       s23_p_carry;
   logic [30:0]       s23_ir_sum;
@@ -605,8 +600,8 @@ module trs_lane (
 
   rows_t             fd_rows;
   rows_t             pd_rows;
-  pair_t       fd_pair;
-  pair_t       pd_pair;
+  pair_t             fd_pair;
+  pair_t             pd_pair;
   logic [36:0]       s25_fd_sum;
   logic [36:0]       s25_fd_carry;
   logic [36:0]       doppler;
