@@ -21,7 +21,8 @@ Bench
 - The AXI4-Lite master drives on the falling ``clk`` edge, because Verilator
   commits the nonblocking assignments of a timed process ahead of the
   design's own edge. Separate processes serve the write and read channels,
-  so a read and a write can overlap.
+  so a read and a write can overlap. Address, data and strobe lines carry
+  random values whenever their valid is low.
 - Both resets change on a falling ``clk`` edge, half a cycle from any rising
   edge of either clock.
 - Every run has a watchdog of 8,000 to 30,000 core cycles, and every wait
@@ -131,10 +132,14 @@ Runs
        and 512 with ``r0`` at least 256
      - R1
    * - ``wrap``
-     - the model's wrap scenario
+     - the model's wrap scenario; then, after a core reset, one tile at zero
+       spacing and six frames taken from the model's lane vectors (largest
+       ``inv_h``, ``r0`` and velocity, ``inv_h`` of 1, two flight cases),
+       with two rows in three aimed into the window of one of the frames
      - frames against the model; the scenario wraps both lane accumulators
-       and saturates both lane sums
-     -
+       and saturates both lane sums; the lane arithmetic at its extremes
+       through the ports
+     - R6
    * - ``status``
      - an early ``tlast`` on each core phase; an early ``tlast`` from 8
        cycles before to 8 cycles after a ``ROW_ERROR`` clear is taken
@@ -143,8 +148,8 @@ Runs
      - R11
    * - ``drain``
      - ``m_wave_tready`` low for 1,490 and 1,700 cycles, then twice for one
-       cycle past the measured margin, from the first beat of every second
-       frame
+       cycle past the measured margin (once on each buffer set), from the
+       first beat of a frame
      - no delay and no ``DRAIN_LATE`` at 1,490; a delay and ``DRAIN_LATE``
        at 1,700; a delay of exactly one cycle and ``DRAIN_LATE`` on each
        core phase
@@ -158,17 +163,22 @@ Runs
        ``MAP_STATUS``, ``FRAME_ACTIVE`` and ``FRAME_COUNT``
      -
    * - ``scroll``
-     - rows at one beat a cycle from core reset on, four frames back to back
+     - rows at one beat a cycle from core reset on, four frames back to
+       back, ``MAP_STATUS`` reads with ``rready`` held low for 30 to 100
+       edges
      - at least 60 rows committed in every frame time, more than 128 rows,
-       no map stall over 80 cycles, ``MAP_STATUS`` at the end
-     - R3
+       no map stall over 80 cycles; each held read returns the row count of
+       the edge that took it; ``MAP_STATUS`` at the end
+     - R2, R3
 
 Reset windows
 ~~~~~~~~~~~~~
 
 A domain is in reset from at most the third edge of its clock after the
-reset port falls, so the bench samples its ready and valid outputs as low from
-the fourth edge after the fall to the first edge after the rise.
+reset port falls, and the second stage of its synchronizer still holds the
+reset after the first edge past the release. The bench therefore samples its
+ready and valid outputs as low from the fourth edge after the fall to the
+second edge after the rise.
 ``s_frame_tready`` must then stay low for 512 more ``clk`` edges. Every
 AXI4-Lite response must be first seen two ``axil_clk`` edges after the edge
 that took the request.

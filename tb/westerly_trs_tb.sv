@@ -266,6 +266,14 @@ module westerly_trs_tb;
   int row_errors;
   longint row_error_at;
 
+  function automatic int rows_by(input longint at_edge);
+    int count;
+    count = 0;
+    while (count < rows_committed && row_commit_at[count] <= at_edge)
+      count++;
+    return count;
+  endfunction
+
   // CONFIGURATION HISTORY
   typedef struct {
     longint t_min;                         // the register may change on this edge at the earliest
@@ -493,6 +501,7 @@ module westerly_trs_tb;
 
   // SCENARIO DATA
   logic [319:0] lane_vectors [VECTORS_MAX];
+  int lane_vector_count = 0;
   logic [31:0] scen_cfg [3];
   logic [63:0] scen_map [SLOTS * ROW_BEATS];
   logic [127:0] scen_beats [SCEN_FRAMES_MAX];
@@ -538,6 +547,7 @@ module westerly_trs_tb;
       return;
     end
     $readmemh("tests/cases/lane_vectors.hex", lane_vectors, 0, count - 1);
+    lane_vector_count = count;
     bad = 0;
     for (int i = 0; i < count; i++) begin
       vector = lane_vectors[i];
@@ -1113,6 +1123,8 @@ module westerly_trs_tb;
   bit read_pending = 0;
   logic [11:0] read_addr;
   logic [31:0] read_data;
+  int read_hold = 0;                       // axil_clk edges of rready low after AR is taken
+  longint read_ar_edge;
 
   initial begin : write_master
     int aw_delay, w_delay, n;
@@ -1126,12 +1138,12 @@ module westerly_trs_tb;
       aw_done = 0;
       w_done = 0;
       n = 0;
-      s_axil_awaddr = write_addr;
-      s_axil_wdata = write_data;
-      s_axil_wstrb = write_strb;
       while (!(aw_done && w_done)) begin
         s_axil_awvalid = !aw_done && n >= aw_delay;
         s_axil_wvalid = !w_done && n >= w_delay;
+        s_axil_awaddr = s_axil_awvalid ? write_addr : 12'(rand32());
+        s_axil_wdata = s_axil_wvalid ? write_data : rand32();
+        s_axil_wstrb = s_axil_wvalid ? write_strb : 4'(rand32());
         s_axil_bready = axil_ready_roll();
         @(posedge axil_clk);
         n++;
@@ -1158,6 +1170,8 @@ module westerly_trs_tb;
           @(negedge clk);
           s_axil_awvalid = 1'b0;
           s_axil_wvalid = 1'b0;
+          s_axil_awaddr = 12'(rand32());
+          s_axil_wdata = rand32();
           s_axil_bready = axil_ready_roll();
           @(posedge axil_clk);
           if (axil_abort)
@@ -1198,9 +1212,9 @@ module westerly_trs_tb;
       ar_delay = axil_random ? rand_range(0, 3) : 0;
       n = 0;
       read_data = '0;
-      s_axil_araddr = read_addr;
       forever begin
         s_axil_arvalid = (n >= ar_delay);
+        s_axil_araddr = s_axil_arvalid ? read_addr : 12'(rand32());
         s_axil_rready = axil_ready_roll();
         @(posedge axil_clk);
         n++;
@@ -1217,12 +1231,14 @@ module westerly_trs_tb;
         @(negedge clk);
       end
       ar_edge = cycle;
+      read_ar_edge = cycle;
       first_r = -1;
       n = 0;
       while (!axil_abort) begin
         @(negedge clk);
         s_axil_arvalid = 1'b0;
-        s_axil_rready = axil_ready_roll();
+        s_axil_araddr = 12'(rand32());
+        s_axil_rready = (read_hold > 0) ? (n >= read_hold) : axil_ready_roll();
         @(posedge axil_clk);
         if (axil_abort)
           break;
@@ -1238,7 +1254,7 @@ module westerly_trs_tb;
           break;
         end
         n++;
-        if (n > 200) begin
+        if (n > 200 + read_hold) begin
           fail($sformatf("AXI4-Lite read of %h got no response", read_addr));
           break;
         end
@@ -1290,6 +1306,8 @@ module westerly_trs_tb;
 
   // RESETS
   // Both resets change at a falling clk edge, half a cycle from any rising edge.
+  // The second synchronizer stage still holds the reset after the first edge
+  // past the release, so the reset values must show up to the second sample.
   function automatic void core_fall();
     core_check_from = cycle + 4;
     core_check_to = NEVER;
@@ -1299,7 +1317,7 @@ module westerly_trs_tb;
   endfunction
 
   function automatic void core_rise();
-    core_check_to = cycle + 1;
+    core_check_to = cycle + 2;
     core_sweep_to = cycle + SWEEP_CYCLES;
     core_quiet_to = cycle + 4;
     epoch_start_lo = cycle + 1 + SWEEP_CYCLES;
@@ -1323,7 +1341,7 @@ module westerly_trs_tb;
   endfunction
 
   function automatic void axil_rise();
-    axil_check_to = next_axil_edge(cycle);
+    axil_check_to = next_axil_edge(cycle) + 2;
     axil_quiet_to = next_axil_edge(cycle) + 6;
   endfunction
 
@@ -1979,6 +1997,91 @@ module westerly_trs_tb;
       fail($sformatf("row loads covered %0d of 32 phases", phases));
   endtask
 
+  // LANE EXTREMES
+  // Frames built from the model's lane vectors put every post at the vector's
+  // x and y (zero spacing), so that the elevation alone sets the range. Every
+  // few rows aim their posts into one frame's window, the rest take random
+  // elevations over the whole 16-bit range.
+  int lane_picks [$];
+
+  function automatic void pick_lane_vectors(input int count);
+    logic [319:0] vector;
+    bit taken [6];
+    lane_picks.delete();
+    for (int i = 0; i < 6; i++)
+      taken[i] = 0;
+    for (int i = 0; i < count; i++) begin
+      vector = lane_vectors[i];
+      if (!taken[0] && vector[303:288] == 16'hFFFF && vector[73]) begin
+        lane_picks.push_back(i);
+        taken[0] = 1;
+      end else if (!taken[1] && vector[319:304] >= 16'hFF00 && vector[73]) begin
+        lane_picks.push_back(i);
+        taken[1] = 1;
+      end else if (!taken[2] && vector[263:252] == 12'h7FF && vector[275:264] == 12'h7FF
+                   && vector[287:276] == 12'h7FF && vector[73]) begin
+        lane_picks.push_back(i);
+        taken[2] = 1;
+      end else if (!taken[3] && vector[303:288] == 16'd1) begin
+        lane_picks.push_back(i);
+        taken[3] = 1;
+      end
+    end
+    lane_picks.push_back(count / 2);
+    lane_picks.push_back(count - 1);
+  endfunction
+
+  function automatic logic [15:0] aimed_elevation(input logic [319:0] vector);
+    longint px, py, pz, r0, lateral, target, dz, elev;
+    px = sext(longint'(vector[211:192]), 20);
+    py = sext(longint'(vector[231:212]), 20);
+    pz = sext(longint'(vector[251:232]), 20);
+    r0 = longint'(vector[319:304]);
+    lateral = (sext(longint'(vector[191:172]), 20) - px) ** 2 + (sext(longint'(vector[171:152]), 20) - py) ** 2;
+    target = 16 * (r0 + rand_range(0, BINS - 1)) + rand_range(0, 15);
+    if (target * target >= lateral) begin
+      dz = isqrt(target * target - lateral);
+      elev = (pz + ((rand32() % 2 == 0) ? dz : -dz)) >>> 2;
+      if (elev >= -32768 && elev <= 32767)
+        return elev[15:0];
+      elev = (pz - ((rand32() % 2 == 0) ? dz : -dz)) >>> 2;
+      if (elev >= -32768 && elev <= 32767)
+        return elev[15:0];
+    end
+    return 16'(rand32());
+  endfunction
+
+  task automatic lane_extreme_frames(input int count);
+    logic [319:0] vector;
+    logic [15:0] elev_even, elev_odd;
+    int frame_index;
+    pick_lane_vectors(count);
+
+    // A core reset starts a tile whose spacing is zero from its first commit.
+    core_reset(4);
+    wait_init_done();
+    vector = lane_vectors[lane_picks[0]];
+    configure({12'd0, vector[191:172]}, {12'd0, vector[171:152]}, 32'd0);
+    for (int n = 0; n < SLOTS; n++) begin
+      frame_index = n % lane_picks.size();
+      vector = lane_vectors[lane_picks[frame_index]];
+      for (int j = 0; j < ROW_BEATS; j++) begin
+        elev_even = (n % 3 == 0) ? 16'(rand32()) : aimed_elevation(vector);
+        elev_odd = (n % 3 == 0) ? 16'(rand32()) : aimed_elevation(vector);
+        push_beat({16'(rand32()), elev_odd, 16'(rand32()), elev_even}, j == ROW_BEATS - 1, 0, -1, j == 0);
+      end
+    end
+    wait_map_idle();
+    foreach (lane_picks[f]) begin
+      vector = lane_vectors[lane_picks[f]];
+      configure({12'd0, vector[191:172]}, {12'd0, vector[171:152]}, 32'd0);
+      wait_cycles(8);
+      push_frame(vector[319:192], 0);
+      wait_all_frames();
+    end
+    $display("%0d frames from lane vectors checked", lane_picks.size());
+  endtask
+
   task automatic test_scenario_run(input string name);
     start_scenario(name);
     direct_frames = scen_frames;
@@ -1997,6 +2100,8 @@ module westerly_trs_tb;
       push_frame(scen_beats[f], 0);
     wait_frames_done(scen_frames);
     wait_all_frames();
+    if (name == "wrap")
+      lane_extreme_frames(lane_vector_count);
   endtask
 
   task automatic test_status();
@@ -2092,12 +2197,12 @@ module westerly_trs_tb;
   endtask
 
   // A stall of output frame k holds frame k + 2, which uses the same buffer set.
-  // Stalls go on every second frame so that each first beat measured is on time.
+  // Stalls are two or three frames apart so that each first beat measured is on time.
   task automatic test_drain();
     longint delay;
     longint threshold;
     start_scenario("static");
-    for (int f = 0; f < 9; f++)
+    for (int f = 0; f < 10; f++)
       push_frame(scen_beats[f % scen_frames], 0);
 
     // 1,490 cycles of ready low are absorbed
@@ -2120,18 +2225,21 @@ module westerly_trs_tb;
       fail($sformatf("1,700 cycles of m_wave_tready low delayed a frame by %0d cycles", delay));
     expect_drain_late(1, "after 1,700 cycles of m_wave_tready low");
 
-    // one cycle late, on either core phase
+    // one cycle late, on either core phase and either buffer set
     wait_first_valid(6);
-    stall_output(6, int'(threshold) + 1);
     delay = out_first_valid[6] - out_first_valid[4] - 2 * FRAME_CYCLES;
     if (delay != 1)
       fail($sformatf("a stall one cycle past the margin delayed frame 6 by %0d cycles", delay));
-    expect_drain_late(1, $sformatf("after a drain one cycle late on phase %0d", out_first_valid[6] % 2));
-    wait_first_valid(8);
-    delay = out_first_valid[8] - out_first_valid[6] - 2 * FRAME_CYCLES;
+    expect_drain_late(1, $sformatf("after a drain of set 0 one cycle late on phase %0d",
+                                   (out_first_valid[4] + 2 * FRAME_CYCLES) % 2));
+    wait_first_valid(7);
+    stall_output(7, int'(threshold) + 1);
+    wait_first_valid(9);
+    delay = out_first_valid[9] - out_first_valid[7] - 2 * FRAME_CYCLES;
     if (delay != 1)
-      fail($sformatf("a stall one cycle past the margin delayed frame 8 by %0d cycles", delay));
-    expect_drain_late(1, $sformatf("after a drain one cycle late on phase %0d", out_first_valid[8] % 2));
+      fail($sformatf("a stall one cycle past the margin delayed frame 9 by %0d cycles", delay));
+    expect_drain_late(1, $sformatf("after a drain of set 1 one cycle late on phase %0d",
+                                   (out_first_valid[7] + 2 * FRAME_CYCLES) % 2));
     wait_all_frames();
   endtask
 
@@ -2249,8 +2357,12 @@ module westerly_trs_tb;
   endtask
 
   task automatic test_scroll();
-    int done_before;
     int rows_at [$];
+    logic [31:0] data;
+    int low, high;
+    int held_reads;
+    bit scrolling;
+    held_reads = 0;
     power_up();
     configure(32'h000F_F000, 32'h000F_F000, 32'd128);
     scroll_on = 1;
@@ -2260,10 +2372,30 @@ module westerly_trs_tb;
     wait_init_done();
     wait_first_valid(0);
     map_stall_from = cycle;
-    for (int k = 1; k < 4; k++) begin
-      wait_first_valid(k);
-      rows_at.push_back(rows_committed);
-    end
+    scrolling = 1;
+    fork
+      begin
+        for (int k = 1; k < 4; k++) begin
+          wait_first_valid(k);
+          rows_at.push_back(rows_committed);
+        end
+        scrolling = 0;
+      end
+      begin
+        // The read data must be the row count when the read was taken, however
+        // long rready stays low after it.
+        while (scrolling) begin
+          read_hold = rand_range(30, 100);
+          axil_read(ADDR_MAP_STATUS, data);
+          read_hold = 0;
+          low = rows_by(read_ar_edge - MAP_SLACK);
+          high = rows_by(read_ar_edge + 2);
+          if (data[31:16] < low || data[31:16] > high || data[5:0] != data[21:16] || data[15:9] != 0)
+            fail($sformatf("MAP_STATUS read %h, taken with %0d to %0d rows committed", data, low, high));
+          held_reads++;
+        end
+      end
+    join
     scroll_on = 0;
     frame_feed_on = 0;
     wait_all_frames();
@@ -2276,7 +2408,8 @@ module westerly_trs_tb;
       fail($sformatf("only %0d rows scrolled", rows_committed));
     if (map_stall_max > 80)
       fail($sformatf("map stream stalled for %0d cycles while frames ran", map_stall_max));
-    $display("rows committed %0d, longest map stall %0d cycles", rows_committed, map_stall_max);
+    $display("rows committed %0d, longest map stall %0d cycles, %0d MAP_STATUS reads held", rows_committed,
+             map_stall_max, held_reads);
   endtask
 
   // RUN
@@ -2327,7 +2460,7 @@ module westerly_trs_tb;
       "reset_min": begin watchdog_cycles = 30000; test_reset_min(); end
       "rows": begin watchdog_cycles = 20000; test_rows(); end
       "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
-      "wrap": begin watchdog_cycles = 12000; test_scenario_run("wrap"); end
+      "wrap": begin watchdog_cycles = 30000; test_scenario_run("wrap"); end
       "status": begin watchdog_cycles = 8000; test_status(); end
       "drain": begin watchdog_cycles = 28000; test_drain(); end
       "regs": begin watchdog_cycles = 8000; test_regs(); end
