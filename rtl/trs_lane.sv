@@ -24,8 +24,8 @@ module trs_lane (
 );
 
   // A register named sN_ or indexed N is loaded at edge N after the post
-  // inputs (s4_r2_sum at edge 4). acc_bin leaves at stage 26, acc_p and acc_pd
-  // at stage 28. Every product is reduced to a carry-save pair in one stage
+  // inputs (s4_r2_sum at edge 4). acc_bin leaves at stage 25, acc_p and acc_pd
+  // at stage 27. Every product is reduced to a carry-save pair in one stage
   // and added in the next.
 
   // Reciprocal seed round(2^21 / (65 + 2i))
@@ -182,12 +182,12 @@ module trs_lane (
     .gclk        (gclk)
   );
 
-  // A marker at stage 1 needs edges 2 to 28 to reach the p and pd registers.
+  // A marker at stage 1 needs edges 2 to 27 to reach the p and pd registers.
   always_ff @(posedge gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy_count <= 5'd0;
     end else if (post_marker) begin
-      busy_count <= 5'd27;
+      busy_count <= 5'd26;
     end else if (busy_count != 5'd0) begin
       busy_count <= busy_count - 5'd1;
     end
@@ -195,11 +195,11 @@ module trs_lane (
 
   // CONTROL PIPELINE
 
-  logic [15:1]  live_q;     // issued from a valid row
-  logic [26:16] hit_q;      // live and in the window
-  logic [26:1]  last_q;
-  logic [26:1]  set_q;
-  logic [21:1]  first_q;
+  logic [14:1]  live_q;     // issued from a valid row
+  logic [25:15] hit_q;      // live and in the window
+  logic [25:1]  last_q;
+  logic [25:1]  set_q;
+  logic [20:1]  first_q;
   logic         in_window;
 
   always_ff @(posedge gclk or negedge core_rst_n) begin
@@ -210,19 +210,19 @@ module trs_lane (
       set_q <= '0;
       first_q <= '0;
     end else begin
-      live_q <= {live_q[14:1], post_issue & post_valid};
-      hit_q <= {hit_q[25:16], live_q[15] & in_window};
-      last_q <= {last_q[25:1], post_last};
-      set_q <= {set_q[25:1], post_set};
-      first_q <= {first_q[20:1], post_first};
+      live_q <= {live_q[13:1], post_issue & post_valid};
+      hit_q <= {hit_q[24:15], live_q[14] & in_window};
+      last_q <= {last_q[24:1], post_last};
+      set_q <= {set_q[24:1], post_set};
+      first_q <= {first_q[19:1], post_first};
     end
   end
 
   // FRAME CONSTANTS
 
   // Each copy loads from the copy upstream when the token reaches its stage,
-  // so two tokens must be at least 21 cycles apart. Frames are far longer.
-  // The velocities and inv_h at stage 15 are kept as Booth digits.
+  // so two tokens must be at least 13 cycles apart. Frames are far longer.
+  // The velocities and inv_h at stage 14 are also kept as Booth digits.
   logic signed [19:0] s1_px;
   logic signed [19:0] s1_py;
   logic signed [19:0] s1_pz;
@@ -232,9 +232,10 @@ module trs_lane (
   logic        [15:0] s1_inv_h;
   logic        [15:0] s1_r0;
   logic        [17:0] s2_v_digits [3];
-  logic        [26:0] s15_inv_h_digits;
-  logic        [15:0] s15_r0;
-  logic        [15:0] s22_inv_h;
+  logic        [15:0] s14_inv_h;
+  logic        [26:0] s14_inv_h_digits;
+  logic        [15:0] s14_r0;
+  logic        [15:0] s21_inv_h;
 
   always_ff @(posedge gclk) begin
     if (post_first) begin
@@ -252,12 +253,13 @@ module trs_lane (
       s2_v_digits[1] <= 18'(booth_digits(22'(s1_vy)));
       s2_v_digits[2] <= 18'(booth_digits(22'(s1_vz)));
     end
-    if (first_q[14]) begin
-      s15_inv_h_digits <= 27'(booth_digits(22'(s1_inv_h)));
-      s15_r0 <= s1_r0;
+    if (first_q[13]) begin
+      s14_inv_h <= s1_inv_h;
+      s14_inv_h_digits <= 27'(booth_digits(22'(s1_inv_h)));
+      s14_r0 <= s1_r0;
     end
-    if (first_q[21]) begin
-      s22_inv_h <= s1_inv_h;
+    if (first_q[20]) begin
+      s21_inv_h <= s14_inv_h;
     end
   end
 
@@ -266,7 +268,7 @@ module trs_lane (
   logic signed [19:0] s1_x;
   logic signed [19:0] s1_y;
   logic signed [15:0] s1_elev;
-  logic        [15:0] sigma_q [1:22];
+  logic        [15:0] sigma_q [1:21];
 
   always_ff @(posedge gclk) begin
     s1_x <= post_x;
@@ -276,7 +278,7 @@ module trs_lane (
 
   always_ff @(posedge gclk) begin
     sigma_q[1] <= post_sigma;
-    for (int k = 2; k <= 22; k++) begin
+    for (int k = 2; k <= 21; k++) begin
       sigma_q[k] <= sigma_q[k-1];
     end
   end
@@ -350,7 +352,7 @@ module trs_lane (
   logic [34:0]       s4_vd_carry;
   logic [41:0]       r2;
   logic [41:0]       radicand_q [5:14];   // r2, consumed from the top
-  logic [34:0]       vd_q [5:24];
+  logic [34:0]       vd_q [5:23];
 
   always_comb begin
     r2_rows = '0;
@@ -377,21 +379,20 @@ module trs_lane (
 
   always_ff @(posedge gclk) begin
     vd_q[5] <= s4_vd_sum + s4_vd_carry;
-    for (int k = 6; k <= 24; k++) begin
+    for (int k = 6; k <= 23; k++) begin
       vd_q[k] <= vd_q[k-1];
     end
   end
 
   // SQUARE ROOT
 
-  // Restoring, radix 4 from stage 5 to 14 and the last bit at stage 15. The
+  // Restoring, radix 4 from stage 5 to 14 and the last bit in stage 15. The
   // remainder is widened by four radicand bits, and digit d is the largest of
   // 1 to 3 whose trial (8q + d) d it covers, else 0. The three trials run in
   // parallel. After n result bits the remainder is at most 2q, so each stage
   // keeps n + 1 bits.
   logic [20:0] remainder_q [5:14];
   logic [19:0] root_q [5:14];
-  logic [20:0] s15_r;
 
   for (genvar k = 5; k <= 14; k++) begin : g_root
     localparam logic [25:0] KEEP = 26'((1 << (2 * (k - 4) + 1)) - 1);
@@ -452,42 +453,47 @@ module trs_lane (
   // last bit, whose remainder is not needed
   logic [22:0] widened_last;
   logic [22:0] trial_last;
+  logic        root_last;
 
   assign widened_last = {remainder_q[14], radicand_q[14][41:40]};
   assign trial_last = 23'({root_q[14], 2'b01});
-
-  always_ff @(posedge gclk) begin
-    s15_r <= {root_q[14], widened_last >= trial_last};
-  end
+  assign root_last = widened_last >= trial_last;
 
   // BIN AND RANGE OVER ALTITUDE
 
   logic signed [17:0] bin_offset;
-  logic        [8:0]  bin_q [16:26];
+  logic        [8:0]  bin_q [15:25];
   rows_t              x_rows;
   pair_t              x_pair;
-  logic        [36:0] s16_x_sum;
-  logic        [36:0] s16_x_carry;
-  logic        [36:0] s17_x;
+  logic        [36:0] s15_x_sum;
+  logic        [36:0] s15_x_carry;
+  logic        [36:0] s16_x;
 
-  assign bin_offset = 18'(s15_r[20:4]) - 18'(s15_r0);
+  // r >> 4 does not need the last root bit.
+  assign bin_offset = 18'(root_q[14][19:3]) - 18'(s14_r0);
   assign in_window = !bin_offset[17] && bin_offset[16:9] == 8'd0;
 
   always_ff @(posedge gclk) begin
-    bin_q[16] <= bin_offset[8:0];
-    for (int k = 17; k <= 26; k++) begin
+    bin_q[15] <= bin_offset[8:0];
+    for (int k = 16; k <= 25; k++) begin
       bin_q[k] <= bin_q[k-1];
     end
   end
 
-  assign x_rows = booth_rows(row_t'(s15_r), 33'(s15_inv_h_digits), 23, 9);
+  // The last root bit settles late, so x is formed as 2 r' inv_h from the
+  // first 20 bits, plus a row of inv_h when the last bit is set. That row is
+  // placed last, where the tree first takes it at its third level.
+  always_comb begin
+    x_rows = booth_rows(row_t'(root_q[14]) << 1, 33'(s14_inv_h_digits), 23, 9);
+    x_rows[10] = root_last ? row_t'(s14_inv_h) : '0;
+  end
 
   assign x_pair = carry_save(x_rows);
 
   always_ff @(posedge gclk) begin
-    s16_x_sum <= 37'(x_pair.sum);
-    s16_x_carry <= 37'(x_pair.carry);
-    s17_x <= s16_x_sum + s16_x_carry;
+    s15_x_sum <= 37'(x_pair.sum);
+    s15_x_carry <= 37'(x_pair.carry);
+    s16_x <= s15_x_sum + s15_x_carry;
   end
 
   // RECIPROCAL
@@ -495,70 +501,70 @@ module trs_lane (
   // The mantissa is the 16 bits of x from its top set bit t down.
   logic [15:0]       mantissa;
   logic [3:0]        exponent;
-  logic [15:0]       s18_m;
-  logic [14:0]       seed_q [18:21];
-  logic [3:0]        exponent_q [18:22];
-  logic              small_q [18:22];
+  logic [15:0]       s17_m;
+  logic [14:0]       seed_q [17:20];
+  logic [3:0]        exponent_q [17:21];
+  logic              small_q [17:21];
   rows_t             u_rows;
   rows_t             newton_rows;
   pair_t             u_pair;
   pair_t             newton_pair;
-  logic [30:0]       s19_u_sum;
-  logic [30:0]       s19_u_carry;
-  logic [15:0]       s20_u;
+  logic [30:0]       s18_u_sum;
+  logic [30:0]       s18_u_carry;
+  logic [15:0]       s19_u;
   logic [15:0]       u_complement;
-  logic [30:0]       s21_newton_sum;
-  logic [30:0]       s21_newton_carry;
+  logic [30:0]       s20_newton_sum;
+  logic [30:0]       s20_newton_carry;
   logic [30:0]       newton;
   logic [15:0]       weight;
-  logic [26:0]       s22_w_digits;
+  logic [26:0]       s21_w_digits;
 
   always_comb begin
-    mantissa = s17_x[24:9];
+    mantissa = s16_x[24:9];
     exponent = 4'd0;
     for (int t = 25; t <= 36; t++) begin
-      if (s17_x[t]) begin
-        mantissa = s17_x[t -: 16];
+      if (s16_x[t]) begin
+        mantissa = s16_x[t -: 16];
         exponent = 4'(t - 24);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    s18_m <= mantissa;
-    seed_q[18] <= seed(mantissa[14:10]);
-    exponent_q[18] <= exponent;
-    small_q[18] <= s17_x[36:24] == 13'd0;
-    for (int k = 19; k <= 21; k++) begin
+    s17_m <= mantissa;
+    seed_q[17] <= seed(mantissa[14:10]);
+    exponent_q[17] <= exponent;
+    small_q[17] <= s16_x[36:24] == 13'd0;
+    for (int k = 18; k <= 20; k++) begin
       seed_q[k] <= seed_q[k-1];
     end
-    for (int k = 19; k <= 22; k++) begin
+    for (int k = 18; k <= 21; k++) begin
       exponent_q[k] <= exponent_q[k-1];
       small_q[k] <= small_q[k-1];
     end
   end
 
   // u = m y0, then y0 (2^16 - u) as y0 ~u + y0
-  assign u_complement = ~s20_u;
+  assign u_complement = ~s19_u;
 
   always_comb begin
-    u_rows = booth_rows(row_t'(s18_m), booth_digits(22'(seed_q[18])), 18, 8);
-    newton_rows = booth_rows(row_t'(u_complement), booth_digits(22'(seed_q[20])), 18, 8);
-    newton_rows[9] = row_t'(seed_q[20]);
+    u_rows = booth_rows(row_t'(s17_m), booth_digits(22'(seed_q[17])), 18, 8);
+    newton_rows = booth_rows(row_t'(u_complement), booth_digits(22'(seed_q[19])), 18, 8);
+    newton_rows[9] = row_t'(seed_q[19]);
   end
 
   assign u_pair = carry_save(u_rows);
   assign newton_pair = carry_save(newton_rows);
-  assign newton = s21_newton_sum + s21_newton_carry;
-  assign weight = small_q[21] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[21];
+  assign newton = s20_newton_sum + s20_newton_carry;
+  assign weight = small_q[20] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[20];
 
   always_ff @(posedge gclk) begin
-    s19_u_sum <= 31'(u_pair.sum);
-    s19_u_carry <= 31'(u_pair.carry);
-    s20_u <= 16'((s19_u_sum + s19_u_carry) >> 15);
-    s21_newton_sum <= 31'(newton_pair.sum);
-    s21_newton_carry <= 31'(newton_pair.carry);
-    s22_w_digits <= 27'(booth_digits(22'(weight)));
+    s18_u_sum <= 31'(u_pair.sum);
+    s18_u_carry <= 31'(u_pair.carry);
+    s19_u <= 16'((s18_u_sum + s18_u_carry) >> 15);
+    s20_newton_sum <= 31'(newton_pair.sum);
+    s20_newton_carry <= 31'(newton_pair.carry);
+    s21_w_digits <= 27'(booth_digits(22'(weight)));
   end
 
   // POWER AND INVERSE RANGE
@@ -567,31 +573,31 @@ module trs_lane (
   rows_t             ir_rows;
   pair_t             p_pair;
   pair_t             ir_pair;
-  logic [30:0]       s23_p_sum;
-  logic [30:0]       s23_p_carry;
-  logic [30:0]       s23_ir_sum;
-  logic [30:0]       s23_ir_carry;
-  logic [30:0]       p_q [24:28];
+  logic [30:0]       s22_p_sum;
+  logic [30:0]       s22_p_carry;
+  logic [30:0]       s22_ir_sum;
+  logic [30:0]       s22_ir_carry;
+  logic [30:0]       p_q [23:27];
   logic [30:0]       inverse_range;
   logic [15:0]       ir;
-  logic [26:0]       s24_ir_digits;
+  logic [26:0]       s23_ir_digits;
 
-  assign p_rows = booth_rows(row_t'(sigma_q[22]), 33'(s22_w_digits), 18, 9);
-  assign ir_rows = booth_rows(row_t'(s22_inv_h), 33'(s22_w_digits), 18, 9);
+  assign p_rows = booth_rows(row_t'(sigma_q[21]), 33'(s21_w_digits), 18, 9);
+  assign ir_rows = booth_rows(row_t'(s21_inv_h), 33'(s21_w_digits), 18, 9);
 
   assign p_pair = carry_save(p_rows);
   assign ir_pair = carry_save(ir_rows);
-  assign inverse_range = s23_ir_sum + s23_ir_carry;
+  assign inverse_range = s22_ir_sum + s22_ir_carry;
   assign ir = 16'(inverse_range >> 15);
 
   always_ff @(posedge gclk) begin
-    s23_p_sum <= 31'(p_pair.sum);
-    s23_p_carry <= 31'(p_pair.carry);
-    s23_ir_sum <= 31'(ir_pair.sum);
-    s23_ir_carry <= 31'(ir_pair.carry);
-    p_q[24] <= s23_p_sum + s23_p_carry;
-    s24_ir_digits <= 27'(booth_digits(22'(ir)));
-    for (int k = 25; k <= 28; k++) begin
+    s22_p_sum <= 31'(p_pair.sum);
+    s22_p_carry <= 31'(p_pair.carry);
+    s22_ir_sum <= 31'(ir_pair.sum);
+    s22_ir_carry <= 31'(ir_pair.carry);
+    p_q[23] <= s22_p_sum + s22_p_carry;
+    s23_ir_digits <= 27'(booth_digits(22'(ir)));
+    for (int k = 24; k <= 27; k++) begin
       p_q[k] <= p_q[k-1];
     end
   end
@@ -602,43 +608,43 @@ module trs_lane (
   rows_t             pd_rows;
   pair_t             fd_pair;
   pair_t             pd_pair;
-  logic [36:0]       s25_fd_sum;
-  logic [36:0]       s25_fd_carry;
+  logic [36:0]       s24_fd_sum;
+  logic [36:0]       s24_fd_carry;
   logic [36:0]       doppler;
   logic signed [12:0] fd;
-  logic [20:0]       s26_fd_digits;
-  logic [43:0]       s27_pd_sum;
-  logic [43:0]       s27_pd_carry;
+  logic [20:0]       s25_fd_digits;
+  logic [43:0]       s26_pd_sum;
+  logic [43:0]       s26_pd_carry;
   logic [43:0]       weighted;
-  logic [31:0]       s28_pd;
+  logic [31:0]       s27_pd;
 
   // Signed vd times unsigned ir, then unsigned p times signed fd. fd and pd
   // are floors, so both are bit slices of the exact two's complement sums.
-  assign fd_rows = booth_rows(row_t'(signed'(vd_q[24])), 33'(s24_ir_digits), 36, 9);
-  assign pd_rows = booth_rows(row_t'(p_q[26]), 33'(s26_fd_digits), 33, 7);
+  assign fd_rows = booth_rows(row_t'(signed'(vd_q[23])), 33'(s23_ir_digits), 36, 9);
+  assign pd_rows = booth_rows(row_t'(p_q[25]), 33'(s25_fd_digits), 33, 7);
 
   assign fd_pair = carry_save(fd_rows);
   assign pd_pair = carry_save(pd_rows);
-  assign doppler = s25_fd_sum + s25_fd_carry;
+  assign doppler = s24_fd_sum + s24_fd_carry;
   assign fd = 13'(doppler >> 24);
-  assign weighted = s27_pd_sum + s27_pd_carry;
+  assign weighted = s26_pd_sum + s26_pd_carry;
 
   always_ff @(posedge gclk) begin
-    s25_fd_sum <= 37'(fd_pair.sum);
-    s25_fd_carry <= 37'(fd_pair.carry);
-    s26_fd_digits <= 21'(booth_digits(22'(fd)));
-    s27_pd_sum <= 44'(pd_pair.sum);
-    s27_pd_carry <= 44'(pd_pair.carry);
-    s28_pd <= 32'(weighted >> 12);
+    s24_fd_sum <= 37'(fd_pair.sum);
+    s24_fd_carry <= 37'(fd_pair.carry);
+    s25_fd_digits <= 21'(booth_digits(22'(fd)));
+    s26_pd_sum <= 44'(pd_pair.sum);
+    s26_pd_carry <= 44'(pd_pair.carry);
+    s27_pd <= 32'(weighted >> 12);
   end
 
   // OUTPUTS
 
-  assign acc_valid = hit_q[26];
-  assign acc_bin = bin_q[26];
-  assign acc_set = set_q[26];
-  assign acc_last = last_q[26];
-  assign acc_p = {1'b0, p_q[28]};
-  assign acc_pd = s28_pd;
+  assign acc_valid = hit_q[25];
+  assign acc_bin = bin_q[25];
+  assign acc_set = set_q[25];
+  assign acc_last = last_q[25];
+  assign acc_p = {1'b0, p_q[27]};
+  assign acc_pd = s27_pd;
 
 endmodule
