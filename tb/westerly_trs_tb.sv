@@ -960,31 +960,35 @@ module westerly_trs_tb;
       end
     end
 
-    // waveform stream
-    if (wave_prev_stall && cycle > core_quiet_to) begin
-      if (!m_wave_tvalid)
-        fail("m_wave_tvalid fell before the beat was taken");
-      else if (m_wave_tdata != wave_prev_data || m_wave_tlast != wave_prev_last)
-        fail("waveform beat changed before it was taken");
+    // waveform stream, judged once the first reset has acted
+    if (cycle < 4) begin
+      m_wave_tready <= 1'b0;
+    end else begin
+      if (wave_prev_stall && cycle > core_quiet_to) begin
+        if (!m_wave_tvalid)
+          fail("m_wave_tvalid fell before the beat was taken");
+        else if (m_wave_tdata != wave_prev_data || m_wave_tlast != wave_prev_last)
+          fail("waveform beat changed before it was taken");
+      end
+      wave_prev_stall = m_wave_tvalid && !m_wave_tready;
+      wave_prev_data = m_wave_tdata;
+      wave_prev_last = m_wave_tlast;
+      if (m_wave_tvalid && !beat_seen) begin
+        beat_seen = 1;
+        if (out_beat == 0)
+          output_first_valid();
+      end
+      if (m_wave_tvalid && m_wave_tready) begin
+        output_beat(m_wave_tdata, m_wave_tlast);
+        beat_seen = 0;
+      end
+      next_ready = 1'b1;
+      if (wave_ready_pct < 100)
+        next_ready = (rand32() % 100) < wave_ready_pct;
+      if (cycle + 1 >= wave_low_from && cycle + 1 < wave_low_to)
+        next_ready = 1'b0;
+      m_wave_tready <= next_ready;
     end
-    wave_prev_stall = m_wave_tvalid && !m_wave_tready;
-    wave_prev_data = m_wave_tdata;
-    wave_prev_last = m_wave_tlast;
-    if (m_wave_tvalid && !beat_seen) begin
-      beat_seen = 1;
-      if (out_beat == 0)
-        output_first_valid();
-    end
-    if (m_wave_tvalid && m_wave_tready) begin
-      output_beat(m_wave_tdata, m_wave_tlast);
-      beat_seen = 0;
-    end
-    next_ready = 1'b1;
-    if (wave_ready_pct < 100)
-      next_ready = (rand32() % 100) < wave_ready_pct;
-    if (cycle + 1 >= wave_low_from && cycle + 1 < wave_low_to)
-      next_ready = 1'b0;
-    m_wave_tready <= next_ready;
   end
 
   // FEEDERS
