@@ -186,9 +186,10 @@ that took the request.
 Results
 -------
 
-The table gives the runs on the RTL at the commit that adds this note, built
-with Verilator 5.046. All twelve runs together took 5 to 10 s, depending on
-the load of the machine.
+The table gives the runs on the RTL at the commit that last changed this
+note, built with Verilator 5.046. Sign-off (``design`` and ``bench``) passes
+with ``bench_frame_cycles`` at 2,048, and all twelve runs together take about
+7 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +201,12 @@ the load of the machine.
    * - ``workload``
      - 6
      - 4
-     - ``frame_cycles`` 2,048; 392 rows committed
+     - ``frame_cycles`` 2,048; 392 rows committed; longest map stall 64
+       cycles
    * - ``stalls``
      - 5
-     - 3
-     - 893 AXI4-Lite transfers
+     - 2
+     - 895 AXI4-Lite transfers
    * - ``reset_core``
      - 5
      - 4
@@ -215,7 +217,7 @@ the load of the machine.
      -
    * - ``reset_min``
      - 9
-     - 4
+     - 1
      -
    * - ``rows``
      - 5
@@ -226,17 +228,17 @@ the load of the machine.
      - 0
      -
    * - ``wrap``
-     - 3
+     - 9
      - 0
-     -
+     - 3 scenario frames and 6 lane-vector frames
    * - ``status``
      - 0
      - 0
      - a flag is kept for events from 2 core cycles after the clear is taken
    * - ``drain``
-     - 9
+     - 10
      - 0
-     - ``m_wave_tready`` may stay low for 1,499 cycles
+     - ``m_wave_tready`` may stay low for 1,500 cycles
    * - ``regs``
      - 1
      - 0
@@ -244,7 +246,20 @@ the load of the machine.
    * - ``scroll``
      - 4
      - 4
-     - 268 rows committed, longest map stall 64 cycles
+     - 269 rows committed; longest map stall 64 cycles; 43 held
+       ``MAP_STATUS`` reads
+
+The mutant check of sign-off passed on the first bench, with 26 of 30 drawn
+mutants and 15 of 20 control mutants caught. Three of the survivors are
+caught by later bench changes: the read data reloaded while ``rready`` is low
+(held reads in ``scroll``), a Booth digit of the inverse range in lane 0
+(lane-vector frames in ``wrap``), and the AXI4-Lite reset synchronizer
+bypassed (reset held through the second edge). A change to the set state of
+buffer set 1 in the readout still survives, although ``drain`` now stalls a
+frame on set 1. The other survivors change only timing that the interface
+note leaves open (a map stall one cycle longer, a FIFO entry clocked on the
+other edge), reads that no output uses, the sequencer path of ``LANES`` = 3,
+or the upper half of the frame counter.
 
 Four-state check
 ----------------
