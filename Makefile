@@ -1,0 +1,104 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+LANES ?= 2
+VARIANT := $(if $(filter 2,$(LANES)),base,lanes$(LANES))
+
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT)
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/westerly_trs/$(VARIANT)
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/westerly_trs/$(VARIANT)
+STAMPS := $(FLOW_WORK)/stamps/$(VARIANT)
+FLOW_SDC := $(FLOW_WORK)/constraints/westerly_trs.sdc
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_SOURCES ?= flow/constraints/westerly_trs.sdc flow/constraints/westerly_trs_scan.sdc
+PDN_SCRIPT := $(firstword $(wildcard flow/scripts/pdn.tcl) build/pnr/pdn_stand_in.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(VARIANT) LANES=$(LANES) NUM_CORES=6 \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(CURDIR)/$(FLOW_SDC)
+
+SYNTH_INPUTS := design.json $(RTL_FILES)
+FLOORPLAN_INPUTS := $(PDN_SCRIPT) $(addprefix flow/scripts/,floorplan_hook.tcl \
+  pins.tcl scan_swap.tcl macro_place.tcl row_cut.tcl make_tracks.tcl fastroute.tcl)
+GLOBAL_PLACE_INPUTS := $(addprefix flow/scripts/,spares_scan.tcl spares.tcl scan_stitch.tcl)
+PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl)
+
+.PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count picture times clean-flow FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, and each stage
+# depends on its stamp alone, so a build/ restored under a new checkout is reused.
+# Each stamp also holds its own sections of the flow settings.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@awk '/^# [A-Z ]+$$/ {keep = ($$0 ~ /^# ($(2))$$/)} NR == 1 {keep = "$(3)" != ""} keep' flow/config.mk >> $@.new
+	@echo "LANES=$(LANES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(FLOW_SDC): FORCE
+	@mkdir -p $(@D)
+	@cat $(SDC_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth: $(FLOW_SDC) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS) $(FLOW_SDC),DESIGN|MACROS|CORNERS|SYNTHESIS,top)
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call write_stamp,$(STAMPS)/synth $(FLOORPLAN_INPUTS),FLOORPLAN|PINS|SCAN|ROUTING)
+
+$(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
+	$(call write_stamp,$(STAMPS)/floorplan $(GLOBAL_PLACE_INPUTS),GLOBAL PLACEMENT)
+
+$(STAMPS)/place: $(STAMPS)/global_place FORCE
+	$(call write_stamp,$(STAMPS)/global_place $(PLACE_INPUTS),DETAILED PLACEMENT)
+
+# STAGES
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth: $(RESULTS)/1_synth.odb cell-count
+floorplan: $(RESULTS)/2_floorplan.odb
+global_place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+cell-count: $(RESULTS)/1_synth.odb
+	$(PYTHON) flow/scripts/cell_count.py $(REPORTS)/synth_stat.txt
+
+# CI
+# Synthesis through global placement, then the setup, constraint, macro and
+# supply checks on the placed database and the floorplan check with its test.
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	openroad -no_init -no_splash -threads 6 -exit flow/scripts/ci_checks.tcl \
+	  2>&1 | tee $(REPORTS)/ci_checks.log
+	@grep -q "^CI CHECKS PASS" $(REPORTS)/ci_checks.log
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+DATABASE ?= $(RESULTS)/3_place.odb
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py -- \
+	  --config flow/config.mk --database $(DATABASE)
+
+# RECORDS
+picture: $(RESULTS)/3_place.odb
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+times:
+	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(LOGS)
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT) $(STAMPS)

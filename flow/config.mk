@@ -1,0 +1,83 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = westerly_trs
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 6
+
+# DESIGN
+LANES ?= 2
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE ?= $(PROJECT_DIR)/build/flow/constraints/westerly_trs.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# MACROS
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the sign-off targets hold.
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# FLOORPLAN
+# Outline, regions and keep-out in um. Region spans are core y; the derivation is in the floorplan notes.
+export DIE_AREA = 0 0 1620 2430
+export CORE_AREA = 20 30 1600 2400
+export KEEPOUT = 1320 0 1620 300
+export REGION_NORTH_QUAD = 1830 2370
+export REGION_MIDDLE_BAND = 935 1825
+export REGION_SOUTH_QUAD = 385 925
+export REGION_BOTTOM_STRIP = 0 375
+export QUAD_CHANNEL = 100
+export MAP_CHANNEL = 60
+export MACRO_HALO = 10
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_hook.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/row_cut.tcl
+export PDN_TCL = $(if $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(FLOW_SCRIPTS)/pdn.tcl,$(PROJECT_DIR)/build/pnr/pdn_stand_in.tcl)
+
+# PINS
+# West edge groups, north to south; signal pins on Metal2 (south) and Metal3 (west, east).
+export PINS_WEST = s_frame_* {clk axil_clk rst_n axil_rst_n} s_map_* s_axil_*
+export PINS_EAST = m_wave_*
+export PINS_SOUTH = {test_mode scan_en scan_in* scan_out*}
+export PIN_LAYER_EDGE = Metal3
+export PIN_LAYER_SOUTH = Metal2
+export IO_PLACER_H = $(PIN_LAYER_EDGE)
+export IO_PLACER_V = $(PIN_LAYER_SOUTH)
+
+# SCAN
+export SCAN_CHAINS_CLK = 7
+export SCAN_CHAINS_AXIL = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# GLOBAL PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
+export SPARE_RADIUS = 100
+
+# DETAILED PLACEMENT
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+export PLACE_SETUP_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.03

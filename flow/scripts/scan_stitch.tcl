@@ -1,0 +1,203 @@
+# SCAN STITCH
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Root clock port of a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  upvar 1 block block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Sort scan flops by clock
+set chains_by_clock [dict create clk {} axil_clk {}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $chains_by_clock $root]} {
+    utl::error FLW 940 "Scan flop [$inst getName] has no clock from clk or axil_clk."
+  }
+  dict lappend chains_by_clock $root $inst
+}
+
+# A synchronizer's first stage samples a reset port. It is stitched just
+# ahead of its second stage, so it never ends a chain and its output still
+# reaches only that stage.
+proc port_driven {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+set first_stages [dict create]
+foreach inst [concat [dict get $chains_by_clock clk] [dict get $chains_by_clock axil_clk]] {
+  if {![string match u_clkrst/* [$inst getName]] || ![port_driven [[$inst findITerm D] getNet]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+      dict set first_stages [$load getInst] $inst
+    }
+  }
+}
+set held [dict values $first_stages]
+
+# Serpentine order over 40 um bands, west to east and back
+proc serpentine {insts} {
+  upvar 1 dbu dbu
+  set band [expr {40 * $dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc with_first_stages {insts} {
+  upvar 1 first_stages first_stages held held
+  set result {}
+  foreach inst $insts {
+    if {$inst in $held} {
+      continue
+    }
+    if {[dict exists $first_stages $inst]} {
+      lappend result [dict get $first_stages $inst]
+    }
+    lappend result $inst
+  }
+  return $result
+}
+
+set clk_order [with_first_stages [serpentine [dict get $chains_by_clock clk]]]
+set axil_order [with_first_stages [serpentine [dict get $chains_by_clock axil_clk]]]
+set clk_chains $::env(SCAN_CHAINS_CLK)
+set chains {}
+set length [expr {int(ceil([llength $clk_order] / double($clk_chains)))}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set piece [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  # Keep a first stage and its second stage in one chain
+  if {[lindex $piece end] in $held} {
+    lappend piece [lindex $clk_order [expr {($chain + 1) * $length}]]
+    set clk_order [lreplace $clk_order [expr {($chain + 1) * $length}] [expr {($chain + 1) * $length}]]
+  }
+  lappend chains $piece
+}
+lappend chains $axil_order
+
+# Port nets lose their constant drivers, and cells left driving nothing go too
+proc drop_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        return
+      }
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        lappend inputs [$other getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      set loads [llength [$input getBTerms]]
+      foreach load [$input getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        drop_driver $input
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
+set chain 0
+foreach order $chains {
+  if {[llength $order] == 0} {
+    utl::error FLW 941 "Scan chain $chain is empty."
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+  }
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  drop_driver $out_net
+  set last [lindex $order end]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  utl::info FLW 942 "Scan chain $chain: [llength $order] flops, [lindex [dict keys $chains_by_clock] [expr {$chain < $clk_chains ? 0 : 1}]]."
+  incr chain
+}
+global_connect
