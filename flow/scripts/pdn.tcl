@@ -110,7 +110,7 @@ if {[llength $sram_masters] > 0} {
   add_pdn_connect -grid sram -layers {Metal4 Metal5}
 }
 
-pdngen
+pdngen -dont_add_pins
 
 # HELPERS
 proc um {value} {
