@@ -240,8 +240,8 @@ range units. Each frame uses the ``TILE_X0``, ``TILE_Y0`` and
 or an AXI4-Lite reset, moves every row from the next frame on.
 
 Map writes use the cycles in which the sequencer does not read the bank.
-A one-word holding register per bank absorbs a collision, so one beat a
-cycle is sustained while frames run, apart from the wait for an open.
+A one-word wait register absorbs a collision, so one beat a cycle is
+sustained while frames run, apart from the wait for an open.
 
 Waveform stream
 ---------------
@@ -400,9 +400,9 @@ Where requests meet
    * - requests
      - outcome
    * - map write and sequencer read on one bank in one cycle
-     - the read goes first; the write waits in the bank's holding register
-       and is written in the next cycle, which the sequencer does not use for
-       that bank
+     - the read goes first; the write waits in the wait register and is
+       written in the next cycle, which the sequencer does not use for that
+       bank
    * - open of the fill slot and a frame start on one edge
      - the frame leaves the row out
    * - commit and a frame start on one edge

@@ -77,7 +77,8 @@ and a mux that passes the raw port when ``test_mode`` is 1.
 trs_axil_regs
 -------------
 
-On ``axil_clk``. The ``s_axil_*`` ports of the top, and:
+On ``axil_clk``. Parameter ``LANES`` (for ``PARAMS``). The ``s_axil_*``
+ports of the top, and:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ to its address.
 trs_event_flag
 --------------
 
-A sticky event flag on ``clk``: input ``event``, input ``clear_strobe`` (the
+A sticky event flag on ``clk``: input ``event_in``, input ``clear_strobe`` (the
 ``axil_clk`` strobe), output ``flag``. It registers the strobe, clears on the
 first core cycle of the strobe only, and set wins over clear.
 
@@ -118,10 +119,11 @@ trs_frame_in
 ------------
 
 On ``clk``: ``s_frame_tdata``, ``s_frame_tvalid``, ``s_frame_tready``, and
-``init_done`` (in), ``frame_take`` (in, one cycle at frame start),
-``frame_held`` (out), ``frame_beat[127:0]`` (out). Input data and valid are
-registered at the pins and ``s_frame_tready`` is a register output, low until
-``init_done``.
+``init_done`` (in), ``frame_take`` (in, one cycle when the frame's first post
+goes to the lanes), ``frame_held`` (out), ``frame_beat[127:0]`` (out). Input
+data and valid are registered at the pins and ``s_frame_tready`` is a register
+output, low until ``init_done``. The held beat stays until ``frame_take`` and
+is the frame's latched copy, because the lanes copy it with the frame token.
 
 trs_map_dma
 -----------
@@ -143,7 +145,8 @@ On ``clk``. The ``s_map_*`` ports of the top, and:
    * - ``bank_men[3:0]``, ``bank_wen[3:0]``, ``bank_addr[3:0][8:0]``,
        ``bank_din[3:0][63:0]``
      - out
-     - bank macro ports: the sequencer's read, else a pending write
+     - bank macro ports: the sequencer's read, else a pending write; the
+       top drives each macro's read enable from ``seq_rd_en``
    * - ``row_valid[63:0]``, ``fill_slot[5:0]``, ``row_count[19:0]``
      - out
      - registers; ``row_count`` is N modulo 2^20
@@ -170,7 +173,7 @@ On ``clk``. Parameter ``LANES``.
      - description
    * - ``frame_held``, ``frame_beat[127:0]``, ``frame_take``
      - in, in, out
-     - frame input
+     - frame input; ``frame_take`` comes with the first post
    * - ``init_done``, ``set_free[1:0]``, ``set_claim[1:0]``
      - in, in, out
      - from and to the readout; ``set_claim[k]`` is one cycle at the start of
@@ -205,8 +208,9 @@ On ``clk``. Parameter ``LANES``.
        not), buffer set
    * - ``frame_const[127:0]``
      - out
-     - the frame beat of the frame whose token is issued, held until the next
-       token
+     - the held frame beat, valid in the cycle of ``post_first``; the lanes
+       copy it then, and frame tokens are at least 13 cycles apart, which
+       the lanes' copy chain needs
    * - ``frame_active``, ``frame_count[31:0]``, ``drain_late``
      - out
      - status
@@ -262,6 +266,10 @@ On ``clk``. Parameter ``LANES``. ``set_claim[1:0]`` in, ``set_free[1:0]`` and
 of every pair out (one set of ports a set, shared by the lanes);
 ``drain_p``/``drain_d`` of every pair in; the ``m_wave_*`` ports; and
 ``test_mode``.
+
+The pair inputs are packed by lane and set (``frame_done[LANES-1:0][1:0]``,
+``drain_p`` and ``drain_d`` as ``[LANES-1:0][1:0][31:0]``); the drain and
+clear ports are ``[1:0]`` by set (addresses ``[1:0][8:0]``).
 
 Each set goes FREE, then ACCUMULATE on ``set_claim``, then DRAIN when every
 lane's pair of that set has given ``frame_done``, then FREE when its last

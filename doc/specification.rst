@@ -107,8 +107,9 @@ Map scroll
 ~~~~~~~~~~
 
 The DMA writes each beat into its bank in a cycle in which the sequencer does
-not read that bank; a one-word holding register per bank takes a beat that
-collides and writes it in the next cycle. The rules for open, commit, early
+not read that bank; a one-word wait register takes a beat that collides and
+writes it in the next cycle, which the sequencer never uses for the same
+bank. The rules for open, commit, early
 and missing ``tlast`` are in the interface note, section "Map stream".
 
 Because a frame reads the fill slot first, in its first 32 cycles, the DMA
