@@ -410,7 +410,17 @@ module westerly_trs_tb;
   logic [63:0] cand_frame [CAND_MAX][BINS];
   int cand_miss [CAND_MAX];
   string cand_text [CAND_MAX];
+  longint cand_from [CAND_MAX];            // start edges at which the candidate can be latched
+  longint cand_to [CAND_MAX];
   int cand_count;
+
+  // Frames whose first beats come exactly 2,048 edges apart, with no stall on the
+  // outputs before them, started 2,048 edges apart. One start phase must then
+  // explain the candidate that each frame of the train matched.
+  longint train_from;
+  longint train_to;
+  int train_frames;
+  bit out_stalled [FRAMES_MAX];
 
   function automatic longint map_state_enter(input int state);
     int n;
@@ -487,6 +497,16 @@ module westerly_trs_tb;
         for (int b = 0; b < BINS; b++)
           cand_frame[cand_count][b] = work_frame[b];
         cand_miss[cand_count] = 0;
+        cand_from[cand_count] = lo;
+        if (map_state_enter(state) > cand_from[cand_count])
+          cand_from[cand_count] = map_state_enter(state);
+        if (cfg_events[cfg_pick[j]].t_min + 1 > cand_from[cand_count])
+          cand_from[cand_count] = cfg_events[cfg_pick[j]].t_min + 1;
+        cand_to[cand_count] = hi;
+        if (map_state_leave(state) != NEVER && map_state_leave(state) + MAP_SLACK + 1 < cand_to[cand_count])
+          cand_to[cand_count] = map_state_leave(state) + MAP_SLACK + 1;
+        if (cfg_pick[j] + 1 < cfg_events.size() && cfg_events[cfg_pick[j] + 1].t_max < cand_to[cand_count])
+          cand_to[cand_count] = cfg_events[cfg_pick[j] + 1].t_max;
         cand_text[cand_count] = $sformatf("%0d rows, x0 %h y0 %h spacing %0d", state / 2,
                                           cfg_events[cfg_pick[j]].x0, cfg_events[cfg_pick[j]].y0,
                                           cfg_events[cfg_pick[j]].spacing);
@@ -749,7 +769,7 @@ module westerly_trs_tb;
   longint core_sweep_to = NEVER;           // s_frame_tready stays low up to this sample
   longint core_quiet_to = NEVER;           // stream rules are not checked up to this sample
   longint core_epoch_at = NEVER;
-  longint axil_check_from = 4;
+  longint axil_check_from = 7;
   longint axil_check_to = NEVER;
   longint axil_quiet_to = NEVER;
   longint axil_epoch_at = NEVER;
@@ -774,6 +794,7 @@ module westerly_trs_tb;
     row_error_at = -NEVER;
     epoch_start_lo = NEVER;
     direct_frames = 0;
+    train_frames = 0;
   endfunction
 
   // MAP ROW RULES
@@ -814,6 +835,39 @@ module westerly_trs_tb;
     end
   endfunction
 
+  function automatic void train_check(input int k);
+    longint from;
+    longint to;
+    from = NEVER;
+    to = -NEVER;
+    for (int c = 0; c < cand_count; c++) begin
+      if (cand_miss[c] == 0) begin
+        if (cand_from[c] < from)
+          from = cand_from[c];
+        if (cand_to[c] > to)
+          to = cand_to[c];
+      end
+    end
+    if (from > to)
+      return;
+    if (k >= 2 && train_frames > 0 && !out_stalled[k - 1] && !out_stalled[k - 2]
+        && out_first_valid[k] - out_first_valid[k - 1] == FRAME_CYCLES) begin
+      train_from = (train_from + FRAME_CYCLES > from) ? train_from + FRAME_CYCLES : from;
+      train_to = (train_to + FRAME_CYCLES < to) ? train_to + FRAME_CYCLES : to;
+      train_frames++;
+      if (train_from > train_to)
+        fail($sformatf("output frame %0d: no start edge explains the last %0d frames, which ran back to back",
+                       k, train_frames));
+      else
+        $display("output frame %0d: back to back for %0d frames, start in [%0d, %0d]", k, train_frames,
+                 train_from, train_to);
+    end else begin
+      train_from = from;
+      train_to = to;
+      train_frames = 1;
+    end
+  endfunction
+
   // OUTPUT CHECK
   function automatic void output_first_valid();
     int k;
@@ -826,6 +880,7 @@ module westerly_trs_tb;
       return;
     end
     out_first_valid[k] = cycle;
+    out_stalled[k] = 0;
     build_candidates(k, cycle);
   endfunction
 
@@ -876,6 +931,7 @@ module westerly_trs_tb;
         break;
       end
     end
+    train_check(k);
     if (cand_count > 1)
       frames_ambiguous++;
     if (k < direct_frames)
@@ -978,6 +1034,8 @@ module westerly_trs_tb;
         if (out_beat == 0)
           output_first_valid();
       end
+      if (m_wave_tvalid && !m_wave_tready && out_started && frames_done < FRAMES_MAX)
+        out_stalled[frames_done] = 1;
       if (m_wave_tvalid && m_wave_tready) begin
         output_beat(m_wave_tdata, m_wave_tlast);
         beat_seen = 0;
@@ -1442,7 +1500,7 @@ module westerly_trs_tb;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     core_check_from = 4;
-    axil_check_from = 4;
+    axil_check_from = next_axil_edge(0) + 6;
     core_epoch_at = NEVER;
     axil_epoch_at = NEVER;
     aw_count = 0;
