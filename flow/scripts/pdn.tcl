@@ -274,8 +274,20 @@ foreach bridge $bridges {
   }
   set swire [net_wire $name]
   odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
-  via_array $swire Metal5 TopVia1 TopMetal1 0.42 0.42 0.1 0.42 $x0 $y0 $x1 [expr {$y0 + [um $landing]}]
-  via_array $swire Metal5 TopVia1 TopMetal1 0.42 0.42 0.1 0.42 $x0 [expr {$y1 - [um $landing]}] $x1 $y1
+
+  # A landing field takes the place of the grid's own TopVia1 cuts under it,
+  # which would otherwise stand closer than the cut spacing.
+  foreach {ly0 ly1} [list $y0 [expr {$y0 + [um $landing]}] [expr {$y1 - [um $landing]}] $y1] {
+    foreach old_wire [[$block findNet $name] getSWires] {
+      foreach box [$old_wire getWires] {
+        if {[$box isVia] && [lindex [via_layers $box] 1] eq "TopMetal1" &&
+            [overlaps $box [expr {$x0 - $m5_clear}] [expr {$ly0 - $m5_clear}] [expr {$x1 + $m5_clear}] [expr {$ly1 + $m5_clear}]]} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+    via_array $swire Metal5 TopVia1 TopMetal1 0.42 0.42 0.1 0.42 $x0 $ly0 $x1 $ly1
+  }
 }
 
 # TAPS
