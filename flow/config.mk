@@ -62,6 +62,11 @@ export PIN_LAYER_SOUTH = Metal2
 export IO_PLACER_H = $(PIN_LAYER_EDGE)
 export IO_PLACER_V = $(PIN_LAYER_SOUTH)
 
+# FLOORPLAN CHECK
+# Placed utilization leaves room for the clock tree, hold buffers and decap.
+export UTIL_OVERALL = 0.35 0.47
+export UTIL_REGION_MAX = 0.60
+
 # SCAN
 export SCAN_CHAINS_CLK = 7
 export SCAN_CHAINS_AXIL = 1

@@ -1,0 +1,427 @@
+"""Hold a placed database and the flow settings to the floorplan and scan plan.
+
+Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py -- ARGS
+"""
+
+import argparse
+import re
+import sys
+
+import odb
+
+PARTS = ("utilization", "keepout", "pins", "macros", "layers", "chains")
+
+
+# SETTINGS
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def numbers(settings, name):
+    return [float(value) for value in settings[name].split()]
+
+
+def tcl_groups(text):
+    """Split a Tcl list of patterns and braced pattern groups."""
+    groups = []
+    for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", text):
+        groups.append(braced.split() if braced else [bare])
+    return groups
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def glob_match(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def part(self, name, problems, summary):
+        if problems:
+            self.failed.append(name)
+            print(f"FAIL {name}: {summary}")
+            for problem in problems[:20]:
+                print(f"  {problem}")
+            if len(problems) > 20:
+                print(f"  ... {len(problems) - 20} more")
+        else:
+            print(f"PASS {name}: {summary}")
+
+
+# GEOMETRY
+
+def overlap(a, b):
+    return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
+
+
+def box_of(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def clipped_area(box, window):
+    width = min(box[2], window[2]) - max(box[0], window[0])
+    height = min(box[3], window[3]) - max(box[1], window[1])
+    return max(width, 0) * max(height, 0)
+
+
+PLACED = ("PLACED", "LOCKED", "FIRM", "COVER")
+FIXED = ("LOCKED", "FIRM", "COVER")
+
+
+def is_standard_cell(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not master.isFiller() and not master.isPad()
+
+
+# PARTS
+
+def check_utilization(block, settings, dbu, report):
+    core = numbers(settings, "CORE_AREA")
+    low, high = numbers(settings, "UTIL_OVERALL")
+    region_high = numbers(settings, "UTIL_REGION_MAX")[0]
+    rows = [box_of(row.getBBox()) for row in block.getRows()]
+    cells = [box_of(inst.getBBox()) for inst in block.getInsts() if is_standard_cell(inst)]
+    unplaced = [inst.getName() for inst in block.getInsts()
+                if is_standard_cell(inst) and inst.getPlacementStatus() not in PLACED]
+    problems = [f"{name} is not placed" for name in unplaced[:5]]
+
+    row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
+    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
+    overall = cell_area / row_area if row_area else 1.0
+    if not low <= overall <= high:
+        problems.append(f"overall {overall:.1%} outside {low:.0%} to {high:.0%}")
+    summary = [f"overall {overall:.1%}"]
+
+    for region in ("NORTH_QUAD", "MIDDLE_BAND", "SOUTH_QUAD", "BOTTOM_STRIP"):
+        y0, y1 = numbers(settings, f"REGION_{region}")
+        window = tuple(int(round(value * dbu)) for value in
+                       (core[0], core[1] + y0, core[2], core[1] + y1))
+        region_rows = sum(clipped_area(box, window) for box in rows)
+        region_cells = sum(clipped_area(box, window) for box in cells)
+        share = region_cells / region_rows if region_rows else 1.0
+        summary.append(f"{region.lower()} {share:.1%}")
+        if share > region_high:
+            problems.append(f"{region.lower()} {share:.1%} over {region_high:.0%}")
+    report.part("utilization", problems, ", ".join(summary))
+
+
+def check_keepout(block, settings, dbu, report):
+    keepout = tuple(int(round(value * dbu)) for value in numbers(settings, "KEEPOUT"))
+    problems = []
+    for inst in block.getInsts():
+        if overlap(box_of(inst.getBBox()), keepout):
+            problems.append(f"{inst.getName()} lies in the keep-out")
+    for row in block.getRows():
+        if overlap(box_of(row.getBBox()), keepout):
+            problems.append(f"row {row.getName()} enters the keep-out")
+    hard = [box_of(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    if not any(box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2]
+               and box[3] >= keepout[3] for box in hard):
+        problems.append("no hard placement blockage covers the keep-out")
+    layers = {}
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.xMin() <= keepout[0] and box.yMin() <= keepout[1] and \
+                box.xMax() >= keepout[2] and box.yMax() >= keepout[3]:
+            layers[box.getTechLayer().getName()] = True
+    routing = [layer.getName() for layer in block.getTech().getLayers()
+               if layer.getType() == "ROUTING"]
+    needed = routing[:routing.index("TopMetal1") + 1] if "TopMetal1" in routing else routing
+    for name in needed:
+        if name not in layers:
+            problems.append(f"no obstruction on {name} over the keep-out")
+    report.part("keepout", problems, f"{len(needed)} layers obstructed, no cell or row inside")
+
+
+def pin_side(bterm, die):
+    box = bterm.getBBox()
+    distances = {
+        "west": box.xMin() - die[0],
+        "east": die[2] - box.xMax(),
+        "south": box.yMin() - die[1],
+        "north": die[3] - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def check_pins(block, settings, report):
+    die = box_of(block.getDieArea())
+    planned = []
+    for side in ("WEST", "EAST", "SOUTH"):
+        for index, group in enumerate(tcl_groups(settings[f"PINS_{side}"])):
+            planned.append((side.lower(), index, group))
+    layer_of = {"west": settings["PIN_LAYER_EDGE"], "east": settings["PIN_LAYER_EDGE"],
+                "south": settings["PIN_LAYER_SOUTH"]}
+    problems = []
+    placed = {"west": [], "east": [], "south": []}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        owners = [(side, index) for side, index, group in planned
+                  if any(glob_match(pattern, name) for pattern in group)]
+        if not owners:
+            problems.append(f"{name} has no planned side")
+            continue
+        side, index = owners[0]
+        if bterm.getFirstPinPlacementStatus() not in PLACED:
+            problems.append(f"{name} is not placed")
+            continue
+        actual = pin_side(bterm, die)
+        if actual != side:
+            problems.append(f"{name} is on the {actual} edge, planned {side}")
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() != layer_of[side]:
+                    problems.append(f"{name} is on {box.getTechLayer().getName()}, planned {layer_of[side]}")
+        box = bterm.getBBox()
+        along = (box.yMin() + box.yMax()) // 2 if side in ("west", "east") else (box.xMin() + box.xMax()) // 2
+        placed[side].append((along, index, name))
+
+    # West runs north to south, the other edges in list order
+    for side, entries in placed.items():
+        if side == "west":
+            entries.sort(key=lambda entry: -entry[0])
+        else:
+            entries.sort(key=lambda entry: entry[0])
+        keys = [(index, natural_key(name)) for _, index, name in entries]
+        for previous, current, entry in zip(keys, keys[1:], entries[1:]):
+            if current < previous:
+                problems.append(f"{entry[2]} is out of order on the {side} edge")
+                break
+    counts = ", ".join(f"{side} {len(entries)}" for side, entries in placed.items())
+    report.part("pins", problems, counts)
+
+
+def check_macros(block, settings, dbu, report):
+    core = tuple(int(round(value * dbu)) for value in numbers(settings, "CORE_AREA"))
+    grid = block.getTech().getManufacturingGrid()
+    channel = min(float(settings["QUAD_CHANNEL"]), float(settings["MAP_CHANNEL"])) * dbu
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    boxes = {inst.getName(): box_of(inst.getBBox()) for inst in macros}
+    problems = []
+    for inst in macros:
+        name = inst.getName()
+        box = boxes[name]
+        orient = inst.getOrient()
+        if orient not in ("R0", "MX"):
+            problems.append(f"{name} has orientation {orient}")
+            continue
+        if inst.getPlacementStatus() not in FIXED:
+            problems.append(f"{name} is not fixed")
+        if any(value % grid for value in box):
+            problems.append(f"{name} is off the {grid / dbu} um grid")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            problems.append(f"{name} lies outside the core")
+        for other, other_box in boxes.items():
+            if other < name and overlap(box, other_box):
+                problems.append(f"{name} overlaps {other}")
+
+        # The pin edge is the bottom at R0 and the top at MX. It must face
+        # open rows at least one channel deep, never another macro.
+        if orient == "R0":
+            facing = (box[0], box[1] - channel + dbu, box[2], box[1])
+            edge_open = box[1] - channel + dbu >= core[1]
+        else:
+            facing = (box[0], box[3], box[2], box[3] + channel - dbu)
+            edge_open = box[3] + channel - dbu <= core[3]
+        blocked = [other for other, other_box in boxes.items()
+                   if other != name and overlap(facing, other_box)]
+        if blocked or not edge_open:
+            problems.append(f"{name} ({orient}) has its pins against {blocked or 'the core edge'}")
+    report.part("macros", problems, f"{len(macros)} macros, R0 or MX, pins facing a channel")
+
+
+def check_layers(block, settings, report):
+    problems = []
+    if settings.get("MIN_ROUTING_LAYER") != "Metal2":
+        problems.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, planned Metal2")
+    if settings.get("MAX_ROUTING_LAYER") != "TopMetal1":
+        problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, planned TopMetal1")
+    allowed = {settings.get("PIN_LAYER_EDGE"), settings.get("PIN_LAYER_SOUTH")}
+    if not allowed <= {"Metal2", "Metal3"}:
+        problems.append(f"pin layers {sorted(allowed)}, planned Metal2 and Metal3")
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() not in ("Metal2", "Metal3"):
+                    problems.append(f"{bterm.getName()} has a pin on {box.getTechLayer().getName()}")
+    wired = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        wired += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() == "TopMetal2":
+                problems.append(f"{net.getName()} is routed on TopMetal2")
+                break
+    report.part("layers", problems,
+                f"signals on {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
+                f"{wired} nets wired")
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    for _ in range(20):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if "lgcp" in master:
+            net = inst.findITerm("CLK").getNet()
+        elif master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def first_stage(inst):
+    """A reset synchronizer's first stage samples a port, through buffers at most."""
+    if not inst.getName().startswith("u_clkrst/"):
+        return False
+    net = inst.findITerm("D").getNet()
+    for _ in range(8):
+        if net is None:
+            return False
+        if net.getBTerms():
+            return True
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("sg13g2_sdf")
+
+
+def check_chains(block, settings, report, allow_unstitched):
+    clk_chains = int(settings["SCAN_CHAINS_CLK"])
+    axil_chains = int(settings["SCAN_CHAINS_AXIL"])
+    roots = ["clk"] * clk_chains + ["axil_clk"] * axil_chains
+    problems = []
+    seen = set()
+    lengths = []
+    stitched = 0
+    for chain, root in enumerate(roots):
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        if bterm is None or block.findBTerm(f"scan_out[{chain}]") is None:
+            problems.append(f"chain {chain} has no scan_in or scan_out port")
+            continue
+        net = bterm.getNet()
+        order = []
+        while net is not None:
+            if any(term.getName() == f"scan_out[{chain}]" for term in net.getBTerms()):
+                break
+            loads = [term for term in net.getITerms()
+                     if term.getMTerm().getName() == "SCD" and is_scan_flop(term.getInst())]
+            if not loads:
+                buffer = next((term for term in net.getITerms() if term.isInputSignal() and
+                               term.getInst().getMaster().getName().startswith("sg13g2_buf")), None)
+                if buffer is None:
+                    break
+                net = buffer.getInst().findITerm("X").getNet()
+                continue
+            if len(loads) > 1:
+                problems.append(f"chain {chain} forks at {net.getName()}")
+                break
+            inst = loads[0].getInst()
+            if inst.getName() in seen:
+                problems.append(f"chain {chain} loops at {inst.getName()}")
+                break
+            seen.add(inst.getName())
+            order.append(inst)
+            net = inst.findITerm("Q").getNet()
+        else:
+            net = None
+        if not order:
+            continue
+        stitched += 1
+        if net is None:
+            problems.append(f"chain {chain} does not reach scan_out[{chain}]")
+        clocks = {clock_root(inst.findITerm("CLK")) for inst in order}
+        if clocks != {root}:
+            problems.append(f"chain {chain} runs on {sorted(map(str, clocks))}, planned {root}")
+        if first_stage(order[-1]):
+            problems.append(f"chain {chain} ends on synchronizer stage {order[-1].getName()}")
+        lengths.append(len(order))
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("sg13g2_df")]
+    if stitched == 0 and allow_unstitched:
+        report.part("chains", [f"{name} has no scan twin" for name in plain],
+                    f"not stitched yet, {len(flops)} scan flops")
+        return
+    if stitched != len(roots):
+        problems.append(f"{stitched} chains stitched, planned {len(roots)}")
+    missing = [inst.getName() for inst in flops if inst.getName() not in seen]
+    problems += [f"{name} is on no chain" for name in missing[:10]]
+    problems += [f"{name} has no scan twin" for name in plain[:10]]
+    report.part("chains", problems, f"{stitched} chains of {lengths} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--only", choices=PARTS, action="append")
+    parser.add_argument("--allow-unstitched", action="store_true")
+    args = parser.parse_args(sys.argv[1:][1:] if sys.argv[1:2] == ["--"] else sys.argv[1:])
+
+    settings = read_settings(args.config)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, args.database) is None or db.getChip() is None:
+        sys.exit(f"FAIL cannot read {args.database}")
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    report = Report()
+    parts = args.only or PARTS
+    if "utilization" in parts:
+        check_utilization(block, settings, dbu, report)
+    if "keepout" in parts:
+        check_keepout(block, settings, dbu, report)
+    if "pins" in parts:
+        check_pins(block, settings, report)
+    if "macros" in parts:
+        check_macros(block, settings, dbu, report)
+    if "layers" in parts:
+        check_layers(block, settings, report)
+    if "chains" in parts:
+        check_chains(block, settings, report, args.allow_unstitched)
+    if report.failed:
+        print(f"FLOORPLAN CHECK FAIL: {' '.join(report.failed)}")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
