@@ -62,7 +62,13 @@ so we allow up to 6 edges. Every tile state (rows committed, and whether the
 fill slot is open) and every configuration that a start in the window could
 latch gives a candidate frame, and every output frame must equal one
 candidate exactly, bin for bin. A frame that mixed two tile states, read an
-open slot or lost a row matches none of them. At full scroll rate a commit
+open slot or lost a row matches none of them.
+
+Frames whose first beats come exactly 2,048 edges apart, with no stall on the
+two outputs before them, started exactly 2,048 edges apart. The matched
+candidate of each frame bounds its start, and one start phase must satisfy
+the bounds of every frame of such a train. At full scroll rate this narrows
+the start of every frame after the second to about 7 edges. At full scroll rate a commit
 lands near nearly every frame start, so most frames have two to four
 candidates, and the runs print each frame's window, its number of
 candidates and the one it matched.
@@ -290,5 +296,6 @@ Not checked
 - ``LANES`` other than 2, because the bench never overrides parameters.
 - ``test_mode`` and ``scan_en`` stay at 0. Scan shift is covered by its own
   simulation.
-- The runs on the synthesized and the final netlist (gate-level) have not
-  been made yet.
+- The gate-level runs of sign-off pass on the synthesized netlist, from
+  three random starts and from all ones. The final netlist does not exist
+  yet, so that half of the check fails for now.
