@@ -81,10 +81,16 @@ cell-count: $(RESULTS)/1_synth.odb
 # CI
 # Synthesis through global placement, then the setup, constraint, macro and
 # supply checks on the placed database and the floorplan check with its test.
+CI_MODES := flow func shift
 ci-place: $(RESULTS)/3_3_place_gp.odb
-	openroad -no_init -no_splash -threads 6 -exit flow/scripts/ci_checks.tcl \
-	  2>&1 | tee $(REPORTS)/ci_checks.log
-	@grep -q "^CI CHECKS PASS" $(REPORTS)/ci_checks.log
+	@mkdir -p $(REPORTS)
+	@for mode in $(CI_MODES); do \
+	  CI_MODE=$$mode CI_DATABASE=$(RESULTS)/3_3_place_gp.odb CI_SDC="$(SDC_SOURCES)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -no_splash -threads 6 -exit flow/scripts/ci_checks.tcl \
+	    > $(REPORTS)/ci_checks_$$mode.log 2>&1; \
+	done
+	$(PYTHON) flow/scripts/ci_log_check.py $(foreach mode,$(CI_MODES),$(REPORTS)/ci_checks_$(mode).log)
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 

@@ -33,14 +33,15 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# Outline, regions and keep-out in um. Region spans are core y; the derivation is in the floorplan notes.
-export DIE_AREA = 0 0 1620 2430
-export CORE_AREA = 20 30 1600 2400
-export KEEPOUT = 1320 0 1620 300
-export REGION_NORTH_QUAD = 1830 2370
-export REGION_MIDDLE_BAND = 935 1825
-export REGION_SOUTH_QUAD = 385 925
-export REGION_BOTTOM_STRIP = 0 375
+# Outline, regions and keep-out in um, regrown from the first synthesis. Region
+# spans are core y. The derivation is in the floorplan notes.
+export DIE_AREA = 0 0 1940 2910
+export CORE_AREA = 20 30 1920 2880
+export KEEPOUT = 1640 0 1940 300
+export REGION_NORTH_QUAD = 2310 2850
+export REGION_MIDDLE_BAND = 1410 2300
+export REGION_SOUTH_QUAD = 860 1400
+export REGION_BOTTOM_STRIP = 0 850
 export QUAD_CHANNEL = 100
 export MAP_CHANNEL = 60
 export MACRO_HALO = 10
@@ -64,7 +65,7 @@ export IO_PLACER_V = $(PIN_LAYER_SOUTH)
 
 # FLOORPLAN CHECK
 # Placed utilization leaves room for the clock tree, hold buffers and decap.
-export UTIL_OVERALL = 0.35 0.47
+export UTIL_OVERALL = 0.35 0.44
 export UTIL_REGION_MAX = 0.60
 
 # SCAN
@@ -76,7 +77,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # GLOBAL PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_RADIUS = 100
 
