@@ -255,17 +255,23 @@ with ``bench_frame_cycles`` at 2,048, and all twelve runs together take about
      - 269 rows committed; longest map stall 64 cycles; 43 held
        ``MAP_STATUS`` reads
 
-The mutant check of sign-off passed on the first bench, with 26 of 30 drawn
-mutants and 15 of 20 control mutants caught. Three of the survivors are
-caught by later bench changes: the read data reloaded while ``rready`` is low
-(held reads in ``scroll``), a Booth digit of the inverse range in lane 0
-(lane-vector frames in ``wrap``), and the AXI4-Lite reset synchronizer
-bypassed (reset held through the second edge). A change to the set state of
-buffer set 1 in the readout still survives, although ``drain`` now stalls a
-frame on set 1. The other survivors change only timing that the interface
-note leaves open (a map stall one cycle longer, a FIFO entry clocked on the
-other edge), reads that no output uses, the sequencer path of ``LANES`` = 3,
-or the upper half of the frame counter.
+The mutant check of sign-off passes. On the first bench it caught 26 of 30
+drawn mutants and 15 of 20 control mutants. Later bench changes catch the
+read data reloaded while ``rready`` is low (held reads in ``scroll``), a
+Booth digit of the inverse range in lane 0 (lane-vector frames in ``wrap``)
+and the AXI4-Lite reset synchronizer bypassed (reset held through the second
+edge). On the current bench and RTL it catches 26 of 30 and 17 of 20. The
+survivors are:
+
+- a change to the set state of buffer set 1 in the readout, which gives the
+  same outputs and frame times although ``drain`` stalls a frame on set 1,
+- a map stall one cycle longer and a FIFO entry clocked on the other edge,
+  timing that the interface note leaves open,
+- a map bank read enable held high, which only adds reads that no output
+  uses,
+- a Booth digit of the weight in lane 1 and the sequencer read path of
+  ``LANES`` = 3, which no frame of the runs reaches,
+- the carry into the upper half of the frame counter.
 
 Four-state check
 ----------------
