@@ -149,7 +149,7 @@ Scan and spares
   stage, so no chain ends on it.
 - Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
   flop, with tie cells of eight inputs each) sit on a hexagonal lattice whose
-  covering radius is 91 um. The reach is 100 um less the 9 um between a row
+  covering radius is 90 um. The reach is 100 um less the 10 um between a row
   point and its nearest sample (samples 10 um apart on every fourth row). A
   group is added at every sample the lattice leaves uncovered. The spare flop
   takes ``clk`` and ``core_rst_n`` and joins a chain.

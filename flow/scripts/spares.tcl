@@ -14,100 +14,95 @@ set tie_fanout 8
 # Row samples, 10 um apart along every fourth row
 set step [expr {10 * $dbu}]
 set samples {}
-set row_index 0
-foreach row [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}] [$block getRows]] {
-  if {[incr row_index] % 4 != 1} {
+set levels {}
+foreach row [$block getRows] {
+  lappend levels [[$row getBBox] yMin]
+}
+set levels [lsort -integer -unique $levels]
+foreach row [$block getRows] {
+  if {[lsearch -sorted -integer $levels [[$row getBBox] yMin]] % 4 != 0} {
     continue
   }
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
-    lappend samples [list $x $y]
+    lappend samples [list $x $y [$box xMin] [$box xMax]]
   }
 }
 
 # The sampling leaves up to half a sample diagonal between a row point and
 # its nearest sample, so coverage is checked against a smaller radius.
-set reach [expr {$radius - 9 * $dbu}]
+set reach [expr {$radius - 10 * $dbu}]
 set bucket [expr {int($reach)}]
-
-proc bucket_key {x y} {
-  upvar 1 bucket bucket
-  return "[expr {$x / $bucket}],[expr {$y / $bucket}]"
+set count [llength $samples]
+array unset ::spare_bucket
+set index 0
+foreach sample $samples {
+  lassign $sample x y
+  lappend ::spare_bucket([expr {$x / $bucket}],[expr {$y / $bucket}]) $index
+  set covered($index) 0
+  incr index
 }
 
-proc covered {x y} {
-  upvar 1 bucket bucket reach reach
-  upvar #0 spare_buckets buckets
+proc near_samples {x y} {
+  upvar 1 bucket bucket reach reach samples samples
+  set near {}
   set bx [expr {$x / $bucket}]
   set by [expr {$y / $bucket}]
   foreach dx {-1 0 1} {
     foreach dy {-1 0 1} {
       set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-      if {![info exists buckets($key)]} {
+      if {![info exists ::spare_bucket($key)]} {
         continue
       }
-      foreach point $buckets($key) {
-        lassign $point gx gy
-        if {hypot($x - $gx, $y - $gy) <= $reach} {
-          return 1
+      foreach index $::spare_bucket($key) {
+        lassign [lindex $samples $index] sx sy
+        if {hypot($sx - $x, $sy - $y) <= $reach} {
+          lappend near $index
         }
       }
     }
   }
-  return 0
+  return $near
 }
 
-# Seed a hexagonal lattice whose covering radius is the reach, pull each
-# point to the nearest row sample, then add a group at every sample left out.
-array unset ::spare_buckets
-set sample_buckets [dict create]
-foreach sample $samples {
-  dict lappend sample_buckets [bucket_key {*}$sample] $sample
-}
-set spacing [expr {$reach * sqrt(3.0)}]
-set lattice_rows [expr {$spacing * sqrt(3.0) / 2}]
-set die [$block getDieArea]
+# Greedy cover from the southwest: for each sample still uncovered, the group
+# goes to the sample within reach that covers most of the uncovered ones.
 set groups {}
-set lattice_index 0
-for {set y [expr {[$die yMin] + $lattice_rows / 2}]} {$y < [$die yMax]} {set y [expr {$y + $lattice_rows}]} {
-  set shift [expr {($lattice_index % 2) * $spacing / 2}]
-  for {set x [expr {[$die xMin] + $shift + $spacing / 4}]} {$x < [$die xMax]} {set x [expr {$x + $spacing}]} {
-    set best {}
-    set best_distance [expr {$reach / 2}]
-    set bx [expr {int($x) / $bucket}]
-    set by [expr {int($y) / $bucket}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-        if {![dict exists $sample_buckets $key]} {
-          continue
-        }
-        foreach sample [dict get $sample_buckets $key] {
-          set distance [expr {hypot([lindex $sample 0] - $x, [lindex $sample 1] - $y)}]
-          if {$distance < $best_distance} {
-            set best $sample
-            set best_distance $distance
-          }
-        }
+set keyed {}
+set index 0
+foreach sample $samples {
+  lappend keyed [list [expr {[lindex $sample 1] / $bucket}] [lindex $sample 0] $index]
+  incr index
+}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  set here [lindex $entry 2]
+  if {$covered($here)} {
+    continue
+  }
+  lassign [lindex $samples $here] x y
+  set best {}
+  set best_gain -1
+  foreach candidate [near_samples $x $y] {
+    set gain 0
+    lassign [lindex $samples $candidate] cx cy
+    foreach index [near_samples $cx $cy] {
+      if {!$covered($index)} {
+        incr gain
       }
     }
-    if {$best ne {}} {
-      lappend groups $best
-      lappend ::spare_buckets([bucket_key {*}$best]) $best
+    if {$gain > $best_gain} {
+      set best $candidate
+      set best_gain $gain
     }
   }
-  incr lattice_index
-}
-set lattice_groups [llength $groups]
-foreach sample $samples {
-  if {![covered {*}$sample]} {
-    lappend groups $sample
-    lappend ::spare_buckets([bucket_key {*}$sample]) $sample
+  set group [lindex $samples $best]
+  foreach index [near_samples {*}[lrange $group 0 1]] {
+    set covered($index) 1
   }
+  lappend groups $group
 }
-utl::info FLW 930 "Spare groups: $lattice_groups on the lattice, [expr {[llength $groups] - $lattice_groups}] added for coverage."
+utl::info FLW 930 "Spare groups for [llength $samples] row samples: [llength $groups]."
 
 # Nets the spare flops share with the core
 set clock_net [[$block findBTerm clk] getNet]
@@ -134,12 +129,18 @@ proc new_inst {name master_name x y} {
   return $inst
 }
 
+# Each group is a short run of cells centred on its point and kept inside
+# its row segment.
+set group_width 0
+foreach master_name [concat $gate_masters [list $flop_master $tie_master $tie_master $tie_master]] {
+  incr group_width [[$db findMaster $master_name] getWidth]
+}
 set index 0
 set ::spare_flops {}
 foreach group $groups {
-  lassign $group x y
+  lassign $group x y row_x0 row_x1
   set prefix "spare_${index}"
-  set x_next $x
+  set x_next [expr {max($row_x0, min($x - $group_width / 2, $row_x1 - $group_width))}]
   set ties {}
   set tie_loads 0
   set tie_net NULL
@@ -150,7 +151,7 @@ foreach group $groups {
     set x_next [expr {$x_next + [[$inst getMaster] getWidth]}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       switch -- [$mterm getName] {
@@ -163,8 +164,6 @@ foreach group $groups {
     }
     if {$master_name eq $flop_master} {
       lappend ::spare_flops $inst
-    } else {
-      set_dont_touch [get_cells [$inst getName]]
     }
   }
 
@@ -183,10 +182,13 @@ foreach group $groups {
   }
   incr index
 }
+global_connect
+
+# Gates and ties keep their tied inputs through repair. The flop stays free,
+# because a dont_touch flop stops the tree builder.
 foreach inst [$block getInsts] {
-  if {[string match spare_*_tie_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [$inst getMaster] ne [$db findMaster $flop_master]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-global_connect
 utl::info FLW 932 "Spare groups placed: $index."
