@@ -92,7 +92,7 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	done
 	$(PYTHON) flow/scripts/ci_log_check.py $(foreach mode,$(CI_MODES),$(REPORTS)/ci_checks_$(mode).log)
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
-	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_ci_checks.py
 
 DATABASE ?= $(RESULTS)/3_place.odb
 check-floorplan:
@@ -100,8 +100,12 @@ check-floorplan:
 	  --config flow/config.mk --database $(DATABASE)
 
 # RECORDS
-picture: $(RESULTS)/3_place.odb
-	openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+PICTURE_DATABASE ?= $(RESULTS)/3_place.odb
+picture:
+	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(REPORTS)/picture_boxes.txt \
+	  openroad -python -no_splash -exit flow/scripts/picture_boxes.py
+	PICTURE_BOXES=$(REPORTS)/picture_boxes.txt PICTURE_FILE=runs/placement.png \
+	  klayout -zz -r flow/scripts/picture.py
 
 times:
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(LOGS)

@@ -42,10 +42,49 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The grid itself must be whole. Cells are not legal yet, so their rails are
+# judged later, and each macro must have grid vias landing on its Metal4 pins.
 if {$::env(CI_MODE) eq "flow"} {
   foreach net_name {VDD VSS} {
-    if {[catch {check_power_grid -net $net_name} message]} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
       fail "grid of $net_name: $message"
+    }
+  }
+  set landings [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "Metal4"} {
+          continue
+        }
+        dict lappend landings $net_name [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+          [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      set count 0
+      foreach point [dict get $landings $net_name] {
+        lassign $point x y
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          incr count
+        }
+      }
+      if {$count == 0} {
+        fail "macro [$inst getName] has no $net_name via on its Metal4 pins"
+      }
     }
   }
 }
@@ -54,25 +93,25 @@ puts "supply pins off their nets: $unconnected"
 # CONSTRAINTS
 # The log check reads the lines between the markers: any warning while the
 # SDC is read, or any line from check_setup, fails the run.
-set mode $::env(CI_MODE)
-if {$mode eq "flow"} {
+set ci_mode $::env(CI_MODE)
+if {$ci_mode eq "flow"} {
   unset -nocomplain ::env(MODE)
 } else {
-  set ::env(MODE) $mode
+  set ::env(MODE) $ci_mode
 }
-puts "BEGIN SDC $mode"
+puts "BEGIN SDC $ci_mode"
 foreach sdc $::env(CI_SDC) {
   if {[catch {read_sdc $sdc} message]} {
-    fail "$mode: $sdc does not read: $message"
+    fail "$ci_mode: $sdc does not read: $message"
   }
 }
-puts "END SDC $mode"
-puts "BEGIN SETUP $mode"
+puts "END SDC $ci_mode"
+puts "BEGIN SETUP $ci_mode"
 check_setup -verbose
-puts "END SETUP $mode"
+puts "END SETUP $ci_mode"
 
 if {$failures > 0} {
   puts "CI CHECKS FAIL: $failures"
   exit 1
 }
-puts "CI CHECKS RAN $mode"
+puts "CI CHECKS RAN $ci_mode"

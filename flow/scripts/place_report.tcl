@@ -11,10 +11,11 @@ foreach clock {clk axil_clk} {
   }
   puts $summary "$clock: worst setup slack [format %.3f [get_property [lindex $ends 0] slack]] ns"
 }
-puts $summary "tns [format %.3f [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]] ns"
+puts $summary "worst setup slack [format %.3f [worst_slack -corner slow -max]] ns"
+puts $summary "total negative setup slack [format %.3f [total_negative_slack -corner slow -max]] ns"
 close $summary
-report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
-  -fields {fanout} -digits 3 >> $report_file
-report_checks -path_delay max -corner slow -path_group axil_clk -group_path_count 5 \
-  -digits 3 >> $report_file
+foreach {group count} {clk 40 axil_clk 10 asynchronous 5} {
+  report_checks -path_delay max -corner slow -path_group $group -group_path_count $count \
+    -endpoint_path_count 1 -fields {fanout} -digits 3 >> $report_file
+}
 utl::info FLW 950 "Placed timing in $report_file."
