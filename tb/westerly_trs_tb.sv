@@ -1187,6 +1187,8 @@ module westerly_trs_tb;
   logic [31:0] read_data;
   int read_hold = 0;                       // axil_clk edges of rready low after AR is taken
   longint read_ar_edge;
+  longint read_r_edge;                     // edge on which the read data was taken
+  event axil_read_taken;
 
   initial begin : write_master
     int aw_delay, w_delay, n;
@@ -1294,6 +1296,7 @@ module westerly_trs_tb;
       end
       ar_edge = cycle;
       read_ar_edge = cycle;
+      ->axil_read_taken;
       first_r = -1;
       n = 0;
       while (!axil_abort) begin
@@ -1308,6 +1311,7 @@ module westerly_trs_tb;
           first_r = cycle;
         if (s_axil_rvalid && s_axil_rready) begin
           read_data = s_axil_rdata;
+          read_r_edge = cycle;
           if (s_axil_rresp != 2'b00)
             fail($sformatf("read of %h: rresp %0d", read_addr, s_axil_rresp));
           if (first_r != ar_edge + 4)
@@ -2057,6 +2061,66 @@ module westerly_trs_tb;
     $display("row loads began in %0d of 32 phases of the slot period", phases);
     if (phases != 32)
       fail($sformatf("row loads covered %0d of 32 phases", phases));
+
+    rows_into_running_frame();
+  endtask
+
+  // ROWS INTO A RUNNING FRAME
+  // With the stream idle, rows are offered once the frame has read their fill
+  // slots, and each must go in at one beat a cycle. The frame latches fill
+  // slot 63, so a slot index with any bit wrong names a slot that the frame
+  // reads only in its second half.
+  localparam int MID_ROWS = 3;
+
+  task automatic rows_into_running_frame();
+    int k;
+    int first_row;
+    int first_offer;
+    int needed;
+    int n;
+    longint offer;
+    longint earliest;
+
+    // a clean row state and a full tile with fill slot 63
+    if (row_slot_open || row_dropping)
+      push_row(1, 0, 0, 0);
+    wait_map_idle();
+    needed = (2 * SLOTS - 1 - rows_committed % SLOTS) % SLOTS;
+    if (rows_committed + needed < SLOTS)
+      needed += SLOTS;
+    for (int r = 0; r < needed; r++)
+      push_good_row(0);
+    wait_map_idle();
+    if (rows_committed % SLOTS != SLOTS - 1 || row_slot_open)
+      fail($sformatf("fill slot %0d before the frame, open %0d", rows_committed % SLOTS, row_slot_open));
+
+    k = frames_accepted;
+    push_frame(gen_beat(rows_committed), 0);
+    while (frames_accepted == k)
+      @(negedge clk);
+    first_row = rows_committed;
+    first_offer = row_offers.size();
+    for (int r = 0; r < MID_ROWS; r++) begin
+      push_good_row(0);
+      map_q[map_q.size() - ROW_BEATS].at = frame_accept_at[k] + 200 + 150 * r;
+    end
+    wait_map_idle();
+
+    // the next frame shows the rows, and both give the first frame's start window
+    push_frame(gen_beat(rows_committed), 0);
+    wait_all_frames();
+    for (int r = 0; r < MID_ROWS; r++) begin
+      n = first_row + r;
+      offer = row_offers[first_offer + r];
+      earliest = frame_hi[k] + ROW_BEATS * (r + 1) + 8;
+      if (offer < earliest)
+        fail($sformatf("row %0d offered at %0d, before its slot was surely read at %0d", n, offer, earliest));
+      if (n >= rows_committed || row_open_at[n] != offer || row_commit_at[n] != offer + ROW_BEATS - 1)
+        fail($sformatf("row %0d into slot %0d offered at %0d with the stream idle: taken from %0d to %0d", n,
+                       n % SLOTS, offer, row_open_at[n], row_commit_at[n]));
+    end
+    $display("%0d rows offered with the stream idle during frame %0d, from cycle %0d of its latest start", MID_ROWS,
+             k, row_offers[first_offer] - frame_hi[k]);
   endtask
 
   // LANE EXTREMES
@@ -2416,6 +2480,75 @@ module westerly_trs_tb;
     wait_all_frames();
     check_read(ADDR_STATUS, 32'd1 << STATUS_INIT_DONE, 32'hFFFF_FFFF, "STATUS after the frame");
     check_read(ADDR_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "FRAME_COUNT after the frame");
+
+    held_reads_across_changes();
+  endtask
+
+  // HELD READS ACROSS REGISTER CHANGES
+  // rready stays low while the register under the read changes. The data must
+  // stay as it was on the edge after AR was taken, and the monitor sees it
+  // unchanged on every edge of the stall.
+  task automatic held_read(input logic [11:0] addr, input int hold, output logic [31:0] data);
+    read_hold = hold;
+    axil_read(addr, data);
+    read_hold = 0;
+  endtask
+
+  task automatic held_reads_across_changes();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    longint ar_edge;
+    longint count_read_end;
+    int k;
+
+    // a write lands on TILE_Y0 during the stall
+    old_value = reg_y0;
+    fork
+      held_read(ADDR_TILE_Y0, 40, data);
+      begin
+        @(axil_read_taken);
+        axil_write(ADDR_TILE_Y0, reg_y0 ^ 32'h000F_0F0F, 4'hF);
+      end
+    join
+    if (data != old_value)
+      fail($sformatf("TILE_Y0 held across its write reads %h, was %h", data, old_value));
+    if (cfg_events[cfg_events.size() - 1].t_max + 2 >= read_r_edge)
+      fail("the TILE_Y0 write did not land inside the held read");
+    check_read(ADDR_TILE_Y0, reg_y0, 32'hFFFF_FFFF, "TILE_Y0 after the held read");
+
+    // a frame starts during the stall, so FRAME_COUNT and FRAME_ACTIVE change
+    k = frames_accepted;
+    fork
+      held_read(ADDR_FRAME_COUNT, 120, data);
+      begin
+        @(axil_read_taken);
+        ar_edge = read_ar_edge;
+        push_frame(gen_beat(rows_committed), 0, cycle + 4);
+      end
+    join
+    if (data != 32'(k))
+      fail($sformatf("FRAME_COUNT held across a frame start reads %0d, expected %0d", data, k));
+    if (frames_accepted != k + 1 || frame_accept_at[k] <= ar_edge + 2)
+      fail("the frame beat was not taken after the held FRAME_COUNT read");
+    count_read_end = read_r_edge;
+
+    // the frame ends during the stall, so FRAME_ACTIVE falls
+    while (cycle < frame_accept_at[k] + FRAME_CYCLES - 100)
+      @(negedge clk);
+    held_read(ADDR_STATUS, 150, data);
+    if (data != ((32'd1 << STATUS_INIT_DONE) | (32'd1 << STATUS_FRAME_ACTIVE)))
+      fail($sformatf("STATUS held across a frame end reads %h", data));
+
+    // the start window is known once the output has begun
+    wait_all_frames();
+    if (frame_hi[k] + 2 >= count_read_end)
+      fail($sformatf("frame %0d may have started at %0d, after the held FRAME_COUNT read ended at %0d", k,
+                     frame_hi[k], count_read_end));
+    if (read_ar_edge + 2 >= frame_lo[k] + FRAME_CYCLES || read_r_edge <= frame_hi[k] + FRAME_CYCLES + 2)
+      fail($sformatf("held STATUS read from %0d to %0d does not span the end of frame %0d in [%0d, %0d]",
+                     read_ar_edge, read_r_edge, k, frame_lo[k] + FRAME_CYCLES, frame_hi[k] + FRAME_CYCLES));
+    check_read(ADDR_STATUS, 32'd1 << STATUS_INIT_DONE, 32'hFFFF_FFFF, "STATUS after the held reads");
+    check_read(ADDR_FRAME_COUNT, 32'(k + 1), 32'hFFFF_FFFF, "FRAME_COUNT after the held reads");
   endtask
 
   task automatic test_scroll();
@@ -2520,12 +2653,12 @@ module westerly_trs_tb;
       "reset_core": begin watchdog_cycles = 20000; test_reset_core(); end
       "reset_axil": begin watchdog_cycles = 20000; test_reset_axil(); end
       "reset_min": begin watchdog_cycles = 30000; test_reset_min(); end
-      "rows": begin watchdog_cycles = 20000; test_rows(); end
+      "rows": begin watchdog_cycles = 28000; test_rows(); end
       "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
       "wrap": begin watchdog_cycles = 30000; test_scenario_run("wrap"); end
       "status": begin watchdog_cycles = 8000; test_status(); end
       "drain": begin watchdog_cycles = 28000; test_drain(); end
-      "regs": begin watchdog_cycles = 8000; test_regs(); end
+      "regs": begin watchdog_cycles = 14000; test_regs(); end
       "scroll": begin watchdog_cycles = 14000; test_scroll(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
