@@ -77,12 +77,25 @@ set collectors [list $north_outer $north_inner $south_outer $south_inner \
 
 # Metal5 straps lie on row centres, ten rows apart, so that no via stack from
 # Metal1 to TopMetal1 meets them. Ten rows keep a VDD strap over every 38.8 um
-# VDD! band of the macros, and five rows between the nets put VSS on the other row parity.
+# VDD! band of the macros. The pdngen offset counts to the strap centre, from
+# the core edge, where the first row starts.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set m5_width 1.2
 set m5_pitch [expr {10 * $row_height}]
-set m5_offset [expr {$row_height / 2.0 - $m5_width / 2.0}]
+set m5_offset [expr {$row_height / 2.0}]
 set m5_spacing [expr {5 * $row_height - $m5_width}]
+
+# pdngen keeps its via stacks out of instance halos, and the rows beside a
+# macro start right at the halo edge, so the first rail there would get no
+# stack at all. The halos are lifted while the grid is built and put back.
+set halos {}
+foreach inst [$block getInsts] {
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lappend halos $inst [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]
+    odb::dbBox_destroy $halo
+  }
+}
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins {}
@@ -106,11 +119,15 @@ foreach inst [$block getInsts] {
 }
 set sram_masters [lsort -unique $sram_masters]
 if {[llength $sram_masters] > 0} {
-  define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
+  define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -halo {0 0 0 0}
   add_pdn_connect -grid sram -layers {Metal4 Metal5}
 }
 
 pdngen -dont_add_pins
+
+foreach {inst left bottom right top} $halos {
+  odb::dbBox_create $inst $left $bottom $right $top
+}
 
 # HELPERS
 proc um {value} {
@@ -149,6 +166,15 @@ proc landed {name clearance x0 y0 x1 y1} {
     }
   }
   return $covered
+}
+
+proc rows_under {x0 y0 x1 y1} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[overlaps [$row getBBox] $x0 $y0 $x1 $y1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc net_wire {name} {
@@ -196,8 +222,10 @@ proc via_array {swire bottom cut top cut_size cut_space bottom_enclosure top_enc
 # COLLECTORS AND BRIDGES
 # Each collector shape is drawn on TopMetal1. The other net's straps are cut
 # clear of it. A strap that goes on beyond the shape is carried under it on a
-# Metal5 bridge with a TopVia1 field at each end. Metal5 straps of the shape's
-# own net that meet a bridge are cut back.
+# Metal5 bridge with a TopVia1 field at each end. A strap that ends at a shape
+# over rows still runs under it on Metal5, so that the rails there keep their
+# via stacks to their own net. Metal5 straps of the shape's own net that meet a
+# bridge are cut back.
 set c [um $clear]
 set bridges {}
 foreach shape $collectors {
@@ -234,8 +262,13 @@ foreach shape $collectors {
       if {$above} {
         odb::dbSBox_create $swire $tm1 $sx0 $cut1 $sx1 $by1 STRIPE
       }
-      if {$below && $above && $cut1 - $cut0 <= [um $max_bridge]} {
-        lappend bridges [list $other $sx0 [expr {$cut0 - [um $landing]}] $sx1 [expr {$cut1 + [um $landing]}]]
+      if {$cut1 - $cut0 > [um $max_bridge]} continue
+      if {$below && $above} {
+        lappend bridges [list $other $sx0 [expr {$cut0 - [um $landing]}] $sx1 [expr {$cut1 + [um $landing]}] 1 1]
+      } elseif {$above && [rows_under $sx0 $cut0 $sx1 $cut1]} {
+        lappend bridges [list $other $sx0 $cut0 $sx1 [expr {$cut1 + [um $landing]}] 0 1]
+      } elseif {$below && [rows_under $sx0 $cut0 $sx1 $cut1]} {
+        lappend bridges [list $other $sx0 [expr {$cut0 - [um $landing]}] $sx1 $cut1 1 0]
       }
     }
   }
@@ -245,10 +278,20 @@ foreach shape $collectors {
 set m5 [$tech findLayer Metal5]
 set m5_clear [um 1.0]
 foreach bridge $bridges {
-  lassign $bridge name x0 y0 x1 y1
+  lassign $bridge name x0 y0 x1 y1 land_low land_high
   set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
-  if {![landed $name $c $x0 $y0 $x1 [expr {$y0 + [um $landing]}]] ||
-      ![landed $name $c $x0 [expr {$y1 - [um $landing]}] $x1 $y1]} continue
+  set fields {}
+  if {$land_low} {
+    lappend fields $y0 [expr {$y0 + [um $landing]}]
+  }
+  if {$land_high} {
+    lappend fields [expr {$y1 - [um $landing]}] $y1
+  }
+  set ok 1
+  foreach {ly0 ly1} $fields {
+    set ok [expr {$ok && [landed $name $c $x0 $ly0 $x1 $ly1]}]
+  }
+  if {!$ok} continue
   foreach swire [[$block findNet $other] getSWires] {
     foreach box [$swire getWires] {
       if {![overlaps $box [expr {$x0 - $m5_clear}] $y0 [expr {$x1 + $m5_clear}] $y1]} continue
@@ -277,7 +320,7 @@ foreach bridge $bridges {
 
   # A landing field takes the place of the grid's own TopVia1 cuts under it,
   # which would otherwise stand closer than the cut spacing.
-  foreach {ly0 ly1} [list $y0 [expr {$y0 + [um $landing]}] [expr {$y1 - [um $landing]}] $y1] {
+  foreach {ly0 ly1} $fields {
     foreach old_wire [[$block findNet $name] getSWires] {
       foreach box [$old_wire getWires] {
         if {[$box isVia] && [lindex [via_layers $box] 1] eq "TopMetal1" &&
