@@ -128,9 +128,11 @@ Runs
      - ``tlast`` on beat 0 and on beat 30, 33- and 45-beat rows, a row with
        no ``tlast`` that swallows the next row, a core reset after beat 20;
        then 150 rows, some short, long or paused, starting 65 cycles apart
-       while frames run
+       while frames run; then, with the stream idle, three rows offered 150
+       cycles apart into a frame that latched fill slot 63
      - ``MAP_STATUS`` and ``ROW_ERROR`` after each row; frames against the
-       row rules; row starts in all 32 phases of the slot period
+       row rules; row starts in all 32 phases of the slot period; each row
+       into a running frame taken at one beat a cycle
      - R3, R7
    * - ``window``
      - the model's window scenario
@@ -163,10 +165,12 @@ Runs
    * - ``regs``
      - every register after reset, all 16 byte strobes, byte offsets,
        writes to read-only and 23 unmapped addresses, a read during a write,
-       an open row and a running frame
+       an open row and a running frame; reads held with ``rready`` low
+       across a ``TILE_Y0`` write, a frame start and a frame end
      - reset values, field widths, unchanged read-only and unmapped
        registers, old or new value on the read during a write,
-       ``MAP_STATUS``, ``FRAME_ACTIVE`` and ``FRAME_COUNT``
+       ``MAP_STATUS``, ``FRAME_ACTIVE`` and ``FRAME_COUNT``; each held read
+       returns the value of the edge after AR was taken
      -
    * - ``scroll``
      - rows at one beat a cycle from core reset on, four frames back to
@@ -189,13 +193,43 @@ second edge after the rise.
 AXI4-Lite response must be first seen two ``axil_clk`` edges after the edge
 that took the request.
 
+Rows into a running frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note lets ``s_map_tready`` hold a first beat only until its
+fill slot may be opened, and one beat a cycle is sustained otherwise. At the
+end of ``rows`` we fill the tile until the fill slot is 63, send one frame
+beat, and then offer three rows with the stream idle before each, 200, 350
+and 500 cycles after the beat was taken. A second frame shows the rows.
+
+- Row r of the three (from 0) must be offered no earlier than the frame's
+  latest start plus 32 (r + 1) + 8 edges, so that the frame has read its
+  slot. The run fails if the start window does not allow that.
+- Its first beat must be taken on the edge on which it is first offered, and
+  its ``tlast`` 31 edges later.
+
+Fill slot 63 is chosen because a slot index with any one bit cleared then
+names a slot between 31 and 62, which the frame reads only after its first
+1,000 cycles.
+
+Held reads
+~~~~~~~~~~
+
+At the end of ``regs`` three reads are held with ``rready`` low, for 40, 120
+and 150 ``axil_clk`` edges: ``TILE_Y0`` while a write to it lands,
+``FRAME_COUNT`` while a frame beat is taken and its frame starts, and
+``STATUS`` while that frame ends. Each must return the value of the edge
+after AR was taken, and the monitor checks ``rdata`` on every edge of the
+stall. The frame's start window is known only once its output begins, so the
+run checks afterward that the start and the end fell inside the stalls.
+
 Results
 -------
 
 The table gives the runs on the RTL at the commit that last changed this
 note, built with Verilator 5.046. Sign-off (``design`` and ``bench``) passes
-with ``bench_frame_cycles`` at 2,048, and all twelve runs together take about
-7 s of simulation.
+with ``bench_frame_cycles`` at 2,048, and all twelve runs together take
+7.1 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +260,10 @@ with ``bench_frame_cycles`` at 2,048, and all twelve runs together take about
      - 1
      -
    * - ``rows``
-     - 5
+     - 7
      - 3
-     - 32 of 32 phases
+     - 32 of 32 phases; rows into the running frame offered from 162
+       cycles after its latest start
    * - ``window``
      - 3
      - 0
@@ -246,32 +281,75 @@ with ``bench_frame_cycles`` at 2,048, and all twelve runs together take about
      - 0
      - ``m_wave_tready`` may stay low for 1,500 cycles
    * - ``regs``
-     - 1
+     - 2
      - 0
-     -
+     - three held reads
    * - ``scroll``
      - 4
      - 4
      - 269 rows committed; longest map stall 64 cycles; 43 held
        ``MAP_STATUS`` reads
 
-The mutant check of sign-off passes. On the first bench it caught 26 of 30
-drawn mutants and 15 of 20 control mutants. Later bench changes catch the
-read data reloaded while ``rready`` is low (held reads in ``scroll``), a
-Booth digit of the inverse range in lane 0 (lane-vector frames in ``wrap``)
-and the AXI4-Lite reset synchronizer bypassed (reset held through the second
-edge). On the current bench and RTL it catches 26 of 30 and 17 of 20. The
-survivors are:
+Mutants
+~~~~~~~
 
-- a change to the set state of buffer set 1 in the readout, which gives the
-  same outputs and frame times although ``drain`` stalls a frame on set 1,
-- a map stall one cycle longer and a FIFO entry clocked on the other edge,
-  timing that the interface note leaves open,
-- a map bank read enable held high, which only adds reads that no output
-  uses,
-- a Booth digit of the weight in lane 1 and the sequencer read path of
-  ``LANES`` = 3, which no frame of the runs reaches,
-- the carry into the upper half of the frame counter.
+The mutant check of sign-off passes. On the current bench and RTL it catches
+26 of 30 drawn mutants and 18 of 20 control mutants. The rows into a running
+frame catch the control mutant that takes bit 2 of the fill slot as 0 where
+the DMA decides whether to accept a beat for a closed row. With fill slot 63
+the open then comes one cycle before the first beat is accepted, and the
+row shows a one-cycle stall at the port.
+
+The six survivors change no port value under any input, or need far more
+frames than a run can hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - reason
+   * - 1
+     - the sequencer's read address term of lane 1 for bank 2 is dropped
+     - At ``LANES`` = 2 lane 1 always takes the high half of the word that
+       lane 0 reads, so lane 1 never issues a read and the term is always 0.
+   * - 7
+     - the read enable of map bank 3 is held high
+     - Each map write to bank 3 then also drives the written word onto DOUT.
+       The sequencer uses a bank's registered DOUT only on the second edge
+       after one of its own reads of that bank, and a read and a write never
+       share an edge, so the extra data is never used.
+   * - 9
+     - the clock gate of output FIFO entry 0 takes the inverted clock
+     - The entry is written on the falling edge with the enable and data of
+       the same cycle, half a cycle earlier than normal. It is read only on
+       rising edges. The write pointer meets the read pointer only when the
+       FIFO is empty, where nothing is read, or full, where the credit count
+       leaves no read in flight and so no push. An entry is therefore never
+       written and read on one edge, and zero-delay simulation shows no
+       difference. In the netlist the change would be a half-cycle path,
+       which static timing covers.
+   * - 15
+     - in lane 1, Booth digit 2 of the weight is negative whenever weight
+       bit 5 is set
+     - The two differ only when weight bits 5 to 3 are all 1, where the
+       digit is 0. The mutant negates that zero, so its row holds all ones
+       and the next row gets the +1 of the negation, which add to exactly 0.
+       The power and inverse-range products are unchanged for every operand.
+   * - 93
+     - buffer set 1 leaves READY on any drain start
+     - A drain start for set 0 with set 1 READY needs both sets READY at
+       once. A set stays in READY only while the other set drains, and it
+       starts its own drain one cycle after the other set becomes FREE,
+       while that set needs a whole frame of 2,048 cycles to become READY
+       again.
+       The readout's own assertion (``one_set_waiting``) states the same.
+   * - 108
+     - the carry into bits 31:16 of ``FRAME_COUNT`` is lost
+     - It shows after 65,536 frames, 134 million cycles or about two and a
+       half hours of simulation at the bench's speed of about 130 us a
+       second.
 
 Four-state check
 ----------------
@@ -300,6 +378,7 @@ Not checked
   not visible at the ports. The bench checks the window and the single step
   that they imply, not the exact edge.
 - ``LANES`` other than 2, because the bench never overrides parameters.
+- ``FRAME_COUNT`` past 65,535 frames, which no run reaches.
 - ``test_mode`` and ``scan_en`` stay at 0. Scan shift is covered by its own
   simulation.
 - The gate-level runs of sign-off pass on the synthesized netlist, from
