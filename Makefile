@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := $(PDN_SCRIPT) $(addprefix flow/scripts/,floorplan_hook.tcl \
 GLOBAL_PLACE_INPUTS := $(addprefix flow/scripts/,spares_scan.tcl spares.tcl scan_stitch.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl)
 
-.PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count picture times clean-flow FORCE
+.PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count placed-timing picture times clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -100,6 +100,12 @@ check-floorplan:
 	  --config flow/config.mk --database $(DATABASE)
 
 # RECORDS
+placed-timing: $(RESULTS)/3_place.odb
+	TIMING_DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc REPORTS_DIR=$(REPORTS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -no_splash -threads 6 -exit flow/scripts/timing_report.tcl
+	$(PYTHON) flow/scripts/path_summary.py $(REPORTS)/3_placed_timing.rpt > $(REPORTS)/3_placed_paths.txt
+
 PICTURE_DATABASE ?= $(RESULTS)/3_place.odb
 picture:
 	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(REPORTS)/picture_boxes.txt \
