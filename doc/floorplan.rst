@@ -94,6 +94,24 @@ heights (219.77 um) and the 100 um channel.
 - Halos are 10 um on every side. Rows are cut at the halos and at the
   keep-out, so the row area counts only sites that cells can use.
 
+Channels
+--------
+
+Each channel between facing pin edges is an exclusive region (a fence) for
+its own logic, which keeps unrelated logic out:
+
+- a quad channel holds both acc pairs of its lane, 3,291 cells or 37% of the
+  fence box (46% of its rows, since the halos take 20 of its 100 um),
+- a map channel holds the cells on nets private to one pin of its two banks
+  (DOUT capture flops, DIN and address drivers, tie cells), 692 cells or 27%
+  of the box. Drivers shared by both pairs stay free.
+
+We use fences rather than soft blockages, because a soft blockage also keeps
+the channel's own logic out at global placement, and the SRAM read path
+leaves about 0.7 ns for wire. Repair buffers join no group, so before each
+legalization every ungrouped cell inside a fence is added to it. Decap must
+stay out of the fences.
+
 Keep-out
 --------
 
@@ -148,11 +166,16 @@ Scan and spares
 - A reset synchronizer's first stage is stitched just ahead of its second
   stage, so no chain ends on it.
 - Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
-  flop, with tie cells of eight inputs each) sit on a hexagonal lattice whose
-  covering radius is 90 um. The reach is 100 um less the 10 um between a row
-  point and its nearest sample (samples 10 um apart on every fourth row). A
-  group is added at every sample the lattice leaves uncovered. The spare flop
-  takes ``clk`` and ``core_rst_n`` and joins a chain.
+  flop, with tie cells of eight inputs each) are placed by a greedy cover of
+  row samples taken 10 um apart on every fourth row. A sample is covered
+  within 90 um, which is 100 um less the 10 um between any row point and its
+  nearest sample. Each uncovered sample, from the southwest, gets a group at
+  the sample within reach that covers most of the uncovered ones. The
+  3.32 mm^2 of rows take 242 groups, about twice the plan's 110 to 140,
+  because the row area is twice the plan's.
+- The spare flop takes ``clk`` and ``core_rst_n`` and joins a chain. Gates
+  and ties are dont_touch, the flop is not, since a dont_touch flop stops the
+  tree builder.
 
 Utilization bounds
 ------------------
