@@ -118,3 +118,24 @@ times:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT) $(STAMPS)
+
+# TESTS
+# The README's test command. Sign-off groups run with their own out folders,
+# since every signoff run empties its folder first.
+SIGNOFF_CONFIG := signoff/westerly_trs.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-test function-signoff early-signoff x-check
+ci: model-test function-signoff ci-place early-signoff x-check
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+function-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early-signoff: $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+x-check:
+	tests/x_after_reset/run.sh
