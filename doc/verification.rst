@@ -229,7 +229,7 @@ Results
 The table gives the runs on the RTL at the commit that last changed this
 note, built with Verilator 5.046. Sign-off (``design`` and ``bench``) passes
 with ``bench_frame_cycles`` at 2,048, and all twelve runs together take
-7.1 s of simulation.
+about 7.5 s of simulation.
 
 .. list-table::
    :header-rows: 1
