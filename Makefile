@@ -23,7 +23,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES)
 FLOORPLAN_INPUTS := $(PDN_SCRIPT) $(addprefix flow/scripts/,floorplan_hook.tcl \
   pins.tcl scan_swap.tcl macro_place.tcl row_cut.tcl make_tracks.tcl fastroute.tcl)
 GLOBAL_PLACE_INPUTS := $(addprefix flow/scripts/,spares_scan.tcl spares.tcl scan_stitch.tcl)
-PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl fence_join.tcl place_report.tcl)
+PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl)
 
 .PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count placed-timing picture times clean-flow FORCE
 all: place

@@ -97,20 +97,19 @@ heights (219.77 um) and the 100 um channel.
 Channels
 --------
 
-Each channel between facing pin edges is an exclusive region (a fence) for
-its own logic, which keeps unrelated logic out:
+The channels carry no fence or blockage yet. Placed without them, the acc
+pairs land 70 to 90% in their own quads and the bank registers beside their
+pins, and every SRAM read path meets with 0.69 ns or more.
 
-- a quad channel holds both acc pairs of its lane, 3,291 cells or 37% of the
-  fence box (46% of its rows, since the halos take 20 of its 100 um),
-- a map channel holds the cells on nets private to one pin of its two banks
-  (DOUT capture flops, DIN and address drivers, tie cells), 692 cells or 27%
-  of the box. Drivers shared by both pairs stay free.
+- Soft blockages would keep the channel's own logic out at global
+  placement, which the SRAM read path cannot afford.
+- Exclusive fences for that logic (both acc pairs of a quad, the cells on
+  nets private to one bank pin) made the global placer diverge on the 60 um
+  map channels (GPL-0305), and with boxes that stop at the halos it counted
+  68% of a quad channel as blocked (GPL-0301, 152% utilization).
 
-We use fences rather than soft blockages, because a soft blockage also keeps
-the channel's own logic out at global placement, and the SRAM read path
-leaves about 0.7 ns for wire. Repair buffers join no group, so before each
-legalization every ungrouped cell inside a fence is added to it. Decap must
-stay out of the fences.
+Decap must stay out of the channels: between the facing pin edges of each
+quad (100 um) and of each bank pair (60 um).
 
 Keep-out
 --------

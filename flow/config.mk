@@ -83,7 +83,6 @@ export SPARE_RADIUS = 100
 
 # DETAILED PLACEMENT
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/fence_join.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100

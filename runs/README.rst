@@ -50,3 +50,19 @@ macros left out. No run has reached routing yet, so there is no DRC count.
      - 0.099
      - not run
      - 1.446
+   * - `Channel fences <channel_fences.rst>`_, boxes over the whole gap
+     - global placement, diverged
+     - not run
+     - not run
+     - not run
+     - 2.60 when stopped
+     - not run
+     - not recorded
+   * - `Channel fences <channel_fences.rst>`_, boxes on the rows
+     - global placement, stopped at start
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded

@@ -78,66 +78,6 @@ put_macro [dict get $banks 1] $side [expr {$middle_y1 - 2 * $height - $map_chann
 put_macro [dict get $banks 2] $side [expr {$middle_y0 + $height + $map_channel}] R0
 put_macro [dict get $banks 3] $side $middle_y0 MX
 
-# CHANNEL FENCES
-# Each channel between facing pin edges is an exclusive region for its own
-# logic: both acc pairs of the quad, or the cells wired to the bank pins. A
-# soft blockage would keep that logic out as well at global placement.
-proc add_fence {name box members} {
-  upvar 1 block block
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  set area 0
-  foreach inst $members {
-    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-  }
-  set box_area [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
-  utl::info FLW 913 "Fence $name: [llength $members] cells, [format %.0f [expr {100 * $area / $box_area}]]% of its area."
-}
-
-proc channel_box {upper lower} {
-  set top [$upper getBBox]
-  set bottom [$lower getBBox]
-  return [list [$bottom xMin] [$bottom yMax] [$top xMax] [$top yMin]]
-}
-
-foreach lane {0 1} {
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" &&
-        [regexp "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.g_set" [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  add_fence "quad_channel_$lane" [channel_box [dict get $accumulators $lane 1 p] \
-    [dict get $accumulators $lane 0 d]] $members
-}
-
-# Only nets private to one bank pin count, so that drivers shared by both
-# pairs, such as a broadcast address, stay free.
-foreach {name upper lower} {map_channel_0 0 1 map_channel_1 2 3} {
-  set members {}
-  foreach bank [list $upper $lower] {
-    foreach iterm [[dict get $banks $bank] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 3} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {[[$inst getMaster] getType] ne "BLOCK" && [$inst getGroup] eq "NULL" && $inst ni $members} {
-          lappend members $inst
-        }
-      }
-    }
-  }
-  add_fence $name [channel_box [dict get $banks $upper] [dict get $banks $lower]] $members
-}
-
 # KEEP-OUT
 # Placement blockage and an obstruction on every layer from Metal1 to
 # TopMetal1, so that neither cells, signal wires nor the grid enter it.
