@@ -66,7 +66,10 @@ Physical
 - Signals use Metal1 to TopMetal1. TopMetal2 belongs to chip power: the
   block's only TopMetal2 shapes are its supply taps, five for VDD and five
   for VSS, three on the north edge and two on the south edge. Chip straps
-  must land on every tap.
+  must land on every tap and keep the kit's TM2.bR spacing (5 um beside a
+  line wider than 5 um over more than 50 um) to the taps of the other net.
+- TopMetal2 density is the chip's to meet with its power straps, because
+  the block draws no TopMetal2 fill.
 - The static drop inside the block is held to 1.6% of the supply at the
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
