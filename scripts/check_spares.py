@@ -1,0 +1,313 @@
+"""Spare groups of a placed or final database: contents, ties, flop wiring and row coverage."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+import numpy
+import odb
+
+KINDS = (
+    ("NAND2", r"sg13g2_nand2_\d+"),
+    ("NOR2", r"sg13g2_nor2_\d+"),
+    ("AOI21", r"sg13g2_a21oi_\d+"),
+    ("OAI21", r"sg13g2_o21ai_\d+"),
+    ("MUX2", r"sg13g2_mux2_\d+"),
+    ("XOR2", r"sg13g2_xor2_\d+"),
+    ("INV", r"sg13g2_inv_\d+"),
+    ("BUF", r"sg13g2_buf_\d+"),
+    ("FLOP", r"sg13g2_sdfrbpq?_\d+"),
+)
+SPARE = re.compile(r"spare_(\d+)_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
+
+
+def kind_of(master_name):
+    for kind, pattern in KINDS:
+        if re.fullmatch(pattern, master_name):
+            return kind
+    return None
+
+
+# NETS
+
+def box_of(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def driver(net):
+    """The output pin or input port that drives a net."""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    return None
+
+
+def load_count(net):
+    count = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+    return count + sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+
+
+def is_tied(net):
+    source = driver(net) if net is not None else None
+    return isinstance(source, odb.dbITerm) and TIE.match(source.getInst().getMaster().getName()) is not None
+
+
+def trace_back(net, clock=False):
+    """Follow a net back through buffers (and, for a clock, inverters and clock
+    gates) and return the net that a real source drives, with its inversions."""
+    inversions = 0
+    for _ in range(64):
+        source = driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return net, inversions
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if BUFFER.match(master):
+            pin = "A"
+        elif clock and INVERTER.match(master):
+            pin = "A"
+            inversions += 1
+        elif clock and CLOCK_GATE.match(master):
+            pin = "CLK"
+        else:
+            return net, inversions
+        net = inst.findITerm(pin).getNet()
+        if net is None:
+            return None, inversions
+    return None, inversions
+
+
+def port_of(net):
+    if net is None:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    return None
+
+
+# CHAINS
+
+def scan_successors(net, depth=0):
+    """Scan flops whose SCD the net reaches through buffers, and scan_out ports."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SCD":
+            found.append(inst)
+        elif BUFFER.match(master) and depth < 32:
+            output = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found.extend(scan_successors(output.getNet(), depth + 1))
+    found.extend(bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out["))
+    return found
+
+
+def trace_chains(block, misses):
+    """Map each scan flop reached from a scan_in port to its chain number."""
+    member = {}
+    chain = 0
+    while True:
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        if bterm is None:
+            break
+        net = bterm.getNet()
+        length = 0
+        while net is not None:
+            successors = scan_successors(net)
+            if len(successors) != 1:
+                misses.append(f"chain {chain} forks or stops after {length} flops on net {net.getName()}")
+                break
+            step = successors[0]
+            if isinstance(step, odb.dbBTerm):
+                break
+            if step.getName() in member:
+                misses.append(f"chain {chain} meets {step.getName()} a second time")
+                break
+            member[step.getName()] = chain
+            length += 1
+            net = step.findITerm("Q").getNet()
+        chain += 1
+    if chain == 0:
+        misses.append("the database has no scan_in ports")
+    return member, chain
+
+
+# COVERAGE
+
+def uncovered(rows, groups, radius):
+    """Row points out of reach of every group, where a point is in reach of a
+    group when every box of the group lies within the radius."""
+    gaps = []
+    cells = numpy.array(groups, dtype=float)          # group, cell, box
+    for x0, y0, x1, y1 in rows:
+        for y in (y0, (y0 + y1) / 2, y1):
+            dy = numpy.maximum(0.0, numpy.maximum(cells[:, :, 1] - y, y - cells[:, :, 3]))
+            reach = dy <= radius
+            half = numpy.sqrt(numpy.maximum(radius ** 2 - dy ** 2, 0.0))
+            low = numpy.max(cells[:, :, 0] - half, axis=1)
+            high = numpy.min(cells[:, :, 2] + half, axis=1)
+            keep = reach.all(axis=1) & (low <= high) & (high >= x0) & (low <= x1)
+            position = x0
+            for start, end in sorted(zip(low[keep], high[keep])):
+                if start > position:
+                    break
+                position = max(position, end)
+                if position >= x1:
+                    break
+            if position < x1:
+                gaps.append((position, y))
+    return gaps
+
+
+def radius_needed(rows, groups, limit):
+    low, high = 0.0, 2 * limit
+    while uncovered(rows, groups, high):
+        high *= 2
+        if high > 100 * limit:
+            return high
+    while high - low > 0.05 * limit / 100:
+        middle = (low + high) / 2
+        if uncovered(rows, groups, middle):
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--radius", type=float, default=100.0)
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--reset-net", default="core_rst_n")
+    parser.add_argument("--scan-enable", default="scan_en")
+    # openroad -python passes the '--' that ends its own options
+    arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
+
+    if not os.path.isfile(arguments.database):
+        raise OSError(f"no database at {arguments.database}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, arguments.database)
+    if db.getChip() is None:
+        raise RuntimeError(f"cannot read {arguments.database}")
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    misses = []
+
+    reset_net = block.findNet(arguments.reset_net)
+    if reset_net is None:
+        raise RuntimeError(f"no net {arguments.reset_net}")
+
+    # Groups by name
+    groups = collections.defaultdict(list)
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            groups[int(match.group(1))].append(inst)
+    if not groups:
+        misses.append("the database has no spare cells")
+    chains, chain_count = trace_chains(block, misses)
+
+    # Gates and flops of each group
+    used = []
+    complete = []
+    for number in sorted(groups):
+        spare = {}
+        for inst in groups[number]:
+            name = inst.getName()
+            master = inst.getMaster().getName()
+            kind = kind_of(master)
+            if kind is None:
+                if not TIE.match(master):
+                    misses.append(f"{name} ({master}) is no spare kind")
+                continue
+            if not inst.isPlaced():
+                misses.append(f"{name} is not placed")
+            if kind == "FLOP":
+                problems = []
+                if not is_tied(inst.findITerm("D").getNet()):
+                    problems.append("D is not tied")
+                clock, inversions = trace_back(inst.findITerm("CLK").getNet(), clock=True)
+                if port_of(clock) != arguments.clock or inversions % 2:
+                    problems.append(f"CLK is not on the {arguments.clock} clock")
+                reset, _ = trace_back(inst.findITerm("RESET_B").getNet())
+                if reset is None or reset.getId() != reset_net.getId():
+                    problems.append(f"RESET_B is not on {arguments.reset_net}")
+                enable, _ = trace_back(inst.findITerm("SCE").getNet())
+                if port_of(enable) != arguments.scan_enable:
+                    problems.append(f"SCE is not on {arguments.scan_enable}")
+                if name not in chains:
+                    problems.append("it is on no scan chain")
+                for pin in ("CLK", "RESET_B", "SCE", "SCD"):
+                    if is_tied(inst.findITerm(pin).getNet()):
+                        problems.append(f"{pin} is tied")
+                if problems:
+                    misses.append(f"{name}: " + ", ".join(problems))
+                    used.append(name)
+                    continue
+            else:
+                inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+                output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+                loaded = output is not None and output.getNet() is not None and \
+                    load_count(output.getNet()) > 0
+                if loaded or not all(is_tied(iterm.getNet()) for iterm in inputs):
+                    used.append(name)
+                    continue
+            spare.setdefault(kind, inst)
+        missing = [kind for kind, _ in KINDS if kind not in spare]
+        if missing:
+            misses.append(f"group {number} has no spare " + ", ".join(missing))
+        else:
+            complete.append([box_of(spare[kind].getBBox()) for kind, _ in KINDS])
+    print(f"spare groups {len(groups)}, complete {len(complete)}, used or miswired cells {len(used)}")
+    print(f"spare flops on the {chain_count} scan chains: "
+          f"{sum(1 for name in chains if SPARE.match(name))}")
+
+    # Row coverage
+    rows = [box_of(row.getBBox()) for row in block.getRows()]
+    if not rows:
+        raise RuntimeError("the database has no rows")
+    if complete:
+        radius = arguments.radius * dbu
+        cells = [[box] for group in complete for box in group]
+        gaps = uncovered(rows, cells, radius)
+        nearest = radius_needed(rows, cells, radius)
+        every = radius_needed(rows, complete, radius)
+        print(f"rows {len(rows)}, farthest row point {nearest / dbu:.1f} um from a whole group"
+              f" (at most {arguments.radius:g} um), {every / dbu:.1f} um from every cell of one")
+        for x, y in gaps[:10]:
+            misses.append(f"row point ({x / dbu:.2f}, {y / dbu:.2f}) has no group within {arguments.radius:g} um")
+        if len(gaps) > 10:
+            misses.append(f"{len(gaps) - 10} more row lines have points out of reach")
+    else:
+        misses.append("no whole spare group to cover the rows")
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    print("check_spares: " + ("FAIL" if misses else "PASS"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except (OSError, KeyError, ValueError, RuntimeError) as error:
+        print(f"check_spares: cannot run: {error!r}")
+        status = 2
+    sys.exit(status)

@@ -1,0 +1,97 @@
+"""The area check passes on a small block and fails on each broken copy of it."""
+
+import pathlib
+import subprocess
+import textwrap
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+BREAKS = {
+    "overall utilization": """
+        for row in list(block.getRows()):
+            if row.getBBox().yMin() > 360 * dbu:
+                odb.dbRow.destroy(row)
+    """,
+    "bottom strip utilization": """
+        for number, row in enumerate(block.getRows()):
+            box = row.getBBox()
+            if box.yMin() < 150 * dbu:
+                for x in range(box.xMin(), box.xMax() - 60 * dbu, 100 * dbu):
+                    inst = odb.dbInst_create(block, db.findMaster("sg13g2_sdfrbpq_1"), f"extra_{number}_{x}")
+                    inst.setLocation(x + 40 * dbu, box.yMin())
+                    inst.setPlacementStatus("PLACED")
+    """,
+    "of the rows, under": """
+        decaps = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_decap_8"]
+        for inst in decaps[: 3 * len(decaps) // 4]:
+            odb.dbInst.destroy(inst)
+    """,
+    "decap cells in the channel": """
+        decap = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_decap_8")
+        decap.setLocation(400 * dbu, 440 * dbu)
+    """,
+}
+
+
+def openroad_python(script, *arguments):
+    return subprocess.run(
+        ["openroad", "-python", "-no_splash", "-exit", str(script), "--", *map(str, arguments)],
+        cwd=ROOT, capture_output=True, text=True, timeout=600)
+
+
+def check(folder, database):
+    return openroad_python(ROOT / "scripts/check_area.py", "--config", folder / "config.mk", database)
+
+
+@pytest.fixture(scope="module")
+def small(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("area")
+    made = openroad_python(ROOT / "tests/small_block.py", folder)
+    assert made.returncode == 0 and (folder / "small.odb").exists(), made.stdout + made.stderr
+    return folder
+
+
+def test_small_block_passes(small):
+    result = check(small, small / "small.odb")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "check_area: PASS" in result.stdout
+
+
+@pytest.mark.parametrize("miss", sorted(BREAKS))
+def test_broken_block_fails(small, miss, tmp_path):
+    broken = tmp_path / "broken.odb"
+    breaker = tmp_path / "break.py"
+    breaker.write_text(textwrap.dedent("""
+        import sys
+        import odb
+        source, target = sys.argv[-2:]
+        db = odb.dbDatabase.create()
+        odb.read_db(db, source)
+        block = db.getChip().getBlock()
+        dbu = block.getDbUnitsPerMicron()
+    """) + textwrap.dedent(BREAKS[miss]) + "\nodb.write_db(db, target)\n")
+    made = openroad_python(breaker, small / "small.odb", broken)
+    assert made.returncode == 0 and broken.exists(), made.stdout + made.stderr
+
+    result = check(small, broken)
+    assert result.returncode != 0, result.stdout
+    assert "check_area: FAIL" in result.stdout
+    assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
+
+
+def test_unreadable_database_fails(small, tmp_path):
+    junk = tmp_path / "junk.odb"
+    junk.write_text("not a database\n")
+    for database in (junk, tmp_path / "missing.odb"):
+        result = check(small, database)
+        assert result.returncode != 0, result.stdout
+        assert "check_area: PASS" not in result.stdout
+
+
+def test_settings_without_regions_fail(small, tmp_path):
+    (tmp_path / "config.mk").write_text("export CORE_AREA = 10 10 890 710\n")
+    result = check(tmp_path, small / "small.odb")
+    assert result.returncode != 0, result.stdout
+    assert "cannot run" in result.stdout

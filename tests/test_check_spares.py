@@ -1,0 +1,106 @@
+"""The spare check passes on a small block and fails on each broken copy of it."""
+
+import pathlib
+import subprocess
+import textwrap
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+BREAKS = {
+    "has no group within": """
+        for inst in list(block.getInsts()):
+            if inst.getName().startswith("spare_") and inst.getBBox().yMin() < 160 * dbu \\
+                    and 250 * dbu < inst.getBBox().xMin() < 700 * dbu:
+                odb.dbInst.destroy(inst)
+    """,
+    "group 0 has no spare XOR2": """
+        odb.dbInst.destroy(block.findInst("spare_0_xor2_1"))
+    """,
+    "spare_2_sdfrbpq_1: D is not tied": """
+        block.findInst("spare_2_sdfrbpq_1").findITerm("D").connect(logic_net())
+    """,
+    "spare_2_sdfrbpq_1: CLK is not on the clk clock": """
+        block.findInst("spare_2_sdfrbpq_1").findITerm("CLK").connect(logic_net())
+    """,
+    "spare_2_sdfrbpq_1: RESET_B is not on core_rst_n": """
+        block.findInst("spare_2_sdfrbpq_1").findITerm("RESET_B").connect(block.findNet("rst_n"))
+    """,
+    "spare_5_sdfrbpq_1: it is on no scan chain": """
+        skipped = block.findInst("spare_5_sdfrbpq_1").findITerm("SCD")
+        block.findInst("spare_6_sdfrbpq_1").findITerm("SCD").connect(skipped.getNet())
+        skipped.connect(block.findNet("spare_5_low_0"))
+    """,
+    "group 1 has no spare NAND2": """
+        net = odb.dbNet_create(block, "stolen")
+        block.findInst("spare_1_nand2_1").findITerm("Y").connect(net)
+        block.findInst("logic_0").findITerm("D").connect(net)
+    """,
+    "group 1 has no spare INV": """
+        block.findInst("spare_1_inv_1").findITerm("A").connect(block.findNet("clk"))
+    """,
+}
+
+
+def openroad_python(script, *arguments):
+    return subprocess.run(
+        ["openroad", "-python", "-no_splash", "-exit", str(script), "--", *map(str, arguments)],
+        cwd=ROOT, capture_output=True, text=True, timeout=600)
+
+
+def check(database):
+    return openroad_python(ROOT / "scripts/check_spares.py", database)
+
+
+@pytest.fixture(scope="module")
+def small(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("spares")
+    made = openroad_python(ROOT / "tests/small_block.py", folder)
+    assert made.returncode == 0 and (folder / "small.odb").exists(), made.stdout + made.stderr
+    return folder / "small.odb"
+
+
+def test_small_block_passes(small):
+    result = check(small)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "check_spares: PASS" in result.stdout
+
+
+@pytest.mark.parametrize("miss", sorted(BREAKS))
+def test_broken_block_fails(small, miss, tmp_path):
+    broken = tmp_path / "broken.odb"
+    breaker = tmp_path / "break.py"
+    breaker.write_text(textwrap.dedent("""
+        import sys
+        import odb
+        source, target = sys.argv[-2:]
+        db = odb.dbDatabase.create()
+        odb.read_db(db, source)
+        block = db.getChip().getBlock()
+        dbu = block.getDbUnitsPerMicron()
+
+        def logic_net():
+            gate = odb.dbInst_create(block, db.findMaster("sg13g2_nand2_1"), "logic_gate")
+            gate.setLocation(400 * dbu, 20 * dbu)
+            gate.setPlacementStatus("PLACED")
+            net = odb.dbNet_create(block, "logic_net")
+            gate.findITerm("Y").connect(net)
+            return net
+    """) + textwrap.dedent(BREAKS[miss]) + "\nodb.write_db(db, target)\n")
+    made = openroad_python(breaker, small, broken)
+    assert made.returncode == 0 and broken.exists(), made.stdout + made.stderr
+
+    result = check(broken)
+    assert result.returncode != 0, result.stdout
+    assert "check_spares: FAIL" in result.stdout
+    assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
+
+
+def test_unreadable_database_fails(tmp_path):
+    junk = tmp_path / "junk.odb"
+    junk.write_text("not a database\n")
+    for database in (junk, tmp_path / "missing.odb"):
+        result = check(database)
+        assert result.returncode != 0, result.stdout
+        assert "check_spares: PASS" not in result.stdout
