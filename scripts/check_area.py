@@ -116,16 +116,24 @@ def main():
         raise RuntimeError("the database has no rows")
 
     # Cells by kind
+    # The filler step names its cells FILLER_, and with the platform's fill list
+    # those include decap. Such decap counts as filler here, but is still kept
+    # out of the channels.
     cells = []
     decaps = []
+    capacitors = []
     unplaced = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or FILLER.match(master.getName()):
+        if master.isBlock():
+            continue
+        box = box_of(inst.getBBox())
+        if DECAP.match(master.getName()):
+            capacitors.append((inst.getName(), box))
+        if FILLER.match(master.getName()) or inst.getName().startswith("FILLER_"):
             continue
         if not inst.isPlaced():
             unplaced += 1
-        box = box_of(inst.getBBox())
         cells.append(box)
         if DECAP.match(master.getName()):
             decaps.append((inst.getName(), box))
@@ -158,14 +166,15 @@ def main():
 
     # Decap share and channels
     decap_share = 100 * sum(area(box) for name, box in decaps) / row_area
-    print(f"decap {len(decaps)} cells, {decap_share:.2f}% of the rows (at least {arguments.decap_min:g}%)")
+    print(f"decap {len(decaps)} cells, {decap_share:.2f}% of the rows (at least {arguments.decap_min:g}%),"
+          f" and {len(capacitors) - len(decaps)} more placed as filler")
     if decap_share < arguments.decap_min:
         misses.append(f"decap {decap_share:.2f}% of the rows, under {arguments.decap_min:g}%")
     boxes = channels(block)
     if not boxes:
         misses.append("no channel between facing macro pin edges")
     for box, upper, lower in boxes:
-        inside = [name for name, cell in decaps if clipped(cell, box) > 0]
+        inside = [name for name, cell in capacitors if clipped(cell, box) > 0]
         print(f"channel {box[0] / dbu:.2f} {box[1] / dbu:.2f} {box[2] / dbu:.2f} {box[3] / dbu:.2f}"
               f" ({upper} over {lower}): {len(inside)} decap")
         if inside:

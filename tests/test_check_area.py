@@ -32,7 +32,24 @@ BREAKS = {
         decap = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_decap_8")
         decap.setLocation(400 * dbu, 440 * dbu)
     """,
+    "decap cells in the channel under upper_macro, such as FILLER_channel": """
+        filler = odb.dbInst_create(block, db.findMaster("sg13g2_decap_4"), "FILLER_channel")
+        filler.setLocation(500 * dbu, 440 * dbu)
+        filler.setPlacementStatus("PLACED")
+    """,
 }
+
+# Filler, and decap that the filler step placed, stay out of the utilization.
+FILL = """
+    for number, row in enumerate(block.getRows()):
+        box = row.getBBox()
+        for x in range(box.xMin() + 40 * dbu, box.xMax() - 10 * dbu, 50 * dbu):
+            channel = 390 * dbu < box.yMin() < 490 * dbu and 90 * dbu < x < 790 * dbu
+            for index, master in enumerate(("sg13g2_fill_8",) if channel else ("sg13g2_fill_8", "sg13g2_decap_8")):
+                inst = odb.dbInst_create(block, db.findMaster(master), f"FILLER_{number}_{x}_{index}")
+                inst.setLocation(x + index * 4 * dbu, box.yMin())
+                inst.setPlacementStatus("PLACED")
+"""
 
 
 def openroad_python(script, *arguments):
@@ -59,11 +76,10 @@ def test_small_block_passes(small):
     assert "check_area: PASS" in result.stdout
 
 
-@pytest.mark.parametrize("miss", sorted(BREAKS))
-def test_broken_block_fails(small, miss, tmp_path):
-    broken = tmp_path / "broken.odb"
-    breaker = tmp_path / "break.py"
-    breaker.write_text(textwrap.dedent("""
+def edited(small, tmp_path, edit):
+    target = tmp_path / "edited.odb"
+    editor = tmp_path / "edit.py"
+    editor.write_text(textwrap.dedent("""
         import sys
         import odb
         source, target = sys.argv[-2:]
@@ -71,11 +87,21 @@ def test_broken_block_fails(small, miss, tmp_path):
         odb.read_db(db, source)
         block = db.getChip().getBlock()
         dbu = block.getDbUnitsPerMicron()
-    """) + textwrap.dedent(BREAKS[miss]) + "\nodb.write_db(db, target)\n")
-    made = openroad_python(breaker, small / "small.odb", broken)
-    assert made.returncode == 0 and broken.exists(), made.stdout + made.stderr
+    """) + textwrap.dedent(edit) + "\nodb.write_db(db, target)\n")
+    made = openroad_python(editor, small / "small.odb", target)
+    assert made.returncode == 0 and target.exists(), made.stdout + made.stderr
+    return target
 
-    result = check(small, broken)
+
+def test_filler_is_not_counted(small, tmp_path):
+    result = check(small, edited(small, tmp_path, FILL))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "utilization overall 39.2%" in result.stdout
+
+
+@pytest.mark.parametrize("miss", sorted(BREAKS))
+def test_broken_block_fails(small, miss, tmp_path):
+    result = check(small, edited(small, tmp_path, BREAKS[miss]))
     assert result.returncode != 0, result.stdout
     assert "check_area: FAIL" in result.stdout
     assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
