@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset-net", default="core_rst_n")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--used-max", type=int, default=0)
     # openroad -python passes the '--' that ends its own options
     arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
 
@@ -225,6 +226,8 @@ def main():
     chains, chain_count = trace_chains(block, misses)
 
     # Gates and flops of each group
+    # A change takes a gate by loading its output and a flop by rewiring its D,
+    # and such a cell stays in its group as placed.
     used = []
     complete = []
     for number in sorted(groups):
@@ -239,10 +242,11 @@ def main():
                 continue
             if not inst.isPlaced():
                 misses.append(f"{name} is not placed")
+            spare.setdefault(kind, inst)
+            problems = []
             if kind == "FLOP":
-                problems = []
                 if not is_tied(inst.findITerm("D").getNet()):
-                    problems.append("D is not tied")
+                    used.append(name)
                 clock, inversions = trace_back(inst.findITerm("CLK").getNet(), clock=True)
                 if port_of(clock) != arguments.clock or inversions % 2:
                     problems.append(f"CLK is not on the {arguments.clock} clock")
@@ -254,30 +258,26 @@ def main():
                     problems.append(f"SCE is not on {arguments.scan_enable}")
                 if name not in chains:
                     problems.append("it is on no scan chain")
-                for pin in ("CLK", "RESET_B", "SCE", "SCD"):
-                    if is_tied(inst.findITerm(pin).getNet()):
-                        problems.append(f"{pin} is tied")
-                if problems:
-                    misses.append(f"{name}: " + ", ".join(problems))
-                    used.append(name)
-                    continue
             else:
-                inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
                 output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
-                loaded = output is not None and output.getNet() is not None and \
-                    load_count(output.getNet()) > 0
-                if loaded or not all(is_tied(iterm.getNet()) for iterm in inputs):
+                if output is not None and output.getNet() is not None and load_count(output.getNet()) > 0:
                     used.append(name)
-                    continue
-            spare.setdefault(kind, inst)
+                else:
+                    problems += [f"{iterm.getMTerm().getName()} is not tied" for iterm in inst.getITerms()
+                                 if iterm.isInputSignal() and not is_tied(iterm.getNet())]
+            if problems:
+                misses.append(f"{name}: " + ", ".join(problems))
         missing = [kind for kind, _ in KINDS if kind not in spare]
         if missing:
             misses.append(f"group {number} has no spare " + ", ".join(missing))
         else:
             complete.append([box_of(spare[kind].getBBox()) for kind, _ in KINDS])
-    print(f"spare groups {len(groups)}, complete {len(complete)}, used or miswired cells {len(used)}")
+    print(f"spare groups {len(groups)}, whole {len(complete)}, cells in use {len(used)}"
+          + (": " + " ".join(used) if used else ""))
     print(f"spare flops on the {chain_count} scan chains: "
           f"{sum(1 for name in chains if SPARE.match(name))}")
+    if len(used) > arguments.used_max:
+        misses.append(f"{len(used)} spare cells in use, more than {arguments.used_max}: " + " ".join(used[:10]))
 
     # Row coverage
     rows = [box_of(row.getBBox()) for row in block.getRows()]

@@ -8,6 +8,12 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
+TAKE_GATE = """
+    net = odb.dbNet_create(block, "stolen")
+    block.findInst("spare_1_nand2_1").findITerm("Y").connect(net)
+    block.findInst("logic_0").findITerm("D").connect(net)
+"""
+
 BREAKS = {
     "has no group within": """
         for inst in list(block.getInsts()):
@@ -18,7 +24,7 @@ BREAKS = {
     "group 0 has no spare XOR2": """
         odb.dbInst.destroy(block.findInst("spare_0_xor2_1"))
     """,
-    "spare_2_sdfrbpq_1: D is not tied": """
+    "1 spare cells in use, more than 0: spare_2_sdfrbpq_1": """
         block.findInst("spare_2_sdfrbpq_1").findITerm("D").connect(logic_net())
     """,
     "spare_2_sdfrbpq_1: CLK is not on the clk clock": """
@@ -32,12 +38,8 @@ BREAKS = {
         block.findInst("spare_6_sdfrbpq_1").findITerm("SCD").connect(skipped.getNet())
         skipped.connect(block.findNet("spare_5_low_0"))
     """,
-    "group 1 has no spare NAND2": """
-        net = odb.dbNet_create(block, "stolen")
-        block.findInst("spare_1_nand2_1").findITerm("Y").connect(net)
-        block.findInst("logic_0").findITerm("D").connect(net)
-    """,
-    "group 1 has no spare INV": """
+    "1 spare cells in use, more than 0: spare_1_nand2_1": TAKE_GATE,
+    "spare_1_inv_1: A is not tied": """
         block.findInst("spare_1_inv_1").findITerm("A").connect(block.findNet("clk"))
     """,
 }
@@ -49,8 +51,8 @@ def openroad_python(script, *arguments):
         cwd=ROOT, capture_output=True, text=True, timeout=600)
 
 
-def check(database):
-    return openroad_python(ROOT / "scripts/check_spares.py", database)
+def check(database, *options):
+    return openroad_python(ROOT / "scripts/check_spares.py", *options, database)
 
 
 @pytest.fixture(scope="module")
@@ -67,11 +69,10 @@ def test_small_block_passes(small):
     assert "check_spares: PASS" in result.stdout
 
 
-@pytest.mark.parametrize("miss", sorted(BREAKS))
-def test_broken_block_fails(small, miss, tmp_path):
-    broken = tmp_path / "broken.odb"
-    breaker = tmp_path / "break.py"
-    breaker.write_text(textwrap.dedent("""
+def edited(small, tmp_path, edit):
+    target = tmp_path / "edited.odb"
+    editor = tmp_path / "edit.py"
+    editor.write_text(textwrap.dedent("""
         import sys
         import odb
         source, target = sys.argv[-2:]
@@ -87,14 +88,24 @@ def test_broken_block_fails(small, miss, tmp_path):
             net = odb.dbNet_create(block, "logic_net")
             gate.findITerm("Y").connect(net)
             return net
-    """) + textwrap.dedent(BREAKS[miss]) + "\nodb.write_db(db, target)\n")
-    made = openroad_python(breaker, small, broken)
-    assert made.returncode == 0 and broken.exists(), made.stdout + made.stderr
+    """) + textwrap.dedent(edit) + "\nodb.write_db(db, target)\n")
+    made = openroad_python(editor, small, target)
+    assert made.returncode == 0 and target.exists(), made.stdout + made.stderr
+    return target
 
-    result = check(broken)
+
+@pytest.mark.parametrize("miss", sorted(BREAKS))
+def test_broken_block_fails(small, miss, tmp_path):
+    result = check(edited(small, tmp_path, BREAKS[miss]))
     assert result.returncode != 0, result.stdout
     assert "check_spares: FAIL" in result.stdout
     assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
+
+
+def test_cells_that_a_change_takes_are_allowed(small, tmp_path):
+    result = check(edited(small, tmp_path, TAKE_GATE), "--used-max", "1")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "cells in use 1: spare_1_nand2_1" in result.stdout
 
 
 def test_unreadable_database_fails(tmp_path):
