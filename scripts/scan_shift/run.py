@@ -20,7 +20,7 @@ PLAIN_STORAGE = re.compile(r"sg13g2_(df|dl[hl])\w+$")
 
 def run(command, log):
     with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=3600)
     if result.returncode != 0:
         raise RuntimeError(f"{command[0]} failed, see {log}")
 
@@ -37,7 +37,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", default="build/owncheck/scan_shift")
-    parser.add_argument("--top", default="westerly_trs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spread", type=int, default=8)
@@ -132,7 +131,7 @@ def main():
 if __name__ == "__main__":
     try:
         status = main()
-    except (OSError, KeyError, ValueError, RuntimeError) as error:
+    except (OSError, KeyError, ValueError, RuntimeError, subprocess.SubprocessError) as error:
         print(f"scan_shift: cannot run: {error!r}")
         status = 2
     sys.exit(status)
