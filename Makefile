@@ -12,7 +12,7 @@ FLOW_SDC := $(FLOW_WORK)/constraints/westerly_trs.sdc
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_SOURCES ?= flow/constraints/westerly_trs.sdc flow/constraints/westerly_trs_scan.sdc
-PDN_SCRIPT := $(firstword $(wildcard flow/scripts/pdn.tcl) build/pnr/pdn_stand_in.tcl)
+PDN_SCRIPT := flow/scripts/pdn.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \

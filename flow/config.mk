@@ -51,7 +51,7 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_hook.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/row_cut.tcl
-export PDN_TCL = $(if $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(FLOW_SCRIPTS)/pdn.tcl,$(PROJECT_DIR)/build/pnr/pdn_stand_in.tcl)
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PINS
 # West edge groups, north to south; signal pins on Metal2 (south) and Metal3 (west, east).
