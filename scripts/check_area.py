@@ -1,5 +1,3 @@
-"""Standard-cell utilization and decap share of a placed or final database."""
-
 import argparse
 import os
 import re

@@ -1,5 +1,3 @@
-"""Spare groups of a placed or final database: contents, ties, flop wiring and row coverage."""
-
 import argparse
 import collections
 import os

@@ -1,6 +1,3 @@
-"""Small placed block for the area and spare tests: two facing SRAMs with a
-channel, cut rows, logic and decap, spare groups on one scan chain."""
-
 import os
 import sys
 
@@ -33,7 +30,9 @@ def um(value):
     return int(round(value * 1000))
 
 
-def main(folder):
+def build_block(folder):
+    """Two facing SRAMs with a channel, cut rows, logic and decap, and spare
+    groups on one scan chain."""
     db = odb.dbDatabase.create()
     odb.read_lef(db, os.path.join(PLATFORM, "sg13g2_tech.lef"))
     odb.read_lef(db, os.path.join(PLATFORM, "sg13g2_stdcell.lef"))
@@ -188,4 +187,4 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    main(sys.argv[-1])
+    build_block(sys.argv[-1])

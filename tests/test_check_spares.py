@@ -1,5 +1,3 @@
-"""The spare check passes on a small block and fails on each broken copy of it."""
-
 import pathlib
 import subprocess
 import textwrap

@@ -1,5 +1,3 @@
-"""The scan shift simulation passes on a small netlist and fails on each broken one."""
-
 import pathlib
 import subprocess
 import sys

@@ -1,5 +1,3 @@
-"""Scan shift simulation of a netlist with Verilator and cell models from Liberty."""
-
 import argparse
 import collections
 import os

@@ -1,4 +1,4 @@
-// Scan shift testbench: random patterns through every chain with both modes forced.
+// Scan shift testbench that flushes random patterns through every chain.
 
 module scan_shift_tb;
   localparam int CHAINS = 8;
