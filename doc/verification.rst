@@ -384,3 +384,123 @@ Not checked
 - The gate-level runs of sign-off pass on the synthesized netlist, from
   three random starts and from all ones. The final netlist does not exist
   yet, so that half of the check fails for now.
+
+Own sign-off scripts
+--------------------
+
+Three scripts of our own measure the targets that the sign-off command
+leaves out. Each takes the final database or netlist as its argument, prints
+its figures, and exits non-zero on a miss or on an input that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reads
+     - checks
+   * - ``scripts/check_area.py``
+     - a database, and the region spans in ``flow/config.mk``
+     - Standard-cell utilization is at most 52% overall and 60% in each
+       region. Decap covers at least 5% of the row area, and no decap cell
+       lies in a channel.
+   * - ``scripts/check_spares.py``
+     - a database
+     - Every group holds a NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF
+       and scan flop. Unused gates have every input tied. The spare flop is
+       clocked from ``clk``, reset by ``core_rst_n``, enabled by ``scan_en``
+       and on a chain. No spare is in use, and every row point lies within
+       100 um of a group.
+   * - ``scripts/scan_shift/run.py``
+     - a netlist
+     - A random pattern passes intact through each of the eight chains, and
+       the chain lengths account for every scan flop of the netlist.
+
+Area and spares
+~~~~~~~~~~~~~~~
+
+- Utilization is the area of every cell but filler over the row area.
+  Filler is an ``sg13g2_fill`` cell or any cell that the filler step placed
+  (named ``FILLER_``), so decap placed as filler counts in neither figure.
+  Such decap still must not enter a channel.
+- Regions are the core y spans of the floorplan note over the full core
+  width. A cell across a region edge counts in part on each side. The 60%
+  bound is the point at which the plan splits lane 1 between the bottom
+  strip and the middle band.
+- A channel is the box between a macro with its pins on its lower edge and
+  the macro under it with its pins on its upper edge. The script finds the
+  six channels from the macros' pins rather than from the settings.
+- Spare cells are found by the ``spare_N_`` names that the spare script
+  gives them. A gate is in use when its output has a load, and a flop when
+  its D is not tied. A cell in use stays in its group. Before the late change
+  no cell may be in use, and the run after it gives the number that the
+  change takes (``--used-max``).
+- The flop's clock is traced back to the ``clk`` port through buffers,
+  inverter pairs and clock gates, its reset to ``core_rst_n`` and SCE to
+  ``scan_en`` through buffers. Chains are traced from each ``scan_in`` port
+  through SCD pins, buffers and delay cells.
+- The distance from a row point to a group is the distance to the nearest
+  of its nine cells. Each row is tested along its lower edge, centre line
+  and upper edge. The script also prints the radius within which one group
+  has all nine cells, which no target bounds.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist runs in Verilator with cell models that Yosys writes from the
+typical Liberty (``read_liberty``). Liberty gives no function for the clock
+gates, so ``scripts/scan_shift/clock_gates.v`` models ``sg13g2_slgcp_1`` and
+``sg13g2_lgcp_1``. The SRAMs are empty shells, which shift does not use. We
+do not use Icarus with the kit's Verilog models, because there a flop behind
+a clock buffer can take the value that its driver has just clocked in.
+
+``test_mode``, ``scan_en``, ``rst_n`` and ``axil_rst_n`` are held at 1. The
+testbench shifts random bits into all eight chains at 25 MHz for the number
+of scan flops plus 256 cycles, three times: with ``clk`` alone, with
+``axil_clk`` alone and with both. A flop on the wrong clock therefore breaks
+its chain in one of the first two passes. A chain's length is the delay at
+which its output repeats its input on every bit after it has filled, at
+least 128 bits. The check requires that:
+
+- chains 0 to 6 come through with ``clk``, chain 7 with ``axil_clk``, and
+  all eight with both, at the same lengths,
+- the lengths add up to the scan flops of the netlist, and no flop or latch
+  is outside scan,
+- the seven ``clk`` chains differ by at most 8 flops. Seven equal chains
+  leave up to six fewer flops in the last, and a synchronizer's first stage
+  kept with its second adds one.
+
+Results
+~~~~~~~
+
+The figures below are from the detailed placement database, before the
+clock tree and decap, and from a netlist written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figures
+     - result
+   * - ``check_area.py``
+     - 43.5% overall, 31.2% north quad, 50.8% middle band, 46.1% south
+       quad, 41.0% bottom strip, decap 0%
+     - fails, because decap goes in only before detailed routing
+   * - ``check_spares.py``
+     - 242 groups, all whole and none in use, 242 spare flops on the chains,
+       farthest row point 90.1 um from a group (113.7 um from all nine cells
+       of one)
+     - passes
+   * - ``scan_shift/run.py``
+     - chains 0 to 5 of 1,407 flops, chain 6 of 1,401 and chain 7 of 143,
+       9,986 in all, the same in every pass
+     - passes
+
+Each script has a test (``tests/test_check_area.py``,
+``tests/test_check_spares.py``, ``tests/test_scan_shift.py``) that builds a
+small block or netlist in a temporary folder and sees it pass. It then
+breaks one rule at a time, and an unreadable input, and sees the script fail
+on each.
+
+The scripts do not check scan capture, or shift timing, which sign-off
+judges in the ``shift`` mode. The simulation has two states, so an unknown
+in a chain shows only as a lost pattern.
