@@ -314,49 +314,47 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long edges west and east. Utilization is
-standard-cell area (every cell but filler) over row area, on the final
-layout, and the target is 52%. Counted bottom-up, about 9,000 scan flops at
-63.5 um^2 and about 24,000 other cells, with clock, repair, hold, spares and
-decap, come to about 0.9 mm^2. At 52% that needs about 1.73 mm^2 of rows.
-With 1.81 mm^2 of macros and the keep-out the core is about 1,580 x 2,370 um
-and the die about 1,620 x 2,430 um. The macro stacks set the smallest core at
-about 1,525 x 2,290 um for this arrangement. After the first full pass the
-outline is recomputed from the measured cell area.
+standard-cell area (every cell but filler, so decap, spares, ties, delay
+cells and buffers count) over row area, on the final layout, and the target
+is 52%.
 
-.. list-table:: Regions, north to south (core coordinates)
+The plan sized the core at about 1,580 x 2,370 um from about 0.9 mm^2 of
+final cell area, counted bottom-up from about 33,000 cells. The first
+synthesis gave 79,291 logic cells at ``LANES`` = 2, because each lane holds
+about 32,500 cells against 11,500 planned (its multipliers and square root
+in a kit without full-adder cells). We regrew the outline from the measured
+area, as the plan foresees: the die is 1,940 x 2,910 um and the core
+1,900 x 2,850 um. The floorplan notes give the derivation, the region spans
+and the measured utilization by region.
+
+.. list-table:: Regions, north to south
    :header-rows: 1
 
    * - region
-     - y (um)
      - contents
    * - north quad
-     - 1,830 to 2,370
      - lane 0 accumulators: P macros on top (R0, pins down), D macros below
        (MX, pins up), a 100 um channel between with both pairs' logic; set 0
        west, set 1 east
    * - middle band
-     - 935 to 1,825
      - west: map banks as two face-to-face pairs (R0 over MX, 60 um channels
        open west and east); east: sequencer output, lane 0, and the readout
        against the east edge
    * - south quad
-     - 385 to 925
      - lane 1 accumulators, arranged as the north quad
    * - bottom strip
-     - 0 to 375
      - lane 1 and the AXI4-Lite block, west of the keep-out
 
-- About 90 um stays free on the west and east of each quad. The west strip
-  holds the input registers of the west pins. The east strip carries each
-  lane into its quad channel and the drain data out to the readout.
+- Strips on the west and east of each quad hold the input registers of the
+  west pins and carry each lane into its quad channel and the drain data out
+  to the readout.
 - If the bottom strip is over about 60% after placement, lane 1 is split at
   its square-root output and its front half moves into the middle band below
   lane 0.
 - The keep-out is 300 x 300 um at the die's southeast corner, for the chip's
   process monitor: a placement blockage and a routing blockage on Metal1 to
   TopMetal1, grid included. The block's LEF carries it as an obstruction.
-- Channels hold logic, delay cells and buffers only, with no decap. Soft
-  blockages keep unrelated logic out of them.
+- Channels hold logic, delay cells and buffers only, with no decap.
 - Pins: the west edge carries, from north to south, the frame state, clocks
   and resets, the map stream and AXI4-Lite. The waveform stream is on the
   east edge, and the test ports on the south edge.
@@ -416,7 +414,8 @@ Spares and the late change
 
 - Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
   flop) are placed after global placement so that every point of every row,
-  channels included, lies within 100 um of a group: about 110 to 140 groups.
+  channels included, lies within 100 um of a group: 242 groups on the
+  regrown outline.
   Gate inputs are tied. The spare flop has only D tied: its clock is its
   region's clock before the tree is built, its reset is the core's
   synchronized reset, and it is on a scan chain. A change then rewires D and
