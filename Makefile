@@ -125,10 +125,11 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/westerly_trs.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-test function-signoff early-signoff x-check
-ci: model-test function-signoff ci-place early-signoff x-check
+.PHONY: ci unit-tests function-signoff early-signoff x-check
+ci: function-signoff ci-place early-signoff x-check unit-tests
 
-model-test:
+# Some check tests read the database that ci-place builds.
+unit-tests: $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) -m pytest -q tests
 
 function-signoff:
