@@ -140,3 +140,93 @@ early-signoff: $(RESULTS)/3_3_place_gp.odb
 
 x-check:
 	tests/x_after_reset/run.sh
+
+# BACK END
+# Clock tree to GDS on ten threads. Metrics reports stay off because timing
+# reports that start at a port with a reference pin can run without end; each
+# hook writes its own slack summary instead.
+BACKEND_ORFS = $(ORFS) NUM_CORES=10 SKIP_REPORT_METRICS=1
+CTS_INPUTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_timing.tcl) $(SDC_SOURCES)
+
+.PHONY: cts global_route route final gds
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call write_stamp,$(STAMPS)/place $(CTS_INPUTS),CLOCK TREE)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+GLOBAL_ROUTE_INPUTS := flow/scripts/route_post.tcl
+DETAIL_ROUTE_INPUTS := flow/scripts/decap.tcl
+FINISH_INPUTS := flow/scripts/final_report.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FILL_RULES := build/backend/fill.json
+
+$(STAMPS)/global_route: $(STAMPS)/cts FORCE
+	$(call write_stamp,$(STAMPS)/cts $(GLOBAL_ROUTE_INPUTS),GLOBAL ROUTE)
+
+$(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
+	$(call write_stamp,$(STAMPS)/global_route $(DETAIL_ROUTE_INPUTS),DETAILED ROUTE)
+
+$(STAMPS)/finish: $(STAMPS)/detail_route FORCE
+	$(call write_stamp,$(STAMPS)/detail_route $(FINISH_INPUTS),FINISH)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
+	$(BACKEND_ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The kit's metal fill rules less TopMetal2.
+$(FILL_RULES): $(PLATFORM_DIR)/fill.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb $(FILL_RULES)
+	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(BACKEND_ORFS) do-gds
+
+global_route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+VIEW_CORNERS := slow typ fast
+
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/westerly_trs.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/westerly_trs.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/westerly_trs.spef
+	cp $(FLOW_SDC) $(HANDOFF)/westerly_trs.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_SDC=$(FLOW_SDC) VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/final_views.tcl \
+	    > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# SIGN-OFF
+# The whole build to GDS, then the sign-off command and the project's own
+# checks. Every check runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
+	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
+	  || failed="$$failed check_area"; \
+	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
+	$(PYTHON) scripts/scan_shift/run.py $(RESULTS)/6_final.v --work build/owncheck/scan_shift --threads 4 \
+	  || failed="$$failed scan_shift"; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds || failed="$$failed check_tm2_spacing"; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/6_final.odb || failed="$$failed check_floorplan"; \
+	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed"

@@ -87,3 +87,43 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
+# CLOCK TREE
+# Leaves of seven sinks leave room on each for an SRAM clock pin, within the
+# kit's fanout limit of 8.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_CLUSTER_SIZE = 7
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_LEAF_FANOUT = 8
+export CTS_ROOT_DELAY_CELL = sg13g2_buf_4
+export CTS_SETUP_MARGIN = 0.0
+export CTS_HOLD_MARGIN = 0.06
+export SKIP_CTS_REPAIR_TIMING = 1
+export BACKEND_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# Layer adjustments come from the routing section. The stock antenna repair is
+# replaced by the hook's, which keeps a margin on the ratio. Timing is repaired
+# after the tree only.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# Decap at 5.3% of the rows goes in ahead of detailed routing, and the filler
+# step adds plain fill only, since IHP decap placed after routing breaks M1.b.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export DECAP_SHARE = 5.3
+export DETAILED_ROUTE_END_ITERATION = 40
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISH
+# Metal fill follows the kit's rules without TopMetal2, which carries only the
+# supply taps. IR drop is left to sign-off, which feeds the grid at the taps.
+export USE_FILL = 1
+export FILL_CONFIG = $(PROJECT_DIR)/build/backend/fill.json
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
