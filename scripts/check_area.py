@@ -1,48 +1,23 @@
 import argparse
-import os
 import re
-import sys
 
-import odb
+from check_common import (REGIONS, area, box_of, clipped_area, load_block, numbers, read_settings,
+                          run_check, script_arguments, verdict)
 
-REGIONS = ("NORTH_QUAD", "MIDDLE_BAND", "SOUTH_QUAD", "BOTTOM_STRIP")
 FILLER = re.compile(r"sg13g2_fill_\d+$")
 DECAP = re.compile(r"sg13g2_decap_\d+$")
 
 
 # SETTINGS
 
-def read_settings(path):
-    settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
 def span(settings, name):
-    values = [float(value) for value in settings[name].split()]
+    values = numbers(settings, name)
     if len(values) != 2 or values[0] >= values[1]:
         raise ValueError(f"{name} is not a span: {settings[name]}")
     return values
 
 
 # GEOMETRY
-
-def box_of(rect):
-    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-
-
-def area(box):
-    return max(box[2] - box[0], 0) * max(box[3] - box[1], 0)
-
-
-def clipped(box, window):
-    return area((max(box[0], window[0]), max(box[1], window[1]),
-                 min(box[2], window[2]), min(box[3], window[3])))
-
 
 def pin_edge(inst):
     """Return 'bottom' or 'top' for a macro whose signal pins lie along one long edge."""
@@ -93,18 +68,12 @@ def main():
     parser.add_argument("--overall-max", type=float, default=52.0)
     parser.add_argument("--region-max", type=float, default=60.0)
     parser.add_argument("--decap-min", type=float, default=5.0)
-    # openroad -python passes the '--' that ends its own options
-    arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
+    arguments = parser.parse_args(script_arguments())
 
     settings = read_settings(arguments.config)
     spans = {region: span(settings, f"REGION_{region}") for region in REGIONS}
 
-    if not os.path.isfile(arguments.database):
-        raise OSError(f"no database at {arguments.database}")
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, arguments.database) is None or db.getChip() is None:
-        raise RuntimeError(f"cannot read {arguments.database}")
-    block = db.getChip().getBlock()
+    block = load_block(arguments.database)
     dbu = block.getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
 
@@ -151,11 +120,11 @@ def main():
     for region in REGIONS:
         y0, y1 = spans[region]
         window = (core[0], core[1] + round(y0 * dbu), core[2], core[1] + round(y1 * dbu))
-        region_rows = sum(clipped(box, window) for box in rows)
+        region_rows = sum(clipped_area(box, window) for box in rows)
         if region_rows == 0:
             misses.append(f"{region.lower()} holds no rows")
             continue
-        share = 100 * sum(clipped(box, window) for box in cells) / region_rows
+        share = 100 * sum(clipped_area(box, window) for box in cells) / region_rows
         name = region.lower().replace("_", " ")
         print(f"utilization {name} {share:.1f}% of {region_rows / dbu ** 2 / 1e6:.3f} mm^2"
               f" (at most {arguments.region_max:g}%)")
@@ -172,22 +141,14 @@ def main():
     if not boxes:
         misses.append("no channel between facing macro pin edges")
     for box, upper, lower in boxes:
-        inside = [name for name, cell in capacitors if clipped(cell, box) > 0]
+        inside = [name for name, cell in capacitors if clipped_area(cell, box) > 0]
         print(f"channel {box[0] / dbu:.2f} {box[1] / dbu:.2f} {box[2] / dbu:.2f} {box[3] / dbu:.2f}"
               f" ({upper} over {lower}): {len(inside)} decap")
         if inside:
             misses.append(f"{len(inside)} decap cells in the channel under {upper}, such as {inside[0]}")
 
-    for miss in misses:
-        print(f"MISS {miss}")
-    print("check_area: " + ("FAIL" if misses else "PASS"))
-    return 1 if misses else 0
+    return verdict("check_area", misses)
 
 
 if __name__ == "__main__":
-    try:
-        status = main()
-    except (OSError, KeyError, ValueError, RuntimeError) as error:
-        print(f"check_area: cannot run: {error!r}")
-        status = 2
-    sys.exit(status)
+    run_check("check_area", main)

@@ -1,32 +1,16 @@
-"""Hold a placed database and the flow settings to the floorplan and scan plan.
-
-Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py -- ARGS
-"""
-
 import argparse
 import re
 import sys
 
 import odb
 
+from check_common import (REGIONS, area, box_of, clipped_area, load_block, numbers, read_settings,
+                          script_arguments)
+
 PARTS = ("utilization", "keepout", "pins", "macros", "layers", "chains")
 
 
 # SETTINGS
-
-def read_settings(path):
-    settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
-def numbers(settings, name):
-    return [float(value) for value in settings[name].split()]
-
 
 def tcl_groups(text):
     """Split a Tcl list of patterns and braced pattern groups."""
@@ -66,16 +50,6 @@ def overlap(a, b):
     return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
 
 
-def box_of(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-def clipped_area(box, window):
-    width = min(box[2], window[2]) - max(box[0], window[0])
-    height = min(box[3], window[3]) - max(box[1], window[1])
-    return max(width, 0) * max(height, 0)
-
-
 PLACED = ("PLACED", "LOCKED", "FIRM", "COVER")
 FIXED = ("LOCKED", "FIRM", "COVER")
 
@@ -97,14 +71,14 @@ def check_utilization(block, settings, dbu, report):
                 if is_standard_cell(inst) and inst.getPlacementStatus() not in PLACED]
     problems = [f"{name} is not placed" for name in unplaced[:5]]
 
-    row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
-    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
+    row_area = sum(area(box) for box in rows)
+    cell_area = sum(area(box) for box in cells)
     overall = cell_area / row_area if row_area else 1.0
     if not low <= overall <= high:
         problems.append(f"overall {overall:.1%} outside {low:.0%} to {high:.0%}")
     summary = [f"overall {overall:.1%}"]
 
-    for region in ("NORTH_QUAD", "MIDDLE_BAND", "SOUTH_QUAD", "BOTTOM_STRIP"):
+    for region in REGIONS:
         y0, y1 = numbers(settings, f"REGION_{region}")
         window = tuple(int(round(value * dbu)) for value in
                        (core[0], core[1] + y0, core[2], core[1] + y1))
@@ -395,13 +369,13 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--only", choices=PARTS, action="append")
     parser.add_argument("--allow-unstitched", action="store_true")
-    args = parser.parse_args(sys.argv[1:][1:] if sys.argv[1:2] == ["--"] else sys.argv[1:])
+    args = parser.parse_args(script_arguments())
 
     settings = read_settings(args.config)
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, args.database) is None or db.getChip() is None:
+    try:
+        block = load_block(args.database)
+    except (OSError, RuntimeError):
         sys.exit(f"FAIL cannot read {args.database}")
-    block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     report = Report()
     parts = args.only or PARTS

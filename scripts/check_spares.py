@@ -1,11 +1,11 @@
 import argparse
 import collections
-import os
 import re
-import sys
 
 import numpy
 import odb
+
+from check_common import box_of, load_block, run_check, script_arguments, verdict
 
 KINDS = (
     ("NAND2", r"sg13g2_nand2_\d+"),
@@ -34,10 +34,6 @@ def kind_of(master_name):
 
 
 # NETS
-
-def box_of(rect):
-    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-
 
 def driver(net):
     """The output pin or input port that drives a net."""
@@ -196,16 +192,9 @@ def main():
     parser.add_argument("--reset-net", default="core_rst_n")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--used-max", type=int, default=0)
-    # openroad -python passes the '--' that ends its own options
-    arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
+    arguments = parser.parse_args(script_arguments())
 
-    if not os.path.isfile(arguments.database):
-        raise OSError(f"no database at {arguments.database}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, arguments.database)
-    if db.getChip() is None:
-        raise RuntimeError(f"cannot read {arguments.database}")
-    block = db.getChip().getBlock()
+    block = load_block(arguments.database)
     dbu = block.getDbUnitsPerMicron()
     misses = []
 
@@ -296,16 +285,8 @@ def main():
     else:
         misses.append("no whole spare group to cover the rows")
 
-    for miss in misses:
-        print(f"MISS {miss}")
-    print("check_spares: " + ("FAIL" if misses else "PASS"))
-    return 1 if misses else 0
+    return verdict("check_spares", misses)
 
 
 if __name__ == "__main__":
-    try:
-        status = main()
-    except (OSError, KeyError, ValueError, RuntimeError) as error:
-        print(f"check_spares: cannot run: {error!r}")
-        status = 2
-    sys.exit(status)
+    run_check("check_spares", main)

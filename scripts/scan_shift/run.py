@@ -7,6 +7,10 @@ import subprocess
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent))
+
+from check_common import run_check, verdict
+
 CELL_LIBERTY = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CLK_CHAINS = range(0, 7)
@@ -120,16 +124,8 @@ def main():
             misses.append(f"clk chains differ by {max(clk_lengths) - min(clk_lengths)} flops, "
                           f"more than {arguments.spread}")
 
-    for miss in misses:
-        print(f"MISS {miss}")
-    print("scan_shift: " + ("FAIL" if misses else "PASS"))
-    return 1 if misses else 0
+    return verdict("scan_shift", misses)
 
 
 if __name__ == "__main__":
-    try:
-        status = main()
-    except (OSError, KeyError, ValueError, RuntimeError, subprocess.SubprocessError) as error:
-        print(f"scan_shift: cannot run: {error!r}")
-        status = 2
-    sys.exit(status)
+    run_check("scan_shift", main, subprocess.SubprocessError)
