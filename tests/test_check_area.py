@@ -1,10 +1,6 @@
-import pathlib
-import subprocess
-import textwrap
-
 import pytest
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
+from odb_tools import ROOT, edit_database, openroad_python
 
 BREAKS = {
     "overall utilization": """
@@ -50,72 +46,45 @@ FILL = """
 """
 
 
-def openroad_python(script, *arguments):
-    return subprocess.run(
-        ["openroad", "-python", "-no_splash", "-exit", str(script), "--", *map(str, arguments)],
-        cwd=ROOT, capture_output=True, text=True, timeout=600)
-
-
 def check(folder, database):
     return openroad_python(ROOT / "scripts/check_area.py", "--config", folder / "config.mk", database)
 
 
-@pytest.fixture(scope="module")
-def small(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("area")
-    made = openroad_python(ROOT / "tests/small_block.py", folder)
-    assert made.returncode == 0 and (folder / "small.odb").exists(), made.stdout + made.stderr
-    return folder
+def edited(small_block, tmp_path, edit):
+    return edit_database(small_block / "small.odb", tmp_path / "edited.odb", edit)
 
 
-def test_small_block_passes(small):
-    result = check(small, small / "small.odb")
+def test_small_block_passes(small_block):
+    result = check(small_block, small_block / "small.odb")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "check_area: PASS" in result.stdout
 
 
-def edited(small, tmp_path, edit):
-    target = tmp_path / "edited.odb"
-    editor = tmp_path / "edit.py"
-    editor.write_text(textwrap.dedent("""
-        import sys
-        import odb
-        source, target = sys.argv[-2:]
-        db = odb.dbDatabase.create()
-        odb.read_db(db, source)
-        block = db.getChip().getBlock()
-        dbu = block.getDbUnitsPerMicron()
-    """) + textwrap.dedent(edit) + "\nodb.write_db(db, target)\n")
-    made = openroad_python(editor, small / "small.odb", target)
-    assert made.returncode == 0 and target.exists(), made.stdout + made.stderr
-    return target
-
-
-def test_filler_is_not_counted(small, tmp_path):
-    result = check(small, edited(small, tmp_path, FILL))
+def test_filler_is_not_counted(small_block, tmp_path):
+    result = check(small_block, edited(small_block, tmp_path, FILL))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "utilization overall 39.2%" in result.stdout
 
 
 @pytest.mark.parametrize("miss", sorted(BREAKS))
-def test_broken_block_fails(small, miss, tmp_path):
-    result = check(small, edited(small, tmp_path, BREAKS[miss]))
+def test_broken_block_fails(small_block, miss, tmp_path):
+    result = check(small_block, edited(small_block, tmp_path, BREAKS[miss]))
     assert result.returncode != 0, result.stdout
     assert "check_area: FAIL" in result.stdout
     assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
 
 
-def test_unreadable_database_fails(small, tmp_path):
+def test_unreadable_database_fails(small_block, tmp_path):
     junk = tmp_path / "junk.odb"
     junk.write_text("not a database\n")
     for database in (junk, tmp_path / "missing.odb"):
-        result = check(small, database)
+        result = check(small_block, database)
         assert result.returncode != 0, result.stdout
         assert "check_area: PASS" not in result.stdout
 
 
-def test_settings_without_regions_fail(small, tmp_path):
+def test_settings_without_regions_fail(small_block, tmp_path):
     (tmp_path / "config.mk").write_text("export CORE_AREA = 10 10 890 710\n")
-    result = check(tmp_path, small / "small.odb")
+    result = check(tmp_path, small_block / "small.odb")
     assert result.returncode != 0, result.stdout
     assert "cannot run" in result.stdout

@@ -1,15 +1,15 @@
-"""Each part of the floorplan check fails on a copy of the placed database, or of
-the settings, that breaks exactly that part."""
-
-import pathlib
-import subprocess
-import textwrap
-
 import pytest
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
-DATABASE = ROOT / "build/flow/results/ihp-sg13g2/westerly_trs/base/3_3_place_gp.odb"
+from odb_tools import ROOT, edit_database, openroad_python
+
 CONFIG = ROOT / "flow/config.mk"
+
+KEEPOUT = """
+    keepout = None
+    for line in open("flow/config.mk"):
+        if line.startswith("export KEEPOUT ="):
+            keepout = [int(float(value) * dbu) for value in line.split("=")[1].split()]
+"""
 
 BREAKS = {
     "utilization": """
@@ -50,51 +50,20 @@ BREAKS = {
 }
 
 
-def openroad_python(script, *arguments):
-    return subprocess.run(
-        ["openroad", "-python", "-no_splash", "-exit", str(script), "--", *map(str, arguments)],
-        cwd=ROOT, capture_output=True, text=True, timeout=1200)
-
-
-def check(database, config, part):
+def check(database, config, *options):
     return openroad_python(ROOT / "scripts/check_floorplan.py", "--config", config,
-                           "--database", database, "--only", part)
-
-
-@pytest.fixture(scope="module")
-def placed():
-    if not DATABASE.exists():
-        pytest.fail(f"{DATABASE} is missing: run make global_place first")
-    return DATABASE
+                           "--database", database, *options, timeout=1200)
 
 
 def test_placed_database_passes(placed):
-    result = openroad_python(ROOT / "scripts/check_floorplan.py", "--config", CONFIG,
-                             "--database", placed)
+    result = check(placed, CONFIG)
     assert result.returncode == 0, result.stdout + result.stderr
 
 
 @pytest.mark.parametrize("part", sorted(BREAKS))
 def test_broken_database_fails(placed, part, tmp_path):
-    broken = tmp_path / f"{part}.odb"
-    breaker = tmp_path / "break.py"
-    breaker.write_text(textwrap.dedent("""
-        import sys
-        import odb
-        source, target = sys.argv[-2:]
-        db = odb.dbDatabase.create()
-        odb.read_db(db, source)
-        block = db.getChip().getBlock()
-        dbu = block.getDbUnitsPerMicron()
-        keepout = None
-        for line in open("flow/config.mk"):
-            if line.startswith("export KEEPOUT ="):
-                keepout = [int(float(value) * dbu) for value in line.split("=")[1].split()]
-    """) + textwrap.dedent(BREAKS[part]) + "\nodb.write_db(db, target)\n")
-    made = openroad_python(breaker, placed, broken)
-    assert made.returncode == 0 and broken.exists(), made.stdout + made.stderr
-
-    result = check(broken, CONFIG, part)
+    broken = edit_database(placed, tmp_path / f"{part}.odb", KEEPOUT, BREAKS[part])
+    result = check(broken, CONFIG, "--only", part)
     assert result.returncode != 0, result.stdout
     assert f"FAIL {part}" in result.stdout
 
@@ -103,6 +72,6 @@ def test_broken_settings_fail(placed, tmp_path):
     config = tmp_path / "config.mk"
     config.write_text(CONFIG.read_text().replace(
         "export MAX_ROUTING_LAYER = TopMetal1", "export MAX_ROUTING_LAYER = TopMetal2"))
-    result = check(placed, config, "layers")
+    result = check(placed, config, "--only", "layers")
     assert result.returncode != 0, result.stdout
     assert "FAIL layers" in result.stdout

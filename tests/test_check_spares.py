@@ -1,10 +1,16 @@
-import pathlib
-import subprocess
-import textwrap
-
 import pytest
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
+from odb_tools import ROOT, edit_database, openroad_python
+
+LOGIC_NET = """
+    def logic_net():
+        gate = odb.dbInst_create(block, db.findMaster("sg13g2_nand2_1"), "logic_gate")
+        gate.setLocation(400 * dbu, 20 * dbu)
+        gate.setPlacementStatus("PLACED")
+        net = odb.dbNet_create(block, "logic_net")
+        gate.findITerm("Y").connect(net)
+        return net
+"""
 
 TAKE_GATE = """
     net = odb.dbNet_create(block, "stolen")
@@ -43,65 +49,30 @@ BREAKS = {
 }
 
 
-def openroad_python(script, *arguments):
-    return subprocess.run(
-        ["openroad", "-python", "-no_splash", "-exit", str(script), "--", *map(str, arguments)],
-        cwd=ROOT, capture_output=True, text=True, timeout=600)
-
-
 def check(database, *options):
     return openroad_python(ROOT / "scripts/check_spares.py", *options, database)
 
 
-@pytest.fixture(scope="module")
-def small(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("spares")
-    made = openroad_python(ROOT / "tests/small_block.py", folder)
-    assert made.returncode == 0 and (folder / "small.odb").exists(), made.stdout + made.stderr
-    return folder / "small.odb"
+def edited(small_block, tmp_path, edit):
+    return edit_database(small_block / "small.odb", tmp_path / "edited.odb", LOGIC_NET, edit)
 
 
-def test_small_block_passes(small):
-    result = check(small)
+def test_small_block_passes(small_block):
+    result = check(small_block / "small.odb")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "check_spares: PASS" in result.stdout
 
 
-def edited(small, tmp_path, edit):
-    target = tmp_path / "edited.odb"
-    editor = tmp_path / "edit.py"
-    editor.write_text(textwrap.dedent("""
-        import sys
-        import odb
-        source, target = sys.argv[-2:]
-        db = odb.dbDatabase.create()
-        odb.read_db(db, source)
-        block = db.getChip().getBlock()
-        dbu = block.getDbUnitsPerMicron()
-
-        def logic_net():
-            gate = odb.dbInst_create(block, db.findMaster("sg13g2_nand2_1"), "logic_gate")
-            gate.setLocation(400 * dbu, 20 * dbu)
-            gate.setPlacementStatus("PLACED")
-            net = odb.dbNet_create(block, "logic_net")
-            gate.findITerm("Y").connect(net)
-            return net
-    """) + textwrap.dedent(edit) + "\nodb.write_db(db, target)\n")
-    made = openroad_python(editor, small, target)
-    assert made.returncode == 0 and target.exists(), made.stdout + made.stderr
-    return target
-
-
 @pytest.mark.parametrize("miss", sorted(BREAKS))
-def test_broken_block_fails(small, miss, tmp_path):
-    result = check(edited(small, tmp_path, BREAKS[miss]))
+def test_broken_block_fails(small_block, miss, tmp_path):
+    result = check(edited(small_block, tmp_path, BREAKS[miss]))
     assert result.returncode != 0, result.stdout
     assert "check_spares: FAIL" in result.stdout
     assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), result.stdout
 
 
-def test_cells_that_a_change_takes_are_allowed(small, tmp_path):
-    result = check(edited(small, tmp_path, TAKE_GATE), "--used-max", "1")
+def test_cells_that_a_change_takes_are_allowed(small_block, tmp_path):
+    result = check(edited(small_block, tmp_path, TAKE_GATE), "--used-max", "1")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "cells in use 1: spare_1_nand2_1" in result.stdout
 
