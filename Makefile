@@ -157,8 +157,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-GLOBAL_ROUTE_INPUTS := flow/scripts/route_post.tcl
-DETAIL_ROUTE_INPUTS := flow/scripts/decap.tcl
+GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FILL_RULES := build/backend/fill.json

@@ -103,18 +103,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Layer adjustments come from the routing section. The stock antenna repair is
+# Layer adjustments come from the routing section, eased at the channel mouths
+# by the pre-route hook. A few overflowing edges left after that go on to the
+# detailed router and are listed in the run record. The stock antenna repair is
 # replaced by the hook's, which keeps a margin on the ratio. Timing is repaired
 # after the tree only.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-# Decap at 5.3% of the rows goes in ahead of detailed routing, and the filler
-# step adds plain fill only, since IHP decap placed after routing breaks M1.b.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
-export DECAP_SHARE = 5.3
+# Buffering and timing repair on the global routes, then decap at 5.1% of the
+# rows, go in ahead of detailed routing. The filler step adds plain fill only,
+# since IHP decap placed after routing breaks M1.b.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
