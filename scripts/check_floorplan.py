@@ -6,6 +6,7 @@ import odb
 
 from check_common import (REGIONS, area, box_of, clipped_area, load_block, numbers, read_settings,
                           script_arguments)
+from net_trace import SCAN_FLOP, port_of, trace_back, walk_chain
 
 PARTS = ("utilization", "keepout", "pins", "macros", "layers", "chains")
 
@@ -255,47 +256,12 @@ def check_layers(block, settings, report):
                 f"{wired} nets wired")
 
 
-def clock_root(iterm):
-    net = iterm.getNet()
-    for _ in range(20):
-        if net is None:
-            return None
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "INPUT":
-                return bterm.getName()
-        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
-        if driver is None:
-            return None
-        inst = driver.getInst()
-        master = inst.getMaster().getName()
-        if "lgcp" in master:
-            net = inst.findITerm("CLK").getNet()
-        elif master.startswith(("sg13g2_buf", "sg13g2_inv")):
-            net = inst.findITerm("A").getNet()
-        else:
-            return None
-    return None
-
-
 def first_stage(inst):
     """A reset synchronizer's first stage samples a port, through buffers at most."""
     if not inst.getName().startswith("u_clkrst/"):
         return False
-    net = inst.findITerm("D").getNet()
-    for _ in range(8):
-        if net is None:
-            return False
-        if net.getBTerms():
-            return True
-        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf"):
-            return False
-        net = driver.getInst().findITerm("A").getNet()
-    return False
-
-
-def is_scan_flop(inst):
-    return inst.getMaster().getName().startswith("sg13g2_sdf")
+    source, _ = trace_back(inst.findITerm("D").getNet())
+    return port_of(source) is not None
 
 
 def check_chains(block, settings, report, allow_unstitched):
@@ -311,53 +277,34 @@ def check_chains(block, settings, report, allow_unstitched):
         if bterm is None or block.findBTerm(f"scan_out[{chain}]") is None:
             problems.append(f"chain {chain} has no scan_in or scan_out port")
             continue
-        net = bterm.getNet()
-        order = []
-        while net is not None:
-            if any(term.getName() == f"scan_out[{chain}]" for term in net.getBTerms()):
-                break
-            loads = [term for term in net.getITerms()
-                     if term.getMTerm().getName() == "SCD" and is_scan_flop(term.getInst())]
-            if not loads:
-                buffer = next((term for term in net.getITerms() if term.isInputSignal() and
-                               term.getInst().getMaster().getName().startswith("sg13g2_buf")), None)
-                if buffer is None:
-                    break
-                net = buffer.getInst().findITerm("X").getNet()
-                continue
-            if len(loads) > 1:
-                problems.append(f"chain {chain} forks at {net.getName()}")
-                break
-            inst = loads[0].getInst()
-            if inst.getName() in seen:
-                problems.append(f"chain {chain} loops at {inst.getName()}")
-                break
-            seen.add(inst.getName())
-            order.append(inst)
-            net = inst.findITerm("Q").getNet()
-        else:
-            net = None
-        if not order:
+        flops, end, where = walk_chain(bterm.getNet(), seen)
+        if end == "fork":
+            problems.append(f"chain {chain} forks at {where.getName()}")
+        elif end == "loop":
+            problems.append(f"chain {chain} loops at {where.getName()}")
+        seen.update(flop.getName() for flop in flops)
+        if not flops:
             continue
         stitched += 1
-        if net is None:
+        if end not in ("fork", "loop", f"scan_out[{chain}]"):
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-        clocks = {clock_root(inst.findITerm("CLK")) for inst in order}
+        sources = [trace_back(flop.findITerm("CLK").getNet(), clock=True)[0] for flop in flops]
+        clocks = {port_of(source) for source in sources}
         if clocks != {root}:
             problems.append(f"chain {chain} runs on {sorted(map(str, clocks))}, planned {root}")
-        if first_stage(order[-1]):
-            problems.append(f"chain {chain} ends on synchronizer stage {order[-1].getName()}")
-        lengths.append(len(order))
-    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+        if first_stage(flops[-1]):
+            problems.append(f"chain {chain} ends on synchronizer stage {flops[-1].getName()}")
+        lengths.append(len(flops))
+    scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_df")]
     if stitched == 0 and allow_unstitched:
         report.part("chains", [f"{name} has no scan twin" for name in plain],
-                    f"not stitched yet, {len(flops)} scan flops")
+                    f"not stitched yet, {len(scan_flops)} scan flops")
         return
     if stitched != len(roots):
         problems.append(f"{stitched} chains stitched, planned {len(roots)}")
-    missing = [inst.getName() for inst in flops if inst.getName() not in seen]
+    missing = [inst.getName() for inst in scan_flops if inst.getName() not in seen]
     problems += [f"{name} is on no chain" for name in missing[:10]]
     problems += [f"{name} has no scan twin" for name in plain[:10]]
     report.part("chains", problems, f"{stitched} chains of {lengths} flops")

@@ -6,6 +6,7 @@ import numpy
 import odb
 
 from check_common import box_of, load_block, run_check, script_arguments, verdict
+from net_trace import driver, port_of, trace_back, walk_chain
 
 KINDS = (
     ("NAND2", r"sg13g2_nand2_\d+"),
@@ -20,10 +21,6 @@ KINDS = (
 )
 SPARE = re.compile(r"spare_(\d+)_")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
-SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
-BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
-INVERTER = re.compile(r"sg13g2_inv_\d+$")
-CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 
 
 def kind_of(master_name):
@@ -35,17 +32,6 @@ def kind_of(master_name):
 
 # NETS
 
-def driver(net):
-    """The output pin or input port that drives a net."""
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm
-    return None
-
-
 def load_count(net):
     count = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
     return count + sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
@@ -56,59 +42,7 @@ def is_tied(net):
     return isinstance(source, odb.dbITerm) and TIE.match(source.getInst().getMaster().getName()) is not None
 
 
-def trace_back(net, clock=False):
-    """Follow a net back through buffers (and, for a clock, inverters and clock
-    gates) and return the net that a real source drives, with its inversions."""
-    inversions = 0
-    for _ in range(64):
-        source = driver(net)
-        if not isinstance(source, odb.dbITerm):
-            return net, inversions
-        inst = source.getInst()
-        master = inst.getMaster().getName()
-        if BUFFER.match(master):
-            pin = "A"
-        elif clock and INVERTER.match(master):
-            pin = "A"
-            inversions += 1
-        elif clock and CLOCK_GATE.match(master):
-            pin = "CLK"
-        else:
-            return net, inversions
-        net = inst.findITerm(pin).getNet()
-        if net is None:
-            return None, inversions
-    return None, inversions
-
-
-def port_of(net):
-    if net is None:
-        return None
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm.getName()
-    return None
-
-
 # CHAINS
-
-def scan_successors(net, depth=0):
-    """Scan flops whose SCD the net reaches through buffers, and scan_out ports."""
-    found = []
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        inst = iterm.getInst()
-        master = inst.getMaster().getName()
-        if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SCD":
-            found.append(inst)
-        elif BUFFER.match(master) and depth < 32:
-            output = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
-            if output is not None and output.getNet() is not None:
-                found.extend(scan_successors(output.getNet(), depth + 1))
-    found.extend(bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out["))
-    return found
-
 
 def trace_chains(block, misses):
     """Map each scan flop reached from a scan_in port to its chain number."""
@@ -118,22 +52,12 @@ def trace_chains(block, misses):
         bterm = block.findBTerm(f"scan_in[{chain}]")
         if bterm is None:
             break
-        net = bterm.getNet()
-        length = 0
-        while net is not None:
-            successors = scan_successors(net)
-            if len(successors) != 1:
-                misses.append(f"chain {chain} forks or stops after {length} flops on net {net.getName()}")
-                break
-            step = successors[0]
-            if isinstance(step, odb.dbBTerm):
-                break
-            if step.getName() in member:
-                misses.append(f"chain {chain} meets {step.getName()} a second time")
-                break
-            member[step.getName()] = chain
-            length += 1
-            net = step.findITerm("Q").getNet()
+        flops, end, where = walk_chain(bterm.getNet(), member)
+        if end in ("fork", "stop"):
+            misses.append(f"chain {chain} forks or stops after {len(flops)} flops on net {where.getName()}")
+        elif end == "loop":
+            misses.append(f"chain {chain} meets {where.getName()} a second time")
+        member.update((flop.getName(), chain) for flop in flops)
         chain += 1
     if chain == 0:
         misses.append("the database has no scan_in ports")

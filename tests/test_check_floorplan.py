@@ -68,6 +68,32 @@ def test_broken_database_fails(placed, part, tmp_path):
     assert f"FAIL {part}" in result.stdout
 
 
+def test_hold_buffer_on_a_chain_passes(placed, tmp_path):
+    held = edit_database(placed, tmp_path / "held.odb", """
+        bterm = block.findBTerm("scan_in[0]")
+        first = next(term for term in bterm.getNet().getITerms() if term.getMTerm().getName() == "SCD")
+        output = first.getInst().findITerm("Q").getNet()
+        second = next(term for term in output.getITerms() if term.getMTerm().getName() == "SCD")
+        hold = odb.dbInst_create(block, db.findMaster("sg13g2_dlygate4sd3_1"), "hold_scan_0")
+        delayed = odb.dbNet_create(block, "hold_scan_0_x")
+        hold.findITerm("A").connect(output)
+        hold.findITerm("X").connect(delayed)
+        second.connect(delayed)
+    """)
+    result = check(held, CONFIG, "--only", "chains")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS chains" in result.stdout
+
+
+def test_chain_without_scan_out_fails(placed, tmp_path):
+    open_end = edit_database(placed, tmp_path / "open_end.odb", """
+        block.findBTerm("scan_out[0]").disconnect()
+    """)
+    result = check(open_end, CONFIG, "--only", "chains")
+    assert result.returncode != 0, result.stdout
+    assert "chain 0 does not reach scan_out[0]" in result.stdout
+
+
 def test_broken_settings_fail(placed, tmp_path):
     config = tmp_path / "config.mk"
     config.write_text(CONFIG.read_text().replace(
