@@ -3,6 +3,7 @@ import re
 import sys
 
 REGIONS = ("NORTH_QUAD", "MIDDLE_BAND", "SOUTH_QUAD", "BOTTOM_STRIP")
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 CANNOT_RUN = (OSError, KeyError, ValueError, RuntimeError)
 
 

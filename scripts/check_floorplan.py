@@ -4,9 +4,9 @@ import sys
 
 import odb
 
-from check_common import (REGIONS, area, box_of, clipped_area, load_block, numbers, read_settings,
-                          script_arguments)
-from net_trace import SCAN_FLOP, port_of, trace_back, walk_chain
+from check_common import (REGIONS, SCAN_FLOP, area, box_of, clipped_area, load_block, numbers,
+                          read_settings, script_arguments)
+from net_trace import port_of, trace_back, walk_chain
 
 PARTS = ("utilization", "keepout", "pins", "macros", "layers", "chains")
 

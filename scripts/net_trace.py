@@ -2,7 +2,8 @@ import re
 
 import odb
 
-SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+from check_common import SCAN_FLOP
+
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")

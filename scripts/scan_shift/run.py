@@ -9,14 +9,13 @@ import sys
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent))
 
-from check_common import run_check, verdict
+from check_common import SCAN_FLOP, run_check, verdict
 
 CELL_LIBERTY = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CLK_CHAINS = range(0, 7)
 AXIL_CHAINS = range(7, 8)
 INSTANCE = re.compile(r"^\s*(\\?[\w$]+)\s+(\\\S+|[\w$]+)\s*\(", re.MULTILINE)
-SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_STORAGE = re.compile(r"sg13g2_(df|dl[hl])\w+$")
 
 
