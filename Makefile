@@ -148,7 +148,7 @@ x-check:
 BACKEND_ORFS = $(ORFS) NUM_CORES=10 SKIP_REPORT_METRICS=1
 CTS_INPUTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_timing.tcl) $(SDC_SOURCES)
 
-.PHONY: cts global_route route final gds
+.PHONY: cts global_route route final gds route-picture
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call write_stamp,$(STAMPS)/place $(CTS_INPUTS),CLOCK TREE)
 
@@ -230,3 +230,7 @@ signoff: $(RESULTS)/6_final.gds
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed"
+
+route-picture: $(RESULTS)/6_final.gds
+	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \
+	  klayout -zz -r flow/scripts/route_picture.py
