@@ -12,13 +12,15 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 # SOURCES
 
 def driver(net):
-    """The output pin or input port that drives a net."""
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
+    """The input port or output pin that drives a net."""
+    # Ports first, so that a clock or reset net with thousands of loads is
+    # not scanned once for every flop on it.
     for bterm in net.getBTerms():
         if bterm.getIoType() == "INPUT":
             return bterm
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
     return None
 
 
