@@ -159,7 +159,7 @@ cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
 DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl)
-FINISH_INPUTS := flow/scripts/final_report.tcl
+FINISH_INPUTS := $(addprefix flow/scripts/,final_pre.tcl final_report.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FILL_RULES := build/backend/fill.json
 
@@ -187,8 +187,13 @@ $(FILL_RULES): $(PLATFORM_DIR)/fill.json
 $(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb $(FILL_RULES)
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# The SRAM layouts are merged from the kit, since the flow's GDS list holds
+# only the standard cells.
+SRAM_GDS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(BACKEND_ORFS) do-gds
+	$(BACKEND_ORFS) ADDITIONAL_GDS="$(strip $(SRAM_GDS))" do-gds
 
 global_route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb

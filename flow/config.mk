@@ -125,10 +125,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINISH
-# Metal fill follows the kit's rules without TopMetal2, which carries only the
-# supply taps. IR drop is left to sign-off, which feeds the grid at the taps.
+# Metal fill follows the kit's rules. TopMetal2 carries only the supply taps,
+# so its rules are left out and its fill is removed before the final database.
+# IR drop is left to sign-off, which feeds the grid at the taps.
 export USE_FILL = 1
 export FILL_CONFIG = $(PROJECT_DIR)/build/backend/fill.json
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
