@@ -5,7 +5,13 @@ Each row is a run that decided something. Timing is at the slow corner with
 5% OCV and the SDC's uncertainty, clocks ideal, parasitics estimated from
 placement. Hold is with ideal clocks at the fast corner. Overflow is the
 global placer's final density overflow. Area is standard-cell area with the
-macros left out. No run has reached routing yet, so there is no DRC count.
+macros left out.
+
+From the clock tree on, clocks are propagated and timing is the func view
+(``test_mode`` and ``scan_en`` at 0): placement parasitics after the tree,
+global-route parasitics at global route, the flow's extraction after detailed
+routing. Overflow there is the global router's, and DRC is the router's own
+violation count.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +72,51 @@ macros left out. No run has reached routing yet, so there is no DRC count.
      - not run
      - not run
      - not recorded
+   * - `Clock tree <clock_tree.rst>`_, test ports free in setup repair
+     - clock tree
+     - -0.232
+     - -0.46
+     - 0.049
+     - not run
+     - not run
+     - not recorded
+   * - `Clock tree <clock_tree.rst>`_
+     - clock tree
+     - +0.033
+     - 0
+     - 0.020
+     - not run
+     - not run
+     - not recorded
+   * - `Global route <global_route.rst>`_, stock reserves
+     - global route, stopped
+     - not run
+     - not run
+     - not run
+     - 7 (10 edges)
+     - not run
+     - not recorded
+   * - `Global route <global_route.rst>`_, Metal3 0.45, Metal5 0.05
+     - global route, stopped
+     - not run
+     - not run
+     - not run
+     - 1
+     - not run
+     - not recorded
+   * - `Global route <global_route.rst>`_, Metal3 0.40, Metal5 0.05
+     - global route
+     - -2.646
+     - -155.72
+     - -0.479
+     - 0
+     - not run
+     - not recorded
+   * - `Detailed route <detailed_route.rst>`_
+     - final, with fill and GDS
+     - -1.463
+     - -8.36
+     - -0.384
+     - 0
+     - 0
+     - 1.805 (decap included)
