@@ -214,7 +214,7 @@ handoff: $(RESULTS)/6_final.gds
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
 	  VIEW_SDC=$(FLOW_SDC) VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/final_views.tcl \
+	  openroad -no_init -no_splash -threads 2 -exit flow/scripts/final_views.tcl \
 	    > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -23,7 +23,33 @@ write_timing_model -library_name westerly_trs_$corner $::env(VIEW_DIR)/westerly_
 
 # ABSTRACT
 # Every occupied layer is one obstruction over the block, so the keep-out is
-# closed from Metal1 to TopMetal1 as well.
+# closed from Metal1 to TopMetal1 as well. The TopMetal2 obstruction is taken
+# out again, since that layer belongs to chip power apart from the ten taps.
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/westerly_trs.lef
+  set lef_file $::env(VIEW_DIR)/westerly_trs.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set skip 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstruction 1
+    }
+    if {$in_obstruction && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "TopMetal2"}]
+    }
+    if {$in_obstruction && [string trim $line] eq "END"} {
+      set in_obstruction 0
+      set skip 0
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
 }
