@@ -1,0 +1,91 @@
+First sign-off of the routed layout
+===================================
+
+The final database (6_final.odb, 106,981 placed cells, metal fill without
+TopMetal2) and its GDS went through the sign-off command in three groups,
+because a whole run, with the bench, mutants, gate simulation and
+equivalence on 107,000 cells, could not finish in the time there was:
+timing and layout, the decks, and the logic checks (size, structure,
+crossings, equiv) in runs of their own. Bench, coverage, mutants, frozen, lock,
+design and the project group were not run on this layout.
+
+Timing and layout
+-----------------
+
+::
+
+    SIGNOFF FAIL westerly_trs (not signed off): 11 passed; failed: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack, func, slow
+     - -2.356 ns (71 endpoints)
+     - 0
+   * - setup slack, func, typical and fast
+     - +1.439 and +2.245 ns
+     - 0
+   * - hold slack, worst of all corners
+     - -0.330 ns
+     - 0
+   * - clock latency (mean of clk registers, slow)
+     - 3.97 ns
+     -
+   * - port skew
+     - 0.631 ns
+     - 0.5 ns
+   * - clock pin slew at typical
+     - 546 ps (15 pins)
+     - 150 ps
+   * - router violations
+     - 0
+     - 0
+   * - antenna nets
+     - 3
+     - 0
+   * - power
+     - 163.3 mW
+     -
+   * - static IR drop
+     - 1.09% (13.1 mV)
+     - 1.6%
+   * - wire length
+     - 5.42 m, 661,776 vias
+     -
+
+Placement, macros, grid, routing, power, IR drop, corners, parasitics, SDC,
+constrained and exceptions passed, and so did size, structure, crossings and
+equivalence (scan_en at 0) in the logic group. The bench passed on the final
+netlist (gatesim, 24 items), and LVS passed with the SRAMs as the kit's black
+boxes, after 23 minutes. The worst setup path is in the sequencer,
+from ``u_seq/word_bank[0]`` to ``u_seq/post_elev[17]``, a net between the two
+map channels that runs round the bank macros. Slew and capacitance misses are
+on long lane and accumulator nets that detailed routing made longer than their
+guides, since design repair last ran on global routes. The clock pins over
+150 ps sit on the leaves that also drive SRAM clock pins, whose buffers were
+not upsized when the macros joined them.
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_area
+     - FAIL: utilization 54.3% (limit 52%), middle band 62.9% (limit 60%),
+       decap 5.10% of rows, no decap in the six channels
+   * - check_spares
+     - PASS: 242 groups, farthest row point 90.1 um from a group
+   * - scan_shift
+     - PASS: 9,986 scan flops in 8 chains
+   * - check_tm2_spacing
+     - PASS: 10 TopMetal2 lines, no TM2.bR violation
+   * - check_floorplan
+     - FAIL on utilization only (49.2% against the placed bounds of 35 to 44%);
+       macros, layers and chains pass
+   * - x_after_reset
+     - PASS: control outputs known from cycle 8
