@@ -89,3 +89,40 @@ The project's own checks on the same database:
        macros, layers and chains pass
    * - x_after_reset
      - PASS: control outputs known from cycle 8
+
+Decks
+-----
+
+LVS passed. The density rules ran on the filled GDS (19 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - limit
+   * - Activ
+     - 33.62%
+     - 35 to 55%
+   * - GatPoly
+     - 21.19%
+     - at least 15%
+   * - Metal1 to Metal5
+     - 30.27, 23.43, 26.61, 30.68, 31.01%
+     - 35 to 60%
+   * - TopMetal1
+     - 31.46%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.13%
+     - 25 to 70%
+
+The metal fill of the flow's rules (1.2 um between fill shapes) is not dense
+enough, and Activ has no fill yet. TopMetal2 is left to the chip. The main and
+extra rule decks were still running when the time for this pass ran out, so
+their markers are not known.
+
+The rtl check of the logic group found 804 of 10,346 registers whose next
+state differs from the RTL, with 213 RTL registers of the lanes' square-root
+stages left without a partner. The final netlist equals the synthesized one
+(equiv passes), so the difference lies between the RTL and synthesis.
