@@ -120,3 +120,11 @@ violation count.
      - 0
      - 0
      - 1.805 (decap included)
+   * - `First sign-off <signoff.rst>`_, extracted at each corner
+     - sign-off, timing, layout, logic and LVS
+     - -2.356
+     - -33.49
+     - -0.330
+     - 0
+     - 35 density markers, main rules not finished
+     - 1.637 (no fill or decap)
