@@ -51,8 +51,8 @@ First review
      - high
      - collectors on TopMetal1, the other net's straps pass under on Metal5
        bridges
-     - grid check on the placed database (``signoff --early`` in CI); LVS on
-       the first routed layout
+     - sign-off routing (no shorts) and LVS, both passed on the first routed
+       layout (runs record of the first sign-off)
    * - R5
      - Area was undercounted (0.70 mm² against about 0.9 mm² from the flop
        count), and lane 1 with the AXI4-Lite block filled the bottom strip to
@@ -90,7 +90,8 @@ First review
      - medium
      - TopMetal1 bar along the top of the keep-out, tied to the south
        collector
-     - IR check with the taps as the only sources, per-region drop
+     - sign-off IR check with the taps as the only sources: 1.09% on the
+       first routed layout; per-region drop in the power grid notes
    * - R10
      - A tied-off spare flop needed a clock on a full leaf (fanout 9 against
        8), a reset on a full net, and sat on no chain.
