@@ -10,28 +10,34 @@ frame accumulates. It is one flat block, `westerly_trs`, in IHP SG13G2 at
 
 ![Placed layout: lane 0 accumulators north, map banks and lane 0 in the middle band, lane 1 accumulators and the bottom strip south, keep-out at the southeast corner](runs/placement.png)
 
-The picture is the detailed placement of the run in `runs/placement.rst`.
+The picture is the placement of the run in `runs/placement.rst`; `runs/route.png` shows the routed layout.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. Nothing is routed
-yet, so no figure is signed off.
+Figures come from the runs named, at the commit given. The first routed
+layout is not signed off: every miss stands in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame time at full rate | 2,048 cycles | 2,048 cycles | testbench `test=workload`, CI run of 6647724 |
+| frame time at full rate | 2,048 cycles | 2,048 cycles | testbench `test=workload`, CI run of 30aa73d |
 | frame rate | 58,000 frames/s | 58,593 frames/s | from the frame time at 8.333 ns |
-| core clock, setup at slow with OCV, placed | 8.333 ns, slack >= -0.42 ns at placement | +0.299 ns functional, -0.375 ns with the test ports free | `runs/placement.rst`, e34cf1f |
-| AXI4-Lite clock, setup at slow, placed | 16.666 ns | +3.175 ns functional | `runs/placement.rst`, e34cf1f |
-| hold at fast, ideal clocks, placed | >= 0 | -0.056 ns (before the clock tree and hold repair) | `runs/placement.rst`, e34cf1f |
-| cells | about 32,000 planned, 64,000 ceiling | 79,291 logic cells, 96,469 with buffers | `runs/synthesis_and_outline.rst`, e34cf1f |
-| utilization, final layout | 52% | 43.5% at placement, no clock tree, repair or decap yet | `runs/placement.rst`, e34cf1f |
-| outline | 3:2, long edges west and east | die 1,940 x 2,910 um | `doc/floorplan.rst` |
-| static IR drop per rail | 1.6% at workload power | 0.65% estimated at 120 mW on the placed cells (typical-only macro power) | `doc/power_grid.rst`, 089c57f |
-| spare coverage | every row point within 100 um | 242 groups, farthest row point 90.1 um | `scripts/check_spares.py` on the placed database, 008337e |
-| decap | >= 5% of row area | not inserted yet | |
-| scan | 8 chains, 7 on clk, 1 on axil_clk | 7 of 1,401 to 1,407 flops on clk, 143 on axil_clk | `runs/placement.rst`, e34cf1f |
-| testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 26 of 30 and 18 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 6647724 |
+| setup, core clock, slow with OCV | slack >= 0 | placed +0.299 ns (functional); routed -2.356 ns, 71 endpoints | `runs/placement.rst` e34cf1f; `runs/signoff.rst` fa5a780 |
+| setup, typical and fast, routed | slack >= 0 | +1.439 and +2.245 ns | `runs/signoff.rst`, fa5a780 |
+| hold, every corner, routed | slack >= 0 | -0.330 ns | `runs/signoff.rst`, fa5a780 |
+| port skew, routed | 500 ps (with macros) | 631 ps | `runs/signoff.rst`, fa5a780 |
+| clock pin slew at typical | 150 ps | 546 ps on 15 pins | `runs/signoff.rst`, fa5a780 |
+| cells | about 32,000 planned, 64,000 ceiling | 79,291 logic cells, 96,469 with buffers; 106,981 placed cells on the routed layout | `runs/synthesis_and_outline.rst` e34cf1f; `runs/signoff.rst` fa5a780 |
+| utilization, final layout | 52% | 54.3% (middle band 62.9%) | `scripts/check_area.py`, `runs/signoff.rst` fa5a780 |
+| outline | 3:2, long edges west and east | die 1,940 x 2,910 um, regrown from the first synthesis | `doc/floorplan.rst` |
+| static IR drop per rail | 1.6% at workload power | 1.09% (13.1 mV) at 163.3 mW | `signoff` ir, `runs/signoff.rst` fa5a780 |
+| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, fa5a780 |
+| spare coverage | every row point within 100 um | 242 groups, farthest row point 90.1 um | `scripts/check_spares.py`, fa5a780 |
+| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,986 scan flops, chains of 1,401 to 1,407 on clk and 143 on axil_clk, flushed in simulation | `scripts/scan_shift`, fa5a780 |
+| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, fa5a780 |
+| routing, LVS | clean | 0 router violations, 3 antenna nets; LVS passed | `runs/detailed_route.rst`, `runs/signoff.rst` fa5a780 |
+| DRC | clean, density met | density misses on Activ, Metal1 to Metal5 and TopMetal2; main and extra rules not finished | `runs/signoff.rst`, fa5a780 |
+| testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 26 of 30 and 18 of 20 | `signoff --only lock,design,bench,coverage,mutants`, CI run of 30aa73d |
+| gate simulation, equivalence, crossings | pass | pass on the final netlist | `runs/signoff.rst`, fa5a780 |
 
 ## Status
 
@@ -40,22 +46,31 @@ Closed:
 - The specification, interface and unit notes, the reference model and the
   RTL of every unit at full size (`LANES` = 2, twelve macros).
 - The self-checking testbench (twelve runs) passes on the RTL, with coverage
-  and mutants, in CI.
+  and mutants, in CI; it also passes on the synthesised and the final
+  netlists.
 - Constraints for `func` and `shift`; `signoff run --early` on the placed
-  database passes its checks.
-- Synthesis, floorplan, macro and pin placement, the power grid with its
-  TopMetal2 taps, scan chains and spare groups, and detailed placement
-  within the placed timing target.
+  database passes its checks in CI.
+- The flow through placement with its floorplan, pin, power grid, scan and
+  spare scripts, within the placed timing target.
+- A first routed, filled GDS with LVS clean and the IR drop within its limit.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
+- The design is not signed off. The routed layout misses setup at slow
+  (-2.356 ns), hold (-0.330 ns), port skew, clock pin slew, slew and
+  capacitance on long nets, three antenna nets, and the layer densities; the
+  main and extra DRC decks had not finished.
 - The lane is about 32,500 cells against 11,500 planned, so the block holds
   79,291 logic cells against the 64,000 ceiling, and the outline was regrown
-  from the planned 1,620 x 2,430 um die to 1,940 x 2,910 um. The synthesised
-  netlist stays within the sign-off size bar (1.5 times 64,000 logic cells).
-- Clock tree, routing, fill, GDS, the full sign-off run and the hand-off
-  views are not done yet, so the design is not signed off.
-- `make signoff` and `make handoff` are defined with the back-end stages.
+  from the planned 1,620 x 2,430 um die to 1,940 x 2,910 um. Utilization on
+  the routed layout is 54.3% against 52%. The synthesised netlist stays
+  within the sign-off size bar (1.5 times 64,000 logic cells).
+- TopMetal2 density cannot be met at block level, because the block draws
+  only the ten supply taps there; the chip's power straps fill it.
+- The rtl check finds 804 registers whose next state differs from the RTL,
+  while the final netlist equals the synthesised one.
+- RTL freeze is not declared. The metal-only ECO, `runs/signoff.csv` and the
+  release are not done.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
 
