@@ -196,9 +196,9 @@ equivalence the configuration holds ``scan_en`` at 0 and lists
 Use in the flow
 ---------------
 
-- The SDC sources the sign-off helper that gives ``at_mean_arrival``. Before
-  the clock tree this gives ``-clock CLOCK``, and after it a reference pin at
-  the register nearest the mean arrival.
+- The SDC sources the sign-off command's SDC procedures, which give
+  ``at_mean_arrival``. Before the clock tree this gives ``-clock CLOCK``, and
+  after it a reference pin at the register nearest the mean arrival.
 - The flow sets ``::clock_tree_built`` to 1 after clock tree synthesis and
   sources both SDCs again before timing repair, from a path of its own,
   because ``SDC_FILE`` is unset in that hook. The port delays then follow the
