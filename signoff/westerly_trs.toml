@@ -1,13 +1,19 @@
 include = "signoff/westerly_trs.limits.toml"
 design = "design.json"
 
+# Gate-level simulation, LVS and the decks on 107,000 cells outlast the stock time-outs.
+patience = 3
+
 # The AXI4-Lite clock is divided from the core source and phase-aligned.
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/westerly_trs/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/westerly_trs/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/westerly_trs/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/westerly_trs/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -55,6 +61,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+[[retimed]]
+registers = ["g_lane[*].u_lane.radicand_q", "g_lane[*].u_lane.remainder_q", "g_lane[*].u_lane.root_q"]
+reason = "synthesis keeps the square-root stages' arrays as memories, drops the bits that are always 0 and names each remaining flop by its reshaped word and column, so lane 0 holds RTL radicand_q[5][4] in radicand_q[5][0]; no register moves across logic"
+
+[[retimed]]
+registers = ["g_lane[*].u_lane.s3_square_carry[0]", "g_lane[*].u_lane.s3_sight_carry[0]"]
+reason = "synthesis merges the three axis words of each s3 carry array and drops bit 0 of every axis, which is always 0, so the netlist's s3_square_carry[0][b] holds RTL axis 0 bit b+1"
 
 [[allow]]
 what = "constant_output"
