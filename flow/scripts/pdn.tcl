@@ -337,8 +337,11 @@ foreach bridge $bridges {
 # Five taps a net on TopMetal2, VDD west of VSS at each site. Each tap runs from
 # the die edge across both collectors and is tied by TopVia2 to its own net's.
 set tm2 [$tech findLayer TopMetal2]
-set north_sites [list [expr {$die_width / 6.0}] [expr {$die_width / 2.0}] [expr {5.0 * $die_width / 6.0}]]
-set south_sites [list [expr {$die_width / 5.0}] [expr {3.0 * $die_width / 5.0}]]
+# Sites are rounded to whole microns, so that the taps and their TopVia2 cuts
+# stay on the manufacturing grid.
+set north_sites [list [expr {round($die_width / 6.0)}] [expr {round($die_width / 2.0)}] \
+  [expr {round(5.0 * $die_width / 6.0)}]]
+set south_sites [list [expr {round($die_width / 5.0)}] [expr {round(3.0 * $die_width / 5.0)}]]
 set north_span [list [lindex $north_inner 2] $die_height]
 set south_span [list 0.0 [lindex $south_inner 4]]
 
