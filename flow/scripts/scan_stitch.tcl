@@ -183,7 +183,16 @@ foreach order $chains {
   if {[llength $order] == 0} {
     utl::error FLW 941 "Scan chain $chain is empty."
   }
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The stock port buffering runs before the chains exist, so each scan input
+  # gets its buffer here, at the pin.
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+  $in_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  [$in_buffer findITerm X] connect $previous
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
