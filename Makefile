@@ -158,7 +158,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
-DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl)
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl route_eco.tcl)
 FINISH_INPUTS := $(addprefix flow/scripts/,final_pre.tcl final_report.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FILL_RULES := build/backend/fill.json
@@ -231,6 +231,11 @@ signoff: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_shift/run.py $(RESULTS)/6_final.v --work build/owncheck/scan_shift --threads 4 \
 	  || failed="$$failed scan_shift"; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds || failed="$$failed check_tm2_spacing"; \
+	power=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  build/signoff/full/report.json) || failed="$$failed workload_power"; \
+	openroad -python -no_splash -exit scripts/ir_regions.py -- --config flow/config.mk --database $(RESULTS)/6_final.odb \
+	  --spef $(RESULTS)/6_final.spef --power-mw "$$power" --work build/owncheck/ir_regions --threads 3 \
+	  || failed="$$failed ir_regions"; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/6_final.odb || failed="$$failed check_floorplan"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \

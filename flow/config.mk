@@ -33,15 +33,15 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# Outline, regions and keep-out in um, regrown from the first synthesis. Region
+# Outline, regions and keep-out in um, regrown from the first routed layout. Region
 # spans are core y. The derivation is in the floorplan notes.
-export DIE_AREA = 0 0 1940 2910
-export CORE_AREA = 20 30 1920 2880
-export KEEPOUT = 1640 0 1940 300
-export REGION_NORTH_QUAD = 2310 2850
-export REGION_MIDDLE_BAND = 1410 2300
-export REGION_SOUTH_QUAD = 860 1400
-export REGION_BOTTOM_STRIP = 0 850
+export DIE_AREA = 0 0 2000 3000
+export CORE_AREA = 20 30 1980 2970
+export KEEPOUT = 1700 0 2000 300
+export REGION_NORTH_QUAD = 2400 2940
+export REGION_MIDDLE_BAND = 1440 2390
+export REGION_SOUTH_QUAD = 890 1430
+export REGION_BOTTOM_STRIP = 0 880
 export QUAD_CHANNEL = 100
 export MAP_CHANNEL = 60
 export MACRO_HALO = 10
@@ -116,9 +116,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # Buffering and timing repair on the global routes, then decap at 5.1% of the
-# rows, go in ahead of detailed routing. The filler step adds plain fill only,
-# since IHP decap placed after routing breaks M1.b.
+# rows, go in ahead of detailed routing. After it, design and timing repair run
+# again on extracted parasitics, and the touched nets are routed again. The
+# filler step adds plain fill only, since IHP decap placed after routing breaks
+# M1.b.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
