@@ -128,3 +128,11 @@ violation count.
      - 0
      - 35 density markers, main rules not finished
      - 1.637 (no fill or decap)
+   * - `First sign-off <signoff.rst>`_, whole run with ``--record``
+     - sign-off, every check
+     - -2.356
+     - -33.49
+     - -0.330
+     - 0
+     - 1,027 markers (992 off-grid on the taps, 35 density)
+     - 1.637 (no fill or decap)

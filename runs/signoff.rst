@@ -2,12 +2,10 @@ First sign-off of the routed layout
 ===================================
 
 The final database (6_final.odb, 106,981 placed cells, metal fill without
-TopMetal2) and its GDS went through the sign-off command in three groups,
-because a whole run, with the bench, mutants, gate simulation and
-equivalence on 107,000 cells, could not finish in the time there was:
-timing and layout, the decks, and the logic checks (size, structure,
-crossings, equiv) in runs of their own. Bench, coverage, mutants, frozen, lock,
-design and the project group were not run on this layout.
+TopMetal2) and its GDS went through the sign-off command first in three
+groups (timing and layout, the decks, and the logic checks) and then in one
+whole run with ``--record``, which wrote ``runs/signoff.csv``. The whole run
+is at the end of this record.
 
 Timing and layout
 -----------------
@@ -126,3 +124,72 @@ The rtl check of the logic group found 804 of 10,346 registers whose next
 state differs from the RTL, with 213 RTL registers of the lanes' square-root
 stages left without a partner. The final netlist equals the synthesized one
 (equiv passes), so the difference lies between the RTL and synthesis.
+
+Whole run
+---------
+
+The whole run read the same database, GDS and synthesized netlist from a
+copy, on five cores, with ``patience = 3``. Every check ran, and it took
+67 minutes::
+
+    SIGNOFF FAIL westerly_trs (not signed off): 23 passed; failed: drc; open: rtl, antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Lock, design, size, structure, bench, placement, crossings, grid, equiv,
+coverage, parasitics, corners, exceptions, constrained, sdc, lvs, power,
+macros, ir, routing, gatesim (24 of 24), mutants and goals passed. The
+antenna, slack, clocks and electrical items are the ones above. The main and
+extra rule decks (862 rules with density) finished this time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - cause
+   * - ``topvia2_drw_Offgrid``
+     - 960
+     - TopVia2 cuts of the taps off the 5 nm grid
+   * - ``topmetal2_drw_Offgrid``, ``topmetal2_pin_Offgrid``
+     - 16 and 16
+     - tap edges at x = die width / 6 and 5/6 (298.33 um and so on)
+   * - ``AFil.g``, ``M1.j`` to ``M5.j``, ``M1Fil.h`` to ``M4Fil.h``, ``TM2.c``
+     - 35
+     - layer densities, as in the decks run above
+
+The grid script put the north tap sites at a sixth of the die width, which
+is off the manufacturing grid. The sites are now rounded to whole microns.
+No other rule of the main or extra tables had a marker, so this run is the
+first with the decks complete.
+
+The rtl check failed as before (804 registers), because this run began ahead
+of the fix. Synthesis keeps the lanes' square-root stage arrays as memories,
+drops the bits that are always 0 and names each remaining flop by its
+reshaped word and column, so the check paired the wrong bits
+(``radicand_q[5][0]`` of the netlist holds the RTL's ``radicand_q[5][4]``).
+The ``[[retimed]]`` entries for those arrays, run with ``--only rtl`` on the
+same netlist, prove 10,410 of 10,410 registers, 109 of 109 outputs and 3,632
+of 3,632 macro inputs, and the check passes. Nothing is retimed. A Verilator
+run of each lane's synthesized netlist against the RTL over 200,000 random
+cycles, outside the project's tests, found no mismatch.
+
+The recorded figures, from ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (worst of all modes and corners)
+     - -2.356 ns
+   * - hold slack
+     - -0.330 ns
+   * - cell area
+     - 1.637 mm^2
+   * - wire length
+     - 5.42 m
+   * - power
+     - 163.3 mW
+   * - synthesized cells
+     - 96,457
+   * - frame cycles, frame rate
+     - 2,048, 58,596 frames/s
