@@ -43,8 +43,8 @@ BREAKS = {
         macro.setPlacementStatus("FIRM")
     """,
     "chains": """
-        bterm = block.findBTerm("scan_in[0]")
-        load = next(term for term in bterm.getNet().getITerms() if term.getMTerm().getName() == "SCD")
+        buffer = block.findInst("scan_in_buffer_0")
+        load = next(term for term in buffer.findITerm("X").getNet().getITerms() if term.getMTerm().getName() == "SCD")
         load.getInst().findITerm("SCD").disconnect()
     """,
 }
@@ -70,8 +70,8 @@ def test_broken_database_fails(placed, part, tmp_path):
 
 def test_hold_buffer_on_a_chain_passes(placed, tmp_path):
     held = edit_database(placed, tmp_path / "held.odb", """
-        bterm = block.findBTerm("scan_in[0]")
-        first = next(term for term in bterm.getNet().getITerms() if term.getMTerm().getName() == "SCD")
+        buffer = block.findInst("scan_in_buffer_0")
+        first = next(term for term in buffer.findITerm("X").getNet().getITerms() if term.getMTerm().getName() == "SCD")
         output = first.getInst().findITerm("Q").getNet()
         second = next(term for term in output.getITerms() if term.getMTerm().getName() == "SCD")
         hold = odb.dbInst_create(block, db.findMaster("sg13g2_dlygate4sd3_1"), "hold_scan_0")
