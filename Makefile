@@ -236,7 +236,8 @@ signoff: $(RESULTS)/6_final.gds
 	openroad -python -no_splash -exit scripts/ir_regions.py -- --config flow/config.mk --database $(RESULTS)/6_final.odb \
 	  --spef $(RESULTS)/6_final.spef --power-mw "$$power" --work build/owncheck/ir_regions --threads 3 \
 	  || failed="$$failed ir_regions"; \
-	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/6_final.odb || failed="$$failed check_floorplan"; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py -- --config flow/config.mk \
+	  --database $(RESULTS)/6_final.odb || failed="$$failed check_floorplan"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed"

@@ -388,9 +388,14 @@ Not checked
 Own sign-off scripts
 --------------------
 
-Three scripts of our own measure the targets that the sign-off command
-leaves out. Each takes the final database or netlist as its argument, prints
-its figures, and exits non-zero on a miss or on an input that it cannot read.
+Scripts of our own measure the targets that the sign-off command leaves
+out, and ``make signoff`` runs them after it. Each takes the final database,
+GDS or netlist as its argument, prints its figures, and exits non-zero on a
+miss or on an input that it cannot read. The four-state run
+(``tests/x_after_reset/run.sh``) and the floorplan check also run there.
+
+The SDC sets no slew limit on clock paths, so there is no own clock-tree slew
+script. Clock pin slew is judged by the sign-off command's clocks check.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +419,15 @@ its figures, and exits non-zero on a miss or on an input that it cannot read.
      - a netlist
      - A random pattern passes intact through each of the eight chains, and
        the chain lengths account for every scan flop of the netlist.
+   * - ``scripts/check_tm2_spacing.py``
+     - a GDS
+     - TopMetal2 lines wider than 5 um keep 5 um from a line that runs beside
+       them for over 50 um (the kit's TM2.bR), taps and straps included.
+   * - ``scripts/ir_regions.py``
+     - a database, its SPEF, the workload power from the sign-off report
+     - The static drop of VDD and of VSS, with the grid fed only at that
+       net's five TopMetal2 taps, is at most 2% of 1.2 V in every region at
+       1.25 times the workload power.
 
 Area and spares
 ~~~~~~~~~~~~~~~
@@ -442,6 +456,30 @@ Area and spares
   of its nine cells. Each row is tested along its lower edge, centre line
   and upper edge. The script also prints the radius within which one group
   has all nine cells, which no target bounds.
+
+IR drop by region
+~~~~~~~~~~~~~~~~~
+
+The sign-off command gives one drop for each net. The script gives it by
+floorplan region, since the grid is fed only at the die's north and south
+edges.
+
+- Power comes from OpenSTA on the slow Liberty with the final SPEF and a
+  vectorless activity (inputs toggle 0.2 times a cycle, clocks from the
+  SDC). That sets only the spread of current over the die. The drop is then
+  scaled linearly to 1.25 times the workload power that the sign-off
+  command measured on the same layout.
+- analyze_power_grid solves VDD and VSS with voltage sources on the tap pins
+  alone. Current is power over 1.2 V. At 1.08 V it would be about 11%
+  higher.
+- Regions are the core y spans over the full core width. Nodes in the 10 um
+  gaps between regions count only in the overall figure.
+- On the first routed layout (163.3 mW, so 204.1 mW scaled) the worst drop
+  is 20.75 mV (1.73%) on VDD in the south quad and 19.39 mV (1.62%) on VSS
+  in the north quad. The script fails at a workload power above about
+  189 mW. It failed, as it must, on a copy of the database without the VSS
+  taps (cannot run, exit 2) and with the power set to 200 mW (2.12% in the
+  south quad, exit 1).
 
 Scan shift
 ~~~~~~~~~~
