@@ -15,53 +15,49 @@ Outline
 
 The plan sized the core at about 1,580 x 2,370 um from about 0.9 mm^2 of
 final cell area. The first synthesis of the RTL gives far more, so we
-regrew the outline from the measured area, as the plan foresees, and set it
-again from the final cell area of the first routed layout.
+regrew the outline from the measured area, as the plan foresees after the
+first full pass.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
-     - measured
+     - measured at floorplan
    * - logic cells at ``LANES`` = 2 (no synthesis buffers)
      - about 33,000
-     - 79,291 at synthesis
+     - 79,291
    * - standard-cell area after the scan swap
      - about 0.75 mm^2
-     - 1.349 mm^2 at floorplan
-   * - final cell area less decap
-     - about 0.9 mm^2
-     - 1.635 mm^2 on the first routed layout (49.2% of 3.324 mm^2 of rows)
+     - 1.349 mm^2
    * - macro area
      - 1.81 mm^2
      - 1.806 mm^2
 
-The first outline (die 1,940 x 2,910 um) came from the floorplan area and
-an estimate of 18% for the tree and repair. The first routed layout reached
-54.3% with decap, because its growth from placement was 21% and the spare
-groups doubled with the row area. For 52% on the final layout:
+The final cell area is the placed area plus the tree and repair (about 18%),
+the spare groups (0.02 mm^2) and decap at 5% of the row area. For 52% on the
+final layout:
 
-- final cells 1.635 mm^2 and 2% more for the repair on routed wires, so rows
-  R = 1.67 / (0.52 - 0.051) = 3.56 mm^2 with decap at 5.1%,
+- final cells 1.349 x 1.18 + 0.02 = 1.61 mm^2, so rows
+  R = 1.61 / (0.52 - 0.05) = 3.43 mm^2,
 - the core adds the macros (1.806 mm^2), the keep-out inside the core
   (280 x 270 um, 0.076 mm^2) and the rows lost to 10 um halos (about
-  0.2 mm^2), about 5.64 mm^2,
-- at 3:2 that is a core of about 1,940 x 2,910 um. We round it up to
-  1,960 x 2,940 um, and with margins of 20 um west and east and 30 um north
-  and south for the ring, the die is 2,000 x 3,000 um.
+  0.2 mm^2), about 5.5 mm^2,
+- at 3:2 that is a core of about 1,900 x 2,850 um. With margins of 20 um
+  west and east and 30 um north and south for the ring, the die is
+  1,940 x 2,910 um.
 
-The core as built is 1,959.84 x 2,937.06 um after snapping to the site grid,
-with 3.649 mm^2 of rows, which the placed cells fill to 39.8%. Note that the
-lane holds 32,500 cells against 11,500 planned.
+The core as built is 1,899.84 x 2,846.34 um after snapping to the site grid,
+with 3.324 mm^2 of rows. The cell area at floorplan fills 40.6% of them,
+and the projection for the final layout is 53%. Note that the lane holds
+32,500 cells against 11,500 planned. If the lane comes back to its planned
+size, the planned outline holds again, and only the settings change.
 
 Regions
 -------
 
 Spans are core y, north to south. Every quad is 540 um tall, two macro
-heights (219.77 um) and the 100 um channel. Of the 90 um that the second
-outline added to the core's height, 60 went to the middle band, which was the
-fullest region of the first routed layout (62.9%), and 30 to the bottom strip.
+heights (219.77 um) and the 100 um channel.
 
 .. list-table::
    :header-rows: 1
@@ -70,27 +66,27 @@ fullest region of the first routed layout (62.9%), and 30 to the bottom strip.
      - y (um)
      - contents
    * - north quad
-     - 2,400 to 2,940
+     - 2,310 to 2,850
      - lane 0 accumulators: P macros on top (R0, pins down), D macros below
        (MX, pins up), set 0 west, set 1 east, the pairs' logic in the channel
    * - middle band
-     - 1,440 to 2,390
+     - 1,410 to 2,300
      - west: map banks as two face-to-face pairs (R0 over MX) with 60 um
        channels; east: sequencer, lane 0 and the readout against the east
        edge
    * - south quad
-     - 890 to 1,430
+     - 860 to 1,400
      - lane 1 accumulators, arranged as the north quad
    * - bottom strip
-     - 0 to 880
+     - 0 to 850
      - lane 1 and the AXI4-Lite block, west of the keep-out
 
 - The two sets of a quad stand two halos (20 um) apart, so no row is left
   between them. The rest of the width goes to the strips west and east of the
-  quads, (1,960 - 2 x 685.49 - 20) / 2 = 284 um each. The map banks share
+  quads, (1,900 - 2 x 685.49 - 20) / 2 = 254 um each. The map banks share
   the quads' west edge.
 - Each bank pair is 2 x 191.33 + 60 = 442.7 um tall, and the two pairs fill
-  885.3 um of the 950 um band.
+  885.3 um of the 890 um band.
 - The quad channel is 100 um, so that the DOUT capture flops, the forwarding
   registers, the tie cells and the hold delay cells of four macros sit within
   about 50 um of the pins. The map channels are 60 um and hold the bank read
@@ -119,7 +115,7 @@ Keep-out
 --------
 
 The keep-out is 300 x 300 um at the die's southeast corner
-(x 1,700 to 2,000, y 0 to 300). It holds a hard placement blockage and an
+(x 1,640 to 1,940, y 0 to 300). It holds a hard placement blockage and an
 obstruction on every layer from Metal1 to TopMetal1, so that neither cells,
 signal wires nor the grid enter it, and no row reaches into it.
 
@@ -174,7 +170,7 @@ Scan and spares
   within 90 um, which is 100 um less the 10 um between any row point and its
   nearest sample. Each uncovered sample, from the southwest, gets a group at
   the sample within reach that covers most of the uncovered ones. The
-  3.65 mm^2 of rows take 276 groups, about twice the plan's 110 to 140,
+  3.32 mm^2 of rows take 242 groups, about twice the plan's 110 to 140,
   because the row area is twice the plan's.
 - The spare flop takes ``clk`` and ``core_rst_n`` and joins a chain. Gates
   and ties are dont_touch, the flop is not, since a dont_touch flop stops the

@@ -323,10 +323,9 @@ final cell area, counted bottom-up from about 33,000 cells. The first
 synthesis gave 79,291 logic cells at ``LANES`` = 2, because each lane holds
 about 32,500 cells against 11,500 planned (its multipliers and square root
 in a kit without full-adder cells). We regrew the outline from the measured
-area, as the plan foresees, and set it again from the first routed layout:
-the die is 2,000 x 3,000 um and the core 1,960 x 2,940 um. The floorplan
-notes give the derivation, the region spans and the measured utilization by
-region.
+area, as the plan foresees: the die is 1,940 x 2,910 um and the core
+1,900 x 2,850 um. The floorplan notes give the derivation, the region spans
+and the measured utilization by region.
 
 .. list-table:: Regions, north to south
    :header-rows: 1
@@ -415,7 +414,7 @@ Spares and the late change
 
 - Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
   flop) are placed after global placement so that every point of every row,
-  channels included, lies within 100 um of a group: 276 groups on the
+  channels included, lies within 100 um of a group: 242 groups on the
   regrown outline.
   Gate inputs are tied. The spare flop has only D tied: its clock is its
   region's clock before the tree is built, its reset is the core's
@@ -463,3 +462,18 @@ chip places its first buffer within about 40 um of each output. The test
 ports (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``) have 2.0 ns
 outside on their clock in both modes. Both resets are held high through
 scan shift.
+
+RTL freeze
+----------
+
+The RTL is frozen. The files under ``rtl/`` are as they were last changed
+in commit ``cc8448e``, and the first routed layout, the first whole sign-off
+run and the layout that followed it were all built from them. From here on
+an RTL change needs a reason from a report, a review row or a failing test,
+and the late change of the status register goes in as a metal-only ECO on
+the spare cells, with its RTL as a patch, so that the frozen RTL still
+rebuilds the frozen database.
+
+Three pipeline registers of the lane are written and never read
+(``seed_q[20]``, ``exponent_q[21]`` and ``small_q[21]``). Synthesis removes
+them, so they cost no cells, and they are left in place under the freeze.

@@ -33,15 +33,15 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# Outline, regions and keep-out in um, regrown from the first routed layout. Region
+# Outline, regions and keep-out in um, regrown from the first synthesis. Region
 # spans are core y. The derivation is in the floorplan notes.
-export DIE_AREA = 0 0 2000 3000
-export CORE_AREA = 20 30 1980 2970
-export KEEPOUT = 1700 0 2000 300
-export REGION_NORTH_QUAD = 2400 2940
-export REGION_MIDDLE_BAND = 1440 2390
-export REGION_SOUTH_QUAD = 890 1430
-export REGION_BOTTOM_STRIP = 0 880
+export DIE_AREA = 0 0 1940 2910
+export CORE_AREA = 20 30 1920 2880
+export KEEPOUT = 1640 0 1940 300
+export REGION_NORTH_QUAD = 2310 2850
+export REGION_MIDDLE_BAND = 1410 2300
+export REGION_SOUTH_QUAD = 860 1400
+export REGION_BOTTOM_STRIP = 0 850
 export QUAD_CHANNEL = 100
 export MAP_CHANNEL = 60
 export MACRO_HALO = 10

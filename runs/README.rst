@@ -136,3 +136,11 @@ violation count.
      - 0
      - 1,027 markers (992 off-grid on the taps, 35 density)
      - 1.637 (no fill or decap)
+   * - `Outline of 2,000 x 3,000 um <outline_2000.rst>`_
+     - detailed route, stopped at the 30th iteration
+     - -1.143 (tree), -0.187 (global route)
+     - -21.79 (tree), -0.27 (global route)
+     - -0.193
+     - 0 after 30 extra iterations
+     - 976 router violations
+     - not recorded

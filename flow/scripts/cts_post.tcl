@@ -63,8 +63,6 @@ estimate_parasitics -placement
 # LONG TREE WIRES
 # In the first routed layout one branch net of clk ran 2 mm to its leaves and
 # gave 546 ps of slew at their clock pins. Tree wires over 1 mm get repeaters.
-# A limit of 300 um took 152 nets, and the skew it added cost 1.1 ns of setup
-# through the hold cells that followed.
 repair_clock_nets -max_wire_length 1000
 detailed_placement
 estimate_parasitics -placement
