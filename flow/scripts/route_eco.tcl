@@ -40,6 +40,35 @@ proc net_state {block} {
   return $state
 }
 
+# In a new session the router reads some of its own pin connections back from
+# the database as non-orthogonal wires (DRT-1010), at off-track macro and port
+# pins. It stops at the first region that holds one, so each round unwires
+# the nets that it names and routes again.
+proc route_again {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 12} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::all_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set unwired 0
+    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+      }
+    }
+    if {!$unwired} {
+      error $message
+    }
+    utl::info FLW 981 "Round $round: $unwired nets with non-orthogonal wires routed again."
+  }
+  error "detailed_route still reads non-orthogonal wires after 12 rounds"
+}
+
 set_propagated_clock [all_clocks]
 read_routed_parasitics $spef
 source [file join [file dirname [info script]] stage_timing.tcl]
@@ -96,12 +125,12 @@ foreach name [dict keys $touched] {
 utl::info FLW 980 "[llength $moved] cells added, resized or moved; $unwired nets routed again."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-detailed_route {*}$::all_args
+route_again
 
 # Antenna repair as the stage does it, on the nets just routed again
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$::all_args
+  route_again
 }
 
 read_routed_parasitics $spef
