@@ -158,10 +158,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
-DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl route_eco.tcl)
-FINISH_INPUTS := $(addprefix flow/scripts/,final_pre.tcl final_report.tcl)
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl)
+FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-FILL_RULES := build/backend/fill.json
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 	$(call write_stamp,$(STAMPS)/cts $(GLOBAL_ROUTE_INPUTS),GLOBAL ROUTE)
@@ -178,13 +177,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The kit's metal fill rules less TopMetal2.
-$(FILL_RULES): $(PLATFORM_DIR)/fill.json
-	@mkdir -p $(@D)
-	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
-	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
-
-$(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb $(FILL_RULES)
+$(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # The SRAM layouts are merged from the kit, since the flow's GDS list holds
@@ -195,19 +188,23 @@ SRAM_GDS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(BACKEND_ORFS) ADDITIONAL_GDS="$(strip $(SRAM_GDS))" do-gds
 
+# Activ and metal fill, in the top cell of the GDS only
+$(RESULTS)/6_final_fill.gds: $(RESULTS)/6_final.gds flow/scripts/gds_fill.py
+	$(PYTHON) flow/scripts/gds_fill.py $< $@ --jobs 4
+
 global_route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
-gds: $(RESULTS)/6_final.gds
+gds: $(RESULTS)/6_final_fill.gds
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 VIEW_CORNERS := slow typ fast
 
 .PHONY: handoff
-handoff: $(RESULTS)/6_final.gds
+handoff: $(RESULTS)/6_final_fill.gds
 	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/westerly_trs.gds
+	cp $(RESULTS)/6_final_fill.gds $(HANDOFF)/westerly_trs.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/westerly_trs.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/westerly_trs.spef
 	cp $(FLOW_SDC) $(HANDOFF)/westerly_trs.sdc
@@ -222,7 +219,7 @@ handoff: $(RESULTS)/6_final.gds
 # The whole build to GDS, then the sign-off command and the project's own
 # checks. Every check runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final_fill.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
@@ -230,7 +227,7 @@ signoff: $(RESULTS)/6_final.gds
 	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
 	$(PYTHON) scripts/scan_shift/run.py $(RESULTS)/6_final.v --work build/owncheck/scan_shift --threads 4 \
 	  || failed="$$failed scan_shift"; \
-	$(PYTHON) scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds || failed="$$failed check_tm2_spacing"; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_tm2_spacing"; \
 	power=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	  build/signoff/full/report.json) || failed="$$failed workload_power"; \
 	openroad -python -no_splash -exit scripts/ir_regions.py -- --config flow/config.mk --database $(RESULTS)/6_final.odb \
@@ -242,6 +239,6 @@ signoff: $(RESULTS)/6_final.gds
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed"
 
-route-picture: $(RESULTS)/6_final.gds
-	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \
+route-picture: $(RESULTS)/6_final_fill.gds
+	PICTURE_GDS=$(RESULTS)/6_final_fill.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \
 	  klayout -zz -r flow/scripts/route_picture.py

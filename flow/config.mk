@@ -116,24 +116,19 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # Buffering and timing repair on the global routes, then decap at 5.1% of the
-# rows, go in ahead of detailed routing. After it, design and timing repair run
-# again on extracted parasitics, and the touched nets are routed again. The
-# filler step adds plain fill only, since IHP decap placed after routing breaks
-# M1.b.
+# rows, go in ahead of detailed routing. The filler step adds plain fill only,
+# since IHP decap placed after routing breaks M1.b.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINISH
-# Metal fill follows the kit's rules. TopMetal2 carries only the supply taps,
-# so its rules are left out and its fill is removed before the final database.
-# IR drop is left to sign-off, which feeds the grid at the taps.
-export USE_FILL = 1
-export FILL_CONFIG = $(PROJECT_DIR)/build/backend/fill.json
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+# The database holds no fill. Activ and metal fill go into the GDS afterwards
+# (gds_fill.py), and TopMetal2 carries only the supply taps. IR drop is left
+# to sign-off, which feeds the grid at the taps.
+export USE_FILL = 0
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

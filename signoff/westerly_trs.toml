@@ -13,7 +13,7 @@ results = "build/flow/results/ihp-sg13g2/westerly_trs/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/6_final_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
