@@ -68,8 +68,10 @@ Physical
   for VSS, three on the north edge and two on the south edge. Chip straps
   must land on every tap and keep the kit's TM2.bR spacing (5 um beside a
   line wider than 5 um over more than 50 um) to the taps of the other net.
-- TopMetal2 density is the chip's to meet with its power straps, because
-  the block draws no TopMetal2 fill.
+- The GDS carries Activ fill and Metal1 to TopMetal1 fill in the block's top
+  cell (datatype 22), outside the keep-out. The LEF and the database carry
+  none. TopMetal2 density is the chip's to meet with its power straps,
+  because the block draws no TopMetal2 fill.
 - The static drop inside the block is held to 1.6% of the supply at the
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.

@@ -121,8 +121,10 @@ Taps
   A tap runs from the die edge across both collectors of its row and is joined
   by TopVia2 to its own net's collector only (10 x 6 cuts on the north, 10 x 10
   on the south).
-- North sites are at W/6, W/2 and 5W/6, south sites at W/5 and 3W/5. On the
-  current outline the east south site is well clear of the keep-out.
+- North sites are at W/6, W/2 and 5W/6, south sites at W/5 and 3W/5, each
+  rounded to a whole micron so that the taps and their TopVia2 cuts stay on
+  the 5 nm grid. On the current outline the east south site is well clear of
+  the keep-out.
 - The taps are the block pins of VDD and VSS, on TopMetal2, and the only
   TopMetal2 shapes of the block. Two taps run side by side for at most 47 um,
   so TM2.bR does not apply between them, and they keep 10 um anyway. The chip's
