@@ -124,6 +124,7 @@ clean-flow:
 # since every signoff run empties its folder first.
 SIGNOFF_CONFIG := signoff/westerly_trs.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci unit-tests function-signoff early-signoff x-check
 ci: function-signoff ci-place early-signoff x-check unit-tests
@@ -221,7 +222,7 @@ handoff: $(RESULTS)/6_final_fill.gds
 .PHONY: signoff
 signoff: $(RESULTS)/6_final_fill.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
 	  || failed="$$failed check_area"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
