@@ -188,8 +188,8 @@ The inverse range ir has 16 bits, so its step is about 1% of 1/r at 12 km
 and 2.3% at 30 km, and the Doppler of far posts is that coarse. The
 incidence weight is good to about 2^-12 over every altitude.
 
-The bounds hold by construction: |vd| <= |v| r and ir <= 2^24 / r, so
-|fd| <= |v| + 1 <= 3,548, and |p fd| < 2^43.
+The bounds hold by construction: ``|vd| <= |v| r`` and ``ir <= 2^24 / r``,
+so ``|fd| <= |v| + 1 <= 3,548`` and ``|p fd| < 2^43``.
 
 A post adds p to ``P_acc[b]`` and pd to ``Pd_acc[b]`` of its lane's current
 set when it is valid and in the window. Both accumulators wrap modulo 2^32.

@@ -476,7 +476,8 @@ edges.
   gaps between regions count only in the overall figure.
 - On the first routed layout (163.3 mW, so 204.1 mW scaled) the worst drop
   is 20.75 mV (1.73%) on VDD in the south quad and 19.39 mV (1.62%) on VSS
-  in the north quad. The script fails at a workload power above about
+  in the north quad. On the second, with the same south taps, VDD reads
+  28.48 mV (2.37%) there, and the cause of the difference is not known. The script fails at a workload power above about
   189 mW. It failed, as it must, on a copy of the database without the VSS
   taps (cannot run, exit 2) and with the power set to 200 mW (2.12% in the
   south quad, exit 1).
@@ -510,8 +511,8 @@ least 128 bits. The check requires that:
 Results
 ~~~~~~~
 
-The figures below are from the detailed placement database, before the
-clock tree and decap, and from a netlist written from it.
+The figures below are from the second routed layout and its netlist, as
+``make signoff`` ran them (the runs record of the second layout).
 
 .. list-table::
    :header-rows: 1
@@ -520,24 +521,35 @@ clock tree and decap, and from a netlist written from it.
      - figures
      - result
    * - ``check_area.py``
-     - 43.5% overall, 31.2% north quad, 50.8% middle band, 46.1% south
-       quad, 41.0% bottom strip, decap 0%
-     - fails, because decap goes in only before detailed routing
+     - 54.3% overall, 40.9% north quad, 62.8% middle band, 58.0% south
+       quad, 51.0% bottom strip, decap 5.10%, none in the six channels
+     - fails on the overall and middle-band bounds
    * - ``check_spares.py``
      - 242 groups, all whole and none in use, 242 spare flops on the chains,
-       farthest row point 90.1 um from a group (113.7 um from all nine cells
+       farthest row point 88.3 um from a group (114.2 um from all nine cells
        of one)
      - passes
    * - ``scan_shift/run.py``
      - chains 0 to 5 of 1,407 flops, chain 6 of 1,401 and chain 7 of 143,
        9,986 in all, the same in every pass
      - passes
+   * - ``check_tm2_spacing.py``
+     - 10 TopMetal2 lines, no violation
+     - passes
+   * - ``ir_regions.py``
+     - VDD 0.96, 1.70, 2.37 and 1.58% and VSS 1.49, 1.73, 1.53 and 1.62% in
+       the north quad, middle band, south quad and bottom strip, at
+       203.9 mW
+     - fails in the south quad
 
-Each script has a test (``tests/test_check_area.py``,
-``tests/test_check_spares.py``, ``tests/test_scan_shift.py``) that builds a
-small block or netlist in a temporary folder and sees it pass. It then
-breaks one rule at a time, and an unreadable input, and sees the script fail
-on each.
+Each script but the IR one has a test (``tests/test_check_area.py``,
+``tests/test_check_spares.py``, ``tests/test_scan_shift.py``,
+``tests/test_check_tm2_spacing.py``) that builds a small block, netlist or
+GDS in a temporary folder and sees it pass. It then breaks one rule at a
+time, and an unreadable input, and sees the script fail on each. The IR
+script needs a routed database and its SPEF, which CI does not build, so it
+has no test in CI. It was seen to fail by hand on the first layout, once
+on a copy of the database without the VSS taps and once at 200 mW, as above.
 
 The scripts do not check scan capture, or shift timing, which sign-off
 judges in the ``shift`` mode. The simulation has two states, so an unknown

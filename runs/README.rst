@@ -144,3 +144,11 @@ violation count.
      - 0 after 30 extra iterations
      - 976 router violations
      - not recorded
+   * - `Second layout <second_layout.rst>`_, whole run with ``--record``
+     - sign-off, every check
+     - -3.383
+     - -50.73
+     - -0.241
+     - 0
+     - 1 marker (TM2.c)
+     - 1.636 (no fill or decap)
