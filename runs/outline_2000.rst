@@ -75,10 +75,16 @@ so the offset does not explain the two spots. Not checked: the cell density
 in the two channels and the Metal5 straps over them, compared with the first
 outline.
 
+A probe with the bank pairs stacked from the band's floor, two halos apart,
+and the band's spare rows at its top, run with a macro script outside the
+repository, did no better. Global routing had no overflow, but detailed
+routing stood at 2,134 violations after its 16th iteration (first outline:
+15 at the 7th), and we stopped it. So the row gap between the pairs is not
+the cause.
+
 Next
 ----
 
-- Stack the two bank pairs with no gap and give the band's spare height to
-  its top, where no macro has pins.
-- Compare the channel densities with the first outline before the next
-  routing attempt.
+- Compare the cell density and the Metal5 and TopMetal1 use in the quad and
+  map channels with the first outline, and the macro positions against the
+  Metal5 straps, before the next routing attempt at a larger outline.
