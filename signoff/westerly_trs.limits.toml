@@ -79,3 +79,10 @@ max = 2048
 figure = "frame_rate_hz"
 value = "1.0e9 / (period_ns * bench_frame_cycles)"
 min = 58000
+
+# OUTLINE, added at RTL freeze. The 3:2 die of 1,940 x 2,910 um (long edges west and east) in which the frozen
+# design was laid out. Utilization, at most 52% of the row area with decap and spares counted, is measured by
+# the project's own script on the final layout, in this outline or a smaller one.
+[[goal]]
+figure = "die_area_um2"
+max = 5645400
