@@ -218,6 +218,40 @@ On ``clk``. Parameter ``LANES``.
      - in
      - clear strobe
 
+The post data and the issue, valid, new-row, ``first`` and ``last`` flags
+run through the same register stages, one post a cycle a lane. Edges count
+from the frame start edge, which ends the cycle of ``set_claim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - registers
+   * - read
+     - 1
+     - ``seq_rd_en``, ``seq_rd_addr``
+   * - macro
+     - 2
+     - the SRAM read, with only the flags (``mem_*``) in the sequencer
+   * - word
+     - 3
+     - ``dout_q`` of each bank, and ``word_pick``, a one-hot choice of bank
+       and half for each map channel and lane
+   * - channel
+     - 4
+     - ``channel_half``, the 32-bit half that each map channel gives each
+       lane, zero when the lane's word is in the other channel
+   * - post
+     - 5
+     - the ``post_*`` outputs, the OR of the two channels' halves
+
+``post_first`` and ``frame_take`` are high in the cycle after edge 5. The
+word and channel registers of banks 0 and 1 belong in the north map channel
+and those of banks 2 and 3 in the south one. Each channel has its own
+``word_pick`` flops, decoded for its bank pair, so synthesis does not merge
+the two copies and no select crosses the bank stack.
+
 trs_lane
 --------
 

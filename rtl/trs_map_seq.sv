@@ -93,7 +93,7 @@ module trs_map_seq #(
   // ROW ORIGIN
   // y of logical row 0 is TILE_Y0 + (N - 64) x POST_SPACING. Six spacing
   // bits a cycle are added into a carry-save pair, so the product is whole
-  // after three cycles, one before the token resolves the pair. Later
+  // after three cycles, two before the token resolves the pair. Later
   // cycles add zero. Carry-save keeps the step to six full-adder levels.
   logic [19:0] y_sum;
   logic [19:0] y_carry;
@@ -286,21 +286,28 @@ module trs_map_seq #(
   // WORD STAGE
   // DOUT goes straight into these registers with no logic in front, because
   // the macro read is the longest path of the block.
-  logic [3:0][63:0]      dout_q;
-  logic [LANES-1:0]      word_issue;
-  logic [LANES-1:0]      word_valid;
-  logic [LANES-1:0]      word_new_row;
-  logic [LANES-1:0][1:0] word_bank;
-  logic [LANES-1:0]      word_half;
-  logic                  word_first;
-  logic                  word_last;
+  // Each map channel gets its own one-hot pick of the four halves of its
+  // bank pair. The copies differ by channel, so synthesis keeps them apart
+  // and no select has to cross the bank stack.
+  logic [3:0][63:0]           dout_q;
+  logic [1:0][LANES-1:0][3:0] word_pick;   // by channel and lane, bank pair x half
+  logic [LANES-1:0]           word_issue;
+  logic [LANES-1:0]           word_valid;
+  logic [LANES-1:0]           word_new_row;
+  logic                       word_first;
+  logic                       word_last;
 
   always_ff @(posedge clk) begin
     dout_q <= bank_dout;
     word_valid <= mem_valid;
     word_new_row <= mem_new_row;
-    word_bank <= mem_bank;
-    word_half <= mem_half;
+    for (int c = 0; c < 2; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 4; k++) begin
+          word_pick[c][l][k] <= mem_bank[l] == {1'(c), k[1]} && mem_half[l] == k[0];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -312,6 +319,50 @@ module trs_map_seq #(
       word_issue <= mem_issue;
       word_first <= mem_first;
       word_last <= mem_last;
+    end
+  end
+
+  // CHANNEL STAGE
+  // Banks 0 and 1 face one map channel and banks 2 and 3 the other, across
+  // the bank stack. Each channel registers its own choice for every lane
+  // next to its banks, and gives zero when the lane's word is in the other
+  // pair, so the post stage only has to OR the two channels.
+  logic [1:0][LANES-1:0][31:0] channel_next;
+  logic [1:0][LANES-1:0][31:0] channel_half;
+  logic [LANES-1:0]            channel_issue;
+  logic [LANES-1:0]            channel_valid;
+  logic [LANES-1:0]            channel_new_row;
+  logic                        channel_first;
+  logic                        channel_last;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        channel_next[c][l] = 32'd0;
+        for (int k = 0; k < 4; k++) begin
+          if (word_pick[c][l][k]) begin
+            channel_next[c][l] = channel_next[c][l] | dout_q[2 * c + k / 2][32 * (k % 2) +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_half <= channel_next;
+    channel_valid <= word_valid;
+    channel_new_row <= word_new_row;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      channel_issue <= '0;
+      channel_first <= 1'b0;
+      channel_last <= 1'b0;
+    end else begin
+      channel_issue <= word_issue;
+      channel_first <= word_first;
+      channel_last <= word_last;
     end
   end
 
@@ -327,19 +378,19 @@ module trs_map_seq #(
   assign row_back = {post_spacing[13:0], 6'd0};
 
   always_ff @(posedge clk) begin
-    if (word_first) begin
+    if (channel_first) begin
       post_spacing <= walk_spacing;
       post_set <= walk_set;
     end
     for (int l = 0; l < LANES; l++) begin
-      if (word_first) begin
+      if (channel_first) begin
         post_x[l] <= walk_x0 + 20'(l) * 20'(walk_spacing);
         post_y[l] <= y_sum + y_carry;
-      end else if (word_issue[l]) begin
-        post_x[l] <= post_x[l] + lane_step - (word_new_row[l] ? row_back : 20'd0);
-        post_y[l] <= post_y[l] + (word_new_row[l] ? 20'(post_spacing) : 20'd0);
+      end else if (channel_issue[l]) begin
+        post_x[l] <= post_x[l] + lane_step - (channel_new_row[l] ? row_back : 20'd0);
+        post_y[l] <= post_y[l] + (channel_new_row[l] ? 20'(post_spacing) : 20'd0);
       end
-      {post_sigma[l], post_elev[l]} <= word_half[l] ? dout_q[word_bank[l]][63:32] : dout_q[word_bank[l]][31:0];
+      {post_sigma[l], post_elev[l]} <= channel_half[0][l] | channel_half[1][l];
     end
   end
 
@@ -350,10 +401,10 @@ module trs_map_seq #(
       post_first <= 1'b0;
       post_last <= 1'b0;
     end else begin
-      post_issue <= word_issue;
-      post_valid <= word_issue & word_valid;
-      post_first <= word_first;
-      post_last <= word_last;
+      post_issue <= channel_issue;
+      post_valid <= channel_issue & channel_valid;
+      post_first <= channel_first;
+      post_last <= channel_last;
     end
   end
 
