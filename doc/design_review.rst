@@ -183,3 +183,189 @@ cycle. Every case held against the plan as first written.
      - spare flops take the core's synchronously asserted reset
      - spare insertion script (reset net of every spare flop); post-ECO
        crossings check
+
+Layout review
+-------------
+
+The filled GDS was worked through for what chip integration adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The block's fill keeps out of the 300 x 300 um keep-out, but the GDS
+       has nothing there that stops chip-level fill, so fill of the chip can
+       be drawn over the process monitor.
+     - medium
+     - the fill script draws the kit's no-fill markers (datatype 23) over
+       the keep-out on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+       TopMetal2
+     - ``scripts/check_keepout.py`` in ``make signoff`` (no mask shape
+       inside, markers on all nine layers) and its test
+
+Sequencer word stage
+--------------------
+
+The second routed layout showed that the sequencer's post stage could not
+close in one cycle. The change that followed adds a pipeline stage, so it
+goes to the same review. W1 is the case that led to it. We then worked the
+changed sequencer through the cases W2 to W10 and found no fault.
+
+Besides the testbench, two checks of our own were run and are not kept in
+the repository:
+
+- A comparison simulation (Verilator 5.046) drives the changed and the frozen
+  sequencer with the same random inputs for 60,000 cycles at each of
+  ``LANES`` = 1, 2 and 3. Configuration, row and frame inputs change every
+  cycle, frames are held back or run back to back, the bank model writes a
+  random word on half of the idle bank cycles, and 14 to 18 core resets
+  fall in mid-frame. Every post output of the changed sequencer must equal
+  the frozen one's of the cycle before, and every other output must be
+  equal in the same cycle. Two mutants of the changed RTL (a swapped channel
+  decode, and ``cfg_tile_x0`` in place of ``walk_x0``) fail on their first
+  post.
+- A cone trace on a generic Yosys synthesis of ``trs_map_seq`` follows
+  every ``channel_half`` input back to flops and lists the select flops that
+  reach each channel. A mutant in which both channels share one channel's
+  picks is reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Setup at slow missed by 3.383 ns on 86 endpoints, worst
+       ``u_seq/word_bank[0]`` to ``u_seq/post_sigma[15]`` (second layout).
+       The DOUT registers of banks 0 and 1 sit in the north map channel and
+       those of banks 2 and 3 in the south one, 447 um apart, and one stage
+       chose among all four banks. The bank select ran from its register in
+       the south quad through a gate in the south channel and a second in
+       the north channel to post registers east of the bank stack.
+     - high
+     - A channel stage. Each map channel registers its bank pair's half
+       for each lane beside the banks, with its own one-hot select flops,
+       and the post registers take the OR of the two channels. The lanes
+       see the same posts one cycle later, with every flag delayed alike.
+     - the twelve testbench runs, unchanged, on the changed RTL
+       (``test=workload`` at 2,048 cycles a frame, ``test=drain`` absorbing
+       1,499 cycles of ready low), and setup at slow on the next routed
+       layout
+   * - W2
+     - Latency and frame length. No fault found. ``post_first`` comes on
+       the fifth edge after the start edge. Issue, valid, new-row, first
+       and last all pass the new stage together, and the walk and its end
+       test are untouched. Back-to-back frames measured 4,096, 2,048 and
+       1,366 cycles apart at one, two and three lanes, and the flags
+       matched the frozen sequencer's, one cycle later, through held frames
+       and sets that were not free.
+     - none
+     - none needed
+     - comparison simulation; ``test=workload`` (2,048 cycles a frame),
+       ``test=stalls``
+   * - W3
+     - Frame copies on the token. No fault found. ``walk_x0``,
+       ``walk_spacing`` and ``walk_set`` are copied on edge 5 and can only
+       change on the next start, at least 1,366 edges later. The row-origin
+       product is whole after edge 3 and its carry-save sum stays constant
+       after that, so ``y_sum + y_carry`` read on edge 5 is the same value
+       as on edge 4.
+     - none
+     - none needed
+     - comparison simulation with the configuration changing every cycle
+       (the ``walk_x0`` mutant fails)
+   * - W4
+     - Lane frame constants and ``frame_take``. No fault found. The lanes
+       copy ``frame_const`` in the cycle of ``post_first``, which is also
+       the cycle of ``frame_take``, and the holding register cannot load
+       before then because ``s_frame_tready`` stays low while a beat is held
+       and not taken. ``s_frame_tready`` now rises one edge later in the
+       frame, a time that the interface note leaves free, and the next beat
+       is needed only by the next start.
+     - none
+     - none needed
+     - ``test=workload``, ``test=stalls``, ``test=wrap``
+   * - W5
+     - Readout ``frame_done`` and the drain margin. No fault found. The
+       last post reaches the accumulators, and ``frame_done`` the readout,
+       one edge later, so the ready-low time absorbed from the first output
+       beat fell from 1,500 cycles (frozen sequencer) to 1,499 (changed),
+       9 cycles above the 1,490 that the interface note gives.
+     - none
+     - none needed
+     - ``test=drain`` on both sequencers
+   * - W6
+     - Map scroll against data in flight. No fault found. The added stage
+       lies behind the DOUT registers, so a bank write cannot reach the
+       data of a read already made. The DMA writes a bank only when
+       ``seq_rd_en`` is low for it, and the macro leaves DOUT unchanged on a
+       write with REN low, which the high half at one and three lanes
+       relies on one cycle after its read. ``slot_free`` is still set from
+       the walk stage, so slots open on the same edge as before, and no
+       ordering rule of the interface note changes.
+     - none
+     - none needed
+     - comparison simulation with writes on idle bank cycles;
+       ``test=scroll``, ``test=rows``, ``test=workload``
+   * - W7
+     - Reset of each domain alone in mid-frame. No fault found.
+       ``channel_issue``, ``channel_first`` and ``channel_last`` take the
+       core reset. ``word_pick``, ``channel_half``, ``channel_valid`` and
+       ``channel_new_row`` do not, but they reload every cycle, and
+       ``post_issue`` and ``post_valid`` stay low until a new frame's posts
+       arrive, which is after the clear sweep of about 520 cycles. The
+       copies on the token come from the latched ``walk_*`` registers, so an
+       AXI4-Lite reset in mid-frame does not reach them. A core reset in the
+       five edges between a start and ``post_first`` drops the held beat,
+       as in the frozen design.
+     - none
+     - none needed
+     - comparison simulation with core resets in mid-frame;
+       ``test=reset_core``, ``test=reset_axil``, ``test=reset_min``
+   * - W8
+     - Scan and merged selects. No fault found. The new registers are plain
+       ``clk`` flops and are swapped and stitched like the rest. The two
+       channels' ``word_pick`` flops decode different bank pairs, so they
+       are different functions and cannot be merged. At ``LANES`` = 2
+       synthesis keeps 4 of the 16 (lane 0 takes only low halves and lane 1
+       only high halves of the same word, so each channel keeps one flop a
+       bank), and at one and three lanes 8 and 24. In every case each select
+       flop reaches one channel only.
+     - none
+     - none needed
+     - cone trace at one, two and three lanes (the shared-select mutant is
+       reported); scan shift simulation of the final netlist
+   * - W9
+     - ``LANES`` = 1 and 3. No fault found. The decode, the channel select
+       and the post OR loop over the lanes with no lane-specific case, and
+       the half read one cycle earlier is chosen from the held DOUT as
+       before.
+     - none
+     - none needed
+     - comparison simulation at one and three lanes (59,851 and 179,488
+       posts, no mismatch)
+   * - W10
+     - Timing of the new paths. No fault found on paper. ``mem_bank`` to
+       ``word_pick`` is one decode gate on a net that reaches both channels
+       and ends there. ``dout_q`` to ``channel_half`` stays in one channel,
+       but DOUT bits i and i+32 are 414.5 um apart on the bank edge, so each
+       bit gathers over about 415 um before its AND-OR. ``channel_half`` to
+       the post registers is one OR gate over at most about 780 um to the
+       east mouth and 225 um to the middle band. Each path has one gate
+       level and about 1.2 mm of wire at most, against about 7.3 ns of the
+       8.08 ns budget once clock-to-output and setup are taken, where W1
+       crossed the stack through two gates with a select fanning out over
+       both channels.
+     - none
+     - none needed
+     - setup at slow on the next routed layout (not yet run)

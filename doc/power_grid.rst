@@ -203,12 +203,54 @@ frame), 2.5 mW a map bank, and 62.8 mW of logic spread by cell area.
 - The hand figures add up to about 9 mV (straps 4.9, collectors 2, bridges
   1.3, vias under 1), close to the solved figure.
 
+On the routed layout
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's ir check solves the final database at the workload's
+power (163.1 mW at typical on the second layout), fed at the ten taps alone.
+``scripts/ir_by_region.py`` takes the worst pin of each region from its
+voltage maps. The figures below are from the whole sign-off run of the
+second layout, at commit 1a740ab (runs record of the second layout).
+
+.. list-table:: Worst static drop at 163.1 mW, second layout
+   :header-rows: 1
+
+   * - region
+     - VDD (mV)
+     - VSS (mV)
+   * - north quad
+     - 8.90 (0.742%)
+     - 7.85 (0.655%)
+   * - middle band
+     - 12.42 (1.035%)
+     - 12.28 (1.023%)
+   * - south quad
+     - 12.48 (1.040%)
+     - 13.10 (1.092%)
+   * - bottom strip
+     - 11.33 (0.944%)
+     - 11.52 (0.960%)
+   * - worst (limit 19.2)
+     - 12.48 (1.040%)
+     - 13.10 (1.092%)
+
+- The worst pins of both nets lie in the east half of the south quad, near
+  (1,230, 1,190) um, about 1,150 um north of the south collector. The
+  command names clock buffers there (``clkbuf_7_106_0`` of lane 1's gated
+  clock for VSS, ``clkbuf_4_6_1_clk_regs`` for VDD).
+- At 1.25 times the power the worst is 16.4 mV (1.36%) against the 2% limit.
+- The first layout, with the same grid, gives the same figures within
+  0.1 mV in every region.
+- The placement estimate above (7.8 mV at 120 mW) scales to 10.6 mV at
+  163.1 mW, and the routed figure is about 25% higher. The estimate spread
+  the logic's power by cell area, while the workload puts 62.5 mW into the
+  clock trees alone.
+
 Open points
 -----------
 
-- The figures rest on a typical-only budget and on a placement without clock
-  tree, repair or decap. The sign-off figure is the IR check on the final
-  layout at the workload's power.
+- The estimate above rests on a typical-only budget and on a placement
+  without clock tree, repair or decap.
 - TopMetal2 holds 10 taps, far below the kit's 25% density minimum. The fill
   must supply it, and TM2 fill keeps TM2.bR to the taps. The TM2.bR check reads
   drawn and pin shapes of TopMetal2 only.

@@ -392,7 +392,10 @@ Scripts of our own measure the targets that the sign-off command leaves
 out, and ``make signoff`` runs them after it. Each takes the final database,
 GDS or netlist as its argument, prints its figures, and exits non-zero on a
 miss or on an input that it cannot read. The four-state run
-(``tests/x_after_reset/run.sh``) and the floorplan check also run there.
+(``tests/x_after_reset/run.sh``) and the floorplan check also run there, the
+latter with ``--stage final``. At that stage the upper overall bound is the
+specification's 52% in place of the placed 44%, each region stays at 60%, and
+decap counts as it does in the area check.
 
 The SDC sets no slew limit on clock paths, so there is no own clock-tree slew
 script. Clock pin slew is judged by the sign-off command's clocks check.
@@ -423,11 +426,16 @@ script. Clock pin slew is judged by the sign-off command's clocks check.
      - a GDS
      - TopMetal2 lines wider than 5 um keep 5 um from a line that runs beside
        them for over 50 um (the kit's TM2.bR), taps and straps included.
-   * - ``scripts/ir_regions.py``
-     - a database, its SPEF, the workload power from the sign-off report
-     - The static drop of VDD and of VSS, with the grid fed only at that
-       net's five TopMetal2 taps, is at most 2% of 1.2 V in every region at
-       1.25 times the workload power.
+   * - ``scripts/ir_by_region.py``
+     - the output folder of a sign-off run
+     - The worst static drop of VDD and of VSS in every floorplan region, from
+       the sign-off command's own voltage maps, is within the specification's
+       limit at the workload's power.
+   * - ``scripts/check_keepout.py``
+     - a GDS, and the keep-out in ``flow/config.mk``
+     - No mask shape lies inside the keep-out on any layer, and the kit's
+       no-fill markers cover it on Activ, GatPoly, Metal1 to Metal5,
+       TopMetal1 and TopMetal2.
 
 Area and spares
 ~~~~~~~~~~~~~~~
@@ -460,27 +468,51 @@ Area and spares
 IR drop by region
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command gives one drop for each net. The script gives it by
-floorplan region, since the grid is fed only at the die's north and south
-edges.
+The sign-off command gives one drop for each net. Its ir check also writes
+the voltage at every supply pin of every cell (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` in the run's folder), solved at the workload's own
+power and activity with the grid fed at the TopMetal2 taps alone. The script
+takes the worst pin of each net in each floorplan region from these files
+and prints it beside the command's figure.
 
-- Power comes from OpenSTA on the slow Liberty with the final SPEF and a
-  vectorless activity (inputs toggle 0.2 times a cycle, clocks from the
-  SDC). That sets only the spread of current over the die. The drop is then
-  scaled linearly to 1.25 times the workload power that the sign-off
-  command measured on the same layout.
-- analyze_power_grid solves VDD and VSS with voltage sources on the tap pins
-  alone. Current is power over 1.2 V. At 1.08 V it would be about 11%
-  higher.
-- Regions are the core y spans over the full core width. Nodes in the 10 um
-  gaps between regions count only in the overall figure.
-- On the first routed layout (163.3 mW, so 204.1 mW scaled) the worst drop
-  is 20.75 mV (1.73%) on VDD in the south quad and 19.39 mV (1.62%) on VSS
-  in the north quad. On the second, with the same south taps, VDD reads
-  28.48 mV (2.37%) there, and the cause of the difference is not known. The script fails at a workload power above about
-  189 mW. It failed, as it must, on a copy of the database without the VSS
-  taps (cannot run, exit 2) and with the power set to 200 mW (2.12% in the
-  south quad, exit 1).
+- Regions are the core y spans over the full core width. Pins in the 10 um
+  gaps between regions count only in the overall row.
+- Percentages are of the 1.2 V supply that the command solved at, as its own
+  figure is. The limit is ``ir_drop_pct`` of the sign-off limits, 1.6% at the
+  workload's power, which is the specification's 2% at 1.25 times.
+- The worst pin of each file must equal the worst drop in the command's log
+  for that net, to the log's three digits. A missing file or log, a line that
+  cannot be read, or a file and log that disagree stop the script (exit 2).
+
+An earlier script solved the grid itself with a vectorless current spread,
+scaled to 1.25 times the workload's power, and read VDD 1.73% in the south
+quad on the first layout and 2.37% on the second. We looked for the cause of
+the move in the grid first and found none:
+
+- All 120,211 VDD and VSS special-wire shapes of the two final databases
+  are the same, except the north taps at W/6 and 5W/6 and their TopVia2
+  arrays, which moved by 1/3 um when the sites were rounded.
+- Every TopVia2 array of the two south taps lies inside its own net's
+  collector in both layouts (10 x 10 cuts, 19.5 um square, on a 20 um
+  collector).
+- The command's maps of the two layouts agree within 0.1 mV in every
+  region (VDD in the south quad 12.55 and 12.48 mV).
+
+The move is local to that solver. Rerun on both layouts, it gave the same
+figures again (1.729% and 2.374%). Before scaling, its two VDD maps part
+most (39 mV, against at most 21 mV elsewhere) on a few Metal1 rails at the
+east core edge of the south quad (y 896, 934 and 949 um), east of the last
+VDD TopMetal1 strap at x 1,883 um. At
+(1,913, 934) um they read 78.8 mV on the first layout and 116.9 mV on the
+second, with the rails beside them at about 70 mV in both. The cells there
+draw the same vectorless power within 2% (4.52 and 4.57 mW in the
+80 x 120 um around that point, with the same largest cells), and the
+command's maps read 11.4 and 11.5 mV on that rail. The solver's figure at
+these rail ends thus follows neither the grid nor the load, and we did not
+trace it further inside the solver.
+
+The script was therefore replaced by the summary of the command's maps,
+which carry the workload's activity.
 
 Scan shift
 ~~~~~~~~~~
@@ -536,20 +568,40 @@ The figures below are from the second routed layout and its netlist, as
    * - ``check_tm2_spacing.py``
      - 10 TopMetal2 lines, no violation
      - passes
-   * - ``ir_regions.py``
-     - VDD 0.96, 1.70, 2.37 and 1.58% and VSS 1.49, 1.73, 1.53 and 1.62% in
-       the north quad, middle band, south quad and bottom strip, at
-       203.9 mW
-     - fails in the south quad
+   * - ``ir_by_region.py``
+     - VDD 0.742, 1.035, 1.040 and 0.944% and VSS 0.655, 1.023, 1.092 and
+       0.960% in the north quad, middle band, south quad and bottom strip,
+       beside the command's 1.092% (13.10 mV, VSS), at 163.1 mW
+     - passes
+   * - ``check_keepout.py``
+     - no mask shape inside the keep-out on 42 layers; no no-fill marker on
+       any of the nine layers
+     - fails on the markers, which the fill script did not draw yet
+   * - ``check_floorplan.py --stage final``
+     - 54.3% overall, 40.9% north quad, 62.8% middle band, 58.0% south
+       quad, 51.0% bottom strip; keep-out, pins, macros, layers and the
+       eight chains pass
+     - fails on the overall and middle-band bounds
 
-Each script but the IR one has a test (``tests/test_check_area.py``,
+The rows of ``ir_by_region.py``, ``check_keepout.py`` and the final stage
+of the floorplan check come from the same run's folder and databases, run
+after it, since these scripts replaced the own IR solver and the placed-stage
+floorplan check of that run. The GDS filled again by the current fill script
+(markers drawn on all nine layers, densities as in the run) passes
+``check_keepout.py``.
+
+Each script has a test (``tests/test_check_area.py``,
 ``tests/test_check_spares.py``, ``tests/test_scan_shift.py``,
-``tests/test_check_tm2_spacing.py``) that builds a small block, netlist or
-GDS in a temporary folder and sees it pass. It then breaks one rule at a
-time, and an unreadable input, and sees the script fail on each. The IR
-script needs a routed database and its SPEF, which CI does not build, so it
-has no test in CI. It was seen to fail by hand on the first layout, once
-on a copy of the database without the VSS taps and once at 200 mW, as above.
+``tests/test_check_tm2_spacing.py``, ``tests/test_ir_by_region.py``,
+``tests/test_check_keepout.py``) that builds a small block, netlist, GDS or
+sign-off folder and sees it pass. It then breaks one rule at a time, and an
+unreadable input, and sees the script fail on each. The IR summary starts
+from the made-up run folder in ``tests/cases/ir_run`` and sees a pin over
+the limit in one region, a region without pins, an unreadable line, a
+missing log, a log that disagrees with its file and a report without the
+figure each fail. The keep-out test draws a die with a cell, fill and the
+markers, then a fill square and a cell inside the keep-out, a missing
+TopMetal2 marker and markers 10 um short.
 
 The scripts do not check scan capture, or shift timing, which sign-off
 judges in the ``shift`` mode. The simulation has two states, so an unknown

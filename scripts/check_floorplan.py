@@ -9,6 +9,8 @@ from check_common import (REGIONS, SCAN_FLOP, area, box_of, clipped_area, load_b
 from net_trace import port_of, trace_back, walk_chain
 
 PARTS = ("utilization", "keepout", "pins", "macros", "layers", "chains")
+STAGES = ("placed", "final")
+FINAL_OVERALL_MAX = 0.52  # the specification's utilization, on the final layout
 
 
 # SETTINGS
@@ -55,16 +57,25 @@ PLACED = ("PLACED", "LOCKED", "FIRM", "COVER")
 FIXED = ("LOCKED", "FIRM", "COVER")
 
 
+# Decap is a spacer in the kit's LEF but counts in utilization, so filler is
+# found by master and instance name instead, as the area check does.
+FILLER = re.compile(r"sg13g2_fill_\d+$")
+
+
 def is_standard_cell(inst):
     master = inst.getMaster()
-    return not master.isBlock() and not master.isFiller() and not master.isPad()
+    if master.isBlock() or master.isPad():
+        return False
+    return not FILLER.match(master.getName()) and not inst.getName().startswith("FILLER_")
 
 
 # PARTS
 
-def check_utilization(block, settings, dbu, report):
+def check_utilization(block, settings, dbu, report, stage):
     core = numbers(settings, "CORE_AREA")
     low, high = numbers(settings, "UTIL_OVERALL")
+    if stage == "final":
+        high = FINAL_OVERALL_MAX
     region_high = numbers(settings, "UTIL_REGION_MAX")[0]
     rows = [box_of(row.getBBox()) for row in block.getRows()]
     cells = [box_of(inst.getBBox()) for inst in block.getInsts() if is_standard_cell(inst)]
@@ -89,7 +100,7 @@ def check_utilization(block, settings, dbu, report):
         summary.append(f"{region.lower()} {share:.1%}")
         if share > region_high:
             problems.append(f"{region.lower()} {share:.1%} over {region_high:.0%}")
-    report.part("utilization", problems, ", ".join(summary))
+    report.part("utilization", problems, f"{stage}, " + ", ".join(summary))
 
 
 def check_keepout(block, settings, dbu, report):
@@ -314,6 +325,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--database", required=True)
+    parser.add_argument("--stage", choices=STAGES, default="placed")
     parser.add_argument("--only", choices=PARTS, action="append")
     parser.add_argument("--allow-unstitched", action="store_true")
     args = parser.parse_args(script_arguments())
@@ -327,7 +339,7 @@ def main():
     report = Report()
     parts = args.only or PARTS
     if "utilization" in parts:
-        check_utilization(block, settings, dbu, report)
+        check_utilization(block, settings, dbu, report, args.stage)
     if "keepout" in parts:
         check_keepout(block, settings, dbu, report)
     if "pins" in parts:

@@ -68,6 +68,27 @@ def test_broken_database_fails(placed, part, tmp_path):
     assert f"FAIL {part}" in result.stdout
 
 
+def test_final_stage_takes_final_bounds(placed, tmp_path):
+    # Every tenth row removed puts the overall figure between the placed and the final bound.
+    grown = edit_database(placed, tmp_path / "grown.odb", """
+        for row in list(block.getRows())[::10]:
+            odb.dbRow.destroy(row)
+    """)
+    placed_result = check(grown, CONFIG, "--only", "utilization")
+    assert placed_result.returncode != 0, placed_result.stdout
+    assert "FAIL utilization: placed" in placed_result.stdout
+    final_result = check(grown, CONFIG, "--only", "utilization", "--stage", "final")
+    assert final_result.returncode == 0, final_result.stdout + final_result.stderr
+    assert "PASS utilization: final" in final_result.stdout
+
+
+def test_final_stage_fails_over_final_bound(placed, tmp_path):
+    broken = edit_database(placed, tmp_path / "crowded.odb", KEEPOUT, BREAKS["utilization"])
+    result = check(broken, CONFIG, "--only", "utilization", "--stage", "final")
+    assert result.returncode != 0, result.stdout
+    assert "outside 35% to 52%" in result.stdout
+
+
 def test_hold_buffer_on_a_chain_passes(placed, tmp_path):
     held = edit_database(placed, tmp_path / "held.odb", """
         buffer = block.findInst("scan_in_buffer_0")

@@ -17,6 +17,11 @@ TRANS = (26, 0)
 BOUNDARIES = [(189, 0), (189, 4)]
 DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (31, 0)]
 
+# The kit's nofill datatype (23) on Activ, GatPoly, Metal1 to Metal5, TopMetal1
+# and TopMetal2 is drawn over the keep-out, so that chip-level fill also stays
+# out of the process monitor's square.
+MARKED_LAYERS = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+
 TILE = 100.0  # um, step of the density target
 MACRO_AREA = 2500.0  # um2, above any standard cell
 WINDOW = 800.0  # um, local density rules
@@ -384,6 +389,11 @@ def main():
         if after < rule["least"]:
             missed.append(rule["name"])
     print("fill: windows are estimated from 100 um tiles")
+
+    # NO-FILL MARKERS
+    for layer in MARKED_LAYERS:
+        top.shapes(layout.layer(layer, NOFILL)).insert(keepout)
+    print(f"fill: no-fill markers over the keep-out on {len(MARKED_LAYERS)} layers")
 
     # No output on a miss, so that make does not take it for a finished GDS.
     if missed:
