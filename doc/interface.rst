@@ -341,7 +341,7 @@ Registers
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``ROW_ERROR`` (sticky), 1 reserved (reads 0), 2 ``DRAIN_LATE``
+     - 0 ``ROW_ERROR`` (sticky), 1 ``OVERFLOW`` (sticky), 2 ``DRAIN_LATE``
        (sticky), 8 ``INIT_DONE``, 9 ``FRAME_ACTIVE``
    * - 0x024
      - ``FRAME_COUNT``
@@ -360,11 +360,55 @@ Unused bits read 0. ``TILE_X0`` and ``TILE_Y0`` keep bits 19:0 only.
 - ``DRAIN_LATE`` is set in every cycle in which a frame beat is held and the
   previous frame has issued its last post, but the new frame's buffer set
   is still draining.
+- ``OVERFLOW`` is set by any accumulator add whose sum does not fit 32 bits
+  in the sum's own format (see "Overflow flag" below).
 - ``INIT_DONE`` is high once the accumulator clear sweep after core reset has
   ended. ``FRAME_ACTIVE`` is high while a frame issues posts.
 - Writing 1 to a sticky bit clears it. The clear acts on one ``clk`` edge,
   the first that samples the write, and a flag that is set on that edge or
   later reads 1 (set wins over clear).
+
+Overflow flag
+~~~~~~~~~~~~~
+
+``OVERFLOW`` (``STATUS`` bit 1) arrives as a metal-only ECO on the spare cells
+of the frozen database. The frozen RTL and database read the bit as 0, and
+the first release, which is taken from the post-ECO database, is the first
+to have it.
+
+The flag is set on the ``clk`` edge that writes a sum, in either buffer set
+of any lane, when that add overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - format
+     - the add overflows when
+   * - ``P``
+     - unsigned
+     - it carries out of bit 31, so the exact sum is 2^32 or more
+   * - ``Pd``
+     - signed
+     - both addends have one sign and the sum the other, so the exact sum
+       lies outside -2^31 to 2^31 - 1
+
+Every add counts, whether its old sum comes from the macro or from a forward
+register. A ``P`` sum that passes 2^31, and a ``Pd`` add that carries out of
+bit 31 while its signed sum fits, do not set the flag. The accumulators still
+wrap, and the output is as before.
+
+A write of 1 to bit 1 of ``STATUS``, with ``wstrb`` bit 0 high, clears the
+flag. The clear acts on the ``clk`` edge one cycle after the ``axil_clk`` edge
+on which the later of AW and W is accepted, which is two ``clk`` cycles ahead
+of the other flags' clears. An overflow on that edge or later reads 1. The
+flag is a level on ``clk`` and is read as the other flags are, so a read whose
+AR is accepted on ``axil_clk`` edge A returns 1 when the flag was set on a
+``clk`` edge up to A + 1.
+
+A core reset alone clears the flag, and a read in the first cycle after it
+ends returns 0. An AXI4-Lite reset alone leaves the flag as it is, so an
+overflow before or during it is read as 1 after it.
 
 Test ports
 ----------

@@ -97,6 +97,23 @@ alternate cycles, 1.5 words a cycle through a one-post carry register;
 consecutive words are in different banks. The last cycle of a frame at
 ``LANES`` = 3 carries one post, for lane 0.
 
+Banks 0 and 1 face the north map channel and banks 2 and 3 the south one,
+so the read data of one bank pair is registered on the other side of the
+bank stack from the other pair. The choice of a lane's half is therefore
+split over two stages:
+
+- each map channel picks, for every lane, the half of its own bank pair
+  that the lane takes, and registers it beside the banks, with zero when
+  the lane's word is in the other pair,
+- the post registers take the OR of the two channels' halves.
+
+A post that the walk forms in cycle c is loaded into the post registers at
+the end of cycle c+4, after the read registers, the macro, the DOUT
+registers and the channel registers. The walk's cycle 0 follows the frame
+start edge, so the frame token reaches the lanes on the fifth edge after it.
+Every stage passes one post a cycle a lane, so a frame issues posts on
+2,048 consecutive cycles at ``LANES`` = 2.
+
 A post is valid when its row was valid at the frame start. Posts of invalid
 rows run down the lanes with valid low, so a frame always takes the same
 number of cycles. A frame's constants travel with a frame token beside its
@@ -228,8 +245,17 @@ Only levels cross from ``clk`` to ``axil_clk``, because an ``axil_clk`` edge
 sees only every second core edge. An event flag is a sticky flop on ``clk``
 next to its source. The AXI4-Lite write of 1 to a flag raises a clear strobe
 for one ``axil_clk`` cycle, which two core edges sample; the core turns the
-first of them into a one-cycle clear, and set wins over clear. The status
-register keeps bit 1 reserved for an overflow flag.
+first of them into a one-cycle clear, and set wins over clear.
+
+``OVERFLOW`` in bit 1 follows the sums' number formats. Each accumulator
+pair flags an add that writes a sum while ``P`` carries out of bit 31
+(unsigned) or ``Pd`` overflows as a signed number, and the flags of both sets
+of every lane are ORed into one sticky flop on ``clk``. Both flags come from
+bit 31 of the addends and the sum, since ``p`` never sets bit 31 of its
+addend. The flag's clear is decoded from the AXI4-Lite write without a
+register, because the late change has only ``clk`` spare flops to use, so it
+acts two core cycles ahead of the other flags' clears. The interface note
+gives the timing.
 
 Clocks, resets and modes
 ------------------------
@@ -420,9 +446,14 @@ Spares and the late change
   region's clock before the tree is built, its reset is the core's
   synchronized reset, and it is on a scan chain. A change then rewires D and
   Q alone.
-- The expected late change, a sticky overflow flag in ``STATUS`` bit 1,
-  takes a spare flop and a few gates beside each accumulator pair and beside
-  the status read mux, and keeps every base layer as frozen.
+- The late change, the sticky ``OVERFLOW`` flag in ``STATUS`` bit 1, is a
+  patch to copies of the frozen RTL and testbench, kept in ``eco/`` and
+  applied by ``make eco-rtl``. It takes a few gates beside each accumulator
+  pair, two spare flops on ``clk`` (the flag and the clear strobe's first
+  cycle, as in every event flag), and a few gates beside the status read
+  mux, and keeps every base layer as frozen. Its own sign-off configuration
+  holds the patched RTL to the same limits and the post-ECO layout to the
+  frozen database.
 
 Sizes and margins
 -----------------

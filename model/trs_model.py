@@ -299,12 +299,23 @@ def frame_posts(snapshot):
             yield Post(COLUMNS * k + c, snapshot.valid[slot], x, y, elev, sigma)
 
 
-def lane_accumulators(snapshot, frame, lanes=2):
-    """Per-lane P_acc and Pd_acc of one frame, as stored 32-bit words."""
+def power_overflows(total, p):
+    """P is unsigned, so an add overflows when it carries out of bit 31."""
+    return total + p > ACC_MASK
+
+
+def doppler_overflows(total, pd):
+    """Pd is signed, so an add overflows when the sum leaves -2^31 to 2^31 - 1."""
+    return not fits_signed(to_signed(total, 32) + to_signed(pd, 32), 32)
+
+
+def accumulate(snapshot, frame, lanes=2):
+    """Per-lane P_acc and Pd_acc of one frame, and whether any add of each overflowed."""
     if not 1 <= lanes <= 3:
         raise ValueError(f"LANES = {lanes} is outside 1 to 3")
     power = [[0] * BINS for _ in range(lanes)]
     doppler = [[0] * BINS for _ in range(lanes)]
+    overflow = [[False, False] for _ in range(lanes)]
     for post in frame_posts(snapshot):
         if not post.valid:
             continue
@@ -312,9 +323,35 @@ def lane_accumulators(snapshot, frame, lanes=2):
         if not result.in_window:
             continue
         lane = post.q % lanes
-        power[lane][result.bin] = (power[lane][result.bin] + result.p) & ACC_MASK
-        doppler[lane][result.bin] = (doppler[lane][result.bin] + result.pd) & ACC_MASK
+        b = result.bin
+        overflow[lane][0] |= power_overflows(power[lane][b], result.p)
+        overflow[lane][1] |= doppler_overflows(doppler[lane][b], result.pd)
+        power[lane][b] = (power[lane][b] + result.p) & ACC_MASK
+        doppler[lane][b] = (doppler[lane][b] + result.pd) & ACC_MASK
+    return power, doppler, [tuple(flags) for flags in overflow]
+
+
+def lane_accumulators(snapshot, frame, lanes=2):
+    """Per-lane P_acc and Pd_acc of one frame, as stored 32-bit words."""
+    power, doppler, _ = accumulate(snapshot, frame, lanes)
     return power, doppler
+
+
+# STATUS FLAGS
+
+class StickyFlag:
+    """A sticky STATUS flag on the core clock. An AXI4-Lite reset leaves it alone."""
+
+    def __init__(self):
+        self.value = False
+
+    def edge(self, event=False, clear=False):
+        # set wins over a clear on the same edge
+        self.value = event or (self.value and not clear)
+        return self.value
+
+    def core_reset(self):
+        self.value = False
 
 
 # READOUT

@@ -187,6 +187,54 @@ def test_accumulator_wrap():
     assert bins[0][1] == model.to_signed(3 * post.pd, 32) + post.pd
 
 
+def test_overflow_number_formats():
+    assert not model.power_overflows(0x7FFFFFFF, 0x7FFF8000)
+    assert not model.power_overflows(0xFFFF0000, 0xFFFF)
+    assert model.power_overflows(0xFFFF0000, 0x10000)
+    assert not model.doppler_overflows(-5 & model.ACC_MASK, -7)
+    assert not model.doppler_overflows(0x80000000, 0x7FFFFFFF)
+    assert model.doppler_overflows(0x7FFFFFFF, 1)
+    assert model.doppler_overflows(0x80000000, -1)
+
+
+def test_overflow_by_lane():
+    descending = model.Frame(0, 0, 12800, 0, 0, -2048, 1310, 800)
+    climbing = descending._replace(vz=2047)
+
+    # three full-scale posts overflow both sums of lane 0 alone
+    snapshot = single_row_tile(0, 65535, {0, 2, 4, 1}).frame_start(model.Config(0, 0, 0))
+    _, _, overflow = model.accumulate(snapshot, descending, lanes=2)
+    assert overflow == [(True, True), (False, False)]
+
+    # two take P past 2^31 and Pd past -2^31 in the unsigned sense, and both fit
+    snapshot = single_row_tile(0, 65535, {0, 2}).frame_start(model.Config(0, 0, 0))
+    power, doppler, overflow = model.accumulate(snapshot, climbing, lanes=2)
+    assert power[0][0] >= 1 << 31 and model.to_signed(doppler[0][0], 32) < 0
+    assert overflow == [(False, False), (False, False)]
+
+
+def test_overflow_of_cases():
+    scenario = gen_cases.wrap_scenario()
+    for frame in scenario.frames:
+        _, _, overflow = model.accumulate(scenario.snapshot(), frame)
+        assert any(any(lane) for lane in overflow)
+    scenario = gen_cases.static_scenario()
+    for frame in scenario.frames:
+        _, _, overflow = model.accumulate(scenario.snapshot(), frame)
+        assert overflow == [(False, False), (False, False)]
+
+
+def test_sticky_flag():
+    flag = model.StickyFlag()
+    assert not flag.edge()
+    assert flag.edge(event=True)
+    assert flag.edge()
+    assert not flag.edge(clear=True)
+    assert flag.edge(event=True, clear=True)
+    flag.core_reset()
+    assert not flag.value
+
+
 def test_lane_count():
     scenario = gen_cases.static_scenario()
     snapshot = scenario.snapshot()
