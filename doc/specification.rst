@@ -420,11 +420,21 @@ Clock tree
   delay, so that the synchronous crossings hold at the fast corner. Leaf
   clusters of 8 at most (the kit's fanout limit).
 - Sinks group by region: each quad channel (its 8 macro clock pins and about
-  600 flops), the map channels (4 macros, about 300 flops), each lane, the
-  readout. The macro clock pins sit on the same leaf level as their DOUT
-  capture flops.
+  600 flops), the map channels (4 macros, about 390 flops with the channel
+  stage), each lane, the readout. The macro clock pins sit on the same leaf
+  level as their DOUT capture flops.
+- Every register and macro clock pin hangs on a leaf net. The tree builder
+  leaves a sink that forms a cluster of its own on a branch net beside the
+  next level's buffers, so each such group of sinks gets a leaf buffer of
+  its own after the build.
+- Repeaters stand every 200 um on long tree wires, and tree wires over 1 mm
+  get more. The insertion delay is about 3.9 ns at slow, most of it in the
+  two cascaded trees of the gated lanes.
 - Gated branches are balanced with the free ones. Clock-pin slew is at most
   150 ps at typical.
+- Hold delay at SRAM inputs is placed on each macro pin's own branch where
+  setup at slow has 1.5 ns of room, so that the adders' shared nets carry
+  none.
 
 Test
 ----

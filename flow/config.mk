@@ -89,14 +89,20 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
 # CLOCK TREE
 # Leaves of seven sinks leave room on each for an SRAM clock pin, within the
-# kit's fanout limit of 8.
+# kit's fanout limit of 8. Repeaters every 200 um instead of 100 took the mean
+# clk latency at slow from 4.14 to 3.88 ns on the second layout's placement.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_CLUSTER_SIZE = 7
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export CTS_LEAF_FANOUT = 8
 export CTS_ROOT_DELAY_CELL = sg13g2_buf_4
+export CTS_LEAF_BUFFER = sg13g2_buf_16
+# Hold delay at SRAM pins goes on the pin's own branch where setup at slow
+# has room for the cell's slow delay.
+export MACRO_HOLD_CELL = sg13g2_dlygate4sd2_1
+export MACRO_HOLD_SETUP_ROOM = 1.5
 export CTS_SETUP_MARGIN = 0.0
 export CTS_HOLD_MARGIN = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -123,6 +129,19 @@ export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ROUTE ECO
+# Design and timing repair on extracted parasitics, in a session of its own
+# after detailed routing. The setup margin covers the gap between this
+# extraction and sign-off. SRAM inputs get their hold delay from their own
+# delay cells, and only where the pin keeps the setup reserve in ns.
+export ROUTE_ECO_SLEW_MARGIN = 20
+export ROUTE_ECO_CAP_MARGIN = 20
+export ROUTE_ECO_SETUP_MARGIN = 0.2
+export ROUTE_ECO_HOLD_MARGIN = 0.05
+export ROUTE_ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ROUTE_ECO_SRAM_HOLD_ROUNDS = 4
+export ROUTE_ECO_SRAM_SETUP_RESERVE = 1.5
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

@@ -152,3 +152,12 @@ violation count.
      - 0
      - 1 marker (TM2.c)
      - 1.636 (no fill or decap)
+   * - `Leaf buffers and macro-pin hold <leaf_buffers.rst>`_, second
+       layout's placement
+     - clock tree
+     - +0.117
+     - 0
+     - -0.033
+     - not run
+     - not run
+     - not recorded

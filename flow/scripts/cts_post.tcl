@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_tools.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_limit $::env(CTS_LEAF_FANOUT)
@@ -60,6 +61,10 @@ read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set leaf_buffers [buffer_mixed_clock_nets $::env(CTS_LEAF_BUFFER)]
+utl::info FLW 965 "$leaf_buffers leaf buffers for sinks on branch nets."
+estimate_parasitics -placement
+
 # LONG TREE WIRES
 # In the first routed layout one branch net of clk ran 2 mm to its leaves and
 # gave 546 ps of slew at their clock pins. Tree wires over 1 mm get repeaters.
@@ -100,6 +105,10 @@ set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $test_ports
+source [file join [file dirname [info script]] hold_tools.tcl]
+set padded [pad_macro_hold cts_macro_hold $::env(CTS_HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_ROOM) \
+  $::env(MACRO_HOLD_CELL) 3 -placement]
+utl::info FLW 967 "$padded delay cells on SRAM pin branches."
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
@@ -108,3 +117,6 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] stage_timing.tcl]
 stage_timing cts
+foreach line [clock_latency_report slow] {
+  utl::info FLW 966 $line
+}

@@ -2,18 +2,8 @@
 # Each corner is written in a session of its own, because with several corners
 # loaded the fast view takes the slow clock-to-output and hides hold misses.
 set corner $::env(VIEW_CORNER)
-set platform $::env(PLATFORM_DIR)
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $corner] cell_lib sram_corner
-
-read_liberty $platform/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $sram_libs/${macro}_$sram_corner.lib
-}
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_corner_libs $corner
 read_db $::env(VIEW_DATABASE)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1

@@ -11,6 +11,9 @@ set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $test_ports
+source [file join [file dirname [info script]] hold_tools.tcl]
+set padded [pad_macro_hold route_macro_hold 0.03 $::env(MACRO_HOLD_SETUP_ROOM) $::env(MACRO_HOLD_CELL) 2 -global_routing]
+utl::info FLW 968 "$padded delay cells on SRAM pin branches."
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -verbose
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,13 @@
+# Liberty of one corner, standard cells and SRAMs
+proc read_corner_libs {corner} {
+  set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  set names [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+  lassign [dict get $names $corner] cell_lib sram_corner
+  read_liberty $::env(PLATFORM_DIR)/lib/$cell_lib.lib
+  foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $sram_libs/${macro}_$sram_corner.lib
+  }
+}
