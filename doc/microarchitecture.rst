@@ -283,6 +283,55 @@ On ``clk``. The post inputs above for one lane, ``frame_const``, and
 The latency from the post inputs to ``acc_bin`` is fixed. The lane's clock
 gate is open while a post or a ``last`` marker is in flight.
 
+The lane is a 27-stage pipeline that takes one post a cycle. A register
+named ``sN_`` or indexed N is loaded at edge N after the post inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - post captured; frame constants copied on ``post_first``
+   * - 2
+     - offsets dx, dy, dz; Booth digits of the velocities, once a frame
+   * - 3
+     - squares tree and line-of-sight tree, each ending in a sum and a
+       carry row
+   * - 4 to 8
+     - r2 and vd added; square root, two non-restoring steps in series
+       a stage
+   * - 9 to 13
+     - square root, one restoring radix-4 digit a stage, three trials in
+       parallel
+   * - 14
+     - last root bit, bin and window; tree of r x ``inv_h``
+   * - 15 to 16
+     - x added; mantissa, exponent and reciprocal seed
+   * - 17 to 20
+     - u = m y0, the Newton step, and y1 >> e as the weight's Booth digits
+   * - 21 to 22
+     - power and inverse-range trees, then both added
+   * - 23 to 25
+     - Doppler tree, added and held
+   * - 26 to 27
+     - Doppler-weighted power tree, then added
+
+Products use radix-4 Booth rows reduced by a Dadda tree of full and half
+adders, generated per tree from a mask of the grid bits that can be set.
+The three squares share one tree, as do the three velocity products. Where
+only the high bits of a product are used, the carry out of the low bits is
+formed in the tree's stage and only the high bits are registered.
+
+Every pipeline register is a vector, or a packed array written in one
+assignment, and each square-root stage has its own registers
+(``g_root[k].radicand_q``, ``remainder_q`` and ``root_q``). Synthesis
+therefore names every flop after its RTL register or the output port that it
+drives, and the sign-off configuration lists none of them as retimed.
+Unpacked arrays must not be used for pipeline registers here, because
+synthesis reshapes them as memories, drops their constant bits and renames
+the flops.
+
 trs_acc_pair
 ------------
 

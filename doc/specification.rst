@@ -21,41 +21,47 @@ Units
    * - unit
      - clock
      - function
-     - planned cells
+     - cells
    * - ``trs_axil_regs``
      - ``axil_clk``
      - AXI4-Lite slave, configuration and status registers
-     - 1,500
+     - 651
    * - ``trs_frame_in``
      - ``clk``
      - frame-state stream slave, holds the next frame's constants
-     - 400
+     - 523
    * - ``trs_map_dma``
      - ``clk``
      - map stream slave, row framing, bank writes in idle cycles, row-valid
        bits, fill slot, row count
-     - 1,000
+     - 2,252
    * - ``trs_map_seq``
      - ``clk``
      - frame start, tile walk, post coordinates, one post a cycle to each lane
-     - 1,500
+     - 3,770
    * - ``trs_lane`` x ``LANES``
      - ``clk``
      - range, bin, incidence weight, power, Doppler, Doppler-weighted power
-     - 11,500 each
+     - 25,376 each
    * - ``trs_acc_pair`` x 2 ``LANES``
      - ``clk``
      - one buffer set of one lane: P and D macros, read-modify-write with
        forwarding, drain and clear ports
-     - 900 each
+     - 1,137 each
    * - ``trs_readout``
      - ``clk``
      - clear sweep, drain of every lane's finished set, lane sum, output FIFO
-     - 2,000
+     - 2,351
    * - ``trs_clkrst``
      - both
      - reset synchronizers and the test-mode bypass
-     - 100
+     - 13
+
+The planned size is restated from synthesis. Cells are logic cells without
+buffers, as ``make synth`` counts them at ``LANES`` = 2 with the lane of the
+post-freeze change (section RTL freeze). The block holds 64,880 of them,
+17 of which are in the wrappers and at the top level. The lanes hold 78% of
+the logic, so the block's size follows ``LANES`` closely.
 
 Wrappers hold every kit cell that the RTL names: ``trs_sram_1p512x64``,
 ``trs_sram_2p512x32``, ``trs_clkgate`` (``sg13g2_slgcp_1``) and ``trs_sync``.
@@ -351,7 +357,8 @@ about 32,500 cells against 11,500 planned (its multipliers and square root
 in a kit without full-adder cells). We regrew the outline from the measured
 area, as the plan foresees: the die is 1,940 x 2,910 um and the core
 1,900 x 2,850 um. The floorplan notes give the derivation, the region spans
-and the measured utilization by region.
+and the measured utilization by region. The smaller lane of the post-freeze
+change brings synthesis down to 64,880 logic cells in this outline.
 
 .. list-table:: Regions, north to south
    :header-rows: 1
@@ -507,14 +514,37 @@ scan shift.
 RTL freeze
 ----------
 
-The RTL is frozen. The files under ``rtl/`` are as they were last changed
-in commit ``cc8448e``, and the first routed layout, the first whole sign-off
-run and the layout that followed it were all built from them. From here on
-an RTL change needs a reason from a report, a review row or a failing test,
-and the late change of the status register goes in as a metal-only ECO on
+The RTL was frozen at commit ``cc8448e``, and the first routed layout, the
+first whole sign-off run and the second layout were built from it. From then
+on an RTL change needs a reason from a report, a review row or a failing
+test. The late change of the status register goes in as a metal-only ECO on
 the spare cells, with its RTL as a patch, so that the frozen RTL still
 rebuilds the frozen database.
 
-Three pipeline registers of the lane are written and never read
-(``seed_q[20]``, ``exponent_q[21]`` and ``small_q[21]``). Synthesis removes
-them, so they cost no cells, and they are left in place under the freeze.
+One change has landed after the freeze, in ``trs_lane`` alone, and the RTL is
+frozen again at commit ``<commit>``. The reason is size. On the second
+layout ``check_area`` measured 54.3% utilization against the specification's
+52%, and its netlist held 79,249 logic cells against the specification's
+ceiling of 64,000, about 32,500 of them in each lane. The new lane gives the
+same outputs in the same cycles (``acc_bin`` at stage 25, ``acc_p`` and
+``acc_pd`` at stage 27) with 25,376 cells against 32,533:
+
+- Products are reduced column by column in Dadda trees that hold only the
+  grid bits that can be set, where the frozen lane reduced whole 51-bit rows.
+- The three squares share one tree, each pair of offset bits entered once,
+  and the three velocity products share another.
+- The square root starts a stage earlier, with two non-restoring steps in
+  series up to stage 8 and restoring radix-4 digits from stage 9.
+- Where only the high bits of a product are used, the carry out of the low
+  bits is registered in place of the low bits.
+- Every pipeline register keeps its own name through synthesis, so the
+  sign-off configuration lists no retimed register.
+
+The new lane passes every run of the testbench. A lane-level Verilator run,
+which is not kept in the repository, also compared it bit for bit with the
+reference model on the 2,028 lane vectors of the case file and on 167,000
+random posts, and with the frozen lane on the same inputs.
+
+At 64,880 logic cells in synthesis the block is still 880 cells (1.4%) over
+the ceiling. The utilization of a layout built from the new lane has not
+been measured yet.

@@ -24,9 +24,16 @@ module trs_lane (
 );
 
   // A register named sN_ or indexed N is loaded at edge N after the post
-  // inputs (s4_r2_sum at edge 4). acc_bin leaves at stage 25, acc_p and acc_pd
-  // at stage 27. Every product is reduced to a carry-save pair in one stage
-  // and added in the next.
+  // inputs (s3_r2_sum at edge 3). acc_bin leaves at stage 25, acc_p and acc_pd
+  // at stage 27. A product is reduced to a sum and a carry row in one stage
+  // and added in the next. Where only its high bits are used, the carry out
+  // of the low bits is formed in the first stage and only the high bits are
+  // registered.
+  //
+  // Every pipeline register is a vector or a packed array written in one
+  // assignment, and each square-root stage has its own (g_root[k].root_q).
+  // Synthesis then names every flop after its register, not after a tree or
+  // stage-input wire that carries the same bits.
 
   // Reciprocal seed round(2^21 / (65 + 2i))
   function automatic logic [14:0] seed(input logic [4:0] i);
@@ -66,7 +73,7 @@ module trs_lane (
     endcase
   endfunction
 
-  // CARRY-SAVE REDUCTION
+  // BOOTH ROWS
 
   localparam int ROWS = 20;
   localparam int BITS = 51;
@@ -77,38 +84,6 @@ module trs_lane (
     row_t carry;
     row_t sum;
   } pair_t;
-
-  // Three rows become two, level by level, until a sum and a carry row are
-  // left. Rows are summed modulo 2^51. Unused rows must be zero and come last.
-  function automatic pair_t carry_save(input rows_t rows);
-    rows_t level;
-    row_t  a;
-    row_t  b;
-    row_t  c;
-    int    count;
-    int    kept;
-    level = rows;
-    count = ROWS;
-    while (count > 2) begin
-      kept = 0;
-      for (int i = 0; i < count; i += 3) begin
-        a = level[i];
-        b = (i + 1 < count) ? level[i+1] : '0;
-        c = (i + 2 < count) ? level[i+2] : '0;
-        if (i + 2 < count) begin
-          level[kept] = a ^ b ^ c;
-          level[kept+1] = ((a & b) | (a & c) | (b & c)) << 1;
-          kept += 2;
-        end else begin
-          level[kept] = a;
-          level[kept+1] = b;
-          kept += (i + 1 < count) ? 2 : 1;
-        end
-      end
-      count = kept;
-    end
-    return {level[1], level[0]};
-  endfunction
 
   // Radix-4 Booth digits of a two's complement multiplier, {negative, two,
   // one} for each of 11 digits
@@ -165,6 +140,154 @@ module trs_lane (
     return rows;
   endfunction
 
+  // COLUMN COMPRESSION
+
+  localparam int GRID_ROWS = 64;
+  localparam int LEVELS = 10;
+
+  typedef logic [GRID_ROWS-1:0][BITS-1:0] grid_t;
+  typedef logic [LEVELS:0][BITS-1:0][7:0] plan_t;
+
+  // Dadda reduction: level l brings every column down to at most the height
+  // limit of that level, with as few adders as the limit allows.
+  function automatic int limit(input int level);
+    case (level)
+      0: return 63;
+      1: return 42;
+      2: return 28;
+      3: return 19;
+      4: return 13;
+      5: return 9;
+      6: return 6;
+      7: return 4;
+      8: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
+  // Column heights, then full and half adders, of every level
+  typedef struct packed {
+    plan_t height;
+    plan_t full;
+    plan_t half;
+  } tree_plan_t;
+
+  function automatic tree_plan_t plan_levels(input grid_t mask);
+    tree_plan_t plan;
+    int         count;
+    int         total;
+    int         carries;
+    int         full;
+    int         half;
+    plan.height = '0;
+    plan.full = '0;
+    plan.half = '0;
+    for (int c = 0; c < BITS; c++) begin
+      count = 0;
+      for (int r = 0; r < GRID_ROWS; r++) begin
+        count += int'(mask[r][c]);
+      end
+      plan.height[0][c] = 8'(count);
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      carries = 0;
+      for (int c = 0; c < BITS; c++) begin
+        total = int'(plan.height[l][c]) + carries;
+        full = 0;
+        half = 0;
+        while (total > limit(l)) begin
+          if (total - limit(l) >= 2) begin
+            full++;
+            total -= 2;
+          end else begin
+            half++;
+            total -= 1;
+          end
+        end
+        plan.full[l][c] = 8'(full);
+        plan.half[l][c] = 8'(half);
+        plan.height[l+1][c] = 8'(total);
+        carries = full + half;
+      end
+    end
+    return plan;
+  endfunction
+
+  function automatic int used_rows(input grid_t mask);
+    int count;
+    count = 0;
+    for (int r = 0; r < GRID_ROWS; r++) begin
+      if (mask[r] != '0) begin
+        count = r + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Place of a grid bit within its column at the first level
+  function automatic int slot(input grid_t mask, input int row, input logic [5:0] column);
+    int place;
+    place = 0;
+    for (int r = 0; r < row; r++) begin
+      place += int'(mask[r][column]);
+    end
+    return place;
+  endfunction
+
+  // Carry out of the low bits of a sum and carry row, so that only the bits
+  // above them need to be registered
+  function automatic logic low_carry(input pair_t pair, input int low);
+    logic [BITS:0] total;
+    row_t          mask;
+    mask = (row_t'(1) << low) - row_t'(1);
+    total = {1'b0, pair.sum & mask} + {1'b0, pair.carry & mask};
+    return total[low];
+  endfunction
+
+  // Positions that a group of Booth rows can set, found by forming the rows
+  // for every digit value at once
+  function automatic grid_t booth_mask(input row_t multiplicand_ones, input int width, input int count, input int first);
+    rows_t rows;
+    grid_t mask;
+    rows = '0;
+    for (int value = 0; value < 4; value++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        rows |= booth_rows((pattern != 0) ? multiplicand_ones : '0, {11{3'(value + (value >> 1) * 2 + 1)}}, width, count);
+      end
+    end
+    mask = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (first + r < GRID_ROWS) begin
+        mask[first+r] = rows[r];
+      end
+    end
+    return mask;
+  endfunction
+
+  // Folded square of a 21-bit two's complement d = m - 2^20 s: the square of
+  // the low 20 bits m, each bit once on the diagonal and each pair of bits
+  // once one place up, then s (2^21 ~m + 2^21 + 2^41 + 2^40), which is
+  // s (2^40 - 2^21 m) modulo 2^42. The 21 rows start at row first.
+  function automatic grid_t square_rows(input logic [20:0] offset, input int first);
+    grid_t rows;
+    logic  sign;
+    rows = '0;
+    sign = offset[20];
+    for (int i = 0; i < 20; i++) begin
+      rows[first+i][2*i] = offset[i];
+      for (int j = i + 1; j < 20; j++) begin
+        rows[first+i][i+j+1] = offset[i] & offset[j];
+      end
+    end
+    rows[first][21] = sign;
+    rows[first][40] = sign;
+    for (int i = 0; i < 20; i++) begin
+      rows[first+20][21+i] = sign & !offset[i];
+    end
+    rows[first+20][41] = sign;
+    return rows;
+  endfunction
+
   // CLOCK GATE
 
   logic       gclk;
@@ -195,11 +318,11 @@ module trs_lane (
 
   // CONTROL PIPELINE
 
-  logic [14:1]  live_q;     // issued from a valid row
-  logic [25:15] hit_q;      // live and in the window
+  logic [13:1]  live_q;     // issued from a valid row
+  logic [25:14] hit_q;      // live and in the window
   logic [25:1]  last_q;
   logic [25:1]  set_q;
-  logic [20:1]  first_q;
+  logic [19:1]  first_q;
   logic         in_window;
 
   always_ff @(posedge gclk or negedge core_rst_n) begin
@@ -210,11 +333,11 @@ module trs_lane (
       set_q <= '0;
       first_q <= '0;
     end else begin
-      live_q <= {live_q[13:1], post_issue & post_valid};
-      hit_q <= {hit_q[24:15], live_q[14] & in_window};
+      live_q <= {live_q[12:1], post_issue & post_valid};
+      hit_q <= {hit_q[24:14], live_q[13] & in_window};
       last_q <= {last_q[24:1], post_last};
       set_q <= {set_q[24:1], post_set};
-      first_q <= {first_q[19:1], post_first};
+      first_q <= {first_q[18:1], post_first};
     end
   end
 
@@ -222,7 +345,7 @@ module trs_lane (
 
   // Each copy loads from the copy upstream when the token reaches its stage,
   // so two tokens must be at least 13 cycles apart. Frames are far longer.
-  // The velocities and inv_h at stage 14 are also kept as Booth digits.
+  // The velocities and inv_h at stage 13 are also kept as Booth digits.
   logic signed [19:0] s1_px;
   logic signed [19:0] s1_py;
   logic signed [19:0] s1_pz;
@@ -231,11 +354,13 @@ module trs_lane (
   logic signed [11:0] s1_vz;
   logic        [15:0] s1_inv_h;
   logic        [15:0] s1_r0;
-  logic        [17:0] s2_v_digits [3];
-  logic        [15:0] s14_inv_h;
-  logic        [26:0] s14_inv_h_digits;
-  logic        [15:0] s14_r0;
-  logic        [15:0] s21_inv_h;
+  logic        [17:0] s2_vx_digits;
+  logic        [17:0] s2_vy_digits;
+  logic        [17:0] s2_vz_digits;
+  logic        [15:0] s13_inv_h;
+  logic        [26:0] s13_inv_h_digits;
+  logic        [15:0] s13_r0;
+  logic        [15:0] s20_inv_h;
 
   always_ff @(posedge gclk) begin
     if (post_first) begin
@@ -249,17 +374,17 @@ module trs_lane (
       s1_r0 <= frame_const[127:112];
     end
     if (first_q[1]) begin
-      s2_v_digits[0] <= 18'(booth_digits(22'(s1_vx)));
-      s2_v_digits[1] <= 18'(booth_digits(22'(s1_vy)));
-      s2_v_digits[2] <= 18'(booth_digits(22'(s1_vz)));
+      s2_vx_digits <= 18'(booth_digits(22'(s1_vx)));
+      s2_vy_digits <= 18'(booth_digits(22'(s1_vy)));
+      s2_vz_digits <= 18'(booth_digits(22'(s1_vz)));
     end
-    if (first_q[13]) begin
-      s14_inv_h <= s1_inv_h;
-      s14_inv_h_digits <= 27'(booth_digits(22'(s1_inv_h)));
-      s14_r0 <= s1_r0;
+    if (first_q[12]) begin
+      s13_inv_h <= s1_inv_h;
+      s13_inv_h_digits <= 27'(booth_digits(22'(s1_inv_h)));
+      s13_r0 <= s1_r0;
     end
-    if (first_q[20]) begin
-      s21_inv_h <= s14_inv_h;
+    if (first_q[19]) begin
+      s20_inv_h <= s13_inv_h;
     end
   end
 
@@ -268,7 +393,7 @@ module trs_lane (
   logic signed [19:0] s1_x;
   logic signed [19:0] s1_y;
   logic signed [15:0] s1_elev;
-  logic        [15:0] sigma_q [1:21];
+  logic  [20:1][15:0] sigma_q;
 
   always_ff @(posedge gclk) begin
     s1_x <= post_x;
@@ -277,365 +402,428 @@ module trs_lane (
   end
 
   always_ff @(posedge gclk) begin
-    sigma_q[1] <= post_sigma;
-    for (int k = 2; k <= 21; k++) begin
-      sigma_q[k] <= sigma_q[k-1];
-    end
+    sigma_q <= {sigma_q[19:1], post_sigma};
   end
 
   // OFFSETS
 
   logic signed [17:0] elev_units;
-  logic signed [20:0] offset [3];
-  logic        [19:0] offset_neg [3];
-  logic signed [20:0] s2_d [3];
-  logic        [19:0] s2_a [3];
+  logic   [2:0][20:0] s2_d;
 
   assign elev_units = {s1_elev, 2'b00};
-  assign offset[0] = 21'(s1_x) - 21'(s1_px);
-  assign offset[1] = 21'(s1_y) - 21'(s1_py);
-  assign offset[2] = 21'(elev_units) - 21'(s1_pz);
-
-  // Both differences are formed so that the magnitude needs no negation.
-  assign offset_neg[0] = 20'(21'(s1_px) - 21'(s1_x));
-  assign offset_neg[1] = 20'(21'(s1_py) - 21'(s1_y));
-  assign offset_neg[2] = 20'(21'(s1_pz) - 21'(elev_units));
 
   always_ff @(posedge gclk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      s2_d[axis] <= offset[axis];
-      s2_a[axis] <= offset[axis][20] ? offset_neg[axis] : offset[axis][19:0];
+    s2_d <= {21'(elev_units) - 21'(s1_pz), 21'(s1_y) - 21'(s1_py), 21'(s1_x) - 21'(s1_px)};
+  end
+
+  // PRODUCT TREES
+
+  // Grid positions that each tree can see set
+  localparam grid_t SQUARE_MASK = square_rows('1, 0) | square_rows('1, 21) | square_rows('1, 42) |
+                                  square_rows(21'h100000, 0) | square_rows(21'h100000, 21) | square_rows(21'h100000, 42);
+  localparam grid_t SIGHT_MASK = booth_mask('1, 22, 6, 0) | booth_mask('1, 22, 6, 7) | booth_mask('1, 22, 6, 14);
+
+  localparam row_t  ONES_15 = row_t'((1 << 15) - 1);
+  localparam row_t  ONES_16 = row_t'((1 << 16) - 1);
+  localparam row_t  ONES_21 = row_t'((1 << 21) - 1);
+  localparam row_t  ONES_31 = row_t'((1 << 31) - 1);
+  localparam grid_t X_MASK = booth_mask(ONES_21 << 1, 23, 9, 0) | (grid_t'(ONES_16) << (10 * BITS));
+  localparam grid_t U_MASK = booth_mask(ONES_16, 18, 8, 0);
+  localparam grid_t NEWTON_MASK = booth_mask(ONES_16, 18, 8, 0) | (grid_t'(ONES_15) << (9 * BITS));
+  localparam grid_t P_MASK = booth_mask(ONES_16, 18, 9, 0);
+  localparam grid_t FD_MASK = booth_mask('1, 35, 9, 0);
+  localparam grid_t PD_MASK = booth_mask(ONES_31, 33, 7, 0);
+
+  localparam int TREES = 9;
+  localparam int SQUARE_TREE = 0;
+  localparam int SIGHT_TREE = 1;
+  localparam int X_TREE = 2;
+  localparam int U_TREE = 3;
+  localparam int NEWTON_TREE = 4;
+  localparam int P_TREE = 5;
+  localparam int IR_TREE = 6;
+  localparam int FD_TREE = 7;
+  localparam int PD_TREE = 8;
+
+  function automatic grid_t tree_mask(input int tree);
+    case (tree)
+      SQUARE_TREE: return SQUARE_MASK;
+      SIGHT_TREE: return SIGHT_MASK;
+      X_TREE: return X_MASK;
+      U_TREE: return U_MASK;
+      NEWTON_TREE: return NEWTON_MASK;
+      FD_TREE: return FD_MASK;
+      PD_TREE: return PD_MASK;
+      default: return P_MASK;
+    endcase
+  endfunction
+
+  grid_t tree_rows [TREES];
+  pair_t tree_pair [TREES];
+
+  // Each tree takes its grid bits column by column and ends in a sum and a
+  // carry row.
+  for (genvar t = 0; t < TREES; t++) begin : g_tree
+    localparam grid_t MASK = tree_mask(t);
+    localparam tree_plan_t PLAN = plan_levels(MASK);
+    localparam int USED_ROWS = used_rows(MASK);
+    wire [BITS-1:0][GRID_ROWS-1:0] level [LEVELS+1] /* verilator split_var */;
+
+    for (genvar c = 0; c < BITS; c++) begin : g_column
+      for (genvar r = 0; r < USED_ROWS; r++) begin : g_bit
+        if (MASK[r][c]) begin : g_used
+          localparam int SLOT = slot(MASK, r, c);
+          assign level[0][c][SLOT] = tree_rows[t][r][c];
+        end
+      end
+      assign tree_pair[t].sum[c] = (PLAN.height[LEVELS][c] > 0) ? level[LEVELS][c][0] : 1'b0;
+      assign tree_pair[t].carry[c] = (PLAN.height[LEVELS][c] > 1) ? level[LEVELS][c][1] : 1'b0;
+    end
+
+    // A column at the next level holds the sums of its own adders, the bits
+    // kept, then the carries from the column below.
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      for (genvar c = 0; c < BITS; c++) begin : g_column
+        localparam int FULL = int'(PLAN.full[l][c]);
+        localparam int HALF = int'(PLAN.half[l][c]);
+        localparam int USED = 3 * FULL + 2 * HALF;
+        localparam int KEPT = int'(PLAN.height[l][c]) - USED;
+        localparam int CARRY_SLOT = (c + 1 < BITS) ? int'(PLAN.full[l][c+1]) + int'(PLAN.half[l][c+1]) + int'(PLAN.height[l][c+1]) - 3 * int'(PLAN.full[l][c+1]) - 2 * int'(PLAN.half[l][c+1]) : 0;
+        for (genvar f = 0; f < FULL; f++) begin : g_full
+          wire [2:0] operand = level[l][c][3*f +: 3];
+          assign level[l+1][c][f] = ^operand;
+          if (c + 1 < BITS) begin : g_carry
+            assign level[l+1][c+1][CARRY_SLOT+f] = (operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2]);
+          end
+        end
+        for (genvar h = 0; h < HALF; h++) begin : g_half
+          wire [1:0] operand = level[l][c][3*FULL+2*h +: 2];
+          assign level[l+1][c][FULL+h] = ^operand;
+          if (c + 1 < BITS) begin : g_carry
+            assign level[l+1][c+1][CARRY_SLOT+FULL+h] = &operand;
+          end
+        end
+        if (KEPT > 0) begin : g_kept
+          assign level[l+1][c][FULL+HALF +: KEPT] = level[l][c][USED +: KEPT];
+        end
+      end
     end
   end
 
   // SQUARES AND LINE OF SIGHT
 
-  // A carry-save pair is exact only modulo its width, so each pair is kept as
-  // wide as the sum it goes into (42 bits for r2).
-  logic [41:0] s3_square_sum [3];
-  logic [41:0] s3_square_carry [3];
-  logic [34:0] s3_sight_sum [3];
-  logic [34:0] s3_sight_carry [3];
+  // The three squares share one tree, and so do the three velocity products.
+  // Each pair is kept as wide as the sum it goes into (42 bits for r2, 34 for
+  // vd, whose magnitude stays below |v| r < 2^33).
+  logic [41:0] s3_r2_sum;
+  logic [41:0] s3_r2_carry;
+  logic [33:0] s3_vd_sum;
+  logic [33:0] s3_vd_carry;
+  logic [22:4][33:0] vd_q;
+  logic  [2:0][17:0] velocity_digits;
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    rows_t       square_rows;
-    rows_t       sight_rows;
-    pair_t       square_pair;
-    pair_t       sight_pair;
-
-    assign square_rows = booth_rows(row_t'(s2_a[axis]), booth_digits(22'(s2_a[axis])), 22, 11);
-    assign sight_rows = booth_rows(row_t'(s2_d[axis]), 33'(s2_v_digits[axis]), 22, 6);
-
-    assign square_pair = carry_save(square_rows);
-    assign sight_pair = carry_save(sight_rows);
-
-    always_ff @(posedge gclk) begin
-      s3_square_sum[axis] <= 42'(square_pair.sum);
-      s3_square_carry[axis] <= 42'(square_pair.carry);
-      s3_sight_sum[axis] <= 35'(sight_pair.sum);
-      s3_sight_carry[axis] <= 35'(sight_pair.carry);
-    end
-  end
-
-  // RANGE SQUARED AND LINE OF SIGHT SUMS
-
-  // Both sums stay in carry-save form until stage 5, where the first root
-  // step is short.
-
-  rows_t             r2_rows;
-  rows_t             vd_rows;
-  pair_t             r2_pair;
-  pair_t             vd_pair;
-  logic [41:0]       s4_r2_sum;
-  logic [41:0]       s4_r2_carry;
-  logic [34:0]       s4_vd_sum;
-  logic [34:0]       s4_vd_carry;
-  logic [41:0]       r2;
-  logic [41:0]       radicand_q [5:14];   // r2, consumed from the top
-  logic [34:0]       vd_q [5:23];
+  assign velocity_digits = {s2_vz_digits, s2_vy_digits, s2_vx_digits};
+  assign tree_rows[SQUARE_TREE] = square_rows(s2_d[0], 0) | square_rows(s2_d[1], 21) | square_rows(s2_d[2], 42);
 
   always_comb begin
-    r2_rows = '0;
-    vd_rows = '0;
+    tree_rows[SIGHT_TREE] = '0;
     for (int axis = 0; axis < 3; axis++) begin
-      r2_rows[2*axis] = row_t'(s3_square_sum[axis]);
-      r2_rows[2*axis+1] = row_t'(s3_square_carry[axis]);
-      vd_rows[2*axis] = row_t'(s3_sight_sum[axis]);
-      vd_rows[2*axis+1] = row_t'(s3_sight_carry[axis]);
-    end
-  end
-
-  assign r2_pair = carry_save(r2_rows);
-  assign vd_pair = carry_save(vd_rows);
-
-  always_ff @(posedge gclk) begin
-    s4_r2_sum <= 42'(r2_pair.sum);
-    s4_r2_carry <= 42'(r2_pair.carry);
-    s4_vd_sum <= 35'(vd_pair.sum);
-    s4_vd_carry <= 35'(vd_pair.carry);
-  end
-
-  assign r2 = s4_r2_sum + s4_r2_carry;
-
-  always_ff @(posedge gclk) begin
-    vd_q[5] <= s4_vd_sum + s4_vd_carry;
-    for (int k = 6; k <= 23; k++) begin
-      vd_q[k] <= vd_q[k-1];
-    end
-  end
-
-  // SQUARE ROOT
-
-  // Restoring, radix 4 from stage 5 to 14 and the last bit in stage 15. The
-  // remainder is widened by four radicand bits, and digit d is the largest of
-  // 1 to 3 whose trial (8q + d) d it covers, else 0. The three trials run in
-  // parallel. After n result bits the remainder is at most 2q, so each stage
-  // keeps n + 1 bits.
-  logic [20:0] remainder_q [5:14];
-  logic [19:0] root_q [5:14];
-
-  for (genvar k = 5; k <= 14; k++) begin : g_root
-    localparam logic [25:0] KEEP = 26'((1 << (2 * (k - 4) + 1)) - 1);
-    logic [41:0]       radicand_in;
-    logic [20:0]       remainder_in;
-    logic [19:0]       root_in;
-    logic [25:0]       widened;
-    logic [25:0]       less_one;      // widened - (8q + 1)
-    logic [25:0]       less_two;      // widened - (16q + 4)
-    logic [25:0]       less_three;    // widened - (24q + 9)
-    rows_t             three_rows;
-    pair_t             three_pair;
-
-    if (k == 5) begin : g_head
-      assign radicand_in = r2;
-      assign remainder_in = '0;
-      assign root_in = '0;
-    end else begin : g_body
-      assign radicand_in = radicand_q[k-1];
-      assign remainder_in = remainder_q[k-1];
-      assign root_in = root_q[k-1];
-    end
-
-    assign widened = {1'b0, remainder_in, radicand_in[41:38]};
-    assign less_one = widened - {3'b000, root_in, 3'b001};
-    assign less_two = widened - {2'b00, root_in, 4'b0100};
-
-    // widened - 16q - 8q - 9 as widened + ~16q + ~8q - 7
-    always_comb begin
-      three_rows = '0;
-      three_rows[0] = row_t'(widened);
-      three_rows[1] = ~(row_t'(root_in) << 4);
-      three_rows[2] = ~(row_t'(root_in) << 3);
-      three_rows[3] = -row_t'(7);
-    end
-
-    assign three_pair = carry_save(three_rows);
-    assign less_three = 26'(three_pair.sum + three_pair.carry);
-
-    always_ff @(posedge gclk) begin
-      radicand_q[k] <= radicand_in << 4;
-      if (!less_three[25]) begin
-        remainder_q[k] <= 21'(less_three & KEEP);
-        root_q[k] <= {root_in[17:0], 2'd3};
-      end else if (!less_two[25]) begin
-        remainder_q[k] <= 21'(less_two & KEEP);
-        root_q[k] <= {root_in[17:0], 2'd2};
-      end else if (!less_one[25]) begin
-        remainder_q[k] <= 21'(less_one & KEEP);
-        root_q[k] <= {root_in[17:0], 2'd1};
-      end else begin
-        remainder_q[k] <= 21'(widened & KEEP);
-        root_q[k] <= {root_in[17:0], 2'd0};
+      rows_t sight_rows;
+      sight_rows = booth_rows(row_t'(signed'(s2_d[axis])), 33'(velocity_digits[axis]), 22, 6);
+      for (int r = 0; r < 7; r++) begin
+        tree_rows[SIGHT_TREE][7*axis+r] = sight_rows[r];
       end
     end
   end
 
-  // last bit, whose remainder is not needed
-  logic [22:0] widened_last;
-  logic [22:0] trial_last;
-  logic        root_last;
-
-  assign widened_last = {remainder_q[14], radicand_q[14][41:40]};
-  assign trial_last = 23'({root_q[14], 2'b01});
-  assign root_last = widened_last >= trial_last;
-
-  // BIN AND RANGE OVER ALTITUDE
-
-  logic signed [17:0] bin_offset;
-  logic        [8:0]  bin_q [15:25];
-  rows_t              x_rows;
-  pair_t              x_pair;
-  logic        [36:0] s15_x_sum;
-  logic        [36:0] s15_x_carry;
-  logic        [36:0] s16_x;
-
-  // r >> 4 does not need the last root bit.
-  assign bin_offset = 18'(root_q[14][19:3]) - 18'(s14_r0);
-  assign in_window = !bin_offset[17] && bin_offset[16:9] == 8'd0;
+  always_ff @(posedge gclk) begin
+    s3_r2_sum <= 42'(tree_pair[SQUARE_TREE].sum);
+    s3_r2_carry <= 42'(tree_pair[SQUARE_TREE].carry);
+    s3_vd_sum <= 34'(tree_pair[SIGHT_TREE].sum);
+    s3_vd_carry <= 34'(tree_pair[SIGHT_TREE].carry);
+  end
 
   always_ff @(posedge gclk) begin
-    bin_q[15] <= bin_offset[8:0];
-    for (int k = 16; k <= 25; k++) begin
-      bin_q[k] <= bin_q[k-1];
+    vd_q <= {vd_q[21:4], s3_vd_sum + s3_vd_carry};
+  end
+
+  // SQUARE ROOT
+
+  // Two result bits a stage from stage 4 to 13, and the last bit in stage 14.
+  // Up to stage 8 the remainder is narrow enough for two non-restoring steps
+  // in series. A step adds 4R and the next two radicand bits to -(4q + 1) when
+  // the remainder R is not negative, else to 4q + 3, and the new bit is set
+  // when the result is not negative. After n bits R lies in -2^(n+2) to
+  // 2^(n+1), and a negative R stands for the true remainder R + 2q + 1.
+  //
+  // From stage 9 on, the stage is restoring radix 4. Digit d is the largest of
+  // 1 to 3 whose trial (8q + d) d the widened remainder covers, else 0, and
+  // the three trials run in parallel. After n bits the remainder is at most
+  // 2q, so each stage keeps n + 1 bits.
+  localparam int SERIAL_LAST = 8;
+
+  logic [41:0]       r2;
+  logic [13:4][41:0] radicand_in;    // stage inputs
+  logic [13:4][22:0] remainder_in;
+  logic [13:4][19:0] root_in;
+
+  assign r2 = s3_r2_sum + s3_r2_carry;
+  assign radicand_in[4] = r2;
+  assign remainder_in[4] = '0;
+  assign root_in[4] = '0;
+
+  function automatic logic [23:0] root_step(input logic [22:0] remainder, input logic [19:0] root, input logic [1:0] next);
+    logic [23:0] operand;
+    operand = {remainder[22] ? 2'b00 : 2'b11, remainder[22] ? root : ~root, 2'b11};
+    return {remainder[21:0], next} + operand;
+  endfunction
+
+  for (genvar k = 4; k <= 13; k++) begin : g_root
+    localparam int BITS_IN = 2 * (k - 4);
+    logic [41:0] radicand_q;     // r2, consumed from the top
+    logic [22:0] remainder_q;
+    logic [19:0] root_q;
+
+    if (k > 4) begin : g_link
+      assign radicand_in[k] = g_root[k-1].radicand_q;
+      assign remainder_in[k] = g_root[k-1].remainder_q;
+      assign root_in[k] = g_root[k-1].root_q;
+    end
+
+    always_ff @(posedge gclk) begin
+      radicand_q <= radicand_in[k] << 4;
+    end
+
+    if (k <= SERIAL_LAST) begin : g_serial
+      logic [23:0] first;
+      logic [23:0] second;
+
+      // Each result is sign-extended from its own top bit, so the adders stay
+      // as narrow as the remainder.
+      assign first = root_step(remainder_in[k], root_in[k], radicand_in[k][41:40]);
+      assign second = root_step(23'(signed'(first[BITS_IN+3:0])), {root_in[k][18:0], !first[BITS_IN+3]}, radicand_in[k][39:38]);
+
+      always_ff @(posedge gclk) begin
+        remainder_q <= 23'(signed'(second[BITS_IN+4:0]));
+        root_q <= {root_in[k][17:0], !first[BITS_IN+3], !second[BITS_IN+4]};
+      end
+    end else begin : g_parallel
+      localparam logic [25:0] KEEP = 26'((1 << (BITS_IN + 3)) - 1);
+      logic [25:0] widened;
+      logic [25:0] restore;
+      logic [25:0] less_zero;     // widened
+      logic [25:0] less_one;      // widened - (8q + 1)
+      logic [25:0] less_two;      // widened - (16q + 4)
+      logic [25:0] less_three;    // widened - (24q + 9)
+
+      // The first restoring stage adds 32q + 16 to every trial when the
+      // serial remainder is negative, rather than restoring it in series.
+      assign widened = 26'({remainder_in[k], radicand_in[k][41:38]});
+      if (k == SERIAL_LAST + 1) begin : g_restore
+        assign restore = remainder_in[k][22] ? {1'b0, root_in[k], 5'b10000} : '0;
+      end else begin : g_plain
+        assign restore = '0;
+      end
+
+      assign less_zero = widened + restore;
+      assign less_one = widened + restore - {3'b000, root_in[k], 3'b001};
+      assign less_two = widened + restore - {2'b00, root_in[k], 4'b0100};
+      assign less_three = widened + restore - {2'b00, root_in[k], 4'b0000} - {3'b000, root_in[k], 3'b000} - 26'd9;
+
+      always_ff @(posedge gclk) begin
+        if (!less_three[25]) begin
+          remainder_q <= 23'(less_three & KEEP);
+          root_q <= {root_in[k][17:0], 2'd3};
+        end else if (!less_two[25]) begin
+          remainder_q <= 23'(less_two & KEEP);
+          root_q <= {root_in[k][17:0], 2'd2};
+        end else if (!less_one[25]) begin
+          remainder_q <= 23'(less_one & KEEP);
+          root_q <= {root_in[k][17:0], 2'd1};
+        end else begin
+          remainder_q <= 23'(less_zero & KEEP);
+          root_q <= {root_in[k][17:0], 2'd0};
+        end
+      end
     end
   end
 
-  // The last root bit settles late, so x is formed as 2 r' inv_h from the
-  // first 20 bits, plus a row of inv_h when the last bit is set. That row is
-  // placed last, where the tree first takes it at its third level.
-  always_comb begin
-    x_rows = booth_rows(row_t'(root_q[14]) << 1, 33'(s14_inv_h_digits), 23, 9);
-    x_rows[10] = root_last ? row_t'(s14_inv_h) : '0;
-  end
+  // BIN
 
-  assign x_pair = carry_save(x_rows);
+  logic signed [17:0] bin_offset;
+  logic [25:14][8:0]  bin_q;
+
+  // r >> 4 does not need the last root bit.
+  assign bin_offset = 18'(g_root[13].root_q[19:3]) - 18'(s13_r0);
+  assign in_window = !bin_offset[17] && bin_offset[16:9] == 8'd0;
 
   always_ff @(posedge gclk) begin
-    s15_x_sum <= 37'(x_pair.sum);
-    s15_x_carry <= 37'(x_pair.carry);
-    s16_x <= s15_x_sum + s15_x_carry;
+    bin_q <= {bin_q[24:14], bin_offset[8:0]};
+  end
+
+  // RANGE OVER ALTITUDE
+
+  // The last root bit settles late, so x is formed as 2 r' inv_h from the
+  // first 20 bits, plus a row of inv_h when the last bit is set.
+  logic [22:0] widened_last;
+  logic [22:0] trial_last;
+  logic        root_last;
+  rows_t       x_rows;
+  logic [36:9] s14_x_sum;       // the mantissa never reaches below bit 9
+  logic [36:9] s14_x_carry;
+  logic        s14_x_low;
+  logic [36:9] s15_x;
+
+  assign widened_last = {g_root[13].remainder_q[20:0], g_root[13].radicand_q[41:40]};
+  assign trial_last = 23'({g_root[13].root_q, 2'b01});
+  assign root_last = widened_last >= trial_last;
+
+  always_comb begin
+    x_rows = booth_rows(row_t'(g_root[13].root_q) << 1, 33'(s13_inv_h_digits), 23, 9);
+    x_rows[10] = root_last ? row_t'(s13_inv_h) : '0;
+  end
+
+  assign tree_rows[X_TREE] = grid_t'(x_rows);
+
+  always_ff @(posedge gclk) begin
+    s14_x_sum <= 28'(tree_pair[X_TREE].sum >> 9);
+    s14_x_carry <= 28'(tree_pair[X_TREE].carry >> 9);
+    s14_x_low <= low_carry(tree_pair[X_TREE], 9);
+    s15_x <= s14_x_sum + s14_x_carry + 28'(s14_x_low);
   end
 
   // RECIPROCAL
 
   // The mantissa is the 16 bits of x from its top set bit t down.
-  logic [15:0]       mantissa;
-  logic [3:0]        exponent;
-  logic [15:0]       s17_m;
-  logic [14:0]       seed_q [17:20];
-  logic [3:0]        exponent_q [17:21];
-  logic              small_q [17:21];
-  rows_t             u_rows;
-  rows_t             newton_rows;
-  pair_t             u_pair;
-  pair_t             newton_pair;
-  logic [30:0]       s18_u_sum;
-  logic [30:0]       s18_u_carry;
-  logic [15:0]       s19_u;
-  logic [15:0]       u_complement;
-  logic [30:0]       s20_newton_sum;
-  logic [30:0]       s20_newton_carry;
-  logic [30:0]       newton;
-  logic [15:0]       weight;
-  logic [26:0]       s21_w_digits;
+  logic [15:0] mantissa;
+  logic [3:0]  exponent;
+  logic [15:0] s16_m;
+  logic [14:0] s16_seed;
+  logic [14:0] s17_seed;
+  logic [14:0] s18_seed;
+  logic [19:16][3:0]  exponent_q;
+  logic [19:16]       small_q;
+  rows_t       u_rows;
+  rows_t       newton_rows;
+  logic [15:0] s17_u_sum;       // bits 15 and up, with the carry into bit 15
+  logic [15:0] s17_u_carry;
+  logic        s17_u_low;
+  logic [15:0] s18_u;
+  logic [15:0] u_complement;
+  logic [15:0] s19_newton_sum;  // bits 15 and up, with the carry into bit 15
+  logic [15:0] s19_newton_carry;
+  logic        s19_newton_low;
+  logic [14:0] newton;          // y1, at most 32,760
+  logic [15:0] weight;
+  logic [26:0] s20_w_digits;
 
   always_comb begin
-    mantissa = s16_x[24:9];
+    mantissa = s15_x[24:9];
     exponent = 4'd0;
     for (int t = 25; t <= 36; t++) begin
-      if (s16_x[t]) begin
-        mantissa = s16_x[t -: 16];
+      if (s15_x[t]) begin
+        mantissa = s15_x[t -: 16];
         exponent = 4'(t - 24);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    s17_m <= mantissa;
-    seed_q[17] <= seed(mantissa[14:10]);
-    exponent_q[17] <= exponent;
-    small_q[17] <= s16_x[36:24] == 13'd0;
-    for (int k = 18; k <= 20; k++) begin
-      seed_q[k] <= seed_q[k-1];
-    end
-    for (int k = 18; k <= 21; k++) begin
-      exponent_q[k] <= exponent_q[k-1];
-      small_q[k] <= small_q[k-1];
-    end
+    s16_m <= mantissa;
+    s16_seed <= seed(mantissa[14:10]);
+    s17_seed <= s16_seed;
+    s18_seed <= s17_seed;
+    exponent_q <= {exponent_q[18:16], exponent};
+    small_q <= {small_q[18:16], s15_x[36:24] == 13'd0};
   end
 
   // u = m y0, then y0 (2^16 - u) as y0 ~u + y0
-  assign u_complement = ~s19_u;
+  assign u_complement = ~s18_u;
 
   always_comb begin
-    u_rows = booth_rows(row_t'(s17_m), booth_digits(22'(seed_q[17])), 18, 8);
-    newton_rows = booth_rows(row_t'(u_complement), booth_digits(22'(seed_q[19])), 18, 8);
-    newton_rows[9] = row_t'(seed_q[19]);
+    u_rows = booth_rows(row_t'(s16_m), booth_digits(22'(s16_seed)), 18, 8);
+    newton_rows = booth_rows(row_t'(u_complement), booth_digits(22'(s18_seed)), 18, 8);
+    newton_rows[9] = row_t'(s18_seed);
   end
 
-  assign u_pair = carry_save(u_rows);
-  assign newton_pair = carry_save(newton_rows);
-  assign newton = s20_newton_sum + s20_newton_carry;
-  assign weight = small_q[20] ? 16'h8000 : 16'(newton >> 15) >> exponent_q[20];
+  assign tree_rows[U_TREE] = grid_t'(u_rows);
+  assign tree_rows[NEWTON_TREE] = grid_t'(newton_rows);
+  assign newton = 15'(s19_newton_sum + s19_newton_carry + 16'(s19_newton_low));
+  assign weight = small_q[19] ? 16'h8000 : 16'(newton >> exponent_q[19]);
 
   always_ff @(posedge gclk) begin
-    s18_u_sum <= 31'(u_pair.sum);
-    s18_u_carry <= 31'(u_pair.carry);
-    s19_u <= 16'((s18_u_sum + s18_u_carry) >> 15);
-    s20_newton_sum <= 31'(newton_pair.sum);
-    s20_newton_carry <= 31'(newton_pair.carry);
-    s21_w_digits <= 27'(booth_digits(22'(weight)));
+    s17_u_sum <= 16'(tree_pair[U_TREE].sum >> 15);
+    s17_u_carry <= 16'(tree_pair[U_TREE].carry >> 15);
+    s17_u_low <= low_carry(tree_pair[U_TREE], 15);
+    s18_u <= s17_u_sum + s17_u_carry + 16'(s17_u_low);
+    s19_newton_sum <= 16'(tree_pair[NEWTON_TREE].sum >> 15);
+    s19_newton_carry <= 16'(tree_pair[NEWTON_TREE].carry >> 15);
+    s19_newton_low <= low_carry(tree_pair[NEWTON_TREE], 15);
+    s20_w_digits <= 27'(booth_digits(22'(weight)));
   end
 
   // POWER AND INVERSE RANGE
 
-  rows_t             p_rows;
-  rows_t             ir_rows;
-  pair_t             p_pair;
-  pair_t             ir_pair;
-  logic [30:0]       s22_p_sum;
-  logic [30:0]       s22_p_carry;
-  logic [30:0]       s22_ir_sum;
-  logic [30:0]       s22_ir_carry;
-  logic [30:0]       p_q [23:27];
-  logic [30:0]       inverse_range;
-  logic [15:0]       ir;
-  logic [26:0]       s23_ir_digits;
+  rows_t       p_rows;
+  rows_t       ir_rows;
+  logic [30:0] s21_p_sum;
+  logic [30:0] s21_p_carry;
+  logic [15:0] s21_ir_sum;      // bits 15 and up, with the carry into bit 15
+  logic [15:0] s21_ir_carry;
+  logic        s21_ir_low;
+  logic [15:0] inverse_range;
+  logic [27:22][30:0] p_q;
+  logic [26:0] s22_ir_digits;
 
-  assign p_rows = booth_rows(row_t'(sigma_q[21]), 33'(s21_w_digits), 18, 9);
-  assign ir_rows = booth_rows(row_t'(s21_inv_h), 33'(s21_w_digits), 18, 9);
+  assign p_rows = booth_rows(row_t'(sigma_q[20]), 33'(s20_w_digits), 18, 9);
+  assign ir_rows = booth_rows(row_t'(s20_inv_h), 33'(s20_w_digits), 18, 9);
 
-  assign p_pair = carry_save(p_rows);
-  assign ir_pair = carry_save(ir_rows);
-  assign inverse_range = s22_ir_sum + s22_ir_carry;
-  assign ir = 16'(inverse_range >> 15);
+  assign tree_rows[P_TREE] = grid_t'(p_rows);
+  assign tree_rows[IR_TREE] = grid_t'(ir_rows);
+  assign inverse_range = s21_ir_sum + s21_ir_carry + 16'(s21_ir_low);
 
   always_ff @(posedge gclk) begin
-    s22_p_sum <= 31'(p_pair.sum);
-    s22_p_carry <= 31'(p_pair.carry);
-    s22_ir_sum <= 31'(ir_pair.sum);
-    s22_ir_carry <= 31'(ir_pair.carry);
-    p_q[23] <= s22_p_sum + s22_p_carry;
-    s23_ir_digits <= 27'(booth_digits(22'(ir)));
-    for (int k = 24; k <= 27; k++) begin
-      p_q[k] <= p_q[k-1];
-    end
+    s21_p_sum <= 31'(tree_pair[P_TREE].sum);
+    s21_p_carry <= 31'(tree_pair[P_TREE].carry);
+    s21_ir_sum <= 16'(tree_pair[IR_TREE].sum >> 15);
+    s21_ir_carry <= 16'(tree_pair[IR_TREE].carry >> 15);
+    s21_ir_low <= low_carry(tree_pair[IR_TREE], 15);
+    p_q <= {p_q[26:22], s21_p_sum + s21_p_carry};
+    s22_ir_digits <= 27'(booth_digits(22'(inverse_range)));
   end
 
   // DOPPLER
 
-  rows_t             fd_rows;
-  rows_t             pd_rows;
-  pair_t             fd_pair;
-  pair_t             pd_pair;
-  logic [36:0]       s24_fd_sum;
-  logic [36:0]       s24_fd_carry;
-  logic [36:0]       doppler;
-  logic signed [12:0] fd;
-  logic [20:0]       s25_fd_digits;
-  logic [43:0]       s26_pd_sum;
-  logic [43:0]       s26_pd_carry;
-  logic [43:0]       weighted;
-  logic [31:0]       s27_pd;
+  rows_t              fd_rows;
+  rows_t              pd_rows;
+  logic        [12:0] s23_fd_sum;       // bits 24 and up, with the carry into bit 24
+  logic        [12:0] s23_fd_carry;
+  logic               s23_fd_low;
+  logic        [12:0] doppler;
+  logic [25:24][12:0] fd_q;
+  logic        [31:0] s26_pd_sum;       // bits 12 and up, with the carry into bit 12
+  logic        [31:0] s26_pd_carry;
+  logic               s26_pd_low;
+  logic        [31:0] s27_pd;
 
   // Signed vd times unsigned ir, then unsigned p times signed fd. fd and pd
   // are floors, so both are bit slices of the exact two's complement sums.
-  assign fd_rows = booth_rows(row_t'(signed'(vd_q[23])), 33'(s23_ir_digits), 36, 9);
-  assign pd_rows = booth_rows(row_t'(p_q[25]), 33'(s25_fd_digits), 33, 7);
+  assign fd_rows = booth_rows(row_t'(signed'(vd_q[22])), 33'(s22_ir_digits), 35, 9);
+  assign pd_rows = booth_rows(row_t'(p_q[25]), booth_digits(22'(signed'(fd_q[25]))), 33, 7);
 
-  assign fd_pair = carry_save(fd_rows);
-  assign pd_pair = carry_save(pd_rows);
-  assign doppler = s24_fd_sum + s24_fd_carry;
-  assign fd = 13'(doppler >> 24);
-  assign weighted = s26_pd_sum + s26_pd_carry;
+  assign tree_rows[FD_TREE] = grid_t'(fd_rows);
+  assign tree_rows[PD_TREE] = grid_t'(pd_rows);
+  assign doppler = s23_fd_sum + s23_fd_carry + 13'(s23_fd_low);
 
   always_ff @(posedge gclk) begin
-    s24_fd_sum <= 37'(fd_pair.sum);
-    s24_fd_carry <= 37'(fd_pair.carry);
-    s25_fd_digits <= 21'(booth_digits(22'(fd)));
-    s26_pd_sum <= 44'(pd_pair.sum);
-    s26_pd_carry <= 44'(pd_pair.carry);
-    s27_pd <= 32'(weighted >> 12);
+    s23_fd_sum <= 13'(tree_pair[FD_TREE].sum >> 24);
+    s23_fd_carry <= 13'(tree_pair[FD_TREE].carry >> 24);
+    s23_fd_low <= low_carry(tree_pair[FD_TREE], 24);
+    fd_q <= {fd_q[24], doppler};
+    s26_pd_sum <= 32'(tree_pair[PD_TREE].sum >> 12);
+    s26_pd_carry <= 32'(tree_pair[PD_TREE].carry >> 12);
+    s26_pd_low <= low_carry(tree_pair[PD_TREE], 12);
+    s27_pd <= s26_pd_sum + s26_pd_carry + 32'(s26_pd_low);
   end
 
   // OUTPUTS

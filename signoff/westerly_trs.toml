@@ -62,14 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
-[[retimed]]
-registers = ["g_lane[*].u_lane.radicand_q", "g_lane[*].u_lane.remainder_q", "g_lane[*].u_lane.root_q"]
-reason = "synthesis keeps the square-root stages' arrays as memories, drops the bits that are always 0 and names each remaining flop by its reshaped word and column, so lane 0 holds RTL radicand_q[5][4] in radicand_q[5][0]; no register moves across logic"
-
-[[retimed]]
-registers = ["g_lane[*].u_lane.s3_square_carry[0]", "g_lane[*].u_lane.s3_sight_carry[0]"]
-reason = "synthesis merges the three axis words of each s3 carry array and drops bit 0 of every axis, which is always 0, so the netlist's s3_square_carry[0][b] holds RTL axis 0 bit b+1"
-
 [[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]

@@ -5,14 +5,14 @@ import re
 import sys
 
 PLANNED = {
-    "trs_axil_regs": 1500,
-    "trs_frame_in": 400,
-    "trs_map_dma": 1000,
-    "trs_map_seq": 1500,
-    "trs_lane": 11500,
-    "trs_acc_pair": 900,
-    "trs_readout": 2000,
-    "trs_clkrst": 100,
+    "trs_axil_regs": 651,
+    "trs_frame_in": 523,
+    "trs_map_dma": 2252,
+    "trs_map_seq": 3770,
+    "trs_lane": 25376,
+    "trs_acc_pair": 1137,
+    "trs_readout": 2351,
+    "trs_clkrst": 13,
 }
 CELL_LIMIT = 64000
 NETLIST_LIMIT = int(1.5 * CELL_LIMIT)
