@@ -147,9 +147,10 @@ x-check:
 # reports that start at a port with a reference pin can run without end; each
 # hook writes its own slack summary instead.
 BACKEND_ORFS = $(ORFS) NUM_CORES=10 SKIP_REPORT_METRICS=1
-CTS_INPUTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_timing.tcl) $(SDC_SOURCES)
+CTS_INPUTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_timing.tcl clock_tools.tcl hold_tools.tcl) \
+  $(SDC_SOURCES)
 
-.PHONY: cts global_route route final gds route-picture
+.PHONY: cts global_route route route_eco final gds route-picture
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call write_stamp,$(STAMPS)/place $(CTS_INPUTS),CLOCK TREE)
 
@@ -159,7 +160,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
-DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl)
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl)
+ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -169,14 +171,24 @@ $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 $(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
 	$(call write_stamp,$(STAMPS)/global_route $(DETAIL_ROUTE_INPUTS),DETAILED ROUTE)
 
-$(STAMPS)/finish: $(STAMPS)/detail_route FORCE
-	$(call write_stamp,$(STAMPS)/detail_route $(FINISH_INPUTS),FINISH)
+$(STAMPS)/route_eco: $(STAMPS)/detail_route FORCE
+	$(call write_stamp,$(STAMPS)/detail_route $(ROUTE_ECO_INPUTS),ROUTE ECO)
+
+$(STAMPS)/finish: $(STAMPS)/route_eco FORCE
+	$(call write_stamp,$(STAMPS)/route_eco $(FINISH_INPUTS),FINISH)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
-	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
+
+# The route ECO reads the filled, detail-routed database and writes the name
+# that the finish steps read (5_route.odb). The unrepaired database stays as
+# 5_3_fillcell.odb.
+$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_3_fillcell.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	$(BACKEND_ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -194,26 +206,37 @@ $(RESULTS)/6_final_fill.gds: $(RESULTS)/6_final.gds flow/scripts/gds_fill.py
 	$(PYTHON) flow/scripts/gds_fill.py $< $@ --jobs 4
 
 global_route: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+route_eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final_fill.gds
 
 # HAND-OFF VIEWS
+# From the post-ECO database and its sign-off run: GDS with fill, netlist,
+# SPEF per corner from sign-off's extraction, SDC per mode, Liberty per
+# corner (one session a corner) and the LEF abstract.
 HANDOFF := build/handoff
-VIEW_CORNERS := slow typ fast
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/eco
+HANDOFF_SIGNOFF ?= build/signoff/eco
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: handoff
-handoff: $(RESULTS)/6_final_fill.gds
+handoff:
 	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final_fill.gds $(HANDOFF)/westerly_trs.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/westerly_trs.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/westerly_trs.spef
-	cp $(FLOW_SDC) $(HANDOFF)/westerly_trs.sdc
+	cp $(HANDOFF_RESULTS)/6_final_fill.gds $(HANDOFF)/westerly_trs.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/westerly_trs.v
+	for mode in func shift; do \
+	  MODE=$$mode VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb VIEW_SDC="$(SDC_SOURCES)" VIEW_DIR=$(HANDOFF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 2 -exit flow/scripts/mode_sdc.tcl \
+	    > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	  VIEW_SDC=$(FLOW_SDC) VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  cp $(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef $(HANDOFF)/westerly_trs_$${corner%%:*}.spef || exit 1; \
+	  VIEW_CORNER=$${corner%%:*} VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC=$(HANDOFF)/westerly_trs_func.sdc \
+	  VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/scripts/final_views.tcl \
-	    > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	    > $(HANDOFF)/views_$${corner%%:*}.log 2>&1 || exit 1; \
 	done
 
 # SIGN-OFF
@@ -229,17 +252,95 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(PYTHON) scripts/scan_shift/run.py $(RESULTS)/6_final.v --work build/owncheck/scan_shift --threads 4 \
 	  || failed="$$failed scan_shift"; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_tm2_spacing"; \
-	power=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	  build/signoff/full/report.json) || failed="$$failed workload_power"; \
-	openroad -python -no_splash -exit scripts/ir_regions.py -- --config flow/config.mk --database $(RESULTS)/6_final.odb \
-	  --spef $(RESULTS)/6_final.spef --power-mw "$$power" --work build/owncheck/ir_regions --threads 3 \
-	  || failed="$$failed ir_regions"; \
+	$(PYTHON) scripts/ir_by_region.py build/signoff/full || failed="$$failed ir_by_region"; \
 	openroad -python -no_splash -exit scripts/check_floorplan.py -- --config flow/config.mk \
-	  --database $(RESULTS)/6_final.odb || failed="$$failed check_floorplan"; \
+	  --database $(RESULTS)/6_final.odb --stage final || failed="$$failed check_floorplan"; \
+	$(PYTHON) scripts/check_keepout.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_keepout"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed"
 
+# Insertion delay, skew and sink slew per clock at each corner, on sign-off's
+# parasitics of the final database
+CLOCK_REPORT := $(REPORTS)/clock_latency.txt
+SIGNOFF_SPEF := build/signoff/full/parasitics
+.PHONY: clock-report
+clock-report:
+	@rm -f $(CLOCK_REPORT)
+	@for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  CLOCK_CORNER=$${corner%%:*} CLOCK_SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
+	  CLOCK_DATABASE=$(RESULTS)/6_final.odb CLOCK_SDC=$(FLOW_SDC) CLOCK_REPORT=$(CLOCK_REPORT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 4 -exit flow/scripts/clock_report.tcl \
+	    > $(REPORTS)/clock_report_$${corner%%:*}.log 2>&1 || exit 1; \
+	done
+	@cat $(CLOCK_REPORT)
+
 route-picture: $(RESULTS)/6_final_fill.gds
 	PICTURE_GDS=$(RESULTS)/6_final_fill.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \
 	  klayout -zz -r flow/scripts/route_picture.py
+
+# LATE CHANGE
+# The overflow status bit is a patch on copies of rtl/ and tb/, so that the
+# frozen sources still rebuild the frozen database.
+ECO_WORK := build/eco
+ECO_PATCHES := eco/overflow_rtl.patch eco/overflow_tb.patch
+
+.PHONY: eco-rtl
+eco-rtl:
+	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
+	mkdir -p $(ECO_WORK)
+	cp -r rtl tb $(ECO_WORK)/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_WORK) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+
+# The metal-only ECO reads the frozen final database and uses its spare cells
+# alone. The patched RTL is synthesized into its own variant, for the mapping
+# and for equivalence.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(ECO_VARIANT)
+ECO_STAMPS := $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_FROZEN ?= $(RESULTS)/6_final.odb
+ECO_RTL_FILES = $(patsubst build/eco/%,$(ECO_WORK)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=4 SKIP_REPORT_METRICS=1 \
+  VERILOG_FILES="$(abspath $(ECO_RTL_FILES))" SDC_FILE=$(CURDIR)/$(FLOW_SDC)
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LIBERTY = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: eco
+$(ECO_STAMPS)/synth: $(FLOW_SDC) FORCE
+	$(call write_stamp,$(ECO_PATCHES) $(SYNTH_INPUTS) $(FLOW_SDC),DESIGN|MACROS|CORNERS|SYNTHESIS,top)
+
+$(ECO_STAMPS)/route: $(ECO_STAMPS)/synth FORCE
+	$(call write_stamp,$(ECO_STAMPS)/synth flow/scripts/eco_map.py flow/scripts/eco_route.tcl,DETAILED ROUTE)
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth
+	$(MAKE) --no-print-directory eco-rtl
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+
+# Spare mapping, then rewiring and routing on a copy of the frozen database
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/route $(ECO_RESULTS)/1_2_yosys.v $(ECO_FROZEN)
+	cp $(ECO_FROZEN) $(ECO_RESULTS)/6_0_frozen.odb
+	cp $(ECO_FROZEN:.odb=.sdc) $(ECO_RESULTS)/6_0_frozen.sdc
+	openroad -python -no_splash -exit flow/scripts/eco_map.py -- \
+	  --frozen $(ECO_FROZEN) --netlist $(ECO_RESULTS)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) \
+	  --work $(ECO_WORK)/map --changes $(ECO_RESULTS)/eco_changes.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_CHANGES=$(CURDIR)/$(ECO_RESULTS)/eco_changes.txt
+	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) ADDITIONAL_GDS="$(strip $(SRAM_GDS))" do-gds
+
+$(ECO_RESULTS)/6_final_fill.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/gds_fill.py
+	$(PYTHON) flow/scripts/gds_fill.py $< $@ --jobs 4
+
+eco: $(ECO_RESULTS)/6_final_fill.gds

@@ -521,8 +521,13 @@ test. The late change of the status register goes in as a metal-only ECO on
 the spare cells, with its RTL as a patch, so that the frozen RTL still
 rebuilds the frozen database.
 
-One change has landed after the freeze, in ``trs_lane`` alone, and the RTL is
-frozen again at commit ``<commit>``. The reason is size. On the second
+Two changes have landed after the freeze, and the RTL is frozen again at
+commit ``cf24fd7``. The sequencer's channel stage (section Frame walk) is
+the first. Its reason is the second layout's setup miss of 3.383 ns from the
+bank select to the post registers, across the bank stack, and its review
+is in the design review notes (section Sequencer word stage).
+
+The lane is the second, and its reason is size. On the second
 layout ``check_area`` measured 54.3% utilization against the specification's
 52%, and its netlist held 79,249 logic cells against the specification's
 ceiling of 64,000, about 32,500 of them in each lane. The new lane gives the

@@ -7,6 +7,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
+from gds_fill import find_top  # noqa: E402
+
 NOFILL = 23
 BOUNDARY = 189  # prBoundary, drawn over the whole die
 MARKED_LAYERS = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4",
@@ -23,18 +26,6 @@ def read_keepout(config):
                     raise ValueError(f"KEEPOUT is not a box: {match.group(1)}")
                 return values
     raise ValueError(f"{config} sets no KEEPOUT")
-
-
-def find_top(layout, name):
-    if name:
-        top = layout.cell(name)
-        if top is None:
-            raise ValueError(f"no cell {name}")
-        return top
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        raise ValueError(f"{len(tops)} top cells; name one with --top")
-    return tops[0]
 
 
 def main():

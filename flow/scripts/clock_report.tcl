@@ -3,12 +3,7 @@
 set corner $::env(CLOCK_CORNER)
 source [file join [file dirname [info script]] corner_libs.tcl]
 source [file join [file dirname [info script]] clock_tools.tcl]
-read_corner_libs $corner
-read_db $::env(CLOCK_DATABASE)
-read_spef $::env(CLOCK_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
+read_corner_view $corner $::env(CLOCK_DATABASE) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set report [open $::env(CLOCK_REPORT) a]

@@ -11,3 +11,13 @@ proc read_corner_libs {corner} {
     read_liberty $sram_libs/${macro}_$sram_corner.lib
   }
 }
+
+# A routed database in one corner, with its parasitics and the built tree
+proc read_corner_view {corner database spef sdc} {
+  read_corner_libs $corner
+  read_db $database
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}

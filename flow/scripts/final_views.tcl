@@ -3,12 +3,7 @@
 # loaded the fast view takes the slow clock-to-output and hides hold misses.
 set corner $::env(VIEW_CORNER)
 source [file join [file dirname [info script]] corner_libs.tcl]
-read_corner_libs $corner
-read_db $::env(VIEW_DATABASE)
-read_spef $::env(VIEW_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+read_corner_view $corner $::env(VIEW_DATABASE) $::env(VIEW_SPEF) $::env(VIEW_SDC)
 write_timing_model -library_name westerly_trs_$corner $::env(VIEW_DIR)/westerly_trs_$corner.lib
 
 # ABSTRACT
