@@ -99,10 +99,10 @@ export CTS_BUF_DISTANCE = 200
 export CTS_LEAF_FANOUT = 8
 export CTS_ROOT_DELAY_CELL = sg13g2_buf_4
 export CTS_LEAF_BUFFER = sg13g2_buf_16
-# Hold delay at SRAM pins goes on the pin's own branch where setup at slow
+# Hold delay goes on each short endpoint's own branch where setup at slow
 # has room for the cell's slow delay.
-export MACRO_HOLD_CELL = sg13g2_dlygate4sd2_1
-export MACRO_HOLD_SETUP_ROOM = 1.5
+export HOLD_CELL = sg13g2_dlygate4sd2_1
+export HOLD_SETUP_ROOM = 1.5
 export CTS_SETUP_MARGIN = 0.0
 export CTS_HOLD_MARGIN = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -132,13 +132,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ROUTE ECO
 # Design and timing repair on extracted parasitics, in a session of its own
-# after detailed routing. The setup margin covers the gap between this
-# extraction and sign-off. SRAM inputs get their hold delay from their own
-# delay cells, and only where the pin keeps the setup reserve in ns.
+# after detailed routing. Repair sees cells that it resized or added on
+# estimated wires, so the margins cover the change once those nets are routed
+# again. SRAM inputs get their hold delay from their own delay cells, with a
+# wider margin, and only where the pin keeps the setup reserve in ns. An SRAM
+# address pin went from +0.28 to -0.19 ns of hold that way.
 export ROUTE_ECO_SLEW_MARGIN = 20
 export ROUTE_ECO_CAP_MARGIN = 20
 export ROUTE_ECO_SETUP_MARGIN = 0.2
-export ROUTE_ECO_HOLD_MARGIN = 0.05
+export ROUTE_ECO_HOLD_MARGIN = 0.08
+export ROUTE_ECO_SRAM_HOLD_MARGIN = 0.35
 export ROUTE_ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ROUTE_ECO_SRAM_HOLD_ROUNDS = 4
 export ROUTE_ECO_SRAM_SETUP_RESERVE = 1.5

@@ -1,43 +1,53 @@
-# HOLD AT MACRO PINS
-# The SRAM data and address pins need up to 0.4 ns of hold at the fast corner.
-# repair_timing -hold puts that delay on the driving net, which the forwarding
-# adders share, so setup paths carry it too. Delay cells go on each short macro
-# pin's own branch first, one round at a time, before the general hold repair.
-# A pin without setup_room ns of setup slack at slow is left to that repair.
-proc pad_macro_hold {prefix margin setup_room delay_cell rounds parasitics} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# HOLD AT ENDPOINTS
+# repair_timing -hold puts its delay on the driving net, so every path from
+# that driver carries it. In the third layout it put 4 ns of delay cells on
+# the output of the lane's acc_p[1], the start of the forwarding adder's
+# carry chain, for the short paths into the low sum bits.
+# Delay cells go on each short endpoint's own branch first, one round at a
+# time, before the general hold repair. An endpoint without setup_room ns of
+# setup slack is left to that repair.
+proc hold_endpoints {} {
+  set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set pins [get_pins -quiet -of_objects $macros -filter "direction == input"]
+  set endpoints {}
+  foreach pin [concat $pins [all_registers -data_pins]] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend endpoints $pin
+    }
+  }
+  return $endpoints
+}
+
+proc pad_hold {prefix endpoints margin setup_room delay_cell rounds parasitics} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set short {}
-    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-        continue
-      }
+    foreach pin $endpoints {
       set slack [get_property $pin slack_min]
-      set room [get_property $pin slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $margin && $room > $setup_room} {
+      if {$slack ne "INF" && $slack < $margin && [get_property $pin slack_max] > $setup_room} {
         lappend short $pin
       }
     }
+    utl::info FLW 973 "$prefix round $round: [llength $short] endpoints short of hold."
     if {![llength $short]} {
       break
     }
     foreach pin $short {
       set iterm [sta::sta_to_db_pin $pin]
-      set net [[$iterm getNet] getName]
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
       }
       incr added
-      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${prefix}_$added -net_name ${prefix}_net
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
     }
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
   }
   return $added
 }
