@@ -107,10 +107,11 @@ placed-timing: $(RESULTS)/3_place.odb
 	$(PYTHON) flow/scripts/path_summary.py $(REPORTS)/3_placed_timing.rpt > $(REPORTS)/3_placed_paths.txt
 
 PICTURE_DATABASE ?= $(RESULTS)/3_place.odb
+PICTURE_FILE ?= runs/placement.png
 picture:
 	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(REPORTS)/picture_boxes.txt \
 	  openroad -python -no_splash -exit flow/scripts/picture_boxes.py
-	PICTURE_BOXES=$(REPORTS)/picture_boxes.txt PICTURE_FILE=runs/placement.png \
+	PICTURE_BOXES=$(REPORTS)/picture_boxes.txt PICTURE_FILE=$(PICTURE_FILE) \
 	  klayout -zz -r flow/scripts/picture.py
 
 times:

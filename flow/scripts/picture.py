@@ -1,27 +1,52 @@
-# Die, keep-out, macros and cells as plain boxes.
+# Die, keep-out, macros with their labels and cells shaded by unit.
 import os
 
 import pya
 
+COLORS = {
+    "die": 0xffffff, "blockage": 0xd04040, "macro": 0xb0b0b0,
+    "lane0": 0x3060c0, "lane1": 0x30a0a0, "acc0": 0xe08030, "acc1": 0xc05090,
+    "seq": 0x40a040, "dma": 0x90b030, "readout": 0x8060c0, "control": 0x806040,
+    "other": 0xc8c8c8,
+}
+
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
-layers = {kind: layout.layer(number, 0) for number, kind in
-          enumerate(("die", "blockage", "macro", "cell"), start=1)}
+layers = {}
+for number, kind in enumerate(COLORS, start=1):
+    layers[kind] = layout.layer(number, 0)
+labels = layout.layer(100, 0)
 with open(os.environ["PICTURE_BOXES"]) as boxes:
     for line in boxes:
-        kind, *corners = line.split()
-        top.shapes(layers[kind]).insert(pya.Box(*map(int, corners)))
+        kind, name, *corners = line.split()
+        box = pya.Box(*map(int, corners))
+        if kind == "cell":
+            top.shapes(layers[name]).insert(box)
+        else:
+            top.shapes(layers[kind]).insert(box)
+        if kind == "macro":
+            text = pya.Text(name, pya.Trans(box.center()))
+            text.halign = pya.Text.HAlignCenter
+            text.valign = pya.Text.VAlignCenter
+            top.shapes(labels).insert(text)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "60")
+view.set_config("text-font", "0")
 view.add_missing_layers()
-styles = {1: (0xffffff, 0x000000, 1), 2: (0xd04040, 0xd04040, 2),
-          3: (0xa0a0a0, 0x404040, 0), 4: (0x3060c0, 0x3060c0, 0)}
 for layer in view.each_layer():
-    layer.fill_color, layer.frame_color, layer.dither_pattern = styles[layer.source_layer]
+    if layer.source_layer == 100:
+        layer.frame_color = 0x000000
+        continue
+    kind = list(COLORS)[layer.source_layer - 1]
+    layer.fill_color = COLORS[kind]
+    layer.frame_color = 0x000000 if kind in ("die", "macro") else COLORS[kind]
+    layer.dither_pattern = 2 if kind == "blockage" else (1 if kind == "die" else 0)
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_FILE"], 600, 900)
