@@ -25,7 +25,7 @@ Bench
   random values whenever their valid is low.
 - Both resets change on a falling ``clk`` edge, half a cycle from any rising
   edge of either clock.
-- Every run has a watchdog of 8,000 to 30,000 core cycles, and every wait
+- Every run has a watchdog of 8,000 to 50,000 core cycles, and every wait
   has its own time limit.
 
 Scoreboard
@@ -143,10 +143,15 @@ Runs
      - the model's wrap scenario; then, after a core reset, one tile at zero
        spacing and six frames taken from the model's lane vectors (largest
        ``inv_h``, ``r0`` and velocity, ``inv_h`` of 1, two flight cases),
-       with two rows in three aimed into the window of one of the frames
+       with two rows in three aimed into the window of one of the frames;
+       then, after another core reset, the model's low scenario (flat ground
+       at 2.5 m spacing, four passes at 8 to 45 m with the velocity near its
+       limits, and a straight descent at ``vz`` = -2,048 from 640 m)
      - frames against the model; the scenario wraps both lane accumulators
        and saturates both lane sums; the lane arithmetic at its extremes
-       through the ports
+       through the ports; ``ir`` up to 65,535 in the passes, and in the
+       descent ``vd`` = 2^24 at every post, so that every Doppler product
+       lies exactly on a step of the shift by 24
      - R6
    * - ``status``
      - an early ``tlast`` on each core phase; an early ``tlast`` from 8
@@ -229,7 +234,7 @@ Results
 The table gives the runs on the RTL at the commit that last changed this
 note, built with Verilator 5.046. Sign-off (``design`` and ``bench``) passes
 with ``bench_frame_cycles`` at 2,048, and all twelve runs together take
-about 7.5 s of simulation.
+about 3.5 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +274,9 @@ about 7.5 s of simulation.
      - 0
      -
    * - ``wrap``
-     - 9
+     - 14
      - 0
-     - 3 scenario frames and 6 lane-vector frames
+     - 3 wrap frames, 6 lane-vector frames and 5 low-scenario frames
    * - ``status``
      - 0
      - 0
@@ -293,15 +298,24 @@ about 7.5 s of simulation.
 Mutants
 ~~~~~~~
 
-The mutant check of sign-off passes. On the current bench and RTL it catches
-26 of 30 drawn mutants and 18 of 20 control mutants. The rows into a running
-frame catch the control mutant that takes bit 2 of the fill slot as 0 where
-the DMA decides whether to accept a beat for a closed row. With fill slot 63
-the open then comes one cycle before the first beat is accepted, and the
-row shows a one-cycle stall at the port.
+The mutant check of sign-off fails on the current RTL. The sign-off run
+``--only design,bench,coverage,mutants`` catches 25 of 30 drawn mutants
+(83%, where 85% is needed) and 18 of 20 control mutants. The rows into a
+running frame catch the control mutant that takes bit 2 of the fill slot as
+0 where the DMA decides whether to accept a beat for a closed row. With fill
+slot 63 the open then comes one cycle before the first beat is accepted, and
+the row shows a one-cycle stall at the port.
 
-The six survivors change no port value under any input, or need far more
-frames than a run can hold:
+The descent frame of the low scenario catches mutant 27, which inverts bit 2
+of ``vd`` in the +/-2 term of Booth digit 1 of the Doppler product in lane 1.
+That moves the product by 32, so ``fd`` changes only where the product lies
+within 32 of a multiple of 2^24, which a random post meets about once in
+2^19. In the descent every product is an exact multiple of 2^24, so every
+lane 1 post whose digit is -2 loses one step of ``fd``.
+
+The five survivors of the draw and the two of the control set change no port
+value under any input, or need far more frames than a run can hold. Five
+survivors of 30 leave the check one mutant short, and no test can close it.
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +324,26 @@ frames than a run can hold:
    * - mutant
      - change
      - reason
+   * - 0
+     - in lane 0, one Booth digit of ``vy`` is negative whenever its top bit
+       is set
+     - The two differ only when the digit's three bits are all 1, where the
+       digit is 0. The mutant negates that zero, so its row holds all ones
+       and the next row gets the +1 of the negation, which add to exactly 0.
+       The tree keeps every bit of such a row, because its mask is built
+       from every digit code with a zero multiplicand too. A short model of
+       the rows, which is not kept in the repository, gives the exact
+       product for every 12-bit ``vy`` and three random offsets each, with
+       the mutant on any of the six digits.
    * - 1
      - the sequencer's read address term of lane 1 for bank 2 is dropped
      - At ``LANES`` = 2 lane 1 always takes the high half of the word that
        lane 0 reads, so lane 1 never issues a read and the term is always 0.
+   * - 29
+     - the sequencer's read address term of lane 1 for bank 1 is taken when
+       the word is in another bank
+     - The term is gated by lane 1's read, which is always 0 at ``LANES`` = 2,
+       as for mutant 1.
    * - 7
      - the read enable of map bank 3 is held high
      - Each map write to bank 3 then also drives the written word onto DOUT.
@@ -330,13 +360,6 @@ frames than a run can hold:
        written and read on one edge, and zero-delay simulation shows no
        difference. In the netlist the change would be a half-cycle path,
        which static timing covers.
-   * - 15
-     - in lane 1, Booth digit 2 of the weight is negative whenever weight
-       bit 5 is set
-     - The two differ only when weight bits 5 to 3 are all 1, where the
-       digit is 0. The mutant negates that zero, so its row holds all ones
-       and the next row gets the +1 of the negation, which add to exactly 0.
-       The power and inverse-range products are unchanged for every operand.
    * - 93
      - buffer set 1 leaves READY on any drain start
      - A drain start for set 0 with set 1 READY needs both sets READY at
@@ -345,7 +368,7 @@ frames than a run can hold:
        while that set needs a whole frame of 2,048 cycles to become READY
        again.
        The readout's own assertion (``one_set_waiting``) states the same.
-   * - 108
+   * - 107
      - the carry into bits 31:16 of ``FRAME_COUNT`` is lost
      - It shows after 65,536 frames, 134 million cycles or about two and a
        half hours of simulation at the bench's speed of about 130 us a

@@ -19,7 +19,7 @@
              fail($sformatf("STATUS reads %h", data));
          end
          5: begin
-@@ -2474,11 +2477,11 @@
+@@ -2490,11 +2493,11 @@
      check_map_status("MAP_STATUS with the tile full");
      push_frame(gen_beat(SLOTS), 0);
      wait_cycles(1000);
@@ -33,7 +33,7 @@
      check_read(ADDR_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "FRAME_COUNT after the frame");
  
      held_reads_across_changes();
-@@ -2536,7 +2539,7 @@
+@@ -2552,7 +2555,7 @@
      while (cycle < frame_accept_at[k] + FRAME_CYCLES - 100)
        @(negedge clk);
      held_read(ADDR_STATUS, 150, data);
@@ -42,7 +42,7 @@
        fail($sformatf("STATUS held across a frame end reads %h", data));
  
      // the start window is known once the output has begun
-@@ -2547,7 +2550,7 @@
+@@ -2563,7 +2566,7 @@
      if (read_ar_edge + 2 >= frame_lo[k] + FRAME_CYCLES || read_r_edge <= frame_hi[k] + FRAME_CYCLES + 2)
        fail($sformatf("held STATUS read from %0d to %0d does not span the end of frame %0d in [%0d, %0d]",
                       read_ar_edge, read_r_edge, k, frame_lo[k] + FRAME_CYCLES, frame_hi[k] + FRAME_CYCLES));
@@ -51,7 +51,7 @@
      check_read(ADDR_FRAME_COUNT, 32'(k + 1), 32'hFFFF_FFFF, "FRAME_COUNT after the held reads");
    endtask
  
-@@ -2607,6 +2610,331 @@
+@@ -2623,6 +2626,331 @@
               map_stall_max, held_reads);
    endtask
  
@@ -383,10 +383,10 @@
    // RUN
    initial begin
      int seed;
-@@ -2656,7 +2984,8 @@
+@@ -2672,7 +3000,8 @@
        "rows": begin watchdog_cycles = 28000; test_rows(); end
        "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
-       "wrap": begin watchdog_cycles = 30000; test_scenario_run("wrap"); end
+       "wrap": begin watchdog_cycles = 50000; test_scenario_run("wrap"); end
 -      "status": begin watchdog_cycles = 8000; test_status(); end
 +      "status": begin watchdog_cycles = 110000; test_status(); test_overflow(); end
 +      "overflow": begin watchdog_cycles = 100000; power_up(); test_overflow(); end

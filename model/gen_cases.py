@@ -356,6 +356,47 @@ def wrap_scenario():
     return scenario
 
 
+def low_scenario():
+    spacing = metres(2.5)
+    config = model.Config(-32 * spacing, -32 * spacing, spacing)
+    scenario = Scenario(config)
+    rng = random.Random(4)
+
+    # flat ground at elevation 0
+    for row in range(model.ROWS):
+        for column in range(model.COLUMNS):
+            scenario.sigma[row][column] = rng.randrange(16, 1040)
+
+    # low passes with the velocity near its limits, so the inverse range
+    # reaches its top bits and the Doppler its largest values
+    states = (                  # x, y, height (m), velocity
+        (0, 0, 15, (2047, -2048, -2048)),
+        (-20, 30, 8, (-2048, 2047, 1800)),
+        (35, -10, 30, (1900, 2047, -2048)),
+        (-40, -45, 45, (-2048, -1500, 2047)),
+    )
+
+    # A straight descent from 640 m (8,192 units) makes vd exactly 2^24 at
+    # every post, so every Doppler product lies on a step of the shift by 24.
+    descent = ((300, 250, 640, (0, 0, -2048)),)
+    for east, north, altitude, velocity in states + descent:
+        height = metres(altitude)
+        frame = model.Frame(metres(east), metres(north), height, *velocity, inverse_altitude(height), 0)
+        ranges = [model.lane_post(frame, *scenario.post_xy(row, column),
+                                  scenario.elev[row][column], 0).r
+                  for row in range(model.ROWS) for column in range(model.COLUMNS)]
+        scenario.frames.append(frame._replace(r0=max((min(ranges) >> 4) - 4, 0)))
+
+    # descent products on a step
+    for row in range(model.ROWS):
+        for column in range(model.COLUMNS):
+            result = model.lane_post(scenario.frames[-1], *scenario.post_xy(row, column),
+                                     scenario.elev[row][column], 0)
+            if result.vd != 1 << 24:
+                raise SystemExit(f"low scenario descent: vd {result.vd} at row {row} column {column}")
+    return scenario
+
+
 OVERFLOW_FLAGS = {"P wrap", "Pd wrap", "P high", "Pd high", "Pd low"}
 
 
@@ -389,7 +430,8 @@ def overflow_flags(scenario):
 
 
 def scenarios():
-    return {"static": static_scenario(), "window": window_scenario(), "wrap": wrap_scenario()}
+    return {"static": static_scenario(), "window": window_scenario(), "wrap": wrap_scenario(),
+            "low": low_scenario()}
 
 
 def main():

@@ -2208,6 +2208,20 @@ module westerly_trs_tb;
     $display("%0d frames from lane vectors checked", lane_picks.size());
   endtask
 
+  // A core reset starts the scenario's tile from row 0 under its own configuration.
+  task automatic scenario_after_reset(input string name);
+    core_reset(4);
+    wait_init_done();
+    load_scenario(name);
+    configure(scen_cfg[0], scen_cfg[1], scen_cfg[2]);
+    load_tile_idle();
+    direct_frames = scen_frames;
+    for (int f = 0; f < scen_frames; f++)
+      push_frame(scen_beats[f], 0);
+    wait_frames_done(scen_frames);
+    wait_all_frames();
+  endtask
+
   task automatic test_scenario_run(input string name);
     start_scenario(name);
     direct_frames = scen_frames;
@@ -2226,8 +2240,10 @@ module westerly_trs_tb;
       push_frame(scen_beats[f], 0);
     wait_frames_done(scen_frames);
     wait_all_frames();
-    if (name == "wrap")
+    if (name == "wrap") begin
       lane_extreme_frames(lane_vector_count);
+      scenario_after_reset("low");
+    end
   endtask
 
   task automatic test_status();
@@ -2655,7 +2671,7 @@ module westerly_trs_tb;
       "reset_min": begin watchdog_cycles = 30000; test_reset_min(); end
       "rows": begin watchdog_cycles = 28000; test_rows(); end
       "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
-      "wrap": begin watchdog_cycles = 30000; test_scenario_run("wrap"); end
+      "wrap": begin watchdog_cycles = 50000; test_scenario_run("wrap"); end
       "status": begin watchdog_cycles = 8000; test_status(); end
       "drain": begin watchdog_cycles = 28000; test_drain(); end
       "regs": begin watchdog_cycles = 14000; test_regs(); end
