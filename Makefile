@@ -162,7 +162,7 @@ cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
 DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl)
-ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl)
+ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl hold_tools.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 

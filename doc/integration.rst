@@ -68,10 +68,87 @@ Physical
   for VSS, three on the north edge and two on the south edge. Chip straps
   must land on every tap and keep the kit's TM2.bR spacing (5 um beside a
   line wider than 5 um over more than 50 um) to the taps of the other net.
+  Each tap is 20 um wide and 10 um from its neighbour of the other net.
+
+.. list-table:: TopMetal2 taps (um, block coordinates)
+   :header-rows: 1
+
+   * - net
+     - edge
+     - x from
+     - x to
+     - y from
+     - y to
+   * - VDD
+     - north
+     - 298
+     - 318
+     - 2,879
+     - 2,910
+   * - VSS
+     - north
+     - 328
+     - 348
+     - 2,879
+     - 2,910
+   * - VDD
+     - north
+     - 945
+     - 965
+     - 2,879
+     - 2,910
+   * - VSS
+     - north
+     - 975
+     - 995
+     - 2,879
+     - 2,910
+   * - VDD
+     - north
+     - 1,592
+     - 1,612
+     - 2,879
+     - 2,910
+   * - VSS
+     - north
+     - 1,622
+     - 1,642
+     - 2,879
+     - 2,910
+   * - VDD
+     - south
+     - 363
+     - 383
+     - 0
+     - 47
+   * - VSS
+     - south
+     - 393
+     - 413
+     - 0
+     - 47
+   * - VDD
+     - south
+     - 1,139
+     - 1,159
+     - 0
+     - 47
+   * - VSS
+     - south
+     - 1,169
+     - 1,189
+     - 0
+     - 47
+
 - The GDS carries Activ fill and Metal1 to TopMetal1 fill in the block's top
   cell (datatype 22), outside the keep-out. The LEF and the database carry
   none. TopMetal2 density is the chip's to meet with its power straps,
-  because the block draws no TopMetal2 fill.
+  because the block draws no TopMetal2 fill. Sign-off runs the kit's whole
+  density deck, so its TopMetal2 density rule (TM2.c) stays open at block
+  level.
+- The keep-out carries the kit's no-fill markers (datatype 23) on Activ,
+  GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, so chip-level fill
+  stays out of the process monitor's corner.
 - The static drop inside the block is held to 1.6% of the supply at the
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
@@ -79,5 +156,35 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for each corner, the netlist,
-SPEF and SDC of the final layout under ``build/handoff``.
+``make handoff`` builds these from the post-ECO database and its sign-off
+run, under ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``westerly_trs.gds``
+     - with fill and the keep-out's no-fill markers, SRAM layouts merged
+   * - abstract
+     - ``westerly_trs.lef``
+     - pins, the ten TopMetal2 taps as supply pins, one obstruction over
+       the block on Metal1 to TopMetal1 (the keep-out included), TopMetal2
+       open
+   * - timing models
+     - ``westerly_trs_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one session a corner, func mode, with sign-off's parasitics
+   * - netlist
+     - ``westerly_trs.v``
+     - final, with scan, spares and fill-free cells
+   * - parasitics
+     - ``westerly_trs_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction at each corner
+   * - constraints
+     - ``westerly_trs_func.sdc``, ``westerly_trs_shift.sdc``
+     - one plain SDC a mode, test pins held by case analysis
+
+The timing models assume the port budgets above, ports driven by an
+``sg13g2_buf_4`` and outputs loaded with 10 fF.

@@ -144,7 +144,7 @@ export ROUTE_ECO_HOLD_MARGIN = 0.08
 export ROUTE_ECO_SRAM_HOLD_MARGIN = 0.35
 export ROUTE_ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ROUTE_ECO_SRAM_HOLD_ROUNDS = 4
-export ROUTE_ECO_SRAM_SETUP_RESERVE = 1.5
+export ROUTE_ECO_SETUP_RESERVE = 1.5
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards
