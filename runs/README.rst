@@ -161,3 +161,12 @@ violation count.
      - not run
      - not run
      - not recorded
+   * - `Route ECO on the second layout <route_eco.rst>`_, sign-off timing
+       and electrical only
+     - repaired routed database, finish steps
+     - -0.536
+     - not recorded
+     - -0.041
+     - 0
+     - not run
+     - not recorded
