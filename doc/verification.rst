@@ -228,6 +228,43 @@ after AR was taken, and the monitor checks ``rdata`` on every edge of the
 stall. The frame's start window is known only once its output begins, so the
 run checks afterward that the start and the end fell inside the stalls.
 
+Overflow flag
+~~~~~~~~~~~~~
+
+The late change's patch to the testbench runs an ``OVERFLOW`` test at the
+end of ``status`` (and alone as ``+test=overflow``). One map row holds
+groups of posts at their own elevations, so that each frame state brings
+one group into the window, and the bench's own sums give the flag bits that
+each frame must set.
+
+- Each sum (``P`` and ``Pd``), lane and buffer set sets the flag, and a frame
+  in which ``P`` passes 2^31 and ``Pd`` carries out of bit 31 leaves it clear.
+- Writes with bit 1 low, with ``wstrb`` bit 0 low, or to another address
+  leave the flag set.
+- An overflow inside an AXI4-Lite reset is read as 1 after it, and the first
+  read after a core reset in mid-frame returns 0.
+
+A clear acts on the ``clk`` edge after the ``axil_clk`` edge that takes the
+write, so it reaches only every second core edge. The flag sets a fixed
+number L of edges after the frame beat's handshake, and an idle
+``s_frame_tready`` takes beats only on every second edge, on a phase that
+the core reset release sets. The test therefore measures L and covers both
+phases:
+
+- one frame, with ``STATUS`` read from its handshake on, bounds L to a few
+  edges;
+- clears are placed from two edges before that window to three after it,
+  first on the present ``s_frame_tready`` phase and then after a core reset
+  released so that the phase moves;
+- each point records a ``STATUS`` read just before the clear and the flag
+  after the frame. Exactly one L must explain every point with set winning
+  over clear, and the points must include a clear on edge L and one on
+  edge L + 1.
+
+In the sign-off bench run of the late change's configuration, L is 2,052
+edges from 13 points. With the frozen RTL and the patched testbench the test
+fails from its first frame, because bit 1 reads 0.
+
 Results
 -------
 

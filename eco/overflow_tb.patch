@@ -51,7 +51,7 @@
      check_read(ADDR_FRAME_COUNT, 32'(k + 1), 32'hFFFF_FFFF, "FRAME_COUNT after the held reads");
    endtask
  
-@@ -2623,6 +2626,331 @@
+@@ -2623,6 +2626,389 @@
               map_stall_max, held_reads);
    endtask
  
@@ -183,8 +183,8 @@
 +        overflow_seen[i][set] = 1;
 +  endtask
 +
-+  // The frame is held from edge `hold_at`, and STATUS is read from edge
-+  // `poll_from` until OVERFLOW is seen. Gives the set edge window.
++  // STATUS is read from the frame beat's handshake until OVERFLOW is seen,
++  // which bounds the set edge from both sides.
 +  task automatic locate_overflow(input logic [127:0] beat, output longint low, output longint high);
 +    logic [31:0] data;
 +    longint held;
@@ -192,10 +192,9 @@
 +    while (frames_accepted == 0 || frame_q.size() != 0)
 +      @(negedge clk);
 +    held = frame_accept_at[frames_accepted - 1];
-+    wait_cycles(1900);
-+    low = cycle - held;
++    low = 0;
 +    high = -1;
-+    while (high < 0 && cycle < held + 3000) begin
++    while (high < 0 && cycle < held + 2 * FRAME_CYCLES) begin
 +      axil_read(ADDR_STATUS, data);
 +      if (data[STATUS_OVERFLOW])
 +        high = read_ar_edge + 1 - held;
@@ -208,15 +207,61 @@
 +    wait_all_frames();
 +  endtask
 +
-+  // A frame is held so that its overflow falls near a status clear, and a
-+  // read is taken about one axil_clk cycle before the clear. The flag is set
-+  // on edge held + L for one L, and that L must explain every point with set
-+  // winning over clear.
++  // Parity of the next edge on which an idle s_frame_tready takes a beat.
++  task automatic frame_ready_phase(output int phase);
++    longint limit;
++    limit = cycle + 100;
++    phase = -1;
++    while (phase < 0 && cycle < limit) begin
++      @(negedge clk);
++      if (s_frame_tready)
++        phase = int'((cycle + 1) % 2);
++    end
++    if (phase < 0)
++      fail("s_frame_tready not seen high while idle");
++  endtask
++
++  // Core reset that moves the idle s_frame_tready to the other phase. The
++  // release is tried on both phases, since the latency from the release to
++  // the first ready is the design's own.
++  task automatic overflow_phase_reset(input int phase);
++    int now;
++    now = phase;
++    for (int release_parity = 0; release_parity < 2 && now == phase; release_parity++) begin
++      @(negedge clk);
++      rst_n = 1'b0;
++      core_fall();
++      wait_cycles(4);
++      if (cycle % 2 != release_parity)
++        @(negedge clk);
++      rst_n = 1'b1;
++      core_rise();
++      wait_init_done();
++      frame_ready_phase(now);
++    end
++    if (now == phase)
++      fail("no core reset release moved s_frame_tready to the other phase");
++    load_overflow_row();
++  endtask
++
++  // A clear acts on the core edge after the axil_clk edge that takes the
++  // write, so a clear reaches only every second core edge. The flag sets a
++  // fixed number of edges L after the frame beat's handshake, and an idle
++  // s_frame_tready takes beats only on every second edge, on a phase set by
++  // the core reset release. The sweep therefore runs once on each phase, so
++  // that a clear meets the set edge and the edge after it whatever the
++  // parity of L.
++  //
++  // In each point the beat is held so that its overflow falls near the
++  // clear, and STATUS is read about one axil_clk cycle before the clear.
++  // One L must explain every point with set winning over clear.
 +  task automatic overflow_clear_sweep(input logic [127:0] beat);
 +    logic [31:0] data;
 +    longint low, high;
 +    longint write_at;
 +    longint ready_at;
++    longint taken_at;
++    int phase;
 +    longint held [$];
 +    longint read_at [$];
 +    longint clear_at [$];
@@ -228,36 +273,49 @@
 +    int explained;
 +    bit same_edge, edge_after;
 +    locate_overflow(beat, low, high);
++    if (high < 0)
++      return;
 +    $display("OVERFLOW set between %0d and %0d edges after the frame beat is taken", low, high);
-+    for (longint delta = low - 2; delta <= high + 2; delta++) begin
-+      // Idle awready is high on every second axil_clk edge, so the clear is
-+      // planned on one of those edges to be taken where it is planned.
-+      @(posedge axil_clk);
-+      ready_at = s_axil_awready ? cycle : cycle + 2;
-+      write_at = cycle + 40 + delta;
-+      write_at = write_at + (4 - (write_at - ready_at) % 4) % 4;
-+      push_frame(beat, 0, write_at + 1 - delta);
-+      fork
-+        begin
-+          wait_axil_edge_at(write_at - 4);
-+          read_status(data);
-+          read_at.push_back(read_ar_edge);
-+          read_set.push_back(data[STATUS_OVERFLOW]);
-+        end
-+        begin
-+          wait_axil_edge_at(write_at - 2);
-+          clear_status(STATUS_OVERFLOW);
-+          clear_at.push_back(axil_write_edge + 1);
-+        end
-+      join
-+      wait_all_frames();
-+      held.push_back(frame_accept_at[frames_accepted - 1]);
-+      read_status(data);
-+      kept.push_back(data[STATUS_OVERFLOW]);
-+      $display("OVERFLOW sweep: beat taken on %0d, read on %0d gives %0d, clear on %0d leaves %0d",
-+               held[$], read_at[$], read_set[$], clear_at[$], kept[$]);
-+      if (data[STATUS_OVERFLOW])
-+        clear_overflow("after a sweep point");
++
++    // clears from two edges before the window to three after it, on each phase
++    phase = -1;
++    for (int half = 0; half < 2; half++) begin
++      if (half == 1)
++        overflow_phase_reset(phase);
++      frame_ready_phase(phase);
++      for (longint offset = low - 2; offset <= high + 3; offset++) begin
++        // Idle awready is high on every second axil_clk edge, so the clear is
++        // planned on one of those edges to be taken where it is planned.
++        @(posedge axil_clk);
++        ready_at = s_axil_awready ? cycle : cycle + 2;
++        write_at = cycle + 40 + offset;
++        write_at = write_at + (4 - (write_at - ready_at) % 4) % 4;
++        taken_at = write_at + 1 - offset;
++        if (taken_at % 2 != phase)
++          continue;
++        push_frame(beat, 0, taken_at);
++        fork
++          begin
++            wait_axil_edge_at(write_at - 4);
++            read_status(data);
++            read_at.push_back(read_ar_edge);
++            read_set.push_back(data[STATUS_OVERFLOW]);
++          end
++          begin
++            wait_axil_edge_at(write_at - 2);
++            clear_status(STATUS_OVERFLOW);
++            clear_at.push_back(axil_write_edge + 1);
++          end
++        join
++        wait_all_frames();
++        held.push_back(frame_accept_at[frames_accepted - 1]);
++        read_status(data);
++        kept.push_back(data[STATUS_OVERFLOW]);
++        $display("OVERFLOW sweep: beat taken on %0d, read on %0d gives %0d, clear on %0d leaves %0d",
++                 held[$], read_at[$], read_set[$], clear_at[$], kept[$]);
++        if (data[STATUS_OVERFLOW])
++          clear_overflow("after a sweep point");
++      end
 +    end
 +
 +    // the set edge that explains every point
@@ -383,7 +441,7 @@
    // RUN
    initial begin
      int seed;
-@@ -2672,7 +3000,8 @@
+@@ -2672,7 +3058,8 @@
        "rows": begin watchdog_cycles = 28000; test_rows(); end
        "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
        "wrap": begin watchdog_cycles = 50000; test_scenario_run("wrap"); end
