@@ -1,3 +1,5 @@
+import re
+
 import pytest
 
 from odb_tools import ROOT, edit_database, openroad_python
@@ -69,9 +71,13 @@ def test_broken_database_fails(placed, part, tmp_path):
 
 
 def test_final_stage_takes_final_bounds(placed, tmp_path):
-    # Every tenth row removed puts the overall figure between the placed and the final bound.
-    grown = edit_database(placed, tmp_path / "grown.odb", """
-        for row in list(block.getRows())[::10]:
+    # Rows are removed until the overall figure lies near 48%, between the
+    # placed and the final bound.
+    measured = check(placed, CONFIG, "--only", "utilization").stdout
+    overall = float(re.search(r"overall ([0-9.]+)%", measured).group(1))
+    step = round(1 / (1 - overall / 48.0))
+    grown = edit_database(placed, tmp_path / "grown.odb", f"""
+        for row in list(block.getRows())[::{step}]:
             odb.dbRow.destroy(row)
     """)
     placed_result = check(grown, CONFIG, "--only", "utilization")
