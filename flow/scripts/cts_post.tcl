@@ -106,7 +106,7 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $test_ports
 source [file join [file dirname [info script]] hold_tools.tcl]
-set padded [pad_hold cts_hold [hold_endpoints] $::env(CTS_HOLD_MARGIN) $::env(HOLD_SETUP_ROOM) \
+set padded [pad_hold cts_hold [hold_endpoints 0] $::env(CTS_HOLD_MARGIN) $::env(HOLD_SETUP_ROOM) \
   $::env(HOLD_CELL) 3 -placement]
 utl::info FLW 967 "$padded delay cells on endpoint branches."
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) -verbose

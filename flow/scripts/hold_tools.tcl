@@ -5,10 +5,15 @@
 # carry chain, for the short paths into the low sum bits.
 # Delay cells go on each short endpoint's own branch first, one round at a
 # time, before the general hold repair. An endpoint without setup_room ns of
-# setup slack is left to that repair.
-proc hold_endpoints {} {
-  set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-  set pins [get_pins -quiet -of_objects $macros -filter "direction == input"]
+# setup slack is left to that repair. Before detailed routing SRAM pins are
+# left out: a strip of delay cells in front of a macro's pin edge stalled the
+# router's first iteration for over 45 minutes.
+proc hold_endpoints {{with_macros 1}} {
+  set pins {}
+  if {$with_macros} {
+    set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set pins [get_pins -quiet -of_objects $macros -filter "direction == input"]
+  }
   set endpoints {}
   foreach pin [concat $pins [all_registers -data_pins]] {
     set net [[sta::sta_to_db_pin $pin] getNet]

@@ -12,7 +12,7 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $test_ports
 source [file join [file dirname [info script]] hold_tools.tcl]
-set padded [pad_hold route_hold [hold_endpoints] 0.03 $::env(HOLD_SETUP_ROOM) $::env(HOLD_CELL) 2 -global_routing]
+set padded [pad_hold route_hold [hold_endpoints 0] 0.03 $::env(HOLD_SETUP_ROOM) $::env(HOLD_CELL) 2 -global_routing]
 utl::info FLW 968 "$padded delay cells on endpoint branches."
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -verbose
 detailed_placement
