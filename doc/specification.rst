@@ -254,14 +254,19 @@ for one ``axil_clk`` cycle, which two core edges sample; the core turns the
 first of them into a one-cycle clear, and set wins over clear.
 
 ``OVERFLOW`` in bit 1 follows the sums' number formats. Each accumulator
-pair flags an add that writes a sum while ``P`` carries out of bit 31
-(unsigned) or ``Pd`` overflows as a signed number, and the flags of both sets
-of every lane are ORed into one sticky flop on ``clk``. Both flags come from
-bit 31 of the addends and the sum, since ``p`` never sets bit 31 of its
-addend. The flag's clear is decoded from the AXI4-Lite write without a
-register, because the late change has only ``clk`` spare flops to use, so it
-acts two core cycles ahead of the other flags' clears. The interface note
-gives the timing.
+pair detects an add that writes a sum while ``P`` carries out of bit 31
+(unsigned) or ``Pd`` overflows as a signed number, and registers the detect
+in a flop of its own beside the adders. The registered detects of both sets
+of every lane are ORed into one sticky flop on ``clk``, so the flag sets one
+core cycle after the add. The detect is registered because bit 31 of a sum
+arrives too late at the slow corner to cross the die to the flag in the same
+cycle. Both detects come from bit 31 of the addends and the sum, since ``p``
+never sets bit 31 of its addend. The detect flops are on ``core_rst_n``, so a
+core reset clears them with the flag, and a detect still in them is lost.
+The flag's clear is decoded from the AXI4-Lite write without a register,
+because the late change has only ``clk`` spare flops to use, so it acts two
+core cycles ahead of the other flags' clears. The interface note gives the
+timing.
 
 Clocks, resets and modes
 ------------------------
@@ -465,12 +470,12 @@ Spares and the late change
   Q alone.
 - The late change, the sticky ``OVERFLOW`` flag in ``STATUS`` bit 1, is a
   patch to copies of the frozen RTL and testbench, kept in ``eco/`` and
-  applied by ``make eco-rtl``. It takes a few gates beside each accumulator
-  pair, two spare flops on ``clk`` (the flag and the clear strobe's first
-  cycle, as in every event flag), and a few gates beside the status read
-  mux, and keeps every base layer as frozen. Its own sign-off configuration
-  holds the patched RTL to the same limits and the post-ECO layout to the
-  frozen database.
+  applied by ``make eco-rtl``. It takes a few gates and one spare flop on
+  ``clk`` (the registered detect) beside each accumulator pair, two more
+  spare flops (the flag and the clear strobe's first cycle, as in every
+  event flag), and a few gates beside the status read mux, and keeps every
+  base layer as frozen. Its own sign-off configuration holds the patched RTL
+  to the same limits and the post-ECO layout to the frozen database.
 
 Sizes and margins
 -----------------

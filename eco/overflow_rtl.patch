@@ -10,20 +10,29 @@
  );
  
    // POST SELECT
-@@ -106,6 +107,17 @@
+@@ -106,6 +107,26 @@
    assign sum_p = base_p + acc_p;
    assign sum_d = base_d + acc_pd;
  
-+  // OVERFLOW
-+  // Both flags are taken from bit 31 of the addends and the sum, which the
-+  // adders already drive. acc_p never has bit 31 set, so the carry out of P
-+  // is bit 31 of the base set and clear in the sum. Pd is signed.
++  // OVERFLOW DETECT
++  // Both detects are taken from bit 31 of the addends and the sum. acc_p never
++  // has bit 31 set, so the carry out of P is bit 31 of the base set and clear
++  // in the sum. Pd is signed.
++  // The detect is registered here, beside the adders, because bit 31 of a sum
++  // arrives too late to cross the die to the flag in the same cycle.
 +  logic overflow_p;
 +  logic overflow_d;
 +
 +  assign overflow_p = base_p[31] & ~sum_p[31];
 +  assign overflow_d = (base_d[31] ~^ acc_pd[31]) & (sum_d[31] ^ base_d[31]);
-+  assign overflow = add_valid & (overflow_p | overflow_d);
++
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      overflow <= 1'b0;
++    end else begin
++      overflow <= add_valid & (overflow_p | overflow_d);
++    end
++  end
 +
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin

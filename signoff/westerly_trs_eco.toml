@@ -16,7 +16,7 @@ gds = "$eco/6_final_fill.gds"
 start = "$frozen/6_final.odb"
 keep = ["base_layers", "logic", "pins", "outline"]
 except = [
-    "spare_*",                  # spare flops that take the flag and the clear strobe, with the spare gates of their cones
+    "spare_*",                  # spare flops for the detects, the flag and the clear strobe, with their gates and antenna buffers
     "u_regs.s_axil_rdata[1]",   # read data bit 1 takes the flag where the frozen design reads 0
 ]
 reason = "the late change adds the OVERFLOW flag of STATUS bit 1 on spare cells alone; the read data register of bit 1 is the only frozen cell whose input cone changes"

@@ -1,6 +1,7 @@
 import argparse
 import collections
 import fnmatch
+import heapq
 import json
 import math
 import os
@@ -11,6 +12,10 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from check_common import box_of
+from check_spares import radius_needed
+
 SPARE = re.compile(r"spare_\d+_")
 SPARE_GATES = ("sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_mux2_1", "sg13g2_xor2_1", "sg13g2_inv_1", "sg13g2_buf_1")
@@ -18,6 +23,17 @@ SPARE_FLOP = "sg13g2_sdfrbpq_1"
 HELD_LOW = ("scan_en", "test_mode")
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+
+# SPARE CHOICE
+GROUP_COST = 60.0         # um, added for a cell that opens a new group
+STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
+BUFFER_COST = 50.0        # um, added for each buffer in a string
+COVERAGE_RADIUS = 100.0   # um
+
+# ANTENNA REACH
+ANTENNA_RATIO = 200.0     # cumulative metal to gate area, Metal1 to TopMetal1
+WIRE_WIDTH = 0.2          # um, Metal2 to Metal5
+DETOUR = 1.3              # routed length over the tree estimate
 
 
 # LIBERTY
@@ -448,11 +464,16 @@ def main():
         box = inst.getBBox()
         return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
+    def group_of(inst):
+        return SPARE.match(inst.getName()).group(0)
+
     free = collections.defaultdict(list)
+    spare_groups = collections.defaultdict(list)
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not SPARE.match(inst.getName()) or master not in SPARE_GATES + (SPARE_FLOP,):
             continue
+        spare_groups[group_of(inst)].append(inst)
         if master == SPARE_FLOP:
             source = inst.findITerm("D").getNet()
             driver = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()] if source else []
@@ -473,6 +494,38 @@ def main():
             box = bterm.getBBox()
             return [((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)]
         raise RuntimeError(f"frozen net {name} has no driver")
+
+    # SPARE COVERAGE
+    # A group counts while none of its cells is in use, and a row point is
+    # covered when some cell of such a group lies within the radius.
+    rows = [box_of(row.getBBox()) for row in block.getRows()]
+
+    def coverage():
+        idle = {inst.getName() for cells in free.values() for inst in cells}
+        boxes = [[box_of(inst.getBBox())] for cells in spare_groups.values()
+                 if all(inst.getName() in idle for inst in cells) for inst in cells]
+        count = sum(all(inst.getName() in idle for inst in cells) for cells in spare_groups.values())
+        return count, radius_needed(rows, boxes, COVERAGE_RADIUS * dbu) / dbu
+
+    free_groups, farthest = coverage()
+    print(f"eco_map: before the patch {free_groups} of {len(spare_groups)} spare groups wholly free, "
+          f"farthest row point {farthest:.1f} um")
+
+    # STAND-IN KINDS
+    # A spare gate with every input on one net can serve as an inverter or a
+    # buffer, which lets the patch take more of its cells from one group.
+    def tied_function(kind):
+        pins = library[kind][1]
+        inputs = [name for name, (direction, _) in pins.items() if direction == "input"]
+        output = [name for name, (direction, _) in pins.items() if direction == "output"][0]
+        value = python_function(pins[output][1])({name: 0b10 for name in inputs}) & 0b11
+        return {0b01: "sg13g2_inv_1", 0b10: "sg13g2_buf_1"}.get(value)
+
+    stand_ins = {master: [master] for master in SPARE_GATES}
+    for kind in SPARE_GATES:
+        role = tied_function(kind)
+        if role is not None and role != kind:
+            stand_ins[role].append(kind)
 
     # Placement graph of the patch: its gates and new flops move, the frozen
     # cut nets and target registers stay.
@@ -531,25 +584,235 @@ def main():
                 if points:
                     position[node] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def nearest(master, node):
-        choices = free[master]
-        if not choices:
-            raise RuntimeError(f"no free spare {master}")
-        x, y = position[node]
-        best = min(choices, key=lambda inst: math.hypot(center(inst)[0] - x, center(inst)[1] - y))
-        choices.remove(best)
-        placed[node] = best
-        position[node] = center(best)
-        return best
+    # A cell in a group that the patch already uses costs less than one that
+    # opens a new group, so that fewer groups leave the coverage count.
+    opened = set()
+
+    def take(master, point, fits=None):
+        best = None
+        for kind in stand_ins.get(master, [master]):
+            for inst in free[kind]:
+                place = center(inst)
+                if fits is not None and not fits(place):
+                    continue
+                cost = math.hypot(place[0] - point[0], place[1] - point[1])
+                if group_of(inst) not in opened:
+                    cost += GROUP_COST
+                if kind != master:
+                    cost += STAND_IN_COST
+                if best is None or cost < best[0]:
+                    best = (cost, kind, inst)
+        if best is None:
+            return None
+        _, kind, inst = best
+        free[kind].remove(inst)
+        opened.add(group_of(inst))
+        return kind, inst
 
     placed = {}
+    kinds = {}
+
+    def nearest(master, node):
+        choice = take(master, position[node])
+        if choice is None:
+            raise RuntimeError(f"no free spare for {master}")
+        kinds[node], placed[node] = choice
+        position[node] = center(placed[node])
+
     relax(200)
     for key in new_flops:
         nearest(SPARE_FLOP, f"flop:{key}")
     relax(200)
-    for node in sorted(gates, key=lambda n: -len([b for b in pins_of(n) if b in fixed])):
+    order = sorted(gates, key=lambda n: (len(stand_ins[gates[n][0]]) > 1, -len([b for b in pins_of(n) if b in fixed])))
+    for node in order:
         nearest(gates[node][0], node)
         relax(20)
+
+    # PIN CONNECTIONS
+    # One entry for each pin that the patch drives or loads: instance, pin,
+    # mapped bit. A stand-in gets the single input on all of its inputs.
+    def spare_pins(kind, master, pins):
+        if kind == master:
+            return sorted(pins.items())
+        source = [bit for pin, bit in pins.items() if library[master][1][pin][0] == "input"][0]
+        target = [bit for pin, bit in pins.items() if library[master][1][pin][0] == "output"][0]
+        return [(pin, target if direction == "output" else source)
+                for pin, (direction, _) in sorted(library[kind][1].items()) if direction in ("input", "output")]
+
+    def is_output(inst, pin):
+        return inst.getMaster().findMTerm(pin).getIoType() == "OUTPUT"
+
+    connections = []
+    for node in sorted(gates, key=lambda n: placed[n].getName()):
+        for pin, bit in spare_pins(kinds[node], *gates[node]):
+            connections.append([placed[node], pin, bit])
+    for key in new_flops:
+        connections.append([placed[f"flop:{key}"], "D", target_bit[key][1]])
+    for key, (kind, bit) in target_bit.items():
+        if kind == "changed":
+            connections.append([block.findInst(old_registers[key]), "D", bit])
+
+    # ANTENNA REACH
+    # A metal-only change can add no diode, so every new or rerouted branch
+    # is kept short enough to pass the cumulative area ratio with no help
+    # from the driver's diffusion. A longer net is broken by spare buffers.
+    def gate_area(inst, pin):
+        model = inst.getMaster().findMTerm(pin).getDefaultAntennaModel()
+        areas = [area for area, _ in model.getGateArea()] if model is not None else []
+        return min(areas) if areas else math.inf
+
+    def reach(area):
+        return ANTENNA_RATIO * area / WIRE_WIDTH / DETOUR
+
+    def added_length(base, points):
+        # Prim's tree on the new points, with the net's existing pins joined
+        # into one node. It bounds the wire that the new pins add.
+        distance = [min(abs(x - bx) + abs(y - by) for bx, by in base) for x, y in points]
+        total = 0.0
+        left = list(range(len(points)))
+        while left:
+            index = min(left, key=lambda i: distance[i])
+            total += distance[index]
+            left.remove(index)
+            x, y = points[index]
+            for other in left:
+                distance[other] = min(distance[other], abs(points[other][0] - x) + abs(points[other][1] - y))
+        return total
+
+    driver_point = {}
+    for node in gates:
+        for pin, bit in spare_pins(kinds[node], *gates[node]):
+            if is_output(placed[node], pin):
+                driver_point[bit] = center(placed[node])
+    for key, bit in flop_bit.items():
+        driver_point[bit] = center(placed[f"flop:{key}"])
+
+    def frozen_pins(name):
+        net = block.findNet(name)
+        points = [center(iterm.getInst()) for iterm in net.getITerms()]
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            points.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+        areas = [gate_area(iterm.getInst(), iterm.getMTerm().getName()) for iterm in net.getITerms()
+                 if iterm.isInputSignal()]
+        return points, min(areas, default=math.inf)
+
+    buffers = collections.Counter()
+    new_bits = []
+
+    def manhattan(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def chain(base, points, area, far):
+        """Cheapest string of free spare buffers and inverter pairs from the
+        net to the far sinks, each link within antenna reach, or None."""
+        # A stand-in has every input on the net, so its gate areas add.
+        spares = [(kind, inst, center(inst), role == "sg13g2_inv_1")
+                  for role in ("sg13g2_buf_1", "sg13g2_inv_1") for kind in stand_ins[role] for inst in free[kind]]
+        spare_area = [sum(gate_area(inst, iterm.getMTerm().getName()) for iterm in inst.getITerms()
+                          if iterm.isInputSignal()) for _, inst, _, _ in spares]
+        goal_area = min(gate_area(c[0], c[1]) for c in far)
+        goal_points = [center(c[0]) for c in far]
+
+        def price(inst):
+            return BUFFER_COST + (0 if group_of(inst) in opened else GROUP_COST)
+
+        cost = {}
+        previous = {}
+        queue = []
+        for index, (_, inst, place, inverting) in enumerate(spares):
+            if added_length(base, points + [place]) <= reach(min(area, spare_area[index])):
+                state = (index, inverting)
+                cost[state] = min(manhattan(place, b) for b in base) + price(inst)
+                queue.append((cost[state], state))
+        heapq.heapify(queue)
+        done = set()
+        while queue:
+            value, state = heapq.heappop(queue)
+            if state in done:
+                continue
+            done.add(state)
+            index, inverted = state
+            place = spares[index][2]
+            if not inverted and added_length([place], goal_points) <= reach(goal_area):
+                path = []
+                while state is not None:
+                    path.append(spares[state[0]][:2])
+                    state = previous.get(state)
+                return path[::-1]
+            for other, (_, inst, other_place, inverting) in enumerate(spares):
+                next_state = (other, inverted != inverting)
+                if other == index or next_state in done or manhattan(place, other_place) > reach(spare_area[other]):
+                    continue
+                step = value + manhattan(place, other_place) + price(inst)
+                if step < cost.get(next_state, math.inf):
+                    cost[next_state] = step
+                    previous[next_state] = state
+                    heapq.heappush(queue, (step, next_state))
+        return None
+
+    def split(bit, base, base_area, sinks, label):
+        order = sorted(sinks, key=lambda c: min(manhattan(center(c[0]), b) for b in base))
+        kept, far = [], []
+        area = base_area
+        for connection in order:
+            reduced = min(area, gate_area(connection[0], connection[1]))
+            points = [center(c[0]) for c in kept] + [center(connection[0])]
+            if not far and added_length(base, points) <= reach(reduced):
+                kept.append(connection)
+                area = reduced
+            else:
+                far.append(connection)
+        if not far:
+            return
+        # The far sinks go together behind one string when one buffer can
+        # reach them all, and one at a time otherwise.
+        groups = [far] if len(far) == 1 or chain(base, [center(c[0]) for c in kept], area, far) else \
+            [[connection] for connection in far]
+        for group in groups:
+            path = chain(base, [center(c[0]) for c in kept], area, group)
+            if path is None and area < math.inf:
+                # A frozen sink with a small gate (a hold delay cell) can leave
+                # no spare within reach. The first link then counts on that
+                # sink's own route to the driver, and the route's antenna
+                # check has the last word.
+                print(f"eco_map: warning: no spare within antenna reach of the frozen sinks of {label}")
+                path = chain(base, [center(c[0]) for c in kept], math.inf, group)
+            if path is None:
+                raise RuntimeError(f"no string of free spare buffers within antenna reach on net {label}")
+            source = bit
+            for kind, inst in path:
+                free[kind].remove(inst)
+                opened.add(group_of(inst))
+                output = ("buffer", len(new_bits))
+                new_bits.append(output)
+                for pin, (direction, _) in sorted(library[kind][1].items()):
+                    if direction == "input":
+                        connections.append([inst, pin, source])
+                    elif direction == "output":
+                        connections.append([inst, pin, output])
+                source = output
+            kept.append([path[0][1], None, bit])
+            area = min(area, sum(gate_area(path[0][1], iterm.getMTerm().getName())
+                                 for iterm in path[0][1].getITerms() if iterm.isInputSignal()))
+            for connection in group:
+                connection[2] = source
+            buffers[label] += len(path)
+
+    sinks_of = collections.defaultdict(list)
+    for connection in connections:
+        if not is_output(connection[0], connection[1]):
+            sinks_of[connection[2]].append(connection)
+    for bit, sinks in list(sinks_of.items()):
+        if bit in frozen_net_of:
+            base, area = frozen_pins(frozen_net_of[bit])
+            label = frozen_net_of[bit]
+        else:
+            base, area = [driver_point[bit]], math.inf
+            label = f"patch net {bit}"
+        split(bit, base, area, sinks, label)
+    for label, count in sorted(buffers.items()):
+        print(f"eco_map: {count} spare buffers on {label} for antenna reach")
 
     # Change list
     # One line for each pin to connect: instance, pin, net. A net that the
@@ -560,34 +823,37 @@ def main():
         if key in flop_bit:
             net_names[flop_bit[key]] = flop.findITerm("Q").getNet().getName()
     count = 0
-    for bit in sorted({bit for node in gates for bit in gates[node][1].values() if isinstance(bit, int)}):
+    patch_bits = sorted({connection[2] for connection in connections if isinstance(connection[2], int)})
+    for bit in patch_bits + new_bits:
         if bit not in net_names:
             net_names[bit] = f"eco_net_{count}"
             count += 1
     changes = []
-    for node, (master, pins) in sorted(gates.items(), key=lambda item: placed[item[0]].getName()):
-        inst = placed[node]
-        for pin, bit in sorted(pins.items()):
-            if bit in ("0", "1"):
-                raise RuntimeError(f"the mapped patch ties {inst.getName()}/{pin} to a constant")
-            changes.append((inst.getName(), pin, net_names[bit]))
-        used = set(pins)
+    for inst, pin, bit in connections:
+        if bit in ("0", "1"):
+            raise RuntimeError(f"the mapped patch ties {inst.getName()}/{pin} to a constant")
+        changes.append((inst.getName(), pin, net_names[bit]))
+    used = collections.defaultdict(set)
+    for inst, pin, _ in connections:
+        used[inst.getName()].add(pin)
+    for node, inst in placed.items():
         for iterm in inst.getITerms():
             name = iterm.getMTerm().getName()
-            if iterm.isInputSignal() and name not in used:
+            if iterm.isInputSignal() and name not in used[inst.getName()] and not node.startswith("flop:"):
                 raise RuntimeError(f"{inst.getName()}/{name} is left tied by the mapped patch")
-    for key in new_flops:
-        changes.append((placed[f"flop:{key}"].getName(), "D", net_names[target_bit[key][1]]))
-    for key, (kind, bit) in target_bit.items():
-        if kind == "changed":
-            changes.append((old_registers[key], "D", net_names[bit]))
     with open(arguments.changes, "w") as handle:
         for change in changes:
             handle.write(" ".join(change) + "\n")
     for node, inst in sorted(placed.items(), key=lambda item: item[1].getName()):
         x, y = center(inst)
         print(f"eco_map: {inst.getName()} ({inst.getMaster().getName()}) at {x:.1f} {y:.1f} for {node}")
-    print(f"eco_map: {len(placed)} spare cells, {len(changes)} pin connections in {arguments.changes}")
+
+    free_groups, farthest = coverage()
+    cells = len({connection[0].getName() for connection in connections if SPARE.match(connection[0].getName())})
+    print(f"eco_map: {cells} spare cells in {len(opened)} groups, {sum(buffers.values())} of them buffers "
+          f"for antenna reach, {len(changes)} pin connections in {arguments.changes}")
+    print(f"eco_map: after the patch {free_groups} of {len(spare_groups)} spare groups wholly free, "
+          f"farthest row point {farthest:.1f} um")
 
 
 if __name__ == "__main__":

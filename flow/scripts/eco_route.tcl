@@ -65,6 +65,9 @@ foreach change $changes {
 }
 
 # Wires of every rewired net
+# Only these nets are routed again. Pin stubs on a jog elsewhere read back
+# cleanly here, since this session never runs extract_parasitics (DRT-1010
+# follows only an in-session extraction).
 set cut 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -75,77 +78,16 @@ foreach name [dict keys $touched] {
   }
 }
 
-# OFF-TRACK PIN STUBS
-# The router stores the stub from a pin access on the edge of a macro or the
-# die with no end extension. Read back in a new session, such a stub that
-# meets a wrong-way jog on its own layer is merged with the jog into one
-# diagonal segment, and detailed_route stops with DRT-1010. Those nets are
-# routed again as well.
-set jogged 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set segments {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                  $odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-      set previous {}
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      set stub [expr {$op == $odb::dbWireDecoder_POINT_EXT}]
-      if {$previous ne {}} {
-        lappend segments [list $layer $previous $point $previous_stub $stub]
-      }
-      set previous $point
-      set previous_stub $stub
-    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set previous {}
-    }
-  }
-  set found 0
-  foreach stub $segments {
-    lassign $stub layer begin end begin_stub end_stub
-    if {!$begin_stub && !$end_stub} {
-      continue
-    }
-    set far [expr {$begin_stub ? $end : $begin}]
-    set horizontal [expr {[lindex $begin 1] == [lindex $end 1]}]
-    foreach other $segments {
-      lassign $other other_layer other_begin other_end
-      if {$other eq $stub || $other_layer ne $layer || ($other_begin ne $far && $other_end ne $far)} {
-        continue
-      }
-      if {([lindex $other_begin 1] == [lindex $other_end 1]) != $horizontal} {
-        set found 1
-        break
-      }
-    }
-    if {$found} {
-      break
-    }
-  }
-  if {$found} {
-    odb::dbWire_destroy $wire
-    incr jogged
-  }
-}
-utl::info FLW 994 "[dict size $touched] nets rewired ($created new), $cut unwired, $jogged more with pin stubs on a jog."
+utl::info FLW 994 "[dict size $touched] nets rewired ($created new), $cut of them unwired."
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# Antenna repair would add diode cells, so the nets that break the rule are
-# reported and left to the sign-off antenna check. Jumpers were no help: after
-# detailed routing repair_antennas -jumper_only left the same nets, and
-# before it the router stopped on DRT-1231 at a clock buffer pin.
+# Antenna repair would add diode cells. The mapping keeps every rewired net
+# within antenna reach with spare buffers instead, so a net reported here is
+# left to the sign-off antenna check.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 if {$antenna_nets} {
   utl::warn FLW 997 "$antenna_nets nets break the antenna rule, listed in eco_antennas.log."

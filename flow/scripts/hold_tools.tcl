@@ -6,8 +6,8 @@
 # Delay cells go on each short endpoint's own branch first, one round at a
 # time, before the general hold repair. An endpoint without setup_room ns of
 # setup slack is left to that repair. Before detailed routing SRAM pins are
-# left out: a strip of delay cells in front of a macro's pin edge stalled the
-# router's first iteration for over 45 minutes.
+# left out, because the router's first iteration stalled for over 45 minutes
+# on a layout with a strip of delay cells in front of each macro's pin edge.
 proc hold_endpoints {{with_macros 1}} {
   set pins {}
   if {$with_macros} {
