@@ -77,7 +77,8 @@ repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUT
 
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+  -skip_buffer_removal -verbose
 unset_case_analysis $test_ports
 
 # HOLD

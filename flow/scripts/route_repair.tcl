@@ -9,7 +9,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
+# Buffer removal is skipped: it takes out the hold delay cells that the tree
+# stage put on endpoint branches, and on this layout its incremental route
+# stopped on a negative edge usage (GRT-0228).
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 unset_case_analysis $test_ports
 source [file join [file dirname [info script]] hold_tools.tcl]
 set padded [pad_hold route_hold [hold_endpoints 0] 0.03 $::env(HOLD_SETUP_ROOM) $::env(HOLD_CELL) 2 -global_routing]
