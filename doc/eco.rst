@@ -36,11 +36,75 @@ The patch is derived from the patched RTL, never written by hand.
   ``buf_1``). New registers take spare ``sdfrbpq_1`` flops, which are on
   ``clk`` and ``core_rst_n`` and stay on their scan chain.
 - Each mapped cell is placed by averaging its neighbours (frozen drivers,
-  target registers and other patch cells) and then takes the nearest free
-  spare of its kind. Flops are assigned first.
+  target registers and other patch cells) and then takes the cheapest free
+  spare. The cost is the distance, plus 60 um when the cell opens a group
+  that the patch does not use yet, so that the patch takes its cells from
+  few groups. Flops are assigned first.
+- A spare gate with every input on one net serves as an inverter
+  (``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``) or as a buffer
+  (``mux2_1``). These stand-ins are found from the Liberty functions and
+  cost 5 um more than the true kind. Each group has one cell of each kind,
+  so without them every inverter of the patch would open a group.
 
 The result is a change list, one line per pin (instance, pin, net). A net
 that the frozen database lacks is created under the name ``eco_net_N``.
+The mapping prints the spare coverage before and after the patch, counting
+only groups with no cell in use.
+
+Antenna reach
+-------------
+
+A metal-only change cannot add diodes, so the mapping keeps every net that
+it rewires short enough to pass the antenna rule with no help from the
+driver. The rule is a cumulative metal-to-gate area ratio of 200 on Metal1
+to TopMetal1. We bound the metal by the whole net, routed at 0.2 um on
+Metal2 to Metal5, and allow 1.3 times the rectilinear tree for detours, so a
+net may run 769 um for each um2 of gate area on its smallest sink. The
+first trial's routed lengths were 1.02 to 1.45 times their trees. The bound
+has some margin beyond 1.3, because the check holds wire to the ratio of 200
+only below the layer on which the net reaches its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - smallest sink on the net
+     - gate area (um2)
+     - reach (um)
+   * - ``buf_1``
+     - 0.181
+     - 139
+   * - ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``
+     - 0.242
+     - 186
+   * - ``o21ai_1``
+     - 0.279
+     - 215
+   * - ``nand2_1`` or ``nor2_1`` as an inverter
+     - 0.484
+     - 372
+   * - ``a21oi_1`` as an inverter
+     - 0.725
+     - 558
+   * - ``o21ai_1`` as an inverter
+     - 0.837
+     - 644
+   * - ``mux2_1`` as a buffer
+     - 0.859
+     - 661
+
+A net that is longer than its reach keeps its nearest sinks, and its far
+sinks are driven through the cheapest string of free spares found by a
+shortest-path search. A link may be a buffer or an inverter, the string
+must not invert, and each link must lie within the reach of the spare that
+it drives. Stand-ins have all their inputs on the net, so their gate areas
+add, which gives the long links.
+
+On a frozen net the new branch is measured from the nearest frozen pin, and
+the reach is set by the smallest gate on the whole net. Some frozen nets
+end on a hold delay cell (0.109 um2, 84 um), and no spare may lie that
+close. The mapping then prints a warning and takes the first link at the
+reach of the new sinks alone, since that branch normally joins the driver
+on a low layer. The route's antenna check decides.
 
 Routing
 -------
@@ -52,17 +116,17 @@ and its SDC, then:
   gates carry ``dont_touch`` from placement, so it is lifted around each
   connection and set again);
 - removes the wires of every net whose pins changed, including the tie nets
-  that lose a spare input;
-- removes the wires of every net that has a pin-access stub meeting a
-  wrong-way jog on its own layer. Read back in a new session, such a stub is
-  merged with the jog into one diagonal segment and ``detailed_route`` stops
-  with DRT-1010, so those nets are routed again as well;
+  that lose a spare input. No other net is routed again;
 - ends incremental global routing and runs ``detailed_route``;
-- runs ``check_antennas``. Antenna repair would add diode cells, so a net
-  that breaks the rule is reported (``eco_antennas.log``) and left to the
-  sign-off antenna check. Jumpers were no help. After detailed routing
-  ``repair_antennas -jumper_only`` left the same nets in violation, and
-  before it the router stopped on DRT-1231 at a clock buffer pin.
+- runs ``check_antennas`` and reports any net that breaks the rule
+  (``eco_antennas.log``). The net is left to the sign-off antenna check,
+  since repair would add diode cells.
+
+The first version also removed the wires of every net with a pin-access stub
+on a wrong-way jog (2,993 nets), to avoid DRT-1010. That error follows only
+an in-session ``extract_parasitics``, which re-encodes such stubs (see the
+run record "Route ECO on the second layout"). This script never extracts,
+so those wires stay, and the second trial routed with no DRT-1010.
 
 The stage fails, and writes ``6_0_eco_route-failed.odb`` instead, when any
 cell changed master, place, orientation or status, or when the router left a
@@ -79,87 +143,129 @@ layers, the logic, the pins and the outline. The exceptions are the spare
 cells (``spare_*``), which the change rewires, and the read data register
 of ``STATUS`` bit 1, the only frozen register whose input cone changes.
 
-Trial on the second layout
---------------------------
+Trials on the second layout
+---------------------------
 
-We ran the stage on the routed database of the second layout
-(``runs/second_layout.rst``), with the RTL that built it and both patches
-applied. The commands were ``make eco`` with ``FLOW_WORK``, ``ECO_WORK`` and
-``ECO_FROZEN`` pointing at a work copy, then ``signoff run
-signoff/westerly_trs_eco.toml --only frozen`` and ``--only
-timing,antenna,routing,equiv``, each with ``-D frozen=...`` and ``-D eco=...``
-on that copy. A second run of ``make eco`` from a fresh copy gave the same
-change list, routing and ``frozen`` and ``antenna`` results. The second
-layout's figures are from its own sign-off run.
+Both trials ran the stage on the routed database of the second layout (run
+record "Second layout"), with the RTL that built it and the RTL patch
+applied, through ``make eco`` with ``FLOW_WORK``, ``ECO_WORK`` and
+``ECO_FROZEN`` pointing at a work copy. Sign-off ran on that copy with
+``-D frozen=...`` and ``-D eco=...``.
+
+- The first trial had the combinational detect (the flag set on the edge
+  that writes the sum) and the first version of both scripts. Its sign-off
+  ran as ``--only frozen`` and ``--only timing,antenna,routing,equiv``.
+- The second trial had the detect registered beside each accumulator pair,
+  the scripts as described above, and ``ECO_PATCHES`` set to the RTL patch
+  alone, since the testbench patch no longer applies to that older
+  testbench. Its sign-off ran as ``--only frozen,antenna,routing,timing``.
+
+The mapping found the four new detect registers by itself, with no change to
+either script. The second layout's figures are from its own sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - after the ECO
+     - second trial
+     - first trial
      - second layout
    * - registers found by the mapping
-     - 2 new (``u_overflow.flag``, ``u_overflow.strobe_q``), 1 changed
-       (``u_regs.s_axil_rdata[1]``)
+     - 6 new (four ``u_acc.overflow``, ``u_overflow.flag``,
+       ``u_overflow.strobe_q``), 1 changed (``u_regs.s_axil_rdata[1]``)
+     - 2 new, 1 changed (the same)
      -
    * - patch
-     - 45 synthesized cells between 45 cut nets, mapped onto 51 spares in
-       27 groups (15 ``inv_1``, 13 ``o21ai_1``, 9 ``a21oi_1``, 6
-       ``nand2_1``, 6 ``nor2_1``, 2 ``sdfrbpq_1``), 157 pin connections, 49
-       new nets
+     - 45 synthesized cells between 45 cut nets, on 109 spares in 36
+       groups, 51 of them buffers for antenna reach; 348 pin connections,
+       103 new nets
+     - 45 cells between 45 cut nets, on 51 spares in 27 groups; 157 pin
+       connections, 49 new nets
      -
    * - nets routed again
-     - 141 rewired, 2,993 with a pin stub on a jog; sign-off counts 1,624
-       nets whose wires differ
+     - 224 rewired, no others
+     - 141 rewired and 2,993 with a pin stub on a jog
      -
    * - detailed route
-     - 2,431, 621, 483, 32 and 0 violations in five passes, no DRT-1010
+     - 1,061, 263, 249, 1 and 0 violations in five passes, no DRT-1010;
+       stage 14 minutes
+     - 2,431, 621, 483, 32 and 0, no DRT-1010; stage 28 minutes
      - 0
    * - ``frozen``
-     - pass, 5 of 5; no cell added, removed, resized or moved
-     -
-   * - ``equiv`` against the patched RTL's netlist
-     - pass, 6 of 6
+     - pass, 5 of 5
+     - pass, 5 of 5
      -
    * - ``routing``
      - pass, 6 of 6
+     - pass, 6 of 6
      - pass
-   * - antenna nets
-     - 9 (3 ECO nets, 6 nets routed again)
+   * - antenna nets (route check and sign-off)
+     - 0
+     - 9 (3 new nets, 3 rewired frozen nets, 3 nets routed again)
      - 0
    * - setup, func, slow
+     - -3.825 ns, 98 endpoints (worst on a detect flop)
      - -12.075 ns, 95 endpoints (worst on the flag flop)
      - -3.383 ns, 86 endpoints
    * - setup, func, typical
-     - -3.417 ns, 1 endpoint (the flag flop)
+     - +0.914 ns (a detect flop)
+     - -3.417 ns, 1 endpoint
      - +1.524 ns
    * - hold, worst corner
+     - -0.242 ns (fast, 156 endpoints)
      - -0.242 ns (fast, 152 endpoints)
      - -0.241 ns (fast, 152 endpoints)
    * - slew and capacitance misses, slow
-     - 308 and 176 pins (4 slew misses on ECO pins)
+     - 301 and 178 pins
+     - 308 and 176 pins
      - 297 and 177 pins
+   * - fanout misses
+     - 1 (``g_lane[1].u_lane`` ``acc_pd[31]``, 12 against 8)
+     - 0
+     -
    * - clock pin slew, typical
+     - 480 ps, 15 pins
      - 478 ps, 15 pins
      - 478 ps, 15 pins
+   * - spare groups wholly free, farthest row point
+     - 206 of 242, 374.4 um
+     - 215 of 242, 362.7 um
+     - 242 of 242, 88.3 um
 
-The GDS was compared with the frozen GDS as well. It holds the same 290,874
-cell instances at the same places and the same Activ fill. The only
-base-layer difference is the Activ and GatPoly no-fill marker over the
-keep-out, which ``gds_fill.py`` has written only since the frozen GDS was
-made. DRC, LVS, power, IR drop, structure, crossings, gate simulation and the
-bench were not run on the trial.
+The second trial's routing and antenna results are what the changes were
+for. Only rewired nets were routed again, the router reached zero
+violations in half the time, and no net breaks the antenna rule, with no
+diode and no cell moved. Three frozen nets of lane 1 (``acc_pd[31]`` and two
+adder nets of set 1) took their first link by the fallback above, and they
+pass as well.
 
-The setup miss is the change itself, not its mapping. In the flow's final
-timing at slow, bit 31 of an accumulator sum arrives at 11.08 ns and the flag
-flop requires its D at 11.33 ns, so 0.25 ns is left for the detect, the OR of the
-four pairs across the die and the wire. No choice of spares meets that. A
-detect registered beside each pair would meet it, but the flag would then be
-set one cycle after the edge that writes the sum, which the interface note
-does not allow now.
+The worst setup path now ends on the detect flop of lane 0, set 1. Bit 31
+of the sum leaves the frozen adder at 11.71 ns at slow, and the detect with
+its three antenna links adds 3.30 ns (the three ``mux2_1`` stand-ins take
+1.53 ns of it). The frozen layout misses on the adder itself by 3.383 ns, so
+the ECO adds 0.44 ns to the worst slack at slow and keeps typical positive.
 
-Spare coverage after the trial, by ``scripts/check_spares.py``, is unchanged
-by its own measure (a group counts while all its cells are placed): 242
-groups, farthest row point 88.3 um. Counting only groups with no cell in
-use, the farthest row point is 362.7 um, because the patch took cells from
-27 groups along two rows of the die.
+The following are open.
+
+- The fanout miss is caused by the stand-ins. ``acc_pd[31]`` of lane 1 had
+  3 loads, and its branches took a ``nand2_1`` and two ``mux2_1`` with all
+  inputs on the net, which count as 8 more pins. The first link on a frozen
+  net must count a stand-in's inputs against the limit of 8. We tried this
+  in the mapping alone, and the net then had no string within reach, since
+  a true ``buf_1`` reaches 139 um and the nearest free one is farther. It
+  needs either the far sinks of the net grouped behind one link or a cut
+  on another frozen copy of the signal.
+- Coverage is worse than in the first trial, although the group cost
+  worked on the gates (58 cells in 24 groups). The 51 antenna links opened
+  12 more groups, and each detect takes cells beside its accumulator pair.
+  A group cost of 150 um gave 207 free groups and the same 374.4 um on the
+  mapping alone.
+- The detect registered beside each pair sets the flag one cycle after the
+  edge that writes the sum. The interface note must allow that.
+- DRC, LVS, equivalence, power, IR drop, structure, crossings, gate
+  simulation and the testbench were not run on either trial, and the GDS
+  was compared with the frozen GDS only after the first trial. There it
+  held the same 290,874 cell instances at the same places and the same
+  Activ fill, and the only base-layer difference was the Activ and GatPoly
+  no-fill marker over the keep-out, which ``gds_fill.py`` has written only
+  since the frozen GDS was made.
