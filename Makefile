@@ -124,6 +124,7 @@ clean-flow:
 # The README's test command. Sign-off groups run with their own out folders,
 # since every signoff run empties its folder first.
 SIGNOFF_CONFIG := signoff/westerly_trs.toml
+ECO_CONFIG := signoff/westerly_trs_eco.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -258,6 +259,12 @@ signoff: $(RESULTS)/6_final_fill.gds
 	  --database $(RESULTS)/6_final.odb --stage final || failed="$$failed check_floorplan"; \
 	$(PYTHON) scripts/check_keepout.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_keepout"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
+	  || failed="$$failed signoff_eco"; \
+	openroad -python -no_splash -exit scripts/check_spares.py -- $(ECO_RESULTS)/6_final.odb \
+	  || failed="$$failed check_spares_eco"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed"
 

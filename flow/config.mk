@@ -145,6 +145,9 @@ export ROUTE_ECO_SRAM_HOLD_MARGIN = 0.35
 export ROUTE_ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ROUTE_ECO_SRAM_HOLD_ROUNDS = 4
 export ROUTE_ECO_SETUP_RESERVE = 1.5
+# The ECO's router passes stop after 15 iterations, since a crowded pin
+# edge can hold a few violations for dozens of slow iterations.
+export ROUTE_ECO_END_ITERATION = 15
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

@@ -155,7 +155,7 @@ utl::info FLW 980 "$moved cells added, resized or moved, $sram_buffers SRAM and 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 set drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
 file delete $drc_report
-set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(ROUTE_ECO_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
@@ -170,17 +170,21 @@ global_connect
 check_placement
 
 # CHECKS
-# The database takes the flow's name for a routed design only when routing is
-# complete and the router's last report is empty.
+# Unrouted nets stop the stage. Router violations left after the last
+# iteration are counted and reported, and the database goes on to the finish
+# steps, where sign-off's routing and DRC checks judge them.
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   set violations [regexp -all {violation type} [read $report]]
   close $report
 }
-if {![design_is_routed] || $violations} {
+if {![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco-failed.odb
-  utl::error FLW 981 "Route ECO left $violations router violations or unrouted nets."
+  utl::error FLW 981 "Route ECO left unrouted nets."
+}
+if {$violations} {
+  utl::warn FLW 982 "Route ECO left $violations router violations, listed in $drc_report."
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
