@@ -170,3 +170,12 @@ violation count.
      - 0
      - not run
      - not recorded
+   * - `Third layout <third_layout.rst>`_, fourth start
+     - detailed route with antenna rounds
+     - -1.068 (repair on global routes)
+     - -23.19
+     - -0.193
+     - 0
+     - about 100 router violations at one SRAM pin edge, then antenna
+       rounds
+     - not recorded
