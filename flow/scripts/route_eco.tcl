@@ -88,7 +88,7 @@ unset_case_analysis $test_ports
 source [file join [file dirname [info script]] hold_tools.tcl]
 set sram_pins {}
 foreach pin [hold_endpoints] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend sram_pins $pin
   }
 }
