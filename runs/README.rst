@@ -171,11 +171,10 @@ violation count.
      - not run
      - not recorded
    * - `Third layout <third_layout.rst>`_, fourth start
-     - detailed route with antenna rounds
-     - -1.068 (repair on global routes)
+     - detailed route; route ECO stopped in legalization
+     - -1.068 (repair on global routes), -0.950 (route ECO setup repair)
      - -23.19
      - -0.193
      - 0
-     - about 100 router violations at one SRAM pin edge, then antenna
-       rounds
+     - 46 router violations at one SRAM pin edge
      - not recorded

@@ -74,10 +74,37 @@ Starts
      - as 3
      - -3.461 / -0.707 ns
      - -1.068 / -0.193 ns
-     - routed; see below
+     - routed with 46 router violations left after 40 iterations and two
+       antenna rounds; see below
 
 The stall in start 2 is put down to the strip of delay cells in front of
 each macro's pin edge, since start 1 (also with SRAM pin cells) had not
 finished a tenth of the first iteration after 8 minutes either, where the
 second layout took 30 seconds. It was not proved. From start 3 SRAM pins get
 their hold delay only in the route ECO, on routed wires.
+
+Detailed routing and the route ECO
+----------------------------------
+
+The fourth start's router left about 100 violations after its first 40
+iterations, almost all shorts in a 100 um square at the pin edge of lane 1's
+set 0 D macro (x 600 to 700 um, y 900 to 1,000 um), and 46 after the two
+antenna rounds. The three router runs took 95 minutes on eleven threads.
+
+The route ECO stage then read the routed database::
+
+    [INFO FLW-0970] route_eco_before func: setup slow -2.120, tns slow -41.75, hold slow -0.029, setup fast 2.368, tns fast 0.00, hold fast -0.162
+    [INFO FLW-0971] route_eco_before design rules: max_slew slow 54, max_capacitance slow 82, max_slew fast 0, max_capacitance fast 85
+
+Setup repair without buffer removal reached -0.950 ns on the stage's own
+extraction (143 endpoints, 70 cells resized). The first try then stopped on
+a bracket error in the SRAM pin test. The second stopped in legalization::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The SRAM hold cells of bank 2 found no legal site near the macro's pins,
+because every untouched cell is locked and the decap, which the stage now
+keeps, fills the rows in front of the pin edge. On the second layout's
+trial the decap had been removed with the fill, which left room. The next
+fix is to let decap in front of the SRAM pin edges move or give way to the
+hold cells. The third layout has no final database and no sign-off run.

@@ -26,8 +26,7 @@ metal-only ECO on the spare cells (`doc/eco.rst`).
 
 The design is not signed off. The last whole sign-off run is the second
 layout's (commit `1a740ab`); the third layout, from the frozen RTL of
-`cf24fd7` with the route ECO stage, had reached detailed routing when these
-figures were written. Every miss stands in `signoff/pending`.
+`cf24fd7`, was routed but stopped in its route ECO (`runs/third_layout.rst`). Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -77,8 +76,10 @@ Open:
 
 - No layout from the frozen RTL has been signed off yet. The third layout's
   starts and their figures are in `runs/third_layout.rst`. Its detailed
-  routing left about 100 router violations at the pin edge of one lane 1
-  accumulator macro.
+  routing left 46 router violations at the pin edge of one lane 1
+  accumulator macro, and its route ECO stopped in legalization because the
+  SRAM hold cells found no site between the locked decap and the macro's
+  pins.
 - Setup and hold of the second layout after the route ECO are still short
   (-0.536 and -0.041 ns), and slew and capacitance misses remain.
 - The metal-only ECO's flag path misses setup at slow (-3.825 ns on the
