@@ -98,7 +98,7 @@ Open:
 The project needs the machine's `signoff` command (the project's sign-off;
 only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (with its built-in `read_slang`), OpenSTA, Verilator,
-Icarus Verilog, KLayout with its Python module, GNU make and Python 3 with
+Icarus Verilog, KLayout with its Python module, GNU make, GNU patch and Python 3 with
 pytest, and the IHP
 SG13G2 PDK under `$PDK_ROOT`. `.ci/run` installs pytest and stops if a tool
 is missing.
