@@ -243,11 +243,26 @@ handoff:
 
 # SIGN-OFF
 # The whole build to GDS, then the sign-off command and the project's own
-# checks. Every check runs, and the target fails if any of them failed.
+# checks. The late change's ECO is built beside the frozen layout's sign-off
+# run, and its own sign-off starts once that run has ended, so that the two
+# never write the record at once. Its output goes to a log of its own, printed
+# at the end. Every check runs, and the target fails if any of them failed.
+ECO_SIGNOFF_LOG := build/signoff/eco_branch.log
+FULL_DONE := build/signoff/full.done
 .PHONY: signoff
 signoff: $(RESULTS)/6_final_fill.gds
-	@failed=""; \
+	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF_LOG).failed $(FULL_DONE); \
+	( eco_failed=""; \
+	  $(MAKE) --no-print-directory eco || eco_failed="$$eco_failed eco"; \
+	  while [ ! -f $(FULL_DONE) ]; do sleep 20; done; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
+	    || eco_failed="$$eco_failed signoff_eco"; \
+	  openroad -python -no_splash -exit scripts/check_spares.py -- $(ECO_RESULTS)/6_final.odb \
+	    || eco_failed="$$eco_failed check_spares_eco"; \
+	  echo "$$eco_failed" > $(ECO_SIGNOFF_LOG).failed ) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_branch=$$!; \
+	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	touch $(FULL_DONE); \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
 	  || failed="$$failed check_area"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
@@ -260,12 +275,12 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(PYTHON) scripts/check_keepout.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_keepout"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
-	  || failed="$$failed signoff_eco"; \
-	openroad -python -no_splash -exit scripts/check_spares.py -- $(ECO_RESULTS)/6_final.odb \
-	  || failed="$$failed check_spares_eco"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	wait $$eco_branch; \
+	echo "== late change: ECO, its sign-off and spares ($(ECO_SIGNOFF_LOG))"; cat $(ECO_SIGNOFF_LOG); \
+	if [ -f $(ECO_SIGNOFF_LOG).failed ]; then failed="$$failed $$(cat $(ECO_SIGNOFF_LOG).failed)"; \
+	else failed="$$failed eco_branch"; fi; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi; \
 	echo "sign-off passed"
 
 # Insertion delay, skew and sink slew per clock at each corner, on sign-off's

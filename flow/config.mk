@@ -136,12 +136,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # estimated wires, so the margins cover the change once those nets are routed
 # again. SRAM inputs get their hold delay from their own delay cells, with a
 # wider margin, and only where the pin keeps the setup reserve in ns. An SRAM
-# address pin went from +0.28 to -0.19 ns of hold that way.
+# address pin went from +0.28 to -0.19 ns of hold that way on the second
+# layout. On the third layout's routed database, read at the fast corner
+# alone, 29 SRAM inputs were short of hold, 112 within 0.1 ns and 585 within
+# 0.35 ns; the stage's two-corner session counted 1,028 within 0.35 ns, and
+# their delay cells found no site at bank 2's pin edge. The margin is 0.1 ns.
 export ROUTE_ECO_SLEW_MARGIN = 20
 export ROUTE_ECO_CAP_MARGIN = 20
 export ROUTE_ECO_SETUP_MARGIN = 0.2
 export ROUTE_ECO_HOLD_MARGIN = 0.08
-export ROUTE_ECO_SRAM_HOLD_MARGIN = 0.35
+export ROUTE_ECO_SRAM_HOLD_MARGIN = 0.1
 export ROUTE_ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ROUTE_ECO_SRAM_HOLD_ROUNDS = 4
 export ROUTE_ECO_SETUP_RESERVE = 1.5

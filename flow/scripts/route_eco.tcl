@@ -101,11 +101,17 @@ repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # LEGALIZE
 # Cells that repair left alone are locked, so that only new and resized cells
-# move. Fixed and firm cells keep their own status.
+# move. Fixed and firm cells keep their own status. Decap stays free: it has
+# no signal pins, so moving it rewires nothing, and on the third layout the
+# locked decap in front of bank 2's pin edge left the SRAM hold cells no site
+# (DPL-0036).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
       && [dict get $placed_before $name] eq $now} {
     $inst setPlacementStatus LOCKED
