@@ -105,11 +105,25 @@ def register_key(name):
     return name.replace("\\", "").replace("/", ".").split("$")[0]
 
 
+# A register that synthesis left unnamed (_1118_) gets a new number whenever
+# the module's other logic changes, as in the register block, whose flops are
+# all unnamed. Such a register is known by the net on its Q instead.
+ANONYMOUS = re.compile(r"(^|\.)_\d+_$")
+
+
 class Netlist:
     def __init__(self):
         self.cells = {}            # name -> (master, {pin: net})
         self.driver = {}           # net -> (cell or None, pin or port)
         self.outputs = {}          # port -> net
+
+    def key(self, name):
+        base = register_key(name)
+        if ANONYMOUS.search(base):
+            q_net = self.cells[name][1].get("Q")
+            if q_net is not None and not q_net.startswith("$") and not ANONYMOUS.search(register_key(q_net)):
+                return "Q:" + register_key(q_net)
+        return base
 
     def add(self, name, master, pins, outputs):
         self.cells[name] = (master, pins)
@@ -214,7 +228,7 @@ class Simulator:
                 continue
             master, pins = self.netlist.cells[cell]
             if self.is_leaf(cell):
-                found.add((register_key(cell), pin.removesuffix("_N")))
+                found.add((self.netlist.key(cell), pin.removesuffix("_N")))
                 continue
             stack.extend(pins[name] for name, (direction, _) in self.library[master][1].items()
                          if direction == "input" and pins.get(name))
@@ -243,7 +257,7 @@ class Simulator:
                 continue
             master, pins = self.netlist.cells[cell]
             if self.is_leaf(cell):
-                key = register_key(cell)
+                key = self.netlist.key(cell)
                 if pin.endswith("_N"):
                     self.values[current] = ~self.leaf_value((key, pin[:-2])) & MASK
                 else:
@@ -299,7 +313,7 @@ def main():
         found = {}
         for name, (master, pins) in netlist.cells.items():
             if master in library and library[master][0] and "D" in pins and not SPARE.match(name):
-                found.setdefault(register_key(name), name)
+                found.setdefault(netlist.key(name), name)
         return found
 
     old_registers = registers(old)
