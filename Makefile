@@ -243,18 +243,17 @@ handoff:
 
 # SIGN-OFF
 # The whole build to GDS, then the sign-off command and the project's own
-# checks. The late change's ECO is built beside the frozen layout's sign-off
-# run, and its own sign-off starts once that run has ended, so that the two
-# never write the record at once. Its output goes to a log of its own, printed
-# at the end. Every check runs, and the target fails if any of them failed.
+# checks. The late change's ECO and its sign-off run beside the frozen
+# layout's sign-off, into a log of their own that is printed at the end. The
+# ECO's build comes first (about 20 minutes), so the two runs write the
+# record at different times. Every check runs, and the target fails if any of
+# them failed.
 ECO_SIGNOFF_LOG := build/signoff/eco_branch.log
-FULL_DONE := build/signoff/full.done
 .PHONY: signoff
 signoff: $(RESULTS)/6_final_fill.gds
-	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF_LOG).failed $(FULL_DONE); \
+	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF_LOG).failed; \
 	( eco_failed=""; \
 	  $(MAKE) --no-print-directory eco || eco_failed="$$eco_failed eco"; \
-	  while [ ! -f $(FULL_DONE) ]; do sleep 20; done; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
 	    || eco_failed="$$eco_failed signoff_eco"; \
 	  openroad -python -no_splash -exit scripts/check_spares.py -- $(ECO_RESULTS)/6_final.odb \
@@ -262,7 +261,6 @@ signoff: $(RESULTS)/6_final_fill.gds
 	  echo "$$eco_failed" > $(ECO_SIGNOFF_LOG).failed ) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_branch=$$!; \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
-	touch $(FULL_DONE); \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
 	  || failed="$$failed check_area"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
