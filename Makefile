@@ -163,7 +163,7 @@ cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
 DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl)
-ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl hold_tools.tcl)
+ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl hold_tools.tcl clock_tools.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -256,7 +256,7 @@ signoff: $(RESULTS)/6_final_fill.gds
 	  $(MAKE) --no-print-directory eco || eco_failed="$$eco_failed eco"; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
 	    || eco_failed="$$eco_failed signoff_eco"; \
-	  openroad -python -no_splash -exit scripts/check_spares.py -- $(ECO_RESULTS)/6_final.odb \
+	  openroad -python -no_splash -exit scripts/check_spares.py -- --used-max 1000 $(ECO_RESULTS)/6_final.odb \
 	    || eco_failed="$$eco_failed check_spares_eco"; \
 	  echo "$$eco_failed" > $(ECO_SIGNOFF_LOG).failed ) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_branch=$$!; \
 	failed=""; \

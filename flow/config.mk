@@ -152,6 +152,14 @@ export ROUTE_ECO_SETUP_RESERVE = 1.5
 # The ECO's router passes stop after 15 iterations, since a crowded pin
 # edge can hold a few violations for dozens of slow iterations.
 export ROUTE_ECO_END_ITERATION = 15
+# One net of the third layout still broke the antenna rule after two rounds
+# of diodes and rerouting, so the stage allows four.
+export ROUTE_ECO_ANTENNA_ROUNDS = 4
+# SRAM read clock pins move to an earlier leaf where the port's inputs keep
+# ROUTE_ECO_SRAM_CLOCK_ROOM ns of setup slack and the pin gains at least
+# ROUTE_ECO_SRAM_CLOCK_GAIN ns (route_eco.tcl, SRAM READ CLOCKS).
+export ROUTE_ECO_SRAM_CLOCK_ROOM = 0.15
+export ROUTE_ECO_SRAM_CLOCK_GAIN = 0.15
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

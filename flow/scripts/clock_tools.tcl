@@ -81,6 +81,20 @@ proc buffer_mixed_clock_nets {buffer_cell} {
   return $index
 }
 
+# TREE BUFFER COPY
+# A copy of a tree buffer on the same input net, at the same place, driving a
+# new clock net, which is returned. The caller moves loads onto it.
+proc copy_tree_buffer {block driver inst_name net_name} {
+  set copy [odb::dbInst_create $block [$driver getMaster] $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  return $net
+}
+
 # LATENCY REPORT
 # Insertion delay and skew over the register and macro clock pins of each
 # clock, and the worst slew at those pins, in the current corner.

@@ -40,14 +40,8 @@ foreach entry $::sram_clock_pins {
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       utl::error FLW 964 "[$best getName] is driven by [$driver getName], not a tree buffer."
     }
-    set parent [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] "cts_sram_[incr added_buffers]"]
-    set best [odb::dbNet_create $block "cts_sram_net_$added_buffers"]
-    $best setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $best
-    $copy setLocation {*}[$driver getLocation]
-    $copy setPlacementStatus PLACED
+    incr added_buffers
+    set best [copy_tree_buffer $block $driver cts_sram_$added_buffers cts_sram_net_$added_buffers]
   }
   [$inst findITerm $pin_name] connect $best
   utl::info FLW 962 "$inst_name/$pin_name on [$best getName] with [leaf_load $best] sinks."

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] stage_timing.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -57,6 +58,240 @@ proc design_rule_figures {stage} {
   utl::info FLW 971 "$stage design rules: [join $figures {, }]"
 }
 
+# CLOCK FANOUT
+# The tree builder gave the root buffer of each readout entry's gated clock
+# 16 leaf buffers, twice the kit's fanout limit of 8 (sign-off's electrical
+# check on the third layout). Such a driver gets copies on its own input net,
+# each taking its share of the loads in order of x, so that every load keeps
+# the same number of tree levels.
+proc split_clock_fanout {block limit prefix} {
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      utl::error FLW 984 "[$net getName] has [llength $loads] loads and is driven by [$inst getName], not a tree buffer."
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first $size} {$first < [llength $loads]} {incr first $size} {
+      set chunk [lrange $loads $first [expr {$first + $size - 1}]]
+      incr added
+      set branch [copy_tree_buffer $block $inst ${prefix}_$added ${prefix}_net_$added]
+      set copy [$block findInst ${prefix}_$added]
+      set sum_x 0
+      set sum_y 0
+      foreach load $chunk {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    }
+  }
+  global_connect
+  return $added
+}
+
+# SRAM READ CLOCKS
+# The post-tree hook hangs each SRAM clock pin on a leaf of its read data's
+# capture flops, but the leaf that it picks can lie on a slower branch: on
+# the third layout the SRAMs were clocked 0.3 to 1.3 ns after the earliest of
+# their capture flops, and those read paths were the worst setup misses at
+# slow (lane 1 set 1 P macro, -1.05 ns). Each clock pin that drives read
+# data moves to the clock net whose arrival lies closest above a target: the
+# earliest capture arrival, or less early where the same port's inputs would
+# keep under keep_room ns of setup slack. The nets on offer are the capture
+# flops' leaves and the SRAM's own path up four tree levels. A full net gets a
+# copy of its buffer on the same parent net. The SRAM's own leaf buffer goes
+# when it has nothing left to drive. On the third layout's routed database
+# this moved 8 of 12 read clock pins earlier by 0.15 to 0.67 ns at slow.
+# Flops reached from the given pins through at most depth combinational cells
+proc capture_flops {pins depth} {
+  set nets {}
+  foreach pin $pins {
+    lappend nets [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set seen [dict create]
+  set flops {}
+  for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend flops $inst
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+proc align_sram_read_clocks {block limit keep_room min_gain prefix} {
+  set moved 0
+  set copies 0
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set inst [[sta::sta_to_db_pin [lindex [get_pins -of_objects $macro] 0]] getInst]
+    foreach side {A B} {
+      set clock_iterm [$inst findITerm ${side}_CLK]
+      if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set douts {}
+      set inputs {}
+      set clock_pin ""
+      foreach pin [get_pins -of_objects $macro] {
+        set pin_name [get_property $pin lib_pin_name]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq "NULL" || ![string match ${side}_* $pin_name]} {
+          continue
+        }
+        if {$pin_name eq "${side}_CLK"} {
+          set clock_pin $pin
+        } elseif {[$iterm isOutputSignal]} {
+          lappend douts $pin
+        } elseif {[$iterm isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {![llength $douts] || $clock_pin eq ""} {
+        continue
+      }
+      set now [get_property $clock_pin arrival_max_rise]
+      set room INF
+      foreach pin $inputs {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($room eq "INF" || $slack < $room)} {
+          set room $slack
+        }
+      }
+      # Capture leaves: net of each capture flop's clock pin and its arrival
+      set leaves [dict create]
+      set earliest INF
+      foreach capture [capture_flops $douts 8] {
+        set capture_clock [$capture findITerm CLK]
+        if {$capture_clock eq "NULL" || [$capture_clock getNet] eq "NULL"} {
+          continue
+        }
+        set leaf [$capture_clock getNet]
+        if {[$leaf getSigType] ne "CLOCK"} {
+          continue
+        }
+        set arrival [get_property [get_pins "[$capture getName]/CLK"] arrival_max_rise]
+        if {![dict exists $leaves [$leaf getName]] || $arrival < [dict get $leaves [$leaf getName]]} {
+          dict set leaves [$leaf getName] $arrival
+        }
+        if {$earliest eq "INF" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest eq "INF"} {
+        continue
+      }
+      # The SRAM's own path up the tree, four buffer levels
+      set net [$clock_iterm getNet]
+      for {set level 0} {$level < 4} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL" || [$net getSigType] ne "CLOCK"} {
+          break
+        }
+        set arrival [get_property [get_pins "[[$upper getInst] getName]/[[$upper getMTerm] getName]"] arrival_max_rise]
+        dict set leaves [$net getName] $arrival
+      }
+      set target $earliest
+      if {$room ne "INF" && $now - ($room - $keep_room) > $target} {
+        set target [expr {$now - ($room - $keep_room)}]
+      }
+      set best ""
+      dict for {name arrival} $leaves {
+        if {$arrival >= $target - 0.05 && ($best eq "" || $arrival < [dict get $leaves $best])} {
+          set best $name
+        }
+      }
+      if {$best eq "" || $now - [dict get $leaves $best] < $min_gain} {
+        utl::info FLW 986 "[$inst getName]/${side}_CLK stays at [format %.3f $now] ns (earliest capture [format %.3f $earliest], input room [expr {$room eq "INF" ? "INF" : [format %.3f $room]}])."
+        continue
+      }
+      set leaf [$block findNet $best]
+      set loads 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= $limit} {
+        set driver [[$leaf getFirstOutput] getInst]
+        incr copies
+        set leaf [copy_tree_buffer $block $driver ${prefix}_$copies ${prefix}_net_$copies]
+      }
+      set old [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf
+      incr moved
+      set left 0
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr left
+        }
+      }
+      set old_driver [$old getFirstOutput]
+      if {!$left && $old_driver ne "NULL" && [string match sg13g2_buf_* [[[$old_driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$old_driver getInst]
+        odb::dbNet_destroy $old
+      }
+      utl::info FLW 985 "[$inst getName]/${side}_CLK from [format %.3f $now] to the leaf of [format %.3f [dict get $leaves $best]] ns (earliest capture [format %.3f $earliest], input room [expr {$room eq "INF" ? "INF" : [format %.3f $room]}])."
+    }
+  }
+  global_connect
+  return $moved
+}
+
 read_routed_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_3_fillcell.spef
 stage_timing route_eco_before
 design_rule_figures route_eco_before
@@ -72,6 +307,12 @@ foreach inst [$block getInsts] {
 set placed_before [placement_state $block]
 set nets_before [net_state $block]
 global_route -start_incremental
+
+set clock_copies [split_clock_fanout $block $::env(CTS_LEAF_FANOUT) route_eco_clock]
+utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fanout limit."
+set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
+  $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
+utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
 
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN) -verbose
 
@@ -164,7 +405,7 @@ file delete $drc_report
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(ROUTE_ECO_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(ROUTE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
