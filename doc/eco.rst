@@ -269,3 +269,82 @@ The following are open.
   Activ fill, and the only base-layer difference was the Activ and GatPoly
   no-fill marker over the keep-out, which ``gds_fill.py`` has written only
   since the frozen GDS was made.
+
+The ECO on the frozen third layout
+----------------------------------
+
+The third layout (RTL of ``cf24fd7``, flow of ``d246fc1``;
+``runs/third_layout.rst``) is the first frozen database built from the
+frozen RTL. ``make eco`` and the ECO configuration's sign-off ran on it in
+full, with the scripts of ``46ea2aa``. Two script faults showed first and
+were fixed:
+
+- The mapping stopped on 13 frozen registers "not in the new netlist". The
+  register block's flops are all unnamed (``u_regs._1118_``), and the patch
+  renumbered them. Unnamed registers are now known by the net on their Q
+  (``tests/test_eco_map_keys.py``).
+- The rewiring stage stopped on the 13 router violations that the frozen
+  layout's own shorts over lane 1's macros leave in the router's list.
+  Router violations are now reported, as in the route ECO, and sign-off
+  judges them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third layout, post-ECO
+     - third layout, frozen
+   * - registers found by the mapping
+     - the same seven as on the second layout's trials
+     -
+   * - patch
+     - 112 spares in 36 groups, 49 of them buffers for antenna reach; 360
+       pin connections; 230 nets rewired (106 new)
+     -
+   * - ``frozen`` (base layers, cells, pins, outline)
+     - pass, 5 of 5
+     -
+   * - equiv, rtl, gatesim, bench, coverage
+     - pass
+     - pass
+   * - setup, func, slow
+     - -5.154 ns, 85 endpoints; worst lane 1 set 0 ``drain_d[1]`` into a
+       spare flop that holds a detect
+     - -1.178 ns, 78 endpoints
+   * - hold, fast / typical
+     - -0.134 / -0.086 ns (the frozen misses); shift at fast -0.044 ns on
+       a spare flop's D
+     - -0.134 / -0.086 ns
+   * - recovery, shift, slow
+     - -0.016 ns, 8 spare flops from ``rst_n``
+     - met
+   * - fanout misses
+     - 11 (the frozen 8 and 3 ECO nets)
+     - 8
+   * - slew and capacitance misses, slow
+     - 38 and 60
+     - 38 and 59
+   * - routing shorts (router check) / LVS shorts
+     - 13 / 1
+     - 28 / 2
+   * - antenna nets
+     - 3 (``drain_p[124]`` of the readout, lane 0 ``acc_pd[31]``, a spare
+       flop's scan output)
+     - 1
+   * - IR drop, power, grid
+     - pass
+     - pass
+   * - DRC with fill
+     - only TM2.c (the ``tool:`` row)
+     - only TM2.c
+   * - spare groups wholly free, farthest row point
+     - 206 of 242, 379.5 um
+     - 242 of 242, 93.4 um
+
+The post-ECO layout is not signed off. Its own misses are the detect
+path's setup (the links that keep the antenna reach add their delay to the
+adder's), three antenna nets that the reach bound did not prevent, three
+fanout misses from stand-ins and the spare coverage; the rest are the
+frozen layout's. The router's shorts over lane 1's macros fell from 28 to
+13 because the ECO's router passes reworked them; the frozen layout keeps
+its 28.

@@ -178,3 +178,20 @@ violation count.
      - 0
      - 46 router violations at one SRAM pin edge
      - not recorded
+   * - `Third layout <third_layout.rst>`_, fifth start, sign-off
+       (d246fc1)
+     - route ECO, finish steps, whole sign-off run
+     - -1.178 (sign-off)
+     - -26.99
+     - -0.134
+     - 0
+     - 28 shorts (routing check), TM2.c (drc)
+     - 1.498
+   * - `ECO on the frozen third layout <../doc/eco.rst>`_ (46ea2aa)
+     - metal-only ECO, its whole sign-off run
+     - -5.154 (sign-off)
+     - -41.81
+     - -0.134
+     - 0
+     - 13 shorts (routing check), TM2.c (drc)
+     - 1.498

@@ -138,11 +138,14 @@ def main():
 
     # Gates and flops of each group
     # A change takes a gate by loading its output and a flop by rewiring its D,
-    # and such a cell stays in its group as placed.
+    # and such a cell stays in its group as placed. Coverage counts only the
+    # groups that have every kind and no cell in use.
     used = []
     complete = []
+    whole = 0
     for number in sorted(groups):
         spare = {}
+        used_before = len(used)
         for inst in groups[number]:
             name = inst.getName()
             master = inst.getMaster().getName()
@@ -182,8 +185,10 @@ def main():
         if missing:
             misses.append(f"group {number} has no spare " + ", ".join(missing))
         else:
-            complete.append([box_of(spare[kind].getBBox()) for kind, _ in KINDS])
-    print(f"spare groups {len(groups)}, whole {len(complete)}, cells in use {len(used)}"
+            whole += 1
+            if len(used) == used_before:
+                complete.append([box_of(spare[kind].getBBox()) for kind, _ in KINDS])
+    print(f"spare groups {len(groups)}, whole {whole}, free {len(complete)}, cells in use {len(used)}"
           + (": " + " ".join(used) if used else ""))
     print(f"spare flops on the {chain_count} scan chains: "
           f"{sum(1 for name in chains if SPARE.match(name))}")
@@ -200,14 +205,14 @@ def main():
         gaps = uncovered(rows, cells, radius)
         nearest = radius_needed(rows, cells, radius)
         every = radius_needed(rows, complete, radius)
-        print(f"rows {len(rows)}, farthest row point {nearest / dbu:.1f} um from a whole group"
+        print(f"rows {len(rows)}, farthest row point {nearest / dbu:.1f} um from a free group"
               f" (at most {arguments.radius:g} um), {every / dbu:.1f} um from every cell of one")
         for x, y in gaps[:10]:
             misses.append(f"row point ({x / dbu:.2f}, {y / dbu:.2f}) has no group within {arguments.radius:g} um")
         if len(gaps) > 10:
             misses.append(f"{len(gaps) - 10} more row lines have points out of reach")
     else:
-        misses.append("no whole spare group to cover the rows")
+        misses.append("no free spare group to cover the rows")
 
     return verdict("check_spares", misses)
 

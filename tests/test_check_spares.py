@@ -72,9 +72,24 @@ def test_broken_block_fails(small_block, miss, tmp_path):
 
 
 def test_cells_that_a_change_takes_are_allowed(small_block, tmp_path):
-    result = check(edited(small_block, tmp_path, TAKE_GATE), "--used-max", "1")
+    # The group that lends the gate no longer counts for coverage, which
+    # leaves a 117.5 um gap in this small block, hence the wider radius.
+    result = check(edited(small_block, tmp_path, TAKE_GATE), "--used-max", "1", "--radius", "150")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "cells in use 1: spare_1_nand2_1" in result.stdout
+    assert "free 28, cells in use 1: spare_1_nand2_1" in result.stdout
+
+
+def test_groups_in_use_do_not_cover_rows(small_block, tmp_path):
+    take_group = """
+    for number in range(1000):
+        flop = block.findInst(f"spare_{number}_sdfrbpq_1")
+        if flop is not None:
+            flop.findITerm("D").connect(odb.dbNet_create(block, f"taken_{number}"))
+"""
+    result = check(edited(small_block, tmp_path, take_group), "--used-max", "1000")
+    assert result.returncode != 0, result.stdout
+    assert "free 0" in result.stdout, result.stdout
+    assert "MISS no free spare group to cover the rows" in result.stdout, result.stdout
 
 
 def test_unreadable_database_fails(tmp_path):

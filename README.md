@@ -13,7 +13,7 @@ frame accumulates. It is one flat block, `westerly_trs`, in IHP SG13G2 at
 The picture is the placed database of the third layout
 (`runs/third_layout.rst`), cells shaded by unit and macros named by bank,
 lane (L), buffer set (S) and sum (P or D). `runs/route.png` shows the metal
-of the second routed layout.
+of the third routed layout.
 
 The RTL is frozen at commit `cf24fd7`. Two changes landed after the first
 freeze at `cc8448e`, each with its reason in the specification (section RTL
@@ -24,32 +24,37 @@ metal-only ECO on the spare cells (`doc/eco.rst`).
 
 ## Targets and results
 
-The design is not signed off. The last whole sign-off run is the second
-layout's (commit `1a740ab`); the third layout, from the frozen RTL of
-`cf24fd7`, was routed but stopped in its route ECO (`runs/third_layout.rst`). Every miss stands in `signoff/pending`.
+The design is not signed off. The last whole sign-off run is the third
+layout's, the first from the frozen RTL of `cf24fd7`, with the flow of
+commit `d246fc1` (`runs/third_layout.rst`, fifth start); its figures are in
+`runs/signoff.csv`. Every miss stands in `signoff/pending` with its figure
+and cause.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame time at full rate | 2,048 cycles | 2,048 cycles | testbench `test=workload`, CI run of `16678dc` |
+| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, third layout run, d246fc1 |
 | frame rate | 58,000 frames/s | 58,596 frames/s | from the frame time at 8.333 ns |
-| setup, core clock, slow with OCV | slack >= 0 | routed -3.383 ns (second layout); -0.536 ns after the route ECO on that database (timing only) | `runs/second_layout.rst` 1a740ab; `runs/route_eco.rst` 684946e |
-| setup, typical and fast, routed | slack >= 0 | +1.524 and +2.385 ns | `runs/second_layout.rst`, 1a740ab |
-| hold, every corner, routed | slack >= 0 | -0.241 ns at fast (second layout); -0.041 ns after the route ECO | `runs/second_layout.rst`; `runs/route_eco.rst` |
-| port skew at port registers | 500 ps (with macros) | 481 ps on clk, 100 ps on axil_clk | `runs/second_layout.rst`, 1a740ab |
-| clock pin slew at typical | 150 ps | 478 ps on 15 pins (second layout); sinks on branch nets now get leaf buffers, 99 ps at slow after the tree of the third layout | `runs/second_layout.rst`; `runs/leaf_buffers.rst`, `runs/third_layout.rst` |
-| slew and capacitance, slow | within Liberty's limits | 297 and 177 pins over (second layout); 48 and 85 after the route ECO | `runs/second_layout.rst`; `runs/route_eco.rst` |
+| setup, core clock, slow with OCV | slack >= 0 | -1.178 ns, 78 endpoints (SRAM read paths) | sign-off, third layout, d246fc1 |
+| setup, typical and fast, routed | slack >= 0 | met | sign-off, third layout, d246fc1 |
+| hold, every corner, routed | slack >= 0 | -0.134 ns at fast (5 endpoints), -0.086 ns at typical (2) | sign-off, third layout, d246fc1 |
+| port skew at port registers | 500 ps (with macros) | passes | sign-off clocks, third layout, d246fc1 |
+| clock pin slew at typical | 150 ps | passes in sign-off; the project's clock report reads 234 ps worst over its sinks at typical, SRAM clock pins included (the two readings are not reconciled yet) | sign-off clocks and `make clock-report`, third layout, d246fc1 |
+| clock insertion and skew, slow | as low as the tree allows | clk 3.03 to 4.57 ns, skew 1.53 ns; axil_clk skew 0.17 ns | `make clock-report`, third layout, d246fc1 |
+| slew, capacitance, fanout, slow | within Liberty's limits | 38, 59 and 8 pins over | sign-off electrical, third layout, d246fc1 |
 | cells | about 32,000 planned, 64,000 ceiling | 64,880 logic cells after synthesis of the frozen RTL | `make synth`, cf24fd7 |
-| utilization, final layout | 52% | 54.3% (second layout); 37.4% placed in the third layout against 43.4% placed in the second | `scripts/check_area.py` 1a740ab; `scripts/check_floorplan.py`, CI run of 16678dc |
-| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | `doc/floorplan.rst` |
-| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.09% (13.1 mV) at 163.1 mW; worst region 1.09% (south quad, VSS) | `signoff` ir and `scripts/ir_by_region.py`, 1a740ab |
-| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, 1a740ab |
-| spare coverage | every row point within 100 um | 242 groups, farthest row point 88.3 um | `scripts/check_spares.py`, 1a740ab |
-| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,986 scan flops, flushed in simulation (second layout); chains of 1,270 to 1,276 and 143 in the third | `scripts/scan_shift`, 1a740ab; `runs/third_layout.rst` |
-| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, 1a740ab |
-| routing, antennas, LVS | clean | 0 router violations, 0 antenna nets, LVS passed | `runs/second_layout.rst`, 1a740ab |
-| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | `runs/second_layout.rst`, 1a740ab |
-| testbench, coverage, mutants | pass; 90% lines and branches; 85% of 30 and 70% of 20 | pass; pass; 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | CI run of 16678dc |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | patched RTL passes design, bench and coverage; trial on the second layout: frozen and routing pass, 0 antenna nets, setup -3.825 ns | `doc/eco.rst`, second trial |
+| utilization, final layout | 52%, 60% in any region | 50.2%; middle band 62.0% | `scripts/check_area.py`, third layout, d246fc1 |
+| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, d246fc1 |
+| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.079% (12.95 mV) at 164.8 mW; worst region south quad, VSS | `signoff` ir and `scripts/ir_by_region.py`, d246fc1 |
+| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, d246fc1 |
+| spare coverage | every row point within 100 um | 242 groups, farthest row point 93.4 um | `scripts/check_spares.py`, d246fc1 |
+| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,069 scan flops in chains of 1,270 to 1,276 and 143, flushed in simulation | `scripts/scan_shift`, d246fc1 |
+| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, d246fc1 |
+| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, d246fc1 |
+| routing, antennas, LVS | clean | 28 router shorts over lane 1's macros, 1 antenna net, LVS 2 shorts | sign-off, third layout, d246fc1 |
+| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, d246fc1 |
+| testbench, coverage, gatesim, equiv, rtl | pass | pass | sign-off, third layout, d246fc1 |
+| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, d246fc1; again under signoff 1.6d |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | on the frozen third layout: `frozen` passes (base layers, cells, pins, outline), equiv and bench pass; setup -5.154 ns on a detect path, 3 antenna nets, 11 fanout misses, 112 spares leave a row point 379.5 um from a free group | sign-off of `westerly_trs_eco`, 46ea2aa (`doc/eco.rst`) |
 
 ## Status
 
@@ -74,21 +79,30 @@ Closed:
 
 Open:
 
-- No layout from the frozen RTL has been signed off yet. The third layout's
-  starts and their figures are in `runs/third_layout.rst`. Its detailed
-  routing left 46 router violations at the pin edge of one lane 1
-  accumulator macro, and its route ECO stopped in legalization because the
-  SRAM hold cells found no site between the locked decap and the macro's
-  pins.
-- Setup and hold of the second layout after the route ECO are still short
-  (-0.536 and -0.041 ns), and slew and capacitance misses remain.
-- The metal-only ECO's flag path misses setup at slow (-3.825 ns on the
-  second layout's trial), one net breaks the fanout limit, and the spares
-  it takes leave a row point 374 um from a free group.
-- Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
+- The third layout is not signed off (`runs/third_layout.rst`): setup at
+  slow misses by 1.178 ns on SRAM read paths, whose read clock pins hang
+  up to 1.3 ns after their capture flops; hold misses by 0.134 ns on five
+  SRAM data inputs; 28 router shorts where the sequencer's nets cross lane
+  1's macro stack; one antenna net; electrical misses; the middle band is
+  at 62.0% against 60%.
+- The late change's ECO on the frozen third layout passes `frozen`,
+  equivalence and the bench, and misses setup on its detect paths
+  (-5.154 ns), with 3 antenna nets and spare coverage of 379.5 um
+  (`doc/eco.rst`).
+- The flow at the head commit goes beyond `d246fc1`, for the next start: a
+  Metal4 routing obstruction over the SRAMs before global routing, and in
+  the route ECO a split of clock nets over the fanout limit, SRAM read
+  clock pins moved to earlier leaves (the cause of the setup misses) and
+  four antenna rounds. Its routing ran once without reaching the route ECO
+  (sixth start in `runs/third_layout.rst`), and the route ECO's clock repairs
+  ran on the third layout's database up to the repair only. No sign-off run
+  exists of the head flow. The crossing of lane 1's macro stack by the
+  sequencer's nets, the cause of the router shorts, is not fixed yet.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
+- Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
+- Release 1.0 is not made: it needs a signed-off frozen layout.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
 
