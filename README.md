@@ -102,6 +102,8 @@ Open:
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
+- `make handoff` was tried on the second layout's ECO trial only, not yet
+  on the post-ECO third layout.
 - Release 1.0 is not made: it needs a signed-off frozen layout.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
