@@ -102,8 +102,10 @@ Open:
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
-- `make handoff` was tried on the second layout's ECO trial only, not yet
-  on the post-ECO third layout.
+- `make handoff` built every view from the post-ECO third layout (46ea2aa):
+  GDS with fill, LEF, netlist, Liberty at slow, typical and fast (one
+  session a corner), SPEF per corner and SDC per mode. They carry the
+  layout's open misses and are not committed.
 - Release 1.0 is not made: it needs a signed-off frozen layout.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
