@@ -195,3 +195,12 @@ violation count.
      - 0
      - 13 shorts (routing check), TM2.c (drc)
      - 1.498
+   * - `Head flow's route ECO on the third layout <third_layout.rst>`_
+       (31756c2)
+     - route ECO only (stopped in the finish steps)
+     - -0.567 (stage extraction)
+     - -3.34
+     - -0.110
+     - 0
+     - 177 entries, 78 distinct shorts (router)
+     - not recorded

@@ -215,3 +215,30 @@ copies and left no clock net over 8 loads, and the SRAM read clock pins of
 The sixth start was stopped in its first antenna round (60 violations
 after 32 of its iterations) so that the records could land; it has no
 route ECO, no final database and no sign-off run.
+
+The head flow's route ECO on the fifth start's database
+-------------------------------------------------------
+
+The route ECO of the head commit ran on the fifth start's routed database
+(``5_3_fillcell.odb``) in a third worktree, through the ORFS steps that the
+make target calls, on eight threads; its finish steps were stopped so that
+the records could land, and no sign-off ran on it::
+
+    [INFO FLW-0983] 8 tree buffer copies for clock nets over the fanout limit.
+    [INFO FLW-0987] 9 SRAM read clock pins moved to earlier leaves.
+    [INFO FLW-0973] route_eco_sram round 1: 72 endpoints short of hold.
+    [INFO FLW-0980] 835 cells added, resized or moved, 72 SRAM and 507 endpoint hold cells, 936 nets to route again.
+    [WARNING FLW-0982] Route ECO left 177 router violations, listed in .../5_4_route_eco_drc.rpt.
+    [INFO FLW-0970] route_eco func: setup slow -0.567, tns slow -3.34, hold slow -0.023, setup fast 2.360, tns fast 0.00, hold fast -0.110
+    [INFO FLW-0971] route_eco design rules: max_slew slow 22, max_capacitance slow 17, max_slew fast 0, max_capacitance fast 20
+
+Against the fifth start's route ECO (same database, flow of ``d246fc1``),
+on the stage's own extraction: setup at slow -0.567 against -1.049 ns and
+TNS -3.34 against -16.10 ns; setup repair ended at -0.353 against
+-0.950 ns; SRAM hold cells 72 against 208, since earlier SRAM clocks ease
+the input hold. Router results are worse: 177 report entries, 78 distinct
+(38 Metal5 and 36 Metal4 shorts), against 72 and about 25, most at the top
+edge of lane 1's set 1 P macro (x 1,000 to 1,200 um, y 1,400 um) and over
+its set 0 D macro; the four antenna rounds each left more than the one
+before. The clock repairs pay off in timing; the routing at lane 1's stack
+is still the blocking cause.

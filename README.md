@@ -94,9 +94,10 @@ Open:
   the route ECO a split of clock nets over the fanout limit, SRAM read
   clock pins moved to earlier leaves (the cause of the setup misses) and
   four antenna rounds. Its routing ran once without reaching the route ECO
-  (sixth start in `runs/third_layout.rst`), and the route ECO's clock repairs
-  ran on the third layout's database up to the repair only. No sign-off run
-  exists of the head flow. The crossing of lane 1's macro stack by the
+  (sixth start in `runs/third_layout.rst`). Its route ECO on the third
+  layout's routed database brought setup at slow on the stage's extraction
+  from -1.049 to -0.567 ns, but left 78 distinct router shorts against
+  about 25. No sign-off run exists of the head flow. The crossing of lane 1's macro stack by the
   sequencer's nets, the cause of the router shorts, is not fixed yet.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
