@@ -70,23 +70,31 @@ heights (219.77 um) and the 100 um channel.
      - lane 0 accumulators: P macros on top (R0, pins down), D macros below
        (MX, pins up), set 0 west, set 1 east, the pairs' logic in the channel
    * - middle band
-     - 1,410 to 2,300
+     - 1,310 to 2,300
      - west: map banks as two face-to-face pairs (R0 over MX) with 60 um
        channels; east: sequencer, lane 0 and the readout against the east
        edge
    * - south quad
-     - 860 to 1,400
+     - 760 to 1,300
      - lane 1 accumulators, arranged as the north quad
    * - bottom strip
-     - 0 to 850
+     - 0 to 750
      - lane 1 and the AXI4-Lite block, west of the keep-out
 
-- The two sets of a quad stand two halos (20 um) apart, so no row is left
-  between them. The rest of the width goes to the strips west and east of the
-  quads, (1,900 - 2 x 685.49 - 20) / 2 = 254 um each. The map banks share
-  the quads' west edge.
-- Each bank pair is 2 x 191.33 + 60 = 442.7 um tall, and the two pairs fill
-  885.3 um of the 890 um band.
+- The two sets of a quad stand 60 um apart, which leaves a 40 um corridor of
+  rows between their halos. The rest of the width goes to the strips west
+  and east of the quads, (1,900 - 2 x 685.49 - 60) / 2 = 234 um each. The
+  map banks share the quads' west edge.
+- Each bank pair is 2 x 191.33 + 60 = 442.7 um tall. The two pairs stand
+  back to back one halo apart from the band's north edge down, 895.4 um, and
+  leave about 95 um of rows between bank 3 and the south quad.
+- The corridor and the rows under the bank stack came with the seventh start
+  of the third layout. Before them, the two quads and the bank stack formed
+  a wall 1,080 um tall from the middle band to the bottom strip, the nets
+  across it (138 at placement, from lane 0 and DMA logic that the placer had
+  spread into the bottom strip) ran over lane 1's macros, and the router
+  left its shorts there. With both, 84 nets cross at placement. The middle band's rows also grow by
+  0.18 mm^2, since that band reached 62% on the final layout.
 - The quad channel is 100 um, so that the DOUT capture flops, the forwarding
   registers, the tie cells and the hold delay cells of four macros sit within
   about 50 um of the pins. The map channels are 60 um and hold the bank read

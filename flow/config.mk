@@ -39,10 +39,11 @@ export DIE_AREA = 0 0 1940 2910
 export CORE_AREA = 20 30 1920 2880
 export KEEPOUT = 1640 0 1940 300
 export REGION_NORTH_QUAD = 2310 2850
-export REGION_MIDDLE_BAND = 1410 2300
-export REGION_SOUTH_QUAD = 860 1400
-export REGION_BOTTOM_STRIP = 0 850
+export REGION_MIDDLE_BAND = 1310 2300
+export REGION_SOUTH_QUAD = 760 1300
+export REGION_BOTTOM_STRIP = 0 750
 export QUAD_CHANNEL = 100
+export QUAD_GAP = 60
 export MAP_CHANNEL = 60
 export MACRO_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
@@ -152,9 +153,9 @@ export ROUTE_ECO_SETUP_RESERVE = 1.5
 # The ECO's router passes stop after 15 iterations, since a crowded pin
 # edge can hold a few violations for dozens of slow iterations.
 export ROUTE_ECO_END_ITERATION = 15
-# One net of the third layout still broke the antenna rule after two rounds
-# of diodes and rerouting, so the stage allows four.
-export ROUTE_ECO_ANTENNA_ROUNDS = 4
+# Two rounds of diodes and rerouting. On the third layout one net still broke
+# the rule after two, but four rounds left more router shorts after each.
+export ROUTE_ECO_ANTENNA_ROUNDS = 2
 # SRAM read clock pins move to an earlier leaf where the port's inputs keep
 # ROUTE_ECO_SRAM_CLOCK_ROOM ns of setup slack and the pin gains at least
 # ROUTE_ECO_SRAM_CLOCK_GAIN ns (route_eco.tcl, SRAM READ CLOCKS).

@@ -13,6 +13,7 @@ lassign $::env(REGION_MIDDLE_BAND) middle_y0 middle_y1
 lassign $::env(REGION_SOUTH_QUAD) south_y0 south_y1
 set quad_channel $::env(QUAD_CHANNEL)
 set map_channel $::env(MAP_CHANNEL)
+set quad_gap $::env(QUAD_GAP)
 set halo $::env(MACRO_HALO)
 
 proc to_dbu {microns} {
@@ -55,28 +56,35 @@ proc put_macro {inst x y orient} {
 set core_width [expr {$core_x1 - $core_x0}]
 
 # Quads: P macros on top with pins down, D macros below with pins up, set 0
-# west. The two sets stand two halos apart, so no row is left between them,
-# and the rest of the width is split into the west and east strips.
+# west. The two sets stand QUAD_GAP apart, which leaves a row corridor across
+# the quad for the nets between the middle band and the bottom strip, and the
+# rest of the width is split into the west and east strips.
 set accumulator_master [[dict get $accumulators 0 0 p] getMaster]
 set width [expr {[$accumulator_master getWidth] / double($dbu)}]
 set height [expr {[$accumulator_master getHeight] / double($dbu)}]
-set side [expr {($core_width - 2 * $width - 2 * $halo) / 2}]
+set side [expr {($core_width - 2 * $width - $quad_gap) / 2}]
 foreach {lane quad_y1} [list 0 $north_y1 1 $south_y1] {
   foreach set {0 1} {
     set p_macro [dict get $accumulators $lane $set p]
     set d_macro [dict get $accumulators $lane $set d]
-    set x [expr {$set == 0 ? $side : $side + $width + 2 * $halo}]
+    set x [expr {$set == 0 ? $side : $side + $width + $quad_gap}]
     put_macro $p_macro $x [expr {$quad_y1 - $height}] R0
     put_macro $d_macro $x [expr {$quad_y1 - 2 * $height - $quad_channel}] MX
   }
 }
 
-# Middle band: two face-to-face bank pairs against the west strip
+# Middle band: two face-to-face bank pairs against the west strip, stacked
+# from the band's north edge back to back, one halo apart. The rows left
+# below the stack separate it from the south quad.
 set height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
+set pair [expr {2 * $height + $map_channel}]
 put_macro [dict get $banks 0] $side [expr {$middle_y1 - $height}] R0
-put_macro [dict get $banks 1] $side [expr {$middle_y1 - 2 * $height - $map_channel}] MX
-put_macro [dict get $banks 2] $side [expr {$middle_y0 + $height + $map_channel}] R0
-put_macro [dict get $banks 3] $side $middle_y0 MX
+put_macro [dict get $banks 1] $side [expr {$middle_y1 - $pair}] MX
+put_macro [dict get $banks 2] $side [expr {$middle_y1 - $pair - $halo - $height}] R0
+put_macro [dict get $banks 3] $side [expr {$middle_y1 - 2 * $pair - $halo}] MX
+if {$middle_y1 - 2 * $pair - $halo < $middle_y0} {
+  utl::error FLW 913 "The bank stack does not fit the middle band."
+}
 
 # KEEP-OUT
 # Placement blockage and an obstruction on every layer from Metal1 to
