@@ -369,3 +369,153 @@ the repository:
      - none
      - none needed
      - setup at slow on the next routed layout (not yet run)
+
+Fourth layout floorplan
+-----------------------
+
+The fourth layout moved lane 1's quad 100 um south, stacked the banks from
+the middle band's north edge and set a quad's two sets 60 um apart
+(floorplan notes, Regions). The change was worked through on its placed
+database and on a variant without the corridor, with the project's floorplan,
+area and spare checks, row and grid queries and placement timing at slow with
+ideal clocks. F1 to F3 are faults. F1 lay in the floorplan check itself and
+was older than the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The facing-pin-edge rule of the floorplan check holds every macro to
+       the smaller of the two channels (60 um), so a quad channel is never
+       checked to its 100 um. On a copy of the fourth layout's placement with
+       lane 1's set 0 D macro 40 um higher (a 60 um quad channel) the macros
+       part passes. With bank 3 10 um higher (a 50 um map channel) it fails
+       and names banks 2 and 3.
+     - medium
+     - the depth follows the macro, ``QUAD_CHANNEL`` for the accumulator
+       macros and ``MAP_CHANNEL`` for the banks
+     - the floorplan check's test with lane 1's set 0 D macro 40 um higher,
+       which passed before the fix
+   * - F2
+     - Lane 0's corridor leads nowhere. Its rows (x 950.4 to 989.8 um) end
+       at bank 0's top halo at 2,340 um, because bank 0 spans x 254.5 to
+       1,039.0 um, and at the core's north edge at the other end. No net
+       between the middle band and the bottom strip can use it. It still
+       takes 20 um from each strip beside lane 0's quad, and 636 cells were
+       placed in it, 34 of them from the frame-state block. Among those are
+       the decode gates of ``frame_beat[96]`` to ``[102]`` at (984, 2355),
+       950 um from their input buffers at x 30. On the fourth layout's
+       placement the worst frame-state input has 2.368 ns of setup slack
+       at slow with ideal clocks, against 4.072 ns on the variant with the
+       band change alone.
+     - low
+     - none in the fourth layout, whose frame-state inputs keep 2.4 ns at
+       placement. A later floorplan gives the gap to lane 1's quad only.
+     - frame-state input slack at slow on the next placement and routed
+       layout
+   * - F3
+     - The floorplan notes (Regions) and the fourth layout's record give
+       about 95 um of rows under bank 3. Bank 3 ends at 1,434.64 um and the
+       south quad at 1,330.00 um (die y), which leaves 104.64 um between the
+       macros, 84.64 um between the halos and 21 rows (1,341.9 to
+       1,421.3 um, 79.4 um). The 0.18 mm² of added rows is right, from
+       1.031 to 1.207 mm².
+     - low
+     - the floorplan notes and the run record now give 21 rows (79.4 um)
+     - row query on the fourth layout's placed database
+   * - F4
+     - Pin spans against regions. No fault found. The spans come out at
+       die y 2,360 to 2,860 um (frame state), 2,310 to 2,350 (clocks),
+       1,380 to 2,290 (map stream), 50 to 1,310 (AXI4-Lite) and 1,540 to
+       2,130 on the east edge (waveform). The AXI4-Lite block has 632 cells
+       in the bottom strip and 146 in the west strip of the south quad.
+       Setup slack at slow on the fourth layout's placement with ideal
+       clocks is 3.388 ns for the map stream (3.799 with the band change
+       alone), 2.378 ns for the waveform (2.435), and 7.038 and 7.137 ns
+       for AXI4-Lite in and out. The worst waveform path is from the
+       ``m_wave_tvalid`` flop at (1423, 1440), 1,202 um from its pin, in
+       both placements.
+     - none
+     - none needed
+     - floorplan check, pins part; port paths at slow on the routed layout
+   * - F5
+     - Power grid against the moved macros. No fault found. The VDD Metal5
+       straps are centred at 32.13 + 37.8k um. Every bank's 68 VDD! stripes
+       (38.825 um at the pin edge) and every accumulator's 40 (47.045 um)
+       get one Via4 each. The smallest margin is at bank 3, whose strap
+       (1,619.13 to 1,620.33 um) lies 5.65 um inside the band's end. Each
+       bank has 340 VSS vias. The corridors' Metal1 rails run 60 um from
+       macro to macro while the halos are lifted, so each holds a strap of
+       each net (VSS at x 955.66, VDD at x 980.66), and none of the 733 VDD
+       and 734 VSS rails lacks a Via1 stack. The collectors, taps and
+       keep-out bar are drawn from the die and the keep-out alone. The
+       lowest macro (lane 1's D macros, at 790.46 um) is 457 um above the
+       bar.
+     - none
+     - none needed
+     - grid and IR checks of sign-off on the fourth layout
+   * - F6
+     - Channels and decap. No fault found. The area check on the fourth
+       layout's placement finds exactly six channels: two of 60 um between
+       the bank pairs and four of 100 um in the quads. A corridor lies
+       between macros side by side, and the rows under bank 3 face the
+       backs of bank 3 and lane 1's P macros, so neither counts as a
+       channel, and decap may go there. Decap in the channels was not
+       checked here, because no database of this change after the decap
+       step was read.
+     - none
+     - none needed
+     - area check on the routed fourth layout (decap count per channel)
+   * - F7
+     - Banks 1 and 2 back to back. No fault found. Bank 1 (MX, 1,887.32 to
+       2,078.66 um) and bank 2 (R0, 1,685.98 to 1,877.32 um) stand
+       10.00 um apart with their backs facing, inside both halos, with no
+       row between them. On the third layout they stood 4.64 um apart, and
+       its DRC with fill showed only TM2.c. Bank 2's pin edge faces bank 3
+       at exactly 60.00 um, so the facing check passes with no margin (F1
+       shows that it fails at 50 um).
+     - none
+     - none needed
+     - floorplan check, macros part; DRC of sign-off on the fourth layout
+   * - F8
+     - Spares in the corridors and the new rows. No fault found. The spare
+       check passes with 252 groups and the farthest row point 89.8 um from
+       a group (245 groups and 89.8 um with the band change alone). A group
+       is 43.2 um long and a corridor row 39.4 um, so the two groups placed
+       in corridors (113 and 248) were folded over three or four rows,
+       inside the corridor from x 958.1 to 989.8 um. The widest group on the
+       placement spans 56.6 um.
+     - none
+     - none needed
+     - spare check on the placed and final databases
+   * - F9
+     - Sequencer channel stage across the bank stack. No fault found. The
+       two map channels' centres are 452.68 um apart, against 447.32 um on
+       the third layout. Setup slack at slow on the fourth layout's
+       placement with ideal clocks, with the band change alone in
+       parentheses: into ``channel_half`` 3.659 ns (3.623), from
+       ``channel_half`` to the post registers 5.592 ns (5.617), into
+       ``word_pick`` 6.113 ns (6.479), bank DOUT to ``dout_q`` 0.845 to
+       0.875 ns (0.836 to 0.872), and posts to lane 0 5.651 ns (6.144) and to
+       lane 1 5.719 ns (6.020).
+     - none
+     - none needed
+     - setup at slow on the routed fourth layout
+   * - F10
+     - Keep-out, utilization by region and drop by region. No fault found.
+       The floorplan check passes on the fourth layout's placement: overall
+       37.5%, north quad 24.5%, middle band 45.4%, south quad 38.2%,
+       bottom strip 33.9%, keep-out clear on six layers. The drop-by-region
+       script takes its spans from the same settings. Note that the rows in
+       the 10 um gaps between regions (0.014 mm² of the 3.316 mm²) belong to
+       no region, and their cells (5,300 um², 38%) count only in the
+       overall figures.
+     - none
+     - none needed
+     - floorplan check, area check and drop by region on the fourth layout

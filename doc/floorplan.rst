@@ -86,15 +86,17 @@ heights (219.77 um) and the 100 um channel.
   and east of the quads, (1,900 - 2 x 685.49 - 60) / 2 = 234 um each. The
   map banks share the quads' west edge.
 - Each bank pair is 2 x 191.33 + 60 = 442.7 um tall. The two pairs stand
-  back to back one halo apart from the band's north edge down, 895.4 um, and
-  leave about 95 um of rows between bank 3 and the south quad.
-- The corridor and the rows under the bank stack came with the seventh start
-  of the third layout. Before them, the two quads and the bank stack formed
-  a wall 1,080 um tall from the middle band to the bottom strip, the nets
-  across it (138 at placement, from lane 0 and DMA logic that the placer had
-  spread into the bottom strip) ran over lane 1's macros, and the router
-  left its shorts there. With both, 84 nets cross at placement. The middle band's rows also grow by
-  0.18 mm^2, since that band reached 62% on the final layout.
+  back to back one halo apart from the band's north edge down, 895.4 um.
+  Bank 3 stands 104.6 um above the south quad, which leaves 21 rows
+  (79.4 um) between the two halos.
+- The corridor and the rows under the bank stack came with the fourth
+  layout. Before them, lane 1's macros stood 10 um below the bank stack with
+  no row between the sets. The nets from the middle band to the bottom strip
+  (138 at placement, many of them from lane 0 and DMA logic that the placer
+  had spread into the bottom strip) ran over lane 1's macros, and the router
+  left its shorts there. With both changes 84 nets cross at placement. The
+  middle band's rows also grow by 0.18 mm^2, since that band reached 62% on
+  the final layout.
 - The quad channel is 100 um, so that the DOUT capture flops, the forwarding
   registers, the tie cells and the hold delay cells of four macros sit within
   about 50 um of the pins. The map channels are 60 um and hold the bank read

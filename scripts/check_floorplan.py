@@ -195,7 +195,8 @@ def check_pins(block, settings, report):
 def check_macros(block, settings, dbu, report):
     core = tuple(int(round(value * dbu)) for value in numbers(settings, "CORE_AREA"))
     grid = block.getTech().getManufacturingGrid()
-    channel = min(float(settings["QUAD_CHANNEL"]), float(settings["MAP_CHANNEL"])) * dbu
+    quad_channel = float(settings["QUAD_CHANNEL"]) * dbu
+    map_channel = float(settings["MAP_CHANNEL"]) * dbu
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     boxes = {inst.getName(): box_of(inst.getBBox()) for inst in macros}
     problems = []
@@ -217,7 +218,9 @@ def check_macros(block, settings, dbu, report):
                 problems.append(f"{name} overlaps {other}")
 
         # The pin edge is the bottom at R0 and the top at MX. It must face
-        # open rows at least one channel deep, never another macro.
+        # open rows at least its own channel deep, never another macro: the
+        # map channel for a bank, the quad channel for an accumulator.
+        channel = map_channel if "bank" in name else quad_channel
         if orient == "R0":
             facing = (box[0], box[1] - channel + dbu, box[2], box[1])
             edge_open = box[1] - channel + dbu >= core[1]

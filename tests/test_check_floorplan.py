@@ -52,6 +52,18 @@ BREAKS = {
 }
 
 
+# Lane 1's set 0 D macro 40 um up leaves a 60 um quad channel, which is as
+# deep as a map channel but short of the quad's 100 um.
+SHALLOW_QUAD_CHANNEL = """
+        macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock()
+                     and inst.getName().replace(chr(92), "") == "g_lane[1].g_set[0].u_acc/u_d/u_macro")
+        x, y = macro.getLocation()
+        macro.setPlacementStatus("PLACED")
+        macro.setLocation(x, y + 40 * dbu)
+        macro.setPlacementStatus("FIRM")
+"""
+
+
 def check(database, config, *options):
     return openroad_python(ROOT / "scripts/check_floorplan.py", "--config", config,
                            "--database", database, *options, timeout=1200)
@@ -128,3 +140,10 @@ def test_broken_settings_fail(placed, tmp_path):
     result = check(placed, config, "--only", "layers")
     assert result.returncode != 0, result.stdout
     assert "FAIL layers" in result.stdout
+
+
+def test_shallow_quad_channel_fails(placed, tmp_path):
+    broken = edit_database(placed, tmp_path / "quad_channel.odb", KEEPOUT, SHALLOW_QUAD_CHANNEL)
+    result = check(broken, CONFIG, "--only", "macros")
+    assert result.returncode != 0, result.stdout
+    assert "has its pins against" in result.stdout
