@@ -219,10 +219,9 @@ route ECO, no final database and no sign-off run.
 The head flow's route ECO on the fifth start's database
 -------------------------------------------------------
 
-The route ECO of the head commit ran on the fifth start's routed database
-(``5_3_fillcell.odb``) in a third worktree, through the ORFS steps that the
-make target calls, on eight threads; its finish steps were stopped so that
-the records could land, and no sign-off ran on it::
+The route ECO of commit ``31756c2`` ran on the fifth start's routed
+database (``5_3_fillcell.odb``) in a third worktree, through the ORFS steps
+that the make target calls, on eight threads::
 
     [INFO FLW-0983] 8 tree buffer copies for clock nets over the fanout limit.
     [INFO FLW-0987] 9 SRAM read clock pins moved to earlier leaves.
@@ -242,3 +241,37 @@ edge of lane 1's set 1 P macro (x 1,000 to 1,200 um, y 1,400 um) and over
 its set 0 D macro; the four antenna rounds each left more than the one
 before. The clock repairs pay off in timing; the routing at lane 1's stack
 is still the blocking cause.
+
+Its finish steps and the sign-off command of ``westerly_trs`` then ran on it
+(``signoff run signoff/westerly_trs.toml --record``, four threads, without
+the late change's branch). Against the fifth start's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth start (``d246fc1``)
+     - head flow's route ECO (``31756c2``)
+   * - setup, func, slow
+     - -1.178 ns, 78 endpoints
+     - -1.097 ns, 32 endpoints, worst ``add_from_read`` to ``near_d[16]``
+       in lane 1's set 1 pair
+   * - hold, fast / typical
+     - -0.134 / -0.086 ns
+     - -0.129 / -0.078 ns, the same SRAM data input
+   * - fanout, slew, capacitance at slow
+     - 8, 38, 59 pins over
+     - 0, 29, 60 pins over
+   * - routing, LVS
+     - 28 shorts, 2 LVS shorts
+     - 31 shorts (18 Metal4, 13 Metal5) and 17 via shorts, 1 LVS short
+   * - antenna
+     - 1 net
+     - 1 net, ``g_lane[1].acc_pd[31]`` (ratio 298)
+
+The clock net split cleared the fanout misses, and the failing endpoints
+fell from 78 to 32. Sign-off read -1.097 ns where the stage's own
+extraction had read -0.567 ns, and its worst path is the accumulate loop of
+lane 1's set 1 pair, not a read path. We did not trace the difference
+between the two extractions. The shorts over lane 1's stack stayed, which
+the fourth layout's floorplan addresses.
