@@ -161,6 +161,14 @@ export ROUTE_ECO_ANTENNA_ROUNDS = 2
 # ROUTE_ECO_SRAM_CLOCK_GAIN ns (route_eco.tcl, SRAM READ CLOCKS).
 export ROUTE_ECO_SRAM_CLOCK_ROOM = 0.15
 export ROUTE_ECO_SRAM_CLOCK_GAIN = 0.15
+# Capacitance scale of each corner's parasitics, as sign-off reads the kit's
+# extraction: maximum RC at slow, minimum at fast. With nominal RC at both, the
+# fourth layout's stage read +0.083 ns at slow where sign-off read -0.312 ns,
+# and 22 capacitance misses where sign-off read 64.
+export ROUTE_ECO_RC_SCALE = slow 1.12 fast 0.88
+# Register clock pins over the typical corner's 150 ps (ns here), read at
+# slow, get a leaf buffer of their own.
+export ROUTE_ECO_CLOCK_SINK_SLEW = 0.150
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 # Extraction runs in a child session on the database file. OpenRCX re-encodes
 # the wires that it reads, and the router then reads a pin stub and the jog
 # next to it as one diagonal wire (DRT-1010), so it never runs here ahead of
-# detailed_route. One extraction serves both corners, since the kit's rules
-# hold a single process corner.
+# detailed_route. The kit's rules hold a single process corner, and sign-off
+# reads the slow corner with maximum and the fast one with minimum RC, so each
+# corner reads a copy whose capacitance unit is scaled by ROUTE_ECO_RC_SCALE.
 proc read_routed_parasitics {database spef} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
     read_db $database
@@ -18,8 +19,19 @@ proc read_routed_parasitics {database spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
   " >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  set unit [string first "\n*C_UNIT 1 PF\n" [string range $text 0 4000]]
+  if {$unit < 0} {
+    utl::error FLW 988 "$spef has no *C_UNIT 1 PF line in its header."
+  }
+  foreach {corner scale} $::env(ROUTE_ECO_RC_SCALE) {
+    set scaled [file rootname $spef]_$corner.spef
+    set copy [open $scaled w]
+    puts -nonewline $copy [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+    close $copy
+    read_spef -corner $corner $scaled
   }
 }
 
@@ -129,6 +141,33 @@ proc split_clock_fanout {block limit prefix} {
 # when it has nothing left to drive. On the third layout's routed database
 # this moved 8 of 12 read clock pins earlier by 0.15 to 0.67 ns at slow.
 # Flops reached from the given pins through at most depth combinational cells
+# A register clock pin whose slew at slow is over the typical corner's limit
+# gets its own copy of the buffer that drives it, placed beside it.
+proc buffer_slow_clock_sinks {block limit prefix} {
+  set added 0
+  foreach clock [all_clocks] {
+    foreach pin [clock_sink_pins $clock] {
+      set slew [get_property $pin slew_max]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$slew eq "" || $slew <= $limit || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      incr added
+      set branch [copy_tree_buffer $block [$driver getInst] ${prefix}_$added ${prefix}_net_$added]
+      $iterm disconnect
+      $iterm connect $branch
+      [$block findInst ${prefix}_$added] setLocation {*}[[$iterm getInst] getLocation]
+      utl::info FLW 989 "[[$iterm getInst] getName] clock pin at [format %.3f $slew] ns gets its own copy of [[$driver getInst] getName]."
+    }
+  }
+  global_connect
+  return $added
+}
+
 proc capture_flops {pins depth} {
   set nets {}
   foreach pin $pins {
@@ -313,6 +352,8 @@ utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fano
 set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
   $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
 utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
+set slow_sinks [buffer_slow_clock_sinks $block $::env(ROUTE_ECO_CLOCK_SINK_SLEW) route_eco_sink_clock]
+utl::info FLW 990 "$slow_sinks register clock pins with their own copy of their leaf buffer."
 
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN) -verbose
 
