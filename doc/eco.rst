@@ -30,6 +30,20 @@ The patch is derived from the patched RTL, never written by hand.
   net that matches a frozen net (or its complement) in value and in support.
   The support test is needed because an address decode is true on few
   patterns, so two different decodes can share a value.
+- Each target register is walked on its own, with ports of its own, so that
+  no mapped gate serves two accumulator pairs. Synthesis can hide a frozen
+  signal (the patched netlist computes bit 31 of the D sum as
+  ``acc_pd[31] ^ carry31`` and has no net for it), so the first cut can sit
+  deep in a frozen adder, nine nets for each pair on the third layout. Frozen
+  nets up to three levels past the cut then replace the cut nets that they
+  make redundant, where the target stays a function of the smaller cut on
+  every pattern with the same structural support. The target's logic is
+  then the truth table over that cut, used only where every input
+  combination occurs on the patterns; each pair's detect has five inputs.
+- Inputs whose drivers lie within 100 um of each other are split off as a
+  function of their own where the table allows (at most two distinct rows
+  of the decomposition chart), so the D adder's part is mapped beside the D
+  adder and only its output crosses to the P side.
 - The cells between the cuts and the registers are mapped again by Yosys and
   ABC onto a Liberty that holds only the spare gate kinds (``nand2_1``,
   ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``inv_1``,
@@ -37,7 +51,10 @@ The patch is derived from the patched RTL, never written by hand.
   ``clk`` and ``core_rst_n`` and stay on their scan chain.
 - Each mapped cell is placed by averaging its neighbours (frozen drivers,
   target registers and other patch cells) and then takes the cheapest free
-  spare. The cost is the distance, plus 60 um when the cell opens a group
+  spare. A new register whose cone starts at frozen nets alone is placed by
+  that cone and not by its loads, since its output has a whole cycle. On the
+  third layout the detect flop of lane 1's set 0 pair had been drawn 650 um
+  toward the flag. The cost is the distance, plus 60 um when the cell opens a group
   that the patch does not use yet, so that the patch takes its cells from
   few groups. Flops are assigned first.
 - A spare gate with every input on one net serves as an inverter
@@ -348,3 +365,36 @@ fanout misses from stand-ins and the spare coverage; the rest are the
 frozen layout's. The router's shorts over lane 1's macros fell from 28 to
 13 because the ECO's router passes reworked them; the frozen layout keeps
 its 28.
+
+The mapping's cut and placement rules above came after this run. On the
+same frozen database (``make eco`` with ``ECO_FROZEN`` pointed at a copy of
+it, then ``signoff run signoff/westerly_trs_eco.toml --only timing,equiv``),
+the patch took 105 spares in 30 groups (43 antenna-reach buffers) against
+112 in 36, and each pair's detect five or six gates from two or three
+groups against eleven from five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cut on the first matching net
+     - tightened cut, local parts
+   * - setup, func, slow
+     - -5.154 ns, 85 endpoints
+     - -2.735 ns, 85 endpoints, worst lane 1 set 1 ``add_from_read`` into
+       its detect flop
+   * - hold, shift, fast
+     - -0.044 ns on a spare flop's D
+     - -0.067 ns, ``u_regs/w_data[1]`` into the clear strobe's spare flop
+   * - equiv
+     - pass
+     - pass
+   * - spare groups wholly free, farthest row point
+     - 206 of 242, 379.5 um
+     - 212 of 242, 356.6 um
+
+The worst detect is the set 1 pair of lane 1: its tightened cut takes a
+frozen net that arrives late (about 11.1 ns at slow), since the cut is
+chosen by support and not by arrival time, and its gates are split over two
+groups that each hold one gate of a kind. The other checks of the ECO's
+configuration did not run on this trial.

@@ -30,6 +30,10 @@ STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
 BUFFER_COST = 50.0        # um, added for each buffer in a string
 COVERAGE_RADIUS = 100.0   # um
 
+# CUTS
+FANOUT_DEPTH = 3          # frozen levels searched beyond a cut
+CLUSTER_RADIUS = 100.0    # um, between drivers of inputs mapped as one part
+
 # ANTENNA REACH
 ANTENNA_RATIO = 200.0     # cumulative metal to gate area, Metal1 to TopMetal1
 WIRE_WIDTH = 0.2          # um, Metal2 to Metal5
@@ -280,6 +284,50 @@ class Simulator:
         return self.values[net]
 
 
+# TRUTH TABLES
+# Bit i of a row is input i.
+
+def truth_table(value, inputs):
+    """Value of the target for each input combination seen on the patterns, or
+    None when the target is not a function of the inputs."""
+    classes = [(MASK, 0)]
+    for index, input_value in enumerate(inputs):
+        split = []
+        for mask, row in classes:
+            if mask & input_value:
+                split.append((mask & input_value, row | 1 << index))
+            if mask & ~input_value:
+                split.append((mask & ~input_value, row))
+        classes = split
+    table = {}
+    for mask, row in classes:
+        hit = value & mask
+        if hit and hit != mask:
+            return None
+        table[row] = 1 if hit else 0
+    return table
+
+
+def split_off(inputs, table, bound):
+    """The table as part(bound) and rest(part, free), or None when the bound
+    inputs do not reduce to one signal. Rows of rest carry the part in bit 0."""
+    free = [name for name in inputs if name not in bound]
+    rows = {}
+    for row, hit in table.items():
+        bound_row = sum(1 << position for position, name in enumerate(bound) if row >> inputs.index(name) & 1)
+        free_row = sum(1 << position for position, name in enumerate(free) if row >> inputs.index(name) & 1)
+        rows.setdefault(bound_row, {})[free_row] = hit
+    patterns = sorted({tuple(sorted(columns.items())) for columns in rows.values()})
+    if len(patterns) != 2:
+        return None
+    part = {bound_row: patterns.index(tuple(sorted(columns.items()))) for bound_row, columns in rows.items()}
+    rest = {}
+    for level, pattern in enumerate(patterns):
+        for free_row, hit in pattern:
+            rest[level | free_row << 1] = hit
+    return part, free, rest
+
+
 # MAIN
 
 def main():
@@ -375,7 +423,9 @@ def main():
 
     # Patch cones
     # Each cone is walked back from its target and cut at the first net whose
-    # value matches a frozen net, or its complement.
+    # value matches a frozen net, or its complement. Every target keeps its own
+    # cone and its own patch ports, so that no gate is shared by two targets
+    # that may lie far apart (the two sets of a lane share acc_pd).
     new_flops = {key: name for kind, key, name, _ in targets if kind == "new"}
     new_flop_q = {}
     for key, name in new_flops.items():
@@ -383,10 +433,12 @@ def main():
             if pin in ("Q", "Q_N"):
                 new_flop_q[net] = (key, pin)
     changed_nets = {target for kind, _, _, target in targets if kind == "changed"}
-    cuts = {}
-    patch_cells = []
-    seen = set()
-    for _, _, _, target in targets:
+
+    def walk(target):
+        cuts = {}
+        cells = []
+        flop_inputs = set()
+        seen = set()
         stack = [target]
         while stack:
             net = stack.pop()
@@ -394,6 +446,7 @@ def main():
                 continue
             seen.add(net)
             if net in new_flop_q:
+                flop_inputs.add(net)
                 continue
             value = new_sim.value(net)
             if net not in changed_nets:
@@ -411,49 +464,190 @@ def main():
             cell = source[0]
             if new_sim.is_leaf(cell):
                 raise RuntimeError(f"cone reaches register {cell} with no frozen match")
-            patch_cells.append(cell)
+            cells.append(cell)
             master, pins = new.cells[cell]
             stack.extend(pins[name] for name, (direction, _) in library[master][1].items()
                          if direction == "input" and pins.get(name))
-    print(f"eco_map: {len(patch_cells)} synthesized cells in the patch, {len(cuts)} cut nets")
+        return cuts, cells, flop_inputs
+
+    cones = [walk(target) for _, _, _, target in targets]
+    print(f"eco_map: {sum(len(cells) for _, cells, _ in cones)} synthesized cells in the patch, "
+          f"{sum(len(cuts) for cuts, _, _ in cones)} cut nets")
+
+    # TIGHTER CUTS
+    # Synthesis of the patched netlist can rebuild a signal that the frozen
+    # netlist already carries, as bit 31 of a sum rebuilt from the adder's
+    # carries, and the walk then cuts deep inside the frozen adder. A frozen
+    # net in the fanout of the cut replaces the cut nets that it makes
+    # redundant, as long as the target stays a function of the cut on every
+    # pattern and keeps its support. The target is then built from its truth
+    # table, which is taken only when every input combination occurs on the
+    # patterns. Cones that read a new register keep their synthesized cells.
+    frozen_sinks = collections.defaultdict(list)
+    for name, (master, pins) in old.cells.items():
+        if master in library and not library[master][0] and not SPARE.match(name):
+            for pin, (direction, _) in library[master][1].items():
+                if direction == "input" and pins.get(pin):
+                    frozen_sinks[pins[pin]].append(name)
+
+    supports = {}
+
+    def frozen_support(net):
+        if net not in supports:
+            supports[net] = old_sim.support(net)
+        return supports[net]
+
+    def fanout(nets, depth):
+        found = set()
+        front = set(nets)
+        for _ in range(depth):
+            following = set()
+            for net in front:
+                for cell in frozen_sinks.get(net, []):
+                    master, pins = old.cells[cell]
+                    following.update(pins[pin] for pin, (direction, _) in library[master][1].items()
+                                     if direction == "output" and pins.get(pin))
+            following -= found
+            found |= following
+            front = following
+        return found
+
+    def tighten(target, cuts):
+        value = new_sim.value(target)
+        goal = new_sim.support(target)
+        chosen = sorted({frozen_name for frozen_name, _ in cuts.values()})
+        result = None
+        improved = True
+        while improved:
+            improved = False
+            candidates = [net for net in fanout(chosen, FANOUT_DEPTH) - set(chosen)
+                          if net in old.driver and old_sim.value(net) not in (0, MASK)]
+            candidates = [net for net in candidates if frozen_support(net) <= goal]
+            for candidate in sorted(candidates, key=lambda n: (-len(frozen_support(n)), n.startswith("net"), n)):
+                trial = chosen + [candidate]
+                for net in chosen:
+                    fewer = [other for other in trial if other != net]
+                    if truth_table(value, [old_sim.value(other) for other in fewer]) is not None:
+                        trial = fewer
+                if len(trial) >= len(chosen) or candidate not in trial:
+                    continue
+                table = truth_table(value, [old_sim.value(net) for net in trial])
+                if len(table) < 1 << len(trial) or frozenset().union(*map(frozen_support, trial)) != goal:
+                    continue
+                chosen = trial
+                result = (trial, table)
+                improved = True
+                break
+        return result
+
+    tightened = {}
+    for index, ((_, key, _, target), (cuts, _, flop_inputs)) in enumerate(zip(targets, cones)):
+        if flop_inputs or len(cuts) < 3:
+            continue
+        found = tighten(target, cuts)
+        if found is not None:
+            tightened[index] = found
+            print(f"eco_map: {key} cut on {len(found[0])} frozen nets instead of {len(cuts)}: "
+                  f"{' '.join(found[0])}")
+
+    # LOCAL PARTS
+    # Mapped as one function, the detect mixes inputs from both adders of a
+    # pair in its first gates, and one adder's bit 31 crosses to the other and
+    # back. Inputs whose drivers lie close together are split off as a function
+    # of their own when the truth table allows it (at most two distinct rows of
+    # the decomposition chart). Each part is mapped apart, so its gates sit
+    # beside its inputs and only its one output crosses.
+    def driver_place(name):
+        units = block.getDbUnitsPerMicron()
+        net = block.findNet(name)
+        boxes = [iterm.getInst().getBBox() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        boxes += [bterm.getBBox() for bterm in net.getBTerms()]
+        return ((boxes[0].xMin() + boxes[0].xMax()) / 2 / units, (boxes[0].yMin() + boxes[0].yMax()) / 2 / units)
+
+    def clusters(names):
+        groups = []
+        for name in names:
+            point = driver_place(name)
+            joined = [group for group in groups
+                      if any(math.dist(point, driver_place(other)) <= CLUSTER_RADIUS for other in group)]
+            merged = [name] + [other for group in joined for other in group]
+            groups = [group for group in groups if group not in joined] + [merged]
+        return groups
+
+    def parts_of(inputs, table):
+        """Parts as (output, inputs, table): the last one drives the target,
+        and an input named part:N is the output of part N."""
+        parts = []
+        for group in clusters(inputs):
+            if len(group) < 2 or len(group) == len(inputs):
+                continue
+            found = split_off(inputs, table, group)
+            if found is None:
+                continue
+            part, free, rest = found
+            parts.append((f"part:{len(parts)}", group, part))
+            inputs, table = [f"part:{len(parts) - 1}"] + free, rest
+        parts.append(("target", inputs, table))
+        return parts
 
     # Patch as generic logic
-    # Patch inputs are frozen nets (c*) and the new flops' outputs (q*).
-    identifiers = {}
-
-    def identifier(net):
-        if net == "<0>":
-            return "1'b0"
-        if net == "<1>":
-            return "1'b1"
-        return identifiers.setdefault(net, f"n{len(identifiers)}")
-
+    # Patch inputs are frozen nets (c*) and the new flops' outputs (q*). A
+    # frozen net or flop that feeds several cones has one port for each.
     input_source = {}
-    body = []
-    for net, (frozen_name, inverted) in sorted(cuts.items()):
-        port = f"c{len(input_source)}"
-        input_source[port] = ("frozen", frozen_name)
-        body.append(f"  assign {identifier(net)} = {'~' if inverted else ''}{port};")
-    for net, (key, pin) in sorted(new_flop_q.items()):
-        port = f"q{len(input_source)}"
-        input_source[port] = ("flop", key)
-        body.append(f"  assign {identifier(net)} = {'~' if pin == 'Q_N' else ''}{port};")
     output_target = {}
-    for kind, key, _, target in targets:
-        port = f"t{len(output_target)}"
-        output_target[port] = (kind, key)
-        body.append(f"  assign {port} = {identifier(target)};")
-    for cell in patch_cells:
-        master, pins = new.cells[cell]
-        names = {name: identifier(pins.get(name, "<0>")) for name in library[master][1]}
-        for pin, (direction, function) in library[master][1].items():
-            if direction == "output" and pins.get(pin):
-                body.append(f"  assign {identifier(pins[pin])} = {verilog_function(function, names)};")
-    ports = list(input_source) + list(output_target)
+    part_outputs = []
+    wires = []
+    body = []
+    for index, ((kind, key, _, target), (cuts, cells, flop_inputs)) in enumerate(zip(targets, cones)):
+        output = f"t{index}"
+        output_target[output] = (kind, key)
+        if index in tightened:
+            part_port = {}
+            for name, inputs, table in parts_of(*tightened[index]):
+                ports = []
+                for input_name in inputs:
+                    ports.append(f"{'p' if input_name in part_port else 'c'}{len(input_source)}")
+                    input_source[ports[-1]] = ("part", part_port[input_name]) if input_name in part_port \
+                        else ("frozen", input_name)
+                terms = [" & ".join(("" if row >> bit & 1 else "~") + port for bit, port in enumerate(ports))
+                         for row, hit in sorted(table.items()) if hit]
+                expression = " | ".join(f"({term})" for term in terms) or "1'b0"
+                if name != "target":
+                    part_port[name] = f"h{len(part_port)}_{index}"
+                    part_outputs.append(part_port[name])
+                body.append(f"  assign {output if name == 'target' else part_port[name]} = {expression};")
+            continue
+        identifiers = {}
+
+        def identifier(net):
+            if net == "<0>":
+                return "1'b0"
+            if net == "<1>":
+                return "1'b1"
+            return identifiers.setdefault(net, f"n{index}_{len(identifiers)}")
+
+        for net, (frozen_name, inverted) in sorted(cuts.items()):
+            port = f"c{len(input_source)}"
+            input_source[port] = ("frozen", frozen_name)
+            body.append(f"  assign {identifier(net)} = {'~' if inverted else ''}{port};")
+        for net in sorted(flop_inputs):
+            flop_key, pin = new_flop_q[net]
+            port = f"q{len(input_source)}"
+            input_source[port] = ("flop", flop_key)
+            body.append(f"  assign {identifier(net)} = {'~' if pin == 'Q_N' else ''}{port};")
+        body.append(f"  assign {output} = {identifier(target)};")
+        for cell in cells:
+            master, pins = new.cells[cell]
+            names = {name: identifier(pins.get(name, "<0>")) for name in library[master][1]}
+            for pin, (direction, function) in library[master][1].items():
+                if direction == "output" and pins.get(pin):
+                    body.append(f"  assign {identifier(pins[pin])} = {verilog_function(function, names)};")
+        wires += identifiers.values()
+    ports = list(input_source) + list(output_target) + part_outputs
     lines = [f"module eco_patch ({', '.join(ports)});"]
     lines += [f"  input {port};" for port in input_source]
-    lines += [f"  output {port};" for port in output_target]
-    lines += [f"  wire {name};" for name in identifiers.values()]
+    lines += [f"  output {port};" for port in list(output_target) + part_outputs]
+    lines += [f"  wire {name};" for name in wires]
     lines += body + ["endmodule"]
     patch_path = os.path.join(arguments.work, "eco_patch.v")
     open(patch_path, "w").write("\n".join(lines) + "\n")
@@ -467,9 +661,19 @@ def main():
                     f"abc -liberty {spare_lib}; opt_clean -purge; stat -liberty {spare_lib}; "
                     f"write_json {mapped_path}"], check=True)
     module = json.load(open(mapped_path))["modules"]["eco_patch"]
+
+    # Ports of one frozen net or flop become one net again, and a part's
+    # output drives the inputs that read it.
+    same_source = {}
+    alias = {}
+    for port, entry in module["ports"].items():
+        if port in input_source and input_source[port][0] == "part":
+            alias[entry["bits"][0]] = module["ports"][input_source[port][1]]["bits"][0]
+        elif port in input_source:
+            alias[entry["bits"][0]] = same_source.setdefault(input_source[port], entry["bits"][0])
     port_of_bit = collections.defaultdict(list)
     for port, entry in module["ports"].items():
-        port_of_bit[entry["bits"][0]].append(port)
+        port_of_bit[alias.get(entry["bits"][0], entry["bits"][0])].append(port)
 
     # Frozen nets for the patch's ports
     dbu = block.getDbUnitsPerMicron()
@@ -545,7 +749,7 @@ def main():
     # cut nets and target registers stay.
     gates = {}
     for name, cell in module["cells"].items():
-        gates[name] = (cell["type"], {pin: bits[0] for pin, bits in cell["connections"].items()})
+        gates[name] = (cell["type"], {pin: alias.get(bits[0], bits[0]) for pin, bits in cell["connections"].items()})
     fixed = collections.defaultdict(list)        # mapped bit -> frozen points
     frozen_net_of = {}                           # mapped bit -> frozen net name
     flop_bit = {}
@@ -555,7 +759,7 @@ def main():
             if port in input_source and input_source[port][0] == "frozen":
                 frozen_net_of[bit] = input_source[port][1]
                 fixed[bit] = net_place(input_source[port][1])
-            elif port in input_source:
+            elif port in input_source and input_source[port][0] == "flop":
                 flop_bit[input_source[port][1]] = bit
     for bit, ports in port_of_bit.items():
         for port in ports:
@@ -577,6 +781,12 @@ def main():
             return [flop_bit[key], target_bit[key][1]] if key in flop_bit else [target_bit[key][1]]
         return list(gates[node][1].values())
 
+    # A new register whose cone starts at frozen nets alone is placed by that
+    # cone and not by its loads, because its output has the next whole cycle.
+    # The detect beside an accumulator pair is otherwise drawn toward the flag.
+    local_flops = {f"flop:{key}" for (kind, key, _, _), (_, _, flop_inputs) in zip(targets, cones)
+                   if kind == "new" and not flop_inputs}
+
     members = collections.defaultdict(list)
     for node in movable:
         for bit in pins_of(node):
@@ -592,7 +802,7 @@ def main():
                 if node in placed:
                     continue
                 points = []
-                for bit in pins_of(node):
+                for bit in [target_bit[node[5:]][1]] if node in local_flops else pins_of(node):
                     points += fixed.get(bit, [])
                     points += [position[other] for other in members[bit] if other != node]
                 if points:
