@@ -204,3 +204,20 @@ violation count.
      - 0
      - 177 entries, 78 distinct shorts (router)
      - not recorded
+   * - `Fourth layout <fourth_layout.rst>`_, band change only
+     - global route
+     - -4.143
+     - -379.37
+     - -0.494
+     - 0
+     - not run
+     - not recorded
+   * - `Fourth layout <fourth_layout.rst>`_, band change and corridor
+       (290c21f)
+     - detailed route, route ECO at nominal RC, whole sign-off run
+     - -0.015 (repair on global routes), -0.312 (sign-off)
+     - -3.68
+     - -0.036
+     - 0
+     - 0 router violations after 11 iterations; TM2.c (drc)
+     - 1.469

@@ -92,3 +92,71 @@ We took the corridor. The router's first iterations then read::
 Detailed routing went to 0 violations in its 11th iteration (25,372, 8,068,
 6,949, 418, 139, 29, 23, 8, 8, 1, 1, 0), in about 20 minutes. The third
 layout's fourth start had 23 left after 40 iterations and 95 minutes.
+
+Route ECO at nominal RC and the first sign-off run
+--------------------------------------------------
+
+The route ECO (flow of ``290c21f``) then read::
+
+    [INFO FLW-0970] route_eco_before func: setup slow -0.234, tns slow -0.49, hold slow -0.219, setup fast 2.430, tns fast 0.00, hold fast -0.265
+    [INFO FLW-0980] 666 cells added, resized or moved, 246 SRAM and 298 endpoint hold cells, 679 nets to route again.
+    [INFO FLW-0970] route_eco func: setup slow 0.083, tns slow 0.00, hold slow 0.111, setup fast 2.162, tns fast 0.00, hold fast -0.037
+    [INFO FLW-0971] route_eco design rules: max_slew slow 1, max_capacitance slow 22, max_slew fast 1, max_capacitance fast 22
+
+with no router violation left and one antenna net after two rounds. The
+whole ``make signoff SIGNOFF_FLAGS=--record`` run on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third layout (``d246fc1``)
+     - fourth layout, route ECO at nominal RC (``290c21f``)
+   * - setup, func, slow
+     - -1.178 ns, 78 endpoints
+     - -0.312 ns, 35 endpoints, worst ``u_seq/seq_rd_en[3]`` to
+       ``u_dma/wait_data[42]``
+   * - hold, fast
+     - -0.134 ns, 5 endpoints
+     - -0.036 ns, 2 endpoints (lane 0 ``acc_p[1]`` into the set 1 P
+       macro's ``A_DIN[1]``)
+   * - clock pin slew, typical
+     - passes
+     - 248 ps on 2 of 9,079 pins (limit 150 ps), lane 0 flops in the
+       bottom strip on a leaf 270 um away
+   * - fanout, slew, capacitance at slow
+     - 8, 38, 59 pins over
+     - 0, 3, 64 pins over
+   * - routing, LVS
+     - 28 shorts, 2 LVS shorts
+     - clean
+   * - antenna
+     - 1 net
+     - 1 net, ``post_x[2]`` at a hold cell (ratio 649)
+   * - DRC with fill
+     - TM2.c only
+     - TM2.c only
+   * - IR drop
+     - 1.079% at 164.8 mW
+     - 1.008% at 163.1 mW (worst region south quad, VDD)
+   * - utilization, final
+     - 50.2%, middle band 62.0%
+     - 49.4%, middle band 58.4%, south quad 52.3%
+   * - spares, scan shift, keep-out, TopMetal2, four-state, floorplan
+     - pass (spares 93.4 um)
+     - pass (252 groups, 89.8 um)
+
+The stage's own timing was optimistic by 0.40 ns at slow. The same path
+(``seq_rd_en[3]`` to ``wait_data[42]``) read +0.094 ns in a single-corner
+session on the stage's parasitics and -0.312 ns on sign-off's, with
+capacitances 8 to 11% higher in sign-off's file: sign-off scales the kit's
+nominal extraction to maximum RC at slow and minimum RC at fast (its SPEF
+headers read ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), while the stage
+read the nominal extraction at both corners. The clock pin slew misses are
+two lane 0 square-root flops that the placer left in the bottom strip, on a
+leaf buffer in lane 1's quad channel.
+
+The late change's ECO on this layout (mapping of ``290c21f``) used 40 spare
+groups and gave setup -3.473 ns at slow on a detect path, the same frozen
+hold misses, 2 fanout misses from spare stand-ins and a farthest row point
+350.6 um from a free group.

@@ -1,19 +1,4 @@
-import importlib.util
-import os
 import random
-import sys
-import types
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-
-
-def load_eco_map():
-    # The mapping runs inside OpenROAD's Python; its odb import is not needed here.
-    sys.modules.setdefault("odb", types.ModuleType("odb"))
-    spec = importlib.util.spec_from_file_location("eco_map", os.path.join(ROOT, "flow", "scripts", "eco_map.py"))
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
 
 
 def random_values(eco_map, count):
@@ -21,8 +6,7 @@ def random_values(eco_map, count):
     return [generator.getrandbits(eco_map.WIDTH) for _ in range(count)]
 
 
-def test_detect_is_a_function_of_its_five_frozen_nets():
-    eco_map = load_eco_map()
+def test_detect_is_a_function_of_its_five_frozen_nets(eco_map):
     valid, carry_out, base, acc, total = random_values(eco_map, 5)
     detect = valid & (carry_out | (~(base ^ acc) & (total ^ base)))
     table = eco_map.truth_table(detect, [valid, carry_out, base, acc, total])
@@ -32,14 +16,12 @@ def test_detect_is_a_function_of_its_five_frozen_nets():
         assert hit == (bits[0] & (bits[1] | ((1 - (bits[2] ^ bits[3])) & (bits[4] ^ bits[2]))))
 
 
-def test_missing_input_is_not_a_function():
-    eco_map = load_eco_map()
+def test_missing_input_is_not_a_function(eco_map):
     valid, carry_out, base = random_values(eco_map, 3)
     assert eco_map.truth_table(valid & (carry_out | base), [valid, carry_out]) is None
 
 
-def test_one_adder_splits_off_and_rebuilds_the_table():
-    eco_map = load_eco_map()
+def test_one_adder_splits_off_and_rebuilds_the_table(eco_map):
     inputs = ["valid", "carry_out", "base", "acc", "total"]
     values = random_values(eco_map, 5)
     valid, carry_out, base, acc, total = values
@@ -52,8 +34,7 @@ def test_one_adder_splits_off_and_rebuilds_the_table():
         assert rest[part[bound_row] | free_row << 1] == hit
 
 
-def test_majority_does_not_split():
-    eco_map = load_eco_map()
+def test_majority_does_not_split(eco_map):
     values = random_values(eco_map, 3)
     first, second, third = values
     majority = (first & second) | (first & third) | (second & third)

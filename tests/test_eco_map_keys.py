@@ -1,24 +1,8 @@
 """Register keys of the ECO mapping: named registers by name, unnamed ones by
 the net on their Q, so that renumbering by synthesis does not lose them."""
-import importlib.util
-import os
-import sys
-import types
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def load_eco_map():
-    # The mapping runs inside OpenROAD's Python; its odb import is not needed here.
-    sys.modules.setdefault("odb", types.ModuleType("odb"))
-    spec = importlib.util.spec_from_file_location("eco_map", os.path.join(ROOT, "flow", "scripts", "eco_map.py"))
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
-def test_unnamed_registers_match_by_q_net():
-    eco_map = load_eco_map()
+def test_unnamed_registers_match_by_q_net(eco_map):
     frozen = eco_map.Netlist()
     frozen.add("u_regs/_1118_", "sg13g2_sdfrbpq_1", {"D": "u_regs/_0086_", "Q": "cfg_tile_y0\\[11\\]"}, {"Q"})
     frozen.add("g_lane\\[0\\].u_lane/acc_p\\[3\\]$_DFF_P_", "sg13g2_sdfrbpq_1", {"D": "n1", "Q": "n2"}, {"Q"})
@@ -29,8 +13,7 @@ def test_unnamed_registers_match_by_q_net():
     assert frozen.key("g_lane\\[0\\].u_lane/acc_p\\[3\\]$_DFF_P_") == "g_lane[0].u_lane.acc_p[3]"
 
 
-def test_unnamed_register_on_unnamed_net_keeps_its_name():
-    eco_map = load_eco_map()
+def test_unnamed_register_on_unnamed_net_keeps_its_name(eco_map):
     netlist = eco_map.Netlist()
     netlist.add("u_regs._1131_", "sg13g2_dfrbpq_1", {"D": "a", "Q": "$abc$7"}, {"Q"})
     assert netlist.key("u_regs._1131_") == "u_regs._1131_"
