@@ -187,9 +187,27 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
 
 # The route ECO reads the filled, detail-routed database and writes the name
 # that the finish steps read (5_route.odb). The unrepaired database stays as
-# 5_3_fillcell.odb.
-$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_3_fillcell.odb
+# 5_3_fillcell.odb. A second round runs the same script on the first round's
+# database in a folder of its own, where that database takes the input's
+# name: on the fourth layout the first round left 2 setup, 9 hold, 22
+# capacitance and 3 slew misses at sign-off, on parasitics that now read as
+# sign-off's.
+ROUND2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT)_round2
+ROUND2_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/westerly_trs/$(VARIANT)_round2
+
+$(RESULTS)/5_4_route_eco.odb: $(STAMPS)/route_eco $(RESULTS)/5_3_fillcell.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	mv $(RESULTS)/5_route.odb $@
+	mv $(RESULTS)/5_route.spef $(RESULTS)/5_4_route_eco.spef
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_4_route_eco.odb
+	rm -rf $(ROUND2_RESULTS) $(ROUND2_REPORTS)
+	mkdir -p $(ROUND2_RESULTS) $(ROUND2_REPORTS)
+	ln -s $(CURDIR)/$(RESULTS)/5_4_route_eco.odb $(ROUND2_RESULTS)/5_3_fillcell.odb
+	ln -s $(CURDIR)/$(RESULTS)/5_1_grt.sdc $(CURDIR)/$(RESULTS)/clock_period.txt $(ROUND2_RESULTS)/
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
+	  RESULTS_DIR=$(CURDIR)/$(ROUND2_RESULTS) REPORTS_DIR=$(CURDIR)/$(ROUND2_REPORTS)
+	cp $(ROUND2_RESULTS)/5_route.odb $(ROUND2_RESULTS)/5_route.spef $(RESULTS)/
 	$(BACKEND_ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb
