@@ -203,7 +203,8 @@ $(RESULTS)/5_4_route_eco.odb: $(STAMPS)/route_eco $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_4_route_eco.odb
 	rm -rf $(ROUND2_RESULTS) $(ROUND2_REPORTS)
 	mkdir -p $(ROUND2_RESULTS) $(ROUND2_REPORTS)
-	ln -s $(CURDIR)/$(RESULTS)/5_4_route_eco.odb $(ROUND2_RESULTS)/5_3_fillcell.odb
+	openroad -python -no_splash -exit flow/scripts/route_eco_names.py -- \
+	  $(RESULTS)/5_4_route_eco.odb $(ROUND2_RESULTS)/5_3_fillcell.odb
 	ln -s $(CURDIR)/$(RESULTS)/5_1_grt.sdc $(CURDIR)/$(RESULTS)/clock_period.txt $(ROUND2_RESULTS)/
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
 	  RESULTS_DIR=$(CURDIR)/$(ROUND2_RESULTS) REPORTS_DIR=$(CURDIR)/$(ROUND2_REPORTS)
