@@ -964,9 +964,15 @@ def main():
                     path.append(spares[state[0]][:2])
                     state = previous.get(state)
                 return path[::-1]
+            # A string never takes one spare twice, in either polarity.
+            on_path = set()
+            walk = state
+            while walk is not None:
+                on_path.add(walk[0])
+                walk = previous.get(walk)
             for other, (_, inst, other_place, inverting) in enumerate(spares):
                 next_state = (other, inverted != inverting)
-                if other == index or next_state in done or manhattan(place, other_place) > reach(spare_area[other]):
+                if other in on_path or next_state in done or manhattan(place, other_place) > reach(spare_area[other]):
                     continue
                 step = value + manhattan(place, other_place) + price(inst)
                 if step < cost.get(next_state, math.inf):
