@@ -221,3 +221,12 @@ violation count.
      - 0
      - 0 router violations after 11 iterations; TM2.c (drc)
      - 1.469
+   * - `Fourth layout <fourth_layout.rst>`_, route ECO at sign-off's RC
+       (6827aa0)
+     - route ECO, finish steps, whole sign-off run
+     - -0.150 (sign-off)
+     - -0.17
+     - -0.060
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.470

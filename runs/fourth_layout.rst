@@ -160,3 +160,33 @@ The late change's ECO on this layout (mapping of ``290c21f``) used 40 spare
 groups and gave setup -3.473 ns at slow on a detect path, the same frozen
 hold misses, 2 fanout misses from spare stand-ins and a farthest row point
 350.6 um from a free group.
+
+Route ECO at sign-off's RC
+--------------------------
+
+From commit ``984a69f`` each corner of the route ECO reads the stage's
+extraction with its capacitance unit scaled as sign-off scales it (1.12 at
+slow, 0.88 at fast), and a register clock pin whose slew at slow is over
+150 ps gets its own copy of its leaf buffer. The stage ran again on the same
+routed database (``5_3_fillcell.odb``), and its figures now match
+sign-off's::
+
+    [INFO FLW-0970] route_eco_before func: setup slow -0.939, tns slow -9.08, hold slow -0.185, setup fast 2.508, tns fast 0.00, hold fast -0.269
+    [INFO FLW-0971] route_eco_before design rules: max_slew slow 121, max_capacitance slow 111, max_slew fast 1, max_capacitance fast 28
+    [INFO FLW-0989] g_lane\[0\].u_lane/g_root\[9\].remainder_q\[3\]$_DFF_P_ clock pin at 0.300 ns gets its own copy of g_lane\[0\].u_lane/clock_leaf_5730770.
+    [INFO FLW-0980] 773 cells added, resized or moved, 306 SRAM and 278 endpoint hold cells, 926 nets to route again.
+    [INFO FLW-0970] route_eco func: setup slow -0.150, tns slow -0.17, hold slow 0.083, setup fast 2.474, tns fast 0.00, hold fast -0.060
+    [INFO FLW-0971] route_eco design rules: max_slew slow 3, max_capacitance slow 22, max_slew fast 1, max_capacitance fast 0
+
+Sign-off of that database (``make signoff SIGNOFF_FLAGS=--record`` in a
+worktree of ``6827aa0``, on the build of the run above) read setup -0.150 ns
+at slow on 2 endpoints (lane 1 set 1 ``add_from_read`` to ``near_d[31]``),
+hold -0.060 ns at fast on 9 endpoints and -0.005 ns at typical on one,
+3 slew and 22 capacitance pins over at slow, one antenna net (``post_x[2]``
+again), and clean clocks, fanout, routing and LVS.
+DRC with fill showed TM2.c alone, IR drop 1.006% at 162.9 mW, and the
+project's own checks passed (utilization 49.4%, middle band 58.4%; spares
+89.8 um; scan shift, TopMetal2 spacing, drop by region, floorplan and
+keep-out). Its late-change branch stopped in the spare mapping: an
+antenna-reach string went back to a spare that it had taken in the other
+polarity (``list.remove``), fixed in ``eae2bac``.
