@@ -398,3 +398,61 @@ frozen net that arrives late (about 11.1 ns at slow), since the cut is
 chosen by support and not by arrival time, and its gates are split over two
 groups that each hold one gate of a kind. The other checks of the ECO's
 configuration did not run on this trial.
+
+The ECO on the frozen fourth layout
+-----------------------------------
+
+The fourth layout (``runs/fourth_layout.rst``) is the current frozen
+database. ``make signoff`` at ``817b547`` ran the ECO with the mapping above
+on it, and the ECO configuration's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fourth layout, post-ECO
+     - fourth layout, frozen
+   * - patch
+     - 110 spares in 30 groups, 47 of them buffers for antenna reach; 349
+       pin connections
+     -
+   * - ``frozen`` (base layers, cells, pins, outline)
+     - pass, 5 of 5
+     -
+   * - setup, func, slow
+     - -2.319 ns, 7 endpoints; worst lane 1 set 1 ``add_from_read`` into
+       the spare flop of that pair's detect
+     - met
+   * - hold, fast
+     - -0.007 ns, the frozen layout's one miss
+     - -0.007 ns, 1 endpoint
+   * - fanout misses
+     - 2 register block nets (10 and 9 loads) behind spare stand-ins
+     - met
+   * - slew and capacitance misses, slow
+     - 3 and 16, the frozen layout's
+     - 3 and 16
+   * - routing, clocks
+     - pass
+     - pass
+   * - antenna nets
+     - 1, lane 0 ``post_x[6]`` (ratio 301), a frozen net that the ECO does
+       not rewire
+     - none
+   * - spare groups wholly free, farthest row point
+     - 222 of 252, 351.8 um
+     - 252 of 252, 89.8 um
+   * - equiv, rtl, gatesim, bench, coverage, LVS, IR drop
+     - pass
+     - pass
+   * - DRC with fill
+     - only TM2.c (the ``tool:`` row)
+     - only TM2.c
+
+The post-ECO layout is not signed off. Against the third layout's ECO the
+detect's setup miss fell from 5.154 to 2.319 ns and the spare coverage
+after the patch from 379.5 to 351.8 um. The worst detect is again lane 1's
+set 1 pair (its cut takes a late frozen net). The two fanout misses are
+register block nets whose stand-ins put every input on one net, and the
+antenna net is a frozen one that the ECO does not rewire; neither has been
+traced further.

@@ -153,14 +153,14 @@ Physical
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
 
-Figures of the third layout
----------------------------
+Figures of the fourth layout
+----------------------------
 
-From the whole sign-off run of the third layout (flow of ``d246fc1``) and
-the run of the post-ECO database (``46ea2aa``), on sign-off's parasitics.
-Neither layout is signed off; the pending rows below apply.
+From the whole sign-off run of the fourth layout (commit ``817b547``,
+``runs/fourth_layout.rst``) and of its post-ECO database, on sign-off's
+parasitics. Neither is signed off; the pending rows below apply.
 
-.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen third layout)
+.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen fourth layout)
    :header-rows: 1
 
    * - clock, corner
@@ -168,46 +168,44 @@ Neither layout is signed off; the pending rows below apply.
      - skew (ns)
      - worst sink slew (ps)
    * - clk, slow
-     - 3.034 / 3.631 / 4.568
-     - 1.534
-     - 297
+     - 3.052 / 3.398 / 4.257
+     - 1.206
+     - 110
    * - clk, typical
-     - 1.952 / 2.389 / 3.101
-     - 1.149
-     - 234
+     - 1.977 / 2.222 / 2.842
+     - 0.865
+     - 78
    * - clk, fast
-     - 1.214 / 1.522 / 2.043
-     - 0.829
-     - 190
+     - 1.237 / 1.406 / 1.838
+     - 0.601
+     - 59
    * - axil_clk, slow
-     - 3.384 / 3.441 / 3.550
-     - 0.166
-     - 81
+     - 3.124 / 3.205 / 3.294
+     - 0.170
+     - 41
    * - axil_clk, typical
-     - 2.115 / 2.157 / 2.221
-     - 0.106
-     - 58
+     - 1.957 / 2.017 / 2.078
+     - 0.121
+     - 27
    * - axil_clk, fast
-     - 1.303 / 1.330 / 1.369
-     - 0.066
-     - 45
+     - 1.202 / 1.243 / 1.281
+     - 0.079
+     - 19
 
-- Power at the workload: 164.8 mW frozen, 164.9 mW after the ECO.
-- Static drop: 1.079% (12.95 mV) of 1.2 V at the workload's power, worst in
-  the south quad on VSS; by region (``scripts/ir_by_region.py``), VDD / VSS
-  in %: north quad 0.726 / 0.643, middle band 1.033 / 1.053, south quad
-  0.991 / 1.079, bottom strip 0.916 / 0.951.
-- Spares: 242 groups; every row point within 93.4 um of a free group on the
-  frozen layout. The ECO takes 112 spares from 36 groups and leaves a row
-  point 379.5 um from a free group.
-- Open items that integration must know (``signoff/pending``): setup at
-  slow misses by 1.178 ns on SRAM read paths (5.154 ns after the ECO, on
-  the overflow detect), hold by 0.134 ns at fast on five SRAM data inputs,
-  28 router shorts over lane 1's macros (13 after the ECO) and LVS shorts
-  with them, antenna nets (1, and 3 after the ECO), fanout, slew and
-  capacitance misses, TopMetal2 density (``tool:``), and the middle band's
-  utilization of 62.0% against 60%. The timing models written from such a
-  database carry those misses.
+- Power at the workload: 163.0 mW frozen.
+- Static drop: 1.007% (12.08 mV) of 1.2 V at the workload's power, worst in
+  the south quad on VDD; by region (``scripts/ir_by_region.py``), VDD / VSS
+  in %: north quad 0.709 / 0.725, middle band 1.006 / 0.981, south quad
+  1.007 / 0.989, bottom strip 0.860 / 0.900.
+- Spares: 252 groups; every row point within 89.8 um of a free group on the
+  frozen layout. The ECO takes 110 spares from 30 groups and leaves a row
+  point 351.8 um from a free group.
+- Open items that integration must know (``signoff/pending``): hold misses
+  by 0.007 ns at fast on one SRAM data input, 3 slew and 16 capacitance pins
+  are over at slow, and TopMetal2 density is a ``tool:`` row. After the ECO
+  the overflow detect misses setup by 2.319 ns at slow, two register block
+  nets are over the fanout limit and one frozen net breaks the antenna
+  rule. The timing models written from this database carry those misses.
 
 Hand-off views
 --------------

@@ -230,3 +230,12 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc)
      - 1.470
+   * - `Fourth layout <fourth_layout.rst>`_, second route ECO round
+       (817b547)
+     - second route ECO round, finish steps, whole sign-off run
+     - +0.015 (sign-off)
+     - 0
+     - -0.007
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.473

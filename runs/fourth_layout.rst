@@ -190,3 +190,68 @@ project's own checks passed (utilization 49.4%, middle band 58.4%; spares
 keep-out). Its late-change branch stopped in the spare mapping: an
 antenna-reach string went back to a spare that it had taken in the other
 polarity (``list.remove``), fixed in ``eae2bac``.
+
+Second route ECO round and the recorded sign-off run
+----------------------------------------------------
+
+A second round of the same stage now runs on the first round's database
+(``Makefile``, ``5_5_route_eco``). Its first try stopped at once: the round
+names its tree buffer copies by a fixed prefix and a count, and the first
+round had taken those names (``invalid command name "NULL"`` from
+``dbInst_create``). The first round's copies are renamed before the second
+round reads the database (``flow/scripts/route_eco_names.py``). The round
+then read::
+
+    [INFO FLW-0970] route_eco_before func: setup slow -0.150, tns slow -0.17, hold slow 0.083, setup fast 2.474, tns fast 0.00, hold fast -0.060
+    [INFO FLW-0980] 186 cells added, resized or moved, 78 SRAM and 90 endpoint hold cells, 177 nets to route again.
+    [INFO FLW-0970] route_eco func: setup slow 0.015, tns slow 0.00, hold slow 0.043, setup fast 2.475, tns fast 0.00, hold fast -0.007
+    [INFO FLW-0971] route_eco design rules: max_slew slow 3, max_capacitance slow 16, max_slew fast 1, max_capacitance fast 0
+
+with no router violation and no antenna net left.
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran at ``817b547`` on that
+build (runs/signoff.csv). Sign-off of ``westerly_trs`` read SIGNOFF OPEN:
+every check passes or stands in a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first round at sign-off's RC (``6827aa0``)
+     - second round (``817b547``)
+   * - setup, func, slow
+     - -0.150 ns, 2 endpoints
+     - +0.015 ns, met
+   * - hold, fast / typical
+     - -0.060 ns (9 endpoints) / -0.005 ns (1)
+     - -0.007 ns (1 endpoint, DMA ``skid_data[38]`` into bank 1's
+       ``A_DIN[38]``) / met
+   * - slew, capacitance at slow
+     - 3, 22 pins over
+     - 3, 16 pins over
+   * - antenna
+     - 1 net
+     - none
+   * - clocks, fanout, routing, LVS, IR, bench, gatesim, equiv, rtl
+     - pass
+     - pass (IR 1.007% at 163.0 mW)
+   * - DRC with fill, mutants
+     - TM2.c; 25 of 30 (``tool:`` rows)
+     - TM2.c; 25 of 30 (``tool:`` rows)
+
+The project's own checks all passed: utilization 49.5% (middle band 58.5%,
+south quad 52.6%), decap 5.10% with the channels clear, 252 spare groups
+with the farthest row point at 89.8 um, scan shift over 9,079 flops,
+TopMetal2 spacing, keep-out, drop by region, floorplan at the final stage
+and the four-state check. The clock report reads clk insertion 3.05 to
+4.26 ns at slow with 1.21 ns of skew, about what the third layout had.
+
+What stays open on the frozen layout:
+
+- The hold miss of 0.007 ns. Neither round's hold repair padded that SRAM
+  data input; why is not traced yet.
+- Three slew pins: bank 2's ``A_ADDR[8]`` (0.951 against 0.595 ns) and a
+  DMA net, each driven by a ``buf_4`` 600 to 700 um away, from DMA logic in
+  lane 1's quad channel and the west strip. Neither round buffered them.
+- Sixteen capacitance pins, up to 6% over, on long lane 0 square-root and
+  readout nets.

@@ -8,12 +8,12 @@ lanes. The bins of one frame stream out to the RF synthesizer while the next
 frame accumulates. It is one flat block, `westerly_trs`, in IHP SG13G2 at
 120 MHz, with twelve SRAM macros.
 
-![Placement of the third layout: lane 0 (blue) in the middle band and down the west edge, lane 1 (teal) in the south, accumulator pairs (orange, magenta) in the channels between their P and D macros, sequencer and DMA (greens) round the bank stack, readout (violet) east of the banks, registers and resets (brown) on the west edge, keep-out at the southeast corner](runs/placement.png)
+![Placement of the fourth layout: lane 0 (blue) in the middle band and down the west edge, lane 1 (teal) in the bottom strip and the south quad's east strip, accumulator pairs (orange, magenta) in the channels between their P and D macros, sequencer and DMA (greens) round the bank stack and in the rows below it, readout (violet) east of the banks, registers and resets (brown) on the west edge, keep-out at the southeast corner](runs/placement.png)
 
-The picture is the placed database of the third layout
-(`runs/third_layout.rst`), cells shaded by unit and macros named by bank,
+The picture is the placed database of the fourth layout
+(`runs/fourth_layout.rst`), cells shaded by unit and macros named by bank,
 lane (L), buffer set (S) and sum (P or D). `runs/route.png` shows the metal
-of the third routed layout.
+of the routed fourth layout after its second route ECO round.
 
 The RTL is frozen at commit `cf24fd7`. Two changes landed after the first
 freeze at `cc8448e`, each with its reason in the specification (section RTL
@@ -24,37 +24,41 @@ metal-only ECO on the spare cells (`doc/eco.rst`).
 
 ## Targets and results
 
-The design is not signed off. The last whole sign-off run is the third
-layout's, the first from the frozen RTL of `cf24fd7`, with the flow of
-commit `d246fc1` (`runs/third_layout.rst`, fifth start); its figures are in
-`runs/signoff.csv`. Every miss stands in `signoff/pending` with its figure
-and cause.
+The design is not signed off. The figures below come from the whole sign-off
+run of the fourth layout, `make signoff SIGNOFF_FLAGS=--record` at commit
+`817b547` (`runs/fourth_layout.rst`, second route ECO round; recorded in
+`runs/signoff.csv`). Both configurations read SIGNOFF OPEN: every check
+passes or stands in `signoff/pending` with its figure and cause. That run's
+build is not from an empty folder: synthesis to detailed routing ran from
+an empty build folder at `290c21f`, the first route ECO round at `984a69f`
+and the second at `0357a61`, whose stage inputs equal those of `817b547`
+(content stamps).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, third layout run, d246fc1 |
+| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, fourth layout, 817b547 |
 | frame rate | 58,000 frames/s | 58,596 frames/s | from the frame time at 8.333 ns |
-| setup, core clock, slow with OCV | slack >= 0 | -1.178 ns, 78 endpoints (SRAM read paths) | sign-off, third layout, d246fc1 |
-| setup, typical and fast, routed | slack >= 0 | met | sign-off, third layout, d246fc1 |
-| hold, every corner, routed | slack >= 0 | -0.134 ns at fast (5 endpoints), -0.086 ns at typical (2) | sign-off, third layout, d246fc1 |
-| port skew at port registers | 500 ps (with macros) | passes | sign-off clocks, third layout, d246fc1 |
-| clock pin slew at typical | 150 ps | passes in sign-off; the project's clock report reads 234 ps worst over its sinks at typical, SRAM clock pins included (the two readings are not reconciled yet) | sign-off clocks and `make clock-report`, third layout, d246fc1 |
-| clock insertion and skew, slow | as low as the tree allows | clk 3.03 to 4.57 ns, skew 1.53 ns; axil_clk skew 0.17 ns | `make clock-report`, third layout, d246fc1 |
-| slew, capacitance, fanout, slow | within Liberty's limits | 38, 59 and 8 pins over | sign-off electrical, third layout, d246fc1 |
+| setup, core clock, slow with OCV | slack >= 0 | met | sign-off, fourth layout, 817b547 |
+| setup, typical and fast, routed | slack >= 0 | met | sign-off, fourth layout, 817b547 |
+| hold, every corner, routed | slack >= 0 | -0.007 ns at fast on 1 endpoint (DMA `skid_data[38]` into bank 1's `A_DIN[38]`); met at typical | sign-off, fourth layout, 817b547 |
+| port skew at port registers | 500 ps (with macros) | passes | sign-off clocks, fourth layout, 817b547 |
+| clock pin slew at typical | 150 ps | passes; 78 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report`, fourth layout, 817b547 |
+| clock insertion and skew, slow | as low as the tree allows | clk 3.05 to 4.26 ns, skew 1.21 ns; axil_clk skew 0.17 ns | `make clock-report`, fourth layout, 817b547 |
+| slew, capacitance, fanout, slow | within Liberty's limits | 3 slew and 16 capacitance pins over; fanout met | sign-off electrical, fourth layout, 817b547 |
 | cells | about 32,000 planned, 64,000 ceiling | 64,880 logic cells after synthesis of the frozen RTL | `make synth`, cf24fd7 |
-| utilization, final layout | 52%, 60% in any region | 50.2%; middle band 62.0% | `scripts/check_area.py`, third layout, d246fc1 |
-| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, d246fc1 |
-| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.079% (12.95 mV) at 164.8 mW; worst region south quad, VSS | `signoff` ir and `scripts/ir_by_region.py`, d246fc1 |
-| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, d246fc1 |
-| spare coverage | every row point within 100 um | 242 groups, farthest row point 93.4 um | `scripts/check_spares.py`, d246fc1 |
-| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,069 scan flops in chains of 1,270 to 1,276 and 143, flushed in simulation | `scripts/scan_shift`, d246fc1 |
-| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, d246fc1 |
-| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, d246fc1 |
-| routing, antennas, LVS | clean | 28 router shorts over lane 1's macros, 1 antenna net, LVS 2 shorts | sign-off, third layout, d246fc1 |
-| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, d246fc1 |
-| testbench, coverage, gatesim, equiv, rtl | pass | pass | sign-off, third layout, d246fc1 |
-| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, d246fc1; again under signoff 1.6d |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | on the frozen third layout: `frozen` passes (base layers, cells, pins, outline), equiv and bench pass; setup -5.154 ns on a detect path, 3 antenna nets, 11 fanout misses, 112 spares leave a row point 379.5 um from a free group | sign-off of `westerly_trs_eco`, 46ea2aa (`doc/eco.rst`) |
+| utilization, final layout | 52%, 60% in any region | 49.5%; north quad 35.8%, middle band 58.5%, south quad 52.6%, bottom strip 44.4% | `scripts/check_area.py`, fourth layout, 817b547 |
+| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, 817b547 |
+| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.007% (12.08 mV) at 163.0 mW; worst region south quad, VDD | `signoff` ir and `scripts/ir_by_region.py`, 817b547 |
+| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, 817b547 |
+| spare coverage | every row point within 100 um | 252 groups, farthest row point 89.8 um | `scripts/check_spares.py`, 817b547 |
+| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,079 scan flops in chains of 1,274 to 1,277 and 143, flushed in simulation | `scripts/scan_shift`, 817b547 |
+| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, 817b547 |
+| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, 817b547 |
+| routing, antennas, LVS | clean | clean: no router short, no antenna net, LVS clean | sign-off, fourth layout, 817b547 |
+| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, 817b547 |
+| testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, fourth layout, 817b547 |
+| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, 817b547 |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | on the frozen fourth layout: `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing and LVS pass; setup -2.319 ns on an overflow detect, 2 fanout misses, 1 antenna net, 110 spares leave a row point 351.8 um from a free group | sign-off of `westerly_trs_eco`, 817b547 (`doc/eco.rst`) |
 
 ## Status
 
@@ -69,7 +73,14 @@ Closed:
   database runs in CI.
 - The flow to a routed, filled GDS with its floorplan, pin, power grid,
   scan, spare, clock, decap, fill and hand-off scripts, and the route ECO
-  stage that repairs on extracted parasitics after detailed routing.
+  stage, in two rounds, that repairs on extracted parasitics at sign-off's
+  RC corners after detailed routing.
+- The fourth layout's floorplan (lane 1's quad lower, the bank stack from
+  the middle band's north edge, 60 um between a quad's sets) removed the
+  router shorts over lane 1's macros and brought the middle band under 60%;
+  its review is in `doc/design_review.rst` (F1 to F10).
+- On the fourth layout: setup at every corner, clocks, fanout, routing,
+  antennas and LVS pass in sign-off.
 - The project's own checks (utilization and decap, spares, scan shift,
   TopMetal2 spacing, keep-out, drop by region from sign-off's maps,
   floorplan by stage, four-state reset, clock latency per corner) run in
@@ -79,35 +90,32 @@ Closed:
 
 Open:
 
-- The third layout is not signed off (`runs/third_layout.rst`): setup at
-  slow misses by 1.178 ns on SRAM read paths, whose read clock pins hang
-  up to 1.3 ns after their capture flops; hold misses by 0.134 ns on five
-  SRAM data inputs; 28 router shorts where the sequencer's nets cross lane
-  1's macro stack; one antenna net; electrical misses; the middle band is
-  at 62.0% against 60%.
-- The late change's ECO on the frozen third layout passes `frozen`,
-  equivalence and the bench, and misses setup on its detect paths
-  (-5.154 ns), with 3 antenna nets and spare coverage of 379.5 um
-  (`doc/eco.rst`).
-- The flow at the head commit goes beyond `d246fc1`, for the next start: a
-  Metal4 routing obstruction over the SRAMs before global routing, and in
-  the route ECO a split of clock nets over the fanout limit, SRAM read
-  clock pins moved to earlier leaves (the cause of the setup misses) and
-  four antenna rounds. Its routing ran once without reaching the route ECO
-  (sixth start in `runs/third_layout.rst`). Its route ECO on the third
-  layout's routed database brought setup at slow on the stage's extraction
-  from -1.049 to -0.567 ns, but left 78 distinct router shorts against
-  about 25. No sign-off run exists of the head flow. The crossing of lane 1's macro stack by the
-  sequencer's nets, the cause of the router shorts, is not fixed yet.
+- The fourth layout is not signed off. Hold misses by 0.007 ns at fast on
+  one SRAM data input. Three slew and 16 capacitance pins are over at slow:
+  bank 2's `A_ADDR[8]` and a DMA net run 600 to 700 um from buffers in
+  lane 1's quad channel and the west strip, and neither route ECO round
+  buffered them (not traced yet). The capacitance pins are up to 6% over
+  on long lane 0 square-root and readout nets.
+- Clock insertion is 3.05 to 4.26 ns at slow with 1.21 ns of skew on
+  `clk`, about the third layout's; the tree was not changed for the fourth
+  layout.
+- The late change's ECO on the frozen fourth layout passes `frozen`
+  (base layers match), equivalence, the bench, routing, clocks and LVS, and
+  misses setup on its overflow detect (-2.319 ns), with two fanout misses
+  from spare stand-ins, one antenna net and spare coverage of 351.8 um
+  after it (`doc/eco.rst`).
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
-- `make handoff` built every view from the post-ECO third layout (46ea2aa):
-  GDS with fill, LEF, netlist, Liberty at slow, typical and fast (one
-  session a corner), SPEF per corner and SDC per mode. They carry the
-  layout's open misses and are not committed.
-- Release 1.0 is not made: it needs a signed-off frozen layout.
+- `make handoff` built every view from the post-ECO fourth layout
+  (817b547): GDS with fill, LEF with the ten taps as found in the
+  integration notes, netlist, Liberty at slow, typical and fast (one
+  session a corner, distinct delays), SPEF per corner and SDC per mode.
+  They carry the layout's open misses and are not committed.
+- Release 1.0 is not made: the frozen layout is not signed off, the open
+  rows above have not had three attempts each, and the recorded run is not
+  a rebuild from a clean checkout.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
 
