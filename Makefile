@@ -163,7 +163,8 @@ cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
 DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl)
-ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl stage_timing.tcl hold_tools.tcl clock_tools.tcl)
+ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl route_touchup.tcl route_eco_names.py stage_timing.tcl \
+  hold_tools.tcl clock_tools.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -191,24 +192,43 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/detail_route $(RESULTS)/5_1_grt.odb
 # database in a folder of its own, where that database takes the input's
 # name: on the fourth layout the first round left 2 setup, 9 hold, 22
 # capacitance and 3 slew misses at sign-off, on parasitics that now read as
-# sign-off's.
-ROUND2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT)_round2
-ROUND2_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/westerly_trs/$(VARIANT)_round2
+# sign-off's. Two touch-up rounds follow the same way, mending by name the
+# slew, capacitance and hold misses left (route_touchup.tcl). The second
+# touch-up sees on extracted parasitics the hold that the first one's
+# buffers took from short paths.
+route_eco_round = $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/$(VARIANT)_round$(1)
+ROUND2_RESULTS := $(call route_eco_round,2)
+ROUND3_RESULTS := $(call route_eco_round,3)
+ROUND4_RESULTS := $(call route_eco_round,4)
+
+# A later round: $(1) its number, $(2) the database that it reads, $(3) its
+# log name, $(4) its mode. insert_buffer gives the touch-up's cells names of
+# their own, so only a repair round renames the tree buffer copies before it.
+define route_eco_later_round
+	rm -rf $(call route_eco_round,$(1)) $(subst /results/,/reports/,$(call route_eco_round,$(1)))
+	mkdir -p $(call route_eco_round,$(1)) $(subst /results/,/reports/,$(call route_eco_round,$(1)))
+	$(if $(filter repair,$(4)),openroad -python -no_splash -exit flow/scripts/route_eco_names.py --,cp) \
+	  $(2) $(call route_eco_round,$(1))/5_3_fillcell.odb
+	ln -s $(CURDIR)/$(RESULTS)/5_1_grt.sdc $(CURDIR)/$(RESULTS)/clock_period.txt $(call route_eco_round,$(1))/
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=$(3) \
+	  RESULTS_DIR=$(CURDIR)/$(call route_eco_round,$(1)) \
+	  REPORTS_DIR=$(CURDIR)/$(subst /results/,/reports/,$(call route_eco_round,$(1))) ROUTE_ECO_MODE=$(4)
+endef
 
 $(RESULTS)/5_4_route_eco.odb: $(STAMPS)/route_eco $(RESULTS)/5_3_fillcell.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	mv $(RESULTS)/5_route.odb $@
 	mv $(RESULTS)/5_route.spef $(RESULTS)/5_4_route_eco.spef
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_4_route_eco.odb
-	rm -rf $(ROUND2_RESULTS) $(ROUND2_REPORTS)
-	mkdir -p $(ROUND2_RESULTS) $(ROUND2_REPORTS)
-	openroad -python -no_splash -exit flow/scripts/route_eco_names.py -- \
-	  $(RESULTS)/5_4_route_eco.odb $(ROUND2_RESULTS)/5_3_fillcell.odb
-	ln -s $(CURDIR)/$(RESULTS)/5_1_grt.sdc $(CURDIR)/$(RESULTS)/clock_period.txt $(ROUND2_RESULTS)/
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
-	  RESULTS_DIR=$(CURDIR)/$(ROUND2_RESULTS) REPORTS_DIR=$(CURDIR)/$(ROUND2_REPORTS)
-	cp $(ROUND2_RESULTS)/5_route.odb $(ROUND2_RESULTS)/5_route.spef $(RESULTS)/
+$(ROUND2_RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_4_route_eco.odb
+	$(call route_eco_later_round,2,$(RESULTS)/5_4_route_eco.odb,5_5_route_eco,repair)
+
+$(ROUND3_RESULTS)/5_route.odb: $(STAMPS)/route_eco $(ROUND2_RESULTS)/5_route.odb
+	$(call route_eco_later_round,3,$(ROUND2_RESULTS)/5_route.odb,5_6_route_touchup,touchup)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(ROUND3_RESULTS)/5_route.odb
+	$(call route_eco_later_round,4,$(ROUND3_RESULTS)/5_route.odb,5_7_route_touchup,touchup)
+	cp $(ROUND4_RESULTS)/5_route.odb $(ROUND4_RESULTS)/5_route.spef $(RESULTS)/
 	$(BACKEND_ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb
@@ -235,7 +255,9 @@ gds: $(RESULTS)/6_final_fill.gds
 # HAND-OFF VIEWS
 # From the post-ECO database and its sign-off run: GDS with fill, netlist,
 # SPEF per corner from sign-off's extraction, SDC per mode, Liberty per
-# corner (one session a corner) and the LEF abstract.
+# corner (one session a corner) and the LEF abstract. The timing models are
+# written without the ports' driving cells, since write_timing_model adds the
+# clock port's driver to every arc and so reads hold at the top too well.
 HANDOFF := build/handoff
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/eco
 HANDOFF_SIGNOFF ?= build/signoff/eco
@@ -251,10 +273,11 @@ handoff:
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 2 -exit flow/scripts/mode_sdc.tcl \
 	    > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
+	grep -v '^set_driving_cell ' $(HANDOFF)/westerly_trs_func.sdc > $(HANDOFF)/views_func.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef $(HANDOFF)/westerly_trs_$${corner%%:*}.spef || exit 1; \
 	  VIEW_CORNER=$${corner%%:*} VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC=$(HANDOFF)/westerly_trs_func.sdc \
+	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC=$(HANDOFF)/views_func.sdc \
 	  VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/scripts/final_views.tcl \
 	    > $(HANDOFF)/views_$${corner%%:*}.log 2>&1 || exit 1; \

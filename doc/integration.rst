@@ -240,5 +240,11 @@ run, under ``build/handoff``:
      - ``westerly_trs_func.sdc``, ``westerly_trs_shift.sdc``
      - one plain SDC a mode, test pins held by case analysis
 
-The timing models assume the port budgets above, ports driven by an
-``sg13g2_buf_4`` and outputs loaded with 10 fF.
+The timing models assume the port budgets above and outputs loaded with
+10 fF. They are written from the func SDC without its driving cells
+(``views_func.sdc`` beside them), because write_timing_model adds the clock
+port's driving cell to every arc. Built from the post-ECO fourth layout
+(817b547) with the SDC's ``sg13g2_buf_4`` drivers, the fast model's arcs on
+``clk`` were 52 to 54 ps further apart (a hold constraint of -0.271 ns
+against -0.219 ns without them), which would hide hold misses at the top. The chip's own clock and input drivers
+are timed at the top.

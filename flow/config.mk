@@ -169,6 +169,17 @@ export ROUTE_ECO_RC_SCALE = slow 1.12 fast 0.88
 # Register clock pins over the typical corner's 150 ps (ns here), read at
 # slow, get a leaf buffer of their own.
 export ROUTE_ECO_CLOCK_SINK_SLEW = 0.150
+# The repair rounds run with ROUTE_ECO_MODE = repair; the two touch-up
+# rounds set touchup on their command line (route_touchup.tcl). It pads each
+# endpoint short of ROUTE_TOUCHUP_HOLD_MARGIN ns at fast that keeps
+# ROUTE_TOUCHUP_SETUP_ROOM ns of setup slack, resizes a driver only where
+# every load lies within ROUTE_TOUCHUP_SHORT_NET um, and buffers the rest.
+export ROUTE_ECO_MODE = repair
+export ROUTE_TOUCHUP_HOLD_MARGIN = 0.05
+export ROUTE_TOUCHUP_SETUP_ROOM = 1.0
+export ROUTE_TOUCHUP_HOLD_CELL = sg13g2_dlygate4sd1_1
+export ROUTE_TOUCHUP_BUFFER_CELL = sg13g2_buf_4
+export ROUTE_TOUCHUP_SHORT_NET = 300
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

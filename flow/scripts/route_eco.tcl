@@ -347,39 +347,64 @@ set placed_before [placement_state $block]
 set nets_before [net_state $block]
 global_route -start_incremental
 
-set clock_copies [split_clock_fanout $block $::env(CTS_LEAF_FANOUT) route_eco_clock]
-utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fanout limit."
-set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
-  $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
-utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
-set slow_sinks [buffer_slow_clock_sinks $block $::env(ROUTE_ECO_CLOCK_SINK_SLEW) route_eco_sink_clock]
-utl::info FLW 990 "$slow_sinks register clock pins with their own copy of their leaf buffer."
-
-repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN) -verbose
-
-set test_ports [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
-  -skip_buffer_removal -verbose
-unset_case_analysis $test_ports
-
-# HOLD
-# Routing again moves SRAM address hold by up to 0.5 ns, so SRAM inputs get a
-# wider margin. Every short endpoint then gets delay on its own branch where
-# setup has room, and repair_timing -hold takes the rest.
 source [file join [file dirname [info script]] hold_tools.tcl]
-set sram_pins {}
-foreach pin [hold_endpoints] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend sram_pins $pin
-  }
-}
-set sram_buffers [pad_hold route_eco_sram $sram_pins $::env(ROUTE_ECO_SRAM_HOLD_MARGIN) \
-  $::env(ROUTE_ECO_SETUP_RESERVE) $::env(ROUTE_ECO_SRAM_HOLD_CELL) $::env(ROUTE_ECO_SRAM_HOLD_ROUNDS) ""]
-set endpoint_buffers [pad_hold route_eco_hold [hold_endpoints] $::env(ROUTE_ECO_HOLD_MARGIN) \
-  $::env(ROUTE_ECO_SETUP_RESERVE) $::env(HOLD_CELL) 2 ""]
 
-repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+# MODE
+# ROUTE_ECO_MODE = repair runs the repair round below; touchup mends only the
+# slew, capacitance and hold misses that the repair rounds left, by name
+# (route_touchup.tcl), and leaves the rest of the layout as it is.
+if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
+  source [file join [file dirname [info script]] route_touchup.tcl]
+  lassign [repair_left_design_rules $block slow route_touchup_buffer $::env(ROUTE_TOUCHUP_BUFFER_CELL) \
+    $::env(MACRO_HALO) $::env(ROUTE_TOUCHUP_SHORT_NET)] resized buffered
+
+  # A buffer that splits a long net speeds up the short paths through it,
+  # and this session still times the split net on its old parasitics. On
+  # the fourth layout four SRAM data inputs behind lane 0's acc_pd[1] and
+  # acc_p[28] went from over 0.05 to -0.107 ns at fast, unseen here, so a
+  # second touch-up round pads them on extracted parasitics.
+  set endpoints [lsort -unique [hold_endpoints]]
+  set touchup_hold [pad_hold route_touchup_hold $endpoints $::env(ROUTE_TOUCHUP_HOLD_MARGIN) \
+    $::env(ROUTE_TOUCHUP_SETUP_ROOM) $::env(ROUTE_TOUCHUP_HOLD_CELL) 2 ""]
+  utl::info FLW 972 "Touch-up: $touchup_hold hold cells, $resized drivers resized, $buffered nets buffered."
+  set sram_buffers 0
+  set endpoint_buffers $touchup_hold
+} elseif {$::env(ROUTE_ECO_MODE) eq "repair"} {
+  set clock_copies [split_clock_fanout $block $::env(CTS_LEAF_FANOUT) route_eco_clock]
+  utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fanout limit."
+  set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
+    $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
+  utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
+  set slow_sinks [buffer_slow_clock_sinks $block $::env(ROUTE_ECO_CLOCK_SINK_SLEW) route_eco_sink_clock]
+  utl::info FLW 990 "$slow_sinks register clock pins with their own copy of their leaf buffer."
+
+  repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN) -verbose
+
+  set test_ports [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal -verbose
+  unset_case_analysis $test_ports
+
+  # HOLD
+  # Routing again moves SRAM address hold by up to 0.5 ns, so SRAM inputs get a
+  # wider margin. Every short endpoint then gets delay on its own branch where
+  # setup has room, and repair_timing -hold takes the rest.
+  set sram_pins {}
+  foreach pin [hold_endpoints] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend sram_pins $pin
+    }
+  }
+  set sram_buffers [pad_hold route_eco_sram $sram_pins $::env(ROUTE_ECO_SRAM_HOLD_MARGIN) \
+    $::env(ROUTE_ECO_SETUP_RESERVE) $::env(ROUTE_ECO_SRAM_HOLD_CELL) $::env(ROUTE_ECO_SRAM_HOLD_ROUNDS) ""]
+  set endpoint_buffers [pad_hold route_eco_hold [hold_endpoints] $::env(ROUTE_ECO_HOLD_MARGIN) \
+    $::env(ROUTE_ECO_SETUP_RESERVE) $::env(HOLD_CELL) 2 ""]
+
+  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+} else {
+  utl::error FLW 969 "ROUTE_ECO_MODE is $::env(ROUTE_ECO_MODE), not repair or touchup."
+}
 
 # LEGALIZE
 # Cells that repair left alone are locked, so that only new and resized cells
