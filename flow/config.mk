@@ -174,12 +174,15 @@ export ROUTE_ECO_CLOCK_SINK_SLEW = 0.150
 # endpoint short of ROUTE_TOUCHUP_HOLD_MARGIN ns at fast that keeps
 # ROUTE_TOUCHUP_SETUP_ROOM ns of setup slack, resizes a driver only where
 # every load lies within ROUTE_TOUCHUP_SHORT_NET um, and buffers the rest.
+# It lists slew and capacitance misses on ROUTE_TOUCHUP_MARGIN more
+# capacitance than sign-off, so that a pin near its limit is mended too.
 export ROUTE_ECO_MODE = repair
 export ROUTE_TOUCHUP_HOLD_MARGIN = 0.05
 export ROUTE_TOUCHUP_SETUP_ROOM = 1.0
 export ROUTE_TOUCHUP_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ROUTE_TOUCHUP_BUFFER_CELL = sg13g2_buf_4
 export ROUTE_TOUCHUP_SHORT_NET = 300
+export ROUTE_TOUCHUP_MARGIN = 0.05
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

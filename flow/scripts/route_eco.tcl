@@ -19,6 +19,12 @@ proc read_routed_parasitics {database spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
   " >@ stdout 2>@ stderr
+  foreach {corner scale} $::env(ROUTE_ECO_RC_SCALE) {
+    read_scaled_spef $spef $corner $scale
+  }
+}
+
+proc read_scaled_spef {spef corner scale {tag ""}} {
   set source [open $spef]
   set text [read $source]
   close $source
@@ -26,13 +32,11 @@ proc read_routed_parasitics {database spef} {
   if {$unit < 0} {
     utl::error FLW 988 "$spef has no *C_UNIT 1 PF line in its header."
   }
-  foreach {corner scale} $::env(ROUTE_ECO_RC_SCALE) {
-    set scaled [file rootname $spef]_$corner.spef
-    set copy [open $scaled w]
-    puts -nonewline $copy [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
-    close $copy
-    read_spef -corner $corner $scaled
-  }
+  set scaled [file rootname $spef]_$corner$tag.spef
+  set copy [open $scaled w]
+  puts -nonewline $copy [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+  close $copy
+  read_spef -corner $corner $scaled
 }
 
 proc placement_state {block} {
@@ -355,7 +359,17 @@ source [file join [file dirname [info script]] hold_tools.tcl]
 # (route_touchup.tcl), and leaves the rest of the layout as it is.
 if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   source [file join [file dirname [info script]] route_touchup.tcl]
-  lassign [repair_left_design_rules $block slow route_touchup_buffer $::env(ROUTE_TOUCHUP_BUFFER_CELL) \
+
+  # The misses are listed on ROUTE_TOUCHUP_MARGIN more capacitance than
+  # sign-off reads, so that no pin is left at its limit: on the fourth
+  # layout u_readout/_1744_ met its 300 fF exactly, and the late change's
+  # ECO, which reroutes frozen nets, put it 0.0002 fF over.
+  set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+  set slow_scale [dict get $::env(ROUTE_ECO_RC_SCALE) slow]
+  read_scaled_spef $spef slow [expr {$slow_scale * (1 + $::env(ROUTE_TOUCHUP_MARGIN))}] _margin
+  set misses [design_rule_violators slow]
+  read_scaled_spef $spef slow $slow_scale
+  lassign [repair_left_design_rules $block $misses route_touchup_buffer $::env(ROUTE_TOUCHUP_BUFFER_CELL) \
     $::env(MACRO_HALO) $::env(ROUTE_TOUCHUP_SHORT_NET)] resized buffered
 
   # A buffer that splits a long net speeds up the short paths through it,

@@ -127,12 +127,12 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# Mends every net with a slew or capacitance miss at the corner, as the
-# header says. Returns {resized buffered}.
-proc repair_left_design_rules {block corner prefix buffer_cell halo_um short_um} {
+# Mends the net of every pin in misses, a dict from design_rule_violators,
+# as the header says. Returns {resized buffered}.
+proc repair_left_design_rules {block misses prefix buffer_cell halo_um short_um} {
   set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
-  dict for {pin checks} [design_rule_violators $corner] {
+  dict for {pin checks} $misses {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 976 "$pin misses $checks and is no cell pin on a net."
