@@ -402,57 +402,93 @@ configuration did not run on this trial.
 The ECO on the frozen fourth layout
 -----------------------------------
 
-The fourth layout (``runs/fourth_layout.rst``) is the current frozen
-database. ``make signoff`` at ``817b547`` ran the ECO with the mapping above
-on it, and the ECO configuration's whole sign-off run.
+The fourth layout after its touch-up rounds (``runs/fourth_layout.rst``) is
+the current frozen database. ``make signoff`` at ``c29ff6b`` ran the ECO
+with the mapping above on it, and the ECO configuration's whole sign-off run
+(run again alone with ``--record`` after the machine's out-of-memory killer
+ended the first one). The first column is the same mapping on the fourth
+layout before its touch-up rounds (``817b547``).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - fourth layout, post-ECO
-     - fourth layout, frozen
+     - post-ECO, ``817b547``
+     - post-ECO, ``c29ff6b``
+     - frozen, ``c29ff6b``
    * - patch
      - 110 spares in 30 groups, 47 of them buffers for antenna reach; 349
        pin connections
+     - 110 spares in 30 groups; 349 pin connections
      -
    * - ``frozen`` (base layers, cells, pins, outline)
-     - pass, 5 of 5
+     - pass
+     - pass
      -
    * - setup, func, slow
-     - -2.319 ns, 7 endpoints; worst lane 1 set 1 ``add_from_read`` into
+     - -2.319 ns, 7 endpoints
+     - -2.404 ns, 6 endpoints; worst lane 1 set 1 ``add_from_read`` into
        the spare flop of that pair's detect
-     - met
+     - +0.014 ns
    * - hold, fast
      - -0.007 ns, the frozen layout's one miss
-     - -0.007 ns, 1 endpoint
+     - met
+     - +0.060 ns
    * - fanout misses
      - 2 register block nets (10 and 9 loads) behind spare stand-ins
+     - the same 2
      - met
    * - slew and capacitance misses, slow
      - 3 and 16, the frozen layout's
-     - 3 and 16
+     - met
+     - met
    * - routing, clocks
      - pass
      - pass
+     - pass
    * - antenna nets
-     - 1, lane 0 ``post_x[6]`` (ratio 301), a frozen net that the ECO does
-       not rewire
+     - 1, lane 0 ``post_x[6]`` (ratio 301)
+     - the same net
      - none
    * - spare groups wholly free, farthest row point
+     - 222 of 252, 351.8 um
      - 222 of 252, 351.8 um
      - 252 of 252, 89.8 um
    * - equiv, rtl, gatesim, bench, coverage, LVS, IR drop
      - pass
      - pass
+     - pass
    * - DRC with fill
      - only TM2.c (the ``tool:`` row)
      - only TM2.c
+     - only TM2.c
 
 The post-ECO layout is not signed off. Against the third layout's ECO the
-detect's setup miss fell from 5.154 to 2.319 ns and the spare coverage
-after the patch from 379.5 to 351.8 um. The worst detect is again lane 1's
-set 1 pair (its cut takes a late frozen net). The two fanout misses are
-register block nets whose stand-ins put every input on one net, and the
-antenna net is a frozen one that the ECO does not rewire; neither has been
-traced further.
+detect's setup miss fell from 5.154 to 2.3 to 2.4 ns and the spare coverage
+after the patch from 379.5 to 351.8 um. The causes, read on the ECO of
+``817b547``:
+
+- The cut is chosen by function and structural support, not by arrival, so
+  the detect of a pair takes bit 31 of the sum (9.07 ns at slow) where the
+  carry into it arrives at 8.82 ns, and the detect flop stands at the mean
+  of all its inputs, drawn toward a far copy of ``add_valid``.
+- The two fanout misses are ``u_regs/_0741_``, which took a three-input
+  stand-in, and ``ar_held`` with eight loads, used where its complement
+  had room.
+- ``post_x[6]`` is not rewired by the ECO, but the router's repair passes
+  turn its Metal4 jog near (117.1, 871.5) into a Metal5 jog, and the hold
+  cell's Metal4 run is then left without its driver in the antenna check.
+- Only 76 of the 252 groups can be used while their neighbours still cover
+  their area, and none lies within 150 um of lane 0 set 0, so 100 um after
+  the patch would need a denser spare placement in the frozen flow.
+
+A mapping that ranks cuts by a quick STA of the frozen database, enters
+late inputs in a cone's last gates, places each detect at its late inputs,
+takes a signal or its complement by room and chooses antenna copies by
+routed length closed the fanout and antenna misses on the ECO of
+``817b547`` and brought the detects to -3.00, -2.43 and -0.17 ns and met.
+It also placed the flag among the registers that it talks to, and the
+detect-to-flag strings (up to eleven spares, ``_1`` cells driving 170 to
+250 fF) became the worst paths at -4.64 ns, with a new hold miss of
+-0.097 ns into the clear strobe's spare flop and 137 spares in 40 groups.
+It is not in the flow.

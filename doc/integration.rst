@@ -156,9 +156,10 @@ Physical
 Figures of the fourth layout
 ----------------------------
 
-From the whole sign-off run of the fourth layout (commit ``817b547``,
-``runs/fourth_layout.rst``) and of its post-ECO database, on sign-off's
-parasitics. Neither is signed off; the pending rows below apply.
+From the whole sign-off run of the fourth layout after its touch-up rounds
+(commit ``c29ff6b``, ``runs/fourth_layout.rst``) and of its post-ECO
+database, on sign-off's parasitics. Neither is signed off; the pending rows
+below apply.
 
 .. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen fourth layout)
    :header-rows: 1
@@ -168,44 +169,45 @@ parasitics. Neither is signed off; the pending rows below apply.
      - skew (ns)
      - worst sink slew (ps)
    * - clk, slow
-     - 3.052 / 3.398 / 4.257
-     - 1.206
-     - 110
+     - 3.053 / 3.399 / 4.269
+     - 1.216
+     - 109
    * - clk, typical
-     - 1.977 / 2.222 / 2.842
-     - 0.865
-     - 78
+     - 1.977 / 2.223 / 2.851
+     - 0.873
+     - 77
    * - clk, fast
-     - 1.237 / 1.406 / 1.838
-     - 0.601
-     - 59
+     - 1.238 / 1.406 / 1.845
+     - 0.607
+     - 58
    * - axil_clk, slow
-     - 3.124 / 3.205 / 3.294
+     - 3.124 / 3.204 / 3.294
      - 0.170
      - 41
    * - axil_clk, typical
      - 1.957 / 2.017 / 2.078
-     - 0.121
+     - 0.122
      - 27
    * - axil_clk, fast
      - 1.202 / 1.243 / 1.281
      - 0.079
      - 19
 
-- Power at the workload: 163.0 mW frozen.
-- Static drop: 1.007% (12.08 mV) of 1.2 V at the workload's power, worst in
-  the south quad on VDD; by region (``scripts/ir_by_region.py``), VDD / VSS
-  in %: north quad 0.709 / 0.725, middle band 1.006 / 0.981, south quad
-  1.007 / 0.989, bottom strip 0.860 / 0.900.
+- Power at the workload: 162.9 mW frozen.
+- Static drop: 1.006% (12.07 mV) of 1.2 V at the workload's power, worst in
+  the middle band and the south quad on VDD; by region
+  (``scripts/ir_by_region.py``), VDD / VSS in %: north quad 0.708 / 0.723,
+  middle band 1.006 / 0.981, south quad 1.006 / 0.988, bottom strip
+  0.859 / 0.900.
 - Spares: 252 groups; every row point within 89.8 um of a free group on the
   frozen layout. The ECO takes 110 spares from 30 groups and leaves a row
   point 351.8 um from a free group.
-- Open items that integration must know (``signoff/pending``): hold misses
-  by 0.007 ns at fast on one SRAM data input, 3 slew and 16 capacitance pins
-  are over at slow, and TopMetal2 density is a ``tool:`` row. After the ECO
-  the overflow detect misses setup by 2.319 ns at slow, two register block
-  nets are over the fanout limit and one frozen net breaks the antenna
-  rule. The timing models written from this database carry those misses.
+- Open items that integration must know (``signoff/pending``): on the
+  frozen layout only the ``tool:`` rows (TopMetal2 density and mutants).
+  After the ECO the overflow detect misses setup by 2.404 ns at slow, two
+  register block nets are over the fanout limit and one frozen net breaks
+  the antenna rule. The timing models written from the post-ECO database
+  carry those misses.
 
 Hand-off views
 --------------

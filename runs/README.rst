@@ -239,3 +239,12 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc)
      - 1.473
+   * - `Fourth layout <fourth_layout.rst>`_, two touch-up rounds
+       (c29ff6b)
+     - touch-up rounds, finish steps, whole sign-off run
+     - +0.014 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.474

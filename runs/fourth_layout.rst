@@ -255,3 +255,116 @@ What stays open on the frozen layout:
   lane 1's quad channel and the west strip. Neither round buffered them.
 - Sixteen capacitance pins, up to 6% over, on long lane 0 square-root and
   readout nets.
+
+Touch-up rounds
+---------------
+
+Both repair rounds left the same nets over their limits, because
+``repair_design`` in a session that reads SPEF has no wire estimate for a
+net that it would buffer::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 26 slew violations.
+    [INFO RSZ-0036] Found 169 capacitance violations.
+    [INFO RSZ-0039] Resized 5 instances.
+    [INFO RSZ-0038] Inserted 3 buffers in 185 nets.
+
+It resized drivers and left long nets alone: bank 2's ``A_ADDR[8]`` hangs
+on a ``buf_4`` 1 mm away in lane 1's quad channel, two DMA select nets run
+from the west strip to loads between the banks 700 um off, and the
+capacitance misses are flop and readout outputs driving 500 to 750 um of
+wire, plus five SRAM outputs over their 64 fF. The hold miss came out of
+the second round itself: bank 1's ``A_DIN[38]`` read +0.216 ns at fast on
+that round's input (worst path from ``wait_data[38]``) and -0.007 ns on its
+output (from ``skid_data[38]``). What in the round sped up the
+``skid_data`` path, a repair or the rerouting, is not traced.
+
+Two touch-up rounds of the same stage now follow (``ROUTE_ECO_MODE =
+touchup``, ``flow/scripts/route_touchup.tcl``). Each reads the previous
+round's database on extracted parasitics, lists the pins over a slew or
+capacitance limit at slow from ``report_check_types``, and buffers each such
+net with a ``buf_4`` that drives all its loads: halfway to the loads'
+centre for a cell driver, a tenth of the way for an SRAM output, moved to
+the nearest macro edge where that point falls in a halo. A driver whose
+loads all lie within 300 um would be resized instead; no net on this layout
+qualified, so that branch has not run. Endpoints then short of 0.05 ns of
+hold at fast, with 1 ns of setup slack, get a delay cell at the pin.
+
+The first try placed the buffers on the straight line only and took the
+first point outside a macro, which put the DMA buffers 40 um from their
+drivers in the west strip; it was stopped before routing. The second padded
+hold before buffering: the buffers then sped up the short paths from lane
+0's ``acc_pd[1]`` and ``acc_p[28]`` into four SRAM data inputs of lane 0's
+set 1, to -0.107 ns at fast, which that session could not see because it
+times a split net on its old parasitics; padding after the buffers, the
+order kept, read the same. A second touch-up round now reads them
+extracted and pads them.
+
+With the limits read as sign-off reads them (``f6afc74``), the rounds
+buffered 18 nets, and the whole sign-off of ``westerly_trs`` at ``7fa4ac4``
+read SIGNOFF OPEN with only the two ``tool:`` rows open (TM2.c and
+mutants): setup, hold, slew, capacitance and fanout all passed. That run
+was stopped in its late-change branch, which had read
+one capacitance pin over, ``u_readout/_1744_`` at 300.0002 fF against 300,
+a pin that the frozen layout met at exactly 300.0000 fF. The touch-up
+now lists its misses on 5% more capacitance than sign-off reads
+(``ROUTE_TOUCHUP_MARGIN``, ``c29ff6b``), so that no pin is left at its
+limit:
+
+::
+
+    [INFO FLW-0971] route_eco_before design rules: max_slew slow 3, max_capacitance slow 16, max_slew fast 1, max_capacitance fast 0
+    [INFO FLW-0972] Touch-up: 5 hold cells, 0 drivers resized, 34 nets buffered.
+    [INFO FLW-0970] route_eco func: setup slow 0.014, tns slow 0.00, hold slow 0.066, setup fast 2.475, tns fast 0.00, hold fast -0.095
+    [INFO FLW-0971] route_eco design rules: max_slew slow 0, max_capacitance slow 0, max_slew fast 0, max_capacitance fast 0
+    [INFO FLW-0972] Touch-up: 8 hold cells, 0 drivers resized, 0 nets buffered.
+    [INFO FLW-0970] route_eco func: setup slow 0.014, tns slow 0.00, hold slow 0.212, setup fast 2.475, tns fast 0.00, hold fast 0.060
+
+The two rounds added 47 cells and rerouted 45 nets, and each ended with no
+router violation.
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran at ``c29ff6b`` on that
+build (runs/signoff.csv). Sign-off of ``westerly_trs`` read SIGNOFF OPEN
+with only the ``tool:`` rows open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second repair round (``817b547``)
+     - touch-up rounds (``c29ff6b``)
+   * - setup, func, slow / typical / fast
+     - +0.015 / met / met
+     - +0.014 / +1.777 / +2.486 ns
+   * - hold, fast / typical / slow
+     - -0.007 ns (1 endpoint) / met / met
+     - +0.060 / +0.133 / +0.212 ns
+   * - slew, capacitance at slow
+     - 3, 16 pins over
+     - met
+   * - fanout, clocks, routing, antenna, LVS
+     - pass
+     - pass
+   * - IR drop at the workload
+     - 1.007% at 163.0 mW
+     - 1.006% at 162.9 mW
+   * - DRC with fill, mutants
+     - TM2.c; 25 of 30 (``tool:`` rows)
+     - TM2.c; 25 of 30 (``tool:`` rows)
+
+The own checks all passed again (utilization 49.5%, middle band 58.6%;
+decap 5.10%; spares 89.8 um; scan shift; TopMetal2 spacing; keep-out; drop
+by region; floorplan; four-state). The clock report reads clk 3.05 to
+4.27 ns at slow with 1.22 ns of skew. The run's late-change sign-off was
+ended by the machine's out-of-memory killer (its Python process at 11.7
+GB, beside the frozen layout's DRC and other runs) and was run again alone
+with ``--record``.
+
+Reading the hold lists for this record showed that ``hold_endpoints``
+returns each SRAM input pin twice (once among the macros' inputs, once
+among the registers' data pins), so a round of ``pad_hold`` gives such a
+pin two delay cells: the first route ECO round put 306 cells on 153 SRAM
+inputs, two each. The SRAM inputs keep their 1.5 ns setup reserve, so this
+costs area and not timing. It is left in the frozen flow, since mending it
+changes every stage from the clock tree on; the touch-up rounds take each
+pin once.
