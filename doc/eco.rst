@@ -30,6 +30,11 @@ The patch is derived from the patched RTL, never written by hand.
   net that matches a frozen net (or its complement) in value and in support.
   The support test is needed because an address decode is true on few
   patterns, so two different decodes can share a value.
+- Cuts are chosen by arrival time as well as by function. The mapping loads
+  the frozen database with its SDC and runs a quick STA at the slow corner
+  on placement parasitics, which is enough to rank frozen nets. Of several
+  frozen copies of one signal (a buffer tree), the cut takes a copy with
+  fewer than 8 loads, and of those the earliest.
 - Each target register is walked on its own, with ports of its own, so that
   no mapped gate serves two accumulator pairs. Synthesis can hide a frozen
   signal (the patched netlist computes bit 31 of the D sum as
@@ -39,11 +44,29 @@ The patch is derived from the patched RTL, never written by hand.
   make redundant, where the target stays a function of the smaller cut on
   every pattern with the same structural support. The target's logic is
   then the truth table over that cut, used only where every input
-  combination occurs on the patterns; each pair's detect has five inputs.
-- Inputs whose drivers lie within 100 um of each other are split off as a
+  combination occurs on the patterns. Each pair's detect has five inputs.
+- Candidates are tried earliest first, and a frozen net replaces cut nets
+  only when it arrives no more than 50 ps after the latest of them. Bit 31
+  of a sum would otherwise replace the carry into bit 31 together with the
+  bit's own inputs, although it comes one XOR later.
+- Inputs that arrive within 1.2 ns of the cone's latest input are its late
+  inputs. The window is wide because the quick STA understates routed
+  arrivals (lane 1 set 0's carry ``_0587_`` reads 8.51 ns there and 9.19 ns
+  on the routed layout), and a 0.6 ns window left that carry in the early
+  parts. Every other input takes the copy of its signal nearest the late
+  inputs (a pair's ``add_valid`` has copies up to 400 um apart). A frozen
+  net that takes a new load is routed again as a whole, so a copy must also
+  fit the antenna reach of its smallest gate with its existing routed
+  length and the new branch, or else miss it by the least. The nearest copy
+  for lane 0's set 1 is an 888 um repeater net, which broke the antenna rule
+  once it was routed again.
+- The early inputs are mapped as one part for each value of the late inputs
+  (the cofactors of the table), and the late inputs select among these
+  parts in the target's last gates. A cofactor that is constant or equal to
+  one input needs no part. Where a cone has a single early input, inputs
+  whose drivers lie within 100 um of each other are split off instead, as a
   function of their own where the table allows (at most two distinct rows
-  of the decomposition chart), so the D adder's part is mapped beside the D
-  adder and only its output crosses to the P side.
+  of the decomposition chart).
 - The cells between the cuts and the registers are mapped again by Yosys and
   ABC onto a Liberty that holds only the spare gate kinds (``nand2_1``,
   ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``inv_1``,
@@ -51,17 +74,46 @@ The patch is derived from the patched RTL, never written by hand.
   ``clk`` and ``core_rst_n`` and stay on their scan chain.
 - Each mapped cell is placed by averaging its neighbours (frozen drivers,
   target registers and other patch cells) and then takes the cheapest free
-  spare. A new register whose cone starts at frozen nets alone is placed by
-  that cone and not by its loads, since its output has a whole cycle. On the
-  third layout the detect flop of lane 1's set 0 pair had been drawn 650 um
-  toward the flag. The cost is the distance, plus 60 um when the cell opens a group
-  that the patch does not use yet, so that the patch takes its cells from
-  few groups. Flops are assigned first.
+  spare. Late inputs count four times in the average, so that a cone's last
+  gates sit at the end of its late path. A new register whose cone starts at
+  frozen nets alone is placed by that cone and not by its loads, since its
+  output has a whole cycle. On the third layout the detect flop of lane 1's
+  set 0 pair had been drawn 650 um toward the flag. The cost is the
+  distance, plus 60 um when the cell opens a group that the patch does not
+  use yet, so that the patch takes its cells from few groups. A detect flop
+  costs 200 um less for each ns of its clock arrival, because the spare
+  flops' clocks differ by up to 0.8 ns at slow. The clear strobe's flop,
+  whose cone is a short decode of frozen flops, costs 200 um more for each
+  ns instead, to avoid a hold miss on that decode. Flops are assigned
+  first.
+- The flag reads the four detect flops and the clear strobe's flop, and the
+  read data register reads the flag, each with one cycle. The flag
+  therefore takes the spare flop whose longest straight distance to those
+  six registers is the shortest, which is in group 124 above lane 1's
+  macros. Placed by the average of its neighbours it sat beside the
+  register block, 2.2 and 2.7 mm from lane 0's detects, and at the centre
+  of their box it landed in the 60 um slot between two bank macros, where
+  its gates ran out of kinds and alternated across the bank below. The
+  distance is taken straight, since the detour estimate described below
+  sends lane 0's strings round the die edge, which the router does not do.
 - A spare gate with every input on one net serves as an inverter
   (``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``) or as a buffer
   (``mux2_1``). These stand-ins are found from the Liberty functions and
   cost 5 um more than the true kind. Each group has one cell of each kind,
   so without them every inverter of the patch would open a group.
+- A stand-in adds one load for each of its inputs. The first link of an
+  antenna string on a net therefore takes a kind whose inputs fit under the
+  kit's fanout limit of 8, counting the net's frozen loads and its new
+  sinks, and a wider stand-in only where no such string exists (the mapping
+  then prints a warning).
+- Lengths of links, of new branches and of the copies' added wire are
+  measured round the macros. The macros block Metal1 to Metal4, so a
+  vertical run over a macro strip goes through a channel or past the
+  strip's end, and the length then counts that detour. In the second
+  mapping on the fourth layout the patch nets that crossed a strip were
+  routed at 2.5 to 3.7 times their tree (``eco_net_90``, 322 um tree and
+  1,207 um routed, 215 fF), and they were the slowest links of the flag
+  path.
 
 The result is a change list, one line per pin (instance, pin, net). A net
 that the frozen database lacks is created under the name ``eco_net_N``.
@@ -115,6 +167,11 @@ shortest-path search. A link may be a buffer or an inverter, the string
 must not invert, and each link must lie within the reach of the spare that
 it drives. Stand-ins have all their inputs on the net, so their gate areas
 add, which gives the long links.
+
+When the detours leave no free spare within reach, the string is searched
+again with straight lengths, and when that fails as well the far sink stays
+on the net. The mapping prints a warning in both cases, and the route's
+antenna check decides.
 
 On a frozen net the new branch is measured from the nearest frozen pin, and
 the reach is set by the smallest gate on the whole net. Some frozen nets
@@ -404,7 +461,9 @@ The ECO on the frozen fourth layout
 
 The fourth layout after its touch-up rounds (``runs/fourth_layout.rst``) is
 the current frozen database. ``make signoff`` at ``c29ff6b`` ran the ECO
-with the mapping above on it, and the ECO configuration's whole sign-off run
+on it with the mapping of that commit, before the rules for arrival time,
+copies, fanout and the flag's place (next two sections), and the ECO
+configuration's whole sign-off run
 (run again alone with ``--record`` after the machine's out-of-memory killer
 ended the first one). The first column is the same mapping on the fourth
 layout before its touch-up rounds (``817b547``).
@@ -482,13 +541,258 @@ after the patch from 379.5 to 351.8 um. The causes, read on the ECO of
   their area, and none lies within 150 um of lane 0 set 0, so 100 um after
   the patch would need a denser spare placement in the frozen flow.
 
-A mapping that ranks cuts by a quick STA of the frozen database, enters
-late inputs in a cone's last gates, places each detect at its late inputs,
-takes a signal or its complement by room and chooses antenna copies by
-routed length closed the fanout and antenna misses on the ECO of
-``817b547`` and brought the detects to -3.00, -2.43 and -0.17 ns and met.
-It also placed the flag among the registers that it talks to, and the
-detect-to-flag strings (up to eleven spares, ``_1`` cells driving 170 to
-250 fF) became the worst paths at -4.64 ns, with a new hold miss of
--0.097 ns into the clear strobe's spare flop and 137 spares in 40 groups.
-It is not in the flow.
+The second mapping on the fourth layout
+---------------------------------------
+
+The mapping rules for arrival time, copies, fanout, the flag's place and the
+link length (see Mapping) came after the run above. We ran ``make eco`` with
+``ECO_FROZEN`` pointed at a copy of the fourth layout's frozen database,
+then ``signoff run signoff/westerly_trs_eco.toml --only
+timing,electrical,antenna,equiv,frozen`` and ``check_spares.py --used-max
+1000`` on the result. Two earlier trials of the same round ran with only
+part of the rules. The first lacked the choice between a signal and its
+complement by fanout, the routed length of copies, the flag's place and the
+link length. The second added the choice by fanout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - this mapping
+     - second trial
+     - first trial
+     - run at ``817b547``
+   * - patch
+     - 137 spares in 40 groups, 75 of them antenna buffers; 442 pin
+       connections
+     - 127 in 34, 65
+     - 118 in 31, 55
+     - 110 in 30, 47
+   * - setup, func, slow
+     - -4.638 ns, 8 endpoints; worst lane 0 set 1 detect into the flag
+     - -3.344 ns, 6 endpoints; worst lane 1 set 0 detect
+     - -4.456 ns, 7 endpoints; worst lane 0 set 1 detect into the flag
+     - -2.319 ns, 7 endpoints; worst lane 1 set 1 detect
+   * - detect flops, slow (lane 1 set 0, lane 1 set 1, lane 0 set 0, lane 0
+       set 1)
+     - -2.996, -2.431, -0.165, met
+     - -3.344, -2.199, -0.161, met
+     - -0.704, -0.346, -0.159, met
+     - -2.173, -2.319, -1.472, -1.367
+   * - flag flop, slow
+     - -4.638 ns
+     - -2.767 ns
+     - -4.456 ns
+     - better than -0.29 ns
+   * - lane 1 set 1 ``near_d[31]`` (frozen, slower by the patch's loads)
+     - -0.237 ns
+     - -0.165 ns
+     - -0.175 ns
+     - -0.430 ns
+   * - setup, func, typical
+     - +0.674 ns
+     - +1.276 ns
+     - +0.830 ns
+     - +1.776 ns
+   * - hold, fast
+     - -0.097 ns, ``u_regs/aw_addr[9]`` into the clear strobe's spare flop
+     - -0.097 ns, the same path
+     - -0.034 ns, ``u_regs/aw_addr[1]`` into the same flop
+     - -0.007 ns, the frozen layout's
+   * - fanout misses
+     - none
+     - none
+     - 1 (``u_regs/ar_held``, 9 loads)
+     - 2 (10 and 9 loads)
+   * - slew and capacitance misses, slow
+     - 7 (4 on patch links) and 16
+     - 15 (12 on patch links) and 16
+     - 7 (4 on patch links) and 16
+     - 3 and 16, the frozen layout's
+   * - antenna nets
+     - none
+     - 1 (lane 0 set 1 ``net34332``, ratio 224)
+     - 1 (the same)
+     - 1 (lane 0 ``post_x[6]``, ratio 301)
+   * - ``frozen``, equiv
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
+   * - spare groups wholly free, farthest row point
+     - 212 of 252, 383.2 um
+     - 218 of 252, 363.5 um
+     - 221 of 252, 341.0 um
+     - 222 of 252, 351.8 um
+   * - routing, LVS, DRC with fill
+     - pass, pass, not finished (the run ended with status 143 in DRC)
+     - not run
+     - not run
+     - pass, pass, only TM2.c
+
+The causes that we found, and what the mapping now does about them:
+
+- Setup. The tightened cut was chosen by structural support alone, so it
+  took the latest frozen net that made others redundant (bit 31 of the sum,
+  9.07 ns at slow on placement parasitics, where the carry into it arrives
+  at 8.82 ns). The detect's gates then came from two or three groups, and
+  its flop was placed at the average of all its inputs, away from the
+  adder toward a far copy of ``add_valid`` (280 um on lane 1's set 1). The
+  cut now follows arrival time, the late inputs enter the last gates, and
+  the flop sits at the late inputs with a late clock. In the first trial
+  this brought the four detects to -0.704 ns or better.
+- Fanout. ``u_regs/_0286_`` (7 loads) took an ``o21ai_1`` stand-in as the
+  first antenna link, and ``u_regs/ar_held`` (8 loads) took an inverter
+  although its complement (``u_regs/_0207_``, 6 loads) is a frozen net.
+  Both rules above closed them.
+- Antenna. At ``817b547`` the ECO did not rewire ``post_x[6]``, but the
+  router's repair passes did. Its Metal4 wrong-way jog at (117.1, 871.5 um)
+  became a Metal5 jog, which parts the Metal4 run to the hold cell from the
+  driver during the Metal4 step. The frozen net passes with about the same
+  Metal4 length. The antenna check found that net clean in every trial of
+  this round, since the new wires run elsewhere, but the cause stays: the
+  router may reroute any frozen net near a new wire. The trials' own
+  antenna net (``net34332``) came from the copy choice above, and the rule
+  on routed length closed it.
+- Coverage. Only 76 of the 252 groups can leave the count alone while
+  their neighbours still cover their area, and none of them lies within
+  150 um of lane 0's set 0 adders. The holes after the patch are where it
+  uses neighbouring groups, as along the west edge beside the register
+  block (groups 57, 72, 90 and 95) and around lane 0's set 0 (223, 226 and
+  241). Every trial that charged a group for the hole it leaves (150 or
+  300 um, on gates only or on antenna links too) either stopped with no
+  antenna string within reach or used more groups (179 spares in 40
+  groups, 296.4 um at 300 um on both).
+
+The post-ECO layout is not signed off, and this round is worse on setup.
+The rules for arrival time fixed the detects in the first trial, but two
+new paths now limit it. The flag path crosses about 1.6 mm through eleven
+spare gates and antenna links, four of them ``_1`` cells that drive 170 to
+250 fF (1.3 to 2.0 ns each), and these links also give the four slew
+misses on the patch. The cheapest-spare choice also sends a detect's
+early parts to groups 300 um away when the nearest group has used its one
+cell of a kind (lane 1 set 1, through groups 85 and 86). The clear strobe's
+hold miss is new in this round. Its flop now samples the register block's
+write decode through two spare gates beside the block (group 95), where the
+run at ``817b547`` had more, and its clock arrives 0.45 ns after that of
+the source flop at fast. The mapping has no hold rule yet, and the clock
+weight that favours late clocks for the detects also applies to this flop.
+
+The mapping on the touched-up fourth layout
+-------------------------------------------
+
+The frozen database is now the fourth layout after its route touch-up
+rounds. Each run below is ``make eco ECO_FROZEN=build/frozen/6_final.odb``
+with the mapping named, then ``signoff run signoff/westerly_trs_eco.toml
+--only timing,electrical,antenna,equiv,frozen``. Between runs we judged
+mappings alone with a placement-parasitic STA of the rewired frozen
+database, which came within 0.5 ns of sign-off on the flag and detect paths
+once the lengths counted the macro detours.
+
+- Run A measured lengths round the macros and gave the clear strobe's flop
+  an early clock, and kept the second mapping's flag at the centre of the
+  box and its 450 um link limit.
+- Run B placed the flag by the average of its neighbours and dropped the
+  link limit.
+- Run C widened the late window from 0.6 to 1.2 ns.
+- Run D is the mapping described above, with the flag at the shortest
+  longest distance to its six registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run D
+     - run C
+     - run B
+     - run A
+   * - patch (spares, groups, antenna buffers, pin connections)
+     - 132, 40, 68, 429
+     - 135, 35, 71, 439
+     - 132, 36, 70, 434
+     - 155, 49, 93, 508
+   * - setup, func, slow
+     - -1.179 ns, 6 endpoints, -3.75 ns in all; worst lane 0 set 0
+       ``acc_pd[31]`` into its detect flop
+     - -3.491 ns, 6 endpoints, -6.50 ns in all
+     - -2.905 ns, 7 endpoints, -8.41 ns in all
+     - -4.969 ns, 7 endpoints, -10.96 ns in all
+   * - lane 0 set 0 detect into the flag, slow
+     - -0.959 ns
+     - -3.491 ns
+     - -2.905 ns
+     - -4.969 ns
+   * - detect flops, slow (lane 1 set 0, lane 1 set 1, lane 0 set 0, lane 0
+       set 1)
+     - -1.010, -0.377, -1.179, met
+     - -1.049, -0.418, -1.308, met
+     - -2.289, -1.716, -1.278, met
+     - -2.768, -1.459, -1.240, met
+   * - read data bit 1 (flag to ``u_regs``), slow
+     - met
+     - met
+     - met
+     - -0.292 ns
+   * - lane 1 set 1 ``near_d[31]`` (frozen, slower by the patch's loads)
+     - -0.213 ns
+     - -0.208 ns
+     - -0.180 ns
+     - -0.201 ns
+   * - hold, fast
+     - -0.013 ns, the same path
+     - -0.012 ns, ``g_lane[0].u_lane/acc_p[28]`` into lane 0 set 1's
+       detect flop
+     - -0.012 ns, the same path
+     - -0.010 ns, the same path
+   * - slew, capacitance and fanout misses
+     - none
+     - none
+     - none
+     - none
+   * - antenna nets
+     - 1, ``post_x[6]`` as in run B
+     - none
+     - 1, lane 0 ``post_x[6]`` (ratio 301), a frozen net that the ECO does
+       not rewire
+     - none
+   * - ``frozen``, equiv
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
+   * - spare groups wholly free, farthest row point
+     - 212 of 252, 352.2 um
+     - 217 of 252, 341.0 um
+     - 216 of 252, 380.3 um
+     - 203 of 252, 381.8 um
+
+Measured round the macros, the patch nets of run A were routed at 1.02
+times their trees in all (25.7 mm against 25.2 mm), and the largest
+carried 77 fF. The second mapping's were routed at 1.36 times, with up to
+215 fF. The clear strobe's flop meets hold in every run, where the second
+mapping missed by 0.097 ns.
+
+In run A the flag at the centre of the box sat in the slot between two
+bank macros, and its gates and links alternated between the groups of that
+slot and those below the bank (groups 152 to 155 and 122 to 124), so the
+lane 0 set 0 string crossed that bank and came back, through 19 spare gates
+in all. Run B took the flag back beside the register block. Its longest
+string (lane 0 set 0, about 2.3 mm) runs through 13 spare gates, and the
+four that drive 97 to 116 fF take 0.85 to 1.40 ns each at slow. In runs A
+and B the lane 1 detects missed because their late carry entered through
+the early parts, and the wider window of run C brought them to -1.05 and
+-0.42 ns. Run D moves the flag to group 124, which shortens lane 0's
+strings by 0.9 and 1.1 mm.
+
+Run D misses setup by 1.179 ns against 4.969 ns in run A, and no path
+through the flag is now the worst. What is left is each detect's own
+cone: lane 0 set 0 from the lane's ``acc_pd[31]``, and lane 1 set 0 and
+set 1 from their ``add_from_near`` and ``add_from_read`` flops through the
+early parts. The flag path still misses by 0.959 ns.
+
+The hold miss is new in these runs: the late clock that the detect flop of
+lane 0's set 1 takes leaves its path from ``acc_p[28]`` 0.012 ns short.
+The mapping has no hold rule for the detects. The antenna net of runs B
+and D is the router's rework of ``post_x[6]`` that the run at ``817b547``
+also showed, which the mapping cannot control. Routing, LVS, DRC, IR drop
+and the other checks of the configuration were not run on these trials.

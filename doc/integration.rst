@@ -204,9 +204,11 @@ below apply.
   point 351.8 um from a free group.
 - Open items that integration must know (``signoff/pending``): on the
   frozen layout only the ``tool:`` rows (TopMetal2 density and mutants).
-  After the ECO the overflow detect misses setup by 2.404 ns at slow, two
-  register block nets are over the fanout limit and one frozen net breaks
-  the antenna rule. The timing models written from the post-ECO database
+  After the ECO, with the mapping of ``c29ff6b``, the overflow detect
+  misses setup by 2.404 ns at slow, two register block nets are over the
+  fanout limit and one frozen net breaks the antenna rule; the mapping now
+  in the flow reads setup -1.179 ns, hold -0.013 ns at fast on one detect
+  flop, fanout met and the same antenna net, from a partial run. The timing models written from the post-ECO database
   carry those misses.
 
 Hand-off views

@@ -26,18 +26,22 @@ MASK = (1 << WIDTH) - 1
 
 # SPARE CHOICE
 GROUP_COST = 60.0         # um, added for a cell that opens a new group
+CLOCK_WEIGHT = 200.0      # um per ns of capture clock arrival, for a detect flop
 STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
 BUFFER_COST = 50.0        # um, added for each buffer in a string
 COVERAGE_RADIUS = 100.0   # um
+FANOUT_LIMIT = 8          # loads on one net, the kit's default
 
 # CUTS
 FANOUT_DEPTH = 3          # frozen levels searched beyond a cut
 CLUSTER_RADIUS = 100.0    # um, between drivers of inputs mapped as one part
+LATE_WINDOW = 1.2         # ns, inputs this close to a cone's latest arrival enter its last gates
 
 # ANTENNA REACH
 ANTENNA_RATIO = 200.0     # cumulative metal to gate area, Metal1 to TopMetal1
 WIRE_WIDTH = 0.2          # um, Metal2 to Metal5
 DETOUR = 1.3              # routed length over the tree estimate
+MACRO_HALO = 10.0         # um, the floorplan's
 
 
 # LIBERTY
@@ -328,6 +332,125 @@ def split_off(inputs, table, bound):
     return part, free, rest
 
 
+# WIRE ESTIMATES
+
+def gate_area(inst, pin):
+    model = inst.getMaster().findMTerm(pin).getDefaultAntennaModel()
+    areas = [area for area, _ in model.getGateArea()] if model is not None else []
+    return min(areas) if areas else math.inf
+
+
+def reach(area):
+    return ANTENNA_RATIO * area / WIRE_WIDTH / DETOUR
+
+
+def routed_length(net):
+    """Wire length of a routed net in database units, vias left out."""
+    wire = net.getWire()
+    if wire is None:
+        return 0
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    total = 0
+    previous = None
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            return total
+        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif code in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2] if code == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            if previous is not None:
+                total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# The macros block Metal1 to Metal4, so a vertical run over a macro strip
+# goes round through a channel. Patch nets that crossed a strip were routed
+# at 2.5 to 3.7 times their tree, and they were the slowest links.
+def detour_length(a, b, macros):
+    low, high = sorted((a[1], b[1]))
+
+    def open_at(x):
+        return not any(x0 < x < x1 and y0 < high and low < y1 for x0, y0, x1, y1 in macros)
+
+    if open_at(a[0]) or open_at(b[0]):
+        return manhattan(a, b)
+    columns = [x for x0, _, x1, _ in macros for x in (x0, x1) if open_at(x)]
+    return min((abs(a[0] - x) + abs(b[0] - x) + high - low for x in columns), default=manhattan(a, b))
+
+
+def added_length(base, points, distance=manhattan):
+    # Prim's tree on the new points, with the net's existing pins joined
+    # into one node. It bounds the wire that the new pins add.
+    reached = [min(distance(point, other) for other in base) for point in points]
+    total = 0.0
+    left = list(range(len(points)))
+    while left:
+        index = min(left, key=lambda i: reached[i])
+        total += reached[index]
+        left.remove(index)
+        for other in left:
+            reached[other] = min(reached[other], distance(points[other], points[index]))
+    return total
+
+
+# LATE INPUTS LAST
+# The early inputs are mapped as one part for each value of the late
+# inputs (the cofactors), and the late inputs then select among those
+# parts in the target's last gates. A cofactor that is constant or equal
+# to one input needs no part.
+def late_split(inputs, table, late):
+    early = [name for name in inputs if name not in late]
+    if len(early) < 2:
+        return None
+    cofactors = {}
+    for row, hit in table.items():
+        late_row = sum(1 << position for position, name in enumerate(late) if row >> inputs.index(name) & 1)
+        early_row = sum(1 << position for position, name in enumerate(early) if row >> inputs.index(name) & 1)
+        cofactors.setdefault(late_row, {})[early_row] = hit
+    parts = []
+    selectors = []
+    source = {}
+    for late_row, cofactor in sorted(cofactors.items()):
+        values = set(cofactor.values())
+        key = tuple(sorted(cofactor.items()))
+        if len(values) == 1:
+            source[late_row] = ("constant", values.pop())
+            continue
+        for position, name in enumerate(early):
+            if all(hit == (row >> position & 1) for row, hit in cofactor.items()):
+                source[late_row] = ("input", name)
+                break
+        else:
+            if key not in [part_key for part_key, _ in parts]:
+                parts.append((key, cofactor))
+            source[late_row] = ("part", [part_key for part_key, _ in parts].index(key))
+    if not parts:
+        return None
+    for late_row, (kind, item) in sorted(source.items()):
+        name = f"part:{item}" if kind == "part" else item if kind == "input" else None
+        if name is not None and name not in selectors:
+            selectors.append(name)
+    final_inputs = late + selectors
+    final = {}
+    for row in range(1 << len(final_inputs)):
+        kind, item = source[row & ((1 << len(late)) - 1)]
+        if kind == "constant":
+            final[row] = item
+        else:
+            name = f"part:{item}" if kind == "part" else item
+            final[row] = row >> final_inputs.index(name) & 1
+    return ([(f"part:{index}", early, cofactor) for index, (_, cofactor) in enumerate(parts)],
+            final_inputs, final)
+
+
 # MAIN
 
 def main():
@@ -337,18 +460,66 @@ def main():
     parser.add_argument("--top", default="westerly_trs")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--sdc", help="frozen constraints, by default beside the database")
+    parser.add_argument("--rc", help="layer RC settings, by default the platform's setRC.tcl")
     parser.add_argument("--work", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"])
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
     random.seed(arguments.seed)
+    from openroad import Design, Tech, Timing
     os.makedirs(arguments.work, exist_ok=True)
     library = read_liberty([arguments.liberty])
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, arguments.frozen)
-    block = db.getChip().getBlock()
+    tech = Tech()
+    for path in [arguments.liberty] + arguments.macro_liberty:
+        tech.readLiberty(path)
+    design = Design(tech)
+    design.readDb(arguments.frozen)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    def center(inst):
+        box = inst.getBBox()
+        return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+    # Macro boxes with their halo
+    halo = MACRO_HALO * dbu
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            macros.append(((box.xMin() - halo) / dbu, (box.yMin() - halo) / dbu,
+                           (box.xMax() + halo) / dbu, (box.yMax() + halo) / dbu))
+
+    def distance(a, b):
+        return detour_length(a, b, macros)
+
+    # FROZEN TIMING
+    # Arrival times at the slow corner on placement parasitics. They only
+    # rank frozen nets against each other, so the wire estimate is enough.
+    sdc = arguments.sdc or os.path.splitext(arguments.frozen)[0] + ".sdc"
+    rc = arguments.rc or os.path.join(os.path.dirname(os.path.dirname(arguments.liberty)), "setRC.tcl")
+    design.evalTclString(f"read_sdc {sdc}")
+    design.evalTclString(f"source {rc}")
+    design.evalTclString("estimate_parasitics -placement")
+    timing = Timing(design)
+    arrivals = {}
+
+    def arrival(name):
+        if name not in arrivals:
+            net = block.findNet(name)
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+            times = [timing.getPinArrival(drivers[0], edge) for edge in (Timing.Rise, Timing.Fall)] if drivers else [0.0]
+            arrivals[name] = max(0.0, *times) * 1e9
+        return arrivals[name]
+
+    def load_count(name):
+        net = block.findNet(name)
+        return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + \
+            sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+
     old = frozen_netlist(block, library)
     new = synthesized_netlist(arguments.netlist, arguments.top,
                               [arguments.liberty] + arguments.macro_liberty, arguments.work)
@@ -415,11 +586,14 @@ def main():
             continue
         by_signature[value].append(net)
 
+    # Of several frozen copies of a signal (a buffer tree), the cut takes one
+    # with room for another load, and of those the earliest.
+    def copies(value, support):
+        return [candidate for candidate in by_signature.get(value, []) if old_sim.support(candidate) == support]
+
     def frozen_match(value, net):
-        for candidate in by_signature.get(value, []):
-            if old_sim.support(candidate) == new_sim.support(net):
-                return candidate
-        return None
+        found = copies(value, new_sim.support(net))
+        return min(found, key=lambda name: (load_count(name) >= FANOUT_LIMIT, arrival(name)), default=None)
 
     # Patch cones
     # Each cone is walked back from its target and cut at the first net whose
@@ -450,13 +624,13 @@ def main():
                 continue
             value = new_sim.value(net)
             if net not in changed_nets:
-                match = frozen_match(value, net)
-                if match is not None:
-                    cuts[net] = (match, False)
-                    continue
-                match = frozen_match(~value & MASK, net)
-                if match is not None:
-                    cuts[net] = (match, True)
+                # A signal and its complement are both cuts, and the one with
+                # room for another load wins (u_regs/ar_held has 8).
+                matches = [(match, inverted) for match, inverted in
+                           ((frozen_match(value, net), False), (frozen_match(~value & MASK, net), True))
+                           if match is not None]
+                if matches:
+                    cuts[net] = min(matches, key=lambda item: load_count(item[0]) >= FANOUT_LIMIT)
                     continue
             source = new.driver.get(net)
             if source is None or source[0] is None:
@@ -522,14 +696,20 @@ def main():
             improved = False
             candidates = [net for net in fanout(chosen, FANOUT_DEPTH) - set(chosen)
                           if net in old.driver and old_sim.value(net) not in (0, MASK)]
-            candidates = [net for net in candidates if frozen_support(net) <= goal]
-            for candidate in sorted(candidates, key=lambda n: (-len(frozen_support(n)), n.startswith("net"), n)):
+            candidates = [net for net in candidates if frozen_support(net) <= goal and load_count(net) < FANOUT_LIMIT]
+            for candidate in sorted(candidates, key=lambda n: (arrival(n), -len(frozen_support(n)), n)):
                 trial = chosen + [candidate]
                 for net in chosen:
                     fewer = [other for other in trial if other != net]
                     if truth_table(value, [old_sim.value(other) for other in fewer]) is not None:
                         trial = fewer
                 if len(trial) >= len(chosen) or candidate not in trial:
+                    continue
+                # A smaller cut must not arrive later than the nets that it
+                # replaces. Bit 31 of a sum replaces the carry into it and
+                # the bit's own inputs, but comes one XOR later.
+                replaced = [net for net in chosen if net not in trial]
+                if arrival(candidate) > max(arrival(net) for net in replaced) + 0.05:
                     continue
                 table = truth_table(value, [old_sim.value(net) for net in trial])
                 if len(table) < 1 << len(trial) or frozenset().union(*map(frozen_support, trial)) != goal:
@@ -540,15 +720,58 @@ def main():
                 break
         return result
 
+    def driver_place(name):
+        units = block.getDbUnitsPerMicron()
+        net = block.findNet(name)
+        boxes = [iterm.getInst().getBBox() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        boxes += [bterm.getBBox() for bterm in net.getBTerms()]
+        return ((boxes[0].xMin() + boxes[0].xMax()) / 2 / units, (boxes[0].yMin() + boxes[0].yMax()) / 2 / units)
+
+    # An input that arrives well ahead of the cone's latest one can come from
+    # any copy of its signal, so it takes the copy nearest the late inputs.
+    # The add_valid flop of a pair otherwise feeds the detect from 400 um.
+    def late_inputs(inputs):
+        latest = max(arrival(name) for name in inputs)
+        return [name for name in inputs if arrival(name) >= latest - LATE_WINDOW]
+
+    # A frozen net that takes a new load is routed again as a whole, so a
+    # copy whose whole tree would pass the antenna reach of its smallest gate
+    # is preferred over a nearer one, and otherwise the copy that misses by
+    # the least. The nearest copy of lane 0's set 1 add_valid is a 890 um
+    # repeater net that broke the rule once routed again.
+    def reach_excess(name, anchor):
+        net = block.findNet(name)
+        pins = [driver_place(name)] + [center(iterm.getInst()) for iterm in net.getITerms() if iterm.isInputSignal()]
+        areas = [gate_area(iterm.getInst(), iterm.getMTerm().getName()) for iterm in net.getITerms()
+                 if iterm.isInputSignal()]
+        length = max(added_length(pins[:1], pins[1:]), routed_length(net) / dbu)
+        return max(0.0, length + added_length(pins, [anchor], distance) - reach(min(areas, default=math.inf)))
+
+    def nearby_copies(inputs, table):
+        late = late_inputs(inputs)
+        anchor = [driver_place(name) for name in late]
+        anchor = (sum(p[0] for p in anchor) / len(anchor), sum(p[1] for p in anchor) / len(anchor))
+        chosen = []
+        for name in inputs:
+            if name in late:
+                chosen.append(name)
+                continue
+            found = [copy for copy in copies(old_sim.value(name), frozen_support(name))
+                     if copy == name or load_count(copy) < FANOUT_LIMIT]
+            chosen.append(min(found, key=lambda copy: (reach_excess(copy, anchor), distance(driver_place(copy), anchor))))
+        return chosen, table
+
     tightened = {}
+    late_nets = set()
     for index, ((_, key, _, target), (cuts, _, flop_inputs)) in enumerate(zip(targets, cones)):
         if flop_inputs or len(cuts) < 3:
             continue
         found = tighten(target, cuts)
         if found is not None:
-            tightened[index] = found
-            print(f"eco_map: {key} cut on {len(found[0])} frozen nets instead of {len(cuts)}: "
-                  f"{' '.join(found[0])}")
+            tightened[index] = nearby_copies(*found)
+            late_nets.update(late_inputs(tightened[index][0]))
+            print(f"eco_map: {key} cut on {len(found[0])} frozen nets instead of {len(cuts)}: " +
+                  " ".join(f"{name} ({arrival(name):.2f} ns)" for name in tightened[index][0]))
 
     # LOCAL PARTS
     # Mapped as one function, the detect mixes inputs from both adders of a
@@ -557,13 +780,6 @@ def main():
     # of their own when the truth table allows it (at most two distinct rows of
     # the decomposition chart). Each part is mapped apart, so its gates sit
     # beside its inputs and only its one output crosses.
-    def driver_place(name):
-        units = block.getDbUnitsPerMicron()
-        net = block.findNet(name)
-        boxes = [iterm.getInst().getBBox() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        boxes += [bterm.getBBox() for bterm in net.getBTerms()]
-        return ((boxes[0].xMin() + boxes[0].xMax()) / 2 / units, (boxes[0].yMin() + boxes[0].yMax()) / 2 / units)
-
     def clusters(names):
         groups = []
         for name in names:
@@ -577,6 +793,9 @@ def main():
     def parts_of(inputs, table):
         """Parts as (output, inputs, table): the last one drives the target,
         and an input named part:N is the output of part N."""
+        found = late_split(inputs, table, late_inputs(inputs))
+        if found is not None:
+            return found[0] + [("target", found[1], found[2])]
         parts = []
         for group in clusters(inputs):
             if len(group) < 2 or len(group) == len(inputs):
@@ -676,12 +895,6 @@ def main():
         port_of_bit[alias.get(entry["bits"][0], entry["bits"][0])].append(port)
 
     # Frozen nets for the patch's ports
-    dbu = block.getDbUnitsPerMicron()
-
-    def center(inst):
-        box = inst.getBBox()
-        return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
-
     def group_of(inst):
         return SPARE.match(inst.getName()).group(0)
 
@@ -724,6 +937,9 @@ def main():
                  if all(inst.getName() in idle for inst in cells) for inst in cells]
         count = sum(all(inst.getName() in idle for inst in cells) for cells in spare_groups.values())
         return count, radius_needed(rows, boxes, COVERAGE_RADIUS * dbu) / dbu
+
+    def group_cost(inst):
+        return 0.0 if group_of(inst) in opened else GROUP_COST
 
     free_groups, farthest = coverage()
     print(f"eco_map: before the patch {free_groups} of {len(spare_groups)} spare groups wholly free, "
@@ -796,6 +1012,11 @@ def main():
     for node in movable:
         position[node] = start
 
+    # The late inputs of a cone weigh four times as much as the others, so
+    # that its last gates and its flop sit at the end of the late path.
+    def weight(bit):
+        return 4.0 if frozen_net_of.get(bit) in late_nets else 1.0
+
     def relax(rounds):
         for _ in range(rounds):
             for node in movable:
@@ -803,27 +1024,28 @@ def main():
                     continue
                 points = []
                 for bit in [target_bit[node[5:]][1]] if node in local_flops else pins_of(node):
-                    points += fixed.get(bit, [])
-                    points += [position[other] for other in members[bit] if other != node]
+                    points += [(point, weight(bit)) for point in fixed.get(bit, [])]
+                    points += [(position[other], 1.0) for other in members[bit] if other != node]
                 if points:
-                    position[node] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                    total = sum(w for _, w in points)
+                    position[node] = (sum(p[0] * w for p, w in points) / total, sum(p[1] * w for p, w in points) / total)
 
     # A cell in a group that the patch already uses costs less than one that
     # opens a new group, so that fewer groups leave the coverage count.
     opened = set()
 
-    def take(master, point, fits=None):
+    def take(master, point, fits=None, bonus=None):
         best = None
         for kind in stand_ins.get(master, [master]):
             for inst in free[kind]:
                 place = center(inst)
                 if fits is not None and not fits(place):
                     continue
-                cost = math.hypot(place[0] - point[0], place[1] - point[1])
-                if group_of(inst) not in opened:
-                    cost += GROUP_COST
+                cost = math.hypot(place[0] - point[0], place[1] - point[1]) + group_cost(inst)
                 if kind != master:
                     cost += STAND_IN_COST
+                if bonus is not None:
+                    cost -= bonus(inst)
                 if best is None or cost < best[0]:
                     best = (cost, kind, inst)
         if best is None:
@@ -836,16 +1058,55 @@ def main():
     placed = {}
     kinds = {}
 
+    # A detect flop takes a late clock, since the spare flops' clocks differ
+    # by up to 0.8 ns and its adder path is the patch's longest. Any other
+    # flop fed from frozen nets alone takes an early clock instead, to avoid a
+    # hold miss on its short path (the clear strobe's flop sampled the write
+    # decode 0.45 ns after the decode's own flops at fast).
+    arithmetic = {f"flop:{targets[index][1]}" for index in tightened if targets[index][0] == "new"}
+
+    def clock_arrival(inst):
+        return timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9
+
+    def clock_bonus(node):
+        if node in arithmetic:
+            return lambda inst: CLOCK_WEIGHT * clock_arrival(inst)
+        if node in local_flops:
+            return lambda inst: -CLOCK_WEIGHT * clock_arrival(inst)
+        return None
+
     def nearest(master, node):
-        choice = take(master, position[node])
+        choice = take(master, position[node], bonus=clock_bonus(node))
         if choice is None:
             raise RuntimeError(f"no free spare for {master}")
         kinds[node], placed[node] = choice
         position[node] = center(placed[node])
 
+    # A new register that reads other new registers (the flag) takes the
+    # spare flop whose longest straight distance to those registers and to
+    # the frozen registers that read it is the shortest, since each of those
+    # paths has one cycle. The average of its neighbours puts the flag beside
+    # the register block, 2.2 and 2.7 mm from lane 0's detects. Distances
+    # are taken straight here because the one-channel detour sends the lane
+    # 0 strings round the die edge, which the router does not do.
+    readers = collections.defaultdict(list)
+    for (kind, key, _, _), (_, _, flop_inputs) in zip(targets, cones):
+        for net in flop_inputs:
+            readers[new_flop_q[net][0]].append(key)
+
+    def hub_point(key):
+        points = [position[f"flop:{source}"] for source, keys in readers.items() if key in keys and source != key]
+        points += [center(block.findInst(old_registers[reader])) for reader in readers[key]
+                   if reader in old_registers]
+        spare = min(free[SPARE_FLOP], key=lambda inst: max(manhattan(center(inst), point) for point in points))
+        return center(spare)
+
     relax(200)
-    for key in new_flops:
-        nearest(SPARE_FLOP, f"flop:{key}")
+    for key in sorted(new_flops, key=lambda key: f"flop:{key}" not in local_flops):
+        node = f"flop:{key}"
+        if node not in local_flops and any(key in keys for keys in readers.values()):
+            position[node] = hub_point(key)
+        nearest(SPARE_FLOP, node)
     relax(200)
     order = sorted(gates, key=lambda n: (len(stand_ins[gates[n][0]]) > 1, -len([b for b in pins_of(n) if b in fixed])))
     for node in order:
@@ -880,29 +1141,6 @@ def main():
     # A metal-only change can add no diode, so every new or rerouted branch
     # is kept short enough to pass the cumulative area ratio with no help
     # from the driver's diffusion. A longer net is broken by spare buffers.
-    def gate_area(inst, pin):
-        model = inst.getMaster().findMTerm(pin).getDefaultAntennaModel()
-        areas = [area for area, _ in model.getGateArea()] if model is not None else []
-        return min(areas) if areas else math.inf
-
-    def reach(area):
-        return ANTENNA_RATIO * area / WIRE_WIDTH / DETOUR
-
-    def added_length(base, points):
-        # Prim's tree on the new points, with the net's existing pins joined
-        # into one node. It bounds the wire that the new pins add.
-        distance = [min(abs(x - bx) + abs(y - by) for bx, by in base) for x, y in points]
-        total = 0.0
-        left = list(range(len(points)))
-        while left:
-            index = min(left, key=lambda i: distance[i])
-            total += distance[index]
-            left.remove(index)
-            x, y = points[index]
-            for other in left:
-                distance[other] = min(distance[other], abs(points[other][0] - x) + abs(points[other][1] - y))
-        return total
-
     driver_point = {}
     for node in gates:
         for pin, bit in spare_pins(kinds[node], *gates[node]):
@@ -924,10 +1162,7 @@ def main():
     buffers = collections.Counter()
     new_bits = []
 
-    def manhattan(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-    def chain(base, points, area, far):
+    def chain(base, points, area, far, room=math.inf, measure=distance):
         """Cheapest string of free spare buffers and inverter pairs from the
         net to the far sinks, each link within antenna reach, or None."""
         # A stand-in has every input on the net, so its gate areas add.
@@ -939,15 +1174,22 @@ def main():
         goal_points = [center(c[0]) for c in far]
 
         def price(inst):
-            return BUFFER_COST + (0 if group_of(inst) in opened else GROUP_COST)
+            return BUFFER_COST + group_cost(inst)
+
+        # The first link loads the net itself, and a stand-in adds one load
+        # for each of its inputs.
+        def inputs_of(inst):
+            return sum(1 for iterm in inst.getITerms() if iterm.isInputSignal())
 
         cost = {}
         previous = {}
         queue = []
         for index, (_, inst, place, inverting) in enumerate(spares):
-            if added_length(base, points + [place]) <= reach(min(area, spare_area[index])):
+            if inputs_of(inst) > room:
+                continue
+            if added_length(base, points + [place], measure) <= reach(min(area, spare_area[index])):
                 state = (index, inverting)
-                cost[state] = min(manhattan(place, b) for b in base) + price(inst)
+                cost[state] = min(measure(place, b) for b in base) + price(inst)
                 queue.append((cost[state], state))
         heapq.heapify(queue)
         done = set()
@@ -958,7 +1200,7 @@ def main():
             done.add(state)
             index, inverted = state
             place = spares[index][2]
-            if not inverted and added_length([place], goal_points) <= reach(goal_area):
+            if not inverted and added_length([place], goal_points, measure) <= reach(goal_area):
                 path = []
                 while state is not None:
                     path.append(spares[state[0]][:2])
@@ -972,23 +1214,27 @@ def main():
                 walk = previous.get(walk)
             for other, (_, inst, other_place, inverting) in enumerate(spares):
                 next_state = (other, inverted != inverting)
-                if other in on_path or next_state in done or manhattan(place, other_place) > reach(spare_area[other]):
+                limit = reach(spare_area[other])
+                if other in on_path or next_state in done or manhattan(place, other_place) > limit:
                     continue
-                step = value + manhattan(place, other_place) + price(inst)
+                length = measure(place, other_place)
+                if length > limit:
+                    continue
+                step = value + length + price(inst)
                 if step < cost.get(next_state, math.inf):
                     cost[next_state] = step
                     previous[next_state] = state
                     heapq.heappush(queue, (step, next_state))
         return None
 
-    def split(bit, base, base_area, sinks, label):
-        order = sorted(sinks, key=lambda c: min(manhattan(center(c[0]), b) for b in base))
+    def split(bit, base, base_area, sinks, label, loads):
+        order = sorted(sinks, key=lambda c: min(distance(center(c[0]), b) for b in base))
         kept, far = [], []
         area = base_area
         for connection in order:
             reduced = min(area, gate_area(connection[0], connection[1]))
             points = [center(c[0]) for c in kept] + [center(connection[0])]
-            if not far and added_length(base, points) <= reach(reduced):
+            if not far and added_length(base, points, distance) <= reach(reduced):
                 kept.append(connection)
                 area = reduced
             else:
@@ -1000,7 +1246,12 @@ def main():
         groups = [far] if len(far) == 1 or chain(base, [center(c[0]) for c in kept], area, far) else \
             [[connection] for connection in far]
         for group in groups:
-            path = chain(base, [center(c[0]) for c in kept], area, group)
+            room = FANOUT_LIMIT - loads - len(kept)
+            path = chain(base, [center(c[0]) for c in kept], area, group, room)
+            if path is None:
+                path = chain(base, [center(c[0]) for c in kept], area, group)
+                if path is not None:
+                    print(f"eco_map: warning: the first link on {label} takes the net past {FANOUT_LIMIT} loads")
             if path is None and area < math.inf:
                 # A frozen sink with a small gate (a hold delay cell) can leave
                 # no spare within reach. The first link then counts on that
@@ -1009,7 +1260,17 @@ def main():
                 print(f"eco_map: warning: no spare within antenna reach of the frozen sinks of {label}")
                 path = chain(base, [center(c[0]) for c in kept], math.inf, group)
             if path is None:
-                raise RuntimeError(f"no string of free spare buffers within antenna reach on net {label}")
+                # The patch can take every spare within reach of a sink once
+                # the reach counts the detours round the macros. The string is
+                # then measured straight, and the route's antenna check decides.
+                path = chain(base, [center(c[0]) for c in kept], area, group, measure=manhattan)
+                if path is not None:
+                    print(f"eco_map: warning: the string on {label} is measured without the macro detours")
+            if path is None:
+                # Every spare near the sink is taken, so the sink stays on the
+                # net itself. The route's antenna check decides.
+                print(f"eco_map: warning: no string within antenna reach on {label}, its far sinks stay on the net")
+                continue
             source = bit
             for kind, inst in path:
                 free[kind].remove(inst)
@@ -1037,10 +1298,12 @@ def main():
         if bit in frozen_net_of:
             base, area = frozen_pins(frozen_net_of[bit])
             label = frozen_net_of[bit]
+            loads = load_count(label)
         else:
             base, area = [driver_point[bit]], math.inf
             label = f"patch net {bit}"
-        split(bit, base, area, sinks, label)
+            loads = 0
+        split(bit, base, area, sinks, label, loads)
     for label, count in sorted(buffers.items()):
         print(f"eco_map: {count} spare buffers on {label} for antenna reach")
 

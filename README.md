@@ -64,7 +64,7 @@ scaling of the SPEF into a procedure of its own.
 | DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, c29ff6b |
 | testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, fourth layout, c29ff6b |
 | mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, c29ff6b |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | on the frozen fourth layout: `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing, LVS and IR pass; setup -2.404 ns on an overflow detect, 2 fanout misses, 1 antenna net, 110 spares leave a row point 351.8 um from a free group | sign-off of `westerly_trs_eco`, c29ff6b (`doc/eco.rst`) |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | recorded with the mapping of c29ff6b: `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing, LVS and IR pass; setup -2.404 ns on an overflow detect, 2 fanout misses, 1 antenna net, 110 spares leave a row point 351.8 um from a free group. The mapping now in the flow (arrival-ranked cuts, flag placed among its registers): setup -1.179 ns, hold -0.013 ns, fanout met, the same antenna net, 132 spares and 352.2 um, from timing, electrical, antenna, equiv and frozen alone | sign-off of `westerly_trs_eco`, c29ff6b; the newer mapping in a partial run on the same frozen layout (`doc/eco.rst`) |
 
 ## Status
 
@@ -105,10 +105,16 @@ Open:
   layers match), equivalence, the bench, routing, clocks, LVS and the
   static drop, and reads SIGNOFF OPEN with setup missed on its overflow
   detect (-2.404 ns), two fanout misses from spare stand-ins, one antenna
-  net and spare coverage of 351.8 um after it; the causes are traced in
-  `doc/eco.rst`. A mapping that ranks cuts by arrival closed the fanout and
-  antenna misses but made the detect-to-flag strings worse (-4.64 ns) and
-  is not in the flow.
+  net and spare coverage of 351.8 um after it (recorded with the mapping
+  of `c29ff6b`). The mapping now in the flow ranks cuts by arrival, places
+  each detect at its late inputs and the flag where its six registers are
+  nearest, and chooses stand-ins and copies by fanout and routed length:
+  setup -1.179 ns (lane 0 set 0's detect; the detect-to-flag path -0.959
+  ns), a new hold miss of 0.013 ns on lane 0 set 1's detect, fanout met,
+  and the router's rework of the frozen `post_x[6]` left as the one
+  antenna net. It has not had a whole sign-off run. Post-ECO spare
+  coverage of 100 um would need denser spare groups in the frozen flow
+  (`doc/eco.rst`).
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
