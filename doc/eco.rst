@@ -796,3 +796,12 @@ The mapping has no hold rule for the detects. The antenna net of runs B
 and D is the router's rework of ``post_x[6]`` that the run at ``817b547``
 also showed, which the mapping cannot control. Routing, LVS, DRC, IR drop
 and the other checks of the configuration were not run on these trials.
+
+Run D then had the ECO configuration's whole sign-off run with ``--record``
+(mapping of ``a9c4cd5``, runs/signoff.csv). It reads SIGNOFF OPEN: routing,
+LVS, the static drop, equivalence, rtl, gatesim, the bench and DRC apart
+from TM2.c pass, and the open rows are setup (-1.179 ns), hold (-0.013 ns),
+the ``post_x[6]`` antenna net, TM2.c and mutants. ``check_spares.py
+--used-max 1000`` reads 212 of 252 groups whole and the farthest row point
+352.2 um from one, and fails. ``make handoff`` built every view from this
+database.

@@ -200,15 +200,14 @@ below apply.
   middle band 1.006 / 0.981, south quad 1.006 / 0.988, bottom strip
   0.859 / 0.900.
 - Spares: 252 groups; every row point within 89.8 um of a free group on the
-  frozen layout. The ECO takes 110 spares from 30 groups and leaves a row
-  point 351.8 um from a free group.
+  frozen layout. The ECO takes 132 spares from 40 groups and leaves a row
+  point 352.2 um from a free group.
 - Open items that integration must know (``signoff/pending``): on the
   frozen layout only the ``tool:`` rows (TopMetal2 density and mutants).
-  After the ECO, with the mapping of ``c29ff6b``, the overflow detect
-  misses setup by 2.404 ns at slow, two register block nets are over the
-  fanout limit and one frozen net breaks the antenna rule; the mapping now
-  in the flow reads setup -1.179 ns, hold -0.013 ns at fast on one detect
-  flop, fanout met and the same antenna net, from a partial run. The timing models written from the post-ECO database
+  After the ECO (mapping of ``a9c4cd5``) the overflow detects miss setup
+  by up to 1.179 ns at slow and hold by 0.013 ns at fast on one detect
+  flop, and one frozen net that the ECO's router reworks breaks the
+  antenna rule. The timing models written from the post-ECO database
   carry those misses.
 
 Hand-off views

@@ -21,11 +21,11 @@ westerly_trs_eco,die_area_um2,5.6454e+06
 westerly_trs_eco,excepted_endpoints,4922
 westerly_trs_eco,exceptions,4
 westerly_trs_eco,frame_rate_hz,58596.1
-westerly_trs_eco,hold_slack_ns,0.05927
+westerly_trs_eco,hold_slack_ns,-0.012634
 westerly_trs_eco,max_delays_ns,8
 westerly_trs_eco,period_ns,8.333
-westerly_trs_eco,power_mw,162.909
-westerly_trs_eco,setup_slack_ns,-2.40376
+westerly_trs_eco,power_mw,162.924
+westerly_trs_eco,setup_slack_ns,-1.17881
 westerly_trs_eco,synth_cells,78700
 westerly_trs_eco,timed_endpoints,41714
-westerly_trs_eco,wire_length_um,5.1578e+06
+westerly_trs_eco,wire_length_um,5.16465e+06

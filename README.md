@@ -30,9 +30,10 @@ and mutants open, both faults of the command at block level, and every
 other check and every own check passes. The design is not signed off, and
 the late change's ECO still misses setup. The figures below come from
 `make signoff SIGNOFF_FLAGS=--record` at commit `c29ff6b`
-(`runs/fourth_layout.rst`, touch-up rounds; recorded in `runs/signoff.csv`),
-whose ECO sign-off was run again alone with `--record` after the first
-one was ended by the machine's out-of-memory killer. That run's build is
+(`runs/fourth_layout.rst`, touch-up rounds; recorded in `runs/signoff.csv`). The ECO configuration's record comes from its whole
+sign-off run with `--record` with the ECO mapping of `a9c4cd5`, on
+the same frozen layout; the first ECO sign-off of the `c29ff6b` run was
+ended by the machine's out-of-memory killer. That run's build is
 not from an empty folder: synthesis to detailed routing ran from an empty
 build folder at `290c21f`, the two route ECO repair rounds at `984a69f`
 and `0357a61` with the inputs of `817b547`, and the touch-up rounds and
@@ -64,7 +65,7 @@ scaling of the SPEF into a procedure of its own.
 | DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, c29ff6b |
 | testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, fourth layout, c29ff6b |
 | mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, c29ff6b |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | recorded with the mapping of c29ff6b: `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing, LVS and IR pass; setup -2.404 ns on an overflow detect, 2 fanout misses, 1 antenna net, 110 spares leave a row point 351.8 um from a free group. The mapping now in the flow (arrival-ranked cuts, flag placed among its registers): setup -1.179 ns, hold -0.013 ns, fanout met, the same antenna net, 132 spares and 352.2 um, from timing, electrical, antenna, equiv and frozen alone | sign-off of `westerly_trs_eco`, c29ff6b; the newer mapping in a partial run on the same frozen layout (`doc/eco.rst`) |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing, LVS, IR and DRC apart from TM2.c pass, slew, capacitance and fanout met; setup -1.179 ns on lane 0 set 0's overflow detect, hold -0.013 ns on lane 0 set 1's, 1 antenna net (the router's rework of the frozen `post_x[6]`), 132 spares in 40 groups leave a row point 352.2 um from a free group | sign-off of `westerly_trs_eco` with the mapping of a9c4cd5, recorded, on the frozen layout of c29ff6b (`doc/eco.rst`) |
 
 ## Status
 
@@ -101,20 +102,18 @@ Open:
 - The figures above are not from a rebuild in an empty build folder at one
   commit; that run (about five hours to both sign-off runs) is still to be
   made, and Release 1.0 waits for it.
-- The late change's ECO on the frozen fourth layout passes `frozen` (base
-  layers match), equivalence, the bench, routing, clocks, LVS and the
-  static drop, and reads SIGNOFF OPEN with setup missed on its overflow
-  detect (-2.404 ns), two fanout misses from spare stand-ins, one antenna
-  net and spare coverage of 351.8 um after it (recorded with the mapping
-  of `c29ff6b`). The mapping now in the flow ranks cuts by arrival, places
-  each detect at its late inputs and the flag where its six registers are
-  nearest, and chooses stand-ins and copies by fanout and routed length:
-  setup -1.179 ns (lane 0 set 0's detect; the detect-to-flag path -0.959
-  ns), a new hold miss of 0.013 ns on lane 0 set 1's detect, fanout met,
-  and the router's rework of the frozen `post_x[6]` left as the one
-  antenna net. It has not had a whole sign-off run. Post-ECO spare
-  coverage of 100 um would need denser spare groups in the frozen flow
-  (`doc/eco.rst`).
+- The late change's ECO on the frozen fourth layout reads SIGNOFF OPEN:
+  `frozen` (base layers match), equivalence, the bench, routing, clocks,
+  LVS, the static drop, slew, capacitance and fanout pass, and it misses
+  setup by 1.179 ns on lane 0 set 0's overflow detect (the detect-to-flag
+  path by 0.959 ns) and hold by 0.013 ns on lane 0 set 1's detect flop,
+  with the router's rework of the frozen `post_x[6]` as one antenna net
+  and spare coverage of 352.2 um after it. The mapping now ranks cuts by
+  arrival, places each detect at its late inputs and the flag where its
+  six registers are nearest, and chooses stand-ins and copies by fanout
+  and routed length; with the mapping of `c29ff6b` the ECO read setup
+  -2.404 ns and two fanout misses. Post-ECO spare coverage of 100 um would
+  need denser spare groups in the frozen flow (`doc/eco.rst`).
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
