@@ -285,22 +285,15 @@ handoff:
 
 # SIGN-OFF
 # The whole build to GDS, then the sign-off command and the project's own
-# checks. The late change's ECO and its sign-off run beside the frozen
-# layout's sign-off, into a log of their own that is printed at the end. The
-# ECO's build comes first (about 20 minutes), so the two runs write the
-# record at different times. Every check runs, and the target fails if any of
-# them failed.
-ECO_SIGNOFF_LOG := build/signoff/eco_branch.log
-.PHONY: signoff
+# checks, then the late change's ECO and its sign-off. The ECO's build runs
+# beside the frozen layout's sign-off, but its own sign-off waits for it:
+# two sign-off runs at once, each with its DRC, have run this machine out of
+# memory twice. Every check runs, and the target fails if any of them failed.
+ECO_BUILD_LOG := build/signoff/eco_build.log
+.PHONY: signoff signoff-eco
 signoff: $(RESULTS)/6_final_fill.gds
-	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF_LOG).failed; \
-	( eco_failed=""; \
-	  $(MAKE) --no-print-directory eco || eco_failed="$$eco_failed eco"; \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
-	    || eco_failed="$$eco_failed signoff_eco"; \
-	  openroad -python -no_splash -exit scripts/check_spares.py -- --used-max 1000 $(ECO_RESULTS)/6_final.odb \
-	    || eco_failed="$$eco_failed check_spares_eco"; \
-	  echo "$$eco_failed" > $(ECO_SIGNOFF_LOG).failed ) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_branch=$$!; \
+	@mkdir -p build/signoff; rm -f $(ECO_BUILD_LOG); \
+	$(MAKE) --no-print-directory eco > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
@@ -315,13 +308,23 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(PYTHON) scripts/check_keepout.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_keepout"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
-	wait $$eco_branch; \
-	echo "== late change: ECO, its sign-off and spares ($(ECO_SIGNOFF_LOG))"; cat $(ECO_SIGNOFF_LOG); \
-	if [ -f $(ECO_SIGNOFF_LOG).failed ]; then failed="$$failed $$(cat $(ECO_SIGNOFF_LOG).failed)"; \
-	else failed="$$failed eco_branch"; fi; \
+	wait $$eco_build || echo "ECO build failed first in the background ($(ECO_BUILD_LOG)), made again below"; \
+	echo "== late change: ECO, its sign-off and spares"; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed eco_branch"; \
 	failed="$$(echo $$failed)"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi; \
 	echo "sign-off passed"
+
+# The late change alone, on a frozen layout that is already built
+signoff-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || failed="$$failed signoff_eco"; \
+	openroad -python -no_splash -exit scripts/check_spares.py -- --used-max 1000 $(ECO_RESULTS)/6_final.odb \
+	  || failed="$$failed check_spares_eco"; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "ECO sign-off failed: $$failed"; exit 1; fi; \
+	echo "ECO sign-off passed"
 
 # Insertion delay, skew and sink slew per clock at each corner, on sign-off's
 # parasitics of the final database

@@ -7,6 +7,46 @@ layout keeps its master, place and orientation, no cell is added, and only
 the metal and via layers change. The logic is built from spare cells alone.
 ``make eco`` runs the whole stage into the flow variant ``eco``.
 
+Logic
+-----
+
+The patch registers each add's terms as they are and detects the overflow
+one edge later, so no new gate stands between the frozen adders or the base
+select's buffer tree and a register. Bit 31 of a base arrives at 5.5 to
+7.9 ns at slow in the mapping's quick STA of the frozen layout, and bit 31
+of a sum at about 9 ns. The flag sets three core edges after the add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - for each
+     - D
+     - placed
+   * - ``added``, ``base_p_sign``, ``base_d_sign``, ``acc_d_sign``
+     - accumulator pair (16)
+     - ``add_valid`` and bit 31 of ``base_p``, ``base_d`` and ``acc_pd``
+     - a base's sign at the base, the others by their loads
+   * - ``u_overflow_stage.detect_out``
+     - lane (2)
+     - OR of both pairs' detects, each formed from its four registers and
+       bit 31 of ``near_p`` and ``near_d``
+     - beside the lane
+   * - ``u_overflow_relay.detect_out``
+     - lane (2)
+     - the lane's stage
+     - halfway from the stage to the flag
+   * - ``u_overflow.flag``, ``u_overflow.strobe_q``
+     - block (1 each)
+     - the relays, the clear
+     - between the relays and the read data register
+
+A stage and a relay are needed because lane 0's stage stands about 3 mm
+(straight) from the read data register, and a one-cycle run through 1x
+spare gates and antenna links reaches only about 1.2 mm at slow (the runs
+of the last section below). Both lanes have the same latency, since the
+interface note gives one.
+
 Mapping
 -------
 
@@ -44,7 +84,8 @@ The patch is derived from the patched RTL, never written by hand.
   make redundant, where the target stays a function of the smaller cut on
   every pattern with the same structural support. The target's logic is
   then the truth table over that cut, used only where every input
-  combination occurs on the patterns. Each pair's detect has five inputs.
+  combination occurs on the patterns. The pipelined detect reads no sum
+  bit at the add, and no cone of it is tightened.
 - Candidates are tried earliest first, and a frozen net replaces cut nets
   only when it arrives no more than 50 ps after the latest of them. Bit 31
   of a sum would otherwise replace the carry into bit 31 together with the
@@ -72,30 +113,56 @@ The patch is derived from the patched RTL, never written by hand.
   ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``inv_1``,
   ``buf_1``). New registers take spare ``sdfrbpq_1`` flops, which are on
   ``clk`` and ``core_rst_n`` and stay on their scan chain.
+- A signal of the patched RTL inside a cone, such as a pair's ``overflow``
+  output, stays a net of the patch (a ``keep`` wire for ABC), so that each
+  pair's detect is mapped apart from the other set's and the OR of the
+  lane's stage.
 - Each mapped cell is placed by averaging its neighbours (frozen drivers,
   target registers and other patch cells) and then takes the cheapest free
-  spare. Late inputs count four times in the average, so that a cone's last
-  gates sit at the end of its late path. A new register whose cone starts at
-  frozen nets alone is placed by that cone and not by its loads, since its
-  output has a whole cycle. On the third layout the detect flop of lane 1's
-  set 0 pair had been drawn 650 um toward the flag. The cost is the
-  distance, plus 60 um when the cell opens a group that the patch does not
-  use yet, so that the patch takes its cells from few groups. A detect flop
-  costs 200 um less for each ns of its clock arrival, because the spare
-  flops' clocks differ by up to 0.8 ns at slow. The clear strobe's flop,
-  whose cone is a short decode of frozen flops, costs 200 um more for each
-  ns instead, to avoid a hold miss on that decode. Flops are assigned
+  spare. In a cone that reads frozen nets alone, its late inputs count four
+  times in the average, so that the cone's last gates sit at the end of its
+  late path. A new register whose cone starts at frozen nets alone and
+  whose latest input arrives after 6 ns at slow (clock insertion included)
+  is placed by that cone and not by its loads, since its output has a whole
+  cycle. Bit 31 of a base comes from the select's buffer tree at 5.5 to
+  7.9 ns, so its capture flop stands at the base. A register fed from an
+  early net alone (``add_valid``, ``acc_pd[31]``, the clear decode) has most
+  of the cycle left on its input side and is placed by its loads. Placed at
+  its driver, the capture of lane 0's ``acc_pd[31]`` for set 0 sat south of
+  the macro strip, 500 um from that set's detect. The cost is the distance,
+  plus 60 um when the cell opens a group that the patch does not use yet,
+  so that the patch takes its cells from few groups. Flops are assigned
   first.
-- The flag reads the four detect flops and the clear strobe's flop, and the
-  read data register reads the flag, each with one cycle. The flag
-  therefore takes the spare flop whose longest straight distance to those
-  six registers is the shortest, which is in group 124 above lane 1's
-  macros. Placed by the average of its neighbours it sat beside the
-  register block, 2.2 and 2.7 mm from lane 0's detects, and at the centre
-  of their box it landed in the 60 um slot between two bank macros, where
-  its gates ran out of kinds and alternated across the bank below. The
+- The spare flops' clock leaves differ by up to 0.8 ns at slow. A flop whose
+  latest input arrives after 6 ns at slow costs 200 um less for each ns of
+  its clock arrival. Every new flop must also take a leaf that arrives no
+  later than the earliest data at its inputs less 0.3 ns, where the data's
+  earliest arrival is the quick STA's at the input's driver, plus 0.35 ns of
+  clock to output for a new flop, plus 0.5 ns for each mm of straight
+  distance to the candidate flop. When the nearest flop that keeps this rule
+  costs 150 um more than the nearest one, the flop takes the nearest one and
+  a spare buffer in front of its D. The run at ``a9c4cd5`` missed hold by
+  0.013 ns at fast on a detect flop whose late leaf had been chosen for
+  setup.
+- A spare flop's output is the scan input of the next flop on its chain,
+  and that net is routed again as a whole once the patch loads it. A flop
+  whose scan net already runs past the antenna reach of its scan sink (the
+  ``SCD`` pin, 0.226 um2 and 174 um) is never taken, and the scan net is
+  treated as a frozen net when its new branches are measured. In the first
+  run of the pipelined detect, the flop on ``spare_242`` had a 446 um scan
+  net to ``spare_238``, which broke the rule on Metal3 (ratio 267).
+- A new register that reads other new registers (a lane's stage and relay,
+  the flag) has one cycle from each register that feeds it and to each
+  register that reads it, frozen or new. It takes the spare flop whose
+  longest straight distance to those registers is the shortest. Where the
+  register's cone has logic (a pair's detect and the lane's OR, the flag's
+  OR and clear), a distance to a source counts three times, so that the
+  stage stands by its lane, and a relay, whose cone is a bare wire, stands
+  halfway. The places are found four times over, as the neighbours move. The
   distance is taken straight, since the detour estimate described below
   sends lane 0's strings round the die edge, which the router does not do.
+  Weighed once, lane 0's stage stood 750 um from its set 0, south of the
+  macro strip, and missed by 0.86 ns in a quick STA.
 - A spare gate with every input on one net serves as an inverter
   (``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``) or as a buffer
   (``mux2_1``). These stand-ins are found from the Liberty functions and
@@ -105,7 +172,11 @@ The patch is derived from the patched RTL, never written by hand.
   antenna string on a net therefore takes a kind whose inputs fit under the
   kit's fanout limit of 8, counting the net's frozen loads and its new
   sinks, and a wider stand-in only where no such string exists (the mapping
-  then prints a warning).
+  then prints a warning). Several cones can read one frozen net (both pairs
+  of a lane capture its ``acc_pd[31]``), and a frozen net can already carry
+  up to 8 loads, so the sinks kept on a net stop at the limit, with one
+  load left for the string that serves the others. The first pipelined run
+  left lane 0's ``acc_pd[31]`` and lane 1 set 0's ``add_valid`` at 9 loads.
 - Lengths of links, of new branches and of the copies' added wire are
   measured round the macros. The macros block Metal1 to Metal4, so a
   vertical run over a macro strip goes through a channel or past the
@@ -805,3 +876,130 @@ the ``post_x[6]`` antenna net, TM2.c and mutants. ``check_spares.py
 --used-max 1000`` reads 212 of 252 groups whole and the farthest row point
 352.2 um from one, and fails. ``make handoff`` built every view from this
 database.
+
+The pipelined detect on the touched-up fourth layout
+----------------------------------------------------
+
+The runs of the previous section kept the detect flop beside each pair, fed
+from bit 31 of the sums, and each mapping rule moved cuts and spares round
+that cone. Its late input is the frozen adders' carry into bit 31 (about 9
+ns at slow), so any spare gate after it missed. The patch now reads bit 31
+of each sum from ``near_p`` and ``near_d`` one edge after the add, with the
+add's own terms in capture flops, and a stage and a relay for each lane
+carry the detect to the flag (section "Logic" above).
+
+Each run below is ``make eco ECO_FROZEN=build/frozen/6_final.odb``, a byte
+copy of the ECO configuration's ``[frozen]`` start (the fourth layout of
+``c29ff6b`` after its touch-up rounds), then ``signoff run
+signoff/westerly_trs_eco.toml --only bench,timing,electrical,antenna,equiv,frozen``
+and ``check_spares.py --used-max 1000`` on the post-ECO database. The
+frozen database must not be given by its path in the flow's results,
+because that file is a target of the frozen flow, and ``make`` then starts
+to rebuild the frozen design from synthesis.
+
+- The first run captured the early terms through gates at the add
+  (``add_valid & base_p[31]``, and both ``Pd`` addends non-negative or both
+  negative), with one stage for each lane and the flag two edges after the
+  add, and the mapping rules above up to the clock leaves and pipeline
+  places.
+- The second run is the patch and mapping described above. It registers
+  ``add_valid`` and the addends' bit 31 as they are and adds the relays, so
+  the flag sets three edges after the add, and the mapping adds the rules
+  for scan nets, for fanout across cones, for placing early captures by
+  their loads and for the source weight.
+- The third run was the second with a hold margin of 0.5 ns, no allowance
+  for wire delay, and a spare buffer in front of every capture whose D is a
+  bare wire from a frozen flop. It was worse on both setup and hold, and the
+  mapping went back to the second run's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second run
+     - third run
+     - first run
+     - mapping of ``a9c4cd5`` (run D above)
+   * - setup, func, slow
+     - -0.007 ns, 1 endpoint: the frozen carry path of lane 1 set 1 into
+       ``near_d[31]`` (+0.014 ns on the frozen layout)
+     - -0.639 ns, 1 endpoint: lane 1's relay into the flag
+     - -1.170 ns, 3 endpoints (2.58 ns in all); worst lane 1 set 1's
+       ``Pd`` capture from ``add_from_read`` through the select's buffer
+       tree
+     - -1.179 ns, 6 endpoints
+   * - hold, fast
+     - -0.054 ns, 2 endpoints: lane 0's ``acc_pd[31]`` into the capture of
+       set 1, and the clear decode into the strobe flop (-0.019 ns)
+     - -0.101 ns, the same ``acc_pd[31]`` capture behind its buffer
+     - +0.006 ns
+     - -0.013 ns
+   * - fanout misses
+     - none
+     - none
+     - 3 pins (lane 0 ``acc_pd[31]`` and lane 1 set 0 ``add_valid`` at 9)
+     - none
+   * - antenna nets
+     - none
+     - none
+     - 1, the scan net of ``spare_242`` on Metal3 (ratio 267)
+     - 1, ``post_x[6]`` (ratio 301)
+   * - spares (mapping), groups wholly free
+     - 164 in 49 groups (79 antenna links), 203 of 252
+     - 180 in 46 groups, 206 of 252
+     - 179 in 41 groups, 211 of 252
+     - 132 in 40 groups, 212 of 252
+   * - farthest row point from a whole group
+     - 376.1 um
+     - 386.3 um
+     - 370.1 um
+     - 352.2 um
+   * - bench, equiv, ``frozen``
+     - pass, pass, pass
+     - pass, pass, pass
+     - pass, pass, pass
+     - pass, pass, pass
+
+The causes, and what the mapping does about them:
+
+- Setup. Bit 31 of a base leaves the select's buffer tree at 7.10 ns at slow
+  on the routed layout of the first run (6.37 ns in the quick STA), so the
+  gates of the first run's captures had about 3 ns, and their spares sat on
+  both sides of a macro strip: lane 1's ``acc_pd[31]`` is south of the D
+  strip and its bases north of it. The quick STA read +0.48 ns on that
+  capture and sign-off -1.17 ns. The second run's captures have no gate in
+  front and meet with 3.4 ns or more in the quick STA. What is left is one
+  frozen endpoint, whose slack falls from +0.014 ns to -0.007 ns although
+  the patch adds no load on its path. We did not trace which rerouted
+  neighbour slows it. The longest one-cycle runs of the patch are now the
+  stage to relay and relay to flag legs of 0.9 to 1.2 mm. In the third run
+  the flag moved 200 um north, lane 1's relay to flag leg grew to 1.1 mm,
+  and it missed by 0.64 ns through six 1x links of 0.6 to 1.6 ns each.
+- Hold. The rule holds the capture clock at or below the data's earliest
+  arrival at slow less 0.3 ns. Lane 0's ``acc_pd[31]`` is on the lane's
+  gated clock, which arrives 0.54 ns ahead of the capture flop's leaf at
+  fast, so the bare wire misses there although it keeps the rule at slow. A
+  buffer in front (third run) sharpened the slew at D, the flop's hold time
+  grew by more than the buffer's 0.094 ns, and the miss grew to 0.101 ns. A
+  fix needs either a fast-corner STA in the mapping or a copy of
+  ``acc_pd[31]`` behind the frozen hold cells as the capture's source.
+- Antenna. The scan net rule closed the first run's miss, and ``post_x[6]``
+  did not break the rule in the second and third runs, so its pending row
+  would have nothing to list. The router may still rework that net in a
+  later run.
+- Coverage. The 22 flops of the patch each open a group, and the check stays
+  far from 100 um, as with every mapping before.
+
+The stage was then run again with the second run's patch and rules, into
+the ``eco`` results that the ECO configuration reads. The mapping gave the
+same 164 spares and 472 pin connections, the route reported no violation
+and no antenna net, and the sign-off run above read the same figures
+(setup -0.006635 ns, hold -0.054359 ns, 203 of 252 groups whole).
+
+Mutants and coverage ran on the patched RTL of the second run (``signoff run
+signoff/westerly_trs_eco.toml --only mutants,coverage``): both pass. The
+three mutants drawn in the overflow logic (``u_overflow.strobe_q`` and
+``u_overflow.event_in`` inverted, a stage input stuck at 1) are caught, and
+the six survivors are the frozen logic's. The checks of the configuration
+that need the whole layout (routing, LVS, DRC, IR drop, gate simulation)
+were not run on these mappings.

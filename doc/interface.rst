@@ -376,8 +376,8 @@ of the frozen database. The frozen RTL and database read the bit as 0, and
 the first release, which is taken from the post-ECO database, is the first
 to have it.
 
-The flag is set on the ``clk`` edge after the one that writes a sum, in
-either buffer set of any lane, when that add overflows:
+The flag is set on the third ``clk`` edge after the one that writes a sum,
+in either buffer set of any lane, when that add overflows:
 
 .. list-table::
    :header-rows: 1
@@ -401,15 +401,20 @@ wrap, and the output is as before.
 A write of 1 to bit 1 of ``STATUS``, with ``wstrb`` bit 0 high, clears the
 flag. The clear acts on the ``clk`` edge one cycle after the ``axil_clk`` edge
 on which the later of AW and W is accepted, which is two ``clk`` cycles ahead
-of the other flags' clears. An add that overflows on the edge before that
-one or later reads 1, because the flag sets one edge after the add and set
-wins over clear. The flag is a level on ``clk`` and is read as the other
-flags are, so a read whose AR is accepted on ``axil_clk`` edge A returns 1
-when the flag was set on a ``clk`` edge up to A + 1.
+of the other flags' clears. Set wins over clear, so an add written on the
+edge three before the clear's edge, or on any later edge, reads 1 after the
+clear, and an add written four or more edges before it is cleared. A clear
+one edge after the set edge clears the flag. The flag is a level on ``clk``
+and is read as the other flags are, so a read whose AR is accepted on
+``axil_clk`` edge A returns 1 when the flag was set on a ``clk`` edge up to
+A + 1.
 
-A core reset alone clears the flag, and a read in the first cycle after it
-ends returns 0. An AXI4-Lite reset alone leaves the flag as it is, so an
-overflow before or during it is read as 1 after it.
+A core reset alone clears the flag and every overflow on its way to it, so
+an add written on any of the last three ``clk`` edges before the reset is
+asserted is lost, and a read in the first cycle after the reset ends
+returns 0. An AXI4-Lite reset alone
+leaves the flag as it is, so an overflow before or during it is read as 1
+after it.
 
 Test ports
 ----------

@@ -253,20 +253,28 @@ next to its source. The AXI4-Lite write of 1 to a flag raises a clear strobe
 for one ``axil_clk`` cycle, which two core edges sample; the core turns the
 first of them into a one-cycle clear, and set wins over clear.
 
-``OVERFLOW`` in bit 1 follows the sums' number formats. Each accumulator
-pair detects an add that writes a sum while ``P`` carries out of bit 31
-(unsigned) or ``Pd`` overflows as a signed number, and registers the detect
-in a flop of its own beside the adders. The registered detects of both sets
-of every lane are ORed into one sticky flop on ``clk``, so the flag sets one
-core cycle after the add. The detect is registered because bit 31 of a sum
-arrives too late at the slow corner to cross the die to the flag in the same
-cycle. Both detects come from bit 31 of the addends and the sum, since ``p``
-never sets bit 31 of its addend. The detect flops are on ``core_rst_n``, so a
-core reset clears them with the flag, and a detect still in them is lost.
-The flag's clear is decoded from the AXI4-Lite write without a register,
-because the late change has only ``clk`` spare flops to use, so it acts two
-core cycles ahead of the other flags' clears. The interface note gives the
-timing.
+``OVERFLOW`` in bit 1 follows the sums' number formats. An add overflows
+when ``P`` carries out of bit 31 (unsigned) or ``Pd`` leaves the signed
+range. Bit 31 of each sum is the frozen design's slowest path, and bit 31 of
+each base comes late from the select's buffer tree, so no new gate reads
+them at the add. Each accumulator pair registers ``add_valid`` and bit 31 of
+its three addends (``base_p``, ``base_d``, ``acc_pd``) as they are, at the
+add's edge. One edge later the sums' bit 31 is in ``near_p`` and ``near_d``,
+and the pair's detect is formed from those six flops: ``P`` carries out when
+its base had bit 31 set and the sum has it clear (``p`` never sets bit 31 of
+its addend), and ``Pd`` overflows when both addends had one sign and the sum
+has the other.
+
+A stage flop beside each lane ORs the detects of both sets, a relay flop
+carries each stage halfway to the flag, and the flag ORs the two relays, so
+the flag sets three core cycles after the add. The relay keeps every
+one-cycle run of the late change to about half the die's height, since the
+spare gates (all of drive 1) cannot carry lane 0's detect to the flag in one
+cycle. Every flop of the path is on ``core_rst_n``, so a core reset clears
+an overflow on its way with the flag. The flag's clear is decoded from the
+AXI4-Lite write without a register, because the late change has only ``clk``
+spare flops to use, so it acts two core cycles ahead of the other flags'
+clears. The interface note gives the timing.
 
 Clocks, resets and modes
 ------------------------
@@ -470,12 +478,13 @@ Spares and the late change
   Q alone.
 - The late change, the sticky ``OVERFLOW`` flag in ``STATUS`` bit 1, is a
   patch to copies of the frozen RTL and testbench, kept in ``eco/`` and
-  applied by ``make eco-rtl``. It takes a few gates and one spare flop on
-  ``clk`` (the registered detect) beside each accumulator pair, two more
-  spare flops (the flag and the clear strobe's first cycle, as in every
-  event flag), and a few gates beside the status read mux, and keeps every
-  base layer as frozen. Its own sign-off configuration holds the patched RTL
-  to the same limits and the post-ECO layout to the frozen database.
+  applied by ``make eco-rtl``. It takes a few gates and four spare flops on
+  ``clk`` (the add's terms of the detect) beside each accumulator pair, one
+  spare flop for each lane's stage and one for its relay, two more for the
+  flag and the clear strobe's first cycle (as in every event flag), and a
+  few gates beside the status read mux, and keeps every base layer as
+  frozen. Its own sign-off configuration holds the patched RTL to the same
+  limits and the post-ECO layout to the frozen database.
 
 Sizes and margins
 -----------------

@@ -13,6 +13,7 @@
     "build/eco/rtl/trs_map_seq.sv",
     "build/eco/rtl/trs_lane.sv",
     "build/eco/rtl/trs_acc_pair.sv",
+    "build/eco/rtl/trs_overflow_stage.sv",
     "build/eco/rtl/trs_readout.sv",
     "build/eco/rtl/westerly_trs.sv"
   ],

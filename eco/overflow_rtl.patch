@@ -10,29 +10,43 @@
  );
  
    // POST SELECT
-@@ -106,6 +107,26 @@
+@@ -106,6 +107,40 @@
    assign sum_p = base_p + acc_p;
    assign sum_d = base_d + acc_pd;
  
 +  // OVERFLOW DETECT
-+  // Both detects are taken from bit 31 of the addends and the sum. acc_p never
-+  // has bit 31 set, so the carry out of P is bit 31 of the base set and clear
-+  // in the sum. Pd is signed.
-+  // The detect is registered here, beside the adders, because bit 31 of a sum
-+  // arrives too late to cross the die to the flag in the same cycle.
-+  logic overflow_p;
-+  logic overflow_d;
-+
-+  assign overflow_p = base_p[31] & ~sum_p[31];
-+  assign overflow_d = (base_d[31] ~^ acc_pd[31]) & (sum_d[31] ^ base_d[31]);
++  // The add's bit 31 terms are registered as they are, with no gate in
++  // front, and the detect is formed one edge later with bit 31 of each sum
++  // from near_p and near_d. No new logic then loads the adders or the
++  // select's buffer tree, whose bit 31 arrives late at the slow corner.
++  // acc_p never has bit 31 set, so P carries out when the base has bit 31
++  // set and the sum has it clear. Pd overflows when both addends have one
++  // sign and the sum has the other.
++  logic added;                             // add_valid one edge later
++  logic base_p_sign;                       // bit 31 of the addends at the add
++  logic base_d_sign;
++  logic acc_d_sign;
 +
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
-+      overflow <= 1'b0;
++      added <= 1'b0;
++      base_p_sign <= 1'b0;
++      base_d_sign <= 1'b0;
++      acc_d_sign <= 1'b0;
 +    end else begin
-+      overflow <= add_valid & (overflow_p | overflow_d);
++      added <= add_valid;
++      base_p_sign <= base_p[31];
++      base_d_sign <= base_d[31];
++      acc_d_sign <= acc_pd[31];
 +    end
 +  end
++
++  logic carry_p;
++  logic overflow_d;
++
++  assign carry_p = base_p_sign & ~near_p[31];
++  assign overflow_d = (base_d_sign ~^ acc_d_sign) & (near_d[31] ^ base_d_sign);
++  assign overflow = added & (carry_p | overflow_d);
 +
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
@@ -96,15 +110,17 @@
      .st_init_done     (init_done),
      .st_frame_active  (frame_active),
      .st_frame_count   (frame_count),
-@@ -240,6 +244,7 @@
+@@ -240,6 +244,9 @@
    logic [LANES-1:0][1:0]       frame_done;
    logic [LANES-1:0][1:0][31:0] drain_p;
    logic [LANES-1:0][1:0][31:0] drain_d;
 +  logic [LANES-1:0][1:0]       acc_overflow;
++  logic [LANES-1:0]            lane_overflow;
++  logic [LANES-1:0]            relay_overflow;
  
    for (genvar l = 0; l < LANES; l++) begin : g_lane
      logic        acc_valid;
-@@ -288,11 +293,21 @@
+@@ -288,11 +295,38 @@
          .clr_wr_addr   (clr_wr_addr[k]),
          .drain_p       (drain_p[l][k]),
          .drain_d       (drain_d[l][k]),
@@ -113,13 +129,30 @@
 +        .overflow      (acc_overflow[l][k])
        );
      end
++
++    // Both sets' detects are ORed into one flop beside the lane, and a relay
++    // flop halfway to the flag splits the run across the die, which the 1x
++    // spare gates cannot drive in one cycle from lane 0.
++    trs_overflow_stage u_overflow_stage (
++      .clk        (clk),
++      .core_rst_n (core_rst_n),
++      .detect_in  (acc_overflow[l]),
++      .detect_out (lane_overflow[l])
++    );
++
++    trs_overflow_stage #(.WIDTH(1)) u_overflow_relay (
++      .clk        (clk),
++      .core_rst_n (core_rst_n),
++      .detect_in  (lane_overflow[l]),
++      .detect_out (relay_overflow[l])
++    );
    end
  
 +  // OVERFLOW FLAG
 +  trs_event_flag u_overflow (
 +    .clk          (clk),
 +    .core_rst_n   (core_rst_n),
-+    .event_in     (|acc_overflow),
++    .event_in     (|relay_overflow),
 +    .clear_strobe (clr_overflow),
 +    .flag         (overflow)
 +  );
@@ -127,3 +160,25 @@
    // READOUT
    trs_readout #(.LANES(LANES)) u_readout (
      .clk           (clk),
+--- /dev/null
++++ b/rtl/trs_overflow_stage.sv
+@@ -0,0 +1,19 @@
++// Registered OR of overflow detects on their way to the flag.
++module trs_overflow_stage #(
++  parameter int WIDTH = 2
++) (
++  input  logic             clk,
++  input  logic             core_rst_n,
++  input  logic [WIDTH-1:0] detect_in,
++  output logic             detect_out
++);
++
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      detect_out <= 1'b0;
++    end else begin
++      detect_out <= |detect_in;
++    end
++  end
++
++endmodule

@@ -51,7 +51,7 @@
      check_read(ADDR_FRAME_COUNT, 32'(k + 1), 32'hFFFF_FFFF, "FRAME_COUNT after the held reads");
    endtask
  
-@@ -2623,6 +2626,389 @@
+@@ -2623,6 +2626,411 @@
               map_stall_max, held_reads);
    endtask
  
@@ -436,12 +436,34 @@
 +    load_overflow_row();
 +    overflow_frame(lane0_p, 4'b0001, "P lane 0 after a core reset");
 +    clear_overflow("after a core reset");
++
++    // Core reset alone, taking effect after the overflowing add and before
++    // the flag's edge. The synchronizer asserts the reset two edges after
++    // rst_n falls, so the overflow is lost on its way to the flag.
++    push_frame(lane0_p, 0);
++    while (frame_q.size() != 0)
++      @(negedge clk);
++    held = frame_accept_at[frames_accepted - 1];
++    while (cycle < held + overflow_latency - 3)
++      @(negedge clk);
++    rst_n = 1'b0;
++    core_fall();
++    wait_cycles(4);
++    rst_n = 1'b1;
++    core_rise();
++    @(posedge axil_clk);
++    expect_overflow(0, "in the first read after a core reset that meets an overflow on its way");
++    wait_init_done();
++    expect_overflow(0, "after the clear sweep that follows that core reset");
++    load_overflow_row();
++    overflow_frame(lane0_p, 4'b0001, "P lane 0 after a core reset that met an overflow");
++    clear_overflow("after a core reset that met an overflow");
 +  endtask
 +
    // RUN
    initial begin
      int seed;
-@@ -2672,7 +3058,8 @@
+@@ -2672,7 +3080,8 @@
        "rows": begin watchdog_cycles = 28000; test_rows(); end
        "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
        "wrap": begin watchdog_cycles = 50000; test_scenario_run("wrap"); end

@@ -26,11 +26,21 @@ MASK = (1 << WIDTH) - 1
 
 # SPARE CHOICE
 GROUP_COST = 60.0         # um, added for a cell that opens a new group
-CLOCK_WEIGHT = 200.0      # um per ns of capture clock arrival, for a detect flop
+CLOCK_WEIGHT = 200.0      # um per ns of capture clock arrival, for a flop on a long path
 STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
 BUFFER_COST = 50.0        # um, added for each buffer in a string
 COVERAGE_RADIUS = 100.0   # um
 FANOUT_LIMIT = 8          # loads on one net, the kit's default
+
+# CLOCKS
+LONG_PATH = 6.0           # ns at slow with the clock insertion (about 3.5 ns), later inputs take a late clock
+HOLD_MARGIN = 0.3         # ns at slow, earliest data over the capture clock on a short path
+CLOCK_TO_Q = 0.35         # ns at slow, least clock to output of a spare flop
+WIRE_DELAY = 0.0005       # ns per um at slow, least delay of a patch run
+HOLD_DETOUR = 150.0       # um, a hold-safe flop farther than this costs a delay buffer instead
+
+# PIPELINE
+SOURCE_WEIGHT = 3.0       # distance from a source through a cone's logic over that to a reader
 
 # CUTS
 FANOUT_DEPTH = 3          # frozen levels searched beyond a cut
@@ -124,6 +134,7 @@ class Netlist:
         self.cells = {}            # name -> (master, {pin: net})
         self.driver = {}           # net -> (cell or None, pin or port)
         self.outputs = {}          # port -> net
+        self.signals = set()       # nets that carry a signal name of the RTL
 
     def key(self, name):
         base = register_key(name)
@@ -177,6 +188,8 @@ def synthesized_netlist(path, top, liberty_paths, work):
                                                  f"{name}[{entry['bits'].index(bit) + entry.get('offset', 0)}]")
     bit_name = {bit: sorted(choices, key=lambda n: (n.startswith("$"), len(n)))[0] for bit, choices in names.items()}
     netlist = Netlist()
+    netlist.signals = {bit_name[bit] for bit, choices in names.items()
+                       if any(not name.startswith("$") and not ANONYMOUS.search(register_key(name)) for name in choices)}
     for name, cell in module["cells"].items():
         pins = {}
         outputs = set()
@@ -401,6 +414,22 @@ def added_length(base, points, distance=manhattan):
     return total
 
 
+# PIPELINE PLACES
+# A register with one cycle from each of its sources and to each of its
+# readers sits where the longest of those distances, each times its weight,
+# is the shortest.
+def minimax_place(candidates, points, weights=None):
+    weights = weights or [1.0] * len(points)
+    return min(candidates, key=lambda place: (max(weight * manhattan(place, point)
+                                                  for point, weight in zip(points, weights)), place))
+
+
+# A short path into a new flop holds while the flop's clock arrives no later
+# than the earliest data less a margin. Times are the quick STA's at slow.
+def clock_ceiling(earliest_data, margin):
+    return min(earliest_data, default=math.inf) - margin
+
+
 # LATE INPUTS LAST
 # The early inputs are mapped as one part for each value of the late
 # inputs (the cofactors), and the late inputs then select among those
@@ -514,6 +543,17 @@ def main():
             times = [timing.getPinArrival(drivers[0], edge) for edge in (Timing.Rise, Timing.Fall)] if drivers else [0.0]
             arrivals[name] = max(0.0, *times) * 1e9
         return arrivals[name]
+
+    earliest_arrivals = {}
+
+    def earliest(name):
+        if name not in earliest_arrivals:
+            net = block.findNet(name)
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+            times = [timing.getPinArrival(drivers[0], edge, Timing.Min) for edge in (Timing.Rise, Timing.Fall)] \
+                if drivers else [0.0]
+            earliest_arrivals[name] = max(0.0, min(times)) * 1e9
+        return earliest_arrivals[name]
 
     def load_count(name):
         net = block.findNet(name)
@@ -764,7 +804,11 @@ def main():
     tightened = {}
     late_nets = set()
     for index, ((_, key, _, target), (cuts, _, flop_inputs)) in enumerate(zip(targets, cones)):
-        if flop_inputs or len(cuts) < 3:
+        if flop_inputs:
+            continue
+        if len(cuts) > 1:
+            late_nets.update(late_inputs(sorted({frozen_name for frozen_name, _ in cuts.values()})))
+        if len(cuts) < 3:
             continue
         found = tighten(target, cuts)
         if found is not None:
@@ -815,6 +859,7 @@ def main():
     input_source = {}
     output_target = {}
     part_outputs = []
+    kept = set()
     wires = []
     body = []
     for index, ((kind, key, _, target), (cuts, cells, flop_inputs)) in enumerate(zip(targets, cones)):
@@ -855,6 +900,13 @@ def main():
             input_source[port] = ("flop", flop_key)
             body.append(f"  assign {identifier(net)} = {'~' if pin == 'Q_N' else ''}{port};")
         body.append(f"  assign {output} = {identifier(target)};")
+        # A signal of the RTL inside the cone (a pair's detect, a lane's OR)
+        # stays a net of the mapped patch, so that ABC keeps each pair's
+        # gates apart and the placement can stand them beside their inputs.
+        for cell in cells:
+            for pin, net in new.cells[cell][1].items():
+                if net in new.signals and net != target and library[new.cells[cell][0]][1].get(pin, ("",))[0] == "output":
+                    kept.add(identifier(net))
         for cell in cells:
             master, pins = new.cells[cell]
             names = {name: identifier(pins.get(name, "<0>")) for name in library[master][1]}
@@ -866,7 +918,7 @@ def main():
     lines = [f"module eco_patch ({', '.join(ports)});"]
     lines += [f"  input {port};" for port in input_source]
     lines += [f"  output {port};" for port in list(output_target) + part_outputs]
-    lines += [f"  wire {name};" for name in wires]
+    lines += [f"  {'(* keep *) ' if name in kept else ''}wire {name};" for name in wires]
     lines += body + ["endmodule"]
     patch_path = os.path.join(arguments.work, "eco_patch.v")
     open(patch_path, "w").write("\n".join(lines) + "\n")
@@ -997,11 +1049,18 @@ def main():
             return [flop_bit[key], target_bit[key][1]] if key in flop_bit else [target_bit[key][1]]
         return list(gates[node][1].values())
 
-    # A new register whose cone starts at frozen nets alone is placed by that
-    # cone and not by its loads, because its output has the next whole cycle.
-    # The detect beside an accumulator pair is otherwise drawn toward the flag.
+    # A new register whose cone starts at frozen nets alone and ends late (a
+    # capture of bit 31 of a base, after the select's buffer tree) is placed
+    # by that cone and not by its loads, because its output has the next
+    # whole cycle. One whose inputs arrive early (add_valid, acc_pd[31]) has
+    # most of the cycle left on its input side and is placed by its loads.
+    # Placed at its driver, lane 0's acc_pd[31] capture for set 0 sat south
+    # of the macro strip, 500 um from that set's detect.
     local_flops = {f"flop:{key}" for (kind, key, _, _), (_, _, flop_inputs) in zip(targets, cones)
                    if kind == "new" and not flop_inputs}
+
+    def by_cone(node):
+        return node in local_flops and node in long_path
 
     members = collections.defaultdict(list)
     for node in movable:
@@ -1023,7 +1082,8 @@ def main():
                 if node in placed:
                     continue
                 points = []
-                for bit in [target_bit[node[5:]][1]] if node in local_flops else pins_of(node):
+                for bit in [target_bit[node[5:]][1]] if by_cone(node) else \
+                        [flop_bit[node[5:]]] if node in local_flops and node[5:] in flop_bit else pins_of(node):
                     points += [(point, weight(bit)) for point in fixed.get(bit, [])]
                     points += [(position[other], 1.0) for other in members[bit] if other != node]
                 if points:
@@ -1039,7 +1099,7 @@ def main():
         for kind in stand_ins.get(master, [master]):
             for inst in free[kind]:
                 place = center(inst)
-                if fits is not None and not fits(place):
+                if fits is not None and not fits(inst):
                     continue
                 cost = math.hypot(place[0] - point[0], place[1] - point[1]) + group_cost(inst)
                 if kind != master:
@@ -1048,9 +1108,10 @@ def main():
                     cost -= bonus(inst)
                 if best is None or cost < best[0]:
                     best = (cost, kind, inst)
-        if best is None:
-            return None
-        _, kind, inst = best
+        return best
+
+    def reserve(choice):
+        _, kind, inst = choice
         free[kind].remove(inst)
         opened.add(group_of(inst))
         return kind, inst
@@ -1058,60 +1119,136 @@ def main():
     placed = {}
     kinds = {}
 
-    # A detect flop takes a late clock, since the spare flops' clocks differ
-    # by up to 0.8 ns and its adder path is the patch's longest. Any other
-    # flop fed from frozen nets alone takes an early clock instead, to avoid a
-    # hold miss on its short path (the clear strobe's flop sampled the write
-    # decode 0.45 ns after the decode's own flops at fast).
-    arithmetic = {f"flop:{targets[index][1]}" for index in tightened if targets[index][0] == "new"}
+    # One-cycle neighbours of each new register: the frozen nets and new
+    # registers that its cone reads, and the registers that read it.
+    frozen_inputs = {}
+    sources = {}
+    readers = collections.defaultdict(list)
+    for index, ((kind, key, _, _), (cuts, _, flop_inputs)) in enumerate(zip(targets, cones)):
+        frozen_inputs[key] = tightened[index][0] if index in tightened else \
+            sorted({frozen_name for frozen_name, _ in cuts.values()})
+        sources[key] = sorted({new_flop_q[net][0] for net in flop_inputs} - {key})
+        for source in sources[key]:
+            readers[source].append(key)
 
+    # CLOCK LEAVES
+    # The spare flops' clocks differ by up to 0.8 ns at slow. A flop whose
+    # latest input arrives after LONG_PATH takes a late clock for setup.
+    # Every flop's clock must also arrive no later than the earliest data at
+    # its inputs less HOLD_MARGIN, since its shortest path may be a wire from
+    # a frozen flop (a pair's capture of acc_pd[31]). The data's arrival
+    # counts the frozen path and WIRE_DELAY for the straight distance from
+    # the input's driver. The late leaf of a detect flop fed from acc_p[28]
+    # missed hold by 0.013 ns at fast.
     def clock_arrival(inst):
         return timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9
 
-    def clock_bonus(node):
-        if node in arithmetic:
-            return lambda inst: CLOCK_WEIGHT * clock_arrival(inst)
-        if node in local_flops:
-            return lambda inst: -CLOCK_WEIGHT * clock_arrival(inst)
-        return None
+    long_path = {f"flop:{key}" for kind, key, _, _ in targets
+                 if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > LONG_PATH}
+
+    def hold_safe(node):
+        key = node[5:]
+        data = [(earliest(name), driver_place(name)) for name in frozen_inputs[key]]
+        data += [(clock_arrival(placed[f"flop:{source}"]) + CLOCK_TO_Q, position[f"flop:{source}"])
+                 for source in sources[key]]
+
+        def fits(inst):
+            place = center(inst)
+            limit = clock_ceiling([time + WIRE_DELAY * manhattan(point, place) for time, point in data], HOLD_MARGIN)
+            return clock_arrival(inst) <= limit
+        return fits
+
+    # A spare flop's output is the scan input of the next flop on its chain,
+    # and that net is routed again as a whole once the patch loads it. A
+    # flop whose scan net already runs past the antenna reach of its sinks
+    # is not taken: the detect flop on spare_242, with a 446 um scan net to
+    # spare_238's SCD, broke the rule on Metal3 (ratio 267).
+    def scan_fits(inst):
+        net = inst.findITerm("Q").getNet()
+        if net is None:
+            return True
+        areas = [gate_area(iterm.getInst(), iterm.getMTerm().getName()) for iterm in net.getITerms()
+                 if iterm.isInputSignal()]
+        return routed_length(net) / dbu <= reach(min(areas, default=math.inf))
+
+    # A flop whose nearest hold-safe choice lies more than HOLD_DETOUR
+    # farther out takes the nearest one and a spare buffer in front of D.
+    hold_buffered = set()
 
     def nearest(master, node):
-        choice = take(master, position[node], bonus=clock_bonus(node))
+        if not node.startswith("flop:"):
+            choice = take(master, position[node])
+        else:
+            bonus = (lambda inst: CLOCK_WEIGHT * clock_arrival(inst)) if node in long_path else None
+            hold_fits = hold_safe(node)
+            choice = take(master, position[node], fits=lambda inst: scan_fits(inst) and hold_fits(inst), bonus=bonus)
+            anywhere = take(master, position[node], fits=scan_fits, bonus=bonus)
+            if choice is None or (anywhere is not None and choice[0] > anywhere[0] + HOLD_DETOUR):
+                choice = anywhere
+                hold_buffered.add(node)
         if choice is None:
             raise RuntimeError(f"no free spare for {master}")
-        kinds[node], placed[node] = choice
+        kinds[node], placed[node] = reserve(choice)
         position[node] = center(placed[node])
 
-    # A new register that reads other new registers (the flag) takes the
-    # spare flop whose longest straight distance to those registers and to
-    # the frozen registers that read it is the shortest, since each of those
-    # paths has one cycle. The average of its neighbours puts the flag beside
-    # the register block, 2.2 and 2.7 mm from lane 0's detects. Distances
-    # are taken straight here because the one-channel detour sends the lane
-    # 0 strings round the die edge, which the router does not do.
-    readers = collections.defaultdict(list)
-    for (kind, key, _, _), (_, _, flop_inputs) in zip(targets, cones):
-        for net in flop_inputs:
-            readers[new_flop_q[net][0]].append(key)
-
-    def hub_point(key):
-        points = [position[f"flop:{source}"] for source, keys in readers.items() if key in keys and source != key]
-        points += [center(block.findInst(old_registers[reader])) for reader in readers[key]
-                   if reader in old_registers]
-        spare = min(free[SPARE_FLOP], key=lambda inst: max(manhattan(center(inst), point) for point in points))
-        return center(spare)
+    # PIPELINE PLACES
+    # A new register that reads other new registers (a lane's stage, the
+    # flag) has one cycle from each of its sources and to each of its
+    # readers, so it takes the spare flop whose longest straight distance to
+    # them is the shortest. Where the register's cone has logic (a pair's
+    # detect and the lane's OR, the flag's OR and clear), a source's
+    # distance counts SOURCE_WEIGHT times, and a relay with no logic stands
+    # halfway. Counted once, lane 0's stage stood 750 um from its set 0 and
+    # missed by 0.86 ns in a quick STA. The places are found again while
+    # neighbours move. The distances are straight, because the one-channel
+    # detour sends lane 0's runs round the die edge, which the router does
+    # not do.
+    def neighbours(key):
+        points = [position[f"flop:{source}"] for source in sources[key]]
+        points += [driver_place(name) for name in frozen_inputs[key]]
+        inputs = len(points)
+        points += [position[f"flop:{reader}"] if reader in new_flops else center(block.findInst(old_registers[reader]))
+                   for reader in readers[key] if reader != key]
+        weight = SOURCE_WEIGHT if cones[[target[1] for target in targets].index(key)][1] else 1.0
+        return points, [weight] * inputs + [1.0] * (len(points) - inputs)
 
     relax(200)
-    for key in sorted(new_flops, key=lambda key: f"flop:{key}" not in local_flops):
-        node = f"flop:{key}"
-        if node not in local_flops and any(key in keys for keys in readers.values()):
-            position[node] = hub_point(key)
-        nearest(SPARE_FLOP, node)
+    for key in sorted(new_flops):
+        if by_cone(f"flop:{key}"):
+            nearest(SPARE_FLOP, f"flop:{key}")
+    relax(200)
+    for key in sorted(new_flops):
+        if f"flop:{key}" in local_flops and not by_cone(f"flop:{key}"):
+            nearest(SPARE_FLOP, f"flop:{key}")
+    pipeline = [key for key in sorted(new_flops) if f"flop:{key}" not in local_flops]
+    spare_places = [center(inst) for inst in free[SPARE_FLOP]]
+    for _ in range(4):
+        for key in pipeline:
+            position[f"flop:{key}"] = minimax_place(spare_places, *neighbours(key))
+    while pipeline:
+        ready = [key for key in pipeline if all(f"flop:{source}" in placed for source in sources[key])] or pipeline
+        nearest(SPARE_FLOP, f"flop:{ready[0]}")
+        pipeline.remove(ready[0])
     relax(200)
     order = sorted(gates, key=lambda n: (len(stand_ins[gates[n][0]]) > 1, -len([b for b in pins_of(n) if b in fixed])))
     for node in order:
         nearest(gates[node][0], node)
         relax(20)
+
+    # Hold buffers
+    new_bits = []
+    hold_bits = {}
+    for node in sorted(hold_buffered):
+        key = node[5:]
+        choice = take("sg13g2_buf_1", position[node])
+        if choice is None:
+            print(f"eco_map: warning: no free spare buffer for the hold of {key}")
+            continue
+        hold_bits[key] = ("buffer", len(new_bits))
+        new_bits.append(hold_bits[key])
+        gates[f"hold:{key}"] = ("sg13g2_buf_1", {"A": target_bit[key][1], "X": hold_bits[key]})
+        kinds[f"hold:{key}"], placed[f"hold:{key}"] = reserve(choice)
+        print(f"eco_map: {key} takes {placed[f'hold:{key}'].getName()} in front of D for hold")
 
     # PIN CONNECTIONS
     # One entry for each pin that the patch drives or loads: instance, pin,
@@ -1132,7 +1269,7 @@ def main():
         for pin, bit in spare_pins(kinds[node], *gates[node]):
             connections.append([placed[node], pin, bit])
     for key in new_flops:
-        connections.append([placed[f"flop:{key}"], "D", target_bit[key][1]])
+        connections.append([placed[f"flop:{key}"], "D", hold_bits.get(key, target_bit[key][1])])
     for key, (kind, bit) in target_bit.items():
         if kind == "changed":
             connections.append([block.findInst(old_registers[key]), "D", bit])
@@ -1160,7 +1297,6 @@ def main():
         return points, min(areas, default=math.inf)
 
     buffers = collections.Counter()
-    new_bits = []
 
     def chain(base, points, area, far, room=math.inf, measure=distance):
         """Cheapest string of free spare buffers and inverter pairs from the
@@ -1231,10 +1367,15 @@ def main():
         order = sorted(sinks, key=lambda c: min(distance(center(c[0]), b) for b in base))
         kept, far = [], []
         area = base_area
+        # Several patch cones may read one frozen net (both pairs of a lane
+        # capture acc_pd[31]), and the net may carry 8 loads already, so the
+        # sinks kept on the net stop at the fanout limit, with one load left
+        # for the string to the others.
+        most = len(order) if loads + len(order) <= FANOUT_LIMIT else FANOUT_LIMIT - loads - 1
         for connection in order:
             reduced = min(area, gate_area(connection[0], connection[1]))
             points = [center(c[0]) for c in kept] + [center(connection[0])]
-            if not far and added_length(base, points, distance) <= reach(reduced):
+            if not far and len(kept) < most and added_length(base, points, distance) <= reach(reduced):
                 kept.append(connection)
                 area = reduced
             else:
@@ -1294,10 +1435,14 @@ def main():
     for connection in connections:
         if not is_output(connection[0], connection[1]):
             sinks_of[connection[2]].append(connection)
+    # A new flop's output already drives its scan net, which is routed again
+    # with the new branches, so it is treated as a frozen net.
+    scan_net_of = {bit: placed[f"flop:{key}"].findITerm("Q").getNet().getName() for key, bit in flop_bit.items()
+                   if placed[f"flop:{key}"].findITerm("Q").getNet() is not None}
     for bit, sinks in list(sinks_of.items()):
-        if bit in frozen_net_of:
-            base, area = frozen_pins(frozen_net_of[bit])
-            label = frozen_net_of[bit]
+        if bit in frozen_net_of or bit in scan_net_of:
+            label = frozen_net_of.get(bit) or scan_net_of[bit]
+            base, area = frozen_pins(label)
             loads = load_count(label)
         else:
             base, area = [driver_point[bit]], math.inf

@@ -154,7 +154,8 @@ is missing.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, placement |
-| `make signoff` | the whole flow to GDS with the route ECO, `signoff run` and the project's own checks, then the metal-only ECO and its sign-off run |
+| `make signoff` | the whole flow to GDS with the route ECO, `signoff run` and the project's own checks, then the metal-only ECO (built beside the first sign-off run) and its own sign-off run after it |
+| `make signoff-eco` | the metal-only ECO, its sign-off run and spare coverage, on a frozen layout that is already built |
 | `make eco-rtl`, `make eco` | the patched RTL and testbench copies; the metal-only ECO on the frozen routed database |
 | `make clock-report` | insertion delay, skew and sink slew per clock at each corner |
 | `make handoff` | from the post-ECO database: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
