@@ -519,3 +519,106 @@ was older than the change.
      - none
      - none needed
      - floorplan check, area check and drop by region on the fourth layout
+
+Late change: pipelined overflow detect
+--------------------------------------
+
+The late change now registers each add's terms, forms the overflow detect
+one edge later from ``near_p[31]`` and ``near_d[31]``, and carries it through
+a stage and a relay flop on each lane to the flag, so it goes to the same
+review. We worked the patched RTL, the interface note's overflow section and
+the testbench patch through by hand and with three checks of our own, which
+are not kept in the repository:
+
+- A pair simulation (Verilator 5.046) drives both accumulator pairs of one
+  lane with the stage, relay and flag. After a clear sweep it sends 200,000
+  posts on bins 0 to 2, seven in eight valid and each set in turn, with
+  ``p`` and ``pd`` taken from edge values (2^31 - 1, 2^31, 2^32 - 1, 1,
+  2^30, 3 x 2^30 and two near 2^31) or random words, and bit 31 of ``p``
+  clear as the lane makes it. The flag's input on every edge must equal the
+  exact 64-bit overflow of the add written three edges before, and
+  ``near_p`` and ``near_d`` must hold that add's sum one edge after it.
+- The testbench's ``test=overflow`` and ``test=status`` on the patched RTL,
+  and ``test=overflow`` on a copy with a probe on the path's flops and the
+  resets.
+- Three mutants of the patched RTL under both runs: the relay bypassed (the
+  flag sets two edges after the add), set 0 detecting a ``Pd`` overflow
+  above 2^31 - 1 only, and the overflow clear registered like the other
+  flags' clears.
+
+The detect held in every case. In the pair simulation 82,315 adds
+overflowed (43,669 in ``P``, 25,889 above and 25,573 below the ``Pd``
+range), 30,898 ``P`` sums passed 2^31 and 46,403 ``Pd`` adds carried out of
+bit 31 without overflow, and the bases came 51,046 times from ``near``,
+35,980 from ``far`` and 88,187 from the read. No edge and no sum differed.
+``near_p`` and ``near_d`` load every cycle and ``added`` follows
+``add_valid``, which is low through the clear sweep and has no source but
+a post, so the detect always reads the captured add's sum.
+
+The probe shows the path and both resets as the note gives them. A detect
+that is high at edge 81,539 is taken by the stage on that edge, by the relay
+on the next and by the flag on edge 81,541, the third after the add's write.
+The clear acts on the core edge after the ``axil_clk`` edge that takes the
+write, set wins over clear, and the clear sweep pins that edge (the
+registered-clear mutant fails it). A core reset that starts with the
+overflow in the relay loses it. In both core reset tests the read is
+accepted on the first or second ``axil_clk`` edge after the release and
+returns 0. The AXI4-Lite reset of the run ends on the edge that sets the flag, and
+the first read after it returns 1.
+
+Two faults were found, in what the overflow run checks and in what the
+note gives it to check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The interface note gives the set edge only against the edge that
+       writes a sum, which no port shows, and the overflow run takes any
+       latency from the frame beat that explains its clear sweep. With the
+       relay bypassed, so that the flag sets two edges after the add,
+       ``test=overflow`` and ``test=status`` both pass, and report 2,054
+       edges from the frame beat where the patched RTL gives 2,055.
+     - medium
+     - the interface note gives the set edge from a port event (the frame
+       start edge and the post's place in the walk), and the overflow run
+       fails unless the located edge equals it
+     - ``test=overflow`` and ``test=status`` with the bypassed relay,
+       which passed before the fix
+   * - O2
+     - Each buffer set sees a ``Pd`` overflow in one direction only. Set 0
+       takes the two high frames and set 1 the two low ones, so a detect
+       that misses a ``Pd`` sum below -2^31 in set 0 passes both runs. Each
+       pair's detect is mapped onto spare gates of its own, so such a fault
+       can sit in one pair of the post-ECO netlist alone.
+     - medium
+     - the overflow run adds a low frame in set 0 and a high frame in set 1
+       for each lane, and counts ``P``, ``Pd`` high and ``Pd`` low apart in
+       each set
+     - ``test=overflow`` with the set 0 mutant; the ECO's sign-off bench
+       on the post-ECO netlist
+
+Both fixes are in. The interface note gives the set edge from the frame
+start (F + floor(q / 2) + 36 for post q at ``LANES`` = 2), the clear sweep
+of the overflow run fails unless the edge it finds equals that for each
+lane, and the run counts ``P``, ``Pd`` high and ``Pd`` low apart in each
+lane and set, with a ``Pd`` low frame in set 0 and a ``Pd`` high frame in
+set 1 added for each lane. With the new testbench both mutants above fail
+``test=overflow`` and ``test=status`` (the bypassed relay finds 2,054
+against 2,055 for lane 0 and 2,060 against 2,061 for lane 1; the set 0
+mutant reads 0 after a ``Pd`` low frame in set 0), and the ECO's sign-off
+bench, mutants and coverage pass on the patched RTL. The edge formula is
+stated and checked at ``LANES`` = 2 only, and the ``Pd`` frames check that
+the flag sets, not on which edge.
+
+The following were not checked. The post-ECO netlist was not simulated,
+and the mapping, placement, hold and antenna rules of the ECO notes were
+read but not worked on a database, since no post-ECO database was opened
+here. ``LANES`` = 1 and 3, scan shift and the ECO's sign-off bench were not
+run.

@@ -376,8 +376,8 @@ of the frozen database. The frozen RTL and database read the bit as 0, and
 the first release, which is taken from the post-ECO database, is the first
 to have it.
 
-The flag is set on the third ``clk`` edge after the one that writes a sum,
-in either buffer set of any lane, when that add overflows:
+The flag is set when an accumulator add in either buffer set of any lane
+overflows:
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +397,22 @@ Every add counts, whether its old sum comes from the macro or from a forward
 register. A ``P`` sum that passes 2^31, and a ``Pd`` add that carries out of
 bit 31 while its signed sum fits, do not set the flag. The accumulators still
 wrap, and the output is as before.
+
+The flag is set on the third ``clk`` edge after the edge that writes the
+overflowing sum. At ``LANES`` = 2, post q of a frame (q = 64k + c for
+logical row k and column c) is issued in walk cycle floor(q / 2), and cycle
+0 follows the frame start edge F of "Frames" above. The post's sum is
+written on edge F + floor(q / 2) + 33, so the flag is set on edge
+F + floor(q / 2) + 36. The 33 edges are the five from the frame start to the
+post registers, the 25 lane stages to the bin, and the three from the bin to
+the accumulator write (specification, sections "Frame walk" and "Accumulate
+loop", and microarchitecture, section "trs_lane").
+
+A frame beat that is accepted on edge H while the block is idle, with
+``INIT_DONE`` high, no frame issuing posts and the next buffer set drained
+and cleared, starts its frame on edge H + 1. When the frame's first
+overflowing add is that of post q, the flag is then set on edge
+H + floor(q / 2) + 37.
 
 A write of 1 to bit 1 of ``STATUS``, with ``wstrb`` bit 0 high, clears the
 flag. The clear acts on the ``clk`` edge one cycle after the ``axil_clk`` edge

@@ -237,8 +237,14 @@ groups of posts at their own elevations, so that each frame state brings
 one group into the window, and the bench's own sums give the flag bits that
 each frame must set.
 
-- Each sum (``P`` and ``Pd``), lane and buffer set sets the flag, and a frame
-  in which ``P`` passes 2^31 and ``Pd`` carries out of bit 31 leaves it clear.
+- Each lane and buffer set sees three kinds of overflow, each on a frame of
+  its own: ``P`` past 2^32 - 1, ``Pd`` above 2^31 - 1 and ``Pd`` below
+  -2^31. Every frame state comes twice, on frames of opposite parity, so
+  both sets see it whatever set the test starts on. The run counts the frames
+  of each (lane, set, kind) cell that were read with the flag set, and fails
+  unless all twelve cells have at least one.
+- A frame in which ``P`` passes 2^31 and ``Pd`` carries out of bit 31 leaves
+  the flag clear.
 - Writes with bit 1 low, with ``wstrb`` bit 0 low, or to another address
   leave the flag set.
 - An overflow inside an AXI4-Lite reset is read as 1 after it, and the first
@@ -259,19 +265,44 @@ phases:
 - each point records a ``STATUS`` read just before the clear and the flag
   after the frame. Exactly one L must explain every point with set winning
   over clear, and the points must include a clear on edge L and one on
-  edge L + 1.
+  edge L + 1;
+- L must equal the set edge that the interface note gives for a beat taken
+  by the idle block, for the first overflowing post of the bench's own sums.
 
-In the sign-off bench run of the late change's configuration, L is 2,052
-edges from 13 points. With the frozen RTL and the patched testbench the test
-fails from its first frame, because bit 1 reads 0.
+The sweep runs for lane 1 and then for lane 0, on their ``P`` frames. The
+overflowing add is the third of each group, post 4049 (column 17 of logical
+row 63) in lane 1 and post 4036 (column 4) in lane 0, so L must be 2,061
+and 2,055.
+
+In the bench of ``signoff run signoff/westerly_trs_eco.toml --only bench``
+on the patched RTL, both sweeps find that L from 13 points, and each of the
+twelve cells has one frame. The twelve runs take 6.2 s of simulation
+together, 2.2 s of it in ``status``. We also ran ``overflow`` and ``status`` on two
+copies of the patched RTL, each with one fault, to see the new checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - ``overflow`` and ``status``
+   * - relay flops bypassed, so the flag sets two edges after the add
+     - fail, L is 2,060 for lane 1 and 2,054 for lane 0
+   * - set 0 detects a ``Pd`` overflow above 2^31 - 1 only
+     - fail, the ``Pd`` low frames of set 0 read 0 in both lanes
+
+With the frozen RTL and the patched testbench the test fails from its first
+frame, because bit 1 reads 0.
 
 Results
 -------
 
-The table gives the runs on the RTL at the commit that last changed this
-note, built with Verilator 5.046. Sign-off (``design`` and ``bench``) passes
-with ``bench_frame_cycles`` at 2,048, and all twelve runs together take
-about 3.5 s of simulation.
+The table gives the runs of the frozen testbench on the frozen RTL, built
+with Verilator 5.046, as they were first taken. It has not been taken again
+since the last changes of the RTL (``cf24fd7``) and of the testbench
+(``433c533``), so some figures are stale: in the sign-off bench of the
+clean-checkout run at ``ceb4ca0`` the ``stalls`` run reads 890 AXI4-Lite
+transfers against the 895 below. That bench passes every run, with
+``bench_frame_cycles`` at 2,048.
 
 .. list-table::
    :header-rows: 1

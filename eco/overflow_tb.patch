@@ -51,7 +51,7 @@
      check_read(ADDR_FRAME_COUNT, 32'(k + 1), 32'hFFFF_FFFF, "FRAME_COUNT after the held reads");
    endtask
  
-@@ -2623,6 +2626,411 @@
+@@ -2623,6 +2626,457 @@
               map_stall_max, held_reads);
    endtask
  
@@ -96,12 +96,15 @@
 +    return {r0[15:0], inv_h[15:0], vz[11:0], vy[11:0], vx[11:0], pz[19:0], py[19:0], px[19:0]};
 +  endfunction
 +
-+  // Bits {Pd lane 1, P lane 1, Pd lane 0, P lane 0}: an add of the frame left 32 bits.
++  // Bit 3 lane + kind (0 P, 1 Pd above 2^31 - 1, 2 Pd below -2^31): an add of the frame left 32 bits.
++  localparam int OVERFLOW_KINDS = 3;
++  localparam int OVERFLOW_START_TO_SET = 36;  // frame start edge to the flag, less the walk cycle
 +  logic [31:0] ovf_p [2][BINS];
 +  logic [31:0] ovf_d [2][BINS];
++  longint overflow_walk_cycle;               // walk cycle of the frame's first overflowing post
 +
-+  function automatic logic [3:0] frame_overflow(input logic [127:0] beat);
-+    logic [3:0] flags;
++  function automatic logic [5:0] frame_overflow(input logic [127:0] beat);
++    logic [5:0] flags;
 +    logic [19:0] x;
 +    logic [19:0] y;
 +    logic [63:0] word;
@@ -110,7 +113,9 @@
 +    int lane;
 +    int bin_index;
 +    longint sum;
++    longint walk_cycle;
 +    flags = '0;
++    overflow_walk_cycle = -1;
 +    for (int l = 0; l < 2; l++) begin
 +      for (int b = 0; b < BINS; b++) begin
 +        ovf_p[l][b] = '0;
@@ -128,20 +133,33 @@
 +          continue;
 +        lane = c % 2;
 +        bin_index = int'(post.bin[8:0]);
++        walk_cycle = (longint'(n - rows_committed + SLOTS) * COLUMNS + c) / 2;
 +        sum = longint'(ovf_p[lane][bin_index]) + longint'(post.p);
-+        if (sum > 64'sh0_FFFF_FFFF)
-+          flags[2 * lane] = 1'b1;
++        if (sum > 64'sh0_FFFF_FFFF) begin
++          flags[OVERFLOW_KINDS * lane] = 1'b1;
++          if (overflow_walk_cycle < 0)
++            overflow_walk_cycle = walk_cycle;
++        end
 +        ovf_p[lane][bin_index] = sum[31:0];
 +        sum = sext(longint'(ovf_d[lane][bin_index]), 32) + sext(longint'(post.pd), 32);
-+        if (sum > 64'sh7FFF_FFFF || sum < -64'sh8000_0000)
-+          flags[2 * lane + 1] = 1'b1;
++        if (sum > 64'sh7FFF_FFFF)
++          flags[OVERFLOW_KINDS * lane + 1] = 1'b1;
++        if (sum < -64'sh8000_0000)
++          flags[OVERFLOW_KINDS * lane + 2] = 1'b1;
++        if ((sum > 64'sh7FFF_FFFF || sum < -64'sh8000_0000) && overflow_walk_cycle < 0)
++          overflow_walk_cycle = walk_cycle;
 +        ovf_d[lane][bin_index] = sum[31:0];
 +      end
 +    end
 +    return flags;
 +  endfunction
 +
-+  bit overflow_seen [4][2];                // flag bit, buffer set
++  function automatic string overflow_cell(input int index);
++    string kind [OVERFLOW_KINDS] = '{"P", "Pd high", "Pd low"};
++    return $sformatf("%s lane %0d", kind[index % OVERFLOW_KINDS], index / OVERFLOW_KINDS);
++  endfunction
++
++  int overflow_count [6][2];               // frames seen to set the flag, by flag bit and buffer set
 +  longint overflow_latency;                // edges from a frame beat's handshake to its overflow
 +
 +  task automatic load_overflow_row();
@@ -168,8 +186,9 @@
 +  endtask
 +
 +  // One frame. The flag is left as the frame set it.
-+  task automatic overflow_frame(input logic [127:0] beat, input logic [3:0] expected, input string what);
-+    logic [3:0] flags;
++  task automatic overflow_frame(input logic [127:0] beat, input logic [5:0] expected, input string what);
++    logic [5:0] flags;
++    logic [31:0] data;
 +    int set;
 +    flags = frame_overflow(beat);
 +    if (flags != expected)
@@ -177,10 +196,13 @@
 +    set = frames_accepted % 2;
 +    push_frame(beat, 0);
 +    wait_all_frames();
-+    expect_overflow(|expected, $sformatf("after frame %s in set %0d", what, set));
-+    for (int i = 0; i < 4; i++)
-+      if (expected[i])
-+        overflow_seen[i][set] = 1;
++    read_status(data);
++    if (data[STATUS_OVERFLOW] != |expected)
++      fail($sformatf("OVERFLOW reads %0d after frame %s in set %0d", data[STATUS_OVERFLOW], what, set));
++    else
++      for (int i = 0; i < 6; i++)
++        if (expected[i])
++          overflow_count[i][set]++;
 +  endtask
 +
 +  // STATUS is read from the frame beat's handshake until OVERFLOW is seen,
@@ -272,6 +294,11 @@
 +    bit read_expected;
 +    int explained;
 +    bit same_edge, edge_after;
++    longint planned;
++
++    // A beat taken by the idle block starts its frame on the next edge.
++    void'(frame_overflow(beat));
++    planned = 1 + overflow_walk_cycle + OVERFLOW_START_TO_SET;
 +    locate_overflow(beat, low, high);
 +    if (high < 0)
 +      return;
@@ -349,8 +376,12 @@
 +    end
 +    if (!(same_edge && edge_after))
 +      fail("the OVERFLOW sweep lacks a clear on the set edge or on the edge after it");
++    if (found != planned)
++      fail($sformatf("OVERFLOW set %0d edges after the frame beat is taken, where walk cycle %0d gives %0d",
++                     found, overflow_walk_cycle, planned));
 +    overflow_latency = found;
-+    $display("OVERFLOW set %0d edges after the frame beat is taken; %0d sweep points", found, held.size());
++    $display("OVERFLOW set %0d edges after the frame beat is taken, walk cycle %0d; %0d sweep points",
++             found, overflow_walk_cycle, held.size());
 +  endtask
 +
 +  task automatic test_overflow();
@@ -371,32 +402,45 @@
 +      return;
 +    end
 +
-+    // each sum, lane and buffer set
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0");
++    // Each frame state comes twice, on frames of opposite parity, so that
++    // both buffer sets see it whatever the parity at the start.
++    overflow_frame(lane0_p, 6'b000001, "P lane 0");
 +    clear_overflow("P lane 0");
-+    overflow_frame(lane1_p, 4'b0100, "P lane 1");
++    overflow_frame(lane1_p, 6'b001000, "P lane 1");
 +    clear_overflow("P lane 1");
-+    overflow_frame(lane1_p, 4'b0100, "P lane 1");
++    overflow_frame(lane1_p, 6'b001000, "P lane 1");
 +    clear_overflow("P lane 1");
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0");
++    overflow_frame(lane0_p, 6'b000001, "P lane 0");
 +    clear_overflow("P lane 0");
-+    overflow_frame(lane0_d_high, 4'b0010, "Pd lane 0 high");
++    overflow_frame(lane0_d_high, 6'b000010, "Pd lane 0 high");
 +    clear_overflow("Pd lane 0 high");
-+    overflow_frame(lane1_d_low, 4'b1000, "Pd lane 1 low");
++    overflow_frame(lane1_d_low, 6'b100000, "Pd lane 1 low");
 +    clear_overflow("Pd lane 1 low");
-+    overflow_frame(lane1_d_high, 4'b1000, "Pd lane 1 high");
++    overflow_frame(lane1_d_high, 6'b010000, "Pd lane 1 high");
 +    clear_overflow("Pd lane 1 high");
-+    overflow_frame(lane0_d_low, 4'b0010, "Pd lane 0 low");
++    overflow_frame(lane0_d_low, 6'b000100, "Pd lane 0 low");
 +    clear_overflow("Pd lane 0 low");
-+    overflow_frame(quiet, 4'b0000, "P past 2^31, Pd carry");
-+    overflow_frame(quiet, 4'b0000, "P past 2^31, Pd carry");
-+    for (int i = 0; i < 4; i++)
-+      for (int s = 0; s < 2; s++)
-+        if (!overflow_seen[i][s])
-+          fail($sformatf("no overflow of flag bit %0d in set %0d", i, s));
++    overflow_frame(lane0_d_low, 6'b000100, "Pd lane 0 low");
++    clear_overflow("Pd lane 0 low");
++    overflow_frame(lane1_d_high, 6'b010000, "Pd lane 1 high");
++    clear_overflow("Pd lane 1 high");
++    overflow_frame(lane1_d_low, 6'b100000, "Pd lane 1 low");
++    clear_overflow("Pd lane 1 low");
++    overflow_frame(lane0_d_high, 6'b000010, "Pd lane 0 high");
++    clear_overflow("Pd lane 0 high");
++    overflow_frame(quiet, 6'b000000, "P past 2^31, Pd carry");
++    overflow_frame(quiet, 6'b000000, "P past 2^31, Pd carry");
++    for (int s = 0; s < 2; s++) begin
++      $display("OVERFLOW frames in set %0d: P %0d %0d, Pd high %0d %0d, Pd low %0d %0d (lanes 0 and 1)", s,
++               overflow_count[0][s], overflow_count[3][s], overflow_count[1][s], overflow_count[4][s],
++               overflow_count[2][s], overflow_count[5][s]);
++      for (int i = 0; i < 6; i++)
++        if (overflow_count[i][s] == 0)
++          fail($sformatf("no %s overflow seen to set the flag in set %0d", overflow_cell(i), s));
++    end
 +
 +    // only a write of 1 to bit 1 of STATUS clears
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0");
++    overflow_frame(lane0_p, 6'b000001, "P lane 0");
 +    axil_write(ADDR_STATUS, 32'hFFFF_FFFD, 4'hF);
 +    axil_write(ADDR_STATUS, 32'h0000_0002, 4'hE);
 +    axil_write(12'h02C, 32'h0000_0002, 4'hF);
@@ -404,7 +448,9 @@
 +    expect_overflow(1, "after writes that do not clear it");
 +    clear_overflow("after writes that do not clear it");
 +
-+    // clear on the set edge and after it
++    // Clears on the set edge and after it, for each lane. Lane 0's sweep
++    // runs last because the resets below are placed by its latency.
++    overflow_clear_sweep(lane1_p);
 +    overflow_clear_sweep(lane0_p);
 +
 +    // AXI4-Lite reset alone, with the overflow inside it
@@ -421,7 +467,7 @@
 +    clear_overflow("after an AXI4-Lite reset");
 +
 +    // core reset alone, with the flag set and a frame running
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0");
++    overflow_frame(lane0_p, 6'b000001, "P lane 0");
 +    push_frame(lane1_p, 0);
 +    wait_cycles(600);
 +    @(negedge clk);
@@ -434,7 +480,7 @@
 +    expect_overflow(0, "in the first read after a core reset");
 +    wait_init_done();
 +    load_overflow_row();
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0 after a core reset");
++    overflow_frame(lane0_p, 6'b000001, "P lane 0 after a core reset");
 +    clear_overflow("after a core reset");
 +
 +    // Core reset alone, taking effect after the overflowing add and before
@@ -456,20 +502,20 @@
 +    wait_init_done();
 +    expect_overflow(0, "after the clear sweep that follows that core reset");
 +    load_overflow_row();
-+    overflow_frame(lane0_p, 4'b0001, "P lane 0 after a core reset that met an overflow");
++    overflow_frame(lane0_p, 6'b000001, "P lane 0 after a core reset that met an overflow");
 +    clear_overflow("after a core reset that met an overflow");
 +  endtask
 +
    // RUN
    initial begin
      int seed;
-@@ -2672,7 +3080,8 @@
+@@ -2672,7 +3126,8 @@
        "rows": begin watchdog_cycles = 28000; test_rows(); end
        "window": begin watchdog_cycles = 12000; test_scenario_run("window"); end
        "wrap": begin watchdog_cycles = 50000; test_scenario_run("wrap"); end
 -      "status": begin watchdog_cycles = 8000; test_status(); end
-+      "status": begin watchdog_cycles = 110000; test_status(); test_overflow(); end
-+      "overflow": begin watchdog_cycles = 100000; power_up(); test_overflow(); end
++      "status": begin watchdog_cycles = 170000; test_status(); test_overflow(); end
++      "overflow": begin watchdog_cycles = 160000; power_up(); test_overflow(); end
        "drain": begin watchdog_cycles = 28000; test_drain(); end
        "regs": begin watchdog_cycles = 14000; test_regs(); end
        "scroll": begin watchdog_cycles = 14000; test_scroll(); end
