@@ -1003,3 +1003,65 @@ three mutants drawn in the overflow logic (``u_overflow.strobe_q`` and
 the six survivors are the frozen logic's. The checks of the configuration
 that need the whole layout (routing, LVS, DRC, IR drop, gate simulation)
 were not run on these mappings.
+
+Sign-off on the clean checkout's frozen layout
+----------------------------------------------
+
+The frozen layout rebuilt from a clean checkout of ``ceb4ca0`` differs from
+the ``c29ff6b`` build in the routes of its touch-up rounds (the run record
+of the fourth layout, section "Closing run from a clean checkout"). ``make
+signoff-eco SIGNOFF_FLAGS=--record`` at ``5ddb78b`` built the pipelined
+detect on it and ran the ECO configuration whole (``runs/signoff.csv``).
+The mapping took the same 164 spares from 49 groups with 472 pin
+connections, and the route ended with no violation and no antenna net::
+
+    [INFO FLW-0995] ECO route: 0 router violations, 0 antenna nets, 0 cells changed.
+    fail setup/func/slow_1p08V_125C: -0.006635 ns (at least 0), g_lane[1].g_set[1].u_acc/add_from_read$_DFF_PN0_/Q to g_lane[1].g_set[1].u_acc/near_d[31]$_DFF_PN0_/D; 1 of 18683 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.06031 ns (at least 0), g_lane[0].u_lane/acc_pd[31]$_DFF_P_/Q to spare_243_sdfrbpq_1/D; 2 of 18676 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mapping of ``a9c4cd5`` on the ``c29ff6b`` layout (run D)
+     - pipelined detect on the clean checkout's layout
+   * - setup, func, slow
+     - -1.179 ns, 6 endpoints
+     - -0.007 ns, 1 endpoint (frozen carry path into ``near_d[31]``)
+   * - hold, fast
+     - -0.013 ns
+     - -0.060 ns, 2 endpoints (``spare_243`` capture, clear strobe
+       -0.019 ns)
+   * - slew, capacitance, fanout
+     - met
+     - met
+   * - antenna nets
+     - 1 (``post_x[6]``)
+     - none
+   * - ``frozen``, equiv, rtl, bench, gatesim, coverage
+     - pass
+     - pass
+   * - mutants
+     - 25 of 30 (``tool:`` row)
+     - pass (four survivors, all in the frozen logic)
+   * - routing, LVS, IR drop
+     - pass
+     - pass
+   * - spares, farthest point from a whole group
+     - 132 in 40 groups, 352.2 um
+     - 164 in 49 groups, 376.1 um
+
+The hold miss at fast is 6 ps larger than on the ``c29ff6b`` layout
+(-0.054 ns), on the same capture. The setup miss is the same endpoint and
+figure. The run's verdict was SIGNOFF FAIL, on the antenna row of the
+earlier mapping alone, since no net breaks the rule any more; with that row
+and the mutants row removed, antenna and mutants pass and only the slack
+rows stay open. ``check_spares.py`` counts 159 spare cells in use where the
+mapping printed 164, a difference that is not traced.
+
+The testbench patch changed after this run (the design review, cases O1
+and O2): the overflow run now checks the set edge exactly in each lane and
+sees a ``Pd`` overflow in both directions in every set. The ECO's bench,
+mutants (26 of 30, 18 of 20 in control logic) and coverage pass with it on
+the patched RTL, in runs of those checks alone; the whole ECO sign-off has
+not run with it.

@@ -156,12 +156,13 @@ Physical
 Figures of the fourth layout
 ----------------------------
 
-From the whole sign-off run of the fourth layout after its touch-up rounds
-(commit ``c29ff6b``, ``runs/fourth_layout.rst``) and of its post-ECO
-database, on sign-off's parasitics. Neither is signed off; the pending rows
+From the whole sign-off run of the fourth layout after its touch-up rounds,
+rebuilt from a clean checkout of commit ``ceb4ca0`` (run record "Fourth layout", section "Closing run from a clean checkout"),
+and from the sign-off run of its post-ECO database at ``5ddb78b``, on
+sign-off's parasitics. Neither is signed off; the pending rows
 below apply.
 
-.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen fourth layout)
+.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen fourth layout, clean checkout)
    :header-rows: 1
 
    * - clock, corner
@@ -169,16 +170,16 @@ below apply.
      - skew (ns)
      - worst sink slew (ps)
    * - clk, slow
-     - 3.053 / 3.399 / 4.269
-     - 1.216
+     - 3.053 / 3.400 / 4.279
+     - 1.227
      - 109
    * - clk, typical
-     - 1.977 / 2.223 / 2.851
-     - 0.873
+     - 1.977 / 2.223 / 2.858
+     - 0.881
      - 77
    * - clk, fast
-     - 1.238 / 1.406 / 1.845
-     - 0.607
+     - 1.238 / 1.407 / 1.850
+     - 0.612
      - 58
    * - axil_clk, slow
      - 3.124 / 3.204 / 3.294
@@ -200,15 +201,17 @@ below apply.
   middle band 1.006 / 0.981, south quad 1.006 / 0.988, bottom strip
   0.859 / 0.900.
 - Spares: 252 groups; every row point within 89.8 um of a free group on the
-  frozen layout. The ECO takes 132 spares from 40 groups and leaves a row
-  point 352.2 um from a free group.
+  frozen layout. The ECO takes 159 spare cells from 49 groups and leaves a row
+  point 376.1 um from a free group.
 - Open items that integration must know (``signoff/pending``): on the
   frozen layout only the ``tool:`` rows (TopMetal2 density and mutants).
-  After the ECO (mapping of ``a9c4cd5``) the overflow detects miss setup
-  by up to 1.179 ns at slow and hold by 0.013 ns at fast on one detect
-  flop, and one frozen net that the ECO's router reworks breaks the
-  antenna rule. The timing models written from the post-ECO database
-  carry those misses.
+  After the ECO (mapping of ``5ddb78b``) a frozen carry path of lane 1 set
+  1 misses setup by 0.007 ns at slow, and lane 0 set 1's overflow capture
+  flop and the overflow clear's strobe flop miss hold by up to 0.060 ns at
+  fast. The timing models written from the post-ECO database carry those
+  misses.
+- The overflow flag sets three ``clk`` edges after the add that overflows
+  (interface note, section "Overflow flag").
 
 Hand-off views
 --------------

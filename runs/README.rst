@@ -248,3 +248,21 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc)
      - 1.474
+   * - `Fourth layout <fourth_layout.rst>`_, closing run from a clean
+       checkout (ceb4ca0)
+     - whole flow from an empty build folder, whole sign-off run
+     - +0.014 (sign-off)
+     - 0
+     - +0.055
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.474
+   * - `Pipelined overflow detect <../doc/eco.rst>`_ on the clean
+       checkout's frozen layout (5ddb78b)
+     - metal-only ECO, its whole sign-off run
+     - -0.007 (sign-off)
+     - -0.01
+     - -0.060
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.474

@@ -368,3 +368,86 @@ inputs, two each. The SRAM inputs keep their 1.5 ns setup reserve, so this
 costs area and not timing. It is left in the frozen flow, since mending it
 changes every stage from the clock tree on; the touch-up rounds take each
 pin once.
+
+Closing run from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a new clone of ``ceb4ca0``
+with an empty build folder, on ten cores. The flow reached the filled GDS
+in 2 h 22 min and the sign-off of ``westerly_trs`` took 45 min, most of it
+in DRC. Every stage from synthesis to the second repair round wrote the
+same database as the build of the ``c29ff6b`` record, byte for byte
+(``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
+``5_3_fillcell.odb`` and both repair rounds' ``5_route.odb``). The first
+touch-up round then read that identical database, made the same edits (34
+nets buffered, 5 hold cells) and routed them differently::
+
+    clean checkout:  [INFO DRT-0186] Done with 52362 vertical wires in 6 frboxes and 36543 horizontal wires in 9 frboxes.
+    c29ff6b record:  [INFO DRT-0186] Done with 52404 vertical wires in 6 frboxes and 36456 horizontal wires in 9 frboxes.
+
+Both routes ended with no violation, and the stage's hold at fast read
++0.055 ns against +0.060 ns after the second touch-up round. The touch-up's
+detailed route is therefore not repeatable from run to run at a pinned
+thread count, while the repair rounds are; the cause is not traced. The
+sign-off of the frozen layout read SIGNOFF OPEN with the two ``tool:`` rows
+open, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``c29ff6b`` record (carried build)
+     - clean checkout of ``ceb4ca0``
+   * - setup, func, slow / typical / fast
+     - +0.014 / +1.777 / +2.486 ns
+     - +0.014 / +1.776 / +2.486 ns
+   * - hold, fast / typical / slow
+     - +0.060 / +0.133 / +0.212 ns
+     - +0.055 / +0.133 / +0.221 ns
+   * - slew, capacitance, fanout, clocks, routing, antenna, LVS
+     - pass
+     - pass
+   * - IR drop at the workload
+     - 1.006% at 162.9 mW
+     - 1.006% at 162.9 mW
+   * - DRC with fill, mutants
+     - TM2.c; 25 of 30 (``tool:`` rows)
+     - TM2.c; 25 of 30 (``tool:`` rows)
+
+The own checks passed again with the same figures (utilization 49.5%,
+middle band 58.6%, decap 5.10%, spares 89.8 um, 9,079 scan flops in eight
+chains, TopMetal2 spacing, keep-out, drop by region, floorplan, four-state
+from cycle 8). The clock report reads clk 3.053 to 4.279 ns at slow with
+1.227 ns of skew, axil_clk 0.170 ns.
+
+The run's late-change branch built the ECO with the mapping of ``ceb4ca0``
+beside the frozen layout's sign-off and started its own sign-off while the
+frozen layout's DRC still ran. With a trial ECO route on the same machine,
+memory ran out and the kernel ended the ECO's sign-off process (12.0 GB)::
+
+    Out of memory: Killed process 31145 (python3) total-vm:15819472kB, anon-rss:11957496kB
+
+This was the second such loss. ``make signoff`` now builds the ECO beside
+the frozen layout's sign-off but starts the ECO's sign-off only after it,
+as ``make signoff-eco`` (``5ddb78b``), which also carries the pipelined
+overflow detect of the ECO notes. The clone was brought forward to
+``5ddb78b``, which changes no input of a frozen stage, and ``make
+signoff-eco SIGNOFF_FLAGS=--record`` ran on the same build.
+
+The ECO's whole sign-off read setup -0.007 ns at slow on a frozen carry
+path of lane 1 set 1 and hold -0.060 ns at fast on lane 0 set 1's capture
+flop, with routing, antennas, LVS, the static drop, ``frozen``, equiv,
+bench and mutants passing and DRC open only on TM2.c (the ECO notes,
+section "Sign-off on the clean checkout's frozen layout")::
+
+    SIGNOFF FAIL westerly_trs_eco (not signed off): 27 passed; failed: antenna; open: drc, slack
+
+The one failed item is the pending row for the antenna net of the earlier
+mapping, which no longer breaks the rule (``nothing fails under the pending
+row westerly_trs_eco:antenna:nets: remove the row``). With that row and the
+ECO's mutants row removed, ``signoff run --only antenna,slack,mutants`` on
+the same database read antenna and mutants passing and slack open on the
+two pending rows. ``check_spares.py`` read 159 spare cells in use, 203 of
+252 groups whole and a row point 376.1 um from a free group; the mapping
+had printed 164 spare cells, and the difference of five is not traced.
+``make handoff`` then built every view from the post-ECO database.

@@ -6,14 +6,14 @@ westerly_trs,die_area_um2,5.6454e+06
 westerly_trs,excepted_endpoints,4922
 westerly_trs,exceptions,4
 westerly_trs,frame_rate_hz,58596.1
-westerly_trs,hold_slack_ns,0.059528
+westerly_trs,hold_slack_ns,0.054975
 westerly_trs,max_delays_ns,8
 westerly_trs,period_ns,8.333
-westerly_trs,power_mw,162.863
+westerly_trs,power_mw,162.862
 westerly_trs,setup_slack_ns,0.014164
 westerly_trs,synth_cells,78553
 westerly_trs,timed_endpoints,41702
-westerly_trs,wire_length_um,5.13976e+06
+westerly_trs,wire_length_um,5.13975e+06
 westerly_trs_eco,bench_frame_cycles,2048
 westerly_trs_eco,cell_area_um2,1.47385e+06
 westerly_trs_eco,core_area_um2,5.40759e+06
@@ -21,11 +21,11 @@ westerly_trs_eco,die_area_um2,5.6454e+06
 westerly_trs_eco,excepted_endpoints,4922
 westerly_trs_eco,exceptions,4
 westerly_trs_eco,frame_rate_hz,58596.1
-westerly_trs_eco,hold_slack_ns,-0.012634
+westerly_trs_eco,hold_slack_ns,-0.060316
 westerly_trs_eco,max_delays_ns,8
 westerly_trs_eco,period_ns,8.333
-westerly_trs_eco,power_mw,162.924
-westerly_trs_eco,setup_slack_ns,-1.17881
-westerly_trs_eco,synth_cells,78700
-westerly_trs_eco,timed_endpoints,41714
-westerly_trs_eco,wire_length_um,5.16465e+06
+westerly_trs_eco,power_mw,162.948
+westerly_trs_eco,setup_slack_ns,-0.006635
+westerly_trs_eco,synth_cells,78638
+westerly_trs_eco,timed_endpoints,41746
+westerly_trs_eco,wire_length_um,5.1688e+06

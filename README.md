@@ -24,48 +24,49 @@ metal-only ECO on the spare cells (`doc/eco.rst`).
 
 ## Targets and results
 
-The frozen layout holds only `tool:` rows open: the fourth layout after
-its two touch-up rounds reads SIGNOFF OPEN with TopMetal2 density (TM2.c)
-and mutants open, both faults of the command at block level, and every
-other check and every own check passes. The design is not signed off, and
-the late change's ECO still misses setup. The figures below come from
-`make signoff SIGNOFF_FLAGS=--record` at commit `c29ff6b`
-(`runs/fourth_layout.rst`, touch-up rounds; recorded in `runs/signoff.csv`). The ECO configuration's record comes from its whole
-sign-off run with `--record` with the ECO mapping of `a9c4cd5`, on
-the same frozen layout; the first ECO sign-off of the `c29ff6b` run was
-ended by the machine's out-of-memory killer. That run's build is
-not from an empty folder: synthesis to detailed routing ran from an empty
-build folder at `290c21f`, the two route ECO repair rounds at `984a69f`
-and `0357a61` with the inputs of `817b547`, and the touch-up rounds and
-everything after them at `c29ff6b`. The repair rounds' script has changed
-since by the touch-up branch, which they do not run, and by moving the
-scaling of the SPEF into a procedure of its own.
+The frozen layout holds only `tool:` rows open: rebuilt from a clean
+checkout, the fourth layout after its two touch-up rounds reads SIGNOFF
+OPEN with TopMetal2 density (TM2.c) and mutants open, both faults of the
+command at block level, and every other check and every own check passes.
+The design is not signed off, and the late change's ECO still misses setup
+by 0.007 ns and hold by 0.060 ns. Its sign-off run read SIGNOFF FAIL on a
+pending row that no longer had a miss under it (the earlier mapping's
+antenna net); that row is now removed, and antenna passes.
+
+The frozen layout's figures come from `make signoff SIGNOFF_FLAGS=--record`
+in a new clone of commit `ceb4ca0` with an empty build folder
+(run record "Fourth layout", section "Closing run from a clean checkout";
+recorded in `runs/signoff.csv`). The ECO's sign-off of that run was ended
+by the machine's out-of-memory killer. The ECO's figures come from `make
+signoff-eco SIGNOFF_FLAGS=--record` at commit `5ddb78b` (the pipelined
+overflow detect, "Westerly-TRS metal-only ECO") on the same build, since `5ddb78b` changes
+no input of a frozen stage.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, fourth layout, c29ff6b |
+| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, clean checkout, ceb4ca0 |
 | frame rate | 58,000 frames/s | 58,596 frames/s | from the frame time at 8.333 ns |
-| setup, core clock, slow with OCV | slack >= 0 | +0.014 ns | sign-off, fourth layout, c29ff6b |
-| setup, typical and fast, routed | slack >= 0 | +1.777 ns, +2.486 ns | sign-off, fourth layout, c29ff6b |
-| hold, every corner, routed | slack >= 0 | +0.060 ns at fast, +0.133 ns at typical, +0.212 ns at slow | sign-off, fourth layout, c29ff6b |
-| port skew at port registers | 500 ps (with macros) | passes | sign-off clocks, fourth layout, c29ff6b |
-| clock pin slew at typical | 150 ps | passes; 77 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report`, fourth layout, c29ff6b |
-| clock insertion and skew, slow | as low as the tree allows | clk 3.05 to 4.27 ns, skew 1.22 ns; axil_clk skew 0.17 ns | `make clock-report`, fourth layout, c29ff6b |
-| slew, capacitance, fanout, slow | within Liberty's limits | met | sign-off electrical, fourth layout, c29ff6b |
+| setup, core clock, slow with OCV | slack >= 0 | +0.014 ns | sign-off, clean checkout, ceb4ca0 |
+| setup, typical and fast, routed | slack >= 0 | +1.776 ns, +2.486 ns | sign-off, clean checkout, ceb4ca0 |
+| hold, every corner, routed | slack >= 0 | +0.055 ns at fast, +0.133 ns at typical, +0.221 ns at slow | sign-off, clean checkout, ceb4ca0 |
+| port skew at port registers | 500 ps (with macros) | 371 ps | sign-off clocks, clean checkout, ceb4ca0 |
+| clock pin slew at typical | 150 ps | passes; 77 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report`, clean checkout, ceb4ca0 |
+| clock insertion and skew, slow | as low as the tree allows | clk 3.05 to 4.28 ns, skew 1.23 ns; axil_clk skew 0.17 ns | `make clock-report`, clean checkout, ceb4ca0 |
+| slew, capacitance, fanout, slow | within Liberty's limits | met | sign-off electrical, clean checkout, ceb4ca0 |
 | cells | about 32,000 planned, 64,000 ceiling | 64,880 logic cells after synthesis of the frozen RTL | `make synth`, cf24fd7 |
-| utilization, final layout | 52%, 60% in any region | 49.5%; north quad 35.9%, middle band 58.6%, south quad 52.6%, bottom strip 44.4% | `scripts/check_area.py`, fourth layout, c29ff6b |
-| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, c29ff6b |
-| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.006% (12.07 mV) at 162.9 mW; worst regions middle band and south quad, VDD | `signoff` ir and `scripts/ir_by_region.py`, c29ff6b |
-| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, c29ff6b |
-| spare coverage | every row point within 100 um | 252 groups, farthest row point 89.8 um | `scripts/check_spares.py`, c29ff6b |
-| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,079 scan flops in chains of 1,274 to 1,277 and 143, flushed in simulation | `scripts/scan_shift`, c29ff6b |
-| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, c29ff6b |
-| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, c29ff6b |
-| routing, antennas, LVS | clean | clean: no router violation, no antenna net, LVS clean | sign-off, fourth layout, c29ff6b |
-| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, c29ff6b |
-| testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, fourth layout, c29ff6b |
-| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, c29ff6b |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, cells, pins, outline), equiv, bench, routing, LVS, IR and DRC apart from TM2.c pass, slew, capacitance and fanout met; setup -1.179 ns on lane 0 set 0's overflow detect, hold -0.013 ns on lane 0 set 1's, 1 antenna net (the router's rework of the frozen `post_x[6]`), 132 spares in 40 groups leave a row point 352.2 um from a free group | sign-off of `westerly_trs_eco` with the mapping of a9c4cd5, recorded, on the frozen layout of c29ff6b (`doc/eco.rst`) |
+| utilization, final layout | 52%, 60% in any region | 49.5%; north quad 35.9%, middle band 58.6%, south quad 52.6%, bottom strip 44.4% | `scripts/check_area.py`, clean checkout, ceb4ca0 |
+| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, clean checkout, ceb4ca0 |
+| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.006% (12.07 mV) at 162.9 mW; worst regions middle band and south quad, VDD | `signoff` ir and `scripts/ir_by_region.py`, clean checkout, ceb4ca0 |
+| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, clean checkout, ceb4ca0 |
+| spare coverage | every row point within 100 um | 252 groups, farthest row point 89.8 um | `scripts/check_spares.py`, clean checkout, ceb4ca0 |
+| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,079 scan flops in chains of 1,274 to 1,277 and 143, flushed in simulation | `scripts/scan_shift`, clean checkout, ceb4ca0 |
+| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, clean checkout, ceb4ca0 |
+| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, clean checkout, ceb4ca0 |
+| routing, antennas, LVS | clean | clean: no router violation, no antenna net, LVS clean | sign-off, clean checkout, ceb4ca0 |
+| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, clean checkout, ceb4ca0 |
+| testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, clean checkout, ceb4ca0 |
+| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, clean checkout, ceb4ca0 |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, cells, pins, outline); equiv, rtl, bench, gatesim, coverage, mutants, routing, antennas, LVS, IR, slew, capacitance and fanout pass, and DRC apart from TM2.c; setup -0.007 ns on a frozen carry path into lane 1 set 1's `near_d[31]`, hold -0.060 ns at fast on lane 0 set 1's capture of `acc_pd[31]`; the ECO's spares use 49 of 252 groups and leave a row point 376.1 um from a free group | `make signoff-eco --record` at 5ddb78b on the frozen layout of the clean checkout ("Westerly-TRS metal-only ECO", section "Sign-off on the clean checkout's frozen layout") |
 
 ## Status
 
@@ -88,37 +89,44 @@ Closed:
   the middle band's north edge, 60 um between a quad's sets) removed the
   router shorts over lane 1's macros and brought the middle band under 60%;
   its review is in `doc/design_review.rst` (F1 to F10).
-- The frozen fourth layout: setup and hold at every corner, slew,
-  capacitance, fanout, clocks, routing, antennas, LVS and static drop pass
-  in sign-off, and so do the project's own checks (utilization and decap,
-  spares, scan shift, TopMetal2 spacing, keep-out, drop by region from
-  sign-off's maps, floorplan by stage, four-state reset, clock latency per
-  corner).
+- The frozen fourth layout, rebuilt from a clean checkout: setup and hold
+  at every corner, slew, capacitance, fanout, clocks, routing, antennas,
+  LVS and static drop pass in sign-off, and so do the project's own checks
+  (utilization and decap, spares, scan shift, TopMetal2 spacing, keep-out,
+  drop by region from sign-off's maps, floorplan by stage, four-state
+  reset, clock latency per corner).
 - The late change is specified, modelled and patched, with its own
-  sign-off configuration and a scripted metal-only ECO on the spares.
+  sign-off configuration and a scripted metal-only ECO on the spares. Its
+  detect is pipelined from the frozen `near_p` and `near_d` registers, and
+  the flag sets three core edges after the add. Its design review
+  ("Westerly-TRS design review", cases O1 and O2) found two gaps in the overflow run,
+  which the testbench patch now closes. The ECO's record above was made
+  with the testbench patch before that change; with the new patch the
+  ECO's sign-off bench, mutants (26 of 30, 18 of 20) and coverage pass in
+  runs of those checks alone on the patched RTL.
 
 Open:
 
-- The figures above are not from a rebuild in an empty build folder at one
-  commit; that run (about five hours to both sign-off runs) is still to be
-  made, and Release 1.0 waits for it.
-- The late change's ECO on the frozen fourth layout reads SIGNOFF OPEN:
-  `frozen` (base layers match), equivalence, the bench, routing, clocks,
-  LVS, the static drop, slew, capacitance and fanout pass, and it misses
-  setup by 1.179 ns on lane 0 set 0's overflow detect (the detect-to-flag
-  path by 0.959 ns) and hold by 0.013 ns on lane 0 set 1's detect flop,
-  with the router's rework of the frozen `post_x[6]` as one antenna net
-  and spare coverage of 352.2 um after it. The mapping now ranks cuts by
-  arrival, places each detect at its late inputs and the flag where its
-  six registers are nearest, and chooses stand-ins and copies by fanout
-  and routed length; with the mapping of `c29ff6b` the ECO read setup
-  -2.404 ns and two fanout misses. Post-ECO spare coverage of 100 um would
-  need denser spare groups in the frozen flow (`doc/eco.rst`).
+- Release 1.0 is not made. Its run, `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout at one commit with the ECO included, has not run
+  whole: the clean-checkout run at `ceb4ca0` lost its ECO sign-off to the
+  out-of-memory killer, and its ECO rows come from a second run at
+  `5ddb78b`. `make signoff` now starts the ECO's sign-off only after the
+  frozen layout's. The run takes about four hours.
+- The late change's ECO reads SIGNOFF OPEN. It misses setup by 0.007 ns on
+  a frozen carry path of lane 1 set 1 that the patch does not load (which
+  rerouted net slowed it is not traced), and hold by 0.060 ns at fast on lane 0 set 1's capture of
+  `acc_pd[31]`, whose source is on lane 0's early gated clock; the
+  mapping's hold rule reads the slow corner only. Spare coverage after it
+  is 376.1 um. The fourth layout has had four mappings (setup -2.404 ns
+  with the mapping of `c29ff6b`, -4.64 and then -1.179 ns with cuts ranked
+  by arrival, -0.007 ns with the pipelined detect; "Westerly-TRS metal-only ECO"). Post-ECO spare coverage of 100 um would need denser
+  spare groups in the frozen flow.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row, and
   `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
-- Clock insertion is 3.05 to 4.27 ns at slow with 1.22 ns of skew on
+- Clock insertion is 3.05 to 4.28 ns at slow with 1.23 ns of skew on
   `clk`, about the third layout's. A trial at the clock-tree stage
   (repeaters every 500 um, dummy loads not counted as branches) gave a mean
   insertion of 3.16 against 3.53 ns and a skew of 0.89 against 1.00 ns at
@@ -131,9 +139,13 @@ Open:
   first repair round); the second repair round sped up the DMA's
   `skid_data[38]` path into bank 1 by about 0.22 ns of hold for a reason
   not traced; the touch-up's resizing branch has not run on this layout.
+  The first touch-up round's detailed route is not repeatable: from the
+  same input database and edits, the clean-checkout run routed it
+  differently from the `c29ff6b` build, and hold at fast read +0.055
+  against +0.060 ns (cause not traced).
 - `make handoff` builds every view from the post-ECO database; the views
   carry the ECO's open misses and are not committed. The timing models are
-  now written without the SDC's driving cells (`doc/integration.rst`).
+  written without the SDC's driving cells (`doc/integration.rst`).
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
 
