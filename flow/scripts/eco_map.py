@@ -1,6 +1,7 @@
 import argparse
 import collections
 import fnmatch
+import glob
 import heapq
 import json
 import math
@@ -34,10 +35,20 @@ FANOUT_LIMIT = 8          # loads on one net, the kit's default
 
 # CLOCKS
 LONG_PATH = 6.0           # ns at slow with the clock insertion (about 3.5 ns), later inputs take a late clock
-HOLD_MARGIN = 0.3         # ns at slow, earliest data over the capture clock on a short path
-CLOCK_TO_Q = 0.35         # ns at slow, least clock to output of a spare flop
-WIRE_DELAY = 0.0005       # ns per um at slow, least delay of a patch run
 HOLD_DETOUR = 150.0       # um, a hold-safe flop farther than this costs a delay buffer instead
+
+# HOLD CORNERS
+# Arrivals at fast are nominal, and the margin covers the 0.05 ns hold
+# uncertainty and 5% OCV on about 1.2 ns of clock path past the common point,
+# less the spare flop's own hold time (-0.09 ns or less at fast for clock
+# slews under 0.5 ns).
+CORNERS = ("slow", "fast")
+HOLD_MARGIN = {"slow": 0.3, "fast": 0.1}       # ns, earliest data over the capture clock on a short path
+CLOCK_TO_Q = {"slow": 0.35, "fast": 0.12}      # ns, least clock to output of a spare flop
+GATE_DELAY = {"slow": 0.05, "fast": 0.025}     # ns, least delay of a spare gate
+WIRE_DELAY = {"slow": 0.0005, "fast": 0.0001}  # ns per um, least delay of a patch run
+FAST_FILES = "fast_1p32V_m*C"                  # the kit's fast corner, m40C for cells and m55C for SRAMs
+FAST_RC_SCALE = 0.88                           # capacitance at fast, as the route's timing reads it
 
 # PIPELINE
 SOURCE_WEIGHT = 3.0       # distance from a source through a cone's logic over that to a reader
@@ -425,9 +436,89 @@ def minimax_place(candidates, points, weights=None):
 
 
 # A short path into a new flop holds while the flop's clock arrives no later
-# than the earliest data less a margin. Times are the quick STA's at slow.
+# than the earliest data less a margin. Each corner is judged on its own
+# figures, where data is (arrival, driver place, patch gates on the way) for
+# each input.
 def clock_ceiling(earliest_data, margin):
     return min(earliest_data, default=math.inf) - margin
+
+
+def holds(clock, data, place, corner):
+    arrivals = [time + GATE_DELAY[corner] * levels + WIRE_DELAY[corner] * manhattan(point, place)
+                for time, point, levels in data]
+    return clock <= clock_ceiling(arrivals, HOLD_MARGIN[corner])
+
+
+# DEAD CELLS
+# A kept signal of the RTL holds its driver in the mapped patch even where
+# ABC rebuilt the logic round it, so that driver can feed nothing. Cells are
+# dropped until every one left drives another cell or an end, since a dropped
+# cell may have been the last load of its own drivers.
+def unloaded_cells(cells, directions, ends):
+    live = dict(cells)
+    dropped = []
+    while True:
+        read = set(ends)
+        for master, pins in live.values():
+            read.update(bit for pin, bit in pins.items() if directions[master][pin] == "input")
+        dead = sorted(name for name, (master, pins) in live.items()
+                      if not any(bit in read for pin, bit in pins.items() if directions[master][pin] == "output"))
+        if not dead:
+            return dropped
+        for name in dead:
+            del live[name]
+        dropped += dead
+
+
+# FAST CORNER FILES
+def corner_file(path, pattern=FAST_FILES):
+    name = re.sub(r"slow_\d+p\d+V_\d+C", pattern, os.path.basename(path))
+    found = glob.glob(os.path.join(os.path.dirname(path), name))
+    if len(found) != 1:
+        raise RuntimeError(f"{len(found)} files match {name} beside {path}")
+    return found[0]
+
+
+def scaled_spef(path, scale):
+    text = open(path).read()
+    unit = text.find("\n*C_UNIT 1 PF\n", 0, 4000)
+    if unit < 0:
+        raise RuntimeError(f"{path} has no *C_UNIT 1 PF line in its header")
+    scaled = f"{os.path.splitext(path)[0]}_{scale}.spef"
+    open(scaled, "w").write(text[:unit] + f"\n*C_UNIT {scale} PF\n" + text[unit + 14:])
+    return scaled
+
+
+# The routed clock tree decides hold, and placement parasitics missed its
+# skew by 0.4 ns at fast. They put lane 0's acc_pd[31] 0.18 ns after the
+# clock of its capture flop, where sign-off read -0.06 ns of slack. A child
+# session therefore extracts the frozen layout with OpenRCX and times it at
+# fast.
+def fast_arrivals(arguments):
+    from openroad import Design, Tech, Timing
+    tech = Tech()
+    for path in [arguments.liberty] + arguments.macro_liberty:
+        tech.readLiberty(path)
+    design = Design(tech)
+    design.readDb(arguments.frozen)
+    block = design.getBlock()
+    spef = os.path.join(arguments.work, "frozen.spef")
+    design.evalTclString("define_process_corner -ext_model_index 0 X")
+    design.evalTclString(f"extract_parasitics -ext_model_file {arguments.rcx_rules}")
+    design.evalTclString(f"write_spef {spef}")
+    design.evalTclString(f"read_sdc {arguments.sdc}")
+    design.evalTclString(f"read_spef {scaled_spef(spef, FAST_RC_SCALE)}")
+    timing = Timing(design)
+    request = json.load(open(arguments.arrivals[0]))
+    result = {"clock": {}, "data": {}}
+    for name in request["flops"]:
+        result["clock"][name] = timing.getPinArrival(block.findInst(name).findITerm("CLK"), Timing.Rise) * 1e9
+    for name in request["nets"]:
+        drivers = [iterm for iterm in block.findNet(name).getITerms() if iterm.isOutputSignal()]
+        times = [timing.getPinArrival(drivers[0], edge, Timing.Min) for edge in (Timing.Rise, Timing.Fall)] \
+            if drivers else [0.0]
+        result["data"][name] = max(0.0, min(times)) * 1e9
+    json.dump(result, open(arguments.arrivals[1], "w"), indent=1)
 
 
 # LATE INPUTS LAST
@@ -491,14 +582,25 @@ def main():
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--sdc", help="frozen constraints, by default beside the database")
     parser.add_argument("--rc", help="layer RC settings, by default the platform's setRC.tcl")
+    parser.add_argument("--rcx-rules", help="extraction rules, by default the platform's rcx_patterns.rules")
+    parser.add_argument("--fast-liberty", help="by default the kit's fast file beside --liberty")
+    parser.add_argument("--fast-macro-liberty", nargs="*", help="by default the fast files beside --macro-liberty")
+    parser.add_argument("--arrivals", nargs=2, metavar=("REQUEST", "RESULT"),
+                        help="time the frozen layout in the given Liberty and write the requested arrivals")
     parser.add_argument("--work", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"])
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
+    platform = os.path.dirname(os.path.dirname(arguments.liberty))
+    arguments.sdc = arguments.sdc or os.path.splitext(arguments.frozen)[0] + ".sdc"
+    arguments.rcx_rules = arguments.rcx_rules or os.path.join(platform, "rcx_patterns.rules")
+    os.makedirs(arguments.work, exist_ok=True)
+    if arguments.arrivals:
+        fast_arrivals(arguments)
+        return
     random.seed(arguments.seed)
     from openroad import Design, Tech, Timing
-    os.makedirs(arguments.work, exist_ok=True)
     library = read_liberty([arguments.liberty])
 
     tech = Tech()
@@ -528,9 +630,8 @@ def main():
     # FROZEN TIMING
     # Arrival times at the slow corner on placement parasitics. They only
     # rank frozen nets against each other, so the wire estimate is enough.
-    sdc = arguments.sdc or os.path.splitext(arguments.frozen)[0] + ".sdc"
-    rc = arguments.rc or os.path.join(os.path.dirname(os.path.dirname(arguments.liberty)), "setRC.tcl")
-    design.evalTclString(f"read_sdc {sdc}")
+    rc = arguments.rc or os.path.join(platform, "setRC.tcl")
+    design.evalTclString(f"read_sdc {arguments.sdc}")
     design.evalTclString(f"source {rc}")
     design.evalTclString("estimate_parasitics -placement")
     timing = Timing(design)
@@ -1040,6 +1141,17 @@ def main():
             if kind == "changed":
                 fixed[bit].append(center(block.findInst(old_registers[key])))
 
+    # Unloaded cells
+    # The keep on RTL signals stays for ABC, and a cell whose output reaches
+    # no load once the ports are joined onto frozen nets is dropped here.
+    directions = {master: {pin: direction for pin, (direction, _) in library[master][1].items()}
+                  for master, _ in gates.values()}
+    dropped = unloaded_cells(gates, directions, {bit for _, bit in target_bit.values()})
+    for name in dropped:
+        del gates[name]
+    if dropped:
+        print(f"eco_map: {len(dropped)} mapped cells drive no load and are dropped: {' '.join(dropped)}")
+
     position = {}
     movable = list(gates) + [f"flop:{key}" for key in new_flops]
 
@@ -1131,32 +1243,125 @@ def main():
         for source in sources[key]:
             readers[source].append(key)
 
+    long_path = {f"flop:{key}" for kind, key, _, _ in targets
+                 if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > LONG_PATH}
+
+    # Copies for bare captures
+    # An early capture whose D is a bare wire from a frozen net may read any
+    # copy of that signal, such as one behind a frozen hold delay cell. A
+    # late one (bit 31 of a base) keeps the earliest copy for setup.
+    wire_copies = {}
+    for index, ((kind, key, _, _), (cuts, cells, flop_inputs)) in enumerate(zip(targets, cones)):
+        if kind != "new" or cells or flop_inputs or index in tightened or len(cuts) != 1 \
+                or f"flop:{key}" in long_path:
+            continue
+        name, inverted = next(iter(cuts.values()))
+        if not inverted:
+            wire_copies[key] = [copy for copy in copies(old_sim.value(name), frozen_support(name))
+                                if copy == name or load_count(copy) < FANOUT_LIMIT]
+
+    # Fast corner
+    fast_liberty = arguments.fast_liberty or corner_file(arguments.liberty)
+    fast_macros = arguments.fast_macro_liberty if arguments.fast_macro_liberty is not None else \
+        [corner_file(path) for path in arguments.macro_liberty]
+    request_path = os.path.join(arguments.work, "fast_request.json")
+    result_path = os.path.join(arguments.work, "fast_arrivals.json")
+    log_path = os.path.join(arguments.work, "fast_sta.log")
+    nets = {name for names in list(frozen_inputs.values()) + list(wire_copies.values()) for name in names}
+    json.dump({"flops": sorted(inst.getName() for inst in free[SPARE_FLOP]), "nets": sorted(nets)},
+              open(request_path, "w"), indent=1)
+    with open(log_path, "w") as log:
+        child = subprocess.run(["openroad", "-python", "-no_splash", "-threads", "4", "-exit", os.path.abspath(__file__),
+                                "--", "--frozen", arguments.frozen, "--netlist", arguments.netlist,
+                                "--liberty", fast_liberty, "--macro-liberty", *fast_macros, "--sdc", arguments.sdc,
+                                "--rcx-rules", arguments.rcx_rules, "--work", arguments.work,
+                                "--changes", arguments.changes, "--arrivals", request_path, result_path],
+                               stdout=log, stderr=subprocess.STDOUT)
+    if child.returncode != 0 or not os.path.exists(result_path):
+        raise RuntimeError(f"the fast corner's timing failed, see {log_path}")
+    fast = json.load(open(result_path))
+    print(f"eco_map: fast corner timed on the extracted frozen layout with {fast_liberty}")
+
     # CLOCK LEAVES
     # The spare flops' clocks differ by up to 0.8 ns at slow. A flop whose
     # latest input arrives after LONG_PATH takes a late clock for setup.
     # Every flop's clock must also arrive no later than the earliest data at
-    # its inputs less HOLD_MARGIN, since its shortest path may be a wire from
-    # a frozen flop (a pair's capture of acc_pd[31]). The data's arrival
-    # counts the frozen path and WIRE_DELAY for the straight distance from
-    # the input's driver. The late leaf of a detect flop fed from acc_p[28]
-    # missed hold by 0.013 ns at fast.
-    def clock_arrival(inst):
-        return timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9
+    # its inputs less HOLD_MARGIN, at slow and at fast alike, since its
+    # shortest path may be a wire from a frozen flop (a pair's capture of
+    # acc_pd[31]). The data's arrival counts the frozen path, GATE_DELAY for
+    # each patch gate on the way and WIRE_DELAY for the straight distance
+    # from the input's driver. The late leaf of a
+    # detect flop fed from acc_p[28] missed hold by 0.013 ns at fast, and
+    # with the rule at slow alone lane 0's acc_pd[31] capture missed by
+    # 0.060 ns at fast, since lane 0's gated clock runs 0.54 ns ahead there.
+    def clock_arrival(inst, corner="slow"):
+        if corner == "slow":
+            return timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9
+        return fast["clock"][inst.getName()]
 
-    long_path = {f"flop:{key}" for kind, key, _, _ in targets
-                 if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > LONG_PATH}
+    def data_arrival(name, corner):
+        return earliest(name) if corner == "slow" else fast["data"][name]
+
+    # Least number of patch gates from each input of a new flop to its D
+    gate_of = {}
+    for node, (master, pins) in gates.items():
+        for pin, bit in pins.items():
+            if library[master][1][pin][0] == "output":
+                gate_of[bit] = node
+    bit_of_net = {name: bit for bit, name in frozen_net_of.items()}
+
+    def gate_levels(key):
+        found = {target_bit[key][1]: 0}
+        front = [target_bit[key][1]]
+        while front:
+            following = []
+            for bit in front:
+                if bit not in gate_of:
+                    continue
+                master, pins = gates[gate_of[bit]]
+                for pin, source in pins.items():
+                    if library[master][1][pin][0] == "input" and source not in found:
+                        found[source] = found[bit] + 1
+                        following.append(source)
+            front = following
+        return found
+
+    levels = {key: gate_levels(key) for key in new_flops}
+
+    def keeps_hold(key, inst, names):
+        for corner in CORNERS:
+            data = [(data_arrival(name, corner), driver_place(name), levels[key].get(bit_of_net.get(name), 0))
+                    for name in names]
+            data += [(clock_arrival(placed[f"flop:{source}"], corner) + CLOCK_TO_Q[corner],
+                      position[f"flop:{source}"], levels[key].get(flop_bit.get(source), 0)) for source in sources[key]]
+            if not holds(clock_arrival(inst, corner), data, center(inst), corner):
+                return False
+        return True
 
     def hold_safe(node):
         key = node[5:]
-        data = [(earliest(name), driver_place(name)) for name in frozen_inputs[key]]
-        data += [(clock_arrival(placed[f"flop:{source}"]) + CLOCK_TO_Q, position[f"flop:{source}"])
-                 for source in sources[key]]
+        if key in wire_copies:
+            return lambda inst: any(keeps_hold(key, inst, [name]) for name in wire_copies[key])
+        return lambda inst: keeps_hold(key, inst, frozen_inputs[key])
 
-        def fits(inst):
-            place = center(inst)
-            limit = clock_ceiling([time + WIRE_DELAY * manhattan(point, place) for time, point in data], HOLD_MARGIN)
-            return clock_arrival(inst) <= limit
-        return fits
+    # A bare capture then reads the nearest copy that keeps hold at its flop,
+    # so that its new branch stays by its own pair (lane 0's acc_pd[31] has
+    # a hold delay cell at each set).
+    capture_source = {}
+
+    def pin_places(name):
+        return [center(iterm.getInst()) for iterm in block.findNet(name).getITerms()]
+
+    def choose_copy(node):
+        key = node[5:]
+        place = center(placed[node])
+        kept = [name for name in wire_copies[key] if keeps_hold(key, placed[node], [name])]
+        best = min(kept, key=lambda name: (reach_excess(name, place) > 0,
+                                           min(distance(point, place) for point in pin_places(name))))
+        if best != frozen_inputs[key][0]:
+            print(f"eco_map: {key} reads {best} instead of {frozen_inputs[key][0]}")
+            capture_source[key] = best
+            frozen_inputs[key] = [best]
 
     # A spare flop's output is the scan input of the next flop on its chain,
     # and that net is routed again as a whole once the patch loads it. A
@@ -1190,6 +1395,8 @@ def main():
             raise RuntimeError(f"no free spare for {master}")
         kinds[node], placed[node] = reserve(choice)
         position[node] = center(placed[node])
+        if node[5:] in wire_copies and node not in hold_buffered:
+            choose_copy(node)
 
     # PIPELINE PLACES
     # A new register that reads other new registers (a lane's stage, the
@@ -1269,7 +1476,11 @@ def main():
         for pin, bit in spare_pins(kinds[node], *gates[node]):
             connections.append([placed[node], pin, bit])
     for key in new_flops:
-        connections.append([placed[f"flop:{key}"], "D", hold_bits.get(key, target_bit[key][1])])
+        if key in capture_source:
+            frozen_net_of[("copy", key)] = capture_source[key]
+            connections.append([placed[f"flop:{key}"], "D", ("copy", key)])
+        else:
+            connections.append([placed[f"flop:{key}"], "D", hold_bits.get(key, target_bit[key][1])])
     for key, (kind, bit) in target_bit.items():
         if kind == "changed":
             connections.append([block.findInst(old_registers[key]), "D", bit])
