@@ -117,6 +117,13 @@ The patch is derived from the patched RTL, never written by hand.
   output, stays a net of the patch (a ``keep`` wire for ABC), so that each
   pair's detect is mapped apart from the other set's and the OR of the
   lane's stage.
+- A kept signal holds its driver in ABC's netlist even where ABC rebuilt
+  the logic round it, so that driver can feed nothing. Mapped cells whose
+  outputs reach no other cell and no target register are dropped, again
+  until none is left. The mapping of ``5ddb78b`` placed five such gates
+  (``spare_235_inv_1``, ``spare_235_nor2_1``, ``spare_104_nor2_1``,
+  ``spare_97_inv_1``, ``spare_78_inv_1``), which is why it printed 164
+  spare cells where ``scripts/check_spares.py`` counted 159 in use.
 - Each mapped cell is placed by averaging its neighbours (frozen drivers,
   target registers and other patch cells) and then takes the cheapest free
   spare. In a cone that reads frozen nets alone, its late inputs count four
@@ -135,15 +142,30 @@ The patch is derived from the patched RTL, never written by hand.
   first.
 - The spare flops' clock leaves differ by up to 0.8 ns at slow. A flop whose
   latest input arrives after 6 ns at slow costs 200 um less for each ns of
-  its clock arrival. Every new flop must also take a leaf that arrives no
-  later than the earliest data at its inputs less 0.3 ns, where the data's
-  earliest arrival is the quick STA's at the input's driver, plus 0.35 ns of
-  clock to output for a new flop, plus 0.5 ns for each mm of straight
-  distance to the candidate flop. When the nearest flop that keeps this rule
-  costs 150 um more than the nearest one, the flop takes the nearest one and
-  a spare buffer in front of its D. The run at ``a9c4cd5`` missed hold by
-  0.013 ns at fast on a detect flop whose late leaf had been chosen for
-  setup.
+  its clock arrival. Every new flop must also take a leaf that keeps hold at
+  slow and at fast, each corner judged on its own figures. The leaf must
+  arrive no later than the earliest data at the flop's inputs less a margin
+  (0.3 ns at slow, 0.1 ns at fast). The data's arrival is the frozen path to
+  the input's driver, plus the clock to output of a new flop (0.35 and
+  0.12 ns), plus the least delay of each patch gate on the way (0.05 and
+  0.025 ns), plus the straight distance at 0.5 and 0.1 ns a mm. When the
+  nearest flop that keeps this rule costs 150 um more than the nearest one,
+  the flop takes the nearest one and a spare buffer in front of its D.
+- The slow figures are the quick STA's. Placement parasitics miss the
+  routed clock tree by about 0.4 ns at fast, and with a rule at slow alone
+  lane 0's ``acc_pd[31]`` reached its set 1 capture 0.18 ns after the clock
+  in the mapping and missed hold by 0.060 ns in sign-off (the section "Sign-off
+  on the clean checkout's frozen layout"), since lane 0's gated clock runs
+  0.54 ns ahead at fast. The mapping therefore starts a second OpenROAD
+  session that extracts the frozen layout with OpenRCX, scales its
+  capacitance by 0.88 as the route's fast corner does, and times it with
+  the kit's fast cell and SRAM Liberty files. This takes about a minute.
+- A capture whose D is a bare wire from one frozen net, and whose input is
+  early, may read any copy of that signal with fewer than 8 loads. It reads
+  the nearest copy that keeps hold at its flop, so that its new branch
+  stays by its own pair. Lane 0's ``acc_pd[31]`` has a frozen hold delay
+  cell at each set, and both of its captures now read the copies behind
+  them. A late capture (bit 31 of a base) keeps the earliest copy.
 - A spare flop's output is the scan input of the next flop on its chain,
   and that net is routed again as a whole once the patch loads it. A flop
   whose scan net already runs past the antenna reach of its scan sink (the
@@ -1057,7 +1079,34 @@ figure. The run's verdict was SIGNOFF FAIL, on the antenna row of the
 earlier mapping alone, since no net breaks the rule any more; with that row
 and the mutants row removed, antenna and mutants pass and only the slack
 rows stay open. ``check_spares.py`` counts 159 spare cells in use where the
-mapping printed 164, a difference that is not traced.
+mapping printed 164. The five others are gates whose outputs reach no load
+(the section "Mapping", on kept signals).
+
+The setup miss was traced in sign-off's slow SPEF against the frozen
+layout's. The path's cells and the wire of ``net34328`` (the buffered
+``add_from_read`` of lane 1 set 1, 909 um) are unchanged. The ECO's new
+branch of ``g_lane[1].acc_pd[31]`` to that set's capture flop runs beside
+it for a long stretch and adds 17.9 fF of coupling, so ``place28754``
+slows by 21 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``net34328``
+     - frozen
+     - post-ECO
+   * - total capacitance
+     - 172.9 fF
+     - 188.1 fF
+   * - coupling to ``g_lane[1].acc_pd[31]``
+     - none
+     - 17.9 fF
+   * - ``place28754`` delay
+     - 0.418 ns
+     - 0.439 ns
+
+The ECO's route rewired 306 nets whose pins changed or which are new, and
+changed the wire length of 63 others whose pins did not change.
 
 The testbench patch changed after this run (the design review, cases O1
 and O2): the overflow run now checks the set edge exactly in each lane and
@@ -1065,3 +1114,65 @@ sees a ``Pd`` overflow in both directions in every set. The ECO's bench,
 mutants (26 of 30, 18 of 20 in control logic) and coverage pass with it on
 the patched RTL, in runs of those checks alone; the whole ECO sign-off has
 not run with it.
+
+Hold at both corners
+--------------------
+
+The mapping of ``5b53006`` judges hold at slow and at fast, reads the copy
+of a bare capture's signal that keeps hold, and drops gates that drive no
+load (the section "Mapping"). We ran it on the same frozen layout (the
+clean checkout of ``ceb4ca0``) with ``make eco`` and ``signoff run
+--only timing,electrical,antenna,equiv,frozen``. Both captures of lane 0's
+``acc_pd[31]`` now read the copies behind its frozen hold delay cells, three
+``add_valid`` captures read other copies, the clear strobe takes a spare
+buffer in front of its D, and the five dead gates are dropped::
+
+    eco_map: g_lane[0].g_set[1].u_acc.acc_d_sign reads g_lane\[0\].g_set\[1\].u_acc/net35445 instead of g_lane\[0\].acc_pd\[31\]
+    eco_map: u_overflow.strobe_q takes spare_91_buf_1 in front of D for hold
+    eco_map: 146 spare cells in 48 groups, 65 of them buffers for antenna reach, 426 pin connections in build/flow/results/ihp-sg13g2/westerly_trs/eco/eco_changes.txt
+    pass setup/func/slow_1p08V_125C: 0.005246 ns (at least 0)
+    pass hold/func/fast_1p32V_m40C: 0.023846 ns (at least 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mapping of ``5ddb78b``, whole sign-off
+     - mapping of ``5b53006``, the groups above
+   * - setup, func, slow
+     - -0.007 ns
+     - +0.005 ns, the same path
+   * - hold, fast
+     - -0.060 ns, 2 endpoints
+     - +0.024 ns (``aw_addr[9]`` into the strobe flop, behind its hold
+       buffer)
+   * - slew, capacitance, fanout, antenna
+     - met, no net
+     - met, no net
+   * - ``frozen``, equiv
+     - pass
+     - pass
+   * - spares in use, groups, farthest point from a whole group
+     - 159 (164 printed), 49, 376.1 um
+     - 146, 48, 376.1 um
+
+The 17.9 fF beside ``net34328`` stays, since lane 1's ``acc_pd[31]`` has no
+other copy. The path came out 11 ps faster elsewhere (5 ps at
+``add_from_read`` and 6 ps in its last two gates), so setup passes by only
+5 ps. A route that
+keeps a frozen net's wires was not tried. Bench, gatesim, coverage,
+mutants, routing, LVS, DRC and the drop were not run in this trial.
+
+Release 1.0
+-----------
+
+The Release 1.0 run (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of ``5b53006``, run record "Release 1.0 run") built the ECO on
+its own frozen layout, whose first touch-up round routed differently from
+the ``ceb4ca0`` build. The mapping made the same choices as in the section
+above, and the ECO configuration read SIGNOFF OPEN with TM2.c (``tool:``)
+as the only open item. Setup at slow is +0.005 ns on the same carry path
+and hold +0.024 ns at fast, with 0 antenna nets, 0 router violations, LVS,
+``frozen``, equiv, bench, gatesim, coverage and mutants (26 of 30, 18 of
+20) passing. ``check_spares.py`` reads 146 spares in use from 48 groups and
+a row point 376.1 um from a free group, which stays a listed miss.

@@ -153,16 +153,15 @@ Physical
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
 
-Figures of the fourth layout
-----------------------------
+Figures of Release 1.0
+----------------------
 
-From the whole sign-off run of the fourth layout after its touch-up rounds,
-rebuilt from a clean checkout of commit ``ceb4ca0`` (run record "Fourth layout", section "Closing run from a clean checkout"),
-and from the sign-off run of its post-ECO database at ``5ddb78b``, on
-sign-off's parasitics. Neither is signed off; the pending rows
-below apply.
+From the release run, one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ``5b53006`` (run record "Release 1.0 run"), on
+sign-off's parasitics. Neither the frozen nor the post-ECO layout is
+signed off, and the pending rows below apply.
 
-.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen fourth layout, clean checkout)
+.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen layout of the release run)
    :header-rows: 1
 
    * - clock, corner
@@ -194,22 +193,21 @@ below apply.
      - 0.079
      - 19
 
-- Power at the workload: 162.9 mW frozen.
-- Static drop: 1.006% (12.07 mV) of 1.2 V at the workload's power, worst in
-  the middle band and the south quad on VDD; by region
-  (``scripts/ir_by_region.py``), VDD / VSS in %: north quad 0.708 / 0.723,
-  middle band 1.006 / 0.981, south quad 1.006 / 0.988, bottom strip
-  0.859 / 0.900.
+- Power at the workload: 162.9 mW, frozen and post-ECO.
+- Static drop: 1.006% (12.07 mV) of 1.2 V at the workload's power, frozen
+  and post-ECO, worst in the middle band and the south quad on VDD; by
+  region on the frozen layout (``scripts/ir_by_region.py``), VDD / VSS in
+  %: north quad 0.708 / 0.723, middle band 1.006 / 0.981, south quad
+  1.006 / 0.988, bottom strip 0.859 / 0.900.
 - Spares: 252 groups; every row point within 89.8 um of a free group on the
-  frozen layout. The ECO takes 159 spare cells from 49 groups and leaves a row
-  point 376.1 um from a free group.
-- Open items that integration must know (``signoff/pending``): on the
-  frozen layout only the ``tool:`` rows (TopMetal2 density and mutants).
-  After the ECO (mapping of ``5ddb78b``) a frozen carry path of lane 1 set
-  1 misses setup by 0.007 ns at slow, and lane 0 set 1's overflow capture
-  flop and the overflow clear's strobe flop miss hold by up to 0.060 ns at
-  fast. The timing models written from the post-ECO database carry those
-  misses.
+  frozen layout. The ECO takes 146 spare cells from 48 groups and leaves a
+  row point 376.1 um from a free group.
+- Post-ECO timing: setup +0.005 ns at slow (a frozen carry path of lane 1
+  set 1, slowed by the coupling of a new ECO wire), hold +0.024 ns at fast,
+  port skew 376 ps. The timing models are written from this database.
+- Open items that integration must know (``signoff/pending``): on both
+  layouts only the ``tool:`` rows (TopMetal2 density, and on the frozen
+  layout mutants), and the spare coverage after the ECO.
 - The overflow flag sets three ``clk`` edges after the add that overflows
   (interface note, section "Overflow flag").
 

@@ -266,3 +266,19 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc)
      - 1.474
+   * - `Release 1.0 run <release_1_0.rst>`_, frozen layout (5b53006)
+     - whole flow from an empty build folder, whole sign-off run
+     - +0.014 (sign-off)
+     - 0
+     - +0.055
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.474
+   * - `Release 1.0 run <release_1_0.rst>`_, post-ECO layout (5b53006)
+     - metal-only ECO, its whole sign-off run
+     - +0.005 (sign-off)
+     - 0
+     - +0.024
+     - 0
+     - clean (routing check); TM2.c (drc)
+     - 1.474

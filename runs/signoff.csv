@@ -21,11 +21,11 @@ westerly_trs_eco,die_area_um2,5.6454e+06
 westerly_trs_eco,excepted_endpoints,4922
 westerly_trs_eco,exceptions,4
 westerly_trs_eco,frame_rate_hz,58596.1
-westerly_trs_eco,hold_slack_ns,-0.060316
+westerly_trs_eco,hold_slack_ns,0.023846
 westerly_trs_eco,max_delays_ns,8
 westerly_trs_eco,period_ns,8.333
-westerly_trs_eco,power_mw,162.948
-westerly_trs_eco,setup_slack_ns,-0.006635
+westerly_trs_eco,power_mw,162.942
+westerly_trs_eco,setup_slack_ns,0.004645
 westerly_trs_eco,synth_cells,78638
 westerly_trs_eco,timed_endpoints,41746
-westerly_trs_eco,wire_length_um,5.1688e+06
+westerly_trs_eco,wire_length_um,5.16675e+06

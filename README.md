@@ -10,63 +10,70 @@ frame accumulates. It is one flat block, `westerly_trs`, in IHP SG13G2 at
 
 ![Placement of the fourth layout: lane 0 (blue) in the middle band and down the west edge, lane 1 (teal) in the bottom strip and the south quad's east strip, accumulator pairs (orange, magenta) in the channels between their P and D macros, sequencer and DMA (greens) round the bank stack and in the rows below it, readout (violet) east of the banks, registers and resets (brown) on the west edge, keep-out at the southeast corner](runs/placement.png)
 
-The picture is the placed database of the fourth layout
-(`runs/fourth_layout.rst`), cells shaded by unit and macros named by bank,
-lane (L), buffer set (S) and sum (P or D). `runs/route.png` shows the metal
-of the routed fourth layout after its touch-up rounds.
+The picture is the placed database of the fourth layout (run record
+"Fourth layout"), which the Release 1.0 run rebuilt byte for byte, with
+cells shaded by unit and macros named by bank, lane (L), buffer set (S) and
+sum (P or D). `runs/route.png` shows the metal of the release run's frozen
+layout.
 
 The RTL is frozen at commit `cf24fd7`. Two changes landed after the first
 freeze at `cc8448e`, each with its reason in the specification (section RTL
 freeze): a channel stage in the sequencer for the second layout's setup
 miss, and a smaller lane for utilization. The late change, a sticky overflow
 flag in `STATUS` bit 1, is a patch in `eco/` applied to copies, and a
-metal-only ECO on the spare cells (`doc/eco.rst`).
+metal-only ECO on the spare cells ("Westerly-TRS metal-only ECO").
+
+## Release 1.0
+
+This is Release 1.0 of `westerly_trs`. Its figures come from one `make
+signoff SIGNOFF_FLAGS=--record` in a new clone of commit `5b53006` with an
+empty build folder (run record "Release 1.0 run", recorded in
+`runs/signoff.csv`). The run rebuilt the frozen layout from the frozen RTL,
+ran `signoff` and the project's own checks on it, built the late change's
+metal-only ECO on that layout, and ran `signoff` on the post-ECO layout
+with the ECO's own configuration. The release commit adds only that run's
+records and notes to `5b53006`. `make handoff` built every hand-off view
+from the run's post-ECO database.
+
+Neither layout is signed off, since only SIGNOFF PASS signs off:
+
+| configuration | verdict | open |
+|---|---|---|
+| `signoff/westerly_trs.toml`, frozen layout | SIGNOFF OPEN | TopMetal2 density (TM2.c) and mutants, both `tool:` rows |
+| `signoff/westerly_trs_eco.toml`, post-ECO layout | SIGNOFF OPEN | TopMetal2 density (TM2.c), the same `tool:` row |
+
+The base layers of the post-ECO layout match the frozen GDS (`frozen`
+passes). Every own check passes on the frozen layout. After the ECO, spare
+coverage reads 376.1 um against 100 um (`check_spares_eco`, listed below).
 
 ## Targets and results
 
-The frozen layout holds only `tool:` rows open: rebuilt from a clean
-checkout, the fourth layout after its two touch-up rounds reads SIGNOFF
-OPEN with TopMetal2 density (TM2.c) and mutants open, both faults of the
-command at block level, and every other check and every own check passes.
-The design is not signed off, and the late change's ECO still misses setup
-by 0.007 ns and hold by 0.060 ns. Its sign-off run read SIGNOFF FAIL on a
-pending row that no longer had a miss under it (the earlier mapping's
-antenna net); that row is now removed, and antenna passes.
-
-The frozen layout's figures come from `make signoff SIGNOFF_FLAGS=--record`
-in a new clone of commit `ceb4ca0` with an empty build folder
-(run record "Fourth layout", section "Closing run from a clean checkout";
-recorded in `runs/signoff.csv`). The ECO's sign-off of that run was ended
-by the machine's out-of-memory killer. The ECO's figures come from `make
-signoff-eco SIGNOFF_FLAGS=--record` at commit `5ddb78b` (the pipelined
-overflow detect, "Westerly-TRS metal-only ECO") on the same build, since `5ddb78b` changes
-no input of a frozen stage.
-
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, clean checkout, ceb4ca0 |
+| frame time at full rate | 2,048 cycles | 2,048 cycles | sign-off bench, release run, 5b53006 |
 | frame rate | 58,000 frames/s | 58,596 frames/s | from the frame time at 8.333 ns |
-| setup, core clock, slow with OCV | slack >= 0 | +0.014 ns | sign-off, clean checkout, ceb4ca0 |
-| setup, typical and fast, routed | slack >= 0 | +1.776 ns, +2.486 ns | sign-off, clean checkout, ceb4ca0 |
-| hold, every corner, routed | slack >= 0 | +0.055 ns at fast, +0.133 ns at typical, +0.221 ns at slow | sign-off, clean checkout, ceb4ca0 |
-| port skew at port registers | 500 ps (with macros) | 371 ps | sign-off clocks, clean checkout, ceb4ca0 |
-| clock pin slew at typical | 150 ps | passes; 77 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report`, clean checkout, ceb4ca0 |
-| clock insertion and skew, slow | as low as the tree allows | clk 3.05 to 4.28 ns, skew 1.23 ns; axil_clk skew 0.17 ns | `make clock-report`, clean checkout, ceb4ca0 |
-| slew, capacitance, fanout, slow | within Liberty's limits | met | sign-off electrical, clean checkout, ceb4ca0 |
+| setup, core clock, slow with OCV | slack >= 0 | frozen +0.014 ns, post-ECO +0.005 ns | sign-off, release run, 5b53006 |
+| setup, typical and fast, routed | slack >= 0 | frozen +1.776 ns, +2.486 ns; post-ECO +1.775 ns, +2.485 ns | sign-off, release run, 5b53006 |
+| hold, every corner, routed | slack >= 0 | frozen +0.055 ns at fast, +0.133 ns at typical, +0.221 ns at slow; post-ECO +0.024 ns at fast, +0.133 ns at typical, +0.227 ns at slow | sign-off, release run, 5b53006 |
+| port skew at port registers | 500 ps (with macros) | 371 ps frozen, 376 ps post-ECO | sign-off clocks, release run, 5b53006 |
+| clock pin slew at typical | 150 ps | passes; 77 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report`, release run, 5b53006 |
+| clock insertion and skew, slow | as low as the tree allows | clk 3.05 to 4.28 ns, skew 1.23 ns; axil_clk skew 0.17 ns | `make clock-report`, release run, 5b53006 |
+| slew, capacitance, fanout, slow | within Liberty's limits | met, frozen and post-ECO | sign-off electrical, release run, 5b53006 |
 | cells | about 32,000 planned, 64,000 ceiling | 64,880 logic cells after synthesis of the frozen RTL | `make synth`, cf24fd7 |
-| utilization, final layout | 52%, 60% in any region | 49.5%; north quad 35.9%, middle band 58.6%, south quad 52.6%, bottom strip 44.4% | `scripts/check_area.py`, clean checkout, ceb4ca0 |
-| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, clean checkout, ceb4ca0 |
-| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | 1.006% (12.07 mV) at 162.9 mW; worst regions middle band and south quad, VDD | `signoff` ir and `scripts/ir_by_region.py`, clean checkout, ceb4ca0 |
-| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, clean checkout, ceb4ca0 |
-| spare coverage | every row point within 100 um | 252 groups, farthest row point 89.8 um | `scripts/check_spares.py`, clean checkout, ceb4ca0 |
-| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,079 scan flops in chains of 1,274 to 1,277 and 143, flushed in simulation | `scripts/scan_shift`, clean checkout, ceb4ca0 |
-| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, clean checkout, ceb4ca0 |
-| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, clean checkout, ceb4ca0 |
-| routing, antennas, LVS | clean | clean: no router violation, no antenna net, LVS clean | sign-off, clean checkout, ceb4ca0 |
-| DRC with fill | clean, density met | one marker: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, clean checkout, ceb4ca0 |
-| testbench, coverage, gatesim, equiv, rtl | pass | pass; four-state check passes | sign-off, clean checkout, ceb4ca0 |
-| mutants | 85% of 30 and 70% of 20 | 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20 | sign-off, clean checkout, ceb4ca0 |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, cells, pins, outline); equiv, rtl, bench, gatesim, coverage, mutants, routing, antennas, LVS, IR, slew, capacitance and fanout pass, and DRC apart from TM2.c; setup -0.007 ns on a frozen carry path into lane 1 set 1's `near_d[31]`, hold -0.060 ns at fast on lane 0 set 1's capture of `acc_pd[31]`; the ECO's spares use 49 of 252 groups and leave a row point 376.1 um from a free group | `make signoff-eco --record` at 5ddb78b on the frozen layout of the clean checkout ("Westerly-TRS metal-only ECO", section "Sign-off on the clean checkout's frozen layout") |
+| utilization, final layout | 52%, 60% in any region | 49.5%; north quad 35.9%, middle band 58.6%, south quad 52.6%, bottom strip 44.4% | `scripts/check_area.py`, release run, 5b53006 |
+| outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | sign-off goals, release run, 5b53006 |
+| static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | frozen 1.006% (12.07 mV) at 162.9 mW, worst regions middle band and south quad on VDD; post-ECO 1.006% (12.07 mV) at 162.9 mW | `signoff` ir and `scripts/ir_by_region.py`, release run, 5b53006 |
+| decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | `scripts/check_area.py`, release run, 5b53006 |
+| spare coverage | every row point within 100 um | frozen: 252 groups, farthest row point 89.8 um; post-ECO: 146 spares from 48 groups, 204 groups whole, farthest row point 376.1 um | `scripts/check_spares.py`, release run, 5b53006 |
+| scan | 8 chains, 7 on clk, 1 on axil_clk | 9,079 scan flops in chains of 1,274 to 1,277 and 143, flushed in simulation | `scripts/scan_shift`, release run, 5b53006 |
+| TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | `scripts/check_tm2_spacing.py`, release run, 5b53006 |
+| keep-out | no mask shape, no-fill markers on every filled layer | passes | `scripts/check_keepout.py`, release run, 5b53006 |
+| routing, antennas, LVS | clean | clean on both layouts: no router violation, no antenna net, LVS clean | sign-off, release run, 5b53006 |
+| DRC with fill | clean, density met | one marker on each layout: TopMetal2 density (TM2.c), a fault of the command at block level | sign-off drc, release run, 5b53006 |
+| testbench, coverage, gatesim, equiv, rtl | pass | pass on both configurations; four-state check passes | sign-off, release run, 5b53006 |
+| mutants | 85% of 30 and 70% of 20 | frozen 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20; post-ECO 26 of 30 and 18 of 20 | sign-off, release run, 5b53006 |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, logic, pins, outline); every check of the ECO configuration passes apart from TM2.c (`tool:`), with setup +0.005 ns on the frozen carry path of lane 1 set 1 into `near_d[31]` and hold +0.024 ns at fast; 0 cells added, moved, removed or resized, 369 nets rerouted | sign-off of the ECO configuration, release run, 5b53006 |
+| hand-off views | GDS, LEF, timing models, netlist | built from the post-ECO database: GDS with fill, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF per corner, SDC per mode | `make handoff` after the release run, 5b53006 |
 
 ## Status
 
@@ -89,43 +96,42 @@ Closed:
   the middle band's north edge, 60 um between a quad's sets) removed the
   router shorts over lane 1's macros and brought the middle band under 60%;
   its review is in `doc/design_review.rst` (F1 to F10).
-- The frozen fourth layout, rebuilt from a clean checkout: setup and hold
-  at every corner, slew, capacitance, fanout, clocks, routing, antennas,
-  LVS and static drop pass in sign-off, and so do the project's own checks
-  (utilization and decap, spares, scan shift, TopMetal2 spacing, keep-out,
-  drop by region from sign-off's maps, floorplan by stage, four-state
-  reset, clock latency per corner).
+- The frozen layout of the release run: setup and hold at every corner,
+  slew, capacitance, fanout, clocks, routing, antennas, LVS and static drop
+  pass in sign-off, and so do the project's own checks (utilization and
+  decap, spares, scan shift, TopMetal2 spacing, keep-out, drop by region
+  from sign-off's maps, floorplan by stage, four-state reset, clock latency
+  per corner).
 - The late change is specified, modelled and patched, with its own
   sign-off configuration and a scripted metal-only ECO on the spares. Its
   detect is pipelined from the frozen `near_p` and `near_d` registers, and
-  the flag sets three core edges after the add. Its design review
-  ("Westerly-TRS design review", cases O1 and O2) found two gaps in the overflow run,
-  which the testbench patch now closes. The ECO's record above was made
-  with the testbench patch before that change; with the new patch the
-  ECO's sign-off bench, mutants (26 of 30, 18 of 20) and coverage pass in
-  runs of those checks alone on the patched RTL.
+  the flag sets three core edges after the add. The mapping judges hold at
+  slow and at fast, the latter on an OpenRCX extraction of the frozen
+  layout, and drops mapped gates that drive no load. On the release run's
+  frozen layout the post-ECO database reads SIGNOFF OPEN with only the `tool:` row TM2.c open: setup, hold, electrical, antennas, routing, LVS, the static drop, `frozen`, equiv, bench, gatesim, coverage and mutants pass.
+- Release 1.0: the release run above and `make handoff` from its post-ECO
+  database.
 
 Open:
 
-- Release 1.0 is not made. Its run, `make signoff SIGNOFF_FLAGS=--record`
-  from a clean checkout at one commit with the ECO included, has not run
-  whole: the clean-checkout run at `ceb4ca0` lost its ECO sign-off to the
-  out-of-memory killer, and its ECO rows come from a second run at
-  `5ddb78b`. `make signoff` now starts the ECO's sign-off only after the
-  frozen layout's. The run takes about four hours.
-- The late change's ECO reads SIGNOFF OPEN. It misses setup by 0.007 ns on
-  a frozen carry path of lane 1 set 1 that the patch does not load (which
-  rerouted net slowed it is not traced), and hold by 0.060 ns at fast on lane 0 set 1's capture of
-  `acc_pd[31]`, whose source is on lane 0's early gated clock; the
-  mapping's hold rule reads the slow corner only. Spare coverage after it
-  is 376.1 um. The fourth layout has had four mappings (setup -2.404 ns
-  with the mapping of `c29ff6b`, -4.64 and then -1.179 ns with cuts ranked
-  by arrival, -0.007 ns with the pipelined detect; "Westerly-TRS metal-only ECO"). Post-ECO spare coverage of 100 um would need denser
-  spare groups in the frozen flow.
+- Spare coverage after the ECO is 376.1 um against 100 um
+  (`check_spares_eco`, a pending row). The specification's 100 um holds on
+  the frozen layout (89.8 um). The ECO takes 146 spares from 48 of the 252
+  groups, most of them as buffers that keep new wires within antenna reach,
+  and a group with any cell in use no longer counts. Four mappings gave
+  351.8, 352.2, 376.1 and 376.1 um. Holding 100 um after an ECO of this
+  size would need denser spare groups in the frozen flow, which the freeze
+  no longer allows.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
-  draws only the ten supply taps there. It stands as a `tool:` row, and
-  `scripts/check_tm2_spacing.py` checks the TopMetal2 rules the block owns.
+  draws only the ten supply taps there. It stands as a `tool:` row on both
+  configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
+  rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
+- The post-ECO setup slack is small: the ECO's new branch of lane 1's
+  `acc_pd[31]` runs beside the frozen `add_from_read` net of lane 1 set 1
+  and adds 17.9 fF of coupling to it ("Westerly-TRS metal-only ECO",
+  section "Sign-off on the clean checkout's frozen layout"). A route that
+  keeps a frozen net's wires was not tried.
 - Clock insertion is 3.05 to 4.28 ns at slow with 1.23 ns of skew on
   `clk`, about the third layout's. A trial at the clock-tree stage
   (repeaters every 500 um, dummy loads not counted as branches) gave a mean
@@ -139,16 +145,23 @@ Open:
   first repair round); the second repair round sped up the DMA's
   `skid_data[38]` path into bank 1 by about 0.22 ns of hold for a reason
   not traced; the touch-up's resizing branch has not run on this layout.
-  The first touch-up round's detailed route is not repeatable: from the
-  same input database and edits, the clean-checkout run routed it
-  differently from the `c29ff6b` build, and hold at fast read +0.055
-  against +0.060 ns (cause not traced).
-- `make handoff` builds every view from the post-ECO database; the views
-  carry the ECO's open misses and are not committed. The timing models are
-  written without the SDC's driving cells (`doc/integration.rst`).
+- The first touch-up round's detailed route is not repeatable. From the
+  same database and the same edits it routed differently in the release
+  run, in the `ceb4ca0` clean-checkout run and in the `c29ff6b` build
+  (the cause is not traced). The release run's recorded frozen figures
+  equal the `ceb4ca0` run's, but a rebuild makes a layout that differs in
+  its wires, and the ECO's small setup margin may not repeat on it.
+- The ECO mapping's hold rules read data arrivals from OpenROAD's Python
+  timing API, whose minimum and maximum arrivals read the same in a probe
+  of these sessions, so both rules use the latest arrival and can be
+  optimistic. Sign-off's hold check judges the result.
+- The hand-off views are built by `make handoff` and are not committed. The
+  timing models are written without the SDC's driving cells
+  ("Westerly-TRS integration notes", section "Hand-off views").
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
-
+- The kit's stricter antenna deck from the command's notes was not run on
+  either GDS; the command's antenna check passes on both.
 
 ## Tools
 
