@@ -86,3 +86,9 @@ min = 58000
 [[goal]]
 figure = "die_area_um2"
 max = 5645400
+
+# POWER, added for Release 1.1. Power at the workload on the typical corner. Release 1.0 read 162.9 mW, of
+# which 65.1 mW was in 3,188 sg13g2_buf_16 clock buffers; a tree sized to its loads needs about 20 mW.
+[[goal]]
+figure = "power_mw"
+max = 125
