@@ -149,15 +149,17 @@ x-check:
 # reports that start at a port with a reference pin can run without end; each
 # hook writes its own slack summary instead.
 BACKEND_ORFS = $(ORFS) NUM_CORES=10 SKIP_REPORT_METRICS=1
-CTS_INPUTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_timing.tcl clock_tools.tcl hold_tools.tcl) \
-  $(SDC_SOURCES)
+CTS_INPUTS := $(addprefix flow/scripts/,cts_stage.tcl cts_pre.tcl cts_post.tcl clock_tree.tcl scan_leaf_order.tcl stage_timing.tcl \
+  clock_tools.tcl hold_tools.tcl) $(SDC_SOURCES)
 
 .PHONY: cts global_route route route_eco final gds route-picture
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call write_stamp,$(STAMPS)/place $(CTS_INPUTS),CLOCK TREE)
 
+# The stage runs the project's own tree script in place of the flow's.
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
-	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_stage.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(BACKEND_ORFS) do-4_cts
 
 cts: $(RESULTS)/4_cts.odb
 

@@ -89,17 +89,34 @@ export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
 # CLOCK TREE
-# Leaves of seven sinks leave room on each for an SRAM clock pin, within the
-# kit's fanout limit of 8. Repeaters every 200 um instead of 100 took the mean
-# clk latency at slow from 4.14 to 3.88 ns on the second layout's placement.
+# The stage script builds each clock's tree (cts_stage.tcl): a trunk of
+# buf_16 repeaters from the port to a central buffer, one level of branch
+# buffers that splits the tiles four ways, one buffer a tile, and a tap stage
+# a gate and tile (the gate or a copy of it, or a buffer on free sinks).
+# Below each tap stage a local tree of root, middle and leaf buffers takes
+# leaf clusters of seven, which leaves room on each for an SRAM clock pin
+# within the kit's fanout limit of 8.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CLOCK_TAP_GRID = 4 6
+export CLOCK_TAP_MIN_SINKS = 16
+export CLOCK_TAP_CELL = sg13g2_buf_2
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_BRANCH_CELL = sg13g2_buf_16
+export CLOCK_TILE_CELL = sg13g2_buf_8
+export CLOCK_BRANCH_FANOUT = 4
+export CLOCK_REPEATER_DISTANCE = 600
+export CLOCK_ISOLATE_DISTANCE = 600
+export CLOCK_LOCAL_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LOCAL_SIZES = 7 8 8
+export CLOCK_SINK_SLEW = 0.13
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_DELAY_UNIT = 0.1
+export CLOCK_BALANCE_WINDOW = 0.25
 export CTS_CLUSTER_SIZE = 7
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
 export CTS_LEAF_FANOUT = 8
 export CTS_ROOT_DELAY_CELL = sg13g2_buf_4
-export CTS_LEAF_BUFFER = sg13g2_buf_16
+export CTS_LEAF_BUFFER = sg13g2_buf_4
 # Hold delay goes on each short endpoint's own branch where setup at slow
 # has room for the cell's slow delay.
 export HOLD_CELL = sg13g2_dlygate4sd2_1

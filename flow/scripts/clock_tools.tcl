@@ -126,3 +126,103 @@ proc clock_latency_report {corner} {
   }
   return $lines
 }
+
+# AIMS OF THE TREE
+# Port registers, the two clocks' means, the crossing pairs and the sink
+# slew, each against its aim in the current corner. A line that starts with
+# MISS names an aim that is not met.
+proc port_register_cells {} {
+  set data_ports [get_ports {s_frame_* s_map_* m_wave_tready s_axil_*} -filter "direction == input"]
+  set cells [dict create]
+  foreach pin [all_fanout -from $data_ports -endpoints_only -flat] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      catch {dict set cells [get_full_name [get_cells -of_objects $pin]] 1}
+    }
+  }
+  return $cells
+}
+
+proc pin_arrival {pin property} {
+  set arrival [get_property $pin $property]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return ""
+  }
+  return $arrival
+}
+
+proc clock_aims_report {corner aims} {
+  set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set port_cells [port_register_cells]
+  set lines {}
+  set means [dict create]
+  foreach clock {clk axil_clk} {
+    set arrivals {}
+    set port_arrivals {}
+    set slew 0.0
+    foreach pin [clock_sink_pins $clock] {
+      set arrival [pin_arrival $pin $property]
+      if {$arrival eq ""} {
+        continue
+      }
+      lappend arrivals $arrival
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_arrivals $arrival
+      }
+    }
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    dict set means $clock $mean
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set offset 0.0
+    foreach arrival $port_arrivals {
+      set offset [expr {max($offset, abs($arrival - $mean))}]
+    }
+    lappend lines [list "$clock insertion mean" $mean [dict get $aims insertion] [expr {$corner eq "slow"}]]
+    lappend lines [list "$clock skew" $skew [dict get $aims skew] [expr {$corner eq "slow"}]]
+    lappend lines [list "$clock port registers ([llength $port_arrivals]) from mean" $offset \
+      [dict get $aims port] [expr {$corner in {slow fast}}]]
+    lappend lines [list "$clock sink slew" $slew [dict get $aims slew] [expr {$corner eq "slow"}]]
+  }
+  lappend lines [list "axil_clk mean from clk mean" [expr {abs([dict get $means axil_clk] - [dict get $means clk])}] \
+    [dict get $aims means] [expr {$corner in {slow fast}}]]
+
+  # Crossing pairs: capture clock pin minus launch clock pin
+  foreach {from to} {clk axil_clk axil_clk clk} {
+    set skews {}
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -corner $corner] {
+      set launch [lindex [get_property $path points] 0]
+      set capture [get_property $path endpoint_clock_pin]
+      set launch_arrival [pin_arrival [get_property $launch pin] $property]
+      set capture_arrival [pin_arrival $capture $property]
+      if {$launch_arrival ne "" && $capture_arrival ne ""} {
+        lappend skews [expr {$capture_arrival - $launch_arrival}]
+      }
+    }
+    if {[llength $skews]} {
+      lappend lines [list "$from to $to crossing pairs ([llength $skews]) capture minus launch, largest" \
+        [tcl::mathfunc::max {*}$skews] "" 0]
+      lappend lines [list "$from to $to crossing pairs, smallest" [tcl::mathfunc::min {*}$skews] "" 0]
+    }
+  }
+
+  set report {}
+  foreach line $lines {
+    lassign $line name value limit judged
+    if {$limit eq "" || !$judged} {
+      lappend report [format "%s %s %.3f ns" $corner $name $value]
+    } elseif {$value <= $limit} {
+      lappend report [format "%s %s %.3f ns, aim %.3f, met" $corner $name $value $limit]
+    } else {
+      lappend report [format "MISS %s %s %.3f ns, aim %.3f" $corner $name $value $limit]
+    }
+  }
+  return $report
+}

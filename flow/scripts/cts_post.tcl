@@ -55,39 +55,96 @@ read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set leaf_buffers [buffer_mixed_clock_nets $::env(CTS_LEAF_BUFFER)]
-utl::info FLW 965 "$leaf_buffers leaf buffers for sinks on branch nets."
-estimate_parasitics -placement
-
-# LONG TREE WIRES
-# In the first routed layout one branch net of clk ran 2 mm to its leaves and
-# gave 546 ps of slew at their clock pins. Tree wires over 1 mm get repeaters.
-repair_clock_nets -max_wire_length 1000
-detailed_placement
-estimate_parasitics -placement
-
-# AXI CLOCK LATENCY
-# The axil_clk tree is far smaller than the clk tree. Buffers at its root bring
-# its mean register latency up to that of clk, so the synchronous crossings
-# need little hold repair at the fast corner.
-set port_net [[$block findBTerm axil_clk] getNet]
-set root_buffer $::env(CTS_ROOT_DELAY_CELL)
-for {set step 1} {$step <= 24} {incr step} {
-  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
-  if {$gap < 0.08} {
-    break
-  }
-  set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
-  set port_box [[lindex [[$block findBTerm axil_clk] getBPins] 0] getBBox]
-  set x [expr {double([$port_box xMax]) / $dbu + 10 + 6 * $step}]
-  set y [expr {double([$port_box yMin]) / $dbu}]
-  insert_buffer -buffer_cell $root_buffer -net [$port_net getName] -load_pins $loads \
-    -location [list $x $y] -buffer_name axil_clk_delay_$step -net_name axil_clk_delay_net
+# LEAF SIZES
+# Sparse leaves, such as the spare flops a group apart, need a larger buffer
+# to keep the sink slew limit at slow.
+source [file join [file dirname [info script]] clock_tree.tcl]
+for {set round 1} {$round <= 2} {incr round} {
+  set resized [size_clock_buffers $block $::env(CLOCK_LOCAL_CELLS) $::env(CLOCK_SINK_SLEW)]
+  utl::info FLW 810 "Sizing round $round: $resized local clock buffers upsized."
   estimate_parasitics -placement
 }
+
+# TAP BALANCE
+# Taps close to the centre, and free taps, whose buffer is faster than a
+# clock gate, get delay in front of their stage up to the latest tap of clk.
+set core_stages {}
+set axil_stages {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net_name [[$output getNet] getName]
+  if {[string match clock_core_tap_net_* $net_name]} {
+    lappend core_stages $inst
+  } elseif {[string match clock_axil_tap_net_* $net_name]} {
+    lappend axil_stages $inst
+  }
+}
+set ::clock_delay_index 0
+foreach stages [list $core_stages $axil_stages] {
+  set target [tcl::mathfunc::max {*}[tap_means $stages]]
+  for {set round 1} {$round <= 2} {incr round} {
+    set added [balance_clock_taps $stages $target $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_DELAY_CELL) \
+      $::env(CLOCK_DELAY_UNIT) clock_delay]
+    detailed_placement
+    estimate_parasitics -placement
+    set means [tap_means $stages]
+    utl::info FLW 811 "Balance round $round: $added delay buffers, tap means [format %.3f \
+      [tcl::mathfunc::min {*}$means]] to [format %.3f [tcl::mathfunc::max {*}$means]] ns at slow."
+  }
+}
+
+# AXI CLOCK LATENCY
+# The axil_clk tree is far smaller than the clk tree. A string of buffers
+# behind its port buffer brings its mean register latency up to that of clk,
+# so that the synchronous crossings need little hold repair. The first
+# buffer measures the step, the rest go in at once, and single buffers close
+# the gap to 0.08 ns at slow.
+proc axil_gap {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+}
+
+proc add_axil_delay {count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_buffer [$block findInst clock_axil_port]
+  set net [[$port_buffer getFirstOutput] getNet]
+  lassign [$port_buffer getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name axil_clk_delay_[incr ::axil_delay_index]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY_CELL) -net [$net getName] \
+      -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
+      -net_name ${name}_net
+    [[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+
+set ::axil_delay_index 0
+set gap [axil_gap]
+if {$gap > 0.08} {
+  add_axil_delay 1
+  set unit [expr {$gap - [axil_gap]}]
+  add_axil_delay [expr {max(0, int(floor(([axil_gap] - 0.04) / $unit)))}]
+  while {[axil_gap] > 0.08 && $::axil_delay_index < 40} {
+    add_axil_delay 1
+  }
+}
 utl::info FLW 963 "axil_clk mean latency [format %.3f [mean_clock_arrival axil_clk slow]] ns,\
-  clk [format %.3f [mean_clock_arrival clk slow]] ns at slow after [expr {$step - 1}] root buffers."
+  clk [format %.3f [mean_clock_arrival clk slow]] ns at slow after $::axil_delay_index root buffers;\
+  at fast [format %.3f [mean_clock_arrival axil_clk fast]] and [format %.3f [mean_clock_arrival clk fast]] ns."
 detailed_placement
+estimate_parasitics -placement
+
+# SCAN ORDER BY LEAF
+# Shift paths are the shortest paths in the block. Each chain is reordered so
+# that flops on one leaf follow each other and the leaves follow by place and
+# by clock arrival, which leaves few shift hops for hold repair.
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+order_scan_by_leaf
 estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS

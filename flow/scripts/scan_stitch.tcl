@@ -94,24 +94,6 @@ foreach inst [concat [dict get $chains_by_clock clk] [dict get $chains_by_clock 
 }
 set held [dict values $first_stages]
 
-# Serpentine order over 40 um bands, west to east and back
-proc serpentine {insts} {
-  upvar 1 dbu dbu
-  set band [expr {40 * $dbu}]
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
 proc with_first_stages {insts} {
   upvar 1 first_stages first_stages held held
   set result {}
@@ -127,21 +109,78 @@ proc with_first_stages {insts} {
   return $result
 }
 
-set clk_order [with_first_stages [serpentine [dict get $chains_by_clock clk]]]
-set axil_order [with_first_stages [serpentine [dict get $chains_by_clock axil_clk]]]
-set clk_chains $::env(SCAN_CHAINS_CLK)
-set chains {}
-set length [expr {int(ceil([llength $clk_order] / double($clk_chains)))}]
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set piece [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  # Keep a first stage and its second stage in one chain
-  if {[lindex $piece end] in $held} {
-    lappend piece [lindex $clk_order [expr {($chain + 1) * $length}]]
-    set clk_order [lreplace $clk_order [expr {($chain + 1) * $length}] [expr {($chain + 1) * $length}]]
+# Serpentine over columns of about 40 um inside one strip, north and south in
+# turn. The column count is even, so a chain starts and ends at the south
+# edge, where its ports are.
+proc strip_order {insts start_west} {
+  upvar 1 dbu dbu
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set columns [expr {max(2, 2 * round(($east - $west) / (80.0 * $dbu)))}]
+  set width [expr {($east - $west + 1) / double($columns)}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - $west) / $width)}]
+    if {!$start_west} {
+      set column [expr {$columns - 1 - $column}]
+    }
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $inst]
   }
-  lappend chains $piece
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
 }
-lappend chains $axil_order
+
+# STRIPS
+# Each clk chain takes a strip of the die, west to east in chain order, with
+# an equal share of the flops. A first stage stays in the strip of its
+# second stage.
+set clk_chains $::env(SCAN_CHAINS_CLK)
+set keyed [lmap inst [dict get $chains_by_clock clk] {list [lindex [$inst getLocation] 0] $inst}]
+set clk_by_x [with_first_stages [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]]
+set pieces {}
+set length [expr {int(ceil([llength $clk_by_x] / double($clk_chains)))}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set piece [lrange $clk_by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  if {[lindex $piece end] in $held} {
+    lappend piece [lindex $clk_by_x [expr {($chain + 1) * $length}]]
+    set clk_by_x [lreplace $clk_by_x [expr {($chain + 1) * $length}] [expr {($chain + 1) * $length}]]
+  }
+  lappend pieces $piece
+}
+lappend pieces [dict get $chains_by_clock axil_clk]
+
+# ORDER IN EACH STRIP
+# The strip is entered from the side that keeps the wires from scan_in and to
+# scan_out shorter.
+set chains {}
+set chain 0
+foreach piece $pieces {
+  set members {}
+  foreach inst $piece {
+    if {$inst ni $held} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    lappend chains {}
+    incr chain
+    continue
+  }
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set in_x [[[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox] xMin]
+  set out_x [[[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox] xMin]
+  set start_west [expr {abs($in_x - $west) + abs($out_x - $east) <= abs($in_x - $east) + abs($out_x - $west)}]
+  lappend chains [with_first_stages [strip_order $members $start_west]]
+  incr chain
+}
 
 # Port nets lose their constant drivers, and cells left driving nothing go too
 proc drop_driver {net} {

@@ -1,0 +1,530 @@
+# CLOCK SINKS
+# Register clock pins in the fanout of one clock port, each with the clock
+# gate that it sits behind, or an empty gate where it is free. The SRAM
+# clock pins are held out of the build before this runs.
+proc clock_port_sinks {block port} {
+  set sinks {}
+  set queue [list [list [[$block findBTerm $port] getNet] ""]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net gate
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match *lgcp* [$master getName]]} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend sinks [list $iterm $gate]
+      } else {
+        utl::error FLW 801 "[$inst getName] ([$master getName]) sits on the $port tree before it is built."
+      }
+    }
+  }
+  return $sinks
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+proc place_clock_cell {inst x y} {
+  set block [$inst getBlock]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc new_clock_cell {block master_name inst_name net_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 802 "No cell $master_name for the clock tree."
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst getFirstOutput] connect $net
+  place_clock_cell $inst $x $y
+  return $inst
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  utl::error FLW 803 "[$inst getName] has no clock input."
+}
+
+# TAPS
+# The core is cut into a grid of tiles. The sinks of one gate, or the free
+# sinks of one port, that fall in one tile form a tap with its own stage: the
+# gate itself or a copy of it, or a buffer of the same delay on free sinks,
+# so that every sink passes exactly one tap stage. A tile with fewer than
+# min_sinks of a group gives them to the group's nearest tap, and a tap over
+# max_sinks, more than its local tree can take, is split.
+proc build_clock_taps {block port prefix grid min_sinks max_sinks free_cell} {
+  set core [$block getCoreArea]
+  lassign $grid columns rows
+  set tile_width [expr {double([$core dx]) / $columns}]
+  set tile_height [expr {double([$core dy]) / $rows}]
+
+  set members_by_key [dict create]
+  foreach entry [clock_port_sinks $block $port] {
+    lassign $entry iterm gate
+    lassign [iterm_location $iterm] x y
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_width))}]
+    set row [expr {min($rows - 1, int(($y - [$core yMin]) / $tile_height))}]
+    dict lappend members_by_key [list $gate [list $row $column]] [list $iterm $x $y]
+  }
+  set groups [dict create]
+  dict for {key members} $members_by_key {
+    lassign $key gate tile
+    dict set groups $gate $tile $members
+  }
+
+  # Tap tiles of each group, then the stray sinks to the nearest of them
+  set taps {}
+  dict for {gate tiles} $groups {
+    set kept [dict filter $tiles script {tile members} {expr {[llength $members] >= $min_sinks}}]
+    if {![dict size $kept]} {
+      set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {tile members} $tiles {list $tile [llength $members]}]]] 0]
+      set kept [dict create $largest [dict get $tiles $largest]]
+    }
+    set centres [dict create]
+    dict for {tile members} $kept {
+      dict set centres $tile [centroid [lmap member $members {lrange $member 1 2}]]
+    }
+    dict for {tile members} $tiles {
+      if {[dict exists $kept $tile]} {
+        continue
+      }
+      foreach member $members {
+        lassign $member iterm x y
+        set best ""
+        set best_distance 0
+        dict for {kept_tile centre} $centres {
+          set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $kept_tile
+            set best_distance $distance
+          }
+        }
+        dict lappend kept $best $member
+      }
+    }
+    dict for {tile members} $kept {
+      foreach part [group_points $members $max_sinks] {
+        lappend taps [list $gate $tile $part]
+      }
+    }
+  }
+
+  # Tap stages
+  # A gate's first tap keeps the gate. Its copies share the enable and test
+  # pins, and every stage drives a new net that the tree builder expands.
+  set index 0
+  set stages {}
+  set old_nets {}
+  foreach tap $taps {
+    lassign $tap gate tile members
+    lassign [centroid [lmap member $members {lrange $member 1 2}]] x y
+    incr index
+    set net_name ${prefix}_tap_net_$index
+    if {$gate eq ""} {
+      set stage [new_clock_cell $block $free_cell ${prefix}_tap_$index $net_name $x $y]
+    } elseif {[dict exists $stages $gate]} {
+      set stage [new_clock_cell $block [[$gate getMaster] getName] "[$gate getName]_tap_$index" $net_name $x $y]
+      foreach pin {GATE SCE} {
+        [$stage findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+    } else {
+      set stage $gate
+      lappend old_nets [[$gate findITerm GCLK] getNet]
+      [$gate findITerm GCLK] disconnect
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      place_clock_cell $gate $x $y
+    }
+    dict lappend stages $gate $stage
+    set tap_net [$block findNet $net_name]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend ::clock_tap_nets $net_name
+    lappend ::clock_tap_stages [list $port $tile $stage]
+  }
+
+  foreach net $old_nets {
+    if {![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $taps]
+}
+
+# DISTRIBUTION
+# Each tile with taps gets one buffer that drives its tap stages. From the
+# port a trunk runs to one central buffer, and from there branch buffers
+# reach the tile buffers. Every level of the branches splits its tiles into
+# up to fanout groups, by halves across the wider side, and a group of one
+# still gets its buffer, so that every tile lies the same number of stages
+# from the centre.
+proc split_points {points parts} {
+  if {$parts < 2 || [llength $points] < 2} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set groups {}
+  foreach part $halves {
+    lappend groups {*}[split_points $part [expr {$parts / 2}]]
+  }
+  return $groups
+}
+
+proc build_clock_branches {block net points prefix cell fanout levels} {
+  if {$levels == 0} {
+    foreach point $points {
+      [lindex $point 0] connect $net
+    }
+    return
+  }
+  foreach group [split_points $points $fanout] {
+    lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
+    set index [incr ::clock_branch_index]
+    set buffer [new_clock_cell $block $cell ${prefix}_branch_$index ${prefix}_branch_net_$index $x $y]
+    [$buffer findITerm A] connect $net
+    build_clock_branches $block [[$buffer getFirstOutput] getNet] $group $prefix $cell $fanout \
+      [expr {$levels - 1}]
+  }
+}
+
+# The central point is the core point, on a 10 um grid, that gives the
+# shortest longest path from the port to a tile buffer, so that the trunk and
+# the longest branch together are no longer than the clock must run anyway.
+proc distribution_point {block port_x port_y points} {
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {10 * $dbu}]
+  set best ""
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+      set trunk [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      set longest 0
+      set total 0
+      foreach point $points {
+        set branch [expr {abs($x - [lindex $point 1]) + abs($y - [lindex $point 2])}]
+        set longest [expr {max($longest, $branch)}]
+        incr total $branch
+      }
+      set cost [list [expr {$trunk + $longest}] $total]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || \
+        ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
+}
+
+proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cell fanout} {
+  set tiles [dict create]
+  foreach entry $::clock_tap_stages {
+    lassign $entry stage_port tile stage
+    if {$stage_port eq $port} {
+      dict lappend tiles $tile $stage
+    }
+  }
+
+  set points {}
+  set index 0
+  dict for {tile stages} $tiles {
+    lassign [centroid [lmap stage $stages {iterm_location [clock_input $stage]}]] x y
+    incr index
+    set buffer [new_clock_cell $block $tile_cell ${prefix}_tile_$index ${prefix}_tile_net_$index $x $y]
+    set net [[$buffer getFirstOutput] getNet]
+    foreach stage $stages {
+      set input [clock_input $stage]
+      $input disconnect
+      $input connect $net
+    }
+    lappend points [list [$buffer findITerm A] $x $y]
+  }
+
+  # The trunk starts with a buffer at the pin, so that the port's driver
+  # sees one input and no wire.
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    utl::error FLW 804 "[[$iterm getInst] getName] is still on $port after the taps were built."
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_buffer [new_clock_cell $block $trunk_cell ${prefix}_port ${prefix}_port_net \
+    [$pin_box xMin] [$pin_box yMin]]
+  [$port_buffer findITerm A] connect $port_net
+  lassign [distribution_point $block [lindex [iterm_location [$port_buffer findITerm A]] 0] \
+    [lindex [iterm_location [$port_buffer findITerm A]] 1] $points] x y
+  set centre [new_clock_cell $block $trunk_cell ${prefix}_centre ${prefix}_centre_net $x $y]
+  [$centre findITerm A] connect [[$port_buffer getFirstOutput] getNet]
+  set levels [expr {max(1, int(ceil(log([llength $points]) / log($fanout))) - 1)}]
+  set ::clock_branch_index 0
+  build_clock_branches $block [[$centre getFirstOutput] getNet] $points $prefix $branch_cell $fanout $levels
+  utl::info FLW 805 "$port: [llength $points] tile buffers, $levels branch levels, $::clock_branch_index branch buffers."
+  return $levels
+}
+
+# REPEATERS
+# A distribution net gets repeaters along an L-shaped path, x first, every
+# spacing um at most. Where the net has several loads, each load farther
+# than isolate um gets its first repeater at the driver, so that no driver
+# carries more than one long wire.
+proc repeat_clock_net {net cell spacing isolate prefix} {
+  set block [$net getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$spacing * $dbu}]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set start [list [$box xMin] [$box yMin]]
+  } else {
+    set start [iterm_location $driver]
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set added 0
+  foreach load $loads {
+    set end [iterm_location $load]
+    set dx [expr {[lindex $end 0] - [lindex $start 0]}]
+    set dy [expr {[lindex $end 1] - [lindex $start 1]}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set segments [expr {max(1, int(ceil(double($length) / $limit)))}]
+    set first [expr {[llength $loads] > 1 && $length > $isolate * $dbu ? 0 : 1}]
+    for {set step [expr {$segments - 1}]} {$step >= $first} {incr step -1} {
+      set along [expr {double($length) * $step / $segments}]
+      if {$along <= abs($dx)} {
+        set x [expr {[lindex $start 0] + ($dx < 0 ? -$along : $along)}]
+        set y [lindex $start 1]
+      } else {
+        set x [lindex $end 0]
+        set y [expr {[lindex $start 1] + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+      }
+      set name ${prefix}_[incr ::clock_repeater_index]
+      insert_buffer -buffer_cell $cell -net [[$load getNet] getName] -load_pins [sta_pin $load] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_net
+      set new_net [$load getNet]
+      $new_net setSigType CLOCK
+      set load [[[$new_net getFirstOutput] getInst] findITerm A]
+      incr added
+    }
+  }
+  return $added
+}
+
+proc sta_pin {iterm} {
+  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} {
+      return $pin
+    }
+  }
+  utl::error FLW 806 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+}
+
+# LOCAL TREES
+# Below each tap stage the tree has a fixed depth: a root buffer, then
+# buffers of up to fanout loads, then leaf buffers of up to leaf_size sinks.
+# Loads are grouped by halves across the wider side, so that each group is
+# compact and holds at most its share. A group of one still gets its buffer,
+# so every sink of a tap lies the same number of stages below it.
+proc group_points {points size} {
+  set total [llength $points]
+  if {$total <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+
+  # A macro that lies between the points splits them at its middle first.
+  foreach box $::clock_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$bottom < $y0 && $top > $y1 && $left < $x1 && $right > $x0} {
+      set axis 2
+      set middle [expr {($y0 + $y1) / 2}]
+    } elseif {$left < $x0 && $right > $x1 && $bottom < $y1 && $top > $y0} {
+      set axis 1
+      set middle [expr {($x0 + $x1) / 2}]
+    } else {
+      continue
+    }
+    set low {}
+    set high {}
+    foreach point $points {
+      if {[lindex $point $axis] < $middle} {
+        lappend low $point
+      } else {
+        lappend high $point
+      }
+    }
+    return [concat [group_points $low $size] [group_points $high $size]]
+  }
+
+  set count [expr {int(ceil(double($total) / $size))}]
+  set axis [expr {$right - $left >= $top - $bottom ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set split [expr {$total * ($count / 2) / $count}]
+  return [concat [group_points [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [group_points [lrange $sorted $split end] $size]]
+}
+
+proc build_local_tree {block tap_net prefix cells sizes} {
+  set points {}
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend points [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  set buffers 0
+  foreach cell $cells size $sizes {
+    set next {}
+    foreach group [group_points $points $size] {
+      lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
+      set name ${prefix}_[incr ::clock_local_index]
+      set buffer [new_clock_cell $block $cell $name ${name}_net $x $y]
+      set net [[$buffer getFirstOutput] getNet]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $tap_net
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr buffers
+    }
+    set points $next
+  }
+  return $buffers
+}
+
+# SINKS BELOW A CELL
+proc clock_sinks_below {inst} {
+  set sinks {}
+  set queue [list [[$inst getFirstOutput] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set output [$load getFirstOutput]
+      if {[[$load getMaster] isBlock] || [[$load getMaster] isSequential] && ![string match *lgcp* \
+        [[$load getMaster] getName]]} {
+        lappend sinks $iterm
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_pin_arrival {iterms property} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [sta_pin $iterm] $property]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no timed clock pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# LEAF SIZES
+# A local buffer whose loads see more than slew_limit ns at slow moves to
+# the next cell of the list, so that each buffer is sized to its load.
+proc size_clock_buffers {block cells slew_limit} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_local_* [$inst getName]]} {
+      continue
+    }
+    set position [lsearch -exact $cells [[$inst getMaster] getName]]
+    if {$position < 0 || $position == [llength $cells] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > $slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cells [expr {$position + 1}]]]
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# LATENCY BALANCE
+# Each tap stage whose sinks arrive more than window ns before the target at
+# slow gets buffers in front of its input, as many whole units as the gap
+# holds, so that it is never pushed past the target.
+proc tap_means {stages} {
+  return [lmap stage $stages {mean_pin_arrival [clock_sinks_below $stage] arrival_max_rise}]
+}
+
+proc balance_clock_taps {stages target window delay_cell unit prefix} {
+  set added 0
+  foreach stage $stages mean [tap_means $stages] {
+    set count [expr {int(floor(($target - $window - $mean) / $unit)) + 1}]
+    set input [clock_input $stage]
+    lassign [$stage getLocation] x y
+    set dbu [[$stage getBlock] getDbUnitsPerMicron]
+    for {set step 0} {$step < $count} {incr step} {
+      set name ${prefix}_[incr ::clock_delay_index]
+      insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] -load_pins [sta_pin $input] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
+        -net_name ${name}_net
+      [$input getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  return $added
+}

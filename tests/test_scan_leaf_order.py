@@ -1,0 +1,262 @@
+import json
+import subprocess
+
+import pytest
+
+from odb_tools import ROOT, openroad_python
+
+BUILD = """
+import json
+import os
+import sys
+
+import odb
+
+spec_path, target = sys.argv[-2:]
+spec = json.load(open(spec_path))
+lef = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
+db = odb.dbDatabase.create()
+odb.read_lef(db, os.path.join(lef, "sg13g2_tech.lef"))
+odb.read_lef(db, os.path.join(lef, "sg13g2_stdcell.lef"))
+chip = odb.dbChip_create(db, db.getTech())
+block = odb.dbBlock_create(chip, "small")
+block.setDieArea(odb.Rect(0, 0, 400000, 400000))
+
+
+def place(name, master, x, y):
+    inst = odb.dbInst_create(block, db.findMaster(master), name)
+    inst.setLocation(int(x * 1000), int(y * 1000))
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
+def port(name, direction):
+    net = odb.dbNet_create(block, name)
+    odb.dbBTerm_create(net, name).setIoType(direction)
+    return net
+
+
+def net(name):
+    return odb.dbNet_create(block, name)
+
+
+clock = port("clk", "INPUT")
+clock.setSigType("CLOCK")
+reset = port("rst_n", "INPUT")
+enable = port("scan_en", "INPUT")
+low = net("low")
+place("tie", "sg13g2_tielo", 0, 0).findITerm("L_LO").connect(low)
+
+# CLOCK LEAVES
+leaves = {}
+for leaf, stages in spec["leaves"].items():
+    source = clock
+    for stage in range(stages):
+        buffer = place(f"{leaf}_buffer_{stage}", "sg13g2_buf_4", 5 + 5 * stage, 390)
+        buffer.findITerm("A").connect(source)
+        source = net(leaf if stage == stages - 1 else f"{leaf}_stage_{stage}")
+        source.setSigType("CLOCK")
+        buffer.findITerm("X").connect(source)
+    leaves[leaf] = source
+
+# CHAINS
+flops = {}
+for chain, members in enumerate(spec["chains"]):
+    scan_in = port(f"scan_in[{chain}]", "INPUT")
+    scan_out = port(f"scan_out[{chain}]", "OUTPUT")
+    buffer = place(f"scan_in_buffer_{chain}", "sg13g2_buf_2", 10 * chain, 0)
+    buffer.findITerm("A").connect(scan_in)
+    previous = net(f"scan_in_buffered_{chain}")
+    buffer.findITerm("X").connect(previous)
+    for member in members:
+        flop = place(member["name"], "sg13g2_sdfrbpq_1", member["x"], member["y"])
+        flop.findITerm("CLK").connect(leaves[member["leaf"]])
+        flop.findITerm("RESET_B").connect(reset)
+        flop.findITerm("SCE").connect(enable)
+        data = {"first": reset, "second": previous}.get(member.get("sync"), low)
+        flop.findITerm("D").connect(data)
+        if member.get("hold"):
+            hold = place(member["name"] + "_hold", "sg13g2_dlygate4sd3_1", member["x"], member["y"] + 5)
+            hold.findITerm("A").connect(previous)
+            previous = net(member["name"] + "_held")
+            hold.findITerm("X").connect(previous)
+        flop.findITerm("SCD").connect(previous)
+        previous = net(member["name"] + "_q")
+        flop.findITerm("Q").connect(previous)
+        flops[member["name"]] = previous
+    buffer = place(f"scan_out_buffer_{chain}", "sg13g2_buf_1", 10 * chain + 200, 0)
+    buffer.findITerm("A").connect(previous)
+    buffer.findITerm("X").connect(scan_out)
+
+for name, source in spec.get("forks", {}).items():
+    flop = place(name, "sg13g2_sdfrbpq_1", 300, 300)
+    flop.findITerm("SCD").connect(flops[source])
+
+odb.write_db(db, target)
+"""
+
+WALK = """
+import json
+import sys
+
+import odb
+
+sys.path.insert(0, sys.argv[-3])
+from net_trace import walk_chain
+
+source, target = sys.argv[-2:]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+chains = []
+seen = set()
+while block.findBTerm(f"scan_in[{len(chains)}]") is not None:
+    flops, end, _ = walk_chain(block.findBTerm(f"scan_in[{len(chains)}]").getNet(), seen)
+    chains.append({"end": end, "flops": [[flop.getName(), flop.findITerm("CLK").getNet().getName()] for flop in flops]})
+json.dump({"chains": chains, "insts": [inst.getName() for inst in block.getInsts()]}, open(target, "w"))
+"""
+
+ORDER = """
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_db {source}
+create_clock -name clk -period 10 [get_ports clk]
+set_propagated_clock [all_clocks]
+source {script}
+puts "TOTALS [order_scan_by_leaf {weight}]"
+write_db {target}
+"""
+
+
+def flop(name, leaf, x, y, **options):
+    return dict(name=name, leaf=leaf, x=x, y=y, **options)
+
+
+def interleaved():
+    """Chain 0 alternates between four leaves in two rows, with a hold cell on
+    one shift path; chain 1 holds a reset synchronizer and ends on its own
+    leaf."""
+    chain = []
+    for index in range(3):
+        for leaf, x, y in (("leaf_a", 20, 20), ("leaf_b", 120, 20), ("leaf_c", 120, 120), ("leaf_d", 20, 120)):
+            chain.append(flop(f"{leaf}_flop_{index}", leaf, x + 5 * index, y + 5 * index, hold=(leaf, index) == ("leaf_c", 1)))
+    chain.insert(5, flop("spare_0_sdfrbpq_1", "leaf_c", 130, 125))
+    synchronizer = [
+        flop("flop_e_0", "leaf_e", 200, 200),
+        flop("flop_f_0", "leaf_f", 300, 200),
+        flop("u_clkrst/u_core_sync/stage_0", "leaf_f", 310, 210, sync="first"),
+        flop("u_clkrst/u_core_sync/stage_1", "leaf_e", 210, 210, sync="second"),
+        flop("flop_f_1", "leaf_f", 305, 205),
+        flop("flop_e_1", "leaf_e", 205, 205),
+        flop("flop_g_0", "leaf_g", 250, 300),
+    ]
+    leaves = {name: 1 for name in ("leaf_a", "leaf_b", "leaf_c", "leaf_d", "leaf_e", "leaf_f", "leaf_g")}
+    return {"leaves": leaves, "chains": [chain, synchronizer]}
+
+
+def climbing():
+    """Four leaves in a line at 20 um steps. The second and the last are four
+    buffers deeper in the tree than the others."""
+    chain = []
+    for leaf, x in (("early_start", 20), ("late_middle", 40), ("early_middle", 60), ("late_end", 80)):
+        chain += [flop(f"{leaf}_{index}", leaf, x, 50 + 5 * index) for index in range(2)]
+    leaves = {"early_start": 1, "late_middle": 5, "early_middle": 1, "late_end": 5}
+    return {"leaves": leaves, "chains": [chain]}
+
+
+def run_order(tmp_path, spec, weight=0):
+    spec_file = tmp_path / "spec.json"
+    spec_file.write_text(json.dumps(spec))
+    builder = tmp_path / "build.py"
+    builder.write_text(BUILD)
+    made = openroad_python(builder, spec_file, tmp_path / "before.odb")
+    assert made.returncode == 0, made.stdout + made.stderr
+    runner = tmp_path / "order.tcl"
+    runner.write_text(ORDER.format(source=tmp_path / "before.odb", target=tmp_path / "after.odb",
+                                   script=ROOT / "flow/scripts/scan_leaf_order.tcl", weight=weight))
+    ordered = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(runner)],
+                             cwd=ROOT, capture_output=True, text=True, timeout=300)
+    return ordered
+
+
+def walk(tmp_path, database):
+    walker = tmp_path / "walk.py"
+    walker.write_text(WALK)
+    target = tmp_path / (database.stem + ".json")
+    done = openroad_python(walker, ROOT / "scripts", database, target)
+    assert done.returncode == 0, done.stdout + done.stderr
+    return json.loads(target.read_text())
+
+
+def leaf_changes(flops):
+    return sum(1 for before, after in zip(flops, flops[1:]) if before[1] != after[1])
+
+
+@pytest.fixture(scope="module")
+def interleaved_run(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("interleaved")
+    ordered = run_order(folder, interleaved())
+    assert ordered.returncode == 0, ordered.stdout + ordered.stderr
+    return walk(folder, folder / "before.odb"), walk(folder, folder / "after.odb"), ordered.stdout
+
+
+def test_members_ends_and_ports_kept(interleaved_run):
+    before, after, _ = interleaved_run
+    for old, new in zip(before["chains"], after["chains"]):
+        assert new["end"] == old["end"]
+        assert sorted(new["flops"]) == sorted(old["flops"])
+        assert new["flops"][0] == old["flops"][0]
+        assert new["flops"][-1] == old["flops"][-1]
+    assert "spare_0_sdfrbpq_1" in [name for name, _ in after["chains"][0]["flops"]]
+
+
+def test_each_leaf_is_visited_once(interleaved_run):
+    before, after, log = interleaved_run
+    flops = after["chains"][0]["flops"]
+    assert leaf_changes(before["chains"][0]["flops"]) == 12
+    assert leaf_changes(flops) == len({leaf for _, leaf in flops}) - 1 == 3
+    assert "12 leaf changes before and 3 after" in log
+
+
+def test_leaves_in_placement_order(interleaved_run):
+    _, after, _ = interleaved_run
+    visits = [leaf for index, (_, leaf) in enumerate(after["chains"][0]["flops"])
+              if index == 0 or after["chains"][0]["flops"][index - 1][1] != leaf]
+    # The chain starts on leaf_a and ends on leaf_d, so leaf_b comes next to leaf_a.
+    assert visits == ["leaf_a", "leaf_b", "leaf_c", "leaf_d"]
+
+
+def test_old_hold_cell_dropped(interleaved_run):
+    before, after, _ = interleaved_run
+    assert "leaf_c_flop_1_hold" in before["insts"]
+    assert "leaf_c_flop_1_hold" not in after["insts"]
+    assert len(after["insts"]) == len(before["insts"]) - 1
+
+
+def test_synchronizer_stays_ahead_of_its_second_stage(interleaved_run):
+    _, after, _ = interleaved_run
+    names = [name for name, _ in after["chains"][1]["flops"]]
+    first = names.index("u_clkrst/u_core_sync/stage_0")
+    assert names[first + 1] == "u_clkrst/u_core_sync/stage_1"
+    assert names[-1] != "u_clkrst/u_core_sync/stage_0"
+
+
+def test_later_leaf_is_not_entered_from_an_earlier_one(tmp_path):
+    (tmp_path / "near").mkdir()
+    (tmp_path / "skew").mkdir()
+    near = run_order(tmp_path / "near", climbing(), weight=0)
+    skew = run_order(tmp_path / "skew", climbing(), weight=2000)
+    assert near.returncode == 0 and skew.returncode == 0, near.stdout + skew.stdout + skew.stderr
+    visits = {}
+    for name in ("near", "skew"):
+        flops = walk(tmp_path / name, tmp_path / name / "after.odb")["chains"][0]["flops"]
+        visits[name] = [leaf for index, (_, leaf) in enumerate(flops) if index == 0 or flops[index - 1][1] != leaf]
+    assert visits["near"] == ["early_start", "late_middle", "early_middle", "late_end"]
+    assert visits["skew"] == ["early_start", "early_middle", "late_middle", "late_end"]
+
+
+def test_forked_chain_stops(tmp_path):
+    spec = interleaved()
+    spec["forks"] = {"stray": "leaf_b_flop_0"}
+    ordered = run_order(tmp_path, spec)
+    assert ordered.returncode != 0
+    assert "FLW-0943" in ordered.stdout + ordered.stderr
