@@ -342,6 +342,7 @@ clock-report:
 	    > $(REPORTS)/clock_report_$${corner%%:*}.log 2>&1 || exit 1; \
 	done
 	@cat $(CLOCK_REPORT)
+	@if grep -q '^MISS' $(CLOCK_REPORT); then echo "clock aims missed"; exit 1; fi
 
 route-picture: $(RESULTS)/6_final_fill.gds
 	PICTURE_GDS=$(RESULTS)/6_final_fill.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \

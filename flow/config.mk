@@ -89,13 +89,15 @@ export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
 # CLOCK TREE
-# The stage script builds each clock's tree (cts_stage.tcl): a trunk of
-# buf_16 repeaters from the port to a central buffer, one level of branch
-# buffers that splits the tiles four ways, one buffer a tile, and a tap stage
-# a gate and tile (the gate or a copy of it, or a buffer on free sinks).
-# Below each tap stage a local tree of root, middle and leaf buffers takes
-# leaf clusters of seven, which leaves room on each for an SRAM clock pin
-# within the kit's fanout limit of 8.
+# The stage script builds each clock's tree (cts_stage.tcl, clock_tree.tcl):
+# a trunk of buf_16 repeaters from the port buffer to a central buffer, branch
+# levels that split the tiles four ways, one buffer a tile, and a tap stage a
+# gate and tile (the gate or a copy of it, or a buffer on free sinks). Below
+# each tap stage a local tree of root, middle and leaf buffers takes leaf
+# clusters of seven, which leaves room on each for an SRAM clock pin within
+# the kit's fanout limit of 8. Local buffers whose sinks see more than
+# CLOCK_SINK_SLEW ns at slow are upsized. Taps more than CLOCK_BALANCE_WINDOW
+# ns early get CLOCK_DELAY_CELL stages, counted at CLOCK_DELAY_UNIT ns each.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CLOCK_TAP_GRID = 4 6
@@ -108,15 +110,13 @@ export CLOCK_BRANCH_FANOUT = 4
 export CLOCK_REPEATER_DISTANCE = 600
 export CLOCK_ISOLATE_DISTANCE = 600
 export CLOCK_LOCAL_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CLOCK_LOCAL_SIZES = 7 8 8
-export CLOCK_SINK_SLEW = 0.13
+export CLOCK_LOCAL_SIZES = 7 7 8
+export CLOCK_SINK_SLEW = 0.12
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_DELAY_UNIT = 0.1
 export CLOCK_BALANCE_WINDOW = 0.25
-export CTS_CLUSTER_SIZE = 7
 export CTS_LEAF_FANOUT = 8
 export CTS_ROOT_DELAY_CELL = sg13g2_buf_4
-export CTS_LEAF_BUFFER = sg13g2_buf_4
 # Hold delay goes on each short endpoint's own branch where setup at slow
 # has room for the cell's slow delay.
 export HOLD_CELL = sg13g2_dlygate4sd2_1

@@ -23,64 +23,6 @@ proc mean_clock_arrival {clock corner} {
   return [expr {$total / $count}]
 }
 
-# LEAF BUFFERS
-# The tree builder hangs a sink that forms a cluster of its own straight on a
-# branch net, beside the next level's buffers, so its clock pin sees the
-# branch wire's slew. Every clock net that drives both buffers and sinks gets
-# a leaf buffer in front of its sinks, placed at their centre.
-proc buffer_mixed_clock_nets {buffer_cell} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set sinks 0
-    set branches 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isSequential]} {
-        incr sinks
-      } else {
-        incr branches
-      }
-    }
-    if {$branches > 0 && $sinks > 0} {
-      lappend nets [$net getName]
-    }
-  }
-  set index 0
-  foreach name $nets {
-    set loads {}
-    set x 0.0
-    set y 0.0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![$master isSequential]} {
-        continue
-      }
-      lappend loads $pin
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-      }
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set count [llength $loads]
-    incr index
-    insert_buffer -buffer_cell $buffer_cell -net $name -load_pins $loads \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name clock_leaf_$index -net_name clock_leaf_net
-  }
-  return $index
-}
-
 # TREE BUFFER COPY
 # A copy of a tree buffer on the same input net, at the same place, driving a
 # new clock net, which is returned. The caller moves loads onto it.
@@ -134,12 +76,13 @@ proc clock_latency_report {corner} {
 proc port_register_cells {} {
   set data_ports [get_ports {s_frame_* s_map_* m_wave_tready s_axil_*} -filter "direction == input"]
   set cells [dict create]
-  foreach pin [all_fanout -from $data_ports -endpoints_only -flat] {
-    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  foreach path [find_timing_paths -from $data_ports -group_path_count 100000 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
   }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
-      catch {dict set cells [get_full_name [get_cells -of_objects $pin]] 1}
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start direction] ne "input" || [get_property $start is_clock]} {
+      catch {dict set cells [get_full_name [get_cells -of_objects $start]] 1}
     }
   }
   return $cells
@@ -193,15 +136,19 @@ proc clock_aims_report {corner aims} {
   lappend lines [list "axil_clk mean from clk mean" [expr {abs([dict get $means axil_clk] - [dict get $means clk])}] \
     [dict get $aims means] [expr {$corner in {slow fast}}]]
 
-  # Crossing pairs: capture clock pin minus launch clock pin
+  # Crossing pairs: capture clock pin minus launch clock pin. The pairs are
+  # collected first, because an arrival query can free the path ends.
   foreach {from to} {clk axil_clk axil_clk clk} {
-    set skews {}
+    set pairs {}
     foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
-      -group_path_count 100000 -endpoint_path_count 1 -corner $corner] {
-      set launch [lindex [get_property $path points] 0]
-      set capture [get_property $path endpoint_clock_pin]
-      set launch_arrival [pin_arrival [get_property $launch pin] $property]
-      set capture_arrival [pin_arrival $capture $property]
+      -group_path_count 100000 -endpoint_path_count 1] {
+      lappend pairs [lmap pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        lindex [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"] 0
+      }]
+    }
+    set skews {}
+    foreach pair $pairs {
+      lassign [lmap pin $pair {pin_arrival $pin $property}] launch_arrival capture_arrival
       if {$launch_arrival ne "" && $capture_arrival ne ""} {
         lappend skews [expr {$capture_arrival - $launch_arrival}]
       }

@@ -96,10 +96,14 @@ proc build_clock_taps {block port prefix grid min_sinks max_sinks free_cell} {
     set row [expr {min($rows - 1, int(($y - [$core yMin]) / $tile_height))}]
     dict lappend members_by_key [list $gate [list $row $column]] [list $iterm $x $y]
   }
+  # A tile part on the far side of a macro counts as a tile of its own.
   set groups [dict create]
   dict for {key members} $members_by_key {
     lassign $key gate tile
-    dict set groups $gate $tile $members
+    set part 0
+    foreach points [split_at_macros $members] {
+      dict set groups $gate [list {*}$tile [incr part]] $points
+    }
   }
 
   # Tap tiles of each group, then the stray sinks to the nearest of them
@@ -134,7 +138,7 @@ proc build_clock_taps {block port prefix grid min_sinks max_sinks free_cell} {
       }
     }
     dict for {tile members} $kept {
-      foreach part [group_points $members $max_sinks] {
+      foreach part [halve_points $members $max_sinks] {
         lappend taps [list $gate $tile $part]
       }
     }
@@ -175,7 +179,7 @@ proc build_clock_taps {block port prefix grid min_sinks max_sinks free_cell} {
       $iterm connect $tap_net
     }
     lappend ::clock_tap_nets $net_name
-    lappend ::clock_tap_stages [list $port $tile $stage]
+    lappend ::clock_tap_stages [list $port [lrange $tile 0 1] $stage]
   }
 
   foreach net $old_nets {
@@ -212,7 +216,10 @@ proc split_points {points parts} {
   return $groups
 }
 
-proc build_clock_branches {block net points prefix cell fanout levels} {
+# A branch buffer stands at the point of its group's bounding box nearest to
+# its driver. Every path then runs the plain Manhattan distance from the
+# centre to its tile, with no detour through a group's middle.
+proc build_clock_branches {block net from points prefix cell fanout levels} {
   if {$levels == 0} {
     foreach point $points {
       [lindex $point 0] connect $net
@@ -220,11 +227,13 @@ proc build_clock_branches {block net points prefix cell fanout levels} {
     return
   }
   foreach group [split_points $points $fanout] {
-    lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
+    lassign [point_bounds $group] left bottom right top
+    set x [expr {max($left, min($right, [lindex $from 0]))}]
+    set y [expr {max($bottom, min($top, [lindex $from 1]))}]
     set index [incr ::clock_branch_index]
     set buffer [new_clock_cell $block $cell ${prefix}_branch_$index ${prefix}_branch_net_$index $x $y]
     [$buffer findITerm A] connect $net
-    build_clock_branches $block [[$buffer getFirstOutput] getNet] $group $prefix $cell $fanout \
+    build_clock_branches $block [[$buffer getFirstOutput] getNet] [list $x $y] $group $prefix $cell $fanout \
       [expr {$levels - 1}]
   }
 }
@@ -257,7 +266,8 @@ proc distribution_point {block port_x port_y points} {
   return [lrange $best 2 3]
 }
 
-proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cell fanout} {
+proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cell fanout stage_limit \
+  {centre_point ""} {levels ""}} {
   set tiles [dict create]
   foreach entry $::clock_tap_stages {
     lassign $entry stage_port tile stage
@@ -266,19 +276,23 @@ proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cel
     }
   }
 
+  # One buffer for the stages of a tile on each side of a macro
   set points {}
   set index 0
   dict for {tile stages} $tiles {
-    lassign [centroid [lmap stage $stages {iterm_location [clock_input $stage]}]] x y
-    incr index
-    set buffer [new_clock_cell $block $tile_cell ${prefix}_tile_$index ${prefix}_tile_net_$index $x $y]
-    set net [[$buffer getFirstOutput] getNet]
-    foreach stage $stages {
-      set input [clock_input $stage]
-      $input disconnect
-      $input connect $net
+    set located [lmap stage $stages {list $stage {*}[iterm_location [clock_input $stage]]}]
+    foreach part [group_points $located $stage_limit] {
+      lassign [centroid [lmap entry $part {lrange $entry 1 2}]] x y
+      incr index
+      set buffer [new_clock_cell $block $tile_cell ${prefix}_tile_$index ${prefix}_tile_net_$index $x $y]
+      set net [[$buffer getFirstOutput] getNet]
+      foreach entry $part {
+        set input [clock_input [lindex $entry 0]]
+        $input disconnect
+        $input connect $net
+      }
+      lappend points [list [$buffer findITerm A] $x $y]
     }
-    lappend points [list [$buffer findITerm A] $x $y]
   }
 
   # The trunk starts with a buffer at the pin, so that the port's driver
@@ -291,15 +305,19 @@ proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cel
   set port_buffer [new_clock_cell $block $trunk_cell ${prefix}_port ${prefix}_port_net \
     [$pin_box xMin] [$pin_box yMin]]
   [$port_buffer findITerm A] connect $port_net
-  lassign [distribution_point $block [lindex [iterm_location [$port_buffer findITerm A]] 0] \
-    [lindex [iterm_location [$port_buffer findITerm A]] 1] $points] x y
-  set centre [new_clock_cell $block $trunk_cell ${prefix}_centre ${prefix}_centre_net $x $y]
+  if {$centre_point eq ""} {
+    set centre_point [distribution_point $block {*}[iterm_location [$port_buffer findITerm A]] $points]
+  }
+  set centre [new_clock_cell $block $trunk_cell ${prefix}_centre ${prefix}_centre_net {*}$centre_point]
   [$centre findITerm A] connect [[$port_buffer getFirstOutput] getNet]
-  set levels [expr {max(1, int(ceil(log([llength $points]) / log($fanout))) - 1)}]
+  if {$levels eq ""} {
+    set levels [expr {max(1, int(ceil(log([llength $points]) / log($fanout))) - 1)}]
+  }
   set ::clock_branch_index 0
-  build_clock_branches $block [[$centre getFirstOutput] getNet] $points $prefix $branch_cell $fanout $levels
+  build_clock_branches $block [[$centre getFirstOutput] getNet] $centre_point $points $prefix $branch_cell \
+    $fanout $levels
   utl::info FLW 805 "$port: [llength $points] tile buffers, $levels branch levels, $::clock_branch_index branch buffers."
-  return $levels
+  return [list $centre_point $levels]
 }
 
 # REPEATERS
@@ -363,19 +381,20 @@ proc sta_pin {iterm} {
 # Loads are grouped by halves across the wider side, so that each group is
 # compact and holds at most its share. A group of one still gets its buffer,
 # so every sink of a tap lies the same number of stages below it.
-proc group_points {points size} {
-  set total [llength $points]
-  if {$total <= $size} {
-    return [list $points]
-  }
+proc point_bounds {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set left [tcl::mathfunc::min {*}$xs]
-  set right [tcl::mathfunc::max {*}$xs]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set top [tcl::mathfunc::max {*}$ys]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
 
-  # A macro that lies between the points splits them at its middle first.
+# Points on both sides of a macro are split at the macro's middle, again
+# until no macro lies between the points of a part.
+proc split_at_macros {points} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [point_bounds $points] left bottom right top
   foreach box $::clock_macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$bottom < $y0 && $top > $y1 && $left < $x1 && $right > $x0} {
@@ -396,17 +415,47 @@ proc group_points {points size} {
         lappend high $point
       }
     }
-    return [concat [group_points $low $size] [group_points $high $size]]
+    return [concat [split_at_macros $low] [split_at_macros $high]]
   }
+  return [list $points]
+}
 
+proc group_points {points size} {
+  set groups {}
+  foreach part [split_at_macros $points] {
+    lappend groups {*}[halve_points $part $size]
+  }
+  return $groups
+}
+
+proc halve_points {points size} {
+  set total [llength $points]
+  if {$total <= $size} {
+    return [list $points]
+  }
+  lassign [point_bounds $points] left bottom right top
   set count [expr {int(ceil(double($total) / $size))}]
   set axis [expr {$right - $left >= $top - $bottom ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
   set split [expr {$total * ($count / 2) / $count}]
-  return [concat [group_points [lrange $sorted 0 [expr {$split - 1}]] $size] \
-    [group_points [lrange $sorted $split end] $size]]
+  return [concat [halve_points [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [halve_points [lrange $sorted $split end] $size]]
 }
 
+proc nearest_point {points x y} {
+  set best [lindex $points 0]
+  foreach point $points {
+    if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) < \
+      abs([lindex $best 1] - $x) + abs([lindex $best 2] - $y)} {
+      set best $point
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Above the leaves a buffer stands at the load nearest to its group's centre,
+# which is a placed buffer, so that no level lands on a macro. The tap stage
+# then moves next to its root.
 proc build_local_tree {block tap_net prefix cells sizes} {
   set points {}
   foreach iterm [$tap_net getITerms] {
@@ -415,10 +464,14 @@ proc build_local_tree {block tap_net prefix cells sizes} {
     }
   }
   set buffers 0
+  set level 0
   foreach cell $cells size $sizes {
     set next {}
     foreach group [group_points $points $size] {
       lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
+      if {$level > 0} {
+        lassign [nearest_point $group $x $y] x y
+      }
       set name ${prefix}_[incr ::clock_local_index]
       set buffer [new_clock_cell $block $cell $name ${name}_net $x $y]
       set net [[$buffer getFirstOutput] getNet]
@@ -432,7 +485,10 @@ proc build_local_tree {block tap_net prefix cells sizes} {
       incr buffers
     }
     set points $next
+    incr level
   }
+  lassign [centroid [lmap point $points {lrange $point 1 2}]] x y
+  place_clock_cell [[$tap_net getFirstOutput] getInst] {*}[nearest_point $points $x $y]
   return $buffers
 }
 
@@ -481,7 +537,7 @@ proc mean_pin_arrival {iterms property} {
 proc size_clock_buffers {block cells slew_limit} {
   set resized 0
   foreach inst [$block getInsts] {
-    if {![string match clock_local_* [$inst getName]]} {
+    if {![string match clock_local_* [$inst getName]] && ![string match cts_sram_* [$inst getName]]} {
       continue
     }
     set position [lsearch -exact $cells [[$inst getMaster] getName]]

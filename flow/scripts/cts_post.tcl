@@ -5,8 +5,9 @@ set leaf_limit $::env(CTS_LEAF_FANOUT)
 
 # SRAMS ON THEIR CAPTURE LEAVES
 # Each clock pin goes on the leaf net of its DOUT capture flops that has the
-# most room. With no room left, a copy of that leaf's buffer is hung from the
-# same parent net, so the macro stays on the leaf level.
+# most room. With no room left, or with the leaf buffer more than 100 um from
+# the pin, a copy of that leaf's buffer is hung from the same parent net and
+# placed at the pin, so the macro stays on the leaf level.
 proc leaf_load {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
@@ -35,13 +36,17 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 961 "$inst_name/$pin_name has no clocked capture flops."
   }
   set best [lindex [lsort -command {apply {{a b} {expr {[leaf_load $a] - [leaf_load $b]}}}} $leaves] 0]
-  if {[leaf_load $best] >= $leaf_limit} {
-    set driver [[$best getFirstOutput] getInst]
+  set driver [[$best getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {[leaf_load $best] >= $leaf_limit || $distance > 100 * $dbu} {
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       utl::error FLW 964 "[$best getName] is driven by [$driver getName], not a tree buffer."
     }
     incr added_buffers
     set best [copy_tree_buffer $block $driver cts_sram_$added_buffers cts_sram_net_$added_buffers]
+    [$block findInst cts_sram_$added_buffers] setLocation $pin_x $pin_y
   }
   [$inst findITerm $pin_name] connect $best
   utl::info FLW 962 "$inst_name/$pin_name on [$best getName] with [leaf_load $best] sinks."
@@ -118,7 +123,11 @@ proc add_axil_delay {count} {
       -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
       -net_name ${name}_net
-    [[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
+      }
+    }
   }
   estimate_parasitics -placement
 }

@@ -22,14 +22,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 960 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree build."
 
 # TAPS AND DISTRIBUTION
-# The whole tree is built here (clock_tree.tcl): from each port a trunk to
-# the central buffer, branches to the tile buffers, the tap stages, and a
-# local tree of fixed depth below each tap stage.
+# The whole tree is built here (clock_tree.tcl): the tap stages and the local
+# tree of fixed depth below each, then from each port a trunk to the central
+# buffer and branches to the tile buffers that drive the tap stages.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
 set ::clock_tap_nets {}
 set ::clock_tap_stages {}
 set ::clock_repeater_index 0
+set ::clock_local_index 0
 set ::clock_macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -39,18 +40,31 @@ foreach inst [$block getInsts] {
 }
 set local_sizes $::env(CLOCK_LOCAL_SIZES)
 set tap_limit [expr [join $local_sizes *]]
+
+# The axil_clk tree runs from the same central point with as many branch
+# levels as clk, so that its latency follows clk's at every corner.
+set shared {}
+set local_buffers 0
 foreach {port prefix} {clk clock_core axil_clk clock_axil} {
+  set first_tap [llength $::clock_tap_nets]
   set taps [build_clock_taps $block $port $prefix $::env(CLOCK_TAP_GRID) $::env(CLOCK_TAP_MIN_SINKS) \
     $tap_limit $::env(CLOCK_TAP_CELL)]
-  build_clock_distribution $block $port $prefix $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_BRANCH_CELL) \
-    $::env(CLOCK_TILE_CELL) $::env(CLOCK_BRANCH_FANOUT)
+  foreach name [lrange $::clock_tap_nets $first_tap end] {
+    incr local_buffers [build_local_tree $block [$block findNet $name] clock_local $::env(CLOCK_LOCAL_CELLS) \
+      $local_sizes]
+  }
+  set shared [build_clock_distribution $block $port $prefix $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_BRANCH_CELL) \
+    $::env(CLOCK_TILE_CELL) $::env(CLOCK_BRANCH_FANOUT) $::env(CTS_LEAF_FANOUT) {*}$shared]
   utl::info FLW 807 "$port: $taps taps."
 }
+utl::info FLW 809 "$local_buffers local tree buffers below [llength $::clock_tap_nets] tap stages."
 
 # Repeaters on long distribution nets
 set repeaters 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getName] ni $::clock_tap_nets} {
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK" && [string match clock_*_net* $name] && ![string match clock_local_* $name] \
+    && $name ni $::clock_tap_nets || $name in {clk axil_clk}} {
     incr repeaters [repeat_clock_net $net $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_REPEATER_DISTANCE) \
       $::env(CLOCK_ISOLATE_DISTANCE) clock_repeater]
   }
@@ -60,16 +74,8 @@ utl::info FLW 808 "$repeaters repeaters on the clock distribution."
 # The distribution runs at double width and spacing.
 create_ndr -name clock_trunk -width {Metal3:TopMetal1 *2} -spacing {Metal3:TopMetal1 *2}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getName] ni $::clock_tap_nets} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK" && ![string match clock_local_* $name] && $name ni $::clock_tap_nets} {
+    assign_ndr -ndr clock_trunk -net $name
   }
 }
-
-# Local trees
-set ::clock_local_index 0
-set local_buffers 0
-foreach name $::clock_tap_nets {
-  incr local_buffers [build_local_tree $block [$block findNet $name] clock_local $::env(CLOCK_LOCAL_CELLS) \
-    $local_sizes]
-}
-utl::info FLW 809 "$local_buffers local tree buffers below [llength $::clock_tap_nets] tap stages."
