@@ -25,7 +25,8 @@ FLOORPLAN_INPUTS := $(PDN_SCRIPT) $(addprefix flow/scripts/,floorplan_hook.tcl \
 GLOBAL_PLACE_INPUTS := $(addprefix flow/scripts/,spares_scan.tcl spares.tcl scan_stitch.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl)
 
-.PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count placed-timing picture times clean-flow FORCE
+.PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count placed-timing picture clock-picture \
+  times clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -112,6 +113,13 @@ picture:
 	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(REPORTS)/picture_boxes.txt \
 	  openroad -python -no_splash -exit flow/scripts/picture_boxes.py
 	PICTURE_BOXES=$(REPORTS)/picture_boxes.txt PICTURE_FILE=$(PICTURE_FILE) \
+	  klayout -zz -r flow/scripts/picture.py
+
+CLOCK_PICTURE_DATABASE ?= $(RESULTS)/4_cts.odb
+clock-picture:
+	PICTURE_CLOCK=1 PICTURE_DATABASE=$(CLOCK_PICTURE_DATABASE) PICTURE_BOXES=$(REPORTS)/clock_boxes.txt \
+	  openroad -python -no_splash -exit flow/scripts/picture_boxes.py
+	PICTURE_BOXES=$(REPORTS)/clock_boxes.txt PICTURE_FILE=runs/clock_tree.png \
 	  klayout -zz -r flow/scripts/picture.py
 
 times:

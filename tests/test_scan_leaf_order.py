@@ -60,6 +60,11 @@ for leaf, stages in spec["leaves"].items():
     leaves[leaf] = source
 
 # CHAINS
+# Flops are created in the given order, or reversed, before any is wired.
+created = [member for members in spec["chains"] for member in members]
+if spec.get("reverse"):
+    created.reverse()
+insts = {member["name"]: place(member["name"], "sg13g2_sdfrbpq_1", member["x"], member["y"]) for member in created}
 flops = {}
 for chain, members in enumerate(spec["chains"]):
     scan_in = port(f"scan_in[{chain}]", "INPUT")
@@ -69,7 +74,7 @@ for chain, members in enumerate(spec["chains"]):
     previous = net(f"scan_in_buffered_{chain}")
     buffer.findITerm("X").connect(previous)
     for member in members:
-        flop = place(member["name"], "sg13g2_sdfrbpq_1", member["x"], member["y"])
+        flop = insts[member["name"]]
         flop.findITerm("CLK").connect(leaves[member["leaf"]])
         flop.findITerm("RESET_B").connect(reset)
         flop.findITerm("SCE").connect(enable)
@@ -113,7 +118,8 @@ seen = set()
 while block.findBTerm(f"scan_in[{len(chains)}]") is not None:
     flops, end, _ = walk_chain(block.findBTerm(f"scan_in[{len(chains)}]").getNet(), seen)
     chains.append({"end": end, "flops": [[flop.getName(), flop.findITerm("CLK").getNet().getName()] for flop in flops]})
-json.dump({"chains": chains, "insts": [inst.getName() for inst in block.getInsts()]}, open(target, "w"))
+places = {inst.getName(): [value / 1000 for value in inst.getLocation()] for inst in block.getInsts()}
+json.dump({"chains": chains, "insts": [inst.getName() for inst in block.getInsts()], "places": places}, open(target, "w"))
 """
 
 ORDER = """
@@ -160,6 +166,28 @@ def climbing():
     for leaf, x in (("early_start", 20), ("late_middle", 40), ("early_middle", 60), ("late_end", 80)):
         chain += [flop(f"{leaf}_{index}", leaf, x, 50 + 5 * index) for index in range(2)]
     leaves = {"early_start": 1, "late_middle": 5, "early_middle": 1, "late_end": 5}
+    return {"leaves": leaves, "chains": [chain]}
+
+
+def spread_spares():
+    """One spare flop beside each end of the chain and a string of three in a
+    channel to the north, all on a leaf of their own."""
+    chain = [
+        flop("west_0", "leaf_west", 20, 20),
+        flop("spare_1_sdfrbpq_1", "leaf_spare", 50, 40),
+        flop("middle_0", "leaf_middle", 200, 60),
+        flop("west_1", "leaf_west", 25, 40),
+        flop("spare_3_sdfrbpq_1", "leaf_spare", 200, 200),
+        flop("east_0", "leaf_east", 360, 20),
+        flop("spare_5_sdfrbpq_1", "leaf_spare", 200, 280),
+        flop("west_2", "leaf_west", 30, 60),
+        flop("spare_2_sdfrbpq_1", "leaf_spare", 350, 40),
+        flop("middle_1", "leaf_middle", 210, 60),
+        flop("east_1", "leaf_east", 370, 40),
+        flop("spare_4_sdfrbpq_1", "leaf_spare", 200, 240),
+        flop("east_2", "leaf_east", 380, 60),
+    ]
+    leaves = {name: 1 for name in ("leaf_west", "leaf_middle", "leaf_east", "leaf_spare")}
     return {"leaves": leaves, "chains": [chain]}
 
 
@@ -260,3 +288,57 @@ def test_forked_chain_stops(tmp_path):
     ordered = run_order(tmp_path, spec)
     assert ordered.returncode != 0
     assert "FLW-0943" in ordered.stdout + ordered.stderr
+
+
+@pytest.fixture(scope="module")
+def spare_run(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("spares")
+    ordered = run_order(folder, spread_spares())
+    assert ordered.returncode == 0, ordered.stdout + ordered.stderr
+    return walk(folder, folder / "before.odb"), walk(folder, folder / "after.odb")
+
+
+def scan_net_lengths(walked):
+    """Distance from each spare flop to the flop after it, in um."""
+    names = [name for name, _ in walked["chains"][0]["flops"]]
+    places = walked["places"]
+    return {name: abs(places[name][0] - places[after][0]) + abs(places[name][1] - places[after][1])
+            for name, after in zip(names, names[1:]) if name.startswith("spare_")}
+
+
+def test_spare_flops_drive_near_scan_inputs(spare_run):
+    # Grouped by leaf, spare_1 or spare_2 would drive a flop at least 300 um
+    # away, past the ECO mapping's antenna reach of 174 um for a scan input.
+    _, after = spare_run
+    assert scan_net_lengths(after) == {
+        "spare_1_sdfrbpq_1": 25, "spare_2_sdfrbpq_1": 20,
+        "spare_3_sdfrbpq_1": 140, "spare_4_sdfrbpq_1": 40, "spare_5_sdfrbpq_1": 40}
+
+
+def test_spare_string_goes_in_front_of_its_unit(spare_run):
+    _, after = spare_run
+    names = [name for name, _ in after["chains"][0]["flops"]]
+    middle = names.index("middle_0")
+    assert names[middle - 3:middle] == ["spare_5_sdfrbpq_1", "spare_4_sdfrbpq_1", "spare_3_sdfrbpq_1"]
+    assert names[names.index("west_1") - 1] == "spare_1_sdfrbpq_1"
+    assert names[names.index("east_1") - 1] == "spare_2_sdfrbpq_1"
+
+
+def test_spare_run_keeps_members_and_ends(spare_run):
+    before, after = spare_run
+    old, new = before["chains"][0], after["chains"][0]
+    assert new["end"] == old["end"] == "scan_out[0]"
+    assert sorted(new["flops"]) == sorted(old["flops"])
+    assert new["flops"][0] == old["flops"][0] and new["flops"][-1] == old["flops"][-1]
+    assert leaf_changes([flop for flop in new["flops"] if flop[1] != "leaf_spare"]) == 2
+
+
+def test_order_does_not_follow_creation(tmp_path):
+    (tmp_path / "given").mkdir()
+    (tmp_path / "reversed").mkdir()
+    orders = {}
+    for name, spec in (("given", spread_spares()), ("reversed", dict(spread_spares(), reverse=True))):
+        ordered = run_order(tmp_path / name, spec)
+        assert ordered.returncode == 0, ordered.stdout + ordered.stderr
+        orders[name] = walk(tmp_path / name, tmp_path / name / "after.odb")["chains"][0]["flops"]
+    assert orders["given"] == orders["reversed"]

@@ -5,6 +5,7 @@ import pya
 
 COLORS = {
     "die": 0xffffff, "blockage": 0xd04040, "macro": 0xb0b0b0,
+    "distribution": 0xc00000, "tap": 0xe08000, "local": 0x2060c0, "leaf": 0x60b060,
     "lane0": 0x3060c0, "lane1": 0x30a0a0, "acc0": 0xe08030, "acc1": 0xc05090,
     "seq": 0x40a040, "dma": 0x90b030, "readout": 0x8060c0, "control": 0x806040,
     "other": 0xc8c8c8,
@@ -20,6 +21,12 @@ labels = layout.layer(100, 0)
 with open(os.environ["PICTURE_BOXES"]) as boxes:
     for line in boxes:
         kind, name, *corners = line.split()
+        if kind == "line":
+            width = 6000 if name == "distribution" else 2000
+            x0, y0, x1, y1 = map(int, corners)
+            path = pya.Path([pya.Point(x0, y0), pya.Point(x1, y0), pya.Point(x1, y1)], width)
+            top.shapes(layers[name]).insert(path)
+            continue
         box = pya.Box(*map(int, corners))
         if kind == "cell":
             top.shapes(layers[name]).insert(box)

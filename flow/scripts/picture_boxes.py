@@ -1,5 +1,7 @@
 # Boxes of the die, blockages, macros and cells, one per line, for the picture.
-# Cells carry the unit that holds them, and macros a short label.
+# Cells carry the unit that holds them, and macros a short label. With
+# PICTURE_CLOCK set, the cells give way to the clock nets above the leaves,
+# one line from the driver to each load, classed by the level of the tree.
 import os
 import re
 
@@ -37,6 +39,17 @@ def macro_label(name):
     return "sram"
 
 
+# The level of a clock net by the cell that drives it and the net's name
+def clock_level(net_name, driver):
+    if net_name.startswith("clock_local_"):
+        fanout_sinks = any(iterm.getInst().getMaster().isSequential() or iterm.getInst().getMaster().isBlock()
+                           for iterm in driver.getFirstOutput().getNet().getITerms() if iterm.isInputSignal())
+        return "leaf" if fanout_sinks else "local"
+    if "_tap_net_" in net_name:
+        return "tap"
+    return "distribution"
+
+
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["PICTURE_DATABASE"])
 block = db.getChip().getBlock()
@@ -46,6 +59,7 @@ with open(os.environ["PICTURE_BOXES"], "w") as boxes:
     for blockage in block.getBlockages():
         box = blockage.getBBox()
         boxes.write(f"blockage - {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+    clock = bool(os.environ.get("PICTURE_CLOCK"))
     for inst in block.getInsts():
         if inst.getPlacementStatus() not in ("PLACED", "LOCKED", "FIRM", "COVER"):
             continue
@@ -53,5 +67,18 @@ with open(os.environ["PICTURE_BOXES"], "w") as boxes:
         corners = f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}"
         if inst.getMaster().isBlock():
             boxes.write(f"macro {macro_label(inst.getName())} {corners}\n")
-        elif not inst.getMaster().isFiller():
+        elif not inst.getMaster().isFiller() and not clock:
             boxes.write(f"cell {unit_of(inst.getName())} {corners}\n")
+    if clock:
+        for net in block.getNets():
+            driver = net.getFirstOutput()
+            if net.getSigType() != "CLOCK" or driver is None:
+                continue
+            level = clock_level(net.getName(), driver.getInst())
+            if level == "leaf":
+                continue
+            start = driver.getInst().getLocation()
+            for iterm in net.getITerms():
+                if iterm.isInputSignal():
+                    end = iterm.getInst().getLocation()
+                    boxes.write(f"line {level} {start[0]} {start[1]} {end[0]} {end[1]}\n")

@@ -78,7 +78,7 @@ proc tour_sums {points skew_weight} {
 proc order_scan_by_leaf {{skew_weight 2000}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set totals [dict create chains 0 flops 0 before 0 after 0 leaves 0 dropped 0]
+  set totals [dict create chains 0 flops 0 before 0 after 0 leaves 0 dropped 0 spares 0]
 
   # A clock arrival asked of a graph that is not built yet crashes the tool,
   # so timing is brought up to date first.
@@ -160,8 +160,15 @@ proc order_scan_by_leaf {{skew_weight 2000}} {
     set last_unit [lindex $units end]
     set start [dict get $leaf_of $first_unit]
     dict set members $start [list $first_unit]
+    # Spare flops stay out of the groups. Spares a group apart often share the
+    # leaf of a free tap, and the tour would chain them across that gap.
+    set spares {}
     foreach unit [lrange $units 1 end-1] {
-      dict lappend members [dict get $leaf_of $unit] $unit
+      if {[regexp {^spare_\d+_sdfrbpq_1$} [[lindex $unit 0] getName]]} {
+        lappend spares $unit
+      } else {
+        dict lappend members [dict get $leaf_of $unit] $unit
+      }
     }
     set finish last
     if {[dict get $leaf_of $last_unit] ne $start && [dict exists $members [dict get $leaf_of $last_unit]]} {
@@ -263,6 +270,103 @@ proc order_scan_by_leaf {{skew_weight 2000}} {
         lappend order $last_unit
       }
     }
+
+    # SPARE FLOPS
+    # The late change's ECO reroutes the Q net of a spare flop, which must then
+    # stay within the antenna reach of the scan input at its far end. Spares
+    # are strung together, shortest link first, and each string goes just
+    # ahead of a unit after the first, so that spares far from the other flops
+    # of the chain still get short links. Each spare keeps links to its nearest
+    # units only, as many as there are spares, since the other spares cannot
+    # take more than that.
+    set places [lmap unit $order {[lindex $unit 0] getLocation}]
+    set spare_places [lmap unit $spares {[lindex $unit 0] getLocation}]
+    set spare_count [llength $spares]
+    set links {}
+    for {set index 0} {$index < $spare_count} {incr index} {
+      lassign [lindex $spare_places $index] spare_x spare_y
+      set ranked {}
+      for {set position 1} {$position < [llength $order]} {incr position} {
+        lassign [lindex $places $position] x y
+        lappend ranked [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $index unit $position]
+      }
+      lappend links {*}[lrange [lsort -integer -index 0 $ranked] 0 [expr {$spare_count - 1}]]
+      for {set other [expr {$index + 1}]} {$other < $spare_count} {incr other} {
+        lassign [lindex $spare_places $other] x y
+        lappend links [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $index spare $other]
+      }
+    }
+
+    set string_of {}
+    set degree {}
+    for {set index 0} {$index < $spare_count} {incr index} {
+      lappend string_of $index
+      lappend degree 0
+    }
+    set neighbours [dict create]
+    set spare_at [dict create]      ;# unit position to the spare in front of it
+    set string_unit [dict create]
+    set longest 0
+
+    # Two links a spare, one a unit, one unit a string, no loops
+    foreach link [lsort -integer -index 0 $links] {
+      lassign $link distance index kind target
+      set string [lindex $string_of $index]
+      if {[lindex $degree $index] == 2} {
+        continue
+      }
+      if {$kind eq "unit"} {
+        if {[dict exists $string_unit $string] || [dict exists $spare_at $target]} {
+          continue
+        }
+        dict set spare_at $target $index
+        dict set string_unit $string $target
+      } else {
+        set other_string [lindex $string_of $target]
+        if {[lindex $degree $target] == 2 || $other_string == $string
+            || ([dict exists $string_unit $string] && [dict exists $string_unit $other_string])} {
+          continue
+        }
+        if {[dict exists $string_unit $other_string]} {
+          dict set string_unit $string [dict get $string_unit $other_string]
+        }
+        set string_of [lmap member $string_of {expr {$member == $other_string ? $string : $member}}]
+        lset degree $target [expr {[lindex $degree $target] + 1}]
+        dict lappend neighbours $index $target
+        dict lappend neighbours $target $index
+      }
+      lset degree $index [expr {[lindex $degree $index] + 1}]
+      set longest [expr {max($longest, $distance)}]
+    }
+
+    # STRINGS IN FRONT OF THEIR UNITS
+    set strings [dict create]
+    dict for {position index} $spare_at {
+      set string [list $index]
+      set previous ""
+      set here $index
+      while {[dict exists $neighbours $here]} {
+        set next [lsearch -inline -not -exact [dict get $neighbours $here] $previous]
+        if {$next eq ""} {
+          break
+        }
+        set string [linsert $string 0 $next]
+        set previous $here
+        set here $next
+      }
+      dict set strings $position $string
+    }
+    set merged [list [lindex $order 0]]
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      if {[dict exists $strings $position]} {
+        foreach index [dict get $strings $position] {
+          lappend merged [lindex $spares $index]
+        }
+      }
+      lappend merged [lindex $order $position]
+    }
+    set order $merged
+
     if {[llength $order] != [llength $units]} {
       utl::error FLW 947 "Scan chain $chain reordered to [llength $order] of [llength $units] units."
     }
@@ -294,13 +398,15 @@ proc order_scan_by_leaf {{skew_weight 2000}} {
     set dropped [expr {$cells - [llength [$block getInsts]]}]
     set leaves [llength [lsort -unique [lmap flop $flops {[$flop findITerm CLK] getNet}]]]
     utl::info FLW 948 "Scan chain $chain: [llength $flops] flops on $leaves leaves,\
-      $hops_before leaf changes before and $hops_after after, $dropped cells dropped."
+      $hops_before leaf changes before and $hops_after after, $dropped cells dropped,\
+      [llength $spares] spare flops strung with links up to [format %.1f [expr {double($longest) / $dbu}]] um."
     dict incr totals chains
     dict incr totals flops [llength $flops]
     dict incr totals before $hops_before
     dict incr totals after $hops_after
     dict incr totals dropped $dropped
     dict incr totals leaves $leaves
+    dict incr totals spares [llength $spares]
   }
   if {$chain == 0} {
     utl::error FLW 949 "The block has no scan_in ports."
