@@ -622,3 +622,279 @@ and the mapping, placement, hold and antenna rules of the ECO notes were
 read but not worked on a database, since no post-ECO database was opened
 here. ``LANES`` = 1 and 3, scan shift and the ECO's sign-off bench were not
 run.
+
+Release 1.1 clock tree
+----------------------
+
+Release 1.1 builds the clock tree with a stage script of its own, reorders
+the scan chains by clock leaf before hold repair, and keeps the route ECO's
+clock steps (specification, Clock tree and Test). We worked the committed
+structure (``0f31e9e``) through on the Release 1.0 placement, with the tree
+stage run alone on one thread and its database read with placement
+parasitics at slow and at fast. These checks were run and are not kept in
+the repository:
+
+- the committed stage as it stands (run A)
+- the same stage with its ``axil_clk`` delay step taking the new buffer from
+  its input net (run B), run twice so that the two databases can be compared
+- the clock report's procedures on run B's database, from a copy with the
+  three changes of C2
+- STA's fanout, capacitance and slew checks, arrivals per tap and per SRAM
+  clock pin, and a walk of the spare flops' scan nets, on run B's database
+  and on the tree-stage trial of the clock tree run record, which has no
+  reorder by leaf
+
+Figures are run B's unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Run A stops at the ``axil_clk`` delay step with ``Error:
+       cts_stage.tcl, 15 invalid command name "NULL"``. ``insert_buffer``
+       makes the name it is given unique with a numeric suffix (a buffer
+       asked for as ``review_delay_1`` was made as ``review_delay_131404``),
+       so ``findInst`` of the given name returns NULL and the stage writes
+       no database.
+     - high
+     - fixed: the new buffer is taken from the loads of the port buffer's
+       net, and no inserted cell is looked up by the name it was asked for
+     - ``make cts`` from a clean checkout, with its log in the tree stage's
+       run record
+   * - C2
+     - ``make clock-report`` cannot run, so no aim of the tree is measured
+       and ``make signoff`` always lists ``clock_report`` as failed. The
+       report stops at ``invalid command name "all_fanout"``, since the
+       installed OpenROAD has ``get_fanout`` and ``get_fanin``. With those,
+       ``find_timing_paths -corner slow`` fails with STA-0134 because the
+       report's one-corner session has no corner of that name, and reading
+       a path end's points after pin arrivals have been read crashes the
+       tool (signal 11 in ``PathExpanded::expand``). A MISS line does not
+       fail the target either.
+     - high
+     - fixed: port registers found from timing paths to and from the data
+       ports, no ``-corner`` in a one-corner session, the crossing pairs'
+       clock pins collected before any arrival is read, and ``make
+       clock-report`` fails on a MISS line (seen on Release 1.0's final
+       database, where it reports five misses)
+     - ``make clock-report`` on the tree-stage database at every corner, and
+       once on a database with one tap delayed past the skew aim, where it
+       must fail
+   * - C3
+     - ``clock_core_tile_9`` (``sg13g2_buf_8``) drives 11 tap stages, the
+       readout gate, its eight entry gates, a copy of lane 0's gate and the
+       tile's free-sink buffer. STA reports fanout 11 against the kit's 8.
+       No step of the stage counts tap stages a tile, and the route ECO's
+       ``split_clock_fanout`` copies the tile buffer only after detailed
+       routing, outside the tap balance and without the non-default rule.
+     - medium
+     - fixed: a tile's tap stages are grouped by eight, each group with a
+       tile buffer of its own on the same branch net, which keeps the stage
+       count. The stage does not yet stop on a clock net over
+       ``CTS_LEAF_FANOUT``.
+     - fanout check at the tree stage, and the route ECO's count of tree
+       buffer copies for fanout (FLW-0983), which must be 0
+   * - C4
+     - The post-tree hook hangs each SRAM clock pin on the capture leaf with
+       the most room, whatever its arrival. Ten of the twelve read clock
+       pins arrive 0.017 to 0.132 ns after their earliest DOUT capture flop
+       at slow, where the specification's rule (Memories) is that the macro
+       clock pin is not clocked later than its capture flops. Lane 1 set 0's
+       P macro ``B_CLK`` lies 481 um from its leaf buffer and reads 2.810 ns
+       and 152 ps of slew, while its earliest capture flop reads 2.678 ns.
+       The route ECO moves a read clock only for a gain of 0.15 ns, and its
+       slow-sink step skips macros, so both stay.
+     - medium
+     - in part: a pin more than 100 um from its leaf buffer now hangs on a
+       copy of that buffer placed at the pin. The leaf is still chosen by
+       room, not by arrival, and no report compares a read clock with its
+       earliest capture flop.
+     - a clock report line for each SRAM read clock (arrival against the
+       earliest capture flop, and slew) at slow, and setup at slow on the
+       DOUT paths
+   * - C5
+     - ``axil_clk`` is matched to ``clk`` at slow only. The stage's own line
+       reads ``axil_clk mean latency 2.626 ns, clk 2.675 ns at slow after 7
+       root buffers; at fast 1.268 and 1.429 ns``, so the means are 0.161 ns
+       apart at fast against the aim of 0.1 ns. Each ``sg13g2_buf_4`` of
+       the string adds 0.13 ns at slow and 0.05 ns at fast, while the
+       ``clk`` trunk reaches its central buffer at 0.66 ns at slow and
+       0.37 ns at fast. A string sized at slow therefore
+       leaves the means apart at fast, and they do not track as the
+       specification says.
+     - medium
+     - fixed: ``axil_clk`` runs from the same central point with as many
+       branch levels as ``clk``, and the string takes only the rest. In the
+       tree-stage trial on the new placement the means were 0.053 ns apart
+       at slow and 0.025 ns at fast after one buffer.
+     - clock report at slow and at fast (means and crossing pairs), and hold
+       at fast on the crossing paths in sign-off, frozen and after the ECO
+   * - C6
+     - The tree stage pads SRAM inputs for hold. ``hold_endpoints 0`` leaves
+       out the macro pins that it lists itself but still takes them from
+       ``all_registers -data_pins``, which counts a macro with setup checks
+       as a register. Run B put 329 of its 580 delay cells on SRAM input
+       pins, the strip in front of the pin edge that the hold tools keep out
+       before detailed routing.
+     - medium
+     - fixed: ``hold_endpoints 0`` drops every pin of a block, whichever
+       list it came from, and lists each endpoint once
+     - tree-stage delay cells counted by the kind of pin they drive in the
+       tree stage's run record (none on SRAM inputs)
+   * - C7
+     - The reorder by leaf lengthens the spare flops' scan nets. In the
+       lanes' regions the free taps hold only spare flops, so 71 of the 252
+       sit on 11 leaves of spare flops a group apart, and the reorder chains
+       them leaf by leaf. The distance from a spare flop to the next scan
+       input grows from a median of 35 um to 97 um, and 54 spare flops (17
+       in the trial without the reorder) lie more than 174 um from it. That
+       is the ECO mapping's antenna reach for an ``sg13g2_sdfrbpq_1`` scan
+       input, so the mapping will not take those flops.
+     - medium
+     - fixed in part: spare flops are left out of the leaf groups and
+       strung by distance, each string just ahead of a flop. On the first
+       Release 1.1 tree stage the count over 174 um fell from 50 to 4; two
+       of the four start a chain and one needs another chain, which is the
+       stitch's to fix.
+     - count of spare flops whose scan net runs past that reach, at the tree
+       stage, and the ECO trial on the new frozen layout
+   * - C8
+     - ``copy_tree_buffer`` hangs a copy on the parent net without counting
+       the parent's loads. The post-tree SRAM step and the route ECO's read
+       clock and slow-sink steps all use it, and 51 of the 212 middle nets
+       already drive 8 leaf buffers. The route ECO splits clock fanout
+       before those steps in each repair round and not at all in the
+       touch-up rounds, so a copy made in the second repair round under a
+       full middle net reaches sign-off at fanout 9.
+     - medium
+     - in part: middle buffers now take at most 7 leaves, which leaves room
+       for one copy under each. The route ECO still splits fanout before its
+       copy steps.
+     - fanout on clock nets in the route ECO's design-rule figures after
+       each round, and sign-off's electrical check (fanout 8 on clocks)
+   * - C9
+     - Every tap is lifted to within 0.25 ns of the latest tap of its clock,
+       so the mean insertion follows the latest tap. Lane 1's taps in the
+       south reach 2.97 ns at slow before balancing, and ``clk`` reads a
+       mean of 2.809 ns (2.676 to 3.010 ns) against the aim of about
+       2.5 ns.
+     - low
+     - none in the stage yet. The aim is judged on extracted parasitics of
+       the distribution routed at double width, which placement parasitics
+       do not model. If it still misses there, the balance window can widen
+       towards the skew aim of 0.5 ns.
+     - clock report at slow on the routed layout
+   * - C10
+     - Cloned gates. No fault found. Lane 0's gate stands in 17 taps and
+       lane 1's in 16, each copy sharing ``GATE`` and ``SCE`` with its gate,
+       so ``test_mode`` opens all of them in shift. The stage's setup repair
+       starts at -6.509 ns on ``g_lane[0].u_lane/u_clkgate/u_cell_tap_54``
+       (``GATE``), where one enable net reaches every copy, and ends at
+       +0.345 ns with 10 buffers. Every enable and test net then has at most
+       8 loads.
+     - none
+     - none needed
+     - sign-off's equivalence, which proves clock gates as enables, and its
+       gating and setup slack on the final layout (neither run here)
+   * - C11
+     - Order of the stage's loops. No fault found. Every loop of the tree
+       scripts and of the reorder walks nets, pins and dictionaries in the
+       order in which they were made, and ties keep that order. Pin and net
+       handles serve as keys and in equality tests, and are sorted only to
+       count leaves. The two run B databases and their SDC are byte for
+       byte the same. Both runs used one thread, where the flow's stage uses
+       ten.
+     - none
+     - none needed
+     - two rebuilds from a clean checkout at the flow's thread count,
+       compared stage by stage
+   * - C12
+     - Tap balance at fast. No fault found. Taps balanced with
+       ``sg13g2_buf_2`` strings at slow keep less of their delay at fast
+       (fast over slow 0.465 with five cells, 0.487 with none), so the tap
+       means span 0.247 ns at slow and 0.185 ns at fast, and
+       ``clock_core_tap_net_8`` moves from the middle of the span at slow to
+       the earliest tap at fast. Port registers stay within 0.106 ns of the
+       mean at fast, and the stage's hold repair covers the rest.
+     - none
+     - none needed
+     - clock report at fast (skew and port registers), and hold at fast in
+       sign-off
+
+The plan review of Release 1.1 found five faults, which the structure above
+answers. Each is covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A trunk from the west pin with taps along its way clocks the near
+       taps early and the far ones late, and a clock gate on the gated
+       branches alone adds its own delay there, so port registers fall
+       outside the window of the mean and the skew stays near that of
+       Release 1.0.
+     - high
+     - the port feeds one central point, matched branches reach a tap in
+       each region, and gated and free branches pass the same number of
+       stages
+     - ``make clock-report`` at slow and at fast on sign-off's parasitics
+       (insertion, skew, port registers from the mean), and sign-off's
+       clocks check
+   * - P2
+     - A slew aim at typical lets small leaf buffers through that are over
+       the limit at slow, where the route ECO gives every such clock pin a
+       copy of its leaf buffer. The requirements also ask for the tree to
+       meet the limit at slow.
+     - high
+     - 150 ps at slow on every clock pin, with ``sg13g2_buf_4`` or larger
+       on full leaves
+     - the clock report's sink slew at slow, and the route ECO's count of
+       clock pins given their own buffer (FLW-0990), which must be 0 in
+       both repair rounds
+   * - P3
+     - Matching ``axil_clk`` to ``clk`` at slow alone leaves the means apart
+       at fast, and the crossing into the late change's clear strobe holds
+       with the least margin after the ECO, where a metal-only change can
+       only add weak spare cells.
+     - medium
+     - means within 0.1 ns at slow and at fast, delay cells at the root
+       allowed, and the skew of the crossing pairs reported
+     - the clock report at both corners, and hold at fast on the
+       ``clk``/``axil_clk`` crossing paths in sign-off, frozen and after the
+       ECO
+   * - P4
+     - Spare coverage already failed after the Release 1.0 ECO, so keeping
+       the spares as they were cannot hold every target.
+     - medium
+     - denser spare groups, and an ECO mapping that weighs coverage when it
+       picks a spare
+     - ``check_spares`` on the frozen layout and ``check_spares`` after the
+       ECO in ``make signoff-eco``
+   * - P5
+     - The ECO mapping's long-path bound and its weight of clock arrival
+       against distance were tuned to the Release 1.0 tree and misjudge late
+       inputs on a tree with less insertion and skew.
+     - medium
+     - constants derived again from the new tree, or each flop's own clock
+       arrival read
+     - the ECO's sign-off on the new frozen layout (setup at slow, hold at
+       fast)
+
+The following were not checked. No run went past the tree stage, so the
+routing of the non-default-rule nets, the route ECO's clock steps on a
+routed database, extracted parasitics and the workload's power were not
+seen. Equivalence and LVS with the cloned gates, and the scan shift
+simulation after the reorder, were not run. ``LANES`` = 1 and 3 were not
+tried.
