@@ -111,18 +111,16 @@ proc with_first_stages {insts} {
 
 # Serpentine over columns of about 40 um inside one strip, north and south in
 # turn. The column count is even, so a chain starts and ends at the south
-# edge, where its ports are.
-proc strip_order {insts start_west} {
+# edge, where its ports are. Columns span the strip from west to east, and a
+# spare flop outside that span joins the nearest column.
+proc strip_order {insts west east start_west} {
   upvar 1 dbu dbu
-  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
-  set west [tcl::mathfunc::min {*}$xs]
-  set east [tcl::mathfunc::max {*}$xs]
   set columns [expr {max(2, 2 * round(($east - $west) / (80.0 * $dbu)))}]
   set width [expr {($east - $west + 1) / double($columns)}]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set column [expr {int(($x - $west) / $width)}]
+    set column [expr {min($columns - 1, max(0, int(floor(($x - $west) / $width))))}]
     if {!$start_west} {
       set column [expr {$columns - 1 - $column}]
     }
@@ -136,23 +134,183 @@ proc strip_order {insts start_west} {
   return $ordered
 }
 
+proc nearest_flop {candidates target} {
+  lassign [$target getLocation] target_x target_y
+  set nearest ""
+  foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
 # STRIPS
 # Each clk chain takes a strip of the die, west to east in chain order, with
-# an equal share of the flops. A first stage stays in the strip of its
-# second stage.
+# an equal share of the flops, spares included. A first stage stays in the
+# strip of its second stage.
 set clk_chains $::env(SCAN_CHAINS_CLK)
-set keyed [lmap inst [dict get $chains_by_clock clk] {list [lindex [$inst getLocation] 0] $inst}]
-set clk_by_x [with_first_stages [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]]
-set pieces {}
-set length [expr {int(ceil([llength $clk_by_x] / double($clk_chains)))}]
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set piece [lrange $clk_by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  if {[lindex $piece end] in $held} {
-    lappend piece [lindex $clk_by_x [expr {($chain + 1) * $length}]]
-    set clk_by_x [lreplace $clk_by_x [expr {($chain + 1) * $length}] [expr {($chain + 1) * $length}]]
+set spares {}
+set plain {}
+foreach inst [dict get $chains_by_clock clk] {
+  if {[regexp {^spare_\d+_sdfrbpq_1$} [$inst getName]]} {
+    lappend spares $inst
+  } else {
+    lappend plain $inst
   }
-  lappend pieces $piece
 }
+set keyed [lmap inst $plain {list [lindex [$inst getLocation] 0] $inst}]
+set plain_by_x [with_first_stages [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]]
+set total [llength [dict get $chains_by_clock clk]]
+set targets {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend targets [expr {$total / $clk_chains + ($chain < $total % $clk_chains)}]
+}
+
+# SPARE ANCHORS
+# The late change's ECO reroutes the Q net of a spare flop, and that net must
+# stay within the antenna reach of the scan input at its far end (174 um for
+# sg13g2_sdfrbpq_1). Each spare therefore goes to the chain of the plain flop
+# that it reaches by the shortest path of hops within that reach, through
+# other spares where needed, so that the reorder by leaf can string it there.
+# A spare that reaches no plain flop keeps the strip that holds it.
+set reach [expr {174 * $dbu}]
+array unset plain_bucket
+foreach inst $plain {
+  lassign [$inst getLocation] x y
+  lappend plain_bucket([expr {$x / $reach}],[expr {$y / $reach}]) $inst
+}
+
+# Plain flops within reach of each spare
+set cost [dict create]
+set anchor [dict create]
+foreach spare $spares {
+  lassign [$spare getLocation] x y
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]"
+      if {![info exists plain_bucket($key)]} {
+        continue
+      }
+      foreach inst $plain_bucket($key) {
+        lassign [$inst getLocation] plain_x plain_y
+        set distance [expr {abs($plain_x - $x) + abs($plain_y - $y)}]
+        if {$distance <= $reach && (![dict exists $cost $spare] || $distance < [dict get $cost $spare])} {
+          dict set cost $spare $distance
+          dict set anchor $spare $inst
+        }
+      }
+    }
+  }
+}
+
+# Spare pairs within reach
+set neighbours [dict create]
+for {set index 0} {$index < [llength $spares]} {incr index} {
+  set spare [lindex $spares $index]
+  lassign [$spare getLocation] x y
+  foreach other [lrange $spares [expr {$index + 1}] end] {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance <= $reach} {
+      dict lappend neighbours $spare $other $distance
+      dict lappend neighbours $other $spare $distance
+    }
+  }
+}
+
+# Shortest paths outward from the spares beside plain flops
+set done [dict create]
+while {1} {
+  set nearest ""
+  dict for {spare distance} $cost {
+    if {![dict exists $done $spare] && ($nearest eq "" || $distance < $nearest_cost)} {
+      set nearest $spare
+      set nearest_cost $distance
+    }
+  }
+  if {$nearest eq ""} {
+    break
+  }
+  dict set done $nearest 1
+  if {![dict exists $neighbours $nearest]} {
+    continue
+  }
+  foreach {other hop} [dict get $neighbours $nearest] {
+    set distance [expr {$nearest_cost + $hop}]
+    if {![dict exists $done $other] && (![dict exists $cost $other] || $distance < [dict get $cost $other])} {
+      dict set cost $other $distance
+      dict set anchor $other [dict get $anchor $nearest]
+    }
+  }
+}
+
+# First guess from an equal cut of every clk flop by x
+set spare_chain [dict create]
+set rank 0
+foreach entry [lsort -integer -index 0 [lmap inst [dict get $chains_by_clock clk] {list [lindex [$inst getLocation] 0] $inst}]] {
+  set inst [lindex $entry 1]
+  if {[regexp {^spare_\d+_sdfrbpq_1$} [$inst getName]]} {
+    dict set spare_chain $inst [expr {$rank * $clk_chains / $total}]
+  }
+  incr rank
+}
+set strip_chain $spare_chain
+
+# Plain flops are cut so that each chain, with its spares, meets its target.
+# Moving a cut can move the anchors at the edge of a strip to the next chain,
+# so the cut is repeated until the spares stay put.
+for {set round 0} {1} {incr round} {
+  set counts [lrepeat $clk_chains 0]
+  dict for {spare chain} $spare_chain {
+    lset counts $chain [expr {[lindex $counts $chain] + 1}]
+  }
+  set pieces {}
+  set chain_of [dict create]
+  set start 0
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set end [expr {$start + max(1, [lindex $targets $chain] - [lindex $counts $chain])}]
+    if {$chain == $clk_chains - 1} {
+      set end [llength $plain_by_x]
+    } elseif {[lindex $plain_by_x [expr {$end - 1}]] in $held} {
+      incr end
+    }
+    set piece [lrange $plain_by_x $start [expr {$end - 1}]]
+    foreach inst $piece {
+      dict set chain_of $inst $chain
+    }
+    lappend pieces $piece
+    set start $end
+  }
+  if {$round == 8} {
+    utl::warn FLW 936 "Spare flops still move between chains after $round cuts."
+    break
+  }
+
+  set anchored [dict create]
+  dict for {spare chain} $strip_chain {
+    if {[dict exists $anchor $spare]} {
+      set chain [dict get $chain_of [dict get $anchor $spare]]
+    }
+    dict set anchored $spare $chain
+  }
+  if {$anchored eq $spare_chain} {
+    break
+  }
+  set spare_chain $anchored
+}
+set moved 0
+dict for {spare chain} $spare_chain {
+  lset pieces $chain [linsert [lindex $pieces $chain] end $spare]
+  if {$chain != [dict get $strip_chain $spare]} {
+    incr moved
+  }
+}
+set unanchored [expr {[llength $spares] - [dict size $anchor]}]
+utl::info FLW 934 "Spare flops: [llength $spares], $moved in the chain of a neighbouring strip, $unanchored out of reach of every plain flop."
 lappend pieces [dict get $chains_by_clock axil_clk]
 
 # ORDER IN EACH STRIP
@@ -172,13 +330,33 @@ foreach piece $pieces {
     incr chain
     continue
   }
-  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set names [lmap inst $members {$inst getName}]
+  set plain_members [lmap index [lsearch -all -not -regexp $names {^spare_\d+_sdfrbpq_1$}] {lindex $members $index}]
+  if {![llength $plain_members]} {
+    utl::error FLW 935 "Scan chain $chain has spare flops only."
+  }
+  set xs [lmap inst $plain_members {lindex [$inst getLocation] 0}]
   set west [tcl::mathfunc::min {*}$xs]
   set east [tcl::mathfunc::max {*}$xs]
   set in_x [[[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox] xMin]
   set out_x [[[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox] xMin]
   set start_west [expr {abs($in_x - $west) + abs($out_x - $east) <= abs($in_x - $east) + abs($out_x - $west)}]
-  lappend chains [with_first_stages [strip_order $members $start_west]]
+  set order [strip_order $members $west $east $start_west]
+
+  # The reorder by leaf keeps both ends of a chain, where a spare would have
+  # no chain neighbour on one side to string to. The plain flop nearest to
+  # the first place of the order starts the chain, and another one nearest
+  # to the last place ends it.
+  set first [nearest_flop $plain_members [lindex $order 0]]
+  set place [lsearch -exact $order $first]
+  set order [linsert [lreplace $order $place $place] 0 $first]
+  set others [lsearch -all -inline -not -exact $plain_members $first]
+  if {[llength $others]} {
+    set last [nearest_flop $others [lindex $order end]]
+    set place [lsearch -exact $order $last]
+    set order [linsert [lreplace $order $place $place] end $last]
+  }
+  lappend chains [with_first_stages $order]
   incr chain
 }
 
