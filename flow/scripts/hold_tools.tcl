@@ -8,18 +8,32 @@
 # setup slack is left to that repair. Before detailed routing SRAM pins are
 # left out, because the router's first iteration stalled for over 45 minutes
 # on a layout with a strip of delay cells in front of each macro's pin edge.
+# The SRAM inputs must be dropped from the register data pins as well, since
+# timing counts a macro with setup checks as a register. Each endpoint is
+# listed once and in order of its full name, because the delay cells are
+# named in list order and the text of a pin handle, which holds its address,
+# changes from run to run.
 proc hold_endpoints {{with_macros 1}} {
-  set pins {}
+  set pins [all_registers -data_pins]
   if {$with_macros} {
     set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-    set pins [get_pins -quiet -of_objects $macros -filter "direction == input"]
+    lappend pins {*}[get_pins -quiet -of_objects $macros -filter "direction == input"]
+  }
+  set by_name [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {!$with_macros && [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set by_name [get_full_name $pin] $pin
   }
   set endpoints {}
-  foreach pin [concat $pins [all_registers -data_pins]] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend endpoints $pin
-    }
+  foreach name [lsort [dict keys $by_name]] {
+    lappend endpoints [dict get $by_name $name]
   }
   return $endpoints
 }

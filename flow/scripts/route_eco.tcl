@@ -377,8 +377,7 @@ if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   # the fourth layout four SRAM data inputs behind lane 0's acc_pd[1] and
   # acc_p[28] went from over 0.05 to -0.107 ns at fast, unseen here, so a
   # second touch-up round pads them on extracted parasitics.
-  set endpoints [lsort -unique [hold_endpoints]]
-  set touchup_hold [pad_hold route_touchup_hold $endpoints $::env(ROUTE_TOUCHUP_HOLD_MARGIN) \
+  set touchup_hold [pad_hold route_touchup_hold [hold_endpoints] $::env(ROUTE_TOUCHUP_HOLD_MARGIN) \
     $::env(ROUTE_TOUCHUP_SETUP_ROOM) $::env(ROUTE_TOUCHUP_HOLD_CELL) 2 ""]
   utl::info FLW 972 "Touch-up: $touchup_hold hold cells, $resized drivers resized, $buffered nets buffered."
   set sram_buffers 0

@@ -143,7 +143,10 @@ proc repair_left_design_rules {block misses prefix buffer_cell halo_um short_um}
   set boxes [macro_boxes $block [expr {round($halo_um * $dbu)}]]
   set resized 0
   set buffered 0
-  dict for {name misses} $nets {
+  # Nets are mended in name order, so the buffers keep their names when the
+  # slack order of the report changes.
+  foreach name [lsort [dict keys $nets]] {
+    set misses [dict get $nets $name]
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
