@@ -773,9 +773,9 @@ Figures are run B's unless a row names another run.
        touch-up rounds, so a copy made in the second repair round under a
        full middle net reaches sign-off at fanout 9.
      - medium
-     - in part: middle buffers now take at most 7 leaves, which leaves room
-       for one copy under each. The route ECO still splits fanout before its
-       copy steps.
+     - fixed: middle buffers take at most 7 leaves, the post-tree SRAM step
+       hangs a copy only under a parent with room, and the route ECO splits
+       fanout after its copy steps
      - fanout on clock nets in the route ECO's design-rule figures after
        each round, and sign-off's electrical check (fanout 8 on clocks)
    * - C9

@@ -383,13 +383,15 @@ if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   set sram_buffers 0
   set endpoint_buffers $touchup_hold
 } elseif {$::env(ROUTE_ECO_MODE) eq "repair"} {
-  set clock_copies [split_clock_fanout $block $::env(CTS_LEAF_FANOUT) route_eco_clock]
-  utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fanout limit."
+  # The fanout split comes last, because the two steps before it hang
+  # copies of leaf buffers on their parent nets.
   set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
     $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
   utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
   set slow_sinks [buffer_slow_clock_sinks $block $::env(ROUTE_ECO_CLOCK_SINK_SLEW) route_eco_sink_clock]
   utl::info FLW 990 "$slow_sinks register clock pins with their own copy of their leaf buffer."
+  set clock_copies [split_clock_fanout $block $::env(CTS_LEAF_FANOUT) route_eco_clock]
+  utl::info FLW 983 "$clock_copies tree buffer copies for clock nets over the fanout limit."
 
   repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN) -verbose
 
