@@ -94,10 +94,13 @@ export HOLD_SLACK_MARGIN = 0.03
 # levels that split the tiles four ways, one buffer a tile, and a tap stage a
 # gate and tile (the gate or a copy of it, or a buffer on free sinks). Below
 # each tap stage a local tree of root, middle and leaf buffers takes leaf
-# clusters of seven, which leaves room on each for an SRAM clock pin within
-# the kit's fanout limit of 8. Local buffers whose sinks see more than
-# CLOCK_SINK_SLEW ns at slow are upsized. Taps more than CLOCK_BALANCE_WINDOW
-# ns early get CLOCK_DELAY_CELL stages, counted at CLOCK_DELAY_UNIT ns each.
+# clusters of seven, no wider and higher together than CLOCK_LEAF_SPAN um,
+# which leaves room on each for an SRAM clock pin within the kit's fanout
+# limit of 8. Local buffers whose sinks see more than CLOCK_SINK_SLEW ns at
+# slow on placement parasitics are upsized; the routed leaves read up to
+# 50 ps more, and the route ECO splits a leaf over 150 ps. Taps more than
+# CLOCK_BALANCE_WINDOW ns early get CLOCK_DELAY_CELL stages, counted at
+# CLOCK_DELAY_UNIT ns each.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CLOCK_TAP_GRID = 4 6
@@ -111,7 +114,8 @@ export CLOCK_REPEATER_DISTANCE = 600
 export CLOCK_ISOLATE_DISTANCE = 600
 export CLOCK_LOCAL_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LOCAL_SIZES = 7 7 8
-export CLOCK_SINK_SLEW = 0.12
+export CLOCK_LEAF_SPAN = 200
+export CLOCK_SINK_SLEW = 0.10
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_DELAY_UNIT = 0.1
 export CLOCK_BALANCE_WINDOW = 0.25

@@ -420,26 +420,31 @@ proc split_at_macros {points} {
   return [list $points]
 }
 
-proc group_points {points size} {
+proc group_points {points size {span ""}} {
   set groups {}
   foreach part [split_at_macros $points] {
-    lappend groups {*}[halve_points $part $size]
+    lappend groups {*}[halve_points $part $size $span]
   }
   return $groups
 }
 
-proc halve_points {points size} {
+# Halves until each group holds at most size points and, where span (dbu) is
+# given, its bounding box is at most span wide and high together.
+proc halve_points {points size {span ""}} {
   set total [llength $points]
-  if {$total <= $size} {
+  if {$total < 2} {
     return [list $points]
   }
   lassign [point_bounds $points] left bottom right top
-  set count [expr {int(ceil(double($total) / $size))}]
+  if {$total <= $size && ($span eq "" || $right - $left + $top - $bottom <= $span)} {
+    return [list $points]
+  }
+  set count [expr {max(2, int(ceil(double($total) / $size)))}]
   set axis [expr {$right - $left >= $top - $bottom ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
   set split [expr {$total * ($count / 2) / $count}]
-  return [concat [halve_points [lrange $sorted 0 [expr {$split - 1}]] $size] \
-    [halve_points [lrange $sorted $split end] $size]]
+  return [concat [halve_points [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+    [halve_points [lrange $sorted $split end] $size $span]]
 }
 
 proc nearest_point {points x y} {
@@ -456,7 +461,7 @@ proc nearest_point {points x y} {
 # Above the leaves a buffer stands at the load nearest to its group's centre,
 # which is a placed buffer, so that no level lands on a macro. The tap stage
 # then moves next to its root.
-proc build_local_tree {block tap_net prefix cells sizes} {
+proc build_local_tree {block tap_net prefix cells sizes leaf_span} {
   set points {}
   foreach iterm [$tap_net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -467,7 +472,8 @@ proc build_local_tree {block tap_net prefix cells sizes} {
   set level 0
   foreach cell $cells size $sizes {
     set next {}
-    foreach group [group_points $points $size] {
+    set span [expr {$level == 0 ? $leaf_span * [$block getDbUnitsPerMicron] : ""}]
+    foreach group [group_points $points $size $span] {
       lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
       if {$level > 0} {
         lassign [nearest_point $group $x $y] x y

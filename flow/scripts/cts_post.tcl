@@ -4,12 +4,38 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_limit $::env(CTS_LEAF_FANOUT)
 
 # SRAMS ON THEIR CAPTURE LEAVES
-# Each clock pin goes on the leaf net of its DOUT capture flops that has the
-# most room. With no room left, or with the leaf buffer more than 100 um from
-# the pin, a copy of that leaf's buffer is hung from the same parent net and
-# placed at the pin, so the macro stays on the leaf level.
+# Each clock pin goes on a leaf net of its DOUT capture flops, the least
+# loaded first: on the leaf itself where it has room and its buffer lies
+# within 100 um of the pin, else on a copy of that leaf's buffer, hung from
+# the same parent net and placed at the pin, so the macro stays on the leaf
+# level. A copy goes only under a parent with room, so that no clock net
+# passes the fanout limit.
 proc leaf_load {net} {
   return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc sram_leaf_choice {leaves pin_x pin_y limit dbu} {
+  set copies {}
+  foreach leaf $leaves {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set near [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 100 * $dbu}]
+    if {$near && [leaf_load $leaf] < $limit} {
+      return [list direct $leaf]
+    }
+    if {[leaf_load [[$driver findITerm A] getNet]] < $limit} {
+      lappend copies $leaf
+    }
+  }
+  if {[llength $copies]} {
+    return [list copy [lindex $copies 0]]
+  }
+  foreach leaf $leaves {
+    if {[leaf_load $leaf] < $limit} {
+      return [list direct $leaf]
+    }
+  }
+  return {}
 }
 
 set added_buffers 0
@@ -35,12 +61,14 @@ foreach entry $::sram_clock_pins {
   if {![llength $leaves]} {
     utl::error FLW 961 "$inst_name/$pin_name has no clocked capture flops."
   }
-  set best [lindex [lsort -command {apply {{a b} {expr {[leaf_load $a] - [leaf_load $b]}}}} $leaves] 0]
-  set driver [[$best getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
+  set leaves [lsort -command {apply {{a b} {expr {[leaf_load $a] - [leaf_load $b]}}}} $leaves]
   lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
-  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-  if {[leaf_load $best] >= $leaf_limit || $distance > 100 * $dbu} {
+  lassign [sram_leaf_choice $leaves $pin_x $pin_y $leaf_limit $dbu] how best
+  if {$how eq ""} {
+    utl::error FLW 965 "$inst_name/$pin_name finds no capture leaf or parent with room."
+  }
+  if {$how eq "copy"} {
+    set driver [[$best getFirstOutput] getInst]
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       utl::error FLW 964 "[$best getName] is driven by [$driver getName], not a tree buffer."
     }

@@ -51,7 +51,7 @@ foreach {port prefix} {clk clock_core axil_clk clock_axil} {
     $tap_limit $::env(CLOCK_TAP_CELL)]
   foreach name [lrange $::clock_tap_nets $first_tap end] {
     incr local_buffers [build_local_tree $block [$block findNet $name] clock_local $::env(CLOCK_LOCAL_CELLS) \
-      $local_sizes]
+      $local_sizes $::env(CLOCK_LEAF_SPAN)]
   }
   set shared [build_clock_distribution $block $port $prefix $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_BRANCH_CELL) \
     $::env(CLOCK_TILE_CELL) $::env(CLOCK_BRANCH_FANOUT) $::env(CTS_LEAF_FANOUT) {*}$shared]
@@ -71,11 +71,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 808 "$repeaters repeaters on the clock distribution."
 
-# The distribution runs at double width and spacing.
-create_ndr -name clock_trunk -width {Metal3:TopMetal1 *2} -spacing {Metal3:TopMetal1 *2}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] eq "CLOCK" && ![string match clock_local_* $name] && $name ni $::clock_tap_nets} {
-    assign_ndr -ndr clock_trunk -net $name
-  }
-}
+# The distribution keeps the default rule. With double width and spacing on
+# Metal3 and above, the second repair round of the route ECO left 13 of the
+# distribution's nets open in the first Release 1.1 build (DRT-0206), while
+# the first round and the main detailed route had connected them.
