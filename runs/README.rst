@@ -282,3 +282,37 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc)
      - 1.474
+   * - `Power baseline of Release 1.0 <power_baseline.rst>`_ (5b53006)
+     - sign-off's power report of the release run, summed by kind
+     - +0.014 (sign-off)
+     - 0
+     - +0.055
+     - 0
+     - clean
+     - 1.474
+   * - `Route ECO repeatability <route_eco_repeat.rst>`_, Release 1.0's
+       second repair round output
+     - first touch-up round, six runs (three before and three after the fix)
+     - +0.015 (stage)
+     - 0
+     - -0.105 (stage, fast)
+     - 0
+     - not recorded
+     - 1.474
+   * - `Clock tree of Release 1.1 at the tree stage <clock_tree_1_1.rst>`_,
+       on Release 1.0's placement
+     - tree stage, trials
+     - +0.206 (func)
+     - 0
+     - +0.060
+     - not run
+     - not run
+     - not recorded
+   * - `First Release 1.1 build <first_build_1_1.rst>`_
+     - first route ECO round; the second stopped on DRT-0206
+     - -1.066 before the route ECO, -0.193 after its first round (sign-off)
+     - -30.70, -0.54
+     - -0.540 slow, -0.118 fast before; -0.175 slow, -0.078 fast after
+     - 0
+     - 0 (router); 13 nets open in the second round
+     - 1.520

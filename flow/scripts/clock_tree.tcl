@@ -472,8 +472,15 @@ proc build_local_tree {block tap_net prefix cells sizes leaf_span} {
   set level 0
   foreach cell $cells size $sizes {
     set next {}
+    # The root level is not cut at macros: a second root beyond a macro
+    # would hang on the weak tap stage with the macro's width of wire.
     set span [expr {$level == 0 ? $leaf_span * [$block getDbUnitsPerMicron] : ""}]
-    foreach group [group_points $points $size $span] {
+    if {$level == [llength $cells] - 1} {
+      set groups [halve_points $points $size]
+    } else {
+      set groups [group_points $points $size $span]
+    }
+    foreach group $groups {
       lassign [centroid [lmap point $group {lrange $point 1 2}]] x y
       if {$level > 0} {
         lassign [nearest_point $group $x $y] x y

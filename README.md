@@ -23,19 +23,20 @@ miss, and a smaller lane for utilization. The late change, a sticky overflow
 flag in `STATUS` bit 1, is a patch in `eco/` applied to copies, and a
 metal-only ECO on the spare cells ("Westerly-TRS metal-only ECO").
 
-## Release 1.0
+## Releases
 
-This is Release 1.0 of `westerly_trs`. Its figures come from one `make
-signoff SIGNOFF_FLAGS=--record` in a new clone of commit `5b53006` with an
-empty build folder (run record "Release 1.0 run", recorded in
-`runs/signoff.csv`). The run rebuilt the frozen layout from the frozen RTL,
-ran `signoff` and the project's own checks on it, built the late change's
+Release 1.0 is the latest release of `westerly_trs` (commit `bca8558`). Its
+figures come from one `make signoff SIGNOFF_FLAGS=--record` in a new clone
+of commit `5b53006` with an empty build folder (run record "Release 1.0
+run", recorded in `runs/signoff.csv`), and `5b53006` still builds that
+layout. The run rebuilt the frozen layout from the frozen RTL, ran
+`signoff` and the project's own checks on it, built the late change's
 metal-only ECO on that layout, and ran `signoff` on the post-ECO layout
-with the ECO's own configuration. The release commit adds only that run's
-records and notes to `5b53006`. `make handoff` built every hand-off view
+with the ECO's own configuration. `make handoff` built every hand-off view
 from the run's post-ECO database.
 
-Neither layout is signed off, since only SIGNOFF PASS signs off:
+Neither Release 1.0 layout is signed off, since only SIGNOFF PASS signs
+off:
 
 | configuration | verdict | open |
 |---|---|---|
@@ -44,7 +45,38 @@ Neither layout is signed off, since only SIGNOFF PASS signs off:
 
 The base layers of the post-ECO layout match the frozen GDS (`frozen`
 passes). Every own check passes on the frozen layout. After the ECO, spare
-coverage reads 376.1 um against 100 um (`check_spares_eco`, listed below).
+coverage reads 376.1 um against 100 um (`check_spares_eco`).
+
+## Release 1.1 in progress
+
+Release 1.1 takes power back in the clock tree and the hold repair on the
+same RTL, with a power goal of 125 mW at the workload (`power_mw`). The head
+of `main` carries its flow, which builds a different layout from Release
+1.0's, and has not been released: no release run has been made at this
+commit, so the targets table below still gives Release 1.0's figures. What
+the head changes:
+
+- the clock tree is the project's own (specification, "Clock tree"): a
+  trunk to one central point shared by both clocks, matched branches, one
+  tap stage a gate and tile with the clock gates copied into their tiles,
+  and local trees of fixed depth with `buf_4` leaves
+  (`runs/clock_tree.png`)
+- hold endpoints are listed once, so SRAM inputs are padded once, and the
+  touch-up round no longer orders them by pin address
+- scan chains are reordered by clock leaf after the tree, with the spare
+  flops strung close to their chain neighbours, and no chain ends on a
+  spare flop
+- spare groups are twice as dense
+
+Trial figures, none from a clean checkout:
+
+| figure | Release 1.0 | Release 1.1 trial | run |
+|---|---|---|---|
+| power at the workload | 162.86 mW | 117.47 mW (clock buffers 66.39 to 20.91 mW) | first Release 1.1 build, detail-routed database before the route ECO, `signoff --only power` |
+| clock buffers | 3,869 cells, 151,463 um2 | 2,081 cells, 36,250 um2 | same |
+| hold cells, tree stage / detailed route | 2,661 / 3,791 | 519 / 1,150 | same |
+| clk insertion at slow, tree stage | 3.17 to 4.17 ns, skew 1.00 ns | 2.60 to 3.05 ns, skew 0.45 ns | tree-stage trial of the current tree on the first build's placement |
+| `axil_clk` mean from `clk` mean, tree stage | 0.00 ns at slow | 0.04 ns at slow, 0.07 ns at fast | same |
 
 ## Targets and results
 
