@@ -105,3 +105,48 @@ At global route, without the repair that follows it, that tree read 2.56 to
 3.44 ns, skew 0.88 ns and 317 ps of sink slew at slow; the late taps were
 those that spanned the south quad's macros from the channel above them. Tap
 and tile groups are now cut at macros as the local groups are.
+
+Current tree on the first build's placement
+-------------------------------------------
+
+The first Release 1.1 build (run record "First Release 1.1 build") and a
+global route of its successor showed four more faults, each fixed in the
+tree since: the clock gate copies drove a second root across a macro, a
+tile buffer drove 11 tap stages, leaf buffer copies for SRAM clock pins
+filled middle nets to 12 loads, and ``axil_clk`` matched ``clk`` at slow
+only. The whole stage with the current scripts, on the first build's
+placement (514 spare groups, 9,218 ``clk`` sinks):
+
+::
+
+    [INFO FLW-0811] Balance round 1: 199 delay buffers, tap means 2.528 to 2.774 ns at slow.
+    [INFO FLW-0963] axil_clk mean latency 2.484 ns, clk 2.483 ns at slow after 0 root buffers; at fast 1.365 and 1.296 ns.
+    [INFO FLW-0967] 159 delay cells on endpoint branches.
+    [INFO RSZ-0032] Inserted 234 hold buffers.
+    [INFO FLW-0970] cts func: setup slow 0.406, tns slow 0.00, hold slow 0.066, setup fast 2.271, tns fast 0.00, hold fast 0.059
+    [INFO FLW-0966] slow clk sinks 9218 insertion min 2.472 mean 2.608 max 2.857 skew 0.386 sink slew max 0.100
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, tree stage, same placement
+     - first build's tree
+     - current tree
+   * - clk insertion at slow (ns)
+     - 3.02 to 3.34, mean 3.13
+     - 2.47 to 2.86, mean 2.61
+   * - clk skew at slow (ns)
+     - 0.31
+     - 0.39
+   * - ``axil_clk`` mean from clk mean, slow / fast (ns)
+     - 0.01 / 0.17
+     - 0.00 / 0.07
+   * - balance buffers
+     - 257
+     - 199
+   * - hold cells
+     - 519
+     - 393
+   * - func setup at slow (ns)
+     - +0.102
+     - +0.406

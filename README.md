@@ -75,8 +75,9 @@ Trial figures, none from a clean checkout:
 | power at the workload | 162.86 mW | 117.47 mW (clock buffers 66.39 to 20.91 mW) | first Release 1.1 build, detail-routed database before the route ECO, `signoff --only power` |
 | clock buffers | 3,869 cells, 151,463 um2 | 2,081 cells, 36,250 um2 | same |
 | hold cells, tree stage / detailed route | 2,661 / 3,791 | 519 / 1,150 | same |
-| clk insertion at slow, tree stage | 3.17 to 4.17 ns, skew 1.00 ns | 2.60 to 3.05 ns, skew 0.45 ns | tree-stage trial of the current tree on the first build's placement |
-| `axil_clk` mean from `clk` mean, tree stage | 0.00 ns at slow | 0.04 ns at slow, 0.07 ns at fast | same |
+| clk insertion at slow, tree stage | 3.17 to 4.17 ns, skew 1.00 ns | 2.47 to 2.86 ns, skew 0.39 ns | tree-stage trial of the current tree on the first build's placement ("Clock tree of Release 1.1 at the tree stage") |
+| `axil_clk` mean from `clk` mean, tree stage | 0.00 ns at slow | 0.00 ns at slow, 0.07 ns at fast | same |
+| hold cells, tree stage | 2,661 | 393 | same |
 
 ## Targets and results
 
