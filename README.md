@@ -147,43 +147,43 @@ Closed:
 
 Open:
 
-- Spare coverage after the ECO is 376.1 um against 100 um
-  (`check_spares_eco`, a pending row). The specification's 100 um holds on
-  the frozen layout (89.8 um). The ECO takes 146 spares from 48 of the 252
-  groups, most of them as buffers that keep new wires within antenna reach,
-  and a group with any cell in use no longer counts. Four mappings gave
-  351.8, 352.2, 376.1 and 376.1 um. Holding 100 um after an ECO of this
-  size would need denser spare groups in the frozen flow, which the freeze
-  no longer allows.
+- Release 1.1 is not released. Its release run (one `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout, with the late change's ECO
+  and `make handoff`) has not been made; the flow of the head has reached a
+  detail-routed layout and a first route ECO round in trial builds only.
+  Its issue stays open for that run.
+- The clock aims are met at the tree stage on placement parasitics but not
+  yet shown on a routed layout of the current tree: the first build's tree
+  (an earlier form) read 2.39 to 4.20 ns at slow with 1.81 ns of skew on
+  extracted parasitics after its first route ECO round, because four clock
+  gate copies drove a second root across a macro ("First Release 1.1
+  build"). The current tree fixes that cause; its routed figures come from
+  the next build. The mean insertion aim of about 2.5 ns is missed at the
+  tree stage too (2.61 ns at slow on placement parasitics).
+- The distribution runs without the plan's non-default rule: with double
+  width and spacing the second route ECO round left 13 of its nets open
+  (DRT-0206), and the cause inside the router was not traced.
+- Spare coverage after the ECO was 376.1 um against 100 um in Release 1.0
+  (`check_spares_eco`, a pending row). The head places 514 groups instead
+  of 252, so that every row point lies within 100 um of two groups, and
+  the ECO mapping weighs coverage when it picks a spare; the post-ECO
+  figure on a Release 1.1 layout has not been measured.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row on both
   configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
   rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
-- The post-ECO setup slack is small: the ECO's new branch of lane 1's
-  `acc_pd[31]` runs beside the frozen `add_from_read` net of lane 1 set 1
-  and adds 17.9 fF of coupling to it ("Westerly-TRS metal-only ECO",
-  section "Sign-off on the clean checkout's frozen layout"). A route that
-  keeps a frozen net's wires was not tried.
-- Clock insertion is 3.05 to 4.28 ns at slow with 1.23 ns of skew on
-  `clk`, about the third layout's. A trial at the clock-tree stage
-  (repeaters every 500 um, dummy loads not counted as branches) gave a mean
-  insertion of 3.16 against 3.53 ns and a skew of 0.89 against 1.00 ns at
-  that stage, but 7% more hold cells; it has not been routed and is not in
-  the flow.
-- Weaknesses found while reading the flow, left as they are in the frozen
-  layout because mending them changes it: `hold_endpoints` lists each SRAM
-  input twice, so each hold-padding round of the clock-tree and repair
-  stages gives such a pin two delay cells (306 cells on 153 pins in the
-  first repair round); the second repair round sped up the DMA's
-  `skid_data[38]` path into bank 1 by about 0.22 ns of hold for a reason
-  not traced; the touch-up's resizing branch has not run on this layout.
-- The first touch-up round's detailed route is not repeatable. From the
-  same database and the same edits it routed differently in the release
-  run, in the `ceb4ca0` clean-checkout run and in the `c29ff6b` build
-  (the cause is not traced). The release run's recorded frozen figures
-  equal the `ceb4ca0` run's, but a rebuild makes a layout that differs in
-  its wires, and the ECO's small setup margin may not repeat on it.
+- In Release 1.0 the post-ECO setup slack is small: the ECO's new branch of
+  lane 1's `acc_pd[31]` runs beside the frozen `add_from_read` net of lane
+  1 set 1 and adds 17.9 fF of coupling to it ("Westerly-TRS metal-only
+  ECO", section "Sign-off on the clean checkout's frozen layout").
+- Fixed at the head, not yet in a release: `hold_endpoints` listed each
+  SRAM input twice and the touch-up round ordered hold endpoints by pin
+  address, so its detailed route was not repeatable (run record "Route ECO
+  repeatability": three runs of the fixed round wrote byte-identical
+  databases). The second repair round's speed-up of the DMA's
+  `skid_data[38]` path and the touch-up's resizing branch are not traced
+  or run.
 - The ECO mapping's hold rules read data arrivals from OpenROAD's Python
   timing API, whose minimum and maximum arrivals read the same in a probe
   of these sessions, so both rules use the latest arrival and can be
@@ -215,7 +215,8 @@ is missing.
 | `make signoff` | the whole flow to GDS with the route ECO, `signoff run` and the project's own checks, then the metal-only ECO (built beside the first sign-off run) and its own sign-off run after it |
 | `make signoff-eco` | the metal-only ECO, its sign-off run and spare coverage, on a frozen layout that is already built |
 | `make eco-rtl`, `make eco` | the patched RTL and testbench copies; the metal-only ECO on the frozen routed database |
-| `make clock-report` | insertion delay, skew and sink slew per clock at each corner |
+| `make clock-report` | insertion delay, skew and sink slew per clock at each corner, and the tree's aims (fails on a missed aim) |
+| `make clock-picture` | the tree above its leaves, drawn into `runs/clock_tree.png` |
 | `make handoff` | from the post-ECO database: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
 
 `build/` holds every result and is not committed.
