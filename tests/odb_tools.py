@@ -1,3 +1,4 @@
+import json
 import pathlib
 import subprocess
 import textwrap
@@ -30,3 +31,40 @@ def edit_database(source, target, *steps):
     made = openroad_python(editor, source, target)
     assert made.returncode == 0 and target.exists(), made.stdout + made.stderr
     return target
+
+
+# Each scan chain from its scan_in port, as [flop, clock net] pairs, with every
+# instance and its place in um.
+CHAIN_WALK = """
+import json
+import sys
+
+import odb
+
+sys.path.insert(0, sys.argv[-3])
+from net_trace import walk_chain
+
+source, target = sys.argv[-2:]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+chains = []
+seen = set()
+while block.findBTerm(f"scan_in[{len(chains)}]") is not None:
+    flops, end, _ = walk_chain(block.findBTerm(f"scan_in[{len(chains)}]").getNet(), seen)
+    seen.update(flop.getName() for flop in flops)
+    clocks = [flop.findITerm("CLK").getNet() for flop in flops]
+    chains.append({"end": end, "flops": [[flop.getName(), "" if clock is None else clock.getName()]
+                                         for flop, clock in zip(flops, clocks)]})
+places = {inst.getName(): [value / 1000 for value in inst.getLocation()] for inst in block.getInsts()}
+json.dump({"chains": chains, "insts": [inst.getName() for inst in block.getInsts()], "places": places},
+          open(target, "w"))
+"""
+
+
+def walk_chains(folder, database, target):
+    walker = folder / "walk_chains.py"
+    walker.write_text(CHAIN_WALK)
+    done = openroad_python(walker, ROOT / "scripts", database, target)
+    assert done.returncode == 0, done.stdout + done.stderr
+    return json.loads(target.read_text())

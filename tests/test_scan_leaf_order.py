@@ -3,7 +3,7 @@ import subprocess
 
 import pytest
 
-from odb_tools import ROOT, openroad_python
+from odb_tools import ROOT, openroad_python, walk_chains
 
 BUILD = """
 import json
@@ -100,28 +100,6 @@ for name, source in spec.get("forks", {}).items():
 odb.write_db(db, target)
 """
 
-WALK = """
-import json
-import sys
-
-import odb
-
-sys.path.insert(0, sys.argv[-3])
-from net_trace import walk_chain
-
-source, target = sys.argv[-2:]
-db = odb.dbDatabase.create()
-odb.read_db(db, source)
-block = db.getChip().getBlock()
-chains = []
-seen = set()
-while block.findBTerm(f"scan_in[{len(chains)}]") is not None:
-    flops, end, _ = walk_chain(block.findBTerm(f"scan_in[{len(chains)}]").getNet(), seen)
-    chains.append({"end": end, "flops": [[flop.getName(), flop.findITerm("CLK").getNet().getName()] for flop in flops]})
-places = {inst.getName(): [value / 1000 for value in inst.getLocation()] for inst in block.getInsts()}
-json.dump({"chains": chains, "insts": [inst.getName() for inst in block.getInsts()], "places": places}, open(target, "w"))
-"""
-
 ORDER = """
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db {source}
@@ -207,12 +185,7 @@ def run_order(tmp_path, spec, weight=0):
 
 
 def walk(tmp_path, database):
-    walker = tmp_path / "walk.py"
-    walker.write_text(WALK)
-    target = tmp_path / (database.stem + ".json")
-    done = openroad_python(walker, ROOT / "scripts", database, target)
-    assert done.returncode == 0, done.stdout + done.stderr
-    return json.loads(target.read_text())
+    return walk_chains(tmp_path, database, tmp_path / (database.stem + ".json"))
 
 
 def leaf_changes(flops):

@@ -4,7 +4,7 @@ import subprocess
 
 import pytest
 
-from odb_tools import ROOT, openroad_python
+from odb_tools import ROOT, openroad_python, walk_chains
 
 REACH = 174
 
@@ -74,30 +74,6 @@ source {script}
 write_db {target}
 """
 
-WALK = """
-import json
-import sys
-
-import odb
-
-sys.path.insert(0, sys.argv[-3])
-from net_trace import walk_chain
-
-source, target = sys.argv[-2:]
-db = odb.dbDatabase.create()
-odb.read_db(db, source)
-block = db.getChip().getBlock()
-chains = []
-seen = set()
-while block.findBTerm(f"scan_in[{len(chains)}]") is not None:
-    flops, end, _ = walk_chain(block.findBTerm(f"scan_in[{len(chains)}]").getNet(), seen)
-    seen.update(flop.getName() for flop in flops)
-    chains.append({"end": end, "flops": [flop.getName() for flop in flops]})
-places = {inst.getName(): [value / 1000 for value in inst.getLocation()] for inst in block.getInsts()}
-json.dump({"chains": chains, "places": places}, open(target, "w"))
-"""
-
-
 def flop(name, x, y, clock="clk", **options):
     return dict(name=name, x=x, y=y, clock=clock, **options)
 
@@ -141,11 +117,10 @@ def run_stitch(folder, spec, script=ROOT / "flow/scripts/scan_stitch.tcl"):
                               cwd=ROOT, capture_output=True, text=True, timeout=300,
                               env={**os.environ, "SCAN_CHAINS_CLK": str(spec["chains"] - 1)})
     assert stitched.returncode == 0, stitched.stdout + stitched.stderr
-    walker = folder / "walk.py"
-    walker.write_text(WALK)
-    done = openroad_python(walker, ROOT / "scripts", folder / "after.odb", folder / "after.json")
-    assert done.returncode == 0, done.stdout + done.stderr
-    return json.loads((folder / "after.json").read_text())
+    walked = walk_chains(folder, folder / "after.odb", folder / "after.json")
+    for chain in walked["chains"]:
+        chain["flops"] = [name for name, _ in chain["flops"]]
+    return walked
 
 
 def is_spare(name):
