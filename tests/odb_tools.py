@@ -68,3 +68,22 @@ def walk_chains(folder, database, target):
     done = openroad_python(walker, ROOT / "scripts", database, target)
     assert done.returncode == 0, done.stdout + done.stderr
     return json.loads(target.read_text())
+
+
+# Start of a script that builds a small block of kit cells from a spec file
+BLOCK_START = """
+import json
+import os
+import sys
+
+import odb
+
+spec_path, target = sys.argv[-2:]
+spec = json.load(open(spec_path))
+lef = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
+db = odb.dbDatabase.create()
+odb.read_lef(db, os.path.join(lef, "sg13g2_tech.lef"))
+odb.read_lef(db, os.path.join(lef, "sg13g2_stdcell.lef"))
+chip = odb.dbChip_create(db, db.getTech())
+block = odb.dbBlock_create(chip, "small")
+"""

@@ -4,26 +4,11 @@ import subprocess
 
 import pytest
 
-from odb_tools import ROOT, openroad_python, walk_chains
+from odb_tools import BLOCK_START, ROOT, openroad_python, walk_chains
 
 REACH = 174
 
-BUILD = """
-import json
-import os
-import sys
-
-import odb
-
-spec_path, target = sys.argv[-2:]
-spec = json.load(open(spec_path))
-lef = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
-db = odb.dbDatabase.create()
-odb.read_lef(db, os.path.join(lef, "sg13g2_tech.lef"))
-odb.read_lef(db, os.path.join(lef, "sg13g2_stdcell.lef"))
-chip = odb.dbChip_create(db, db.getTech())
-block = odb.dbBlock_create(chip, "small")
-block.setDieArea(odb.Rect(0, 0, 600000, 800000))
+BUILD = BLOCK_START + """block.setDieArea(odb.Rect(0, 0, 600000, 800000))
 block.setCoreArea(odb.Rect(10000, 10000, 590000, 790000))
 
 
