@@ -81,6 +81,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_RADIUS = 100
+export SPARE_DEPTH = 2
 
 # DETAILED PLACEMENT
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

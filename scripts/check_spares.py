@@ -106,6 +106,108 @@ def radius_needed(rows, groups, limit):
     return high
 
 
+# COVER DEPTH
+# RowCover keeps, for each row line, the stretch that each group reaches, so
+# that the cover can be counted to a depth and groups taken out one by one.
+def merged(low, high, owner):
+    """Union of the stretches of each group, as arrays of low, high, owner."""
+    if not len(low):
+        return low, high, owner
+    # Each group is shifted along by more than the whole span, so that one
+    # running maximum serves every group.
+    shift = 4 * (high.max() - low.min() + 1)
+    order = numpy.lexsort((low, owner))
+    low, high, owner = low[order], high[order], owner[order]
+    reach = numpy.maximum.accumulate(high + owner * shift) - owner * shift
+    first = numpy.ones(len(low), dtype=bool)
+    first[1:] = (owner[1:] != owner[:-1]) | (low[1:] > reach[:-1])
+    last = numpy.ones(len(low), dtype=bool)
+    last[:-1] = first[1:]
+    return low[first], reach[last], owner[first]
+
+
+def short_stretches(x0, x1, low, high, depth):
+    """Stretches of [x0, x1] that fewer than depth of the given group
+    stretches reach, as (start, end) arrays."""
+    places = numpy.concatenate([low, high])
+    steps = numpy.concatenate([numpy.ones(len(low)), -numpy.ones(len(high))])
+    order = numpy.lexsort((-steps, places))
+    places, counts = places[order], numpy.cumsum(steps[order])
+    starts = numpy.concatenate([[-numpy.inf], places])
+    ends = numpy.concatenate([places, [numpy.inf]])
+    counts = numpy.concatenate([[0], counts])
+    short = (ends > starts) & (ends > x0) & (starts < x1) & (counts < depth)
+    return numpy.maximum(starts[short], x0), numpy.minimum(ends[short], x1)
+
+
+class RowCover:
+    def __init__(self, rows, groups, radius):
+        self.keys = list(groups)
+        self.number = {key: index for index, key in enumerate(self.keys)}
+        boxes = numpy.array([box for key in self.keys for box in groups[key]], dtype=float).reshape(-1, 4)
+        owner = numpy.array([index for index, key in enumerate(self.keys) for _ in groups[key]], dtype=int)
+        self.lines = []
+        self.lines_of = collections.defaultdict(list)
+        for x0, y0, x1, y1 in rows:
+            for y in (y0, (y0 + y1) / 2, y1):
+                dy = numpy.maximum(0.0, numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]))
+                near = dy <= radius
+                half = numpy.sqrt(radius ** 2 - dy[near] ** 2)
+                low, high, who = boxes[near, 0] - half, boxes[near, 2] + half, owner[near]
+                keep = (high >= x0) & (low <= x1)
+                line = (x0, x1, y) + merged(low[keep], high[keep], who[keep])
+                for index in set(line[5].tolist()):
+                    self.lines_of[self.keys[index]].append(len(self.lines))
+                self.lines.append(line)
+
+    def short(self, number, depth, lost):
+        x0, x1, _, low, high, owner = self.lines[number]
+        if len(lost):
+            keep = ~numpy.isin(owner, lost)
+            low, high = low[keep], high[keep]
+        return short_stretches(x0, x1, low, high, depth)
+
+    def numbers(self, keys):
+        return numpy.array([self.number[key] for key in keys if key in self.number], dtype=int)
+
+    def gaps(self, depth=1, lost=()):
+        """First point of each row line that fewer than depth groups reach."""
+        found = []
+        lost = self.numbers(lost)
+        for number, line in enumerate(self.lines):
+            starts, _ = self.short(number, depth, lost)
+            if len(starts):
+                found.append((starts[0], line[2]))
+        return found
+
+    def keeps_cover(self, key, lost=()):
+        """True when taking the group out, after the lost ones, leaves no row
+        point uncovered that was covered before."""
+        before_lost = self.numbers(set(lost) - {key})
+        after_lost = self.numbers(set(lost) | {key})
+        for number in self.lines_of[key]:
+            before = self.short(number, 1, before_lost)
+            after = self.short(number, 1, after_lost)
+            if numpy.sum(after[1] - after[0]) > numpy.sum(before[1] - before[0]) + 1e-6:
+                return False
+        return True
+
+
+def depth_radius(rows, groups, limit, depth, low=0.0):
+    high = 2 * limit
+    while RowCover(rows, groups, high).gaps(depth):
+        high *= 2
+        if high > 100 * limit:
+            return high
+    while high - low > 0.05 * limit / 100:
+        middle = (low + high) / 2
+        if RowCover(rows, groups, middle).gaps(depth):
+            low = middle
+        else:
+            high = middle
+    return high
+
+
 # MAIN
 
 def main():
@@ -207,6 +309,8 @@ def main():
         every = radius_needed(rows, complete, radius)
         print(f"rows {len(rows)}, farthest row point {nearest / dbu:.1f} um from a free group"
               f" (at most {arguments.radius:g} um), {every / dbu:.1f} um from every cell of one")
+        second = depth_radius(rows, dict(enumerate(complete)), radius, 2, low=nearest)
+        print(f"farthest row point {second / dbu:.1f} um from a second free group (for information)")
         for x, y in gaps[:10]:
             misses.append(f"row point ({x / dbu:.2f}, {y / dbu:.2f}) has no group within {arguments.radius:g} um")
         if len(gaps) > 10:

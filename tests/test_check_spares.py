@@ -1,3 +1,6 @@
+import sys
+import types
+
 import pytest
 
 from odb_tools import ROOT, edit_database, openroad_python
@@ -61,6 +64,7 @@ def test_small_block_passes(small_block):
     result = check(small_block / "small.odb")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "check_spares: PASS" in result.stdout
+    assert "um from a second free group (for information)" in result.stdout
 
 
 @pytest.mark.parametrize("miss", sorted(BREAKS))
@@ -99,3 +103,42 @@ def test_unreadable_database_fails(tmp_path):
         result = check(database)
         assert result.returncode != 0, result.stdout
         assert "check_spares: PASS" not in result.stdout
+
+
+# ROW COVER
+# One row line from 0 to 400 with a group of one cell at each end
+
+@pytest.fixture(scope="module")
+def spares():
+    sys.modules.setdefault("odb", types.ModuleType("odb"))
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_spares
+    return check_spares
+
+
+ROW = [(0, 0, 400, 0)]
+ENDS = {"west": [(0, 0, 10, 0)], "east": [(390, 0, 400, 0)]}
+
+
+def test_second_group_is_the_far_end(spares):
+    assert spares.depth_radius(ROW, ENDS, 100, 1) == pytest.approx(190, abs=0.1)
+    assert spares.depth_radius(ROW, ENDS, 100, 2) == pytest.approx(390, abs=0.1)
+    assert not spares.RowCover(ROW, ENDS, 391).gaps(2)
+    assert spares.RowCover(ROW, ENDS, 389).gaps(2) == [(0, 0), (0, 0), (0, 0)]
+
+
+def test_one_group_counts_once_however_spread(spares):
+    spread = {"both": ENDS["west"] + ENDS["east"]}
+    assert not spares.RowCover(ROW, spread, 200).gaps(1)
+    assert spares.RowCover(ROW, spread, 1000).gaps(2)
+
+
+def test_group_whose_loss_opens_a_gap_is_told(spares):
+    groups = dict(ENDS, middle=[(195, 0, 205, 0)])
+    cover = spares.RowCover(ROW, groups, 120)
+    assert not cover.gaps()
+    assert not cover.keeps_cover("middle") and not cover.keeps_cover("west")
+    assert cover.gaps(lost={"middle"}) == [(130, 0), (130, 0), (130, 0)]
+    wide = spares.RowCover(ROW, groups, 250)
+    assert wide.keeps_cover("middle") and wide.keeps_cover("west")
+    assert not wide.keeps_cover("west", lost={"middle"})

@@ -34,18 +34,23 @@ foreach row [$block getRows] {
 # its nearest sample, so coverage is checked against a smaller radius.
 set reach [expr {$radius - 10 * $dbu}]
 set bucket [expr {int($reach)}]
-set count [llength $samples]
+set depth $::env(SPARE_DEPTH)
 array unset ::spare_bucket
+array unset ::spare_near
 set index 0
 foreach sample $samples {
   lassign $sample x y
   lappend ::spare_bucket([expr {$x / $bucket}],[expr {$y / $bucket}]) $index
-  set covered($index) 0
+  set need($index) $depth
   incr index
 }
 
-proc near_samples {x y} {
+proc near_samples {index} {
   upvar 1 bucket bucket reach reach samples samples
+  if {[info exists ::spare_near($index)]} {
+    return $::spare_near($index)
+  }
+  lassign [lindex $samples $index] x y
   set near {}
   set bx [expr {$x / $bucket}]
   set by [expr {$y / $bucket}]
@@ -55,19 +60,29 @@ proc near_samples {x y} {
       if {![info exists ::spare_bucket($key)]} {
         continue
       }
-      foreach index $::spare_bucket($key) {
-        lassign [lindex $samples $index] sx sy
+      foreach other $::spare_bucket($key) {
+        lassign [lindex $samples $other] sx sy
         if {hypot($sx - $x, $sy - $y) <= $reach} {
-          lappend near $index
+          lappend near $other
         }
       }
     }
   }
+  set ::spare_near($index) $near
   return $near
 }
 
-# Greedy cover from the southwest: for each sample still uncovered, the group
-# goes to the sample within reach that covers most of the uncovered ones.
+# Each group is a short run of cells centred on its point and kept inside
+# its row segment.
+set group_width 0
+foreach master_name [concat $gate_masters [list $flop_master $tie_master $tie_master $tie_master]] {
+  incr group_width [[$db findMaster $master_name] getWidth]
+}
+
+# Greedy cover from the southwest, until every sample has SPARE_DEPTH groups
+# within reach. A sample short of groups gets one at the sample within reach
+# that serves most of the samples still short. No two groups may overlap on
+# a row, so a second group lands beside the first and not on it.
 set groups {}
 set keyed {}
 set index 0
@@ -75,34 +90,51 @@ foreach sample $samples {
   lappend keyed [list [expr {[lindex $sample 1] / $bucket}] [lindex $sample 0] $index]
   incr index
 }
+array unset taken
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
   set here [lindex $entry 2]
-  if {$covered($here)} {
-    continue
-  }
-  lassign [lindex $samples $here] x y
-  set best {}
-  set best_gain -1
-  foreach candidate [near_samples $x $y] {
-    set gain 0
-    lassign [lindex $samples $candidate] cx cy
-    foreach index [near_samples $cx $cy] {
-      if {!$covered($index)} {
-        incr gain
+  while {$need($here) > 0} {
+    set best {}
+    set best_gain 0
+    foreach candidate [near_samples $here] {
+      lassign [lindex $samples $candidate] cx cy
+      set blocked 0
+      foreach other [array names taken "*,$cy"] {
+        if {abs([lindex [split $other ,] 0] - $cx) < $group_width} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set gain 0
+      foreach index [near_samples $candidate] {
+        if {$need($index) > 0} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best $candidate
+        set best_gain $gain
       }
     }
-    if {$gain > $best_gain} {
-      set best $candidate
-      set best_gain $gain
+    if {$best eq {}} {
+      lassign [lindex $samples $here] x y
+      utl::warn FLW 933 "No room for another spare group within reach of ([expr {$x / $dbu}], [expr {$y / $dbu}])."
+      break
     }
+    foreach index [near_samples $best] {
+      if {$need($index) > 0} {
+        incr need($index) -1
+      }
+    }
+    set group [lindex $samples $best]
+    set taken([lindex $group 0],[lindex $group 1]) 1
+    lappend groups $group
   }
-  set group [lindex $samples $best]
-  foreach index [near_samples {*}[lrange $group 0 1]] {
-    set covered($index) 1
-  }
-  lappend groups $group
 }
-utl::info FLW 930 "Spare groups for [llength $samples] row samples: [llength $groups]."
+utl::info FLW 930 "Spare groups for [llength $samples] row samples, $depth within reach of each: [llength $groups]."
 
 # Nets the spare flops share with the core
 set clock_net [[$block findBTerm clk] getNet]
@@ -129,12 +161,7 @@ proc new_inst {name master_name x y} {
   return $inst
 }
 
-# Each group is a short run of cells centred on its point and kept inside
-# its row segment.
-set group_width 0
-foreach master_name [concat $gate_masters [list $flop_master $tie_master $tie_master $tie_master]] {
-  incr group_width [[$db findMaster $master_name] getWidth]
-}
+# Group cells and their ties
 set index 0
 set ::spare_flops {}
 foreach group $groups {
@@ -191,4 +218,11 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-utl::info FLW 932 "Spare groups placed: $index."
+set spare_area 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+utl::info FLW 932 "Spare groups placed: $index, [format %.0f $spare_area] um2 of cells."
