@@ -121,7 +121,10 @@ detailed router ended with no violation.
      - 1,519,914
 
 Release 1.0 had 2,661 hold cells after its tree stage and 4,596 in its final
-layout.
+layout. ``scripts/check_area.py`` on the detail-routed database, with the
+doubled spares and decap at 5.10% of the rows, reads 45.8% utilization
+overall (Release 1.0 final: 49.5%) and 53.4% in the middle band (58.6%),
+the fullest region.
 
 What the early sign-off found
 -----------------------------
