@@ -436,42 +436,367 @@ Power grid
 Clock tree
 ----------
 
-- One ``clk`` tree and one ``axil_clk`` tree with the same target insertion
-  delay, so that the synchronous crossings hold at the fast corner. Leaf
-  clusters of 8 at most (the kit's fanout limit).
-- Sinks group by region: each quad channel (its 8 macro clock pins and about
-  600 flops), the map channels (4 macros, about 390 flops with the channel
-  stage), each lane, the readout. The macro clock pins sit on the same leaf
-  level as their DOUT capture flops.
-- Every register and macro clock pin hangs on a leaf net. The tree builder
-  leaves a sink that forms a cluster of its own on a branch net beside the
-  next level's buffers, so each such group of sinks gets a leaf buffer of
-  its own after the build.
-- Repeaters stand every 200 um on long tree wires, and tree wires over 1 mm
-  get more. The insertion delay is about 3.9 ns at slow, most of it in the
-  two cascaded trees of the gated lanes.
-- Gated branches are balanced with the free ones. Clock-pin slew is at most
-  150 ps at typical.
-- Hold delay at SRAM inputs is placed on each macro pin's own branch where
-  setup at slow has 1.5 ns of room, so that the adders' shared nets carry
-  none.
+The tree is built by the project's own stage script, not by the flow's tree
+builder, because the builder's H-tree put about 2,000 buffers below the taps
+at two to seven depths in a trial on the Release 1.0 placement. Every sink of
+a clock passes the same stages:
+
+#. a buffer at the port pin, then a trunk of ``sg13g2_buf_16`` repeaters to
+   one central buffer, which both clocks share
+#. two levels of branch buffers (``sg13g2_buf_16``) that split the tiles
+   four ways at each level along the wider side, so that every tile lies the
+   same number of stages below the centre
+#. one ``sg13g2_buf_8`` for up to 8 tap stages of a tile, on each side of
+   any macro that cuts the tile
+#. one tap stage a gate and tile: the clock gate itself in one tile, a copy
+   of it in each other tile (sharing the enable and test pins), or an
+   ``sg13g2_buf_2`` on the tile's free sinks
+#. a local tree of fixed depth: a root (``sg13g2_buf_16``), middle buffers
+   of up to 7 loads (``sg13g2_buf_8``) and leaf buffers (``sg13g2_buf_4``)
+   of up to 7 sinks within 200 um of half-perimeter, which leaves room under
+   each middle and on each leaf for an SRAM clock pin or a copy of a leaf
+   buffer within the kit's fanout limit of 8
+
+The tiles are a 4 x 6 grid of the core. A gate or the free sinks with fewer
+than 16 sinks in a tile join their nearest tap, and a tap over 392 sinks,
+more than its local tree takes, is split. The central point is the core point
+that gives the shortest longest path from the ``clk`` pin to a tile buffer,
+and each branch buffer stands at the point of its group's bounding box
+nearest to its driver, so every path runs the plain distance from the centre
+to its tile. ``axil_clk`` uses the same central point and as many branch
+levels, so that its latency follows ``clk``'s at every corner. Repeaters stand
+every 600 um on the trunk and the branches. The distribution keeps the
+default routing rule (see the run record "First Release 1.1 build").
+
+Local groups are cut by halves across the wider side, and first at the middle
+of any macro that lies between their sinks, so that no leaf or middle net
+runs round a macro. A tap stage stands next to its root. After the build:
+
+- a local buffer whose sinks see more than 100 ps of slew at slow on
+  placement parasitics moves to the next size (``buf_4``, ``buf_8``,
+  ``buf_16``); the routed leaves read up to 50 ps more, and the route ECO
+  gives any clock pin over 150 ps a buffer of its own
+- each SRAM clock pin joins a leaf of its DOUT capture flops where the leaf
+  has room and its buffer lies within 100 um, else a copy of that leaf's
+  buffer placed at the pin under a parent with room, so the macro is
+  clocked with its capture flops
+- a tap whose sinks arrive more than 0.25 ns before the latest tap of its
+  clock at slow gets ``sg13g2_buf_2`` stages in front of its tap stage; this
+  takes up the taps near the centre and the free taps, whose buffer is
+  faster than a clock gate
+- a string of ``sg13g2_buf_4`` behind the ``axil_clk`` port buffer brings its
+  mean sink latency to within 0.08 ns of ``clk``'s at slow
+
+The aims, measured by ``make clock-report`` on sign-off's parasitics at each
+corner, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - aim
+   * - ``clk`` mean insertion at slow
+     - about 2.5 ns or less
+   * - skew over all register and SRAM clock pins at slow
+     - 0.5 ns
+   * - port registers from the mean, slow and fast
+     - 0.3 ns (sign-off allows 0.5 ns)
+   * - ``axil_clk`` mean from ``clk`` mean, slow and fast
+     - 0.1 ns
+   * - clock pin slew at slow
+     - 150 ps
+
+Hold delay at SRAM inputs is placed on each macro pin's own branch where
+setup at slow has 1.5 ns of room, so that the adders' shared nets carry
+none.
 
 Test
 ----
 
-- Full scan with muxed-D scan flops, eight chains: seven on ``clk`` and one on
-  ``axil_clk``, so no chain mixes clocks. About 1,300 flops a ``clk`` chain.
-  No chain ends on a synchronizer's first stage.
-- A scan shift simulation of the final netlist flushes a pattern through
-  every chain.
+The block has full scan with muxed-D scan flops in eight chains, seven on
+``clk`` and one on ``axil_clk``, so no chain mixes clocks. The rules that the
+chains must keep are:
+
+- every scan flop is on exactly one chain, spare flops included
+- every flop of a chain is clocked from that chain's clock port
+- the ``clk`` chains differ in length by at most 8 flops (about 1,300 each)
+- a reset synchronizer's first stage sits just ahead of its second stage, so
+  its Q reaches only that stage and no chain ends on it
+
+A scan shift simulation of the final netlist flushes a pattern through every
+chain and checks these lengths.
+
+Stitching at placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched after global placement, once the spare groups are
+placed. The ``clk`` flops are cut by x into seven strips with equal counts,
+west to east in chain order, and the ``axil_clk`` flops form chain 7. Inside
+its strip a chain runs over columns of about 40 um, north and south in turn.
+The column count is even, so every chain starts and ends at the south edge,
+where ``scan_in`` and ``scan_out`` are placed. The strip is entered from the
+side that gives the shorter wires to the two ports.
+
+We measured this on the Release 1.0 global placement (clean checkout of
+``5b53006``) with the denser spare groups, 1,314 flops a ``clk`` chain.
+Scan wire is the sum of the Manhattan distances between consecutive flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stitch
+     - scan wire
+     - wire from ``scan_in`` and to ``scan_out``
+   * - 40 um bands across the die (Release 1.0)
+     - 244.4 mm
+     - 31.4 mm
+   * - strips with both ends at the south edge
+     - 236.7 mm
+     - 10.9 mm
+
+Spare flops (``spare_*_sdfrbpq_1``) lie a group apart, often in channels and
+along the south edge where no other flop is near. Each one needs a chain
+neighbour within the antenna reach of a scan input (section Order by clock
+leaf), so that the late change can take it. The stitch therefore treats
+them apart from the plain flops:
+
+- Each spare joins the chain of its anchor. The anchor is the plain flop
+  that the spare reaches by the shortest path of hops within that reach,
+  through other spares where no plain flop is in reach. A spare that
+  reaches no plain flop stays with the strip that holds it.
+- The plain flops are then cut by x so that each ``clk`` chain, spares
+  included, gets an equal share. A moved cut can hand the anchor of a spare
+  to the next chain, so the cut is repeated until every spare stays in its
+  chain. After eight cuts the stitch keeps the last one and warns
+  (FLW-0936).
+- Columns span the plain flops of the strip, and a spare outside them
+  joins the nearest column.
+- No chain starts or ends on a spare. The reorder by leaf keeps both ends in
+  place, so a spare there could not be strung to a near flop. The plain flop
+  nearest to the first place of the serpentine starts the chain, and the
+  plain flop nearest to its last place ends it.
+
+We measured the change on the global placement of the first Release 1.1
+build, with the spare groups placed again by the spare step (514 groups)
+and each stitch run alone on the result. A spare counts as unreached when no
+path of hops of at most 174 um through spares of its own chain leads to a
+plain flop of that chain after the first. The last column runs the reorder
+by leaf on the stitched database with placement alone, before any tree, and
+counts spares whose next scan input lies more than 174 um away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stitch
+     - spares at chain ends
+     - spares unreached
+     - scan wire
+     - wire from ``scan_in`` and to ``scan_out``
+     - spare nets over 174 um after a reorder
+   * - strips with equal counts
+     - 11 (5 starts, 6 ends)
+     - 1
+     - 236.7 mm
+     - 10.9 mm
+     - 7
+   * - strips with anchored spares and plain ends
+     - 0
+     - 0
+     - 237.7 mm
+     - 11.3 mm
+     - 2
+
+In both stitches every spare has another flop of its own chain within
+174 um. The first stitch put ``spare_16`` and ``spare_26`` at the starts of
+chains 3 and 6 and left ``spare_17`` on chain 3 with no flop of that chain
+in reach other than ``spare_16``. The new stitch moves 31 spares to the chain of a
+neighbouring strip, among them ``spare_17`` to chain 4 and ``spare_26`` to
+chain 5, and ``spare_16`` becomes the second flop of chain 3. Chains keep
+1,314 flops each on ``clk`` and 143 on ``axil_clk``, both synchronizer first
+stages stay just ahead of their second stages, the floorplan script's chain
+check passes, and two runs give the same order.
+
+The two spare nets left over 174 um after the reorder, ``spare_511`` at
+352.4 um and ``spare_135`` at 194.4 um on chain 6, both have a path within
+reach. They are left by the reorder's shortest-first links, not by the
+stitch. We have not rerun the tree stage on the new stitch.
+
+Order by clock leaf
+~~~~~~~~~~~~~~~~~~~
+
+Shift paths are the shortest paths in the block, so a shift path between two
+leaves of the clock tree sees their whole skew as a hold risk. Once the tree
+is built, and before hold repair, each chain is therefore reordered so that
+the flops of one leaf net are consecutive:
+
+- A chain keeps its clock, its members, its first and last flops and its
+  ports. The paths from ``scan_in`` and to ``scan_out`` are not touched.
+- Leaves are visited in a tour by placement (nearest neighbour, then 2-opt).
+  A hop into a leaf whose clock arrives later costs 2,000 um a ns on top of
+  its length, because that skew comes back as hold delay.
+- Inside a leaf the flops run along the line from the leaf before to the
+  leaf after.
+- Spare flops (``spare_*_sdfrbpq_1``) stay out of the leaf groups and are
+  put back in strings, as described below.
+- Every shift path becomes a bare Q to SCD wire, and delay cells or buffers
+  that served only the old order are removed.
+
+We measured the reorder on the tree-stage database of the same Release 1.0
+build, at the fast corner with placement parasitics and ``test_mode`` and
+``scan_en`` free (shift mode gives the same counts). The database already
+holds the tree stage's delay cells, 748 SI pins behind them, so the second
+row strips them first. Short paths are counted against zero and against the
+tree stage's hold margin of 0.06 ns. The last column is the number of delay
+cells that the tree stage's endpoint padding (three rounds) puts in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - leaf changes
+     - SI short of hold
+     - SI within 0.06 ns
+     - scan wire
+     - delay cells
+   * - as built, with the tree stage's delay cells
+     - 5,391
+     - 0
+     - 2
+     - 242.1 mm
+     -
+   * - as stitched, shift paths bare
+     - 5,391
+     - 471
+     - 685
+     - 242.1 mm
+     - 1,066
+   * - by leaf, placement only
+     - 1,882
+     - 185
+     - 265
+     - 233.0 mm
+     -
+   * - by leaf, 2,000 um a ns
+     - 1,882
+     - 29
+     - 72
+     - 248.8 mm
+     - 99
+
+The 1,882 leaf changes were the least possible, one fewer than the leaves of
+each chain, since no leaf was visited twice. The reordered database passes the
+chain check of the floorplan script, and its netlist passes the scan shift
+simulation with chains of 1,274 to 1,277 and 143 flops.
+
+The late change's ECO reroutes the Q net of each spare flop that it takes.
+The ECO mapping does not take a flop whose scan net is longer than the antenna
+reach of the scan input at its far end, which is 174 um for
+``sg13g2_sdfrbpq_1``. In the lanes' regions some free taps drive only spare
+flops a group apart, and grouped by leaf these spares drove one another
+across that gap. The spare flops are therefore put back after the tour:
+
+- Links from a spare to a flop after the first, or to another spare, are
+  taken shortest first.
+- A spare takes at most two links and a flop at most one. Each string of
+  spares ends on one flop, and no string closes on itself.
+- Each string goes just ahead of its flop, so the last spare of the string
+  drives that flop's SCD.
+- A spare that begins or ends a chain keeps its place.
+
+A first form put each spare just ahead of its nearest flop. On database B
+below it left 40 spares past the reach, 35 of them on chain 6 near the east
+edge. There chain 6 has no flop within 174 um of them apart from other
+spares, which lie a few tens of um apart, so the spares were strung.
+
+We measured this on two tree-stage databases of the Release 1.1 placement,
+each reordered by its own stage run and then again here. The stage of
+database A grouped spares by leaf like any flop. The stage of database B ran
+the first form. Hold is counted as above. A spare net is the Manhattan
+distance between the cell origins of a spare and the flop after it, over the
+508 spares that do not end a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and order
+     - leaf changes
+     - SI short of hold
+     - SI within 0.06 ns
+     - scan wire
+     - spare nets over 174 um
+     - median spare net
+   * - A, as built by its stage
+     - 1,597
+     - 0
+     - 0
+     - 273.2 mm
+     - 49
+     - 55.2 um
+   * - A, spares in the leaf groups
+     - 1,597
+     - 0
+     - 5
+     - 273.6 mm
+     - 50
+     - 55.8 um
+   * - A, spares in strings
+     - 2,093
+     - 0
+     - 13
+     - 255.6 mm
+     - 4
+     - 16.6 um
+   * - B, as built by its stage (first form)
+     - 2,270
+     - 0
+     - 0
+     - 279.6 mm
+     - 40
+     - 17.2 um
+   * - B, spares in the leaf groups
+     - 1,597
+     - 0
+     - 10
+     - 274.3 mm
+     - 57
+     - 56.8 um
+   * - B, spares in strings
+     - 2,091
+     - 5
+     - 24
+     - 255.0 mm
+     - 4
+     - 16.6 um
+
+On database A the 374 strings add 496 leaf changes and no SI pin short of
+hold. On database B they leave 5 SI pins on spare shift paths up to 0.060 ns
+short of hold at fast. Spare links do not weigh clock arrival, because the
+scan nets must stay short and the stage's hold repair follows the reorder.
+The same four spares stay past the reach on both databases:
+
+- ``spare_16`` and ``spare_26`` begin chains 3 and 6, at 261.4 um and
+  174.9 um from the next flop on database A. No other flop of chain 6 lies
+  nearer to ``spare_26``.
+- ``spare_17`` lies 179.8 um from the nearest flop of chain 3 other than
+  ``spare_16``.
+- ``spare_449`` is left at 179.8 um by the shortest-first rule.
+
+The first three can only be fixed by the stitch. Both databases reordered
+with strings pass the chain check of the floorplan script, and the netlist of
+database A passes the scan shift simulation with chains of 1,314 and 143
+flops.
 
 Spares and the late change
 --------------------------
 
 - Spare groups (NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, INV, BUF and a scan
   flop) are placed after global placement so that every point of every row,
-  channels included, lies within 100 um of a group: 242 groups on the
-  regrown outline.
+  channels included, lies within 100 um of two groups. That takes 514
+  groups on the regrown outline, about 84,000 um2 of cells, where one group
+  in reach took 252. After the late change, every row point must still lie
+  within 100 um of a group with no cell in use, and the ECO takes a cell
+  whose group's loss breaks that only when no other cell lies within
+  200 um of the same cost.
   Gate inputs are tied. The spare flop has only D tied: its clock is its
   region's clock before the tree is built, its reset is the core's
   synchronized reset, and it is on a scan chain. A change then rewires D and
