@@ -129,8 +129,8 @@ The patch is derived from the patched RTL, never written by hand.
   spare. In a cone that reads frozen nets alone, its late inputs count four
   times in the average, so that the cone's last gates sit at the end of its
   late path. A new register whose cone starts at frozen nets alone and
-  whose latest input arrives after 6 ns at slow (clock insertion included)
-  is placed by that cone and not by its loads, since its output has a whole
+  whose latest input arrives late at slow (the section "Clock figures") is
+  placed by that cone and not by its loads, since its output has a whole
   cycle. Bit 31 of a base comes from the select's buffer tree at 5.5 to
   7.9 ns, so its capture flop stands at the base. A register fed from an
   early net alone (``add_valid``, ``acc_pd[31]``, the clear decode) has most
@@ -138,28 +138,32 @@ The patch is derived from the patched RTL, never written by hand.
   its driver, the capture of lane 0's ``acc_pd[31]`` for set 0 sat south of
   the macro strip, 500 um from that set's detect. The cost is the distance,
   plus 60 um when the cell opens a group that the patch does not use yet,
-  so that the patch takes its cells from few groups. Flops are assigned
-  first.
-- The spare flops' clock leaves differ by up to 0.8 ns at slow. A flop whose
-  latest input arrives after 6 ns at slow costs 200 um less for each ns of
-  its clock arrival. Every new flop must also take a leaf that keeps hold at
-  slow and at fast, each corner judged on its own figures. The leaf must
-  arrive no later than the earliest data at the flop's inputs less a margin
-  (0.3 ns at slow, 0.1 ns at fast). The data's arrival is the frozen path to
-  the input's driver, plus the clock to output of a new flop (0.35 and
-  0.12 ns), plus the least delay of each patch gate on the way (0.05 and
-  0.025 ns), plus the straight distance at 0.5 and 0.1 ns a mm. When the
-  nearest flop that keeps this rule costs 150 um more than the nearest one,
-  the flop takes the nearest one and a spare buffer in front of its D.
-- The slow figures are the quick STA's. Placement parasitics miss the
-  routed clock tree by about 0.4 ns at fast, and with a rule at slow alone
-  lane 0's ``acc_pd[31]`` reached its set 1 capture 0.18 ns after the clock
-  in the mapping and missed hold by 0.060 ns in sign-off (the section "Sign-off
-  on the clean checkout's frozen layout"), since lane 0's gated clock runs
-  0.54 ns ahead at fast. The mapping therefore starts a second OpenROAD
-  session that extracts the frozen layout with OpenRCX, scales its
-  capacitance by 0.88 as the route's fast corner does, and times it with
-  the kit's fast cell and SRAM Liberty files. This takes about a minute.
+  so that the patch takes its cells from few groups, plus 200 um when that
+  group's loss leaves a row point with no free group within 100 um (the
+  section "Spare cover"). Flops are assigned first.
+- A flop on a long path costs 200 um less for each ns that its own clock
+  arrives after the spare flops' mean at slow. Every new flop must also
+  take a leaf that keeps hold at slow and at fast, each corner judged on
+  its own figures. The data's earliest arrival at the flop is the frozen
+  path to the input's driver, plus the clock to output of a new flop (0.35
+  and 0.12 ns), plus the least delay of each patch gate on the way (0.05
+  and 0.025 ns), plus the straight distance at 0.5 and 0.1 ns a mm. Hold is
+  kept when that arrival is no earlier than the flop's own clock arrival,
+  plus 5% of its part past the point shared with the launch, plus the hold
+  uncertainty of the frozen constraints (0.05 ns), as derived in the
+  section "Clock figures". When the nearest flop that keeps this rule costs
+  150 um more than the nearest one, the flop takes the nearest one and a
+  spare buffer in front of its D.
+- Hold is judged on the frozen layout extracted with OpenRCX, in one child
+  session for each corner. The two run side by side, scale the capacitance
+  by 1.12 at slow and 0.88 at fast as the route's timing does, and take
+  about two minutes. Placement parasitics miss the routed clock tree by
+  about 0.4 ns at fast, and with a rule at slow alone lane 0's
+  ``acc_pd[31]`` reached its set 1 capture 0.18 ns after the clock in the
+  mapping and missed hold by 0.060 ns in sign-off (the section "Sign-off on
+  the clean checkout's frozen layout"), since lane 0's gated clock runs
+  0.54 ns ahead at fast. The quick STA on placement parasitics still ranks
+  the frozen nets and sets the long-path bound.
 - A capture whose D is a bare wire from one frozen net, and whose input is
   early, may read any copy of that signal with fewer than 8 loads. It reads
   the nearest copy that keeps hold at its flop, so that its new branch
@@ -212,6 +216,166 @@ The result is a change list, one line per pin (instance, pin, net). A net
 that the frozen database lacks is created under the name ``eco_net_N``.
 The mapping prints the spare coverage before and after the patch, counting
 only groups with no cell in use.
+
+Clock figures
+-------------
+
+The mapping reads every figure that depends on the clock tree from the
+database that it maps. The Release 1.0 mapping held three constants tuned
+to the stock tree, with about 3.5 ns of insertion at slow and 1.2 ns of
+skew. Release 1.1 aims at about 2.5 ns and 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.0 mapping
+     - now
+   * - long-path bound (quick STA, slow)
+     - 6.0 ns
+     - mean spare flop clock + 0.3 of the period
+   * - pull of a later clock on a long-path flop
+     - 200 um for each ns of clock arrival
+     - 200 um for each ns of the flop's own clock past the mean
+   * - hold at slow and at fast
+     - data at least 0.3 ns and 0.1 ns after the clock
+     - data at least the clock plus 5% of its part past the point shared
+       with the launch, plus 0.05 ns
+
+The three rules are derived as follows.
+
+- Long path. The quick STA's arrivals include the launching register's
+  clock, so a fixed bound moves with the tree. Early inputs (``add_valid``,
+  ``acc_pd[31]``, the clear decode) leave a register one clock to output
+  and a wire after its clock, and bit 31 of a base comes after the select's
+  buffer tree. The old bound sat 2.5 ns (0.3 of the 8.333 ns period) after
+  a 3.5 ns insertion, and the new one keeps that distance from the mean
+  clock arrival of the free spare flops. That mean is 3.40 ns on the
+  Release 1.0 layout, so the bound is 5.90 ns there, and it comes to about
+  5.0 ns on a 2.5 ns tree.
+- Pull of a later clock. The weight turns time into distance. A one-cycle
+  run of spare gates and antenna links reaches about 1.2 mm at slow (the
+  section "Logic"), which is 165 um for each of the about 7.3 ns that a
+  cycle leaves after setup, uncertainty and clock to output, so the weight
+  stays at 200 um a ns and does not depend on the tree. The tree enters
+  through each flop's own clock arrival, now taken from the extracted
+  layout. The spare clocks spread over 0.96 ns at slow on the Release 1.0
+  layout (3.22 to 4.18 ns), so a late leaf pulled a flop by up to 190 um.
+  On a tree with 0.5 ns of skew it pulls by up to 100 um.
+- Hold. Sign-off derates early paths by 5% and late paths by 5%, with
+  0.05 ns of hold uncertainty, and gives back the derates on the clock path
+  that launch and capture share. The mapping asks the earliest data to
+  reach the flop no sooner than the flop's own clock, plus 5% of the
+  clock's part past the shared point, plus 0.05 ns. The early 5% on the
+  data is left to the spare flop's own hold time, about -0.1 ns at fast for
+  sharp slews, as in the Release 1.0 rule. The mapping walks each spare
+  flop's clock pin back through the tree to the port, and does the same for
+  a register that launches an input through buffers alone (``add_valid``,
+  ``acc_pd[31]``) and for a new flop that feeds another. The last pin on
+  both walks is the shared point, and its arrival comes from the same
+  extracted timing. An input from logic or from the other clock (the clear
+  decode) shares nothing. The old fast margin of 0.1 ns is this rule with
+  about 1 ns past the shared point. On the Release 1.0 layout at fast
+  (spare clocks 1.44 to 2.00 ns) an input that shares nothing asks 0.12 to
+  0.15 ns, and on a tree of about 1.1 ns at fast it asks about 0.11 ns.
+
+Spare cover
+-----------
+
+Every row point must lie within 100 um of a spare group that the change
+left whole, and the Release 1.0 ECO broke that. It took 146 cells from 48 of
+252 groups, and the farthest row point ended 376.1 um from a free group.
+Release 1.1 places the groups densely enough that any one of them can go,
+and the mapping weighs the cover when it takes a cell.
+
+Groups are placed after global placement by a greedy cover of row samples
+taken 10 um apart on every fourth row. A sample counts as reached by a group
+whose centre lies within 90 um, which is 100 um less the 10 um between any
+row point and its nearest sample. Each sample needs ``SPARE_DEPTH`` groups in
+reach (2). Going from the southwest, a sample that is short of groups gets
+one at the sample within reach that serves most of the samples still short,
+and no two groups share a stretch of row. We measured both placements on the
+global placement of the Release 1.0 build with ``scripts/check_spares.py``
+and ``scripts/check_area.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global placement of Release 1.0
+     - one group in reach
+     - two groups in reach
+   * - groups
+     - 252
+     - 514
+   * - spare cells
+     - 41,150 um2
+     - 83,930 um2
+   * - farthest row point from a free group
+     - 87.8 um
+     - 81.5 um
+   * - farthest row point from a second free group
+     - 196.6 um
+     - 88.5 um
+   * - utilization overall, middle band
+     - 37.5%, 45.3%
+     - 38.8%, 46.5%
+
+The 262 added groups take 42,780 um2, 1.3% of the 3.316 mm2 of rows. By
+region they add 1.8 points in the north quad, 1.2 in the middle band, 1.4
+in the south quad and 1.2 in the bottom strip. Note that the Release 1.0
+final layout has the middle band at 58.6%, so with the same clock tree it
+would reach about 59.8% of the specification's 60%. The smaller clock tree
+of Release 1.1 is what gives the room. ``check_spares.py`` prints the
+second-group distance for information, and its pass rule stays one free
+group within 100 um.
+
+The mapping keeps, for each row line, the stretch that each whole group
+reaches within 100 um (through any of its cells). Taking a cell costs
+nothing extra in a group that the patch already uses, 60 um in a new group,
+and 200 um more in a new group whose loss leaves row points that no other
+free group reaches. With two groups in reach, a neighbouring group lies
+about 100 to 130 um away, so the extra 200 um moves a cell to the
+neighbour rather than uncover a point. Antenna strings price each link the
+same way. Two new
+groups of one string may each keep the cover alone and not together, and
+then the later one is priced as uncovering and the string is searched
+again. The mapping names each group that it opens in spite of the cost.
+
+No frozen layout with the denser groups exists yet, so we checked the
+weighting on a model first, a short script run in the build folder and not
+kept. Each of the 146 cells that the Release 1.0 ECO took is taken again,
+in the same order, as the cheapest free cell of its kind on a global
+placement, where the cost is the distance from the old cell plus the group
+costs above. On the one-group placement the model gives 377.2 um against
+the 376.1 um measured after the real ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model of the Release 1.0 ECO's cells
+     - groups opened
+     - opened while uncovering
+     - farthest row point from a free group
+   * - one group in reach, no cover cost
+     - 48
+     - 41
+     - 377.2 um
+   * - one group in reach, cover cost
+     - 41
+     - 20
+     - 303.0 um
+   * - two groups in reach, no cover cost
+     - 48
+     - 4
+     - 139.1 um
+   * - two groups in reach, cover cost
+     - 49
+     - 0
+     - 99.2 um
+
+A cover cost of 150 um gives the same result in the model, and 100 um
+opens one uncovering group and leaves a point 135.5 um from a free group,
+so 200 um keeps some margin.
 
 Antenna reach
 -------------
@@ -1176,3 +1340,76 @@ and hold +0.024 ns at fast, with 0 antenna nets, 0 router violations, LVS,
 ``frozen``, equiv, bench, gatesim, coverage and mutants (26 of 30, 18 of
 20) passing. ``check_spares.py`` reads 146 spares in use from 48 groups and
 a row point 376.1 um from a free group, which stays a listed miss.
+
+Release 1.1 mapping on the Release 1.0 layout
+---------------------------------------------
+
+We ran the mapping with its new clock figures and cover cost on the
+Release 1.0 frozen layout, which has one spare group in reach of each row
+point, with the command line of the ECO stage in the Makefile and a work
+folder outside the flow's results. It still maps the late change (the same
+23 targets, 47 synthesized cells and 44 cut nets). The real test is the
+Release 1.1 frozen layout, and this run shows how the new rules behave on
+the old one. The log gives the clock figures that the mapping read:
+
+    eco_map: spare flop clocks at slow (quick STA) 3.17 to 3.93 ns, mean 3.40 ns, so inputs after 5.90 ns are late (7 flops on long paths): ...
+    eco_map: slow corner timed on the extracted frozen layout with .../sg13g2_stdcell_slow_1p08V_125C.lib: spare flop clocks 3.22 to 4.18 ns, mean 3.49 ns
+    eco_map: fast corner timed on the extracted frozen layout with .../sg13g2_stdcell_fast_1p32V_m40C.lib: spare flop clocks 1.44 to 2.00 ns, mean 1.61 ns
+
+The seven long-path flops are the captures of bit 31 of a base, all but
+lane 1 set 0's capture of ``base_d``, which arrives earlier. To tell the two
+changes apart, the mapping also ran with the cover cost set to 0. That run
+took the same spare flops as the Release 1.0 mapping but two: lane 1 set
+0's ``base_p`` capture went one group over, since the pull of a late leaf
+now reads the extracted clock, and the flag moved from ``spare_131`` to
+``spare_143``, because ``spare_131`` misses the new hold rule at fast by
+29 ps on an input from the clear decode (which shares no clock path) where
+it met the old margin by 2 ps. Each change list was routed with
+``eco_route.tcl`` on a copy of the frozen database and timed with
+``signoff run signoff/westerly_trs_eco.toml --only timing,electrical,frozen``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.0 layout
+     - Release 1.0 mapping
+     - clock figures, no cover cost
+     - clock figures and cover cost
+   * - spare cells, groups
+     - 146, 48
+     - 144, 46
+     - 182, 40
+   * - buffers for antenna reach, for hold
+     - 65, 2
+     - 63, 2
+     - 101, 2
+   * - groups opened while uncovering
+     - not counted
+     - 42
+     - 24
+   * - farthest row point from a free group
+     - 376.1 um
+     - 373.7 um
+     - 341.0 um
+   * - router violations, antenna nets
+     - 0, 0
+     - TRIAL_4A_ROUTE
+     - 0, 1 (lane 0's ``acc_pd[31]``)
+   * - setup at slow
+     - +0.005 ns
+     - TRIAL_4A_SETUP
+     - -0.363 ns, 2 endpoints
+   * - hold at fast
+     - +0.024 ns
+     - TRIAL_4A_HOLD
+     - +0.054 ns
+   * - slew, capacitance, fanout
+     - met
+     - TRIAL_4A_ELECTRICAL
+     - 4 slew pins over (``spare_203_mux2_1``, 2.646 ns)
+   * - ``frozen``
+     - pass
+     - TRIAL_4A_FROZEN
+     - pass
+
+TRIAL_DISCUSSION

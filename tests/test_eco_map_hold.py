@@ -4,26 +4,52 @@ import pytest
 CAPTURE = (1512.7, 2572.3)                      # spare_243_sdfrbpq_1
 ACC_PD = (1465.7, 2315.3)                       # g_lane[0].acc_pd[31] driver
 HOLD_COPY = (1548.2, 2572.3)                    # the set's hold delay cell on acc_pd[31]
+UNCERTAINTY = 0.05
 
 
 def test_gated_clock_capture_passes_at_slow_and_misses_at_fast(eco_map):
-    assert eco_map.holds(3.759, [(4.259, ACC_PD, 0)], CAPTURE, "slow")
-    assert not eco_map.holds(1.793, [(1.785, ACC_PD, 0)], CAPTURE, "fast")
+    assert eco_map.holds(3.759, [(4.259, ACC_PD, 0, 0.0)], CAPTURE, "slow", UNCERTAINTY)
+    assert not eco_map.holds(1.793, [(1.785, ACC_PD, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
 
 
 def test_copy_behind_the_hold_cell_keeps_hold_at_fast(eco_map):
-    assert eco_map.holds(1.793, [(2.254, HOLD_COPY, 0)], CAPTURE, "fast")
+    assert eco_map.holds(1.793, [(2.254, HOLD_COPY, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
 
 
 def test_patch_gates_count_towards_the_data(eco_map):
-    data = [(1.588, (36.0, 1011.2), 0)]
-    assert not eco_map.holds(1.52, data, (40.0, 1000.0), "fast")
-    assert eco_map.holds(1.52, [(time, point, 4) for time, point, _ in data], (40.0, 1000.0), "fast")
+    data = [(1.588, (36.0, 1011.2), 0, 0.0)]
+    assert not eco_map.holds(1.50, data, (40.0, 1000.0), "fast", UNCERTAINTY)
+    assert eco_map.holds(1.50, [(time, point, 4, common) for time, point, _, common in data], (40.0, 1000.0),
+                         "fast", UNCERTAINTY)
 
 
 def test_earliest_input_sets_the_limit(eco_map):
-    data = [(2.5, CAPTURE, 0), (1.785, ACC_PD, 0)]
-    assert not eco_map.holds(1.793, data, CAPTURE, "fast")
+    data = [(2.5, CAPTURE, 0, 0.0), (1.785, ACC_PD, 0, 0.0)]
+    assert not eco_map.holds(1.793, data, CAPTURE, "fast", UNCERTAINTY)
+
+
+def test_derates_grow_with_the_clock_arrival(eco_map):
+    # 0.2 ns of data after the clock holds on a short tree, not on a long one
+    assert eco_map.holds(1.0, [(1.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+    assert not eco_map.holds(4.0, [(4.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+
+
+def test_shared_clock_path_takes_no_derate(eco_map):
+    # Launch and capture 4.0 and 4.2 ns down one tree that splits at 3.8 ns
+    assert not eco_map.holds(4.0, [(4.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+    assert eco_map.holds(4.0, [(4.2, CAPTURE, 0, 3.8)], CAPTURE, "fast", UNCERTAINTY)
+
+
+def test_common_pin_is_the_last_one_shared(eco_map):
+    capture = ["leaf_3/X", "branch_1/X", "trunk/X", "port_buffer/X"]
+    assert eco_map.common_pin(capture, ["leaf_9/X", "branch_1/X", "trunk/X", "port_buffer/X"]) == "branch_1/X"
+    assert eco_map.common_pin(capture, ["axil_leaf/X", "axil_root/X"]) is None
+    assert eco_map.common_pin(capture, []) is None
+
+
+def test_hold_uncertainty_counts(eco_map):
+    assert eco_map.holds(1.0, [(1.08, CAPTURE, 0, 0.0)], CAPTURE, "fast", 0.0)
+    assert not eco_map.holds(1.0, [(1.08, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
 
 
 DIRECTIONS = {"inv": {"A": "input", "Y": "output"}, "nand2": {"A": "input", "B": "input", "Y": "output"}}

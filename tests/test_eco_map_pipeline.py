@@ -1,5 +1,3 @@
-import math
-
 LANE_0 = [(964.1, 2663.0), (1495.4, 2632.8)]   # near_p[31] of both sets
 READ_DATA = (35.8, 871.3)                       # u_regs s_axil_rdata[1]
 
@@ -19,12 +17,8 @@ def test_flag_balances_the_lanes_and_the_read_data(eco_map):
     assert place == (1052.4, 1374.0)
 
 
-def test_ceiling_is_the_earliest_data_less_the_margin(eco_map):
-    assert math.isclose(eco_map.clock_ceiling([4.44, 3.78, 5.10], 0.3), 3.48)
-
-
-def test_flop_with_no_short_path_has_no_ceiling(eco_map):
-    assert eco_map.clock_ceiling([], 0.3) == math.inf
+def test_flop_with_no_short_path_always_holds(eco_map):
+    assert eco_map.holds(9.0, [], (0.0, 0.0), "fast", 0.05)
 
 
 def test_source_weight_keeps_the_stage_near_its_lane(eco_map):

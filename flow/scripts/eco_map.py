@@ -15,7 +15,8 @@ import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from check_common import box_of
-from check_spares import radius_needed
+from check_spares import RowCover, radius_needed
+from net_trace import BUFFER, CLOCK_GATE, INVERTER, driver, trace_back
 
 SPARE = re.compile(r"spare_\d+_")
 SPARE_GATES = ("sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
@@ -27,28 +28,30 @@ MASK = (1 << WIDTH) - 1
 
 # SPARE CHOICE
 GROUP_COST = 60.0         # um, added for a cell that opens a new group
-CLOCK_WEIGHT = 200.0      # um per ns of capture clock arrival, for a flop on a long path
+COVER_COST = 200.0        # um, added for a cell whose group leaves a row point uncovered
+RUN_SPEED = 200.0         # um a ns of a spare run at slow, the pull of a later capture clock
 STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
 BUFFER_COST = 50.0        # um, added for each buffer in a string
 COVERAGE_RADIUS = 100.0   # um
 FANOUT_LIMIT = 8          # loads on one net, the kit's default
 
 # CLOCKS
-LONG_PATH = 6.0           # ns at slow with the clock insertion (about 3.5 ns), later inputs take a late clock
+LATE_SHARE = 0.3          # of the period past the mean spare clock, later inputs take a late clock
 HOLD_DETOUR = 150.0       # um, a hold-safe flop farther than this costs a delay buffer instead
 
 # HOLD CORNERS
-# Arrivals at fast are nominal, and the margin covers the 0.05 ns hold
-# uncertainty and 5% OCV on about 1.2 ns of clock path past the common point,
-# less the spare flop's own hold time (-0.09 ns or less at fast for clock
-# slews under 0.5 ns).
+# Both corners are timed on the extracted frozen layout. A short path holds
+# when the earliest data reaches the flop no sooner than its own clock,
+# derated late past the point that launch and capture share, plus the hold
+# uncertainty. The early derate of the data is left to the spare flop's own
+# hold time (about -0.1 ns at fast for sharp slews).
 CORNERS = ("slow", "fast")
-HOLD_MARGIN = {"slow": 0.3, "fast": 0.1}       # ns, earliest data over the capture clock on a short path
+OCV = 0.05                                     # sign-off's early and late derates
 CLOCK_TO_Q = {"slow": 0.35, "fast": 0.12}      # ns, least clock to output of a spare flop
 GATE_DELAY = {"slow": 0.05, "fast": 0.025}     # ns, least delay of a spare gate
 WIRE_DELAY = {"slow": 0.0005, "fast": 0.0001}  # ns per um, least delay of a patch run
 FAST_FILES = "fast_1p32V_m*C"                  # the kit's fast corner, m40C for cells and m55C for SRAMs
-FAST_RC_SCALE = 0.88                           # capacitance at fast, as the route's timing reads it
+RC_SCALE = {"slow": 1.12, "fast": 0.88}        # capacitance as the route's timing reads it
 
 # PIPELINE
 SOURCE_WEIGHT = 3.0       # distance from a source through a cone's logic over that to a reader
@@ -435,18 +438,76 @@ def minimax_place(candidates, points, weights=None):
                                                   for point, weight in zip(points, weights)), place))
 
 
-# A short path into a new flop holds while the flop's clock arrives no later
-# than the earliest data less a margin. Each corner is judged on its own
-# figures, where data is (arrival, driver place, patch gates on the way) for
-# each input.
-def clock_ceiling(earliest_data, margin):
-    return min(earliest_data, default=math.inf) - margin
+# A short path into a new flop holds while the data arrives no sooner than
+# the flop's own clock, derated late past the clock path that launch and
+# capture share, plus the hold uncertainty. Each corner is judged on its own
+# figures, where data is (arrival, driver place, patch gates on the way,
+# arrival at the shared clock point) for each input.
+def holds(clock, data, place, corner, uncertainty):
+    for time, point, levels, common in data:
+        time += GATE_DELAY[corner] * levels + WIRE_DELAY[corner] * manhattan(point, place)
+        if time < clock + OCV * (clock - common) + uncertainty:
+            return False
+    return True
 
 
-def holds(clock, data, place, corner):
-    arrivals = [time + GATE_DELAY[corner] * levels + WIRE_DELAY[corner] * manhattan(point, place)
-                for time, point, levels in data]
-    return clock <= clock_ceiling(arrivals, HOLD_MARGIN[corner])
+# CLOCK PATHS
+# Driver pins from a clock pin back to its port, nearest first, and the
+# last pin that two such paths share.
+def clock_path(iterm):
+    pins = []
+    net = iterm.getNet()
+    for _ in range(64):
+        source = driver(net) if net is not None else None
+        if not isinstance(source, odb.dbITerm):
+            break
+        inst = source.getInst()
+        pins.append(f"{inst.getName()}/{source.getMTerm().getName()}")
+        master = inst.getMaster().getName()
+        if BUFFER.match(master) or INVERTER.match(master):
+            net = inst.findITerm("A").getNet()
+        elif CLOCK_GATE.match(master):
+            net = inst.findITerm("CLK").getNet()
+        else:
+            break
+    return pins
+
+
+def common_pin(capture, launch):
+    shared = set(launch)
+    return next((pin for pin in capture if pin in shared), None)
+
+
+# CLOCK FIGURES
+# The frozen constraints as written by the flow give the clock's period and
+# hold uncertainty.
+def clock_figures(sdc_text, clock="clk"):
+    period = re.search(rf"create_clock -name {clock} -period ([0-9.]+)", sdc_text)
+    hold = re.search(rf"set_clock_uncertainty -hold ([0-9.]+) {clock}\n", sdc_text)
+    if period is None or hold is None:
+        raise RuntimeError(f"the constraints give no period or hold uncertainty for {clock}")
+    return float(period.group(1)), float(hold.group(1))
+
+
+# A new register whose latest input arrives later than LATE_SHARE of the
+# period after the spare flops' mean clock arrival is on a long path.
+def late_start(clock_arrivals, period):
+    return sum(clock_arrivals) / len(clock_arrivals) + LATE_SHARE * period
+
+
+# COVER-AWARE CHOICE
+# The cheapest of the candidates (cost, group, item) once COVER_COST is
+# added to each one whose group leaves a row point uncovered. Candidates go
+# cheapest first, so the cover is worked out only for those that can win.
+def cover_choice(candidates, keeps_cover):
+    best = None
+    for cost, group, item in sorted(candidates, key=lambda candidate: candidate[0]):
+        if best is not None and cost >= best[0]:
+            break
+        total = cost if keeps_cover(group) else cost + COVER_COST
+        if best is None or total < best[0]:
+            best = (total, group, item)
+    return best
 
 
 # DEAD CELLS
@@ -492,9 +553,9 @@ def scaled_spef(path, scale):
 # The routed clock tree decides hold, and placement parasitics missed its
 # skew by 0.4 ns at fast. They put lane 0's acc_pd[31] 0.18 ns after the
 # clock of its capture flop, where sign-off read -0.06 ns of slack. A child
-# session therefore extracts the frozen layout with OpenRCX and times it at
-# fast.
-def fast_arrivals(arguments):
+# session for each corner therefore extracts the frozen layout with OpenRCX
+# and times it.
+def corner_arrivals(arguments):
     from openroad import Design, Tech, Timing
     tech = Tech()
     for path in [arguments.liberty] + arguments.macro_liberty:
@@ -502,12 +563,12 @@ def fast_arrivals(arguments):
     design = Design(tech)
     design.readDb(arguments.frozen)
     block = design.getBlock()
-    spef = os.path.join(arguments.work, "frozen.spef")
+    spef = os.path.join(arguments.work, f"frozen_{arguments.corner}.spef")
     design.evalTclString("define_process_corner -ext_model_index 0 X")
     design.evalTclString(f"extract_parasitics -ext_model_file {arguments.rcx_rules}")
     design.evalTclString(f"write_spef {spef}")
     design.evalTclString(f"read_sdc {arguments.sdc}")
-    design.evalTclString(f"read_spef {scaled_spef(spef, FAST_RC_SCALE)}")
+    design.evalTclString(f"read_spef {scaled_spef(spef, arguments.rc_scale)}")
     timing = Timing(design)
     request = json.load(open(arguments.arrivals[0]))
     result = {"clock": {}, "data": {}}
@@ -518,6 +579,10 @@ def fast_arrivals(arguments):
         times = [timing.getPinArrival(drivers[0], edge, Timing.Min) for edge in (Timing.Rise, Timing.Fall)] \
             if drivers else [0.0]
         result["data"][name] = max(0.0, min(times)) * 1e9
+    result["pins"] = {}
+    for name in request.get("pins", []):
+        inst, pin = name.rsplit("/", 1)
+        result["pins"][name] = timing.getPinArrival(block.findInst(inst).findITerm(pin), Timing.Rise, Timing.Min) * 1e9
     json.dump(result, open(arguments.arrivals[1], "w"), indent=1)
 
 
@@ -587,6 +652,8 @@ def main():
     parser.add_argument("--fast-macro-liberty", nargs="*", help="by default the fast files beside --macro-liberty")
     parser.add_argument("--arrivals", nargs=2, metavar=("REQUEST", "RESULT"),
                         help="time the frozen layout in the given Liberty and write the requested arrivals")
+    parser.add_argument("--corner", default="slow", help="name of the corner timed for --arrivals")
+    parser.add_argument("--rc-scale", type=float, default=1.0, help="capacitance scale for --arrivals")
     parser.add_argument("--work", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"])
@@ -597,7 +664,7 @@ def main():
     arguments.rcx_rules = arguments.rcx_rules or os.path.join(platform, "rcx_patterns.rules")
     os.makedirs(arguments.work, exist_ok=True)
     if arguments.arrivals:
-        fast_arrivals(arguments)
+        corner_arrivals(arguments)
         return
     random.seed(arguments.seed)
     from openroad import Design, Tech, Timing
@@ -1091,12 +1158,44 @@ def main():
         count = sum(all(inst.getName() in idle for inst in cells) for cells in spare_groups.values())
         return count, radius_needed(rows, boxes, COVERAGE_RADIUS * dbu) / dbu
 
-    def group_cost(inst):
-        return 0.0 if group_of(inst) in opened else GROUP_COST
-
     free_groups, farthest = coverage()
     print(f"eco_map: before the patch {free_groups} of {len(spare_groups)} spare groups wholly free, "
           f"farthest row point {farthest:.1f} um")
+
+    # A cell in a group that the patch already uses costs nothing extra, one
+    # that opens a group GROUP_COST, and one whose group's loss leaves a row
+    # point uncovered COVER_COST more, so that it is taken only when nothing
+    # else fits within that distance. Taking a group changes the cover only
+    # for the groups that reach its row lines.
+    idle = {inst.getName() for cells in free.values() for inst in cells}
+    cover = RowCover(rows, {group: [box_of(inst.getBBox()) for inst in cells] for group, cells in spare_groups.items()
+                            if all(inst.getName() in idle for inst in cells)}, COVERAGE_RADIUS * dbu)
+    sharing = collections.defaultdict(set)
+    for line in cover.lines:
+        reaching = [cover.keys[index] for index in line[5].tolist()]
+        for group in reaching:
+            sharing[group].update(reaching)
+    opened = set()
+    cover_kept = {}
+    uncovering = []
+
+    def keeps_cover(group):
+        if group in opened or group not in sharing:
+            return True
+        if group not in cover_kept:
+            cover_kept[group] = cover.keeps_cover(group, opened)
+        return cover_kept[group]
+
+    def open_group(inst):
+        group = group_of(inst)
+        if group in opened:
+            return
+        if not keeps_cover(group):
+            uncovering.append(group)
+            print(f"eco_map: {inst.getName()} opens {group.rstrip('_')}, whose loss leaves row points uncovered")
+        opened.add(group)
+        for other in sharing.get(group, ()):
+            cover_kept.pop(other, None)
 
     # STAND-IN KINDS
     # A spare gate with every input on one net can serve as an inverter or a
@@ -1202,30 +1301,27 @@ def main():
                     total = sum(w for _, w in points)
                     position[node] = (sum(p[0] * w for p, w in points) / total, sum(p[1] * w for p, w in points) / total)
 
-    # A cell in a group that the patch already uses costs less than one that
-    # opens a new group, so that fewer groups leave the coverage count.
-    opened = set()
-
     def take(master, point, fits=None, bonus=None):
-        best = None
+        candidates = []
         for kind in stand_ins.get(master, [master]):
             for inst in free[kind]:
                 place = center(inst)
                 if fits is not None and not fits(inst):
                     continue
-                cost = math.hypot(place[0] - point[0], place[1] - point[1]) + group_cost(inst)
+                cost = math.hypot(place[0] - point[0], place[1] - point[1])
+                cost += 0.0 if group_of(inst) in opened else GROUP_COST
                 if kind != master:
                     cost += STAND_IN_COST
                 if bonus is not None:
                     cost -= bonus(inst)
-                if best is None or cost < best[0]:
-                    best = (cost, kind, inst)
-        return best
+                candidates.append((cost, group_of(inst), (kind, inst)))
+        best = cover_choice(candidates, keeps_cover)
+        return None if best is None else (best[0], *best[2])
 
     def reserve(choice):
         _, kind, inst = choice
         free[kind].remove(inst)
-        opened.add(group_of(inst))
+        open_group(inst)
         return kind, inst
 
     placed = {}
@@ -1243,8 +1339,17 @@ def main():
         for source in sources[key]:
             readers[source].append(key)
 
+    # Long paths
+    # The quick STA's arrivals count the launching clock, so the bound
+    # moves with the tree's insertion delay.
+    period, hold_uncertainty = clock_figures(open(arguments.sdc).read())
+    quick_clocks = [timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9 for inst in free[SPARE_FLOP]]
+    long_bound = late_start(quick_clocks, period)
     long_path = {f"flop:{key}" for kind, key, _, _ in targets
-                 if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > LONG_PATH}
+                 if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > long_bound}
+    print(f"eco_map: spare flop clocks at slow (quick STA) {min(quick_clocks):.2f} to {max(quick_clocks):.2f} ns, "
+          f"mean {sum(quick_clocks) / len(quick_clocks):.2f} ns, so inputs after {long_bound:.2f} ns are late "
+          f"({len(long_path)} flops on long paths): " + " ".join(sorted(node[5:] for node in long_path)))
 
     # Copies for bare captures
     # An early capture whose D is a bare wire from a frozen net may read any
@@ -1260,47 +1365,72 @@ def main():
             wire_copies[key] = [copy for copy in copies(old_sim.value(name), frozen_support(name))
                                 if copy == name or load_count(copy) < FANOUT_LIMIT]
 
-    # Fast corner
-    fast_liberty = arguments.fast_liberty or corner_file(arguments.liberty)
-    fast_macros = arguments.fast_macro_liberty if arguments.fast_macro_liberty is not None else \
-        [corner_file(path) for path in arguments.macro_liberty]
-    request_path = os.path.join(arguments.work, "fast_request.json")
-    result_path = os.path.join(arguments.work, "fast_arrivals.json")
-    log_path = os.path.join(arguments.work, "fast_sta.log")
+    # Both corners on the extracted layout, one child session each
+    libraries = {
+        "slow": (arguments.liberty, arguments.macro_liberty),
+        "fast": (arguments.fast_liberty or corner_file(arguments.liberty),
+                 arguments.fast_macro_liberty if arguments.fast_macro_liberty is not None else
+                 [corner_file(path) for path in arguments.macro_liberty]),
+    }
+    request_path = os.path.join(arguments.work, "arrival_request.json")
     nets = {name for names in list(frozen_inputs.values()) + list(wire_copies.values()) for name in names}
-    json.dump({"flops": sorted(inst.getName() for inst in free[SPARE_FLOP]), "nets": sorted(nets)},
+
+    # The register that launches an input through buffers alone has a clock
+    # path to compare with the capture's. Any other input shares none.
+    def launch_clock(name):
+        net, _ = trace_back(block.findNet(name))
+        outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+        if outputs and outputs[0].getInst().findITerm("CLK") is not None:
+            return clock_path(outputs[0].getInst().findITerm("CLK"))
+        return []
+
+    launch_paths = {name: launch_clock(name) for name in nets}
+    flop_paths = {inst.getName(): clock_path(inst.findITerm("CLK")) for inst in free[SPARE_FLOP]}
+    tree_pins = {pin for path in list(launch_paths.values()) + list(flop_paths.values()) for pin in path}
+    json.dump({"flops": sorted(flop_paths), "nets": sorted(nets), "pins": sorted(tree_pins)},
               open(request_path, "w"), indent=1)
-    with open(log_path, "w") as log:
-        child = subprocess.run(["openroad", "-python", "-no_splash", "-threads", "4", "-exit", os.path.abspath(__file__),
-                                "--", "--frozen", arguments.frozen, "--netlist", arguments.netlist,
-                                "--liberty", fast_liberty, "--macro-liberty", *fast_macros, "--sdc", arguments.sdc,
-                                "--rcx-rules", arguments.rcx_rules, "--work", arguments.work,
-                                "--changes", arguments.changes, "--arrivals", request_path, result_path],
-                               stdout=log, stderr=subprocess.STDOUT)
-    if child.returncode != 0 or not os.path.exists(result_path):
-        raise RuntimeError(f"the fast corner's timing failed, see {log_path}")
-    fast = json.load(open(result_path))
-    print(f"eco_map: fast corner timed on the extracted frozen layout with {fast_liberty}")
+    children = {}
+    for corner in CORNERS:
+        liberty, macro_files = libraries[corner]
+        log = open(os.path.join(arguments.work, f"{corner}_sta.log"), "w")
+        children[corner] = (subprocess.Popen(
+            ["openroad", "-python", "-no_splash", "-threads", "1", "-exit", os.path.abspath(__file__),
+             "--", "--frozen", arguments.frozen, "--netlist", arguments.netlist,
+             "--liberty", liberty, "--macro-liberty", *macro_files, "--sdc", arguments.sdc,
+             "--rcx-rules", arguments.rcx_rules, "--work", arguments.work, "--changes", arguments.changes,
+             "--corner", corner, "--rc-scale", str(RC_SCALE[corner]),
+             "--arrivals", request_path, os.path.join(arguments.work, f"{corner}_arrivals.json")],
+            stdout=log, stderr=subprocess.STDOUT), log)
+    measured = {}
+    for corner, (child, log) in children.items():
+        child.wait()
+        log.close()
+        result_path = os.path.join(arguments.work, f"{corner}_arrivals.json")
+        if child.returncode != 0 or not os.path.exists(result_path):
+            raise RuntimeError(f"the {corner} corner's timing failed, see {log.name}")
+        measured[corner] = json.load(open(result_path))
+        clocks = list(measured[corner]["clock"].values())
+        print(f"eco_map: {corner} corner timed on the extracted frozen layout with {libraries[corner][0]}: "
+              f"spare flop clocks {min(clocks):.2f} to {max(clocks):.2f} ns, mean {sum(clocks) / len(clocks):.2f} ns")
 
     # CLOCK LEAVES
-    # The spare flops' clocks differ by up to 0.8 ns at slow. A flop whose
-    # latest input arrives after LONG_PATH takes a late clock for setup.
-    # Every flop's clock must also arrive no later than the earliest data at
-    # its inputs less HOLD_MARGIN, at slow and at fast alike, since its
-    # shortest path may be a wire from a frozen flop (a pair's capture of
-    # acc_pd[31]). The data's arrival counts the frozen path, GATE_DELAY for
-    # each patch gate on the way and WIRE_DELAY for the straight distance
-    # from the input's driver. The late leaf of a
-    # detect flop fed from acc_p[28] missed hold by 0.013 ns at fast, and
-    # with the rule at slow alone lane 0's acc_pd[31] capture missed by
-    # 0.060 ns at fast, since lane 0's gated clock runs 0.54 ns ahead there.
-    def clock_arrival(inst, corner="slow"):
-        if corner == "slow":
-            return timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9
-        return fast["clock"][inst.getName()]
+    # A flop on a long path takes a late clock for setup. Every flop must
+    # also keep hold at slow and at fast alike, since its shortest path may
+    # be a wire from a frozen flop (a pair's capture of acc_pd[31]). The
+    # data's arrival counts the frozen path, GATE_DELAY for each patch gate
+    # on the way and WIRE_DELAY for the straight distance from the input's
+    # driver. The late leaf of a detect flop fed from acc_p[28] missed hold
+    # by 0.013 ns at fast, and with the rule at slow alone lane 0's
+    # acc_pd[31] capture missed by 0.060 ns at fast, since lane 0's gated
+    # clock runs 0.54 ns ahead there.
+    def clock_arrival(inst, corner):
+        return measured[corner]["clock"][inst.getName()]
 
     def data_arrival(name, corner):
-        return earliest(name) if corner == "slow" else fast["data"][name]
+        return measured[corner]["data"][name]
+
+    slow_clocks = list(measured["slow"]["clock"].values())
+    mean_clock = sum(slow_clocks) / len(slow_clocks)
 
     # Least number of patch gates from each input of a new flop to its D
     gate_of = {}
@@ -1328,13 +1458,19 @@ def main():
 
     levels = {key: gate_levels(key) for key in new_flops}
 
+    def common_arrival(capture, launch, corner):
+        pin = common_pin(flop_paths[capture.getName()], launch)
+        return 0.0 if pin is None else measured[corner]["pins"][pin]
+
     def keeps_hold(key, inst, names):
         for corner in CORNERS:
-            data = [(data_arrival(name, corner), driver_place(name), levels[key].get(bit_of_net.get(name), 0))
-                    for name in names]
+            data = [(data_arrival(name, corner), driver_place(name), levels[key].get(bit_of_net.get(name), 0),
+                     common_arrival(inst, launch_paths[name], corner)) for name in names]
             data += [(clock_arrival(placed[f"flop:{source}"], corner) + CLOCK_TO_Q[corner],
-                      position[f"flop:{source}"], levels[key].get(flop_bit.get(source), 0)) for source in sources[key]]
-            if not holds(clock_arrival(inst, corner), data, center(inst), corner):
+                      position[f"flop:{source}"], levels[key].get(flop_bit.get(source), 0),
+                      common_arrival(inst, flop_paths[placed[f"flop:{source}"].getName()], corner))
+                     for source in sources[key]]
+            if not holds(clock_arrival(inst, corner), data, center(inst), corner, hold_uncertainty):
                 return False
         return True
 
@@ -1384,7 +1520,7 @@ def main():
         if not node.startswith("flop:"):
             choice = take(master, position[node])
         else:
-            bonus = (lambda inst: CLOCK_WEIGHT * clock_arrival(inst)) if node in long_path else None
+            bonus = (lambda inst: RUN_SPEED * (clock_arrival(inst, "slow") - mean_clock)) if node in long_path else None
             hold_fits = hold_safe(node)
             choice = take(master, position[node], fits=lambda inst: scan_fits(inst) and hold_fits(inst), bonus=bonus)
             anywhere = take(master, position[node], fits=scan_fits, bonus=bonus)
@@ -1519,60 +1655,84 @@ def main():
                           if iterm.isInputSignal()) for _, inst, _, _ in spares]
         goal_area = min(gate_area(c[0], c[1]) for c in far)
         goal_points = [center(c[0]) for c in far]
-
-        def price(inst):
-            return BUFFER_COST + group_cost(inst)
+        safe = [group_of(inst) in opened or keeps_cover(group_of(inst)) for _, inst, _, _ in spares]
+        price = [BUFFER_COST + (0.0 if group_of(inst) in opened else GROUP_COST) + (0.0 if fine else COVER_COST)
+                 for (_, inst, _, _), fine in zip(spares, safe)]
 
         # The first link loads the net itself, and a stand-in adds one load
         # for each of its inputs.
         def inputs_of(inst):
             return sum(1 for iterm in inst.getITerms() if iterm.isInputSignal())
 
-        cost = {}
-        previous = {}
-        queue = []
-        for index, (_, inst, place, inverting) in enumerate(spares):
-            if inputs_of(inst) > room:
-                continue
-            if added_length(base, points + [place], measure) <= reach(min(area, spare_area[index])):
-                state = (index, inverting)
-                cost[state] = min(measure(place, b) for b in base) + price(inst)
-                queue.append((cost[state], state))
-        heapq.heapify(queue)
-        done = set()
-        while queue:
-            value, state = heapq.heappop(queue)
-            if state in done:
-                continue
-            done.add(state)
-            index, inverted = state
-            place = spares[index][2]
-            if not inverted and added_length([place], goal_points, measure) <= reach(goal_area):
-                path = []
-                while state is not None:
-                    path.append(spares[state[0]][:2])
-                    state = previous.get(state)
-                return path[::-1]
-            # A string never takes one spare twice, in either polarity.
-            on_path = set()
-            walk = state
-            while walk is not None:
-                on_path.add(walk[0])
-                walk = previous.get(walk)
-            for other, (_, inst, other_place, inverting) in enumerate(spares):
-                next_state = (other, inverted != inverting)
-                limit = reach(spare_area[other])
-                if other in on_path or next_state in done or manhattan(place, other_place) > limit:
+        def search():
+            cost = {}
+            previous = {}
+            queue = []
+            for index, (_, inst, place, inverting) in enumerate(spares):
+                if inputs_of(inst) > room:
                     continue
-                length = measure(place, other_place)
-                if length > limit:
+                if added_length(base, points + [place], measure) <= reach(min(area, spare_area[index])):
+                    state = (index, inverting)
+                    cost[state] = min(measure(place, b) for b in base) + price[index]
+                    queue.append((cost[state], state))
+            heapq.heapify(queue)
+            done = set()
+            while queue:
+                value, state = heapq.heappop(queue)
+                if state in done:
                     continue
-                step = value + length + price(inst)
-                if step < cost.get(next_state, math.inf):
-                    cost[next_state] = step
-                    previous[next_state] = state
-                    heapq.heappush(queue, (step, next_state))
-        return None
+                done.add(state)
+                index, inverted = state
+                place = spares[index][2]
+                if not inverted and added_length([place], goal_points, measure) <= reach(goal_area):
+                    path = []
+                    while state is not None:
+                        path.append(state[0])
+                        state = previous.get(state)
+                    return path[::-1]
+                # A string never takes one spare twice, in either polarity.
+                on_path = set()
+                walk = state
+                while walk is not None:
+                    on_path.add(walk[0])
+                    walk = previous.get(walk)
+                for other, (_, inst, other_place, inverting) in enumerate(spares):
+                    next_state = (other, inverted != inverting)
+                    limit = reach(spare_area[other])
+                    if other in on_path or next_state in done or manhattan(place, other_place) > limit:
+                        continue
+                    length = measure(place, other_place)
+                    if length > limit:
+                        continue
+                    step = value + length + price[other]
+                    if step < cost.get(next_state, math.inf):
+                        cost[next_state] = step
+                        previous[next_state] = state
+                        heapq.heappush(queue, (step, next_state))
+            return None
+
+        # Two new groups of one string may each keep the cover alone and
+        # not together. The later one is then priced as uncovering and the
+        # string is searched again.
+        while True:
+            path = search()
+            if path is None:
+                return None
+            taken = set(opened)
+            clash = None
+            for index in path:
+                group = group_of(spares[index][1])
+                if group not in taken and safe[index] and group in sharing \
+                        and not cover.keeps_cover(group, taken):
+                    clash = group
+                    break
+                taken.add(group)
+            if clash is None:
+                return [spares[index][:2] for index in path]
+            for index, (_, inst, _, _) in enumerate(spares):
+                if group_of(inst) == clash:
+                    safe[index] = False
+                    price[index] += COVER_COST
 
     def split(bit, base, base_area, sinks, label, loads):
         order = sorted(sinks, key=lambda c: min(distance(center(c[0]), b) for b in base))
@@ -1626,7 +1786,7 @@ def main():
             source = bit
             for kind, inst in path:
                 free[kind].remove(inst)
-                opened.add(group_of(inst))
+                open_group(inst)
                 output = ("buffer", len(new_bits))
                 new_bits.append(output)
                 for pin, (direction, _) in sorted(library[kind][1].items()):
@@ -1702,7 +1862,8 @@ def main():
     print(f"eco_map: {cells} spare cells in {len(opened)} groups, {sum(buffers.values())} of them buffers "
           f"for antenna reach, {len(changes)} pin connections in {arguments.changes}")
     print(f"eco_map: after the patch {free_groups} of {len(spare_groups)} spare groups wholly free, "
-          f"farthest row point {farthest:.1f} um")
+          f"farthest row point {farthest:.1f} um, {len(uncovering)} of the groups taken each left row points "
+          "uncovered")
 
 
 if __name__ == "__main__":
