@@ -316,3 +316,11 @@ violation count.
      - 0
      - 0 (router); 13 nets open in the second round
      - 1.520
+   * - `Second Release 1.1 build <second_build_1_1.rst>`_
+     - detailed route; the first route ECO round stopped by the session's end
+     - -1.085 before the route ECO (sign-off)
+     - -2.83
+     - +0.062 slow, -0.087 fast (sign-off, before the route ECO)
+     - 0
+     - 0 (router)
+     - 1.516

@@ -72,9 +72,13 @@ Trial figures, none from a clean checkout:
 
 | figure | Release 1.0 | Release 1.1 trial | run |
 |---|---|---|---|
-| power at the workload | 162.86 mW | 117.47 mW (clock buffers 66.39 to 20.91 mW) | first Release 1.1 build, detail-routed database before the route ECO, `signoff --only power` |
-| clock buffers | 3,869 cells, 151,463 um2 | 2,081 cells, 36,250 um2 | same |
-| hold cells, tree stage / detailed route | 2,661 / 3,791 | 519 / 1,150 | same |
+| power at the workload | 162.86 mW | 118.46 mW (clock buffers 66.39 to 22.89 mW) | second Release 1.1 build, detail-routed database before the route ECO, `signoff --only power,clocks,slack` |
+| clock buffers | 3,869 cells | 2,278 cells | same |
+| hold cells, tree stage / detailed route | 2,661 / 3,791 | 393 / 697 | same |
+| clk insertion and skew at slow, extracted | 3.05 to 4.28 ns, skew 1.23 ns | 2.51 to 3.36 ns, skew 0.85 ns (aim 0.5 ns missed) | same, `make clock-report`'s script |
+| port registers from the mean, slow / fast | 0.389 / 0.235 ns | 0.284 / 0.188 ns | same |
+| `axil_clk` mean from `clk` mean, slow / fast, extracted | 0.195 / 0.164 ns | 0.315 / 0.131 ns (aim 0.1 ns missed) | same |
+| utilization, overall and middle band | 49.5%, 58.6% (final) | 45.7%, 53.4% (detailed route) | same, `scripts/check_area.py` |
 | clk insertion at slow, tree stage | 3.17 to 4.17 ns, skew 1.00 ns | 2.47 to 2.86 ns, skew 0.39 ns | tree-stage trial of the current tree on the first build's placement ("Clock tree of Release 1.1 at the tree stage") |
 | `axil_clk` mean from `clk` mean, tree stage | 0.00 ns at slow | 0.00 ns at slow, 0.07 ns at fast | same |
 | hold cells, tree stage | 2,661 | 393 | same |
@@ -152,14 +156,16 @@ Open:
   and `make handoff`) has not been made; the flow of the head has reached a
   detail-routed layout and a first route ECO round in trial builds only.
   Its issue stays open for that run.
-- The clock aims are met at the tree stage on placement parasitics but not
-  yet shown on a routed layout of the current tree: the first build's tree
-  (an earlier form) read 2.39 to 4.20 ns at slow with 1.81 ns of skew on
-  extracted parasitics after its first route ECO round, because four clock
-  gate copies drove a second root across a macro ("First Release 1.1
-  build"). The current tree fixes that cause; its routed figures come from
-  the next build. The mean insertion aim of about 2.5 ns is missed at the
-  tree stage too (2.61 ns at slow on placement parasitics).
+- Clock aims on the routed current tree (second build, extracted, before
+  the route ECO): met for port registers (0.284 ns slow, 0.188 ns fast),
+  sink slew (111 ps at slow) and the route ECO's split of slow leaves
+  (none); missed for `clk` skew (0.85 ns against 0.5 ns at slow), mean
+  insertion (2.76 ns against about 2.5 ns) and the two clocks' means
+  (0.315 ns slow, 0.131 ns fast, against 0.1 ns). The taps and the
+  `axil_clk` string are balanced on placement parasitics at the tree stage
+  (0.39 ns of skew there), and the routed distribution moves them apart;
+  balancing on the routed distribution has not been tried ("Second Release
+  1.1 build").
 - The distribution runs without the plan's non-default rule: with double
   width and spacing the second route ECO round left 13 of its nets open
   (DRT-0206), and the cause inside the router was not traced.
