@@ -392,7 +392,8 @@ $(ECO_STAMPS)/synth: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(ECO_PATCHES) $(SYNTH_INPUTS) $(FLOW_SDC),DESIGN|MACROS|CORNERS|SYNTHESIS,top)
 
 $(ECO_STAMPS)/route: $(ECO_STAMPS)/synth FORCE
-	$(call write_stamp,$(ECO_STAMPS)/synth flow/scripts/eco_map.py scripts/check_spares.py flow/scripts/eco_route.tcl,DETAILED ROUTE)
+	$(call write_stamp,$(ECO_STAMPS)/synth flow/scripts/eco_map.py scripts/net_trace.py scripts/check_spares.py \
+	  flow/scripts/eco_route.tcl,DETAILED ROUTE)
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth
 	$(MAKE) --no-print-directory eco-rtl

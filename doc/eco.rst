@@ -153,7 +153,10 @@ The patch is derived from the patched RTL, never written by hand.
   uncertainty of the frozen constraints (0.05 ns), as derived in the
   section "Clock figures". When the nearest flop that keeps this rule costs
   150 um more than the nearest one, the flop takes the nearest one and a
-  spare buffer in front of its D.
+  spare buffer in front of its D. For a register between new registers
+  (a stage, a relay, the flag) the bound is 40 um, about the run that a
+  buffer's delay buys at 200 um a ns, since such a register stands at the
+  balance of its one-cycle runs.
 - Hold is judged on the frozen layout extracted with OpenRCX, in one child
   session for each corner. The two run side by side, scale the capacitance
   by 1.12 at slow and 0.88 at fast as the route's timing does, and take
@@ -375,7 +378,9 @@ the 376.1 um measured after the real ECO.
 
 A cover cost of 150 um gives the same result in the model, and 100 um
 opens one uncovering group and leaves a point 135.5 um from a free group,
-so 200 um keeps some margin.
+so 200 um keeps some margin. The mapping itself on the second Release 1.1
+build, in the section "Mapping on the second Release 1.1 build", leaves
+every row point within 93.7 um of a free group.
 
 Antenna reach
 -------------
@@ -1341,6 +1346,54 @@ and hold +0.024 ns at fast, with 0 antenna nets, 0 router violations, LVS,
 20) passing. ``check_spares.py`` reads 146 spares in use from 48 groups and
 a row point 376.1 um from a free group, which stays a listed miss.
 
+Mapping on the second Release 1.1 build
+---------------------------------------
+
+The second Release 1.1 build (run record "Second Release 1.1 build") has
+the new clock tree and the denser spare groups, and stops after the first
+round of the route ECO. We ran the mapping on a copy of that database
+(``5_4_route_eco.odb``, with the constraints of its global route stage)
+before the layout is frozen. The spares do not move after placement, so the
+cover figures carry over to the frozen layout, and the timing will change
+with the later rounds. The change lists were neither routed nor timed.
+
+``check_spares.py`` on the same database reads 514 whole groups, every row
+point within 82.9 um of a free group and within 91.3 um of a second one.
+The mapping read these clock figures:
+
+    eco_map: spare flop clocks at slow (quick STA) 2.99 to 3.20 ns, mean 3.12 ns, so inputs after 5.62 ns are late (6 flops on long paths): ...
+    eco_map: slow corner timed on the extracted frozen layout with .../sg13g2_stdcell_slow_1p08V_125C.lib: spare flop clocks 2.40 to 2.97 ns, mean 2.60 ns
+    eco_map: fast corner timed on the extracted frozen layout with .../sg13g2_stdcell_fast_1p32V_m40C.lib: spare flop clocks 1.04 to 1.33 ns, mean 1.13 ns
+
+The quick STA on placement parasitics puts the new tree 0.5 ns later than
+the extracted layout does, and the long-path bound follows it, since it is
+compared with the quick STA's data arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - second Release 1.1 build
+     - no cover cost
+     - cover cost (200 um)
+   * - spare cells, groups
+     - 131, 49
+     - 154, 45
+   * - buffers for antenna reach, for hold
+     - 51, 1
+     - 74, 1
+   * - groups opened while uncovering
+     - 15
+     - 0
+   * - farthest row point from a free group after the patch
+     - 199.1 um
+     - 93.7 um
+
+With the cover cost no group that the patch opens leaves a row point
+uncovered, and the cover after the patch meets the specification's 100 um.
+The cost is 23 more antenna buffers, which the strings take from groups
+that the patch has opened already. On the frozen layout the ECO's own
+sign-off and ``check_spares_eco`` must confirm this.
+
 Release 1.1 mapping on the Release 1.0 layout
 ---------------------------------------------
 
@@ -1358,15 +1411,25 @@ the old one. The log gives the clock figures that the mapping read:
 
 The seven long-path flops are the captures of bit 31 of a base, all but
 lane 1 set 0's capture of ``base_d``, which arrives earlier. To tell the two
-changes apart, the mapping also ran with the cover cost set to 0. That run
-took the same spare flops as the Release 1.0 mapping but two: lane 1 set
-0's ``base_p`` capture went one group over, since the pull of a late leaf
-now reads the extracted clock, and the flag moved from ``spare_131`` to
-``spare_143``, because ``spare_131`` misses the new hold rule at fast by
-29 ps on an input from the clear decode (which shares no clock path) where
-it met the old margin by 2 ps. Each change list was routed with
-``eco_route.tcl`` on a copy of the frozen database and timed with
-``signoff run signoff/westerly_trs_eco.toml --only timing,electrical,frozen``.
+changes apart, the mapping also ran with the cover cost set to 0. Each
+change list was routed with ``eco_route.tcl`` on a copy of the frozen
+database and timed with ``signoff run signoff/westerly_trs_eco.toml --only
+timing,electrical,frozen``.
+
+The first run without the cover cost took the same spare flops as the
+Release 1.0 mapping but two. Lane 1 set 0's ``base_p`` capture went one
+group over, since the pull of a late leaf now reads the extracted clock.
+The flag moved from ``spare_131`` to ``spare_143``, 200 um farther from the
+relays, because ``spare_131`` misses the new hold rule at fast by 29 ps on
+an input from the clear decode (which shares no clock path with it), where
+it met the old margin by 2 ps. Sign-off then read::
+
+    fail setup/func/slow_1p08V_125C: -0.55446 ns (at least 0), spare_100_sdfrbpq_1/Q to spare_143_sdfrbpq_1/D; 1 of 18683 endpoints miss, by 0.5545 ns in all
+
+A register between new registers therefore takes a hold buffer rather than
+move more than 40 um (the section "Mapping"). With that bound the flag
+keeps ``spare_131`` and takes ``spare_131_buf_1`` in front of its D, and the
+run with the cover cost is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1377,15 +1440,15 @@ it met the old margin by 2 ps. Each change list was routed with
      - clock figures and cover cost
    * - spare cells, groups
      - 146, 48
-     - 144, 46
+     - 146, 46
      - 182, 40
    * - buffers for antenna reach, for hold
      - 65, 2
-     - 63, 2
+     - 64, 3
      - 101, 2
    * - groups opened while uncovering
      - not counted
-     - 42
+     - 38
      - 24
    * - farthest row point from a free group
      - 376.1 um
@@ -1393,23 +1456,53 @@ it met the old margin by 2 ps. Each change list was routed with
      - 341.0 um
    * - router violations, antenna nets
      - 0, 0
-     - TRIAL_4A_ROUTE
+     - 0, 0
      - 0, 1 (lane 0's ``acc_pd[31]``)
    * - setup at slow
      - +0.005 ns
-     - TRIAL_4A_SETUP
+     - +0.024 ns
      - -0.363 ns, 2 endpoints
    * - hold at fast
      - +0.024 ns
-     - TRIAL_4A_HOLD
+     - +0.026 ns
      - +0.054 ns
    * - slew, capacitance, fanout
      - met
-     - TRIAL_4A_ELECTRICAL
+     - met
      - 4 slew pins over (``spare_203_mux2_1``, 2.646 ns)
    * - ``frozen``
      - pass
-     - TRIAL_4A_FROZEN
+     - pass
      - pass
 
-TRIAL_DISCUSSION
+With the cover cost the patch opened 40 groups, 24 of them while
+uncovering points, and the farthest row point came to 341.0 um, still far
+from 100 um on this layout. Nearly every new group here leaves points
+uncovered, so the cost drives the antenna strings through groups that the
+patch has opened already, often through stand-in inverters (``o21ai_1``,
+``a21oi_1``), and that gave three misses:
+
+- The clear decode's path from ``u_regs/aw_addr[7]`` to the flag crosses
+  seven groups and misses setup by 0.363 ns, and lane 0's stage
+  (``spare_234``) by 0.055 ns.
+- An ``o21ai_1`` stand-in drives a 425 um link to ``spare_203_mux2_1``,
+  which sees 2.646 ns of slew against 2.507 ns.
+- Lane 0 set 0's capture of ``acc_pd[31]`` reads the net itself, which now
+  keeps hold through the shared clock path, and the rerouted net breaks the
+  antenna rule at the frozen hold delay cell ``hold35446`` (Metal3, ratio
+  264 against 200).
+
+Without the cover cost, the new clock figures keep timing on this layout.
+The worst setup path is the frozen carry into lane 1 set 1's
+``near_d[31]``, as in Release 1.0, now at +0.024 ns, and the worst hold is
+the clear strobe behind its hold buffer (``spare_91``) at +0.026 ns::
+
+    figures: period_ns=8.333 setup_slack_ns=0.023978 hold_slack_ns=0.025727 timed_endpoints=41746 ...
+
+With two groups in reach the model above opens no uncovering group, so the
+cost should seldom act. The ECO on the Release 1.1 frozen layout must show
+it, and its sign-off decides (setup at slow at least 0, hold at fast, slew,
+antenna and ``check_spares_eco``). If setup or slew miss there, the cover
+cost is the first figure to lower, since 150 um still kept the cover in the
+model. Bench, equivalence, routing, DRC, LVS and the drop were not run on
+these trials.

@@ -80,6 +80,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # GLOBAL PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
+# Every row point has SPARE_DEPTH spare groups within SPARE_RADIUS um, so
+# that the late change can take any one group and keep the cover.
 export SPARE_RADIUS = 100
 export SPARE_DEPTH = 2
 

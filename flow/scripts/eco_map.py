@@ -38,6 +38,7 @@ FANOUT_LIMIT = 8          # loads on one net, the kit's default
 # CLOCKS
 LATE_SHARE = 0.3          # of the period past the mean spare clock, later inputs take a late clock
 HOLD_DETOUR = 150.0       # um, a hold-safe flop farther than this costs a delay buffer instead
+PIPELINE_DETOUR = 40.0    # um, the same for a register between new registers, about a buffer's delay
 
 # HOLD CORNERS
 # Both corners are timed on the extracted frozen layout. A short path holds
@@ -1514,6 +1515,10 @@ def main():
 
     # A flop whose nearest hold-safe choice lies more than HOLD_DETOUR
     # farther out takes the nearest one and a spare buffer in front of D.
+    # A register between new registers sits at the balance of its one-cycle
+    # runs, where 40 um of run costs about what the buffer does. Allowed
+    # 150 um, the flag moved off that balance for hold on the Release 1.0
+    # layout and lost 0.55 ns of setup from lane 1's relay.
     hold_buffered = set()
 
     def nearest(master, node):
@@ -1524,7 +1529,8 @@ def main():
             hold_fits = hold_safe(node)
             choice = take(master, position[node], fits=lambda inst: scan_fits(inst) and hold_fits(inst), bonus=bonus)
             anywhere = take(master, position[node], fits=scan_fits, bonus=bonus)
-            if choice is None or (anywhere is not None and choice[0] > anywhere[0] + HOLD_DETOUR):
+            detour = HOLD_DETOUR if node in local_flops else PIPELINE_DETOUR
+            if choice is None or (anywhere is not None and choice[0] > anywhere[0] + detour):
                 choice = anywhere
                 hold_buffered.add(node)
         if choice is None:
