@@ -207,6 +207,9 @@ export ROUTE_TOUCHUP_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ROUTE_TOUCHUP_BUFFER_CELL = sg13g2_buf_4
 export ROUTE_TOUCHUP_SHORT_NET = 300
 export ROUTE_TOUCHUP_MARGIN = 0.05
+# Setup slack in ns that the touch-up round's sizing-only repair aims at, on
+# the routed wires (route_eco.tcl, SETUP BY SIZING).
+export ROUTE_TOUCHUP_SETUP_MARGIN = 0.1
 
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards

@@ -372,6 +372,20 @@ if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   lassign [repair_left_design_rules $block $misses route_touchup_buffer $::env(ROUTE_TOUCHUP_BUFFER_CELL) \
     $::env(MACRO_HALO) $::env(ROUTE_TOUCHUP_SHORT_NET)] resized buffered
 
+  # SETUP BY SIZING
+  # A repair round times the cells that it adds or resizes on estimated
+  # wires, and its detailed route can leave an endpoint under zero. Here
+  # every net keeps its routed wire, so a larger drive strength is timed on
+  # the extracted load, and no cell is added. On the Release 1.1 release
+  # attempt both repair rounds ended with u_seq/dout_q[208] at -0.038 ns,
+  # behind a buf_1 (wire32328) that the second round's repair_design had put
+  # on bank 3's A_DOUT[16].
+  set test_ports [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $::env(ROUTE_TOUCHUP_SETUP_MARGIN) -sequence sizeup -repair_tns 100 \
+    -skip_last_gasp -skip_buffer_removal -verbose
+  unset_case_analysis $test_ports
+
   # A buffer that splits a long net speeds up the short paths through it,
   # and this session still times the split net on its old parasitics. On
   # the fourth layout four SRAM data inputs behind lane 0's acc_pd[1] and
