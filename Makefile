@@ -306,6 +306,8 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(MAKE) --no-print-directory eco > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(PYTHON) scripts/check_lvs_shorts.py build/signoff/full/report.json $(RESULTS)/6_final_fill.gds \
+	  || failed="$$failed check_lvs_shorts"; \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
 	  || failed="$$failed check_area"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- $(RESULTS)/6_final.odb || failed="$$failed check_spares"; \
@@ -330,6 +332,8 @@ signoff-eco:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || failed="$$failed signoff_eco"; \
+	$(PYTHON) scripts/check_lvs_shorts.py build/signoff/eco/report.json $(ECO_RESULTS)/6_final_fill.gds \
+	  || failed="$$failed check_lvs_shorts_eco"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- --used-max 1000 $(ECO_RESULTS)/6_final.odb \
 	  || failed="$$failed check_spares_eco"; \
 	failed="$$(echo $$failed)"; \

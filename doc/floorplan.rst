@@ -35,7 +35,8 @@ first full pass.
      - 1.806 mm^2
 
 The final cell area is the placed area plus the tree and repair (about 18%),
-the spare groups (0.02 mm^2) and decap at 5% of the row area. For 52% on the
+the spare groups (0.02 mm^2 in Release 1.0, 0.08 mm^2 from Release 1.1 on)
+and decap at 5% of the row area. For 52% on the
 final layout:
 
 - final cells 1.349 x 1.18 + 0.02 = 1.61 mm^2, so rows
@@ -178,10 +179,15 @@ Scan and spares
   flop, with tie cells of eight inputs each) are placed by a greedy cover of
   row samples taken 10 um apart on every fourth row. A sample is covered
   within 90 um, which is 100 um less the 10 um between any row point and its
-  nearest sample. Each uncovered sample, from the southwest, gets a group at
-  the sample within reach that covers most of the uncovered ones. The
-  3.32 mm^2 of rows take 242 groups, about twice the plan's 110 to 140,
-  because the row area is twice the plan's.
+  nearest sample. Until every sample is covered SPARE_DEPTH times, the
+  sample within reach that serves most of the samples still short, from the
+  southwest, gets a group. Release 1.0 placed one group in reach of each
+  sample: 242 groups on the first outline, 252 on the regrown one. From
+  Release 1.1 on two groups are in reach of each sample, so that the late
+  change's ECO can take cells without leaving a row point far from a free
+  group: the 21,920 samples of the 3.32 mm^2 of rows take 514 groups and
+  83,934 um^2 of cells (placement log of the Release 1.1 release attempt,
+  FLW-0930 and FLW-0932).
 - The spare flop takes ``clk`` and ``core_rst_n`` and joins a chain. Gates
   and ties are dont_touch, the flop is not, since a dont_touch flop stops the
   tree builder.
