@@ -324,3 +324,14 @@ violation count.
      - 0
      - 0 (router)
      - 1.516
+   * - `Release 1.1 release attempts <release_1_1_attempts.rst>`_, frozen
+       layout of 3b278b1
+     - whole flow from an empty build folder, whole sign-off run (SIGNOFF
+       FAIL: slack, lvs)
+     - -0.067 (sign-off)
+     - -0.07 (one endpoint)
+     - +0.005 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); one LVS short of the command's
+       cut reading
+     - 1.355

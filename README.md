@@ -50,38 +50,60 @@ coverage reads 376.1 um against 100 um (`check_spares_eco`).
 ## Release 1.1 in progress
 
 Release 1.1 takes power back in the clock tree and the hold repair on the
-same RTL, with a power goal of 125 mW at the workload (`power_mw`). The head
-of `main` carries its flow, which builds a different layout from Release
-1.0's, and has not been released: no release run has been made at this
-commit, so the targets table below still gives Release 1.0's figures. What
-the head changes:
+same RTL, with a power goal of 125 mW at the workload (`power_mw`). It is
+not released: the targets table below still gives Release 1.0's figures.
+What the flow of Release 1.1 changes:
 
 - the clock tree is the project's own (specification, "Clock tree"): a
   trunk to one central point shared by both clocks, matched branches, one
   tap stage a gate and tile with the clock gates copied into their tiles,
   and local trees of fixed depth with `buf_4` leaves
-  (`runs/clock_tree.png`)
+  (`runs/clock_tree_1_1_attempt.png`)
 - hold endpoints are listed once, so SRAM inputs are padded once, and the
   touch-up round no longer orders them by pin address
 - scan chains are reordered by clock leaf after the tree, with the spare
   flops strung close to their chain neighbours, and no chain ends on a
   spare flop
 - spare groups are twice as dense
+- the route ECO's touch-up rounds repair setup by sizing on the routed
+  wires (from `f42dd2e`)
 
-Trial figures, none from a clean checkout:
+Two release attempts were made, each one `make signoff
+SIGNOFF_FLAGS=--record` in a new clone with an empty build folder (run
+record "Release 1.1 release attempts"):
 
-| figure | Release 1.0 | Release 1.1 trial | run |
-|---|---|---|---|
-| power at the workload | 162.86 mW | 118.46 mW (clock buffers 66.39 to 22.89 mW) | second Release 1.1 build, detail-routed database before the route ECO, `signoff --only power,clocks,slack` |
-| clock buffers | 3,869 cells | 2,278 cells | same |
-| hold cells, tree stage / detailed route | 2,661 / 3,791 | 393 / 697 | same |
-| clk insertion and skew at slow, extracted | 3.05 to 4.28 ns, skew 1.23 ns | 2.51 to 3.36 ns, skew 0.85 ns (aim 0.5 ns missed) | same, `make clock-report`'s script |
-| port registers from the mean, slow / fast | 0.389 / 0.235 ns | 0.284 / 0.188 ns | same |
-| `axil_clk` mean from `clk` mean, slow / fast, extracted | 0.195 / 0.164 ns | 0.315 / 0.131 ns (aim 0.1 ns missed) | same |
-| utilization, overall and middle band | 49.5%, 58.6% (final) | 45.7%, 53.4% (detailed route) | same, `scripts/check_area.py` |
-| clk insertion at slow, tree stage | 3.17 to 4.17 ns, skew 1.00 ns | 2.47 to 2.86 ns, skew 0.39 ns | tree-stage trial of the current tree on the first build's placement ("Clock tree of Release 1.1 at the tree stage") |
-| `axil_clk` mean from `clk` mean, tree stage | 0.00 ns at slow | 0.00 ns at slow, 0.07 ns at fast | same |
-| hold cells, tree stage | 2,661 | 393 | same |
+- `3b278b1`: SIGNOFF FAIL on the frozen layout, for two items. Setup at
+  slow missed by 0.067 ns on one endpoint (bank 3's `A_DOUT[16]` into
+  `u_seq/dout_q[208]`, behind a `buf_1` that the second repair round of the
+  route ECO had added); `f42dd2e` repairs it in the touch-up rounds. LVS
+  reported one short, which the GDS does not hold: the command reads the
+  GDS with the kit's Magic technology, which joins two Via1 cuts of
+  different nets at the minimum space of 0.22 um. That stands as a `tool:`
+  row from `bd1addb`, with `scripts/check_lvs_shorts.py` standing in. The
+  rest of the frozen layout's sign-off passed or is a `tool:` row (TM2.c,
+  mutants).
+- `f42dd2e`: its stages wrote the same databases as the first attempt's
+  through the first route ECO round, byte for byte; its figures are in
+  the run record. It carries the setup fix but not the `tool:` row for
+  the LVS short, so it cannot read OPEN either.
+
+Figures of the frozen layout of the attempt of `3b278b1` (clean checkout),
+against Release 1.0's release run:
+
+| figure | Release 1.0 | attempt of 3b278b1 |
+|---|---|---|
+| power at the workload | 162.86 mW | 118.72 mW (clock 23.26 mW against 66.43) |
+| clock buffers | 3,869 cells, 66.39 mW | 2,343 cells, 22.99 mW |
+| hold cells, tree stage / detailed route / final | 2,661 / 3,791 / 4,596 | 385 / 694 / 1,035 |
+| setup at slow / hold at fast | +0.014 / +0.055 ns | -0.067 / +0.005 ns |
+| clk insertion at slow, min / mean / max, and skew | 3.05 / 3.40 / 4.28 ns, 1.23 ns | 2.45 / 2.76 / 3.38 ns, 0.93 ns (aims 2.5 and 0.5 ns missed) |
+| port registers from the mean, slow / fast | 0.389 / 0.235 ns | 0.317 / 0.195 ns (aim 0.3 ns missed at slow) |
+| `axil_clk` mean from `clk` mean, slow / fast | 0.195 / 0.164 ns | 0.085 / 0.060 ns (aim 0.1 ns met) |
+| worst clock pin slew at slow, project's report | 109 ps | 277 ps (aim 150 ps missed) |
+| port skew, sign-off | 371 ps | 301 ps |
+| static drop | 1.006% | 0.733% |
+| utilization, overall and middle band | 49.5%, 58.6% | 46.0%, 53.6% |
+| spares, farthest row point from a free group | 252 groups, 89.8 um | 514 groups, 82.9 um (88.8 um from a second) |
 
 ## Targets and results
 
@@ -151,29 +173,37 @@ Closed:
 
 Open:
 
-- Release 1.1 is not released. Its release run (one `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout, with the late change's ECO
-  and `make handoff`) has not been made; the flow of the head has reached a
-  detail-routed layout and a first route ECO round in trial builds only.
-  Its issue stays open for that run.
-- Clock aims on the routed current tree (second build, extracted, before
-  the route ECO): met for port registers (0.284 ns slow, 0.188 ns fast),
-  sink slew (111 ps at slow) and the route ECO's split of slow leaves
-  (none); missed for `clk` skew (0.85 ns against 0.5 ns at slow), mean
-  insertion (2.76 ns against about 2.5 ns) and the two clocks' means
-  (0.315 ns slow, 0.131 ns fast, against 0.1 ns). The taps and the
-  `axil_clk` string are balanced on placement parasitics at the tree stage
-  (0.39 ns of skew there), and the routed distribution moves them apart;
-  balancing on the routed distribution has not been tried ("Second Release
-  1.1 build").
+- Release 1.1 is not released (section "Release 1.1 in progress"). The
+  attempt of `3b278b1` failed sign-off on setup (-0.067 ns at slow, one
+  endpoint) and on a false LVS short; the head carries the fix of the
+  first and a `tool:` row for the second, and no release run has been
+  made at the head. The release run, `make handoff` from its post-ECO
+  database and the Release 1.1 integration figures remain.
+- LVS short (`tool:` row): the command's Magic reading of the kit's cuts
+  joins two Via1 cuts at the minimum space of 0.22 um; the GDS keeps the
+  two nets apart, DRC passes there, and `scripts/check_lvs_shorts.py`
+  traces each reported short and passes it only where that reading alone
+  joins the nets. An integrator who runs Magic with the kit's technology
+  on the block will see the same short.
+- Clock aims on the attempt's frozen layout (pending row `clock_report`):
+  missed at slow for `clk` mean insertion (2.761 ns against about
+  2.5 ns), skew (0.929 ns against 0.5 ns), port registers (0.317 ns
+  against 0.3 ns) and clock pin slew (277 ps against 150 ps, on SRAM clock
+  pins that the route ECO moved to earlier leaves); met for the two
+  clocks' means (0.085 ns slow, 0.060 ns fast) and port registers at fast.
+  The route ECO's second repair round gave three clock pins a leaf copy of
+  their own (aim: none). The taps are balanced on placement parasitics at
+  the tree stage; balancing on the routed distribution has not been tried.
 - The distribution runs without the plan's non-default rule: with double
-  width and spacing the second route ECO round left 13 of its nets open
-  (DRT-0206), and the cause inside the router was not traced.
-- Spare coverage after the ECO was 376.1 um against 100 um in Release 1.0
-  (`check_spares_eco`, a pending row). The head places 514 groups instead
-  of 252, so that every row point lies within 100 um of two groups, and
-  the ECO mapping weighs coverage when it picks a spare; the post-ECO
-  figure on a Release 1.1 layout has not been measured.
+  width and spacing the second route ECO round of a trial build left 13 of
+  its nets open (DRT-0206), and the cause inside the router was not
+  traced.
+- Spare coverage after the ECO (`check_spares_eco`, pending row): 376.1 um
+  against 100 um in Release 1.0. On the attempt of `3b278b1`, with 514
+  groups and the mapping's coverage cost, the ECO took 148 spare cells
+  from 42 groups and left a row point 152.4 um from a free group: two of
+  the groups taken were each the last free group in reach of some row
+  points.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row on both
   configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
@@ -187,9 +217,13 @@ Open:
   SRAM input twice and the touch-up round ordered hold endpoints by pin
   address, so its detailed route was not repeatable (run record "Route ECO
   repeatability": three runs of the fixed round wrote byte-identical
-  databases). The second repair round's speed-up of the DMA's
-  `skid_data[38]` path and the touch-up's resizing branch are not traced
-  or run.
+  databases). The two release attempts, from two clean checkouts, wrote
+  byte-identical databases from synthesis through the first route ECO
+  round, and the tree stage and global route run again from the first
+  attempt's databases wrote the same files ("Release 1.1 release
+  attempts"). The touch-up rounds of the two attempts differ by design
+  (`f42dd2e`), so their equality from the second round on is shown only
+  for the round of Release 1.0's database.
 - The ECO mapping's hold rules read data arrivals from OpenROAD's Python
   timing API, whose minimum and maximum arrivals read the same in a probe
   of these sessions, so both rules use the latest arrival and can be
