@@ -892,9 +892,18 @@ answers. Each is covered as follows.
      - the ECO's sign-off on the new frozen layout (setup at slow, hold at
        fast)
 
-The following were not checked. No run went past the tree stage, so the
-routing of the non-default-rule nets, the route ECO's clock steps on a
-routed database, extracted parasitics and the workload's power were not
-seen. Equivalence and LVS with the cloned gates, and the scan shift
-simulation after the reorder, were not run. ``LANES`` = 1 and 3 were not
+When the review was written no run had gone past the tree stage. The
+Release 1.1 release attempt of ``3b278b1`` (run record "Release 1.1
+release attempts") then covered on a routed layout, on sign-off's
+parasitics: equivalence with the cloned gates (pass), LVS (one short that
+the command's Magic reading of two minimum-spaced Via1 cuts makes, a
+``tool:`` row), the scan shift simulation after the reorder (pass, chains
+of 1,314 and 143), the workload's power (118.72 mW), the clock report at
+each corner (P1 to P3: aims met for the two clocks' means and for port
+registers at fast, missed at slow for mean insertion, skew, port registers
+and clock pin slew) and the route ECO's clock steps (P2: three clock pins
+given a leaf copy in the second repair round). The non-default rule was
+not used in that build, so its routing was seen only in a trial build that
+stopped on DRT-0206. P4 and P5 are judged by that attempt's ECO (section
+"Attempt of 3b278b1" of the record). ``LANES`` = 1 and 3 were not
 tried.

@@ -1506,3 +1506,69 @@ antenna and ``check_spares_eco``). If setup or slew miss there, the cover
 cost is the first figure to lower, since 150 um still kept the cover in the
 model. Bench, equivalence, routing, DRC, LVS and the drop were not run on
 these trials.
+
+ECO on the Release 1.1 release attempt
+--------------------------------------
+
+The release attempt of ``3b278b1`` (run record "Release 1.1 release
+attempts") built the ECO on its frozen layout with the mapping as it
+stands, a cover cost of 200 um. The mapping read the new tree's clocks and
+took 148 spare cells from 42 groups, 69 of them buffers for antenna reach::
+
+    eco_map: spare flop clocks at slow (quick STA) 2.58 to 2.95 ns, mean 2.70 ns, so inputs after 5.20 ns are late (6 flops on long paths): ...
+    eco_map: slow corner timed on the extracted frozen layout with .../sg13g2_stdcell_slow_1p08V_125C.lib: spare flop clocks 2.45 to 3.11 ns, mean 2.72 ns
+    eco_map: spare_220_sdfrbpq_1 opens spare_220, whose loss leaves row points uncovered
+    eco_map: spare_204_buf_1 opens spare_204, whose loss leaves row points uncovered
+    eco_map: after the patch 472 of 514 spare groups wholly free, farthest row point 152.4 um, 2 of the groups taken each left row points uncovered
+
+The route had no router violation and no antenna net. The ECO's sign-off
+passed every check but two: setup at slow, -0.085 ns on the frozen path
+from bank 3's ``A_DOUT[16]`` into ``u_seq/dout_q[208]`` that already
+missed on the frozen layout, and the LVS short that the command's Magic
+reading of two minimum-spaced Via1 cuts makes, which the ECO keeps (a
+``tool:`` row). ``frozen``, hold, slew, capacitance, antennas, routing,
+equivalence with the patched RTL, bench, gatesim, coverage, mutants, power
+and the drop passed. The spare cover after the patch misses the
+specification's 100 um: the two groups opened in spite of the cost are lane
+1's stage flop (``spare_220``, for ``u_overflow_stage.detect_out``, at
+(1202.6, 1045.2) um) and an antenna buffer, each the last free group in
+reach of some row points.
+
+Two more mappings ran on a copy of the same frozen layout, outside the
+flow's results, with the Makefile's command line and a changed copy of
+the mapping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping
+     - spare cells, groups, antenna buffers
+     - groups opened while uncovering
+     - farthest row point from a free group
+     - routed and signed off
+   * - cover cost 200 um (the ECO above)
+     - 148, 42, 69
+     - 2
+     - 152.4 um (mapping's figure)
+     - antennas and slew pass; setup misses only on the frozen path
+   * - cover cost 1000 um
+     - 157, 43, 77
+     - 0
+     - 95.4 um (``check_spares.py`` on the routed database)
+     - one antenna net (``g_lane[1].acc_p[7]`` at lane 1 set 0's
+       ``_1244_``, ratio 274 against 200 on Metal4) and four slew pins
+       (``spare_214_o21ai_1`` inputs, 2.956 ns against 2.507 ns); the
+       frozen path as above
+   * - cover cost 1000 um, antenna detours of 1.8 in place of 1.3
+     - 200, 52, 120
+     - 7
+     - 317.6 um (mapping's figure)
+     - not routed
+
+The cover cost trades the spare cover against the patch's wire: at
+1000 um the flops and gates go to groups farther from the accumulators,
+and the longer branches break the antenna and slew limits, while a wider
+antenna margin takes so many more buffers that seven groups are opened in
+spite of the cost. The mapping stays at 200 um, and ``check_spares_eco``
+stays a listed miss (``signoff/pending``). Sign-off of the 1000 um trial
+ran only timing, electrical, frozen, antenna and routing.

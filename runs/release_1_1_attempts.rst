@@ -293,11 +293,12 @@ Attempt of f42dd2e
 
 Started 16:50 beside the first attempt's sign-off, at the same thread
 counts. Its stages wrote the same databases as the first attempt's, byte
-for byte, through the first route ECO round (``1_2_yosys.v``,
-``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
-``3_place.odb``, ``4_1_cts.odb``, ``4_cts.odb``, ``route.guide``,
-``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_4_route_eco.odb``; the
-router's wire counts and the round's messages match line for line). Only
+for byte, through the second route ECO round, the last one that both
+commits run alike (``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``,
+``3_3_place_gp.odb``, ``3_place.odb``, ``4_1_cts.odb``, ``4_cts.odb``,
+``route.guide``, ``5_2_route.odb``, ``5_3_fillcell.odb``,
+``5_4_route_eco.odb``, the second round's ``5_route.odb``; the router's
+wire counts and the first round's messages match line for line). Only
 ``5_1_grt.odb`` differs, in one byte of each of 1,265 records 131 bytes
 apart; its guides and every database after it are equal, so the difference
 carries into no wire or cell. The SPEF files differ in their date line.

@@ -83,7 +83,7 @@ record "Release 1.1 release attempts"):
   rest of the frozen layout's sign-off passed or is a `tool:` row (TM2.c,
   mutants).
 - `f42dd2e`: its stages wrote the same databases as the first attempt's
-  through the first route ECO round, byte for byte; its figures are in
+  through the second route ECO round, byte for byte; its figures are in
   the run record. It carries the setup fix but not the `tool:` row for
   the LVS short, so it cannot read OPEN either.
 
@@ -218,12 +218,12 @@ Open:
   address, so its detailed route was not repeatable (run record "Route ECO
   repeatability": three runs of the fixed round wrote byte-identical
   databases). The two release attempts, from two clean checkouts, wrote
-  byte-identical databases from synthesis through the first route ECO
+  byte-identical databases from synthesis through the second route ECO
   round, and the tree stage and global route run again from the first
   attempt's databases wrote the same files ("Release 1.1 release
   attempts"). The touch-up rounds of the two attempts differ by design
-  (`f42dd2e`), so their equality from the second round on is shown only
-  for the round of Release 1.0's database.
+  (`f42dd2e`), so the touch-up rounds' repeat is shown only on Release
+  1.0's database.
 - The ECO mapping's hold rules read data arrivals from OpenROAD's Python
   timing API, whose minimum and maximum arrivals read the same in a probe
   of these sessions, so both rules use the latest arrival and can be
