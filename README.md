@@ -149,8 +149,8 @@ Closed:
   scan, spare, clock, decap, fill and hand-off scripts, and the route ECO
   stage after detailed routing: two repair rounds on extracted parasitics
   at sign-off's RC corners, then two touch-up rounds that buffer by name
-  the nets still over a slew or capacitance limit and pad the endpoints
-  still short of hold.
+  the nets still over a slew or capacitance limit, resize for setup on the
+  routed wires (from `f42dd2e`) and pad the endpoints still short of hold.
 - The fourth layout's floorplan (lane 1's quad lower, the bank stack from
   the middle band's north edge, 60 um between a quad's sets) removed the
   router shorts over lane 1's macros and brought the middle band under 60%;
