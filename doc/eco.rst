@@ -1528,7 +1528,8 @@ missed on the frozen layout, and the LVS short that the command's Magic
 reading of two minimum-spaced Via1 cuts makes, which the ECO keeps (a
 ``tool:`` row). ``frozen``, hold, slew, capacitance, antennas, routing,
 equivalence with the patched RTL, bench, gatesim, coverage, mutants, power
-and the drop passed. The spare cover after the patch misses the
+and the drop passed, and DRC found only TopMetal2 density (TM2.c, a
+``tool:`` row). The spare cover after the patch misses the
 specification's 100 um: the two groups opened in spite of the cost are lane
 1's stage flop (``spare_220``, for ``u_overflow_stage.detect_out``, at
 (1202.6, 1045.2) um) and an antenna buffer, each the last free group in
@@ -1549,7 +1550,8 @@ the mapping:
    * - cover cost 200 um (the ECO above)
      - 148, 42, 69
      - 2
-     - 152.4 um (mapping's figure)
+     - 152.4 um (mapping's figure, and ``check_spares.py`` on the post-ECO
+       database)
      - antennas and slew pass; setup misses only on the frozen path
    * - cover cost 1000 um
      - 157, 43, 77

@@ -335,3 +335,12 @@ violation count.
      - clean (routing check); TM2.c (drc); one LVS short of the command's
        cut reading
      - 1.355
+   * - `Release 1.1 release attempts <release_1_1_attempts.rst>`_, post-ECO
+       layout of 3b278b1
+     - metal-only ECO, its whole sign-off run (SIGNOFF FAIL: slack, lvs)
+     - -0.085 (sign-off)
+     - -0.08 (one endpoint)
+     - +0.003 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); the same LVS short
+     - 1.355

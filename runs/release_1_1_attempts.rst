@@ -278,6 +278,29 @@ cuts into one contact. The same vias are in the detail-routed database
 short in the GDS: on this attempt it reads "apart as drawn, joined only by
 the Magic reading of the cuts".
 
+Post-ECO layout
+~~~~~~~~~~~~~~~
+
+The late change's ECO was built beside the frozen layout's sign-off, and
+its sign-off ran after it, ending at 18:35 (run total 3 h 52 min)::
+
+    SIGNOFF FAIL westerly_trs_eco (not signed off): 27 passed; failed: lvs, slack; open: drc; not applicable: rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.084873 ns (at least 0), g_bank[3].u_bank/u_macro/A_DOUT[16] to u_seq/dout_q[208]$_DFF_P_/D; 1 of 18986 endpoints miss
+
+The ECO took 148 spare cells from 42 groups (69 of them antenna buffers),
+with no router violation and no antenna net; power 118.77 mW, hold
++0.003 ns at fast; ``frozen``, hold, slew,
+capacitance, equivalence with the patched RTL, bench, gatesim, coverage,
+mutants, power and the drop passed, DRC found only TM2.c, and LVS the same
+false short as on the frozen layout. ``check_spares.py`` failed: 472 of
+514 groups whole, the farthest row point 152.4 um from a free group
+(376.1 um in Release 1.0), since the mapping opened two groups that were
+each the last free one in reach of some row points. The ECO notes, section
+"ECO on the Release 1.1 release attempt", give two more mappings on this
+layout. The make target ended with::
+
+    sign-off failed: signoff clock_report eco_branch
+
 Stages run again
 ~~~~~~~~~~~~~~~~
 
