@@ -1535,7 +1535,7 @@ specification's 100 um: the two groups opened in spite of the cost are lane
 (1202.6, 1045.2) um) and an antenna buffer, each the last free group in
 reach of some row points.
 
-Two more mappings ran on a copy of the same frozen layout, outside the
+More mappings ran on a copy of the same frozen layout, outside the
 flow's results, with the Makefile's command line and a changed copy of
 the mapping:
 
@@ -1553,7 +1553,12 @@ the mapping:
      - 152.4 um (mapping's figure, and ``check_spares.py`` on the post-ECO
        database)
      - antennas and slew pass; setup misses only on the frozen path
-   * - cover cost 1000 um
+   * - cover cost 400 um
+     - 156, 44, 76
+     - 1
+     - 146.8 um (mapping's figure)
+     - not routed
+   * - cover cost 600, 800 or 1000 um (the same change list)
      - 157, 43, 77
      - 0
      - 95.4 um (``check_spares.py`` on the routed database)
@@ -1567,10 +1572,13 @@ the mapping:
      - 317.6 um (mapping's figure)
      - not routed
 
-The cover cost trades the spare cover against the patch's wire: at
-1000 um the flops and gates go to groups farther from the accumulators,
+The cover cost trades the spare cover against the patch's wire: from
+600 um on the flops and gates go to groups farther from the accumulators,
 and the longer branches break the antenna and slew limits, while a wider
 antenna margin takes so many more buffers that seven groups are opened in
 spite of the cost. The mapping stays at 200 um, and ``check_spares_eco``
 stays a listed miss (``signoff/pending``). Sign-off of the 1000 um trial
-ran only timing, electrical, frozen, antenna and routing.
+ran only timing, electrical, frozen, antenna and routing. A mapping that
+keeps the cover without longer branches, for example one that moves a
+flop to a group that the patch opens anyway and buffers its far input,
+has not been written.
