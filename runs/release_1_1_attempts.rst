@@ -325,3 +325,9 @@ wire counts and the first round's messages match line for line). Only
 ``5_1_grt.odb`` differs, in one byte of each of 1,265 records 131 bytes
 apart; its guides and every database after it are equal, so the difference
 carries into no wire or cell. The SPEF files differ in their date line.
+
+Its first touch-up round, the first with the sizing-only setup repair,
+read +0.121 ns at slow and +0.005 ns of hold at fast after routing again,
+with no slew or capacitance miss, and wrote the same database, byte for
+byte, as the trial of that round on the first attempt's second-round
+database (five threads, another checkout, another folder).

@@ -222,8 +222,9 @@ Open:
   round, and the tree stage and global route run again from the first
   attempt's databases wrote the same files ("Release 1.1 release
   attempts"). The touch-up rounds of the two attempts differ by design
-  (`f42dd2e`), so the touch-up rounds' repeat is shown only on Release
-  1.0's database.
+  (`f42dd2e`); the new first touch-up round wrote the same database in
+  the second attempt, at ten threads, as in a trial on the first
+  attempt's second-round database at five.
 - The ECO mapping's hold rules read data arrivals from OpenROAD's Python
   timing API, whose minimum and maximum arrivals read the same in a probe
   of these sessions, so both rules use the latest arrival and can be
