@@ -331,3 +331,49 @@ read +0.121 ns at slow and +0.005 ns of hold at fast after routing again,
 with no slew or capacitance miss, and wrote the same database, byte for
 byte, as the trial of that round on the first attempt's second-round
 database (five threads, another checkout, another folder).
+
+The frozen layout of this attempt (filled GDS at 18:49, 1 h 59 min after
+the start) read on sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - attempt of f42dd2e, frozen layout
+   * - setup, func, slow / typical / fast
+     - +0.121 / +1.969 / +2.633 ns (slow: the same bank 3 path, now behind
+       a resized buffer)
+   * - hold, func, fast / typical / slow
+     - +0.005 / +0.099 / +0.161 ns
+   * - shift mode, setup slow and hold fast
+     - +2.453 ns, +0.005 ns
+   * - LVS
+     - the same false short (this commit has no ``tool:`` row for it, so
+       the check fails)
+   * - mutants
+     - 25 of 30 (``tool:`` row)
+   * - every other check run by the time of writing
+     - pass: lock, size, structure, placement, antenna, crossings, equiv,
+       bench, design, parasitics, electrical, slack, grid, corners,
+       exceptions, clocks, constrained, sdc, macros, gatesim, coverage,
+       power, routing, rtl, ir
+
+Setup at slow is +0.121 ns, above the +0.05 ns margin kept for the frozen
+layout. The worst setup paths after the touch-up rounds::
+
+    +0.1205  g_bank[3].u_bank/u_macro -> u_seq/dout_q[208]
+    +0.1659  g_bank[2].u_bank/u_macro -> u_seq/dout_q[144]
+    +0.1934  g_bank[3].u_bank/u_macro -> u_seq/dout_q[209]
+
+The late change's ECO on this layout took the same 148 spare cells from
+the same 42 groups as on the first attempt's (spare cover 152.4 um), but
+its route left one antenna net: ``g_lane[1].acc_p[7]``, a frozen net of
+896.9 um that the ECO does not touch, which the router moved while it
+cleared the new wires (895.4 um after) and which then reads a cumulative
+ratio of 274 against 200 on Metal4 at lane 1 set 0's ``_1244_`` (an
+``inv_1``). A sign-off run of the post-ECO database outside the make
+target, beside the frozen layout's DRC (``--only logic,layout,timing,goals``),
+read setup +0.105 ns at slow, hold +0.003 ns at fast, power 118.77 mW, and
+failed only the antenna check (its goals errored on the bench's frame
+count, which that run does not measure). The make target's own sign-off of
+the ECO had not run when these notes were written.

@@ -83,9 +83,14 @@ record "Release 1.1 release attempts"):
   rest of the frozen layout's sign-off passed or is a `tool:` row (TM2.c,
   mutants).
 - `f42dd2e`: its stages wrote the same databases as the first attempt's
-  through the second route ECO round, byte for byte; its figures are in
-  the run record. It carries the setup fix but not the `tool:` row for
-  the LVS short, so it cannot read OPEN either.
+  through the second route ECO round, byte for byte. With the touch-up
+  rounds' sizing its frozen layout reads setup +0.121 ns at slow and hold
+  +0.005 ns at fast, and every check run passed but LVS (the same false
+  short; this commit has no `tool:` row for it) and the mutants `tool:`
+  row. The ECO on it left one antenna net, `g_lane[1].acc_p[7]`, a frozen
+  net that the router moved while it cleared the new wires (ratio 274
+  against 200). The make target's own sign-off of the ECO had not ended
+  when these notes were written.
 
 Figures of the frozen layout of the attempt of `3b278b1` (clean checkout),
 against Release 1.0's release run:
@@ -198,6 +203,13 @@ Open:
   width and spacing the second route ECO round of a trial build left 13 of
   its nets open (DRT-0206), and the cause inside the router was not
   traced.
+- The ECO's route can move frozen nets next to its new wires: on the
+  attempt of `f42dd2e` it moved `g_lane[1].acc_p[7]` (896.9 um, an
+  `inv_1` among its loads) and broke the antenna rule there (274 against
+  200 on Metal4). The mapping keeps only the nets that it rewires within
+  antenna reach, and `eco_route.tcl` repairs no antenna net (a metal-only
+  change cannot add diodes). A release from the head would fail the ECO's
+  antenna check; no fix has been written or tried yet.
 - Spare coverage after the ECO (`check_spares_eco`, pending row): 376.1 um
   against 100 um in Release 1.0. On the attempt of `3b278b1`, with 514
   groups and the mapping's coverage cost, the ECO took 148 spare cells
