@@ -154,6 +154,10 @@ export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The late change's metal-only ECO (eco_route.tcl, whose stamp reads this
+# section) routes a net that breaks the antenna rule again, up to this many
+# times.
+export ECO_ANTENNA_ROUNDS = 3
 
 # ROUTE ECO
 # Design and timing repair on extracted parasitics, in a session of its own

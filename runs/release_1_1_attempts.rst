@@ -352,14 +352,25 @@ the start) read on sign-off:
        the check fails)
    * - mutants
      - 25 of 30 (``tool:`` row)
-   * - every other check run by the time of writing
+   * - DRC with fill
+     - TM2.c only (``tool:`` row)
+   * - every other check
      - pass: lock, size, structure, placement, antenna, crossings, equiv,
        bench, design, parasitics, electrical, slack, grid, corners,
        exceptions, clocks, constrained, sdc, macros, gatesim, coverage,
-       power, routing, rtl, ir
+       power (118.72 mW), routing, rtl, ir (0.733%), goals
 
-Setup at slow is +0.121 ns, above the +0.05 ns margin kept for the frozen
-layout. The worst setup paths after the touch-up rounds::
+The verdict::
+
+    SIGNOFF FAIL westerly_trs (not signed off): 26 passed; failed: lvs; open: mutants, drc; not applicable: frozen, rebuilt, levels, faults, record
+
+With the ``tool:`` row for the LVS short that the head carries, the same
+layout would read OPEN with only ``tool:`` rows. ``scripts/check_lvs_shorts.py``
+on this attempt's report and GDS reads "apart as drawn, joined only by the
+Magic reading of the cuts". The own checks passed as on the first attempt
+(utilization, decap, spares, scan shift, drop by region, floorplan,
+keep-out), with the same figures. Setup at slow is +0.121 ns, above the
++0.05 ns margin kept for the frozen layout. The worst setup paths after the touch-up rounds::
 
     +0.1205  g_bank[3].u_bank/u_macro -> u_seq/dout_q[208]
     +0.1659  g_bank[2].u_bank/u_macro -> u_seq/dout_q[144]

@@ -85,10 +85,47 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# ANTENNAS
 # Antenna repair would add diode cells. The mapping keeps every rewired net
-# within antenna reach with spare buffers instead, so a net reported here is
-# left to the sign-off antenna check.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+# within antenna reach with spare buffers instead. The router can still move
+# a frozen net beside the new wires while it clears them: on the Release 1.1
+# release attempt of f42dd2e it moved g_lane[1].acc_p[7] (an inv_1 among its
+# loads) and broke the rule there. Each net that breaks the rule is unwired
+# and routed again with the rest in place, up to ECO_ANTENNA_ROUNDS times; a
+# net still reported after that is left to the sign-off antenna check.
+proc antenna_violators {block report} {
+  set names {}
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        set current $name
+      } elseif {[string match "*VIOLATED*" $line] && [info exists current] && $current ni $names} {
+        lappend names $current
+      }
+    }
+    close $stream
+  }
+  return $names
+}
+set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
+set antenna_nets [check_antennas -report_file $antenna_report]
+for {set round 1} {$antenna_nets && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set names [antenna_violators $block $antenna_report]
+  if {[llength $names] != $antenna_nets} {
+    utl::error FLW 993 "check_antennas counts $antenna_nets nets, its report names [llength $names]: $names"
+  }
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 992 "Antenna round $round: routing [llength $names] nets again: $names"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set antenna_nets [check_antennas -report_file $antenna_report]
+}
 if {$antenna_nets} {
   utl::warn FLW 997 "$antenna_nets nets break the antenna rule, listed in eco_antennas.log."
 }

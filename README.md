@@ -206,10 +206,12 @@ Open:
 - The ECO's route can move frozen nets next to its new wires: on the
   attempt of `f42dd2e` it moved `g_lane[1].acc_p[7]` (896.9 um, an
   `inv_1` among its loads) and broke the antenna rule there (274 against
-  200 on Metal4). The mapping keeps only the nets that it rewires within
-  antenna reach, and `eco_route.tcl` repairs no antenna net (a metal-only
-  change cannot add diodes). A release from the head would fail the ECO's
-  antenna check; no fix has been written or tried yet.
+  200 on Metal4). From the head on, `eco_route.tcl` unwires each net that
+  breaks the rule and routes it again with the rest in place, up to three
+  times (`ECO_ANTENNA_ROUNDS`). On a copy of that attempt's ECO input one
+  such round left no antenna net and no router violation; the ECO built
+  that way has been signed off only in part (run record "Release 1.1
+  release attempts", section "ECO antenna round").
 - Spare coverage after the ECO (`check_spares_eco`, pending row): 376.1 um
   against 100 um in Release 1.0. On the attempt of `3b278b1`, with 514
   groups and the mapping's coverage cost, the ECO took 148 spare cells
