@@ -1582,3 +1582,14 @@ ran only timing, electrical, frozen, antenna and routing. A mapping that
 keeps the cover without longer branches, for example one that moves a
 flop to a group that the patch opens anyway and buffers its far input,
 has not been written.
+
+The route of the same change list on the frozen layout of the second
+attempt (``f42dd2e``, whose touch-up rounds resize for setup) left one
+antenna net that the mapping never touched: the router moved the frozen
+``g_lane[1].acc_p[7]`` (896.9 um, with an ``inv_1`` among its loads) while
+it cleared the new wires, and the net then read a cumulative ratio of 274
+against 200 on Metal4. Since ``836bd47`` the ECO route unwires each net that
+breaks the rule and routes it again with the rest in place, up to
+``ECO_ANTENNA_ROUNDS`` (3) times; a copy of that attempt's ECO input took
+one round and then had no antenna net and no router violation (run record
+"Release 1.1 release attempts", section "ECO antenna round").

@@ -388,3 +388,23 @@ read setup +0.105 ns at slow, hold +0.003 ns at fast, power 118.77 mW, and
 failed only the antenna check (its goals errored on the bench's frame
 count, which that run does not measure). The make target's own sign-off of
 the ECO had not run when these notes were written.
+
+ECO antenna round
+-----------------
+
+From ``836bd47`` the ECO route unwires each net that breaks the antenna
+rule after its detailed route and routes it again with the rest in place,
+up to three times. A copy of the second attempt's ECO input (its frozen
+layout and change list) was routed with that script, outside the flow's
+results, at eight threads::
+
+    [INFO FLW-0992] Antenna round 1: routing 1 nets again: {g_lane\[1\].acc_p\[7\]}
+    [INFO FLW-0995] ECO route: 0 router violations, 0 antenna nets, 0 cells changed.
+
+``g_lane[1].acc_p[7]`` came back at 894.2 um. ``signoff run
+signoff/westerly_trs_eco.toml --only layout,timing,frozen,equiv`` on the
+result passed all 17 checks that it ran, antenna, routing, ``frozen``,
+electrical and slack among them (setup +0.105 ns at slow, hold +0.003 ns
+at fast, power 118.77 mW). DRC, LVS, the bench, gatesim, coverage, mutants
+and the spare cover were not run on it; the spare cells are those of the
+attempt, so ``check_spares.py`` reads 152.4 um there as well.
