@@ -344,3 +344,23 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc); the same LVS short
      - 1.355
+   * - `Release 1.1 release attempts <release_1_1_attempts.rst>`_, frozen
+       layout of f42dd2e
+     - whole flow from an empty build folder, frozen layout's sign-off
+       (SIGNOFF FAIL: lvs, the false short)
+     - +0.121 (sign-off)
+     - 0
+     - +0.005 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); the same LVS short
+     - 1.355
+   * - `Release 1.1 release attempts <release_1_1_attempts.rst>`_, ECO
+       antenna round on a copy of f42dd2e's ECO input
+     - ECO route with the antenna round, sign-off of layout, timing,
+       frozen and equiv only
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - clean (routing and antenna checks); DRC and LVS not run
+     - 1.355

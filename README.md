@@ -109,6 +109,23 @@ against Release 1.0's release run:
 | static drop | 1.006% | 0.733% |
 | utilization, overall and middle band | 49.5%, 58.6% | 46.0%, 53.6% |
 | spares, farthest row point from a free group | 252 groups, 89.8 um | 514 groups, 82.9 um (88.8 um from a second) |
+| spares after the ECO, farthest row point from a free group | 376.1 um | 152.4 um (aim 100 um missed) |
+
+The second attempt (`f42dd2e`) read the same figures but setup, +0.121 ns
+at slow. `runs/route_1_1_attempt.png` shows the metal of the first
+attempt's filled GDS.
+
+The head adds, after `f42dd2e`: the `tool:` rows for the false LVS short
+and `scripts/check_lvs_shorts.py` (`bd1addb`), and the ECO route's antenna
+round (`836bd47`). The frozen stages read the same scripts and settings as at
+`f42dd2e` (the new setting `ECO_ANTENNA_ROUNDS` is read by the ECO alone),
+so the head should build the second attempt's frozen layout again; that
+has not been run. Under the head's pending rows that layout would read
+OPEN with only `tool:` rows, and a copy of its ECO input took one antenna
+round to route clean. A release run of
+the head, `make handoff` from its post-ECO database and the integration
+figures of Release 1.1 remain; the spare cover after the ECO and the clock
+aims stay listed misses.
 
 ## Targets and results
 
