@@ -4,9 +4,7 @@ Release 1.1 release attempts
 Each attempt is one ``make signoff SIGNOFF_FLAGS=--record`` in a new clone
 of one commit with an empty build folder, on this machine's fifteen cores
 (the back end at ten threads, sign-off at ``-j 8``). Neither attempt is a
-release: the first failed sign-off, and the second had not ended its
-sign-off of the late change's ECO when these notes were written (section
-"Attempt of f42dd2e"). Figures are sign-off's unless a script is named.
+release: both failed sign-off. Figures are sign-off's unless a script is named.
 
 Attempt of 3b278b1
 ------------------
@@ -387,7 +385,13 @@ target, beside the frozen layout's DRC (``--only logic,layout,timing,goals``),
 read setup +0.105 ns at slow, hold +0.003 ns at fast, power 118.77 mW, and
 failed only the antenna check (its goals errored on the bench's frame
 count, which that run does not measure). The make target's own sign-off of
-the ECO had not run when these notes were written.
+the ECO then ended at 20:12 (whole run 3 h 22 min)::
+
+    SIGNOFF FAIL westerly_trs_eco (not signed off): 27 passed; failed: antenna, lvs; open: drc; not applicable: rebuilt, levels, faults, record
+    sign-off failed: signoff clock_report eco_branch
+
+with DRC at TM2.c alone, the same LVS short, and ``check_spares.py`` at
+152.4 um.
 
 ECO antenna round
 -----------------

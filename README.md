@@ -89,8 +89,8 @@ record "Release 1.1 release attempts"):
   short; this commit has no `tool:` row for it) and the mutants `tool:`
   row. The ECO on it left one antenna net, `g_lane[1].acc_p[7]`, a frozen
   net that the router moved while it cleared the new wires (ratio 274
-  against 200). The make target's own sign-off of the ECO had not ended
-  when these notes were written.
+  against 200), and its sign-off read SIGNOFF FAIL on antenna and the
+  LVS short (27 checks passed, setup +0.105 ns at slow).
 
 Figures of the frozen layout of the attempt of `3b278b1` (clean checkout),
 against Release 1.0's release run:
