@@ -1593,3 +1593,58 @@ breaks the rule and routes it again with the rest in place, up to
 ``ECO_ANTENNA_ROUNDS`` (3) times; a copy of that attempt's ECO input took
 one round and then had no antenna net and no router violation (run record
 "Release 1.1 release attempts", section "ECO antenna round").
+
+Spare cover with short stacked links
+------------------------------------
+
+The cover cost of 1000 um kept the cover on the first attempt's layout but
+gave four slew pins, all on one link: an ``o21ai_1`` with its three inputs
+tied serves as a buffer in an antenna string, and the string search bounds
+a link by the antenna reach of its load alone. Three tied inputs have
+three times one input's gate area, so a link into such a stand-in may run
+560 um, and a stand-in gate drives it through its stacked transistors. The
+same mapping on a copy of the second attempt's frozen layout
+(``f42dd2e``), routed with the head's ECO route and extracted with OpenRCX
+at slow in a quick STA of our own, gave the slew at the loads of every
+spare gate's output net against the straight distance from the gate to its
+farthest load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - nets reaching past 400 um
+     - worst slew at slow
+   * - ``o21ai_1``, ``a21oi_1``, ``nor2_1`` stand-ins
+     - 7, from 425 to 617 um
+     - 2.660 ns at 553 um (``spare_195_o21ai_1`` into
+       ``spare_214_o21ai_1``), against 2.507 ns; 1.690 ns at most up to
+       440 um
+   * - ``inv_1``, ``buf_1``, ``mux2_1``
+     - 4, from 409 to 550 um
+     - 1.094 ns
+
+A string's link that a ``nand2_1``, ``nor2_1``, ``a21oi_1`` or ``o21ai_1``
+drives is now held to 450 um (``LINK_LIMIT``); the others keep the antenna
+reach of their load. A limit of 250 um or 372 um on every link (tried
+first) sent the strings through 53 to 61 groups and left one or two
+groups opened while uncovering (146.8 to 152.4 um). With the limit on the
+stacked drivers alone and the cover cost at 1000 um, the mapping on the
+same copy took 158 spare cells from 42 groups, 78 of them antenna buffers,
+and opened no group that leaves a row point uncovered; a cover cost of
+600 um gave the same change list::
+
+    eco_map: after the patch 472 of 514 spare groups wholly free, farthest row point 95.4 um, 0 of the groups taken each left row points uncovered
+
+Routed with the ECO route of ``836bd47`` at four threads, it took one
+antenna round (``g_lane[1].acc_p[7]`` again) and ended with no router
+violation and no antenna net. On the routed database the quick STA found
+no slew or capacitance miss among the spare cells, ``check_spares.py
+--used-max 1000`` passed (95.4 um), and ``signoff run
+signoff/westerly_trs_eco.toml --only layout,timing,frozen,equiv`` passed
+all 17 checks that it ran: setup +0.105 ns at slow, hold +0.003 ns at
+fast, slew and capacitance, antenna, routing, ``frozen`` and equivalence,
+power 118.78 mW. DRC, LVS, the bench, gatesim, coverage and mutants were
+not run on it. The mapping with these figures came after the Release 1.1
+run, whose ECO was mapped with a cover cost of 200 um; a release run of a
+later commit must confirm it on its own frozen layout.

@@ -46,3 +46,16 @@ def test_cover_is_asked_only_while_a_candidate_can_win(eco_map):
     assert eco_map.cover_choice(candidates, keeps) == (10.0, "first_", "a")
     assert asked == ["first_"]
     assert eco_map.cover_choice([], keeps) is None
+
+
+def test_stacked_stand_in_drives_a_shorter_link(eco_map):
+    # Three tied inputs of an o21ai_1 (about 0.73 um2) reach past the link limit
+    o21ai_area = 3 * 0.242
+    assert eco_map.reach(o21ai_area) > eco_map.LINK_LIMIT
+    assert eco_map.link_limit("sg13g2_o21ai_1", o21ai_area) == eco_map.LINK_LIMIT
+    assert eco_map.link_limit("sg13g2_nor2_1", o21ai_area) == eco_map.LINK_LIMIT
+    # A buffered driver keeps the antenna reach of its load
+    assert eco_map.link_limit("sg13g2_buf_1", o21ai_area) == pytest.approx(eco_map.reach(o21ai_area))
+    assert eco_map.link_limit("sg13g2_mux2_1", o21ai_area) == pytest.approx(eco_map.reach(o21ai_area))
+    # A short reach stays the bound for any driver
+    assert eco_map.link_limit("sg13g2_o21ai_1", 0.181) == pytest.approx(eco_map.reach(0.181))

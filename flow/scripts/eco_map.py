@@ -28,7 +28,7 @@ MASK = (1 << WIDTH) - 1
 
 # SPARE CHOICE
 GROUP_COST = 60.0         # um, added for a cell that opens a new group
-COVER_COST = 200.0        # um, added for a cell whose group leaves a row point uncovered
+COVER_COST = 1000.0       # um, added for a cell whose group leaves a row point uncovered
 RUN_SPEED = 200.0         # um a ns of a spare run at slow, the pull of a later capture clock
 STAND_IN_COST = 5.0       # um, added for a gate used as an inverter or buffer
 BUFFER_COST = 50.0        # um, added for each buffer in a string
@@ -67,6 +67,16 @@ ANTENNA_RATIO = 200.0     # cumulative metal to gate area, Metal1 to TopMetal1
 WIRE_WIDTH = 0.2          # um, Metal2 to Metal5
 DETOUR = 1.3              # routed length over the tree estimate
 MACRO_HALO = 10.0         # um, the floorplan's
+# A gate used as a buffer or inverter with its inputs tied has the gate area
+# of all of them, so its antenna reach runs to 560 um (o21ai_1), but it
+# drives through its stacked transistors. On the second Release 1.1
+# attempt's frozen layout, mapped with a cover cost of 1000 um, such links
+# of 425 to 620 um read 1.40 to 2.66 ns of slew at slow against the limit of
+# 2.507 ns, and those up to 440 um at most 1.69 ns, while buf_1, inv_1 and
+# mux2_1 drivers stayed under 1.1 ns. A link that such a gate drives is held
+# to LINK_LIMIT.
+STACKED_DRIVERS = ("sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1")
+LINK_LIMIT = 450.0        # um
 
 
 # LIBERTY
@@ -393,6 +403,13 @@ def routed_length(net):
             if previous is not None:
                 total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
             previous = point
+
+
+def link_limit(driver_kind, load_area):
+    """Longest link of a spare string that a spare of driver_kind may drive
+    into a spare whose inputs add up to load_area."""
+    drive = LINK_LIMIT if driver_kind in STACKED_DRIVERS else math.inf
+    return min(reach(load_area), drive)
 
 
 def manhattan(a, b):
@@ -1704,7 +1721,7 @@ def main():
                     walk = previous.get(walk)
                 for other, (_, inst, other_place, inverting) in enumerate(spares):
                     next_state = (other, inverted != inverting)
-                    limit = reach(spare_area[other])
+                    limit = link_limit(spares[index][0], spare_area[other])
                     if other in on_path or next_state in done or manhattan(place, other_place) > limit:
                         continue
                     length = measure(place, other_place)
