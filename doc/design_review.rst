@@ -907,3 +907,12 @@ not used in that build, so its routing was seen only in a trial build that
 stopped on DRT-0206. P4 and P5 are judged by that attempt's ECO (section
 "Attempt of 3b278b1" of the record). ``LANES`` = 1 and 3 were not
 tried.
+
+The Release 1.1 run of ``8f90a03`` (run record "Release 1.1 run") rebuilt
+the second attempt's frozen layout byte for byte, so its clock report
+reads the same figures as the first attempt's at ``clk`` (P1 to P3 as
+above). Its ECO, mapped with the flop clock arrivals of P5, met setup
+(+0.105 ns at slow) and hold (+0.003 ns at fast) in sign-off; the spare
+cover after the ECO (P4) was 152.4 um against 100 um. The mapping of
+``96c99fc``, which came after that run, kept the cover on a copy of the
+same frozen layout (95.4 um); it has not been through a release run.

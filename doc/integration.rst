@@ -153,6 +153,80 @@ Physical
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
 
+Figures of Release 1.1
+----------------------
+
+From the release run, one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ``8f90a03`` (run record "Release 1.1 run"), on
+sign-off's parasitics. Neither the frozen nor the post-ECO layout is
+signed off, and the pending rows below apply. The tree is the
+specification's own (section "Clock tree"), so the mean latencies at slow are
+0.64 ns (``clk``) and 0.53 ns (``axil_clk``) shorter than in Release 1.0,
+and the two clocks' means lie closer together.
+
+.. list-table:: Clock insertion delay and skew over register and SRAM clock pins (``make clock-report``, frozen layout of the release run)
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion min / mean / max (ns)
+     - skew (ns)
+     - worst sink slew (ps)
+   * - clk, slow
+     - 2.452 / 2.761 / 3.381
+     - 0.929
+     - 277
+   * - clk, typical
+     - 1.604 / 1.804 / 2.310
+     - 0.706
+     - 173
+   * - clk, fast
+     - 1.019 / 1.139 / 1.512
+     - 0.493
+     - 113
+   * - axil_clk, slow
+     - 2.623 / 2.675 / 2.796
+     - 0.173
+     - 94
+   * - axil_clk, typical
+     - 1.692 / 1.727 / 1.804
+     - 0.112
+     - 59
+   * - axil_clk, fast
+     - 1.055 / 1.079 / 1.125
+     - 0.069
+     - 39
+
+- Clock arrival at the port registers, as sign-off reads it (mean over
+  the port registers; the skew is the farthest one from that mean):
+  ``clk`` 2.629 / 1.718 / 1.199 ns at slow / typical / fast with 301 /
+  249 / 206 ps of skew, ``axil_clk`` 2.548 / 1.645 / 1.136 ns with 90 / 58
+  / 39 ps.
+- The worst clock pin slews are on SRAM clock pins that the route ECO
+  moved to earlier leaves (bank 1's ``A_CLK`` 277 ps at slow, 173 ps at
+  typical) and on 14 ``u_seq`` registers (172 to 202 ps at slow); register
+  clock pins read at most 122 ps at typical in sign-off.
+- Power at the workload: 118.72 mW on the frozen layout (clock group
+  23.26 mW, sequential 48.78 mW, combinational 18.40 mW, macros 28.27 mW,
+  leakage 0.03 mW), 118.77 mW post-ECO.
+- Static drop: 0.733% (8.79 mV) of 1.2 V at the workload's power on the
+  frozen layout, worst in the middle band on VDD; by region
+  (``scripts/ir_by_region.py``), VDD / VSS in %: north quad 0.506 / 0.485,
+  middle band 0.733 / 0.714, south quad 0.719 / 0.696, bottom strip
+  0.619 / 0.640. Post-ECO 0.733% (8.80 mV).
+- Spares: 514 groups; every row point within 82.9 um of a free group on
+  the frozen layout. The ECO takes 148 spare cells from
+  42 groups and leaves a row point 152.4 um from a free group.
+- Post-ECO timing: setup +0.105 ns at slow (the frozen path from bank 3's
+  ``A_DOUT[16]`` into ``u_seq/dout_q[208]``), hold +0.003 ns at fast, port
+  skew 300 ps. The timing models are written from this
+  database.
+- Open items that integration must know (``signoff/pending``): the
+  ``tool:`` rows (TopMetal2 density, the LVS short that the command's
+  Magic reading of two minimum-spaced Via1 cuts makes, and on the frozen
+  layout mutants), the clock aims, and the spare coverage after the ECO.
+- The overflow flag sets three ``clk`` edges after the add that overflows
+  (interface note, section "Overflow flag").
+
 Figures of Release 1.0
 ----------------------
 

@@ -364,3 +364,33 @@ violation count.
      - 0
      - clean (routing and antenna checks); DRC and LVS not run
      - 1.355
+   * - `Release 1.1 run <release_1_1.rst>`_, frozen layout (8f90a03)
+     - whole flow from an empty build folder, whole sign-off run (SIGNOFF
+       OPEN: ``tool:`` rows only)
+     - +0.121 (sign-off)
+     - 0
+     - +0.005 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); the LVS short of the command's
+       cut reading
+     - 1.355
+   * - `Release 1.1 run <release_1_1.rst>`_, post-ECO layout (8f90a03)
+     - metal-only ECO, its whole sign-off run (SIGNOFF OPEN: ``tool:``
+       rows only); spare cover 152.4 um
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - clean (routing and antenna checks); TM2.c (drc); the same LVS short
+     - 1.355
+   * - ECO mapping of 96c99fc on a copy of the second attempt's frozen
+       layout ("Westerly-TRS metal-only ECO", section "Spare cover with
+       short stacked links")
+     - mapping and ECO route, sign-off of layout, timing, frozen and equiv
+       only; spare cover 95.4 um
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - clean (routing and antenna checks); DRC and LVS not run
+     - 1.355
