@@ -1645,6 +1645,22 @@ signoff/westerly_trs_eco.toml --only layout,timing,frozen,equiv`` passed
 all 17 checks that it ran: setup +0.105 ns at slow, hold +0.003 ns at
 fast, slew and capacitance, antenna, routing, ``frozen`` and equivalence,
 power 118.78 mW. DRC, LVS, the bench, gatesim, coverage and mutants were
-not run on it. The mapping with these figures came after the Release 1.1
-run, whose ECO was mapped with a cover cost of 200 um; a release run of a
-later commit must confirm it on its own frozen layout.
+not run on that copy.
+
+The mapping came after the Release 1.1 run, whose ECO was mapped with a
+cover cost of 200 um. ``make signoff-eco`` at ``280769f``, in a copy of
+that run's checkout and build folder, kept its frozen layout (equal byte
+for byte to the copy above) and rebuilt the ECO alone. The change list and
+the routed ECO database equal the trial's above byte for byte, and the
+whole ECO sign-off ran::
+
+    SIGNOFF OPEN westerly_trs_eco (not signed off): 29 passed; open: drc, lvs; not applicable: rebuilt, levels, faults
+    check_lvs_shorts: PASS (1 of 1 reported shorts are the cut reading alone)
+    rows 1473, farthest row point 95.4 um from a free group (at most 100 um), 114.5 um from every cell of one
+    check_spares: PASS
+    ECO sign-off passed
+
+DRC found only TopMetal2 density (TM2.c) and LVS only the short that the
+command's reading of two minimum-spaced Via1 cuts makes, both ``tool:``
+rows; the bench, gatesim, coverage, equivalence and mutants (26 of 30, 18
+of 20) passed. No release has carried this mapping yet.

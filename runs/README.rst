@@ -394,3 +394,14 @@ violation count.
      - 0
      - clean (routing and antenna checks); DRC and LVS not run
      - 1.355
+   * - ECO mapping of 96c99fc, ``make signoff-eco`` at 280769f on the
+       Release 1.1 run's frozen layout ("Westerly-TRS metal-only ECO",
+       section "Spare cover with short stacked links")
+     - metal-only ECO, its whole sign-off run (SIGNOFF OPEN: ``tool:``
+       rows only); spare cover 95.4 um, ``check_spares_eco`` passes
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - clean (routing and antenna checks); TM2.c (drc); the same LVS short
+     - 1.355

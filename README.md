@@ -52,8 +52,10 @@ off:
 In both releases the base layers of the post-ECO layout match the frozen
 GDS (`frozen` passes), and every own check passes on the frozen layout but
 the clock report's aims in Release 1.1 (pending row `clock_report`). After
-the ECO, spare coverage reads 152.4 um against 100 um in Release 1.1
-and 376.1 um in Release 1.0 (`check_spares_eco`, pending row).
+the ECO, spare coverage (`check_spares_eco`) reads 152.4 um against
+100 um in Release 1.1 and 376.1 um in Release 1.0; the head's ECO mapping
+keeps it at 95.4 um on Release 1.1's frozen layout (section "After
+Release 1.1"), which no release has yet carried.
 
 ## Release 1.1
 
@@ -113,16 +115,26 @@ run (commit `5b53006`):
 From `96c99fc` the ECO mapping holds each link of an antenna string that a
 stacked stand-in gate (`nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1` with its
 inputs tied) drives to 450 um, and prices a group whose loss leaves a row
-point uncovered at 1000 um in place of 200 um. On a copy of the second
-attempt's frozen layout, which the release run rebuilt byte for byte, it
-opened no such group: 158 spare cells from 42 groups, the farthest row
-point 95.4 um from a free group (`check_spares.py` passes). Routed with the
-release's ECO route it had no router violation and no antenna net, and
-`signoff run --only layout,timing,frozen,equiv` passed all 17 checks that
-it ran (setup +0.105 ns at slow, hold +0.003 ns at fast, slew). DRC, LVS,
-the bench, gatesim, coverage and mutants were not run on it, and it is in
-no release ("Westerly-TRS metal-only ECO", section "Spare cover with short
-stacked links").
+point uncovered at 1000 um in place of 200 um ("Westerly-TRS metal-only
+ECO", section "Spare cover with short stacked links"). `make signoff-eco`
+at `280769f`, run in a copy of the Release 1.1 run's checkout and build
+folder so that it kept that run's frozen layout and rebuilt the ECO alone,
+mapped 158 spare cells from 42 groups without opening a group whose loss
+leaves a row point uncovered, routed with no router violation and no
+antenna net after one antenna round, and ended "ECO sign-off passed":
+
+- `signoff` on the post-ECO layout: SIGNOFF OPEN with 29 checks passed and
+  only the `tool:` rows TM2.c and the LVS short open; setup +0.105 ns at
+  slow, hold +0.003 ns at fast, mutants 26 of 30 and 18 of 20, power
+  118.78 mW
+- `scripts/check_lvs_shorts.py` passes; `check_spares_eco` passes, with
+  the farthest row point 95.4 um from a free group (152.4 um in Release 1.1)
+
+This is not a release: Release 1.1 keeps the ECO of `8f90a03`, and a
+release with this mapping needs its own `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout. Its routed ECO database
+equals, byte for byte, the one of a trial of the same mapping on a copy of
+the second attempt's frozen layout.
 
 ## Targets and results
 
@@ -146,7 +158,7 @@ Release 1.1 figures come from its release run (commit `8f90a03`), Release
 | outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | the same | sign-off goals |
 | static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | frozen 0.733% (8.79 mV) at 118.7 mW, worst in the middle band on VDD; post-ECO 0.733% (8.80 mV) at 118.8 mW | frozen and post-ECO 1.006% (12.07 mV) at 162.9 mW | `signoff` ir and `scripts/ir_by_region.py` |
 | decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | 5.10%, none in the six channels | `scripts/check_area.py` |
-| spare coverage | every row point within 100 um | frozen: 514 groups, farthest row point 82.9 um; post-ECO: 148 spares from 42 groups, 472 groups whole, farthest row point 152.4 um (missed, pending row) | frozen: 252 groups, 89.8 um; post-ECO: 146 spares from 48 groups, 376.1 um | `scripts/check_spares.py` |
+| spare coverage | every row point within 100 um | frozen: 514 groups, farthest row point 82.9 um; post-ECO: 148 spares from 42 groups, 472 groups whole, farthest row point 152.4 um (missed; 95.4 um with the head's mapping, section "After Release 1.1") | frozen: 252 groups, 89.8 um; post-ECO: 146 spares from 48 groups, 376.1 um | `scripts/check_spares.py` |
 | scan | 8 chains, 7 on clk, 1 on axil_clk | 9,341 scan flops (spare flops included) in chains of 1,314 and 143, flushed in simulation | 9,079 in chains of 1,274 to 1,277 and 143 | `scripts/scan_shift` |
 | TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | the same | `scripts/check_tm2_spacing.py` |
 | keep-out | no mask shape, no-fill markers on every filled layer | passes | passes | `scripts/check_keepout.py` |
@@ -231,16 +243,14 @@ Open:
   width and spacing the second route ECO round of a trial build left 13 of
   its nets open (DRT-0206), and the cause inside the router was not
   traced.
-- Spare coverage after the ECO (`check_spares_eco`, pending row):
-  in the Release 1.1 run
-  the ECO took 148 spare cells from 42 groups and left a row point
+- Spare coverage after the ECO in Release 1.1 (`check_spares_eco`): the
+  release's ECO took 148 spare cells from 42 groups and left a row point
   152.4 um from a free group against 100 um (376.1 um in Release 1.0): two
   of the groups taken, lane 1's stage flop (`spare_220`) and an antenna
   buffer (`spare_204`), were each the last free group in reach of some row
-  points. The mapping of `96c99fc` (section "After Release 1.1") kept the
-  cover on a copy of the same frozen layout (95.4 um) with 17 sign-off
-  checks passing; it is in no release, and DRC, LVS, the bench, gatesim,
-  coverage and mutants were not run on it.
+  points. The head's mapping passes the check on the same frozen layout
+  (95.4 um, section "After Release 1.1"), but no release has carried it
+  yet.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row on both
   configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
