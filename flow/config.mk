@@ -103,7 +103,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # slow on placement parasitics are upsized; the routed leaves read up to
 # 50 ps more, and the route ECO splits a leaf over 150 ps. Taps more than
 # CLOCK_BALANCE_WINDOW ns early get CLOCK_DELAY_CELL stages, counted at
-# CLOCK_DELAY_UNIT ns each.
+# CLOCK_DELAY_UNIT ns each. CLOCK_CHANNEL_PATHS at 1 lays the distribution's
+# repeaters on paths that turn round the SRAM stacks rather than across them
+# (clock_tree.tcl, CHANNEL PATHS; run record "Clock distribution round the
+# stacks"); it stays at 0, the path of the released layouts, until a release
+# run carries it.
+export CLOCK_CHANNEL_PATHS = 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CLOCK_TAP_GRID = 4 6

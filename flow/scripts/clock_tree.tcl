@@ -320,8 +320,103 @@ proc build_clock_distribution {block port prefix trunk_cell branch_cell tile_cel
   return [list $centre_point $levels]
 }
 
+# CHANNEL PATHS
+# The global router does not take a clock wire upright across an SRAM stack:
+# Metal4 is blocked over the macros (route_pre.tcl). On the Release 1.1
+# layout it took the five distribution nets whose repeaters stood on two
+# sides of a lane stack round the stack's end, at 2.8 to 3.6 times their
+# length, and so the taps below them arrived 0.30 to 0.37 ns later than the
+# tree stage had balanced them. Nor did it use the 60 um gap between the two
+# lane stacks for them; runs along x over a macro it does take, on Metal5.
+# With CLOCK_CHANNEL_PATHS at 1, a distribution path is the cheapest of the
+# two L shapes and of the Z shapes that turn clock_channel_offset um beside
+# a macro's edge, where each um of an upright run over a macro, or within
+# clock_upright_gap um of one at either side, costs as much as
+# clock_upright_cost um of free wire. At 0 it is the L shape that runs
+# along x first, as in Release 1.1.
+set ::clock_upright_cost 20
+set ::clock_upright_gap 35
+set ::clock_channel_offset 40
+
+proc run_over_macros {x0 y0 x1 y1 dbu} {
+  set over 0
+  set gap [expr {$::clock_upright_gap * $dbu}]
+  foreach box $::clock_macro_boxes {
+    lassign $box left bottom right top
+    if {$x0 == $x1 && $y0 != $y1 && $x0 > $left - $gap && $x0 < $right + $gap} {
+      set over [expr {$over + max(0, min(max($y0, $y1), $top) - max(min($y0, $y1), $bottom))}]
+    }
+  }
+  return $over
+}
+
+proc path_cost {points dbu} {
+  set cost 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set cost [expr {$cost + abs($x1 - $x0) + abs($y1 - $y0) + $::clock_upright_cost * [run_over_macros $x0 $y0 $x1 $y1 $dbu]}]
+  }
+  return $cost
+}
+
+proc channel_path {start end dbu} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set candidates [list [list $start [list $x1 $y0] $end]]
+  if {!$::env(CLOCK_CHANNEL_PATHS)} {
+    return [lindex $candidates 0]
+  }
+  lappend candidates [list $start [list $x0 $y1] $end]
+  set offset [expr {$::clock_channel_offset * $dbu}]
+  foreach box $::clock_macro_boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - $offset}] [expr {$right + $offset}]] {
+      lappend candidates [list $start [list $x $y0] [list $x $y1] $end]
+    }
+    foreach y [list [expr {$bottom - $offset}] [expr {$top + $offset}]] {
+      lappend candidates [list $start [list $x0 $y] [list $x1 $y] $end]
+    }
+  }
+  set best ""
+  foreach path $candidates {
+    set cost [path_cost $path $dbu]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $path]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# The point at a given length along a path of axis-parallel runs, counted
+# the same way as the plain L path of Release 1.1, so that the L shape puts
+# its repeaters where that release did
+proc point_along {points along} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$along <= $run} {
+      if {$y0 == $y1} {
+        return [list [expr {$x0 + ($x1 - $x0 < 0 ? -$along : $along)}] $y0]
+      }
+      return [list $x0 [expr {$y0 + ($y1 - $y0 < 0 ? -1 : 1) * $along}]]
+    }
+    set along [expr {$along - $run}]
+  }
+  return [lindex $points end]
+}
+
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
 # REPEATERS
-# A distribution net gets repeaters along an L-shaped path, x first, every
+# A distribution net gets repeaters along its channel path, every
 # spacing um at most. Where the net has several loads, each load farther
 # than isolate um gets its first repeater at the driver, so that no driver
 # carries more than one long wire.
@@ -339,21 +434,12 @@ proc repeat_clock_net {net cell spacing isolate prefix} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   set added 0
   foreach load $loads {
-    set end [iterm_location $load]
-    set dx [expr {[lindex $end 0] - [lindex $start 0]}]
-    set dy [expr {[lindex $end 1] - [lindex $start 1]}]
-    set length [expr {abs($dx) + abs($dy)}]
+    set path [channel_path $start [iterm_location $load] $dbu]
+    set length [path_length $path]
     set segments [expr {max(1, int(ceil(double($length) / $limit)))}]
     set first [expr {[llength $loads] > 1 && $length > $isolate * $dbu ? 0 : 1}]
     for {set step [expr {$segments - 1}]} {$step >= $first} {incr step -1} {
-      set along [expr {double($length) * $step / $segments}]
-      if {$along <= abs($dx)} {
-        set x [expr {[lindex $start 0] + ($dx < 0 ? -$along : $along)}]
-        set y [lindex $start 1]
-      } else {
-        set x [lindex $end 0]
-        set y [expr {[lindex $start 1] + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-      }
+      lassign [point_along $path [expr {double($length) * $step / $segments}]] x y
       set name ${prefix}_[incr ::clock_repeater_index]
       insert_buffer -buffer_cell $cell -net [[$load getNet] getName] -load_pins [sta_pin $load] \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_net
