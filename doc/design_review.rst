@@ -914,5 +914,10 @@ reads the same figures as the first attempt's at ``clk`` (P1 to P3 as
 above). Its ECO, mapped with the flop clock arrivals of P5, met setup
 (+0.105 ns at slow) and hold (+0.003 ns at fast) in sign-off; the spare
 cover after the ECO (P4) was 152.4 um against 100 um. The mapping of
-``96c99fc``, which came after that run, kept the cover on a copy of the
-same frozen layout (95.4 um); it has not been through a release run.
+``96c99fc``, which came after that run, kept the cover on the same
+frozen layout (95.4 um), and the Release 1.1.1 run of ``0c142b6`` (run
+record "Release 1.1.1 run") carried it: the same frozen layout byte for
+byte, ``check_spares_eco`` passing at 95.4 um. P1 to P3 read as above in
+that run too; the cause of the skew that remains, five distribution nets
+that the global router took round the ends of the lane stacks, is in the
+run record "Clock distribution round the stacks".

@@ -1663,4 +1663,8 @@ whole ECO sign-off ran::
 DRC found only TopMetal2 density (TM2.c) and LVS only the short that the
 command's reading of two minimum-spaced Via1 cuts makes, both ``tool:``
 rows; the bench, gatesim, coverage, equivalence and mutants (26 of 30, 18
-of 20) passed. No release has carried this mapping yet.
+of 20) passed. Release 1.1.1 carries this mapping: its release run, one
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``0c142b6``
+(run record "Release 1.1.1 run"), rebuilt the same frozen layout and wrote
+the same routed ECO database, byte for byte, and passed
+``check_spares_eco`` at 95.4 um.

@@ -153,6 +153,30 @@ Physical
   workload's power, measured from the taps. The chip's own drop to the taps
   comes on top and must be budgeted by the chip team.
 
+Figures of Release 1.1.1
+------------------------
+
+From the release run, one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ``0c142b6`` (run record "Release 1.1.1 run"), on
+sign-off's parasitics. Release 1.1.1 rebuilt the frozen layout of Release
+1.1 byte for byte, so its clock latencies, skew, slews, port arrival,
+frozen power and static drop are those of the next section. Only the
+metal-only ECO differs, with the mapping of section "Spare cover with short
+stacked links" ("Westerly-TRS metal-only ECO"):
+
+- Spares: the ECO takes 158 spare cells from 42 groups (78 of them buffers
+  for antenna reach) and leaves every row point within 95.4 um of a free
+  group (``check_spares_eco`` passes; 152.4 um in Release 1.1).
+- Post-ECO timing: setup +0.105 ns at slow (the frozen path from bank 3's
+  ``A_DOUT[16]`` into ``u_seq/dout_q[208]``), hold +0.003 ns at fast, port
+  skew 300 ps. The timing models are written from this database.
+- Post-ECO power at the workload 118.78 mW (clock group 23.27 mW), static
+  drop 0.733% (8.80 mV).
+- Open items that integration must know (``signoff/pending``): the
+  ``tool:`` rows (TopMetal2 density, the LVS short that the command's
+  Magic reading of two minimum-spaced Via1 cuts makes, and on the frozen
+  layout mutants) and the clock aims.
+
 Figures of Release 1.1
 ----------------------
 

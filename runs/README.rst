@@ -405,3 +405,42 @@ violation count.
      - 0
      - clean (routing and antenna checks); TM2.c (drc); the same LVS short
      - 1.355
+   * - `Release 1.1.1 run <release_1_1_1.rst>`_, frozen layout (0c142b6)
+     - whole flow from an empty build folder, whole sign-off run (SIGNOFF
+       OPEN: ``tool:`` rows only); byte for byte the Release 1.1 layout
+     - +0.121 (sign-off)
+     - 0
+     - +0.005 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); the LVS short of the command's
+       cut reading
+     - 1.355
+   * - `Release 1.1.1 run <release_1_1_1.rst>`_, post-ECO layout (0c142b6)
+     - metal-only ECO, its whole sign-off run (SIGNOFF OPEN: ``tool:``
+       rows only); spare cover 95.4 um, ``check_spares_eco`` passes
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - clean (routing and antenna checks); TM2.c (drc); the same LVS short
+     - 1.355
+   * - `Clock distribution round the stacks <clock_paths.rst>`_, trial 1
+       (upright cost 4)
+     - tree stage and global route from the Release 1.1.1 run's
+       placement; three distribution nets still round the stack ends
+     - +0.450 (tree stage)
+     - 0
+     - +0.059 (fast, tree stage)
+     - not recorded
+     - not run
+     - not recorded
+   * - `Clock distribution round the stacks <clock_paths.rst>`_, trial 2
+       (upright cost 20, gap 35 um)
+     - tree stage to final layout on four threads, whole sign-off run of
+       ``westerly_trs`` (SIGNOFF OPEN: ``tool:`` rows only)
+     - +0.083 (sign-off)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - clean (routing check); TM2.c (drc); LVS passes
+     - 1.355

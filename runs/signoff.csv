@@ -21,11 +21,11 @@ westerly_trs_eco,die_area_um2,5.6454e+06
 westerly_trs_eco,excepted_endpoints,5444
 westerly_trs_eco,exceptions,4
 westerly_trs_eco,frame_rate_hz,58596.1
-westerly_trs_eco,hold_slack_ns,0.003487
+westerly_trs_eco,hold_slack_ns,0.002672
 westerly_trs_eco,max_delays_ns,8
 westerly_trs_eco,period_ns,8.333
-westerly_trs_eco,power_mw,118.773
-westerly_trs_eco,setup_slack_ns,0.105157
+westerly_trs_eco,power_mw,118.777
+westerly_trs_eco,setup_slack_ns,0.105146
 westerly_trs_eco,synth_cells,78638
 westerly_trs_eco,timed_endpoints,42875
-westerly_trs_eco,wire_length_um,4.8844e+06
+westerly_trs_eco,wire_length_um,4.88767e+06

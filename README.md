@@ -14,7 +14,8 @@ The picture is the placed database of the fourth layout (run record
 "Fourth layout"), which the Release 1.0 run rebuilt byte for byte, with
 cells shaded by unit and macros named by bank, lane (L), buffer set (S) and
 sum (P or D). `runs/route_1_1.png` shows the metal of the Release 1.1
-run's frozen layout, and `runs/route.png` that of the Release 1.0 run.
+run's frozen layout, which the Release 1.1.1 run rebuilt byte for byte,
+and `runs/route.png` that of the Release 1.0 run.
 
 The RTL is frozen at commit `cf24fd7`. Two changes landed after the first
 freeze at `cc8448e`, each with its reason in the specification (section RTL
@@ -25,37 +26,41 @@ metal-only ECO on the spare cells ("Westerly-TRS metal-only ECO").
 
 ## Releases
 
-Release 1.1 is the latest release of `westerly_trs`, built by commit
-`8f90a03`. Its figures come from one `make signoff SIGNOFF_FLAGS=--record`
-in a new clone of `8f90a03` with an empty build folder (run record
-"Release 1.1 run", recorded in `runs/signoff.csv`). The run rebuilt the
-frozen layout from the frozen RTL, ran `signoff` and the project's own
-checks on it, built the late change's metal-only ECO on that layout, and
-ran `signoff` on the post-ECO layout with the ECO's own configuration.
-`make handoff` built every hand-off view from the run's post-ECO database.
-Commits after `8f90a03` change the ECO mapping (section "After Release
-1.1") and the documents; the frozen flow is unchanged.
+Release 1.1.1 is the latest release of `westerly_trs`, built by commit
+`0c142b6`. Its figures come from one `make signoff SIGNOFF_FLAGS=--record`
+in a new clone of `0c142b6` with an empty build folder (run record
+"Release 1.1.1 run", recorded in `runs/signoff.csv`). The run rebuilt the
+frozen layout of Release 1.1 byte for byte from the frozen RTL, ran
+`signoff` and the project's own checks on it, built the late change's
+metal-only ECO on it with the ECO mapping of `96c99fc`, and ran `signoff`
+on the post-ECO layout with the ECO's own configuration. `make handoff`
+built every hand-off view from the run's post-ECO database. Commits after
+`0c142b6` add a switch for the clock distribution's paths, off by default
+(section "After Release 1.1.1"), a test and the documents; with the switch
+off the head builds the released tree (its clock tree stage was rebuilt
+byte for byte).
 
-Release 1.0 (commit `bca8558`, figures from the run of `5b53006`, run
-record "Release 1.0 run") stays buildable from `5b53006`.
+Release 1.1 (commit `8f90a03`, run record "Release 1.1 run") and Release
+1.0 (commit `bca8558`, figures from the run of `5b53006`, run record
+"Release 1.0 run") stay buildable from their commits.
 
-No layout of either release is signed off, since only SIGNOFF PASS signs
-off:
+No layout of any release is signed off, since only SIGNOFF PASS signs off:
 
 | release, configuration | verdict | open |
 |---|---|---|
-| 1.1, `signoff/westerly_trs.toml`, frozen layout | SIGNOFF OPEN | TopMetal2 density (TM2.c), mutants and one LVS short that the command's reading of the GDS makes, all `tool:` rows |
+| 1.1.1 and 1.1, `signoff/westerly_trs.toml`, frozen layout (the same layout) | SIGNOFF OPEN | TopMetal2 density (TM2.c), mutants and one LVS short that the command's reading of the GDS makes, all `tool:` rows |
+| 1.1.1, `signoff/westerly_trs_eco.toml`, post-ECO layout | SIGNOFF OPEN | TopMetal2 density (TM2.c) and the same LVS short, both `tool:` rows |
 | 1.1, `signoff/westerly_trs_eco.toml`, post-ECO layout | SIGNOFF OPEN | TopMetal2 density (TM2.c) and the same LVS short, both `tool:` rows |
 | 1.0, `signoff/westerly_trs.toml`, frozen layout | SIGNOFF OPEN | TopMetal2 density (TM2.c) and mutants, both `tool:` rows |
 | 1.0, `signoff/westerly_trs_eco.toml`, post-ECO layout | SIGNOFF OPEN | TopMetal2 density (TM2.c), the same `tool:` row |
 
-In both releases the base layers of the post-ECO layout match the frozen
+In every release the base layers of the post-ECO layout match the frozen
 GDS (`frozen` passes), and every own check passes on the frozen layout but
-the clock report's aims in Release 1.1 (pending row `clock_report`). After
-the ECO, spare coverage (`check_spares_eco`) reads 152.4 um against
-100 um in Release 1.1 and 376.1 um in Release 1.0; the head's ECO mapping
-keeps it at 95.4 um on Release 1.1's frozen layout (section "After
-Release 1.1"), which no release has yet carried.
+the clock report's aims in Releases 1.1 and 1.1.1 (pending row
+`clock_report`). After the ECO, spare coverage (`check_spares_eco`)
+passes in Release 1.1.1, with every row point within 95.4 um of a free
+group; it read 152.4 um in Release 1.1 and 376.1 um in Release 1.0, both
+against 100 um.
 
 ## Release 1.1
 
@@ -110,44 +115,78 @@ run (commit `5b53006`):
 
 `runs/route_1_1.png` shows the metal of the release run's filled GDS.
 
-## After Release 1.1
+## Release 1.1.1
 
-From `96c99fc` the ECO mapping holds each link of an antenna string that a
+Release 1.1.1 keeps the frozen layout of Release 1.1 and changes the ECO
+mapping alone (from `96c99fc`): each link of an antenna string that a
 stacked stand-in gate (`nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1` with its
-inputs tied) drives to 450 um, and prices a group whose loss leaves a row
-point uncovered at 1000 um in place of 200 um ("Westerly-TRS metal-only
-ECO", section "Spare cover with short stacked links"). `make signoff-eco`
-at `280769f`, run in a copy of the Release 1.1 run's checkout and build
-folder so that it kept that run's frozen layout and rebuilt the ECO alone,
-mapped 158 spare cells from 42 groups without opening a group whose loss
-leaves a row point uncovered, routed with no router violation and no
-antenna net after one antenna round, and ended "ECO sign-off passed":
+inputs tied) drives is held to 450 um, and a group whose loss leaves a row
+point uncovered is priced at 1000 um in place of 200 um
+("Westerly-TRS metal-only ECO", section "Spare cover with short stacked
+links"). In the release run (run record "Release 1.1.1 run") the mapping
+took 158 spare cells from 42 groups without opening a group whose loss
+leaves a row point uncovered; the ECO route rewired 289 nets, took one
+antenna round and ended with no router violation and no antenna net; and
+`make signoff-eco` ended "ECO sign-off passed":
 
-- `signoff` on the post-ECO layout: SIGNOFF OPEN with 29 checks passed and
-  only the `tool:` rows TM2.c and the LVS short open; setup +0.105 ns at
-  slow, hold +0.003 ns at fast, mutants 26 of 30 and 18 of 20, power
-  118.78 mW
+- `signoff` on the post-ECO layout: SIGNOFF OPEN with 28 checks passed and
+  only the `tool:` rows TM2.c and the LVS short open (`record` is N/A in a
+  `--record` run); setup +0.105 ns at slow, hold +0.003 ns at fast,
+  mutants 26 of 30 and 18 of 20, power 118.78 mW
 - `scripts/check_lvs_shorts.py` passes; `check_spares_eco` passes, with
-  the farthest row point 95.4 um from a free group (152.4 um in Release 1.1)
+  the farthest row point 95.4 um from a free group
 
-This is not a release: Release 1.1 keeps the ECO of `8f90a03`, and a
-release with this mapping needs its own `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout. Its routed ECO database
-equals, byte for byte, the one of a trial of the same mapping on a copy of
-the second attempt's frozen layout.
+The routed ECO database equals, byte for byte, the one that `make
+signoff-eco` at `280769f` built on a copy of the Release 1.1 run's frozen
+layout. The frozen layout's figures are those of Release 1.1 above, and
+the whole `make signoff` ended in error on the clock report's aims alone.
+
+## After Release 1.1.1
+
+The clock aims of the frozen layout are missed mostly through the global
+router: it took the five distribution nets whose repeaters stood on two
+sides of a lane stack round the stack's end, at 2.8 to 3.6 times their
+length (1,359 to 1,539 um routed against pin spreads of 397 to 540 um),
+so the 13 taps below them arrive 0.30 to 0.37 ns later than the tree
+stage balanced them (run record "Clock distribution round the stacks").
+From `7abdaf1`, `CLOCK_CHANNEL_PATHS = 1` in `flow/config.mk` lays those
+repeaters on paths that turn round the stacks. It is 0 by default, so
+that the head builds the released layout (with 0 the clock tree stage
+rebuilt the release's byte for byte), until a release run carries it.
+
+A trial of such paths from the release's placement (four threads, the
+trial's own version of the script) reached a final layout whose sign-off
+run read SIGNOFF OPEN with only the `tool:` rows TM2.c and mutants open,
+LVS passing:
+
+| figure, sign-off's parasitics | Releases 1.1 and 1.1.1 | trial |
+|---|---|---|
+| clk at slow, min / mean / max, skew | 2.452 / 2.761 / 3.381 ns, 0.929 ns | 2.460 / 2.720 / 3.021 ns, 0.561 ns |
+| port registers from the mean, slow | 0.317 ns | 0.211 ns (aim met) |
+| worst clock pin slew, slow / typical | 277 / 173 ps | 204 / 128 ps |
+| setup at slow, hold at fast | +0.121 ns, +0.005 ns | +0.083 ns, +0.066 ns |
+| power at the workload | 118.72 mW | 118.99 mW |
+
+Still missed in the trial: mean insertion, skew (0.561 ns against 0.5 ns)
+and the slew at slow on bank 2's and bank 3's `A_CLK`, which the route
+ECO moved to their capture flops' leaves. The project's own checks and
+the ECO were not run on it. This is not a release.
 
 ## Targets and results
 
-Release 1.1 figures come from its release run (commit `8f90a03`), Release
-1.0 figures from its own (commit `5b53006`).
+Release 1.1.1 and 1.1 figures come from their release runs (commits
+`0c142b6` and `8f90a03`), which built the same frozen layout, so the
+frozen figures are one column and the post-ECO figures name their
+release where they differ; Release 1.0 figures come from its own run
+(commit `5b53006`).
 
-| target | specification | Release 1.1, run of 8f90a03 | Release 1.0, run of 5b53006 | measured by |
+| target | specification | Releases 1.1.1 (run of 0c142b6) and 1.1 (run of 8f90a03) | Release 1.0, run of 5b53006 | measured by |
 |---|---|---|---|---|
 | frame time at full rate | 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off bench |
 | frame rate | 58,000 frames/s | 58,596 frames/s | 58,596 frames/s | from the frame time at 8.333 ns |
-| power at the workload | 125 mW (goal from Release 1.1) | 118.72 mW frozen, 118.77 mW post-ECO | 162.86 mW | sign-off power |
+| power at the workload | 125 mW (goal from Release 1.1) | 118.72 mW frozen; post-ECO 118.78 mW (1.1.1), 118.77 mW (1.1) | 162.86 mW | sign-off power |
 | setup, core clock, slow with OCV | slack >= 0 (+0.05 ns kept on the frozen layout) | frozen +0.121 ns, post-ECO +0.105 ns | frozen +0.014 ns, post-ECO +0.005 ns | sign-off |
-| setup, typical and fast, routed | slack >= 0 | frozen +1.969 ns, +2.633 ns; post-ECO +1.969 ns, +2.633 ns | frozen +1.776 ns, +2.486 ns; post-ECO +1.775 ns, +2.485 ns | sign-off |
+| setup, typical and fast, routed | slack >= 0 | frozen +1.969 ns, +2.633 ns; post-ECO +1.968 ns, +2.632 ns (1.1.1), +1.969 ns, +2.633 ns (1.1) | frozen +1.776 ns, +2.486 ns; post-ECO +1.775 ns, +2.485 ns | sign-off |
 | hold, every corner, routed | slack >= 0 | frozen +0.005 ns at fast, +0.099 ns at typical, +0.161 ns at slow; post-ECO +0.003 ns at fast, +0.099 ns at typical, +0.161 ns at slow | frozen +0.055 ns at fast, +0.133 ns at typical, +0.221 ns at slow; post-ECO +0.024 ns at fast, +0.133 ns at typical, +0.227 ns at slow | sign-off |
 | port skew at port registers | 500 ps (with macros) | 301 ps frozen, 300 ps post-ECO | 371 ps frozen, 376 ps post-ECO | sign-off clocks |
 | clock pin slew at typical | 150 ps | sign-off passes (122 ps worst over the 9,341 register clock pins); the project's report, which adds the SRAM clock pins, reads 173 ps at bank 1's `A_CLK` (missed, pending row `clock_report`) | passes; 77 ps worst over register and SRAM clock pins in the project's report | sign-off clocks and `make clock-report` |
@@ -158,7 +197,7 @@ Release 1.1 figures come from its release run (commit `8f90a03`), Release
 | outline | 3:2, long edges west and east, die area at most 5,645,400 um2 | die 1,940 x 2,910 um (5,645,400 um2) | the same | sign-off goals |
 | static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | frozen 0.733% (8.79 mV) at 118.7 mW, worst in the middle band on VDD; post-ECO 0.733% (8.80 mV) at 118.8 mW | frozen and post-ECO 1.006% (12.07 mV) at 162.9 mW | `signoff` ir and `scripts/ir_by_region.py` |
 | decap | >= 5% of row area, none in channels | 5.10%, none in the six channels | 5.10%, none in the six channels | `scripts/check_area.py` |
-| spare coverage | every row point within 100 um | frozen: 514 groups, farthest row point 82.9 um; post-ECO: 148 spares from 42 groups, 472 groups whole, farthest row point 152.4 um (missed; 95.4 um with the head's mapping, section "After Release 1.1") | frozen: 252 groups, 89.8 um; post-ECO: 146 spares from 48 groups, 376.1 um | `scripts/check_spares.py` |
+| spare coverage | every row point within 100 um | frozen: 514 groups, farthest row point 82.9 um; post-ECO in 1.1.1: 158 spares from 42 groups, 472 groups whole, farthest row point 95.4 um (met); in 1.1: 148 spares from 42 groups, 152.4 um (missed) | frozen: 252 groups, 89.8 um; post-ECO: 146 spares from 48 groups, 376.1 um | `scripts/check_spares.py` |
 | scan | 8 chains, 7 on clk, 1 on axil_clk | 9,341 scan flops (spare flops included) in chains of 1,314 and 143, flushed in simulation | 9,079 in chains of 1,274 to 1,277 and 143 | `scripts/scan_shift` |
 | TopMetal2 | only the ten taps, TM2.bR kept | 10 lines, no TM2.bR violation | the same | `scripts/check_tm2_spacing.py` |
 | keep-out | no mask shape, no-fill markers on every filled layer | passes | passes | `scripts/check_keepout.py` |
@@ -167,7 +206,7 @@ Release 1.1 figures come from its release run (commit `8f90a03`), Release
 | DRC with fill | clean, density met | one marker on each layout: TopMetal2 density (TM2.c), a fault of the command at block level | the same | sign-off drc |
 | testbench, coverage, gatesim, equiv, rtl | pass | pass on both configurations; four-state check passes | the same | sign-off |
 | mutants | 85% of 30 and 70% of 20 | frozen 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20; post-ECO 26 of 30 and 18 of 20 | frozen 25 of 30 and 18 of 20; post-ECO 26 of 30 and 18 of 20 | sign-off |
-| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, logic, pins, outline); every check of the ECO configuration passes apart from TM2.c and the LVS short (`tool:` rows), with setup +0.105 ns at slow on the frozen path from bank 3's `A_DOUT[16]` into `u_seq/dout_q[208]` and hold +0.003 ns at fast; 0 cells added, moved, removed or resized, 283 nets rewired (126 new), one antenna round | `frozen` passes; every check of the ECO configuration passes apart from TM2.c (`tool:`); 0 cells added, moved, removed or resized, 369 nets rerouted | sign-off of the ECO configuration |
+| late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, logic, pins, outline); every check of the ECO configuration passes apart from TM2.c and the LVS short (`tool:` rows), with setup +0.105 ns at slow on the frozen path from bank 3's `A_DOUT[16]` into `u_seq/dout_q[208]` and hold +0.003 ns at fast; 0 cells added, moved, removed or resized, one antenna round; 289 nets rewired (136 new) in 1.1.1, 283 (126 new) in 1.1 | `frozen` passes; every check of the ECO configuration passes apart from TM2.c (`tool:`); 0 cells added, moved, removed or resized, 369 nets rerouted | sign-off of the ECO configuration |
 | hand-off views | GDS, LEF, timing models, netlist | built from the post-ECO database: GDS with fill, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF per corner, SDC per mode | the same | `make handoff` after the release run |
 
 ## Status
@@ -199,8 +238,10 @@ Closed:
   endpoints by pin address (run record "Route ECO repeatability": three
   runs of the round wrote byte-identical databases), and the Release 1.1
   run rebuilt the second release attempt's frozen layout byte for byte from
-  another clean checkout, synthesis to GDS (run record "Release 1.1 run").
-- The frozen layout of the Release 1.1 run: setup and hold at every corner,
+  another clean checkout, synthesis to GDS (run record "Release 1.1 run");
+  the Release 1.1.1 run rebuilt it once more from a third (run record
+  "Release 1.1.1 run").
+- The frozen layout of the Release 1.1 and 1.1.1 runs: setup and hold at every corner,
   slew, capacitance, fanout, clocks, routing, antennas and static drop pass
   in sign-off, and so do the project's own checks (utilization and decap,
   spares, scan shift, TopMetal2 spacing, keep-out, drop by region from
@@ -212,12 +253,20 @@ Closed:
   the flag sets three core edges after the add. The mapping judges hold at
   slow and at fast, the latter on an OpenRCX extraction of the frozen
   layout, and drops mapped gates that drive no load. The ECO route routes
-  again each net that breaks the antenna rule; in the Release 1.1 run it
-  took one such round, for the frozen `g_lane[1].acc_p[7]` that the router
-  moved. On that run's frozen layout the post-ECO database reads
-  SIGNOFF OPEN with only the `tool:` rows TM2.c and the LVS short open: setup, hold, electrical, antennas, routing, the static drop, `frozen`, equiv, bench, gatesim, coverage and mutants pass.
-- Release 1.0 (run of `5b53006`) and Release 1.1 (run of `8f90a03`), each
-  with `make handoff` from its post-ECO database.
+  again each net that breaks the antenna rule; in the Release 1.1 and
+  1.1.1 runs it took one such round, for the frozen `g_lane[1].acc_p[7]`
+  that the router moved. In the Release 1.1.1 run the post-ECO database
+  reads SIGNOFF OPEN with only the `tool:` rows TM2.c and the LVS short
+  open: setup, hold, electrical, antennas, routing, the static drop,
+  `frozen`, equiv, bench, gatesim, coverage and mutants pass.
+- Spare coverage after the ECO: in Release 1.1.1 the mapping takes 158
+  spare cells from 42 groups and leaves every row point within 95.4 um of
+  a free group (`check_spares_eco` passes; 152.4 um in Release 1.1, where
+  lane 1's stage flop `spare_220` and an antenna buffer `spare_204` were
+  each the last free group in reach of some row points).
+- Release 1.0 (run of `5b53006`), Release 1.1 (run of `8f90a03`) and
+  Release 1.1.1 (run of `0c142b6`), each with `make handoff` from its
+  post-ECO database.
 
 Open:
 
@@ -227,30 +276,30 @@ Open:
   traces each reported short and passes it only where that reading alone
   joins the nets. An integrator who runs Magic with the kit's technology
   on the block will see the same short.
-- Clock aims of Release 1.1 (pending row `clock_report`): missed at slow
-  for `clk` mean insertion (2.761 ns against about 2.5 ns), skew (0.929 ns
-  against 0.5 ns), port registers (0.317 ns against 0.3 ns) and clock pin
-  slew (277 ps against 150 ps, on SRAM clock pins that the route ECO moved
-  to earlier leaves and on 14 `u_seq` registers); met for the two clocks'
-  means (0.086 ns slow, 0.060 ns fast) and port registers at fast. At
-  typical, bank 1's `A_CLK` reads 173 ps in the project's report against
-  the specification's 150 ps; sign-off's clock pin slew check, which
-  reads the 9,341 register clock pins alone, passes at 122 ps. The route
-  ECO's second repair round gave three clock pins a leaf copy of their own
-  (aim: none). The taps are balanced on placement parasitics at the tree
-  stage; balancing on the routed distribution has not been tried.
+- Clock aims of Releases 1.1 and 1.1.1, one frozen layout (pending row
+  `clock_report`): missed at slow for `clk` mean insertion (2.761 ns
+  against about 2.5 ns), skew (0.929 ns against 0.5 ns), port registers
+  (0.317 ns against 0.3 ns) and clock pin slew (277 ps against 150 ps);
+  met for the two clocks' means (0.086 ns slow, 0.060 ns fast) and port
+  registers at fast. At typical, bank 1's `A_CLK` reads 173 ps in the
+  project's report against the specification's 150 ps; sign-off's clock
+  pin slew check, which reads the 9,341 register clock pins alone, passes
+  at 122 ps. The route ECO's second repair round gave three clock pins a
+  leaf copy of their own (aim: none). Causes, read on the release's
+  layout (run record "Clock distribution round the stacks"): the global
+  router took five distribution nets round the ends of the lane stacks,
+  which makes the 13 taps below them 0.30 to 0.37 ns late and sets the
+  skew; and the route ECO's move of SRAM read clocks hangs bank 0's and
+  bank 1's `A_CLK` on their capture flops' leaves 438 and 456 um away,
+  which sets the worst clock pin slews. `CLOCK_CHANNEL_PATHS = 1` answers
+  the first in a trial (section "After Release 1.1.1") and is not yet
+  released; the second is not answered. The taps are balanced on
+  placement parasitics at the tree stage; balancing on the routed
+  distribution has not been tried.
 - The distribution runs without the plan's non-default rule: with double
   width and spacing the second route ECO round of a trial build left 13 of
   its nets open (DRT-0206), and the cause inside the router was not
   traced.
-- Spare coverage after the ECO in Release 1.1 (`check_spares_eco`): the
-  release's ECO took 148 spare cells from 42 groups and left a row point
-  152.4 um from a free group against 100 um (376.1 um in Release 1.0): two
-  of the groups taken, lane 1's stage flop (`spare_220`) and an antenna
-  buffer (`spare_204`), were each the last free group in reach of some row
-  points. The head's mapping passes the check on the same frozen layout
-  (95.4 um, section "After Release 1.1"), but no release has carried it
-  yet.
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row on both
   configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
@@ -280,8 +329,8 @@ Open:
 The project needs the machine's `signoff` command (the project's sign-off;
 only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (with its built-in `read_slang`), OpenSTA, Verilator,
-Icarus Verilog, KLayout with its Python module, GNU make, GNU patch and Python 3 with
-pytest, and the IHP
+Icarus Verilog, KLayout with its Python module, GNU make, GNU patch, Tcl's
+`tclsh` (the clock path tests) and Python 3 with pytest, and the IHP
 SG13G2 PDK under `$PDK_ROOT`. `.ci/run` installs pytest and stops if a tool
 is missing.
 
