@@ -44,8 +44,9 @@ PIPELINE_DETOUR = 40.0    # um, the same for a register between new registers, a
 # Both corners are timed on the extracted frozen layout. A short path holds
 # when the earliest data reaches the flop no sooner than its own clock,
 # derated late past the point that launch and capture share, plus the hold
-# uncertainty. The early derate of the data is left to the spare flop's own
-# hold time (about -0.1 ns at fast for sharp slews).
+# uncertainty. The frozen constraints' own derates apply in the timed
+# sessions, so the earliest data already carries the early derate. The spare
+# flop's own hold time (about -0.1 ns at fast for sharp slews) is left out.
 CORNERS = ("slow", "fast")
 OCV = 0.05                                     # sign-off's early and late derates
 CLOCK_TO_Q = {"slow": 0.35, "fast": 0.12}      # ns, least clock to output of a spare flop
@@ -549,6 +550,22 @@ def unloaded_cells(cells, directions, ends):
         dropped += dead
 
 
+# TIMER ARRIVALS
+# Timing.getPinArrival of OpenROAD's Python API returns the late arrival for
+# either bound, so arrivals are read from the timer's pin properties, which
+# match the min and max paths of report_checks. The properties crash
+# OpenROAD on a graph that is not built yet, so each session runs
+# sta::find_timing first. A pin that no path reaches reads 0 ns, so that an
+# input of unknown timing never passes hold.
+def pin_arrivals(design, iterm, bound):
+    name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+    times = {}
+    for edge in ("rise", "fall"):
+        time = float(design.evalTclString(f"get_property [get_pins {{{name}}}] arrival_{bound}_{edge}"))
+        times[edge] = time if math.isfinite(time) else 0.0
+    return times
+
+
 # FAST CORNER FILES
 def corner_file(path, pattern=FAST_FILES):
     name = re.sub(r"slow_\d+p\d+V_\d+C", pattern, os.path.basename(path))
@@ -574,7 +591,7 @@ def scaled_spef(path, scale):
 # session for each corner therefore extracts the frozen layout with OpenRCX
 # and times it.
 def corner_arrivals(arguments):
-    from openroad import Design, Tech, Timing
+    from openroad import Design, Tech
     tech = Tech()
     for path in [arguments.liberty] + arguments.macro_liberty:
         tech.readLiberty(path)
@@ -587,20 +604,22 @@ def corner_arrivals(arguments):
     design.evalTclString(f"write_spef {spef}")
     design.evalTclString(f"read_sdc {arguments.sdc}")
     design.evalTclString(f"read_spef {scaled_spef(spef, arguments.rc_scale)}")
-    timing = Timing(design)
+    design.evalTclString("sta::find_timing")
     request = json.load(open(arguments.arrivals[0]))
     result = {"clock": {}, "data": {}}
     for name in request["flops"]:
-        result["clock"][name] = timing.getPinArrival(block.findInst(name).findITerm("CLK"), Timing.Rise) * 1e9
+        result["clock"][name] = pin_arrivals(design, block.findInst(name).findITerm("CLK"), "max")["rise"]
     for name in request["nets"]:
         drivers = [iterm for iterm in block.findNet(name).getITerms() if iterm.isOutputSignal()]
-        times = [timing.getPinArrival(drivers[0], edge, Timing.Min) for edge in (Timing.Rise, Timing.Fall)] \
-            if drivers else [0.0]
-        result["data"][name] = max(0.0, min(times)) * 1e9
+        times = pin_arrivals(design, drivers[0], "min").values() if drivers else [0.0]
+        result["data"][name] = max(0.0, min(times))
+
+    # The shared clock point is read late, like the capture clock, since the
+    # hold rule derates the capture path past it.
     result["pins"] = {}
     for name in request.get("pins", []):
         inst, pin = name.rsplit("/", 1)
-        result["pins"][name] = timing.getPinArrival(block.findInst(inst).findITerm(pin), Timing.Rise, Timing.Min) * 1e9
+        result["pins"][name] = pin_arrivals(design, block.findInst(inst).findITerm(pin), "max")["rise"]
     json.dump(result, open(arguments.arrivals[1], "w"), indent=1)
 
 
@@ -685,7 +704,7 @@ def main():
         corner_arrivals(arguments)
         return
     random.seed(arguments.seed)
-    from openroad import Design, Tech, Timing
+    from openroad import Design, Tech
     library = read_liberty([arguments.liberty])
 
     tech = Tech()
@@ -719,27 +738,16 @@ def main():
     design.evalTclString(f"read_sdc {arguments.sdc}")
     design.evalTclString(f"source {rc}")
     design.evalTclString("estimate_parasitics -placement")
-    timing = Timing(design)
+    design.evalTclString("sta::find_timing")
     arrivals = {}
 
     def arrival(name):
         if name not in arrivals:
             net = block.findNet(name)
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
-            times = [timing.getPinArrival(drivers[0], edge) for edge in (Timing.Rise, Timing.Fall)] if drivers else [0.0]
-            arrivals[name] = max(0.0, *times) * 1e9
+            times = pin_arrivals(design, drivers[0], "max").values() if drivers else [0.0]
+            arrivals[name] = max(0.0, *times)
         return arrivals[name]
-
-    earliest_arrivals = {}
-
-    def earliest(name):
-        if name not in earliest_arrivals:
-            net = block.findNet(name)
-            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
-            times = [timing.getPinArrival(drivers[0], edge, Timing.Min) for edge in (Timing.Rise, Timing.Fall)] \
-                if drivers else [0.0]
-            earliest_arrivals[name] = max(0.0, min(times)) * 1e9
-        return earliest_arrivals[name]
 
     def load_count(name):
         net = block.findNet(name)
@@ -1361,7 +1369,7 @@ def main():
     # The quick STA's arrivals count the launching clock, so the bound
     # moves with the tree's insertion delay.
     period, hold_uncertainty = clock_figures(open(arguments.sdc).read())
-    quick_clocks = [timing.getPinArrival(inst.findITerm("CLK"), Timing.Rise) * 1e9 for inst in free[SPARE_FLOP]]
+    quick_clocks = [pin_arrivals(design, inst.findITerm("CLK"), "max")["rise"] for inst in free[SPARE_FLOP]]
     long_bound = late_start(quick_clocks, period)
     long_path = {f"flop:{key}" for kind, key, _, _ in targets
                  if kind == "new" and max(map(arrival, frozen_inputs[key]), default=0.0) > long_bound}
