@@ -606,9 +606,11 @@ def corner_arrivals(arguments):
     design.evalTclString(f"read_spef {scaled_spef(spef, arguments.rc_scale)}")
     design.evalTclString("sta::find_timing")
     request = json.load(open(arguments.arrivals[0]))
-    result = {"clock": {}, "data": {}}
+    result = {"clock": {}, "launch": {}, "data": {}}
     for name in request["flops"]:
-        result["clock"][name] = pin_arrivals(design, block.findInst(name).findITerm("CLK"), "max")["rise"]
+        clock_pin = block.findInst(name).findITerm("CLK")
+        result["clock"][name] = pin_arrivals(design, clock_pin, "max")["rise"]
+        result["launch"][name] = pin_arrivals(design, clock_pin, "min")["rise"]
     for name in request["nets"]:
         drivers = [iterm for iterm in block.findNet(name).getITerms() if iterm.isOutputSignal()]
         times = pin_arrivals(design, drivers[0], "min").values() if drivers else [0.0]
@@ -1443,14 +1445,18 @@ def main():
     # A flop on a long path takes a late clock for setup. Every flop must
     # also keep hold at slow and at fast alike, since its shortest path may
     # be a wire from a frozen flop (a pair's capture of acc_pd[31]). The
-    # data's arrival counts the frozen path, GATE_DELAY for each patch gate
-    # on the way and WIRE_DELAY for the straight distance from the input's
-    # driver. The late leaf of a detect flop fed from acc_p[28] missed hold
-    # by 0.013 ns at fast, and with the rule at slow alone lane 0's
-    # acc_pd[31] capture missed by 0.060 ns at fast, since lane 0's gated
-    # clock runs 0.54 ns ahead there.
+    # data's arrival counts the frozen path, or a new register's early
+    # clock and CLOCK_TO_Q, then GATE_DELAY for each patch gate on the way
+    # and WIRE_DELAY for the straight distance from the input's driver. The
+    # capture is judged on its late clock. The late leaf of a detect flop
+    # fed from acc_p[28] missed hold by 0.013 ns at fast, and with the rule
+    # at slow alone lane 0's acc_pd[31] capture missed by 0.060 ns at fast,
+    # since lane 0's gated clock runs 0.54 ns ahead there.
     def clock_arrival(inst, corner):
         return measured[corner]["clock"][inst.getName()]
+
+    def launch_arrival(inst, corner):
+        return measured[corner]["launch"][inst.getName()]
 
     def data_arrival(name, corner):
         return measured[corner]["data"][name]
@@ -1492,7 +1498,7 @@ def main():
         for corner in CORNERS:
             data = [(data_arrival(name, corner), driver_place(name), levels[key].get(bit_of_net.get(name), 0),
                      common_arrival(inst, launch_paths[name], corner)) for name in names]
-            data += [(clock_arrival(placed[f"flop:{source}"], corner) + CLOCK_TO_Q[corner],
+            data += [(launch_arrival(placed[f"flop:{source}"], corner) + CLOCK_TO_Q[corner],
                       position[f"flop:{source}"], levels[key].get(flop_bit.get(source), 0),
                       common_arrival(inst, flop_paths[placed[f"flop:{source}"].getName()], corner))
                      for source in sources[key]]
