@@ -145,13 +145,13 @@ The patch is derived from the patched RTL, never written by hand.
   arrives after the spare flops' mean at slow. Every new flop must also
   take a leaf that keeps hold at slow and at fast, each corner judged on
   its own figures. The data's earliest arrival at the flop is the frozen
-  path to the input's driver, plus the clock to output of a new flop (0.35
-  and 0.12 ns), plus the least delay of each patch gate on the way (0.05
-  and 0.025 ns), plus the straight distance at 0.5 and 0.1 ns a mm. Hold is
-  kept when that arrival is no earlier than the flop's own clock arrival,
-  plus 5% of its part past the point shared with the launch, plus the hold
-  uncertainty of the frozen constraints (0.05 ns), as derived in the
-  section "Clock figures". When the nearest flop that keeps this rule costs
+  path to the input's driver, or a new register's early clock plus its
+  clock to output (0.35 and 0.12 ns), plus the least delay of each patch
+  gate on the way (0.05 and 0.025 ns), plus the straight distance at 0.5
+  and 0.1 ns a mm. Hold is kept when that arrival is no earlier than the
+  flop's own late clock arrival, less the clock pessimism of the path
+  shared with the launch, plus the hold uncertainty of the frozen
+  constraints (0.05 ns), as derived in the section "Clock figures". When the nearest flop that keeps this rule costs
   150 um more than the nearest one, the flop takes the nearest one and a
   spare buffer in front of its D. For a register between new registers
   (a stage, a relay, the flag) the bound is 40 um, about the run that a
@@ -167,6 +167,11 @@ The patch is derived from the patched RTL, never written by hand.
   the clean checkout's frozen layout"), since lane 0's gated clock runs
   0.54 ns ahead at fast. The quick STA on placement parasitics still ranks
   the frozen nets and sets the long-path bound.
+- Every session reads the timer's own early and late arrival at a pin (the
+  pin properties ``arrival_min_rise`` to ``arrival_max_fall``), since
+  ``Timing.getPinArrival`` of OpenROAD's Python API returns the late
+  arrival for either bound (the section "Early arrivals on the Release
+  1.1.1 layout").
 - A capture whose D is a bare wire from one frozen net, and whose input is
   early, may read any copy of that signal with fewer than 8 loads. It reads
   the nearest copy that keeps hold at its flop, so that its new branch
@@ -242,8 +247,8 @@ skew. Release 1.1 aims at about 2.5 ns and 0.5 ns.
      - 200 um for each ns of the flop's own clock past the mean
    * - hold at slow and at fast
      - data at least 0.3 ns and 0.1 ns after the clock
-     - data at least the clock plus 5% of its part past the point shared
-       with the launch, plus 0.05 ns
+     - early data at least the late clock, less the clock pessimism of the
+       path shared with the launch, plus 0.05 ns
 
 The three rules are derived as follows.
 
@@ -267,20 +272,19 @@ The three rules are derived as follows.
   On a tree with 0.5 ns of skew it pulls by up to 100 um.
 - Hold. Sign-off derates early paths by 5% and late paths by 5%, with
   0.05 ns of hold uncertainty, and gives back the derates on the clock path
-  that launch and capture share. The mapping asks the earliest data to
-  reach the flop no sooner than the flop's own clock, plus 5% of the
-  clock's part past the shared point, plus 0.05 ns. The early 5% on the
-  data is left to the spare flop's own hold time, about -0.1 ns at fast for
-  sharp slews, as in the Release 1.0 rule. The mapping walks each spare
-  flop's clock pin back through the tree to the port, and does the same for
-  a register that launches an input through buffers alone (``add_valid``,
-  ``acc_pd[31]``) and for a new flop that feeds another. The last pin on
-  both walks is the shared point, and its arrival comes from the same
-  extracted timing. An input from logic or from the other clock (the clear
-  decode) shares nothing. The old fast margin of 0.1 ns is this rule with
-  about 1 ns past the shared point. On the Release 1.0 layout at fast
-  (spare clocks 1.44 to 2.00 ns) an input that shares nothing asks 0.12 to
-  0.15 ns, and on a tree of about 1.1 ns at fast it asks about 0.11 ns.
+  that launch and capture share. The frozen constraints carry these
+  derates (``set_timing_derate``), so every arrival that the mapping reads
+  from its timed sessions is derated already, and the mapping stops when
+  the constraints have none. It asks the earliest data to reach the flop
+  no sooner than the flop's own late clock, less the gap between the late
+  and the early arrival at the shared clock pin, plus 0.05 ns. The spare
+  flop's own hold time, about -0.1 ns at fast for sharp slews, is left out.
+  The mapping walks each spare flop's clock pin back through the tree to
+  the port, and does the same for a register that launches an input
+  through buffers alone (``add_valid``, ``acc_pd[31]``) and for a new flop
+  that feeds another. The last pin on both walks is the shared point. An
+  input from logic or from the other clock (the clear decode) shares
+  nothing and gets nothing back.
 
 Spare cover
 -----------

@@ -6,6 +6,8 @@ set_clock_uncertainty -setup 0.2500 clk
 set_clock_uncertainty -hold 0.0500 clk
 create_clock -name axil_clk -period 16.6660 [get_ports {axil_clk}]
 set_clock_uncertainty -hold 0.0700 axil_clk
+set_timing_derate -early 0.9500
+set_timing_derate -late 1.0500
 """
 
 
@@ -17,6 +19,15 @@ def test_clock_figures_come_from_the_constraints(eco_map):
 def test_constraints_without_hold_uncertainty_stop_the_mapping(eco_map):
     with pytest.raises(RuntimeError):
         eco_map.clock_figures(SDC.replace("-hold 0.0500 clk", "-setup 0.2500 clk"))
+
+
+def test_derates_come_from_the_constraints(eco_map):
+    assert eco_map.timing_derates(SDC) == (0.95, 1.05)
+
+
+def test_constraints_without_derates_stop_the_mapping(eco_map):
+    with pytest.raises(RuntimeError):
+        eco_map.timing_derates(SDC.replace("set_timing_derate -late 1.0500\n", ""))
 
 
 def test_long_path_bound_follows_the_insertion(eco_map):

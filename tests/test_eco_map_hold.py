@@ -18,8 +18,8 @@ def test_copy_behind_the_hold_cell_keeps_hold_at_fast(eco_map):
 
 def test_patch_gates_count_towards_the_data(eco_map):
     data = [(1.588, (36.0, 1011.2), 0, 0.0)]
-    assert not eco_map.holds(1.50, data, (40.0, 1000.0), "fast", UNCERTAINTY)
-    assert eco_map.holds(1.50, [(time, point, 4, common) for time, point, _, common in data], (40.0, 1000.0),
+    assert not eco_map.holds(1.56, data, (40.0, 1000.0), "fast", UNCERTAINTY)
+    assert eco_map.holds(1.56, [(time, point, 4, shared) for time, point, _, shared in data], (40.0, 1000.0),
                          "fast", UNCERTAINTY)
 
 
@@ -28,16 +28,15 @@ def test_earliest_input_sets_the_limit(eco_map):
     assert not eco_map.holds(1.793, data, CAPTURE, "fast", UNCERTAINTY)
 
 
-def test_derates_grow_with_the_clock_arrival(eco_map):
-    # 0.2 ns of data after the clock holds on a short tree, not on a long one
-    assert eco_map.holds(1.0, [(1.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
-    assert not eco_map.holds(4.0, [(4.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+def test_long_tree_takes_no_second_derate(eco_map):
+    # The timed arrivals carry the constraints' derates already
+    assert eco_map.holds(4.0, [(4.06, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
 
 
-def test_shared_clock_path_takes_no_derate(eco_map):
-    # Launch and capture 4.0 and 4.2 ns down one tree that splits at 3.8 ns
-    assert not eco_map.holds(4.0, [(4.2, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
-    assert eco_map.holds(4.0, [(4.2, CAPTURE, 0, 3.8)], CAPTURE, "fast", UNCERTAINTY)
+def test_shared_clock_path_gives_its_pessimism_back(eco_map):
+    # Launch early and capture late on one leaf, 0.13 ns apart at fast
+    assert not eco_map.holds(1.30, [(1.17 + 0.12, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+    assert eco_map.holds(1.30, [(1.17 + 0.12, CAPTURE, 0, 0.13)], CAPTURE, "fast", UNCERTAINTY)
 
 
 def test_common_pin_is_the_last_one_shared(eco_map):
@@ -48,8 +47,8 @@ def test_common_pin_is_the_last_one_shared(eco_map):
 
 
 def test_hold_uncertainty_counts(eco_map):
-    assert eco_map.holds(1.0, [(1.08, CAPTURE, 0, 0.0)], CAPTURE, "fast", 0.0)
-    assert not eco_map.holds(1.0, [(1.08, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
+    assert eco_map.holds(1.0, [(1.03, CAPTURE, 0, 0.0)], CAPTURE, "fast", 0.0)
+    assert not eco_map.holds(1.0, [(1.03, CAPTURE, 0, 0.0)], CAPTURE, "fast", UNCERTAINTY)
 
 
 DIRECTIONS = {"inv": {"A": "input", "Y": "output"}, "nand2": {"A": "input", "B": "input", "Y": "output"}}

@@ -41,14 +41,13 @@ HOLD_DETOUR = 150.0       # um, a hold-safe flop farther than this costs a delay
 PIPELINE_DETOUR = 40.0    # um, the same for a register between new registers, about a buffer's delay
 
 # HOLD CORNERS
-# Both corners are timed on the extracted frozen layout. A short path holds
-# when the earliest data reaches the flop no sooner than its own clock,
-# derated late past the point that launch and capture share, plus the hold
-# uncertainty. The frozen constraints' own derates apply in the timed
-# sessions, so the earliest data already carries the early derate. The spare
-# flop's own hold time (about -0.1 ns at fast for sharp slews) is left out.
+# Both corners are timed on the extracted frozen layout with the frozen
+# constraints, whose derates (sign-off's 5% OCV) are in every arrival. A short
+# path holds when the earliest data reaches the flop no sooner than its own
+# late clock, less the pessimism of the clock path that launch and capture
+# share, plus the hold uncertainty. The spare flop's own hold time (about
+# -0.1 ns at fast for sharp slews) is left out.
 CORNERS = ("slow", "fast")
-OCV = 0.05                                     # sign-off's early and late derates
 CLOCK_TO_Q = {"slow": 0.35, "fast": 0.12}      # ns, least clock to output of a spare flop
 GATE_DELAY = {"slow": 0.05, "fast": 0.025}     # ns, least delay of a spare gate
 WIRE_DELAY = {"slow": 0.0005, "fast": 0.0001}  # ns per um, least delay of a patch run
@@ -457,15 +456,15 @@ def minimax_place(candidates, points, weights=None):
                                                   for point, weight in zip(points, weights)), place))
 
 
-# A short path into a new flop holds while the data arrives no sooner than
-# the flop's own clock, derated late past the clock path that launch and
-# capture share, plus the hold uncertainty. Each corner is judged on its own
-# figures, where data is (arrival, driver place, patch gates on the way,
-# arrival at the shared clock point) for each input.
+# A short path into a new flop holds while the early data arrives no sooner
+# than the flop's own late clock, less the late and early gap at the clock
+# pin that launch and capture share, plus the hold uncertainty. Each corner
+# is judged on its own figures, where data is (arrival, driver place, patch
+# gates on the way, gap at the shared clock pin) for each input.
 def holds(clock, data, place, corner, uncertainty):
-    for time, point, levels, common in data:
+    for time, point, levels, shared in data:
         time += GATE_DELAY[corner] * levels + WIRE_DELAY[corner] * manhattan(point, place)
-        if time < clock + OCV * (clock - common) + uncertainty:
+        if time < clock - shared + uncertainty:
             return False
     return True
 
@@ -506,6 +505,16 @@ def clock_figures(sdc_text, clock="clk"):
     if period is None or hold is None:
         raise RuntimeError(f"the constraints give no period or hold uncertainty for {clock}")
     return float(period.group(1)), float(hold.group(1))
+
+
+# The hold rule adds no derate of its own, so the frozen constraints must
+# carry sign-off's.
+def timing_derates(sdc_text):
+    early = re.search(r"set_timing_derate -early ([0-9.]+)\n", sdc_text)
+    late = re.search(r"set_timing_derate -late ([0-9.]+)\n", sdc_text)
+    if early is None or late is None:
+        raise RuntimeError("the constraints set no early and late timing derates")
+    return float(early.group(1)), float(late.group(1))
 
 
 # A new register whose latest input arrives later than LATE_SHARE of the
@@ -616,12 +625,12 @@ def corner_arrivals(arguments):
         times = pin_arrivals(design, drivers[0], "min").values() if drivers else [0.0]
         result["data"][name] = max(0.0, min(times))
 
-    # The shared clock point is read late, like the capture clock, since the
-    # hold rule derates the capture path past it.
-    result["pins"] = {}
+    # Clock pessimism at each tree pin, the late less the early arrival
+    result["shared"] = {}
     for name in request.get("pins", []):
         inst, pin = name.rsplit("/", 1)
-        result["pins"][name] = pin_arrivals(design, block.findInst(inst).findITerm(pin), "max")["rise"]
+        iterm = block.findInst(inst).findITerm(pin)
+        result["shared"][name] = pin_arrivals(design, iterm, "max")["rise"] - pin_arrivals(design, iterm, "min")["rise"]
     json.dump(result, open(arguments.arrivals[1], "w"), indent=1)
 
 
@@ -1371,6 +1380,7 @@ def main():
     # The quick STA's arrivals count the launching clock, so the bound
     # moves with the tree's insertion delay.
     period, hold_uncertainty = clock_figures(open(arguments.sdc).read())
+    early_derate, late_derate = timing_derates(open(arguments.sdc).read())
     quick_clocks = [pin_arrivals(design, inst.findITerm("CLK"), "max")["rise"] for inst in free[SPARE_FLOP]]
     long_bound = late_start(quick_clocks, period)
     long_path = {f"flop:{key}" for kind, key, _, _ in targets
@@ -1439,7 +1449,8 @@ def main():
         measured[corner] = json.load(open(result_path))
         clocks = list(measured[corner]["clock"].values())
         print(f"eco_map: {corner} corner timed on the extracted frozen layout with {libraries[corner][0]}: "
-              f"spare flop clocks {min(clocks):.2f} to {max(clocks):.2f} ns, mean {sum(clocks) / len(clocks):.2f} ns")
+              f"spare flop clocks {min(clocks):.2f} to {max(clocks):.2f} ns, mean {sum(clocks) / len(clocks):.2f} ns, "
+              f"derates {early_derate} and {late_derate}")
 
     # CLOCK LEAVES
     # A flop on a long path takes a late clock for setup. Every flop must
@@ -1490,17 +1501,17 @@ def main():
 
     levels = {key: gate_levels(key) for key in new_flops}
 
-    def common_arrival(capture, launch, corner):
+    def shared_pessimism(capture, launch, corner):
         pin = common_pin(flop_paths[capture.getName()], launch)
-        return 0.0 if pin is None else measured[corner]["pins"][pin]
+        return 0.0 if pin is None else measured[corner]["shared"][pin]
 
     def keeps_hold(key, inst, names):
         for corner in CORNERS:
             data = [(data_arrival(name, corner), driver_place(name), levels[key].get(bit_of_net.get(name), 0),
-                     common_arrival(inst, launch_paths[name], corner)) for name in names]
+                     shared_pessimism(inst, launch_paths[name], corner)) for name in names]
             data += [(launch_arrival(placed[f"flop:{source}"], corner) + CLOCK_TO_Q[corner],
                       position[f"flop:{source}"], levels[key].get(flop_bit.get(source), 0),
-                      common_arrival(inst, flop_paths[placed[f"flop:{source}"].getName()], corner))
+                      shared_pessimism(inst, flop_paths[placed[f"flop:{source}"].getName()], corner))
                      for source in sources[key]]
             if not holds(clock_arrival(inst, corner), data, center(inst), corner, hold_uncertainty):
                 return False
