@@ -1672,3 +1672,124 @@ of 20) passed. Release 1.1.1 carries this mapping: its release run, one
 (run record "Release 1.1.1 run"), rebuilt the same frozen layout and wrote
 the same routed ECO database, byte for byte, and passed
 ``check_spares_eco`` at 95.4 um.
+
+Early arrivals on the Release 1.1.1 layout
+------------------------------------------
+
+The hold rules of the mapping read early arrivals through OpenROAD's
+Python API, ``Timing.getPinArrival`` with ``Timing.Min``. We timed the
+Release 1.1.1 frozen layout with its constraints on sign-off's extracted
+parasitics, at slow and at fast, and compared that call with the timer's
+own figures at 21 pins: frozen nets that the mapping reads, flop D pins
+and SRAM inputs. The API gave the same figure for ``Timing.Min`` and
+``Timing.Max`` at every pin and edge, and that figure is the late arrival.
+The pin properties ``arrival_min_rise`` and ``arrival_min_fall`` match the
+arrival on the path of ``report_checks -path_delay min`` at 19 pins. At
+the other two (``u_regs/_1075_/D`` and the ``A_DIN[31]`` of lane 0 set 0's
+power macro) the path with the least hold slack is not the earliest one,
+and ``report_arrival`` agrees with the property.
+
+.. list-table:: Arrivals in ns, the earlier edge in the min columns and the later edge in the max columns
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - API, ``Timing.Min``
+     - API, ``Timing.Max``
+     - min path
+     - max path
+   * - ``g_lane[0].u_lane/acc_pd[31]`` flop Q
+     - slow
+     - 3.814
+     - 3.957
+     - 3.450
+     - 3.957
+   * - ``g_lane[0].u_lane/acc_pd[31]`` flop Q
+     - fast
+     - 1.587
+     - 1.637
+     - 1.436
+     - 1.637
+   * - ``g_lane[1].g_set[1].u_acc/_1469_/Y``
+     - slow
+     - 6.204
+     - 6.599
+     - 3.045
+     - 6.599
+   * - ``u_regs/_0903_/Y``
+     - fast
+     - 1.752
+     - 2.041
+     - 1.315
+     - 2.041
+   * - lane 0 set 0 ``u_d`` macro ``A_DIN[31]``
+     - slow
+     - 10.222
+     - 10.275
+     - 4.431
+     - 10.275
+
+Every session of the mapping now reads the timer's pin properties. The
+quick STA, the capture clocks and the long-path bound keep their late
+figures, which are unchanged. The frozen data take their early figures,
+which moved 0.29 to 4.01 ns earlier at slow and 0.13 to 1.45 ns at fast on
+the 40 nets that the mapping reads, and a new register that launches an
+input counts from its early clock. A new test times a small netlist with a
+short and a long path into one flop and fails when the two figures read
+equal.
+
+The true early figures alone made the mapping worse. The old rule added 5%
+of the capture clock past the shared point on top of the constraints' own
+derates, and it gave back none of the pessimism of the shared clock path.
+The late data figures had hidden both. With true early figures it put hold
+buffers on three flops that hold by 0.21 to 0.35 ns at fast in a quick STA
+of the release's routed ECO, and it moved the clear strobe 200 um, so the
+path from ``u_regs/w_strb[0]`` through the clear decode read -0.661 ns of
+setup at slow where the release mapping reads +0.711 ns. The rule of the
+section "Clock figures" fixes this. The first column below is the Release
+1.1.1 run's mapping, which the mapping of ``5fd2a2b`` gives again byte for
+byte here, and the other two were mapped with ``make eco`` on the same
+frozen layout. The quick STA is our own (OpenRCX with the mapping's
+capacitance scales, both modes in one SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping
+     - release (``5fd2a2b``)
+     - true early figures, old rule
+     - true early figures, new rule
+   * - spare cells, groups, antenna buffers
+     - 158, 42, 78
+     - 161, 44, 78
+     - 158, 42, 78
+   * - hold buffers
+     - 1 (lane 1's stage)
+     - 4 (both stages, two captures of bit 31 of a base)
+     - 1 (lane 1's stage)
+   * - flops on other spares than the release's
+     - none
+     - 5, the clear strobe 200 um away
+     - none
+   * - farthest row point from a free group
+     - 95.4 um
+     - 95.7 um
+     - 95.4 um
+   * - clear strobe setup at slow, quick STA
+     - +0.711 ns
+     - -0.661 ns
+     - +0.711 ns
+   * - least hold slack of a new flop at fast, quick STA
+     - +0.207 ns
+     - +0.251 ns
+     - +0.207 ns
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+With the new rule the change list and the routed ECO database equal the
+Release 1.1.1 run's byte for byte, so that run's ECO sign-off stands for
+them. The rule still leaves out the spare flop's hold time and gives an
+input from logic no pessimism back, so it stays on the safe side of the
+timer. Sign-off was not run on the mapping with the old rule.
