@@ -171,8 +171,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-GLOBAL_ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl
-DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl)
+GLOBAL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_pre.tcl route_post.tcl clock_detours.tcl)
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl clock_tree.tcl clock_tools.tcl)
 ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl route_touchup.tcl route_eco_names.py stage_timing.tcl \
   hold_tools.tcl clock_tools.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl

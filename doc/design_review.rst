@@ -921,3 +921,99 @@ byte, ``check_spares_eco`` passing at 95.4 um. P1 to P3 read as above in
 that run too; the cause of the skew that remains, five distribution nets
 that the global router took round the ends of the lane stacks, is in the
 run record "Clock distribution round the stacks".
+
+Release 1.2 clock closure
+-------------------------
+
+Release 1.2 keeps the tree's structure and changes how it meets the routed
+layout (specification, Clock tree): distribution paths round the SRAM
+stacks, a detour check at global route, the taps balanced again on
+global-route parasitics, SRAM clock pins driven from within 100 um through
+the route ECO, and a wider hold margin behind data inputs. We worked the
+change through against the specification's sections "Clock tree" and
+"Memories" alone. Copies of the path and spread procedures ran in tclsh on
+the trial's macro boxes and pins, and a copy of the trial's global-route
+database was read for SRAM clock drivers (all 20 within 97.2 um), clock
+fanout (none over 8), the delay chains (287 cells, none shared), each tap's
+chain to the port, the guides of the nets with the largest excess and the
+SDC's reference pins. The flow, the clock report and sign-off were not run
+for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bound is applied to each net, but detours add up along a path.
+       On the trial's global route seven ``clk`` taps, lane 1's tap 45
+       among them, lie below ``clock_repeater_42`` (400 um of excess) and
+       ``clock_repeater_43`` (186 um), 587 um on one path, about 0.19 ns.
+       Tap 45 is the latest tap without delay buffers and sets the
+       rebalance target.
+     - medium
+     - in part: the bound stays per net, with its derivation restated for
+       a net (a detour that costs more than a stage would be faster with
+       a repeater), and the sum from the port to each tap stage goes into
+       the detour report; the rebalance takes the sums in, and their cost
+       to the mean insertion is listed with the insertion aim
+     - detour report of the trial (run record "Release 1.2 trials")
+   * - R2
+     - The router does not take the uprights that the channel paths plan
+       35 to 44 um beside the stacks. The guides run upright 110 to 240 um
+       out (``clock_repeater_42``: planned 485 um, guide 886 um along the
+       core's west edge).
+     - medium
+     - none yet: turn offset 120 um and upright band 100 um, taken from
+       the guides, made the tree stage's paths longer (58 repeaters
+       against 50, ``clk`` mean 3.217 against 2.834 ns at slow), so the
+       offsets stay at 40 and 35 um; the router's reason is not traced
+     - run record "Release 1.2 trials"
+   * - R3
+     - A net of more than two pins is measured against its spanning tree,
+       which can be longer than the router's Steiner tree (four pins at
+       the corners of a 1,000 um diamond read 3,000 um against 2,000 um),
+       so a detour on such a net reads short.
+     - low
+     - none: stated in the specification; the nets concerned are the
+       centre, branch and tile nets
+     - specification, Clock tree
+   * - R4
+     - The route ECO's fanout split moves the loads with the highest x to
+       a copy at their centroid, so an SRAM clock pin on a full net could
+       end over 100 um from its new driver.
+     - medium
+     - fixed: macro clock pins sort first and stay on the driver placed
+       for them
+     - route ECO of the trial (``FLW-0983``)
+   * - R5
+     - The specification says the route ECO moves an SRAM read clock to an
+       earlier capture leaf, while the script also offered the SRAM's own
+       path four levels up the tree.
+     - low
+     - fixed: capture leaves only
+     - route ECO of the trial (``FLW-0985``)
+   * - R6
+     - The route ECO times input ports from the reference pin that the
+       SDC picked at the tree stage on placement parasitics, while sign-off
+       picks its own on the final layout.
+     - low
+     - fixed: the route ECO reads the SDC again on the routed tree; the
+       comment on the port hold margin says why it stays
+     - sign-off hold at fast on the port endpoints of the trial
+   * - R7
+     - The setting's comment called the rebalance a window; the rule lets
+       a tap end up to half a unit late.
+     - low
+     - fixed: the comment gives the rule
+     - ``FLW-0995`` lines of the trial
+   * - R8
+     - The ``axil_clk`` loop can end with the gap over 0.08 ns without a
+       word.
+     - low
+     - fixed: a warning (``FLW-0998``)
+     - ``FLW-0996`` of the trial

@@ -464,9 +464,31 @@ that gives the shortest longest path from the ``clk`` pin to a tile buffer,
 and each branch buffer stands at the point of its group's bounding box
 nearest to its driver, so every path runs the plain distance from the centre
 to its tile. ``axil_clk`` uses the same central point and as many branch
-levels, so that its latency follows ``clk``'s at every corner. Repeaters stand
-every 600 um on the trunk and the branches. The distribution keeps the
+levels, so that its latency follows ``clk``'s at every corner. The distribution keeps the
 default routing rule (see the run record "First Release 1.1 build").
+
+Repeaters stand every 600 um on the trunk and the branches, along a path
+that turns round the SRAM stacks. The global router does not take a clock
+wire upright across a stack, because Metal4 is blocked over the macros, and
+on the Release 1.1 layout it took five repeater nets round the ends of the
+lane stacks at 2.8 to 3.6 times their length. The path is the cheapest of
+the two L shapes and of the Z shapes that turn 40 um beside a macro's edge,
+where each um run upright over a macro, or within 35 um of one, costs as
+much as 20 um elsewhere.
+
+The flow stops at global route, with the net named, where a distribution,
+tile or tap net's guide runs more than 500 um beyond its pin spread, the
+spanning tree over its pins along these paths. On the Release 1.1 layout
+the taps below the five detoured nets arrived 0.30 to 0.37 ns late for
+about 1,000 um of excess each, about 0.33 ns a millimetre. A detour that
+costs more than one distribution stage (0.18 ns at slow) would be faster
+with another repeater, so it shows a path that the tree did not plan. That
+gives 0.18 / 0.33 = 0.55 mm, rounded down to 500 um. The same check stops
+on eight nets of the Release 1.1 global route (excess 546 to 1,196 um).
+Detours under the bound add up along a path, and the rebalance on the
+global routes (below) takes them in. A net of more than two pins is measured
+against its spanning tree, which can be longer than the router's Steiner
+tree, so a detour on such a net reads short by up to the difference.
 
 Local groups are cut by halves across the wider side, and first at the middle
 of any macro that lies between their sinks, so that no leaf or middle net
@@ -479,13 +501,35 @@ runs round a macro. A tap stage stands next to its root. After the build:
 - each SRAM clock pin joins a leaf of its DOUT capture flops where the leaf
   has room and its buffer lies within 100 um, else a copy of that leaf's
   buffer placed at the pin under a parent with room, so the macro is
-  clocked with its capture flops
+  clocked with its capture flops and every SRAM clock pin has its driver
+  within 100 um; a pin with neither stops the stage
 - a tap whose sinks arrive more than 0.25 ns before the latest tap of its
   clock at slow gets ``sg13g2_buf_2`` stages in front of its tap stage; this
   takes up the taps near the centre and the free taps, whose buffer is
   faster than a clock gate
 - a string of ``sg13g2_buf_4`` behind the ``axil_clk`` port buffer brings its
   mean sink latency to within 0.08 ns of ``clk``'s at slow
+
+Placement parasitics misjudge the taps against each other. On the layout
+of the run record "Clock distribution round the stacks" the tap means at
+the tree stage lay within 0.234 ns, but on sign-off's parasitics within
+0.456 ns, because the estimate reads the long distribution wires 0.2 ns
+slower than extraction and the chains of delay buffers only 0.06 ns slower.
+Global-route parasitics put the same taps within 0.477 ns, with an RMS
+error of 0.063 ns against sign-off's tap offsets (0.101 ns for placement).
+So before detailed routing, on the global routes:
+
+- the latest tap without delay buffers sets the target, a tap later than
+  that by more than half a delay unit loses delay buffers, and a tap more
+  than 0.1 ns early gains them
+- the ``axil_clk`` string gains or loses buffers until its mean is within
+  0.08 ns of ``clk``'s at slow
+
+The route ECO moves an SRAM read clock to an earlier leaf of its capture
+flops only where that leaf has room and its buffer lies within 100 um of
+the pin (section "Memories" gives the read path), and a split of a clock
+net over the fanout limit keeps macro clock pins on the driver placed for
+them.
 
 The aims, measured by ``make clock-report`` on sign-off's parasitics at each
 corner, are:

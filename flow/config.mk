@@ -103,12 +103,11 @@ export HOLD_SLACK_MARGIN = 0.03
 # slow on placement parasitics are upsized; the routed leaves read up to
 # 50 ps more, and the route ECO splits a leaf over 150 ps. Taps more than
 # CLOCK_BALANCE_WINDOW ns early get CLOCK_DELAY_CELL stages, counted at
-# CLOCK_DELAY_UNIT ns each. CLOCK_CHANNEL_PATHS at 1 lays the distribution's
-# repeaters on paths that turn round the SRAM stacks rather than across them
-# (clock_tree.tcl, CHANNEL PATHS; run record "Clock distribution round the
-# stacks"); it stays at 0, the path of the released layouts, until a release
-# run carries it.
-export CLOCK_CHANNEL_PATHS = 0
+# CLOCK_DELAY_UNIT ns each. The distribution's repeaters stand on paths that
+# turn round the SRAM stacks rather than across them (clock_tree.tcl, CHANNEL
+# PATHS; run record "Clock distribution round the stacks"). At 0 they stand on
+# the plain L path of Releases 1.0 to 1.1.1.
+export CLOCK_CHANNEL_PATHS = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CLOCK_TAP_GRID = 4 6
@@ -147,6 +146,10 @@ export BACKEND_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
+# A clock distribution net whose guide runs more than CLOCK_DETOUR_LIMIT um
+# beyond its pin spread stops the flow (clock_detours.tcl). The limit is
+# derived in the specification's section "Clock tree".
+export CLOCK_DETOUR_LIMIT = 500
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
 
@@ -155,6 +158,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # rows, go in ahead of detailed routing. The filler step adds plain fill only,
 # since IHP decap placed after routing breaks M1.b.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+# On the global routes a tap more than CLOCK_ROUTED_BALANCE_WINDOW ns before
+# the latest tap without delay buffers gains delay buffers, and one more than
+# half a delay unit after it loses them.
+export CLOCK_ROUTED_BALANCE_WINDOW = 0.1
 export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
@@ -191,9 +198,11 @@ export ROUTE_ECO_END_ITERATION = 15
 export ROUTE_ECO_ANTENNA_ROUNDS = 2
 # SRAM read clock pins move to an earlier leaf where the port's inputs keep
 # ROUTE_ECO_SRAM_CLOCK_ROOM ns of setup slack and the pin gains at least
-# ROUTE_ECO_SRAM_CLOCK_GAIN ns (route_eco.tcl, SRAM READ CLOCKS).
+# ROUTE_ECO_SRAM_CLOCK_GAIN ns, onto a net with room whose driver lies within
+# ROUTE_ECO_SRAM_CLOCK_REACH um of the pin.
 export ROUTE_ECO_SRAM_CLOCK_ROOM = 0.15
 export ROUTE_ECO_SRAM_CLOCK_GAIN = 0.15
+export ROUTE_ECO_SRAM_CLOCK_REACH = 100
 # Capacitance scale of each corner's parasitics, as sign-off reads the kit's
 # extraction: maximum RC at slow, minimum at fast. With nominal RC at both, the
 # fourth layout's stage read +0.083 ns at slow where sign-off read -0.312 ns,
@@ -211,6 +220,9 @@ export ROUTE_ECO_CLOCK_SINK_SLEW = 0.150
 # capacitance than sign-off, so that a pin near its limit is mended too.
 export ROUTE_ECO_MODE = repair
 export ROUTE_TOUCHUP_HOLD_MARGIN = 0.05
+# Endpoints behind data input ports keep ROUTE_TOUCHUP_PORT_HOLD_MARGIN ns,
+# since sign-off times those ports from a clock pin of its own choice.
+export ROUTE_TOUCHUP_PORT_HOLD_MARGIN = 0.1
 export ROUTE_TOUCHUP_SETUP_ROOM = 1.0
 export ROUTE_TOUCHUP_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ROUTE_TOUCHUP_BUFFER_CELL = sg13g2_buf_4

@@ -43,7 +43,7 @@ def figures(tmp_path_factory):
     script = folder / "timed.py"
     script.write_text(TIMED)
     target = folder / "arrivals.json"
-    done = openroad_python(script, ROOT / "flow/scripts", ROOT / "tests/cases/early_late.v", target)
+    done = openroad_python(script, ROOT / "flow/scripts", ROOT / "tests/early_late.v", target)
     assert done.returncode == 0 and target.exists(), done.stdout + done.stderr
     return json.loads(target.read_text())
 

@@ -3,6 +3,7 @@
 set corner $::env(CLOCK_CORNER)
 source [file join [file dirname [info script]] corner_libs.tcl]
 source [file join [file dirname [info script]] clock_tools.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 read_corner_view $corner $::env(CLOCK_DATABASE) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -15,3 +16,4 @@ foreach line [concat [clock_latency_report $corner] [clock_aims_report $corner $
   puts $line
 }
 close $report
+write_tap_arrivals [file rootname $::env(CLOCK_REPORT)]_taps_$corner.txt

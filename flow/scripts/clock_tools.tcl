@@ -173,3 +173,59 @@ proc clock_aims_report {corner aims} {
   }
   return $report
 }
+
+# AXI CLOCK LATENCY
+# The axil_clk tree is far smaller than the clk tree. A string of buffers
+# behind its port buffer brings its mean register latency up to that of clk,
+# so that the synchronous crossings need little hold repair. The first
+# buffer measures the step, the rest go in at once, and single buffers close
+# the gap to 0.08 ns at slow.
+proc axil_gap {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+}
+
+proc add_axil_delay {count {parasitics -placement}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_buffer [$block findInst clock_axil_port]
+  set net [[$port_buffer getFirstOutput] getNet]
+  lassign [$port_buffer getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name axil_clk_delay_[incr ::axil_delay_index]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY_CELL) -net [$net getName] \
+      -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
+      -net_name ${name}_net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
+      }
+    }
+  }
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+}
+
+# The buffer next to the port buffer goes first.
+proc remove_axil_delay {} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst clock_axil_port] getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match axil_clk_delay_* [[$iterm getInst] getName]]} {
+      remove_clock_buffer [$iterm getInst]
+      return 1
+    }
+  }
+  return 0
+}
+
+proc last_axil_delay_index {} {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^axil_clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+      set last [expr {max($last, $index)}]
+    }
+  }
+  return $last
+}

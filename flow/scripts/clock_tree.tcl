@@ -602,6 +602,9 @@ proc clock_sinks_below {inst} {
         continue
       }
       set load [$iterm getInst]
+      if {[string match *antenna* [[$load getMaster] getName]]} {
+        continue
+      }
       set output [$load getFirstOutput]
       if {[[$load getMaster] isBlock] || [[$load getMaster] isSequential] && ![string match *lgcp* \
         [[$load getMaster] getName]]} {
@@ -650,7 +653,7 @@ proc size_clock_buffers {block cells slew_limit} {
       }
     }
     if {$worst > $slew_limit} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $cells [expr {$position + 1}]]]
+      replace_cell [$inst getName] [lindex $cells [expr {$position + 1}]]
       incr resized
     }
   }
@@ -665,9 +668,43 @@ proc tap_means {stages} {
   return [lmap stage $stages {mean_pin_arrival [clock_sinks_below $stage] arrival_max_rise}]
 }
 
-proc balance_clock_taps {stages target window delay_cell unit prefix} {
+proc tap_stages {port_prefix} {
+  set stages {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match ${port_prefix}_tap_net_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+      lappend stages [[$net getFirstOutput] getInst]
+    }
+  }
+  return $stages
+}
+
+# Delay buffers in front of a tap stage, nearest first
+proc tap_delay_cells {stage} {
+  set cells {}
+  set input [clock_input $stage]
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $cells
+    }
+    lappend cells [$driver getInst]
+    set input [[$driver getInst] findITerm A]
+  }
+}
+
+# A delay buffer goes by the resizer's own command, which keeps the
+# parasitics of its nets in step: cells and nets removed in the database
+# leave the next repair_design stopping on EST-0104.
+proc remove_clock_buffer {inst} {
+  remove_buffers [list [$inst getName]]
+}
+
+proc balance_clock_taps {stages target window delay_cell unit prefix {means ""}} {
+  if {$means eq ""} {
+    set means [tap_means $stages]
+  }
   set added 0
-  foreach stage $stages mean [tap_means $stages] {
+  foreach stage $stages mean $means {
     set count [expr {int(floor(($target - $window - $mean) / $unit)) + 1}]
     set input [clock_input $stage]
     lassign [$stage getLocation] x y
@@ -682,4 +719,53 @@ proc balance_clock_taps {stages target window delay_cell unit prefix} {
     }
   }
   return $added
+}
+
+# REBALANCE ON ROUTED DELAYS
+# Once the distribution is routed, the latest tap without delay buffers
+# sets the target. A tap later than that by more than half a unit loses
+# delay buffers, and a tap more than window ns early gains them.
+proc rebalance_clock_taps {stages window delay_cell unit prefix} {
+  set means [tap_means $stages]
+  set free {}
+  foreach stage $stages mean $means {
+    if {![llength [tap_delay_cells $stage]]} {
+      lappend free $mean
+    }
+  }
+  set target [tcl::mathfunc::max {*}[expr {[llength $free] ? $free : $means}]]
+  set removed 0
+  set kept_stages {}
+  set kept_means {}
+  foreach stage $stages mean $means {
+    set cells [tap_delay_cells $stage]
+    set count [expr {min([llength $cells], round(($mean - $target) / $unit))}]
+    if {$count > 0} {
+      foreach inst [lrange $cells 0 [expr {$count - 1}]] {
+        remove_clock_buffer $inst
+        incr removed
+      }
+    } else {
+      lappend kept_stages $stage
+      lappend kept_means $mean
+    }
+  }
+  set added [balance_clock_taps $kept_stages $target $window $delay_cell $unit $prefix $kept_means]
+  detailed_placement
+  return [list $target $removed $added]
+}
+
+# TAP ARRIVALS
+# Mean sink arrival below each tap stage, for the record of each stage
+proc write_tap_arrivals {file_name} {
+  set report [open $file_name w]
+  puts $report "tap_stage clock delay_cells sinks mean_ns"
+  foreach {prefix clock} {clock_core clk clock_axil axil_clk} {
+    set stages [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [tap_stages $prefix]]
+    foreach stage $stages mean [tap_means $stages] {
+      puts $report [format "%s %s %d %d %.4f" [$stage getName] $clock [llength [tap_delay_cells $stage]] \
+        [llength [clock_sinks_below $stage]] $mean]
+    }
+  }
+  close $report
 }

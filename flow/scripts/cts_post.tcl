@@ -9,7 +9,8 @@ set leaf_limit $::env(CTS_LEAF_FANOUT)
 # within 100 um of the pin, else on a copy of that leaf's buffer, hung from
 # the same parent net and placed at the pin, so the macro stays on the leaf
 # level. A copy goes only under a parent with room, so that no clock net
-# passes the fanout limit.
+# passes the fanout limit, and a pin with neither stops the stage: every
+# SRAM clock pin has its driver within 100 um.
 proc leaf_load {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
@@ -29,11 +30,6 @@ proc sram_leaf_choice {leaves pin_x pin_y limit dbu} {
   }
   if {[llength $copies]} {
     return [list copy [lindex $copies 0]]
-  }
-  foreach leaf $leaves {
-    if {[leaf_load $leaf] < $limit} {
-      return [list direct $leaf]
-    }
   }
   return {}
 }
@@ -101,20 +97,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # TAP BALANCE
 # Taps close to the centre, and free taps, whose buffer is faster than a
 # clock gate, get delay in front of their stage up to the latest tap of clk.
-set core_stages {}
-set axil_stages {}
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set net_name [[$output getNet] getName]
-  if {[string match clock_core_tap_net_* $net_name]} {
-    lappend core_stages $inst
-  } elseif {[string match clock_axil_tap_net_* $net_name]} {
-    lappend axil_stages $inst
-  }
-}
+set core_stages [tap_stages clock_core]
+set axil_stages [tap_stages clock_axil]
 set ::clock_delay_index 0
 foreach stages [list $core_stages $axil_stages] {
   set target [tcl::mathfunc::max {*}[tap_means $stages]]
@@ -130,36 +114,6 @@ foreach stages [list $core_stages $axil_stages] {
 }
 
 # AXI CLOCK LATENCY
-# The axil_clk tree is far smaller than the clk tree. A string of buffers
-# behind its port buffer brings its mean register latency up to that of clk,
-# so that the synchronous crossings need little hold repair. The first
-# buffer measures the step, the rest go in at once, and single buffers close
-# the gap to 0.08 ns at slow.
-proc axil_gap {} {
-  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
-}
-
-proc add_axil_delay {count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_buffer [$block findInst clock_axil_port]
-  set net [[$port_buffer getFirstOutput] getNet]
-  lassign [$port_buffer getLocation] x y
-  for {set step 0} {$step < $count} {incr step} {
-    set name axil_clk_delay_[incr ::axil_delay_index]
-    insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY_CELL) -net [$net getName] \
-      -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
-      -net_name ${name}_net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
-      }
-    }
-  }
-  estimate_parasitics -placement
-}
-
 set ::axil_delay_index 0
 set gap [axil_gap]
 if {$gap > 0.08} {
@@ -205,6 +159,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] stage_timing.tcl]
 stage_timing cts
+write_tap_arrivals $::env(REPORTS_DIR)/clock_taps_cts.txt
 foreach line [clock_latency_report slow] {
   utl::info FLW 966 $line
 }

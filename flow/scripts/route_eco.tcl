@@ -107,7 +107,12 @@ proc split_clock_fanout {block limit prefix} {
     if {![string match sg13g2_buf_* [$master getName]]} {
       utl::error FLW 984 "[$net getName] has [llength $loads] loads and is driven by [$inst getName], not a tree buffer."
     }
-    set loads [lsort -integer -index 0 $loads]
+    # Macro clock pins sort first and stay on the driver placed for them
+    set loads [lsort -command {apply {{a b} {
+      set macro_a [[[[lindex $a 2] getInst] getMaster] isBlock]
+      set macro_b [[[[lindex $b 2] getInst] getMaster] isBlock]
+      expr {$macro_a != $macro_b ? $macro_b - $macro_a : [lindex $a 0] - [lindex $b 0]}
+    }}} $loads]
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first $size} {$first < [llength $loads]} {incr first $size} {
@@ -133,18 +138,18 @@ proc split_clock_fanout {block limit prefix} {
 
 # SRAM READ CLOCKS
 # The post-tree hook hangs each SRAM clock pin on a leaf of its read data's
-# capture flops, but the leaf that it picks can lie on a slower branch: on
-# the third layout the SRAMs were clocked 0.3 to 1.3 ns after the earliest of
-# their capture flops, and those read paths were the worst setup misses at
-# slow (lane 1 set 1 P macro, -1.05 ns). Each clock pin that drives read
-# data moves to the clock net whose arrival lies closest above a target: the
-# earliest capture arrival, or less early where the same port's inputs would
-# keep under keep_room ns of setup slack. The nets on offer are the capture
-# flops' leaves and the SRAM's own path up four tree levels. A full net gets a
-# copy of its buffer on the same parent net. The SRAM's own leaf buffer goes
-# when it has nothing left to drive. On the third layout's routed database
-# this moved 8 of 12 read clock pins earlier by 0.15 to 0.67 ns at slow.
-# Flops reached from the given pins through at most depth combinational cells
+# capture flops, but that leaf can lie on a later branch than the earliest
+# capture flop, and the SRAM's read path is the longest in the block. Each
+# clock pin that drives read data moves to the clock net whose arrival lies
+# closest above a target: the earliest capture arrival, or less early where
+# the same port's inputs would keep under keep_room ns of setup slack. The
+# nets on offer are the capture flops' leaves, each only with room for one
+# more load and with its driver within reach um of the pin. In Release 1.1
+# the move also took the SRAM's own path up the tree, copied full nets and
+# took any distance, and bank 0's and bank 1's A_CLK ended on leaves 438 and
+# 456 um away, at 234 and 277 ps of slew at slow. The SRAM's own leaf buffer
+# goes when it has nothing left to drive.
+#
 # A register clock pin whose slew at slow is over the typical corner's limit
 # gets its own copy of the buffer that drives it, placed beside it.
 proc buffer_slow_clock_sinks {block limit prefix} {
@@ -172,6 +177,7 @@ proc buffer_slow_clock_sinks {block limit prefix} {
   return $added
 }
 
+# Capture flops within depth gates
 proc capture_flops {pins depth} {
   set nets {}
   foreach pin $pins {
@@ -211,9 +217,8 @@ proc capture_flops {pins depth} {
   return $flops
 }
 
-proc align_sram_read_clocks {block limit keep_room min_gain prefix} {
+proc align_sram_read_clocks {block limit keep_room min_gain reach} {
   set moved 0
-  set copies 0
   foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     set inst [[sta::sta_to_db_pin [lindex [get_pins -of_objects $macro] 0]] getInst]
     foreach side {A B} {
@@ -272,20 +277,20 @@ proc align_sram_read_clocks {block limit keep_room min_gain prefix} {
       if {$earliest eq "INF"} {
         continue
       }
-      # The SRAM's own path up the tree, four buffer levels
-      set net [$clock_iterm getNet]
-      for {set level 0} {$level < 4} {incr level} {
+      # Only a net with room whose driver lies within reach of the pin
+      lassign [$clock_iterm getAvgXY] found pin_x pin_y
+      set dbu [$block getDbUnitsPerMicron]
+      foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-          break
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$driver ne "NULL"} {
+          lassign [[$driver getInst] getLocation] driver_x driver_y
         }
-        set net [[[$driver getInst] findITerm A] getNet]
-        set upper [$net getFirstOutput]
-        if {$upper eq "NULL" || [$net getSigType] ne "CLOCK"} {
-          break
+        if {$driver eq "NULL" || $loads >= $limit || \
+          abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach * $dbu} {
+          dict unset leaves $name
         }
-        set arrival [get_property [get_pins "[[$upper getInst] getName]/[[$upper getMTerm] getName]"] arrival_max_rise]
-        dict set leaves [$net getName] $arrival
       }
       set target $earliest
       if {$room ne "INF" && $now - ($room - $keep_room) > $target} {
@@ -302,17 +307,6 @@ proc align_sram_read_clocks {block limit keep_room min_gain prefix} {
         continue
       }
       set leaf [$block findNet $best]
-      set loads 0
-      foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads >= $limit} {
-        set driver [[$leaf getFirstOutput] getInst]
-        incr copies
-        set leaf [copy_tree_buffer $block $driver ${prefix}_$copies ${prefix}_net_$copies]
-      }
       set old [$clock_iterm getNet]
       $clock_iterm disconnect
       $clock_iterm connect $leaf
@@ -336,6 +330,13 @@ proc align_sram_read_clocks {block limit keep_room min_gain prefix} {
 }
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_3_fillcell.spef
+
+# The ports' reference pin in the written SDC was picked at the tree stage
+# on placement parasitics. The SDC is read again on the routed tree, as
+# sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
 stage_timing route_eco_before
 design_rule_figures route_eco_before
 
@@ -391,16 +392,32 @@ if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   # the fourth layout four SRAM data inputs behind lane 0's acc_pd[1] and
   # acc_p[28] went from over 0.05 to -0.107 ns at fast, unseen here, so a
   # second touch-up round pads them on extracted parasitics.
-  set touchup_hold [pad_hold route_touchup_hold [hold_endpoints] $::env(ROUTE_TOUCHUP_HOLD_MARGIN) \
+  #
+  # Input ports are timed from a register clock pin near the mean arrival,
+  # which sign-off picks on its own parasitics. On the Release 1.1 layout it
+  # read scan_in[4] to lane 1's vd_q[466] at +0.005 ns at fast, where the
+  # last touch-up round, timed from the pin that the tree stage had picked,
+  # had left no endpoint under +0.056 ns. Endpoints behind data inputs get
+  # a wider margin.
+  set port_pins [get_ports {scan_in* s_frame_* s_map_* s_axil_* m_wave_tready} -filter "direction == input"]
+  set behind_ports [dict create]
+  foreach pin [get_fanout -from $port_pins -endpoints_only -flat] {
+    dict set behind_ports [get_full_name $pin] 1
+  }
+  set port_endpoints [lmap pin [hold_endpoints] \
+    {expr {[dict exists $behind_ports [get_full_name $pin]] ? $pin : [continue]}}]
+  set touchup_hold [pad_hold route_touchup_port $port_endpoints $::env(ROUTE_TOUCHUP_PORT_HOLD_MARGIN) \
+    $::env(ROUTE_TOUCHUP_SETUP_ROOM) $::env(ROUTE_TOUCHUP_HOLD_CELL) 2 ""]
+  incr touchup_hold [pad_hold route_touchup_hold [hold_endpoints] $::env(ROUTE_TOUCHUP_HOLD_MARGIN) \
     $::env(ROUTE_TOUCHUP_SETUP_ROOM) $::env(ROUTE_TOUCHUP_HOLD_CELL) 2 ""]
   utl::info FLW 972 "Touch-up: $touchup_hold hold cells, $resized drivers resized, $buffered nets buffered."
   set sram_buffers 0
   set endpoint_buffers $touchup_hold
 } elseif {$::env(ROUTE_ECO_MODE) eq "repair"} {
-  # The fanout split comes last, because the two steps before it hang
-  # copies of leaf buffers on their parent nets.
+  # The fanout split comes last, because a slow sink's own buffer joins
+  # its leaf's parent net.
   set sram_clocks [align_sram_read_clocks $block $::env(CTS_LEAF_FANOUT) $::env(ROUTE_ECO_SRAM_CLOCK_ROOM) \
-    $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) route_eco_sram_clock]
+    $::env(ROUTE_ECO_SRAM_CLOCK_GAIN) $::env(ROUTE_ECO_SRAM_CLOCK_REACH)]
   utl::info FLW 987 "$sram_clocks SRAM read clock pins moved to earlier leaves."
   set slow_sinks [buffer_slow_clock_sinks $block $::env(ROUTE_ECO_CLOCK_SINK_SLEW) route_eco_sink_clock]
   utl::info FLW 990 "$slow_sinks register clock pins with their own copy of their leaf buffer."

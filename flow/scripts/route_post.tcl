@@ -1,3 +1,8 @@
+# DISTRIBUTION DETOURS
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_detours.tcl]
+check_clock_detours [ord::get_db_block] $::env(CLOCK_DETOUR_LIMIT) $::env(REPORTS_DIR)/clock_detours.txt
+
 # ANTENNAS
 # Diodes are placed with a 30% margin on the ratio, because the wires that the
 # detailed router lays run longer than the guides.
