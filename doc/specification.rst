@@ -554,6 +554,73 @@ Hold delay at SRAM inputs is placed on each macro pin's own branch where
 setup at slow has 1.5 ns of room, so that the adders' shared nets carry
 none.
 
+Floor of the insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At slow an ``sg13g2_buf_16`` stage of the distribution costs about 0.18 ns
+whether it drives 5 um or 550 um of wire, so the insertion delay follows the
+stage count. The farthest tile buffer (``clock_core_tile_27``, beside the
+keep-out) lies 3,580 um from the ``clk`` pin, as far through the central
+point as directly. The tree reaches it in 9 stages: the port buffer, two
+trunk repeaters, the centre, a branch buffer, the repeater that isolates its
+long loads, two repeaters and the second branch buffer. A plain repeated
+line of that length would need 6. Below the tile a gated tap adds about
+0.87 ns in five stages (tile ``buf_8``, ``sg13g2_slgcp_1``, root, middle,
+leaf), which puts the latest tap without delay buffers at about 2.52 ns.
+The balance leaves the mean about 0.14 ns below that tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ns at slow
+   * - pin to port buffer
+     - 0.03
+   * - 9 distribution stages of about 0.18 ns
+     - 1.62
+   * - tile buffer, tap stage and local tree of a gated tap
+     - 0.87
+   * - latest tap without delay buffers
+     - 2.52
+   * - mean below it after the balance
+     - -0.14
+   * - floor of the mean
+     - 2.38
+
+Paths that turn round the stacks put 10 or 11 stages on eight far tiles,
+since a net whose length passes a multiple of the 600 um repeater spacing
+gets one more repeater, or two where the isolation rule adds one at its
+driver. That lifts the floor to about 2.56 ns, and the rebalance on the
+global routes sets its target at the latest tap without delay buffers, so
+the mean sits above 2.5 ns. These changes were tried at the tree stage and
+global route on the Release 1.1 placement (run record "Release 1.2
+trials"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - latest tap without delay at global route
+     - note
+   * - none
+     - 2.764 ns
+     - 50 repeaters
+   * - loads isolated only beyond 1,200 um
+     - 2.748 ns
+     - the branch buffers drive more wire
+   * - stray sinks kept on their side of a macro
+     - not routed
+     - tree stage mean 3.220 against 2.834 ns, since the centre moved 15
+       to 26 um and ten nets passed a 600 um step (60 repeaters)
+   * - repeaters every 800 um
+     - 2.727 ns
+     - 38 repeaters, sink-weighted tap mean 2.574 against 2.646 ns
+
+None brings the mean to 2.5 ns, and the mean insertion stays a listed aim.
+The stage count is what a further change must cut, for example by placing
+repeaters along the whole path from the centre to each tile rather than net
+by net.
+
 Test
 ----
 
