@@ -172,7 +172,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 GLOBAL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_pre.tcl route_post.tcl clock_detours.tcl)
-DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl clock_tree.tcl clock_tools.tcl)
+DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold_tools.tcl route_rules.tcl clock_tree.tcl \
+  clock_tools.tcl)
 ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl route_touchup.tcl route_eco_names.py stage_timing.tcl \
   hold_tools.tcl clock_tools.tcl)
 FINISH_INPUTS := flow/scripts/final_report.tcl
@@ -397,7 +398,7 @@ $(ECO_STAMPS)/synth: $(FLOW_SDC) FORCE
 
 $(ECO_STAMPS)/route: $(ECO_STAMPS)/synth FORCE
 	$(call write_stamp,$(ECO_STAMPS)/synth flow/scripts/eco_map.py scripts/net_trace.py scripts/check_spares.py \
-	  flow/scripts/eco_route.tcl,DETAILED ROUTE)
+	  flow/scripts/eco_route.tcl flow/scripts/clock_tools.tcl,DETAILED ROUTE)
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth
 	$(MAKE) --no-print-directory eco-rtl

@@ -108,6 +108,11 @@ export HOLD_SLACK_MARGIN = 0.03
 # PATHS; run record "Clock distribution round the stacks"). At 0 they stand on
 # the plain L path of Releases 1.0 to 1.1.1.
 export CLOCK_CHANNEL_PATHS = 1
+# CLOCK_DISTRIBUTION_NDR at 1 routes the port, centre, branch, tile and
+# repeater nets at double width and spacing from Metal3 up (cts_post.tcl,
+# DISTRIBUTION RULE; run record "Clock distribution rule"). It stays at 0
+# until a build with the rule has passed sign-off.
+export CLOCK_DISTRIBUTION_NDR = 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CLOCK_TAP_GRID = 4 6
@@ -156,7 +161,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 # Buffering and timing repair on the global routes, then decap at 5.1% of the
 # rows, go in ahead of detailed routing. The filler step adds plain fill only,
-# since IHP decap placed after routing breaks M1.b.
+# since IHP decap placed after routing breaks M1.b. A clock rule net that the
+# antenna rounds leave broken is routed again whole (route_rules.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # On the global routes a tap more than CLOCK_ROUTED_BALANCE_WINDOW ns before
 # the latest tap without delay buffers gains delay buffers, and one more than
@@ -165,6 +171,7 @@ export CLOCK_ROUTED_BALANCE_WINDOW = 0.1
 export DECAP_SHARE = 5.1
 export DETAILED_ROUTE_END_ITERATION = 40
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_rules.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The late change's metal-only ECO (eco_route.tcl, whose stamp reads this
 # section) routes a net that breaks the antenna rule again, up to this many

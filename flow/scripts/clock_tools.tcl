@@ -37,6 +37,55 @@ proc copy_tree_buffer {block driver inst_name net_name} {
   return $net
 }
 
+# RULE NETS
+# The detailed router can write a rule net with the far end of one segment
+# lost where it read the net's wire from the database instead of laying it
+# in the same run, and its own connectivity check does not see it (run
+# record "Clock distribution rule"). The ECO routes therefore unwire every
+# rule net first. A broken wire holds a path of one point with no via on it.
+proc unwire_rule_nets {block} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  return $unwired
+}
+
+proc broken_rule_nets {block} {
+  set broken {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set points 2
+    set lost 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_PATH} {
+        set lost [expr {$lost || $points == 1}]
+        set points 0
+      } elseif {$opcode in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+        set lost [expr {$lost || $points == 1}]
+        set points 1
+      } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+        incr points
+      } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA \
+        $::odb::dbWireDecoder_RECT]} {
+        set points 2
+      }
+    }
+    if {$lost || $points == 1} {
+      lappend broken [$net getName]
+    }
+  }
+  return $broken
+}
+
 # LATENCY REPORT
 # Insertion delay and skew over the register and macro clock pins of each
 # clock, and the worst slew at those pins, in the current corner.

@@ -660,6 +660,23 @@ proc size_clock_buffers {block cells slew_limit} {
   return $resized
 }
 
+# DISTRIBUTION RULE
+# The port, centre, branch, tile and repeater nets and the axil_clk delay
+# string. Tap nets and the delay stages in front of tap stages keep the
+# default rule: on the Release 1.1.1 tree they span 2 to 36 um among the
+# cells' pins, where double spacing costs tracks and gains nothing.
+proc distribution_rule_net {name} {
+  if {[string match *_tap_net_* $name]} {
+    return 0
+  }
+  foreach pattern {clock_core_* clock_axil_* clock_repeater_* axil_clk_delay_*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # LATENCY BALANCE
 # Each tap stage whose sinks arrive more than window ns before the target at
 # slow gets buffers in front of its input, as many whole units as the gap

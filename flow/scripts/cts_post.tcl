@@ -130,6 +130,21 @@ utl::info FLW 963 "axil_clk mean latency [format %.3f [mean_clock_arrival axil_c
 detailed_placement
 estimate_parasitics -placement
 
+# DISTRIBUTION RULE
+# Double width and spacing from Metal3 up. The route ECO routes these nets
+# whole in each round (route_eco.tcl, ROUTE).
+if {$::env(CLOCK_DISTRIBUTION_NDR)} {
+  create_ndr -name clock_distribution -width {Metal3:TopMetal1 *2} -spacing {Metal3:TopMetal1 *2}
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [distribution_rule_net [$net getName]]} {
+      assign_ndr -ndr clock_distribution -net [$net getName]
+      incr ruled
+    }
+  }
+  utl::info FLW 812 "$ruled distribution nets on the clock_distribution rule."
+}
+
 # SCAN ORDER BY LEAF
 # Shift paths are the shortest paths in the block. Each chain is reordered so
 # that flops on one leaf follow each other and the leaves follow by place and

@@ -81,9 +81,13 @@ foreach name [dict keys $touched] {
 utl::info FLW 994 "[dict size $touched] nets rewired ($created new), $cut of them unwired."
 
 # ROUTE
+# Rule nets are routed whole in each route (clock_tools.tcl, RULE NETS).
+source [file join [file dirname [info script]] clock_tools.tcl]
+unwire_rule_nets $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
 
 # ANTENNAS
 # Antenna repair would add diode cells. The mapping keeps every rewired net
@@ -122,8 +126,8 @@ for {set round 1} {$antenna_nets && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr 
     }
   }
   utl::info FLW 992 "Antenna round $round: routing [llength $names] nets again: $names"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  unwire_rule_nets $block
+  detailed_route {*}$route_args
   set antenna_nets [check_antennas -report_file $antenna_report]
 }
 if {$antenna_nets} {
@@ -155,8 +159,9 @@ utl::info FLW 995 "ECO route: $violations router violations, $antenna_nets anten
 if {$violations} {
   utl::warn FLW 998 "ECO route left $violations router violations, listed in 6_0_eco_route_drc.rpt."
 }
-if {[llength $moved] || ![design_is_routed]} {
+set broken [broken_rule_nets $block]
+if {[llength $moved] || ![design_is_routed] || [llength $broken]} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route-failed.odb
-  utl::error FLW 996 "ECO route failed: [lrange $moved 0 9]"
+  utl::error FLW 996 "ECO route failed: [lrange $moved 0 9] $broken"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -500,6 +500,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rule nets are routed whole (clock_tools.tcl, RULE NETS). The first repair
+# round of the first Release 1.1 build wrote 18 distribution nets open, and
+# the second round stopped on them (DRT-0206).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
 set unwired 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
@@ -519,6 +528,7 @@ detailed_route {*}$route_args
 
 for {set round 0} {$round < $::env(ROUTE_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
+  unwire_rule_nets $block
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
@@ -529,18 +539,19 @@ global_connect
 check_placement
 
 # CHECKS
-# Unrouted nets stop the stage. Router violations left after the last
-# iteration are counted and reported, and the database goes on to the finish
-# steps, where sign-off's routing and DRC checks judge them.
+# Unrouted nets and broken rule nets stop the stage. Router violations left
+# after the last iteration are counted and reported, and the database goes
+# on to the finish steps, where sign-off's routing and DRC checks judge them.
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   set violations [regexp -all {violation type} [read $report]]
   close $report
 }
-if {![design_is_routed]} {
+set broken [broken_rule_nets $block]
+if {![design_is_routed] || [llength $broken]} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco-failed.odb
-  utl::error FLW 981 "Route ECO left unrouted nets."
+  utl::error FLW 981 "Route ECO left unrouted nets or broken rule nets: $broken"
 }
 if {$violations} {
   utl::warn FLW 982 "Route ECO left $violations router violations, listed in $drc_report."
