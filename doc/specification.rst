@@ -464,8 +464,15 @@ that gives the shortest longest path from the ``clk`` pin to a tile buffer,
 and each branch buffer stands at the point of its group's bounding box
 nearest to its driver, so every path runs the plain distance from the centre
 to its tile. ``axil_clk`` uses the same central point and as many branch
-levels, so that its latency follows ``clk``'s at every corner. The distribution keeps the
-default routing rule (see the run record "First Release 1.1 build").
+levels, so that its latency follows ``clk``'s at every corner. With
+``CLOCK_DISTRIBUTION_NDR`` at 1 the port, centre, branch, tile and repeater
+nets and the ``axil_clk`` delay string run at double width and spacing from
+Metal3 up. The tap nets and the delay stages in front of tap stages keep the
+default rule, since they span only a few um among the cells' pins. The
+setting is 0 in the released layouts and in Release 1.2, because the rule has
+not yet been carried through sign-off. The route ECO lays the rule nets whole
+in each of its routes, because the detailed router can lose a segment end of
+a rule wire that it reads back (run record "Clock distribution rule").
 
 Repeaters stand every 600 um on the trunk and the branches, along a path
 that turns round the SRAM stacks. The global router does not take a clock

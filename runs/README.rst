@@ -316,6 +316,15 @@ violation count.
      - 0
      - 0 (router); 13 nets open in the second round
      - 1.520
+   * - `Clock distribution rule <clock_rule.rst>`_, first build's first
+       ECO round again, and the Release 1.1.1 tree with the rule
+     - first route ECO round (both)
+     - -0.460 after the Release 1.1.1 tree's round (stage, func)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router); 18 rule nets open as built, 0 with rule nets routed whole
+     - not recorded
    * - `Second Release 1.1 build <second_build_1_1.rst>`_
      - detailed route; the first route ECO round stopped by the session's end
      - -1.085 before the route ECO (sign-off)

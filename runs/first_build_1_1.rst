@@ -161,10 +161,12 @@ The second repair round stopped in the detailed router::
 
 Every one of the 13 nets it named carried the distribution's non-default
 rule (double width and spacing on Metal3 and above): tile, branch and trunk
-repeater nets and the ``axil_clk`` delay string. The main detailed route and
-the first round had connected the same nets. The cause inside the router was
-not traced. The distribution now keeps the default rule, and the plan's
-non-default rule stays open.
+repeater nets and the ``axil_clk`` delay string. The main detailed route had
+connected them. The first round's router reported them connected too, but
+the database that it wrote already held them open (run record "Clock
+distribution rule"), so the clock figures below were read with 18
+distribution nets open. The distribution kept the default rule after this
+build.
 
 Clocks on extracted parasitics
 ------------------------------
