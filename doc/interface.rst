@@ -103,7 +103,10 @@ Frame-state stream
 
 One beat is one frame's state. A beat is accepted at a ``clk`` edge where
 ``s_frame_tvalid`` and ``s_frame_tready`` are both high. ``s_frame_tready`` is
-a register output, high when the block can hold one more frame beat.
+a register output. While ``INIT_DONE`` is high and no beat is held, it is high
+on every second ``clk`` edge. It falls on the edge that takes a beat and
+rises again on edge S + 6 of that beat's frame, where S is the edge on which
+the frame starts (see "Frames").
 
 .. list-table:: Frame beat
    :header-rows: 1
@@ -139,7 +142,7 @@ a register output, high when the block can hold one more frame beat.
 Frames
 ~~~~~~
 
-A frame starts at a ``clk`` edge when all of these hold:
+A frame starts at a ``clk`` edge, S below, when all of these hold:
 
 1. a frame beat is held,
 2. the accumulator clear sweep after core reset has ended,
@@ -149,9 +152,10 @@ A frame starts at a ``clk`` edge when all of these hold:
 Frame k after core reset (k from 0) accumulates into buffer set k mod 2. The
 frame start latches the frame beat, the configuration registers, the row-valid
 bits, the fill slot and the row count. Nothing that changes after that edge
-affects the frame. At ``LANES`` = 2 a frame issues its posts in 2,048
-consecutive cycles, so frames whose beats are held in time run back to back
-at 2,048 cycles each.
+affects the frame. Walk cycle c of the frame lies between edges S + c and
+S + c + 1. At ``LANES`` = 2 a frame issues its posts in 2,048 consecutive
+cycles, so frames whose beats are held in time run back to back at 2,048
+cycles each.
 
 When a frame's last post has left every lane's accumulate pipeline, the
 readout drains its set: 512 output beats, bins 0 to 511 in order. Outputs
@@ -210,11 +214,22 @@ Rows are written whole into the oldest slot, the fill slot, which is slot
 N mod 64 where N is the row count: the number of rows committed since core
 reset. After core reset N is 0 and every slot is invalid.
 
+A map beat acts on the row state on the ``clk`` edge after its handshake,
+and later only while a beat ahead of it waits (see Open, and the map rate in
+"Map stream"). The open, commit and early and missing ``tlast`` happen on
+that edge, and so do the changes of ``ROW_ERROR`` and ``MAP_STATUS``. The
+same-edge rules here and in "Where requests meet" refer to it.
+
 - **Open.** The first beat of a row opens the fill slot. Opening clears the
   slot's valid bit before any word is written. The slot may be opened only
-  when no frame is issuing posts, or when the frame that is issuing posts has
-  already read that slot, or when the slot was invalid at that frame's start.
-  Until then ``s_map_tready`` holds the first beat.
+  when no frame is issuing posts, or when the frame that is issuing posts
+  has issued the slot's last post, in walk cycle floor((64k + 63) /
+  ``LANES``), or when the slot was invalid at that frame's start. Here k is
+  the slot's logical row in that frame: the frame reads it k-th, from 0 at
+  the fill slot latched at its start. Until then the first beat and the one
+  after it wait in the input registers, and ``s_map_tready`` holds the
+  third. The open acts at the earliest on edge
+  S + floor((64k + 63) / ``LANES``) + 2.
 - **Commit.** A row commits when ``tlast`` comes on its beat 31 (the 32nd).
   Commit sets the slot's valid bit and adds 1 to N, which moves the fill slot
   to the next slot.
@@ -241,7 +256,9 @@ or an AXI4-Lite reset, moves every row from the next frame on.
 
 Map writes use the cycles in which the sequencer does not read the bank.
 A one-word wait register absorbs a collision, so one beat a cycle is
-sustained while frames run, apart from the wait for an open.
+sustained while frames run, apart from the wait for an open and, after a row
+is discarded by an early ``tlast``, a one-cycle stall in each read of a bank
+while the following beats keep falling in that bank.
 
 Waveform stream
 ---------------
@@ -274,9 +291,10 @@ accumulator wraps modulo 2^32.
 
 ``m_wave_tvalid``, ``m_wave_tdata`` and ``m_wave_tlast`` are register
 outputs. Once ``m_wave_tvalid`` is high the beat stays until a ``clk`` edge
-with ``m_wave_tready`` high. ``m_wave_tready`` may be low for up to 1,490
-cycles of each 2,048-cycle frame without delaying the next frame start. A
-longer stall holds the next frame at its start, and sets ``DRAIN_LATE``.
+with ``m_wave_tready`` high. ``m_wave_tready`` may be low for up to
+ceil(4,096 / ``LANES``) - 558 cycles of each frame (1,490 at ``LANES`` = 2,
+808 at ``LANES`` = 3) without delaying the next frame start. A longer stall
+holds the next frame at its start, and sets ``DRAIN_LATE``.
 
 AXI4-Lite
 ---------
@@ -367,6 +385,11 @@ Unused bits read 0. ``TILE_X0`` and ``TILE_Y0`` keep bits 19:0 only.
 - Writing 1 to a sticky bit clears it. The clear acts on one ``clk`` edge,
   the first that samples the write, and a flag that is set on that edge or
   later reads 1 (set wins over clear).
+- A read whose AR is accepted on ``axil_clk`` edge A returns the state after
+  ``clk`` edge A + 1. ``ROW_ERROR`` and ``MAP_STATUS`` change on the edge on
+  which their beat acts (see "Rows"). ``FRAME_COUNT`` and ``FRAME_ACTIVE``
+  change on the frame start edge S, and ``FRAME_ACTIVE`` falls on
+  S + ceil(4,096 / ``LANES``) unless the next frame starts there.
 
 Overflow flag
 ~~~~~~~~~~~~~
@@ -399,11 +422,11 @@ bit 31 while its signed sum fits, do not set the flag. The accumulators still
 wrap, and the output is as before.
 
 The flag is set on the third ``clk`` edge after the edge that writes the
-overflowing sum. At ``LANES`` = 2, post q of a frame (q = 64k + c for
-logical row k and column c) is issued in walk cycle floor(q / 2), and cycle
-0 follows the frame start edge F of "Frames" above. The post's sum is
-written on edge F + floor(q / 2) + 33, so the flag is set on edge
-F + floor(q / 2) + 36. The 33 edges are the five from the frame start to the
+overflowing sum. Post q of a frame (q = 64k + c for logical row k and
+column c) is issued in walk cycle floor(q / ``LANES``) of "Frames" above,
+which starts on the frame start edge S. The post's sum is written on edge
+S + floor(q / ``LANES``) + 33, so the flag is set on edge
+S + floor(q / ``LANES``) + 36. The 33 edges are the five from the frame start to the
 post registers, the 25 lane stages to the bin, and the three from the bin to
 the accumulator write (specification, sections "Frame walk" and "Accumulate
 loop", and microarchitecture, section "trs_lane").
@@ -412,7 +435,7 @@ A frame beat that is accepted on edge H while the block is idle, with
 ``INIT_DONE`` high, no frame issuing posts and the next buffer set drained
 and cleared, starts its frame on edge H + 1. When the frame's first
 overflowing add is that of post q, the flag is then set on edge
-H + floor(q / 2) + 37.
+H + floor(q / ``LANES``) + 37.
 
 A write of 1 to bit 1 of ``STATUS``, with ``wstrb`` bit 0 high, clears the
 flag. The clear acts on the ``clk`` edge one cycle after the ``axil_clk`` edge
@@ -421,9 +444,7 @@ of the other flags' clears. Set wins over clear, so an add written on the
 edge three before the clear's edge, or on any later edge, reads 1 after the
 clear, and an add written four or more edges before it is cleared. A clear
 one edge after the set edge clears the flag. The flag is a level on ``clk``
-and is read as the other flags are, so a read whose AR is accepted on
-``axil_clk`` edge A returns 1 when the flag was set on a ``clk`` edge up to
-A + 1.
+and is read as the other flags are (see "Registers").
 
 A core reset alone clears the flag and every overflow on its way to it, so
 an add written on any of the last three ``clk`` edges before the reset is

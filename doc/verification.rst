@@ -56,9 +56,9 @@ the window
   2,048 and less 4.
 
 The 4 edges are the least latency from the last post to an output beat: three
-edges through the accumulate loop and one through the drain read. The
-interface note gives no latency from a map handshake to its open or commit,
-so we allow up to 6 edges. Every tile state (rows committed, and whether the
+edges through the accumulate loop and one through the drain read. From a map
+handshake to its open or commit we allow up to 6 edges, where the interface
+note gives one (section "Rows"). Every tile state (rows committed, and whether the
 fill slot is open) and every configuration that a start in the window could
 latch gives a candidate frame, and every output frame must equal one
 candidate exactly, bin for bin. A frame that mixed two tile states, read an
@@ -201,7 +201,7 @@ that took the request.
 Rows into a running frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface note lets ``s_map_tready`` hold a first beat only until its
+The interface note lets ``s_map_tready`` hold a row's beats only until its
 fill slot may be opened, and one beat a cycle is sustained otherwise. At the
 end of ``rows`` we fill the tile until the fill slot is 63, send one frame
 beat, and then offer three rows with the stream idle before each, 200, 350

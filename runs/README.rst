@@ -453,3 +453,12 @@ violation count.
      - 0
      - clean (routing check); TM2.c (drc); LVS passes
      - 1.355
+   * - `Release 1.2 trials <release_1_2_trials.rst>`_, the flow of bf0c45f
+     - tree stage to the route ECO from the Release 1.1 run's placement;
+       sign-off of ``westerly_trs`` stopped before DRC
+     - +0.119 (route ECO's extraction)
+     - not recorded
+     - +0.075 (fast, route ECO's extraction)
+     - not recorded
+     - 0 router violations; LVS passes
+     - not recorded

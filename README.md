@@ -34,15 +34,18 @@ frozen layout of Release 1.1 byte for byte from the frozen RTL, ran
 `signoff` and the project's own checks on it, built the late change's
 metal-only ECO on it with the ECO mapping of `96c99fc`, and ran `signoff`
 on the post-ECO layout with the ECO's own configuration. `make handoff`
-built every hand-off view from the run's post-ECO database. Commits after
-`0c142b6` add a switch for the clock distribution's paths, off by default
-(section "After Release 1.1.1"), a test and the documents; with the switch
-off the head builds the released tree (its clock tree stage was rebuilt
-byte for byte).
+built every hand-off view from the run's post-ECO database.
 
-Release 1.1 (commit `8f90a03`, run record "Release 1.1 run") and Release
-1.0 (commit `bca8558`, figures from the run of `5b53006`, run record
-"Release 1.0 run") stay buildable from their commits.
+Each release is built by its own commit, and only by it:
+
+| release | commit that builds it | run record |
+|---|---|---|
+| 1.1.1 | `0c142b6` | "Release 1.1.1 run" |
+| 1.1 | `8f90a03` | "Release 1.1 run" |
+| 1.0 | `bca8558` (figures from the run of `5b53006`, whose flow it keeps) | "Release 1.0 run" |
+
+The head does not build any release's layout. Its clock tree settings
+(section "After Release 1.1.1") are unreleased and not signed off.
 
 No layout of any release is signed off, since only SIGNOFF PASS signs off:
 
@@ -149,15 +152,32 @@ sides of a lane stack round the stack's end, at 2.8 to 3.6 times their
 length (1,359 to 1,539 um routed against pin spreads of 397 to 540 um),
 so the 13 taps below them arrive 0.30 to 0.37 ns later than the tree
 stage balanced them (run record "Clock distribution round the stacks").
-From `7abdaf1`, `CLOCK_CHANNEL_PATHS = 1` in `flow/config.mk` lays those
-repeaters on paths that turn round the stacks. It is 0 by default, so
-that the head builds the released layout (with 0 the clock tree stage
-rebuilt the release's byte for byte), until a release run carries it.
 
-A trial of such paths from the release's placement (four threads, the
-trial's own version of the script) reached a final layout whose sign-off
-run read SIGNOFF OPEN with only the `tool:` rows TM2.c and mutants open,
-LVS passing:
+The head's flow differs from Release 1.1.1's in its clock tree, so it
+builds another layout than any release:
+
+- `CLOCK_CHANNEL_PATHS = 1` in `flow/config.mk` lays the distribution's
+  repeaters on paths that turn round the SRAM stacks.
+- Global route stops on any distribution, tile or tap net whose guide
+  runs more than `CLOCK_DETOUR_LIMIT` (500 um) beyond its pin spread. On
+  the Release 1.1 global route it stops on eight nets (run record
+  "Release 1.2 trials").
+- The taps are balanced again on global-route parasitics before detailed
+  routing, every SRAM clock pin keeps a driver within 100 um, and the
+  route ECO reads the SDC again on the routed tree.
+- `CLOCK_DISTRIBUTION_NDR` (0) would give the distribution double width and
+  spacing; it is off, since no layout with the rule has been through
+  sign-off (run record "Clock distribution rule").
+
+These settings are unreleased and not signed off: no sign-off run of what
+the head builds is recorded. The trial of them (run record "Release 1.2
+trials") reached a routed layout whose sign-off run was stopped before DRC,
+the own checks and the ECO.
+
+An earlier trial of the channel paths alone from the release's placement
+(four threads, the trial's own version of the script) reached a final
+layout whose sign-off run read SIGNOFF OPEN with only the `tool:` rows
+TM2.c and mutants open, LVS passing:
 
 | figure, sign-off's parasitics | Releases 1.1 and 1.1.1 | trial |
 |---|---|---|
@@ -291,24 +311,26 @@ Open:
   which makes the 13 taps below them 0.30 to 0.37 ns late and sets the
   skew; and the route ECO's move of SRAM read clocks hangs bank 0's and
   bank 1's `A_CLK` on their capture flops' leaves 438 and 456 um away,
-  which sets the worst clock pin slews. `CLOCK_CHANNEL_PATHS = 1` answers
-  the first in a trial (section "After Release 1.1.1") and is not yet
-  released; the second is not answered. The taps are balanced on
-  placement parasitics at the tree stage; balancing on the routed
-  distribution has not been tried.
-- The distribution runs without the plan's non-default rule: with double
-  width and spacing the second route ECO round of a trial build left 13 of
-  its nets open (DRT-0206), and the cause inside the router was not
-  traced.
+  which sets the worst clock pin slews. The head's flow answers both and
+  balances the taps on global routes (section "After Release 1.1.1"), but
+  is not released or signed off.
+- The released distribution runs without the plan's non-default rule. The
+  cause of the open rule nets (DRT-0206) is traced: the detailed router
+  can lose a segment end of a rule wire that it reads back. The head's
+  route ECO routes rule nets again whole, and the rule stays off until a
+  layout with it is signed off (run record "Clock distribution rule").
 - TopMetal2 density (TM2.c) cannot be met at block level, because the block
   draws only the ten supply taps there. It stands as a `tool:` row on both
   configurations, and `scripts/check_tm2_spacing.py` checks the TopMetal2
   rules the block owns.
 - Mutants: 25 of 30 against 85%, a `tool:` row with the reasons.
-- The ECO mapping's hold rules read data arrivals from OpenROAD's Python
-  timing API, whose minimum and maximum arrivals read the same in a probe
-  of these sessions, so both rules use the latest arrival and can be
-  optimistic. Sign-off's hold check judges the result.
+- The ECO mapping's hold rules read each pin's early and late arrival from
+  the timer's own pin properties (`arrival_min_rise` to `arrival_max_fall`),
+  since the Python timing API returns the late arrival for either bound;
+  on the Release 1.1.1 frozen layout the mapping gives the release's change
+  list byte for byte ("Westerly-TRS metal-only ECO", section "Early
+  arrivals on the Release 1.1.1 layout"). It has not been mapped on any
+  other frozen layout. Sign-off's hold check judges the result.
 - Hold at fast on the frozen layout of Release 1.1 is +0.005 ns (Release
   1.0: +0.055 ns), within the limit but with little room.
 - The hand-off views are built by `make handoff` and are not committed. The
