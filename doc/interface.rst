@@ -426,9 +426,9 @@ overflowing sum. Post q of a frame (q = 64k + c for logical row k and
 column c) is issued in walk cycle floor(q / ``LANES``) of "Frames" above,
 which starts on the frame start edge S. The post's sum is written on edge
 S + floor(q / ``LANES``) + 33, so the flag is set on edge
-S + floor(q / ``LANES``) + 36. The 33 edges are the five from the frame start to the
-post registers, the 25 lane stages to the bin, and the three from the bin to
-the accumulator write (specification, sections "Frame walk" and "Accumulate
+S + floor(q / ``LANES``) + 36. The 33 edges are the five from the frame
+start to the post registers, the 25 lane stages to the bin, and the three
+from the bin to the accumulator write (specification, sections "Frame walk" and "Accumulate
 loop", and microarchitecture, section "trs_lane").
 
 A frame beat that is accepted on edge H while the block is idle, with
