@@ -265,34 +265,42 @@ gds: $(RESULTS)/6_final_fill.gds
 
 # HAND-OFF VIEWS
 # From the post-ECO database and its sign-off run: GDS with fill, netlist,
-# SPEF per corner from sign-off's extraction, SDC per mode, Liberty per
-# corner (one session a corner) and the LEF abstract. The timing models are
-# written without the ports' driving cells, since write_timing_model adds the
-# clock port's driver to every arc and so reads hold at the top too well.
+# SPEF per corner from sign-off's extraction, SDC per mode and corner,
+# Liberty per corner (one session a corner) and the LEF abstract. Each SDC
+# is written on sign-off's SPEF of its corner, so that it counts the port
+# budgets from the register that sign-off timed there, and the check below
+# compares the two. The timing models are written without the ports'
+# driving cells, since write_timing_model adds the clock port's driver to
+# every arc and so reads hold at the top too well.
 HANDOFF := build/handoff
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/westerly_trs/eco
 HANDOFF_SIGNOFF ?= build/signoff/eco
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_MODES := func shift
 
 .PHONY: handoff
 handoff:
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final_fill.gds $(HANDOFF)/westerly_trs.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/westerly_trs.v
-	for mode in func shift; do \
-	  MODE=$$mode VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb VIEW_SDC="$(SDC_SOURCES)" VIEW_DIR=$(HANDOFF) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 2 -exit flow/scripts/mode_sdc.tcl \
-	    > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
-	done
-	grep -v '^set_driving_cell ' $(HANDOFF)/westerly_trs_func.sdc > $(HANDOFF)/views_func.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef $(HANDOFF)/westerly_trs_$${corner%%:*}.spef || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    MODE=$$mode VIEW_CORNER=$${corner%%:*} VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC="$(SDC_SOURCES)" VIEW_DIR=$(HANDOFF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 2 -exit flow/scripts/mode_sdc.tcl \
+	      > $(HANDOFF)/sdc_$${mode}_$${corner%%:*}.log 2>&1 || exit 1; \
+	  done; \
+	  grep -v '^set_driving_cell ' $(HANDOFF)/westerly_trs_func_$${corner%%:*}.sdc > $(HANDOFF)/views_func_$${corner%%:*}.sdc; \
 	  VIEW_CORNER=$${corner%%:*} VIEW_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC=$(HANDOFF)/views_func.sdc \
+	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$${corner#*:}.spef VIEW_SDC=$(HANDOFF)/views_func_$${corner%%:*}.sdc \
 	  VIEW_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/scripts/final_views.tcl \
 	    > $(HANDOFF)/views_$${corner%%:*}.log 2>&1 || exit 1; \
 	done
+	$(PYTHON) scripts/check_reference_pins.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) > $(HANDOFF)/reference_pins.txt 2>&1; \
+	  status=$$?; cat $(HANDOFF)/reference_pins.txt; exit $$status
 
 # SIGN-OFF
 # The whole build to GDS, then the sign-off command and the project's own

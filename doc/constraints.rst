@@ -205,6 +205,16 @@ Use in the flow
   built tree.
 - The first ``-period`` in the file is the ``func`` core period, which the
   flow's synthesis step reads for ABC.
+- ``make handoff`` writes the SDC of each mode at each corner in a session
+  that reads that corner's Liberty, the database and sign-off's SPEF of the
+  corner before the SDC, as sign-off does, so each file names the
+  reference register that sign-off timed there;
+  ``scripts/check_reference_pins.py`` compares them.
+- The flow's own stage SDC files keep the register picked where the flow
+  last read the SDC. In Release 1.1.1 that was the tree stage, and its
+  final SDC counts the ``clk`` budgets from a register 0.17 to 0.27 ns
+  after sign-off's mean (run record "Hand-off reference registers"). The
+  metal-only ECO's mapping reads that file.
 
 Checks
 ------

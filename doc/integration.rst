@@ -331,7 +331,8 @@ run, under ``build/handoff``:
        open
    * - timing models
      - ``westerly_trs_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - one session a corner, func mode, with sign-off's parasitics
+     - one session a corner, func mode, with sign-off's parasitics and
+       that corner's func SDC
    * - netlist
      - ``westerly_trs.v``
      - final, with scan, spares and fill-free cells
@@ -339,12 +340,28 @@ run, under ``build/handoff``:
      - ``westerly_trs_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - sign-off's extraction at each corner
    * - constraints
-     - ``westerly_trs_func.sdc``, ``westerly_trs_shift.sdc``
-     - one plain SDC a mode, test pins held by case analysis
+     - ``westerly_trs_MODE_CORNER.sdc`` for ``func`` and ``shift`` at
+       ``slow``, ``typ`` and ``fast``
+     - plain SDC, test pins held by case analysis; port budgets counted
+       from the register that sign-off timed at that corner
+
+Each SDC counts the port budgets from the register whose clock arrival is
+nearest the mean (``-reference_pin``). Sign-off picks it at each corner on
+its own extraction, and the pick differs between corners, so the hand-off
+has an SDC for each mode and corner, each written on sign-off's SPEF of
+that corner read before the SDC. ``make handoff`` then compares the
+reference pins of each file with sign-off's constraints as read at that
+mode and corner and fails on any difference (``reference_pins.txt``). On
+the Release 1.1.1 post-ECO database all twelve pairs of mode, corner and
+clock agree, and the registers lie within 1.5 ps of the mean; the SDC that
+``make handoff`` at ``0c142b6`` wrote counted the ``clk`` budgets from a
+register 26 to 34 ps before the mean at every corner (run record
+"Hand-off reference registers"). The timing models do not depend on the
+reference register: they were equal byte for byte before and after.
 
 The timing models assume the port budgets above and outputs loaded with
-10 fF. They are written from the func SDC without its driving cells
-(``views_func.sdc`` beside them), because write_timing_model adds the clock
+10 fF. They are written from the corner's func SDC without its driving cells
+(``views_func_CORNER.sdc`` beside them), because write_timing_model adds the clock
 port's driving cell to every arc. Built from the post-ECO fourth layout
 (817b547) with the SDC's ``sg13g2_buf_4`` drivers, the fast model's arcs on
 ``clk`` were 52 to 54 ps further apart (a hold constraint of -0.271 ns

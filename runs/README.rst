@@ -462,3 +462,13 @@ violation count.
      - not recorded
      - 0 router violations; LVS passes
      - not recorded
+   * - `Hand-off reference registers <reference_pins.rst>`_, the Release
+       1.1.1 post-ECO database rebuilt from 0c142b6
+     - sign-off timing of the ECO configuration, hand-off views before and
+       after the mend; every hand-off SDC names sign-off's register
+     - +0.105 (sign-off)
+     - 0
+     - +0.003 (fast)
+     - not recorded
+     - not run
+     - 1.355

@@ -12,12 +12,20 @@ proc read_corner_libs {corner} {
   }
 }
 
-# A routed database in one corner, with its parasitics and the built tree
-proc read_corner_view {corner database spef sdc} {
+# A routed database in one corner, with its parasitics and the built tree,
+# read in sign-off's order: the SDC files (a list) after the parasitics, so
+# that at_mean_arrival picks its reference register on them as sign-off does
+# at this corner, and the parasitics once more after the SDC, since the timer
+# keeps each net's reduced model from the first arrival that the SDC asks
+# for and a later set_load does not reach it.
+proc read_corner_view {corner database spef sdc_files} {
   read_corner_libs $corner
   read_db $database
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc $sdc
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
+  read_spef $spef
 }

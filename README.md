@@ -227,7 +227,7 @@ release where they differ; Release 1.0 figures come from its own run
 | testbench, coverage, gatesim, equiv, rtl | pass | pass on both configurations; four-state check passes | the same | sign-off |
 | mutants | 85% of 30 and 70% of 20 | frozen 25 of 30 (three survivors are equivalent mutants the command does not prove) and 18 of 20; post-ECO 26 of 30 and 18 of 20 | frozen 25 of 30 and 18 of 20; post-ECO 26 of 30 and 18 of 20 | sign-off |
 | late change (overflow flag) | metal-only ECO on spares, base layers kept | `frozen` passes (base layers, logic, pins, outline); every check of the ECO configuration passes apart from TM2.c and the LVS short (`tool:` rows), with setup +0.105 ns at slow on the frozen path from bank 3's `A_DOUT[16]` into `u_seq/dout_q[208]` and hold +0.003 ns at fast; 0 cells added, moved, removed or resized, one antenna round; 289 nets rewired (136 new) in 1.1.1, 283 (126 new) in 1.1 | `frozen` passes; every check of the ECO configuration passes apart from TM2.c (`tool:`); 0 cells added, moved, removed or resized, 369 nets rerouted | sign-off of the ECO configuration |
-| hand-off views | GDS, LEF, timing models, netlist | built from the post-ECO database: GDS with fill, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF per corner, SDC per mode | the same | `make handoff` after the release run |
+| hand-off views | GDS, LEF, timing models, netlist | built from the post-ECO database: GDS with fill, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF per corner, SDC per mode; the head's `make handoff` on the Release 1.1.1 post-ECO database writes SDC per mode and corner whose reference registers equal sign-off's at all twelve mode, corner and clock pairs (run record "Hand-off reference registers") | the same | `make handoff` after the release run |
 
 ## Status
 
@@ -336,6 +336,15 @@ Open:
 - The hand-off views are built by `make handoff` and are not committed. The
   timing models are written without the SDC's driving cells
   ("Westerly-TRS integration notes", section "Hand-off views").
+- The hand-off SDC that `make handoff` wrote for Releases 1.0 to 1.1.1 was
+  picked without parasitics at typical: on the Release 1.1.1 post-ECO
+  database it counts the `clk` budgets from a register 26 to 34 ps before
+  the mean, where sign-off's register lies within 0.1 ps of it, and the
+  `axil_clk` budgets 2 to 8 ps after it. The head writes an SDC per mode
+  and corner with sign-off's registers; the timing models are the same
+  byte for byte (run record "Hand-off reference registers"). The flow's own
+  final SDC, which the ECO mapping reads, still counts the `clk` budgets of
+  Release 1.1.1 from a register 0.17 to 0.27 ns after the mean.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
 - The kit's stricter antenna deck from the command's notes was not run on
@@ -367,7 +376,7 @@ is missing.
 | `make eco-rtl`, `make eco` | the patched RTL and testbench copies; the metal-only ECO on the frozen routed database |
 | `make clock-report` | insertion delay, skew and sink slew per clock at each corner, and the tree's aims (fails on a missed aim) |
 | `make clock-picture` | the tree above its leaves, drawn into `runs/clock_tree.png` |
-| `make handoff` | from the post-ECO database: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
+| `make handoff` | from the post-ECO database and its sign-off run: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode and corner, with the check that each SDC names sign-off's reference registers |
 
 `build/` holds every result and is not committed.
 
