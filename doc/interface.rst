@@ -258,7 +258,8 @@ Map writes use the cycles in which the sequencer does not read the bank.
 A one-word wait register absorbs a collision, so one beat a cycle is
 sustained while frames run, apart from the wait for an open and, after a row
 is discarded by an early ``tlast``, a one-cycle stall in each read of a bank
-while the following beats keep falling in that bank.
+while the following beats keep falling in that bank, and at ``LANES`` = 3 one
+more on the first beat in the next bank.
 
 Waveform stream
 ---------------
