@@ -23,7 +23,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES)
 FLOORPLAN_INPUTS := $(PDN_SCRIPT) $(addprefix flow/scripts/,floorplan_hook.tcl \
   pins.tcl scan_swap.tcl macro_place.tcl row_cut.tcl make_tracks.tcl fastroute.tcl)
 GLOBAL_PLACE_INPUTS := $(addprefix flow/scripts/,spares_scan.tcl spares.tcl scan_stitch.tcl)
-PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl)
+PLACE_INPUTS := $(addprefix flow/scripts/,place_repair.tcl place_report.tcl macro_diodes.tcl)
 
 .PHONY: all synth floorplan global_place place ci-place check-floorplan cell-count placed-timing picture clock-picture \
   times clean-flow FORCE
@@ -315,6 +315,7 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(MAKE) --no-print-directory eco > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna_strict.log 2>&1 & antenna_strict=$$!; \
 	$(PYTHON) scripts/check_lvs_shorts.py build/signoff/full/report.json $(RESULTS)/6_final_fill.gds \
 	  || failed="$$failed check_lvs_shorts"; \
 	openroad -python -no_splash -exit scripts/check_area.py -- --config flow/config.mk $(RESULTS)/6_final.odb \
@@ -329,6 +330,7 @@ signoff: $(RESULTS)/6_final_fill.gds
 	$(PYTHON) scripts/check_keepout.py $(RESULTS)/6_final_fill.gds || failed="$$failed check_keepout"; \
 	tests/x_after_reset/run.sh || failed="$$failed x_after_reset"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
+	wait $$antenna_strict || failed="$$failed antenna_strict"; cat build/signoff/antenna_strict.log; \
 	wait $$eco_build || echo "ECO build failed first in the background ($(ECO_BUILD_LOG)), made again below"; \
 	echo "== late change: ECO, its sign-off and spares"; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed eco_branch"; \
@@ -343,6 +345,8 @@ signoff-eco:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || failed="$$failed signoff_eco"; \
 	$(PYTHON) scripts/check_lvs_shorts.py build/signoff/eco/report.json $(ECO_RESULTS)/6_final_fill.gds \
 	  || failed="$$failed check_lvs_shorts_eco"; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RESULTS)/6_final_fill.gds \
+	  ANTENNA_WORK=build/owncheck/antenna_strict_eco || failed="$$failed antenna_strict_eco"; \
 	openroad -python -no_splash -exit scripts/check_spares.py -- --used-max 1000 $(ECO_RESULTS)/6_final.odb \
 	  || failed="$$failed check_spares_eco"; \
 	failed="$$(echo $$failed)"; \
@@ -364,6 +368,17 @@ clock-report:
 	done
 	@cat $(CLOCK_REPORT)
 	@if grep -q '^MISS' $(CLOCK_REPORT); then echo "clock aims missed"; exit 1; fi
+
+# Antenna rules on the filled GDS in the strict reading of the kit's deck,
+# which counts a diode only where the layers up to each metal join it to the
+# gate. It takes over half an hour on the block.
+ANTENNA_GDS ?= $(RESULTS)/6_final_fill.gds
+ANTENNA_WORK ?= build/owncheck/antenna_strict
+ANTENNA_THREADS ?= 8
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON) scripts/check_antenna_strict.py $(ANTENNA_GDS) --top westerly_trs --work $(ANTENNA_WORK) \
+	  --threads $(ANTENNA_THREADS)
 
 route-picture: $(RESULTS)/6_final_fill.gds
 	PICTURE_GDS=$(RESULTS)/6_final_fill.gds PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=runs/route.png \

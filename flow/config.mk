@@ -91,6 +91,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PLACE_SETUP_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
+# An antenna diode stands within ANTENNA_DIODE_REACH um of every macro input
+# pin and of every cell input that a macro output drives, unless it would
+# take its net past ANTENNA_DIODE_FANOUT loads, the kit's fanout limit
+# (macro_diodes.tcl; placed here, and again by each later stage that adds
+# cells in front of such a pin).
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_DIODE_REACH = 45
+export ANTENNA_DIODE_FANOUT = 8
 # CLOCK TREE
 # The stage script builds each clock's tree (cts_stage.tcl, clock_tree.tcl):
 # a trunk of buf_16 repeaters from the port buffer to a central buffer, branch
@@ -234,7 +242,7 @@ export ROUTE_TOUCHUP_SETUP_ROOM = 1.0
 export ROUTE_TOUCHUP_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ROUTE_TOUCHUP_BUFFER_CELL = sg13g2_buf_4
 export ROUTE_TOUCHUP_SHORT_NET = 300
-export ROUTE_TOUCHUP_MARGIN = 0.05
+export ROUTE_TOUCHUP_MARGIN = 0.10
 # Setup slack in ns that the touch-up round's sizing-only repair aims at, on
 # the routed wires (route_eco.tcl, SETUP BY SIZING).
 export ROUTE_TOUCHUP_SETUP_MARGIN = 0.1

@@ -5,8 +5,8 @@ set leaf_limit $::env(CTS_LEAF_FANOUT)
 
 # SRAMS ON THEIR CAPTURE LEAVES
 # Each clock pin goes on a leaf net of its DOUT capture flops, the least
-# loaded first: on the leaf itself where it has room and its buffer lies
-# within 100 um of the pin, else on a copy of that leaf's buffer, hung from
+# loaded first: on the leaf itself where it has room for the pin and its
+# antenna diode (macro_diodes.tcl) and its buffer lies within 100 um of the pin, else on a copy of that leaf's buffer, hung from
 # the same parent net and placed at the pin, so the macro stays on the leaf
 # level. A copy goes only under a parent with room, so that no clock net
 # passes the fanout limit, and a pin with neither stops the stage: every
@@ -21,7 +21,7 @@ proc sram_leaf_choice {leaves pin_x pin_y limit dbu} {
     set driver [[$leaf getFirstOutput] getInst]
     lassign [$driver getLocation] driver_x driver_y
     set near [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 100 * $dbu}]
-    if {$near && [leaf_load $leaf] < $limit} {
+    if {$near && [leaf_load $leaf] < $limit - 1} {
       return [list direct $leaf]
     }
     if {[leaf_load [[$driver findITerm A] getNet]] < $limit} {
@@ -168,6 +168,8 @@ set padded [pad_hold cts_hold [hold_endpoints 0] $::env(CTS_HOLD_MARGIN) $::env(
 utl::info FLW 967 "$padded delay cells on endpoint branches."
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+source [file join [file dirname [info script]] macro_diodes.tcl]
+ensure_macro_diodes $block macro_diode_cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

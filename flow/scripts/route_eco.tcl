@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] stage_timing.tcl]
 source [file join [file dirname [info script]] clock_tools.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -143,8 +144,9 @@ proc split_clock_fanout {block limit prefix} {
 # clock pin that drives read data moves to the clock net whose arrival lies
 # closest above a target: the earliest capture arrival, or less early where
 # the same port's inputs would keep under keep_room ns of setup slack. The
-# nets on offer are the capture flops' leaves, each only with room for one
-# more load and with its driver within reach um of the pin. In Release 1.1
+# nets on offer are the capture flops' leaves, each only with room for the
+# pin and its antenna diode, which moves along, and with its driver within
+# reach um of the pin. In Release 1.1
 # the move also took the SRAM's own path up the tree, copied full nets and
 # took any distance, and bank 0's and bank 1's A_CLK ended on leaves 438 and
 # 456 um away, at 234 and 277 ps of slew at slow. The SRAM's own leaf buffer
@@ -287,7 +289,7 @@ proc align_sram_read_clocks {block limit keep_room min_gain reach} {
         if {$driver ne "NULL"} {
           lassign [[$driver getInst] getLocation] driver_x driver_y
         }
-        if {$driver eq "NULL" || $loads >= $limit || \
+        if {$driver eq "NULL" || $loads >= $limit - 1 || \
           abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach * $dbu} {
           dict unset leaves $name
         }
@@ -310,6 +312,7 @@ proc align_sram_read_clocks {block limit keep_room min_gain reach} {
       set old [$clock_iterm getNet]
       $clock_iterm disconnect
       $clock_iterm connect $leaf
+      move_pin_diodes $clock_iterm $old $leaf
       incr moved
       set left 0
       foreach iterm [$old getITerms] {
@@ -361,10 +364,11 @@ source [file join [file dirname [info script]] hold_tools.tcl]
 if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
   source [file join [file dirname [info script]] route_touchup.tcl]
 
-  # The misses are listed on ROUTE_TOUCHUP_MARGIN more capacitance than
-  # sign-off reads, so that no pin is left at its limit: on the fourth
-  # layout u_readout/_1744_ met its 300 fF exactly, and the late change's
-  # ECO, which reroutes frozen nets, put it 0.0002 fF over.
+  # The misses are listed on ROUTE_TOUCHUP_MARGIN more wire capacitance
+  # than sign-off reads, so that no pin is left near its limit: the late
+  # change's metal-only ECO routes new wires beside frozen nets and its
+  # router moves some of them, which adds capacitance that no cell can then
+  # answer.
   set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
   set slow_scale [dict get $::env(ROUTE_ECO_RC_SCALE) slow]
   read_scaled_spef $spef slow [expr {$slow_scale * (1 + $::env(ROUTE_TOUCHUP_MARGIN))}] _margin
@@ -451,6 +455,11 @@ if {$::env(ROUTE_ECO_MODE) eq "touchup"} {
 } else {
   utl::error FLW 969 "ROUTE_ECO_MODE is $::env(ROUTE_ECO_MODE), not repair or touchup."
 }
+
+# MACRO DIODES
+# A pin that repair put behind a new cell gets a diode on its new net
+# (macro_diodes.tcl). Each round names its diodes after its own folder.
+ensure_macro_diodes $block macro_diode_[file tail $::env(RESULTS_DIR)]
 
 # LEGALIZE
 # Cells that repair left alone are locked, so that only new and resized cells
@@ -555,6 +564,10 @@ if {![design_is_routed] || [llength $broken]} {
 }
 if {$violations} {
   utl::warn FLW 982 "Route ECO left $violations router violations, listed in $drc_report."
+}
+set missing [macro_diodes_missing $block]
+if {[llength $missing]} {
+  utl::warn FLW 944 "[llength $missing] macro pins without a diode within $::env(ANTENNA_DIODE_REACH) um: [lrange $missing 0 19]"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 

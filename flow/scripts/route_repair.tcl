@@ -61,6 +61,8 @@ source [file join [file dirname [info script]] hold_tools.tcl]
 set padded [pad_hold route_hold [hold_endpoints 0] 0.03 $::env(HOLD_SETUP_ROOM) $::env(HOLD_CELL) 2 -global_routing]
 utl::info FLW 968 "$padded delay cells on endpoint branches."
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -verbose
+source [file join [file dirname [info script]] macro_diodes.tcl]
+ensure_macro_diodes [ord::get_db_block] macro_diode_grt
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -20,6 +20,8 @@
 #   standard-cell driver (each half then carries half the wire) and a tenth
 #   of the way for an SRAM output, whose limit is 64 fF.
 
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # Pins over max_slew or max_capacitance at a corner, as a dict from pin name
 # to the checks that it misses
 proc design_rule_violators {corner} {
@@ -66,65 +68,6 @@ proc stronger_cell {master_name} {
     }
   }
   return ""
-}
-
-# Macros grown by halo, as {left bottom right top} in database units
-proc macro_boxes {block halo} {
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  return $boxes
-}
-
-proc box_holding {boxes x y} {
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-      return $box
-    }
-  }
-  return ""
-}
-
-# A point in a macro's halo moves to the nearest of its four edges that lies
-# in the core and outside every other halo. Bank stacks leave such a point
-# in the channel between two banks.
-proc point_outside_macros {block boxes x y} {
-  set core [$block getCoreArea]
-  for {set step 0} {$step < 4} {incr step} {
-    set box [box_holding $boxes $x $y]
-    if {$box eq ""} {
-      return [list $x $y]
-    }
-    lassign $box left bottom right top
-    set best ""
-    foreach point [list [list [expr {$left - 1}] $y] [list [expr {$right + 1}] $y] \
-        [list $x [expr {$bottom - 1}]] [list $x [expr {$top + 1}]]] {
-      lassign $point px py
-      if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
-        continue
-      }
-      set cost [expr {abs($px - $x) + abs($py - $y) + ([box_holding $boxes $px $py] ne "" ? 1e9 : 0)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $px $py]
-      }
-    }
-    lassign $best cost x y
-  }
-  return [list $x $y]
-}
-
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
 }
 
 # Mends the net of every pin in misses, a dict from design_rule_violators,
