@@ -348,6 +348,13 @@ Memories
 - BIST pins are tied low, bit masks high, and A_DLY and B_DLY to 1. Tied
   pins share tie cells, eight pins each.
 - Orientation is R0 or MX only, so every pin edge faces a logic channel.
+- Every signal input pin, and every cell input that a DOUT pin drives, has
+  an antenna diode (``sg13g2_antennanp``) on its own net within 45 um. The
+  kit's antenna rule, read on the GDS, counts the macro's own input wire
+  (up to 82 of the 200 allowed on Metal2) and counts a driver only from the
+  metal layer that joins it to the gate, and ``check_antennas`` sees
+  neither. A clock pin takes a leaf with room for the pin and its diode
+  within the fanout limit of 8.
 - SRAM read to register is the tightest path: 6.70 x 1.05 + 0.32 (scan
   flop setup) + 0.25 = 7.61 ns of 8.333, which leaves about 0.7 ns for wire
   and skew. Every DOUT flop is placed within about 50 um of its pin, and the
@@ -533,8 +540,8 @@ So before detailed routing, on the global routes:
   0.08 ns of ``clk``'s at slow
 
 The route ECO moves an SRAM read clock to an earlier leaf of its capture
-flops only where that leaf has room and its buffer lies within 100 um of
-the pin (section "Memories" gives the read path), and a split of a clock
+flops only where that leaf has room for the pin and its antenna diode and
+its buffer lies within 100 um of the pin (section "Memories" gives the read path), and a split of a clock
 net over the fanout limit keeps macro clock pins on the driver placed for
 them.
 

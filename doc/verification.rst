@@ -527,6 +527,13 @@ script. Clock pin slew is judged by the sign-off command's clocks check.
      - No mask shape lies inside the keep-out on any layer, and the kit's
        no-fill markers cover it on Activ, GatPoly, Metal1 to Metal5,
        TopMetal1 and TopMetal2.
+   * - ``scripts/check_antenna_strict.py``
+     - a GDS, and the kit's antenna deck
+     - The kit's antenna rules hold when each metal layer counts a diode or
+       driver only where the layers up to it join it to the gate, and the
+       limit without a diode (Ant.b, 200) applies to every net. The
+       reading is made from the kit's deck at run time by three edits, and
+       a deck that an edit no longer fits fails the check.
 
 Area and spares
 ~~~~~~~~~~~~~~~
@@ -684,15 +691,21 @@ floorplan check of that run. The GDS filled again by the current fill script
 Each script has a test (``tests/test_check_area.py``,
 ``tests/test_check_spares.py``, ``tests/test_scan_shift.py``,
 ``tests/test_check_tm2_spacing.py``, ``tests/test_ir_by_region.py``,
-``tests/test_check_keepout.py``) that builds a small block, netlist, GDS or
-sign-off folder and sees it pass. It then breaks one rule at a time, and an
+``tests/test_check_keepout.py``, ``tests/test_check_antenna_strict.py``)
+that builds a small block, netlist, GDS or sign-off folder and sees it
+pass. It then breaks one rule at a time, and an
 unreadable input, and sees the script fail on each. The IR summary starts
 from the made-up run folder in ``tests/cases/ir_run`` and sees a pin over
 the limit in one region, a region without pins, an unreadable line, a
 missing log, a log that disagrees with its file and a report without the
 figure each fail. The keep-out test draws a die with a cell, fill and the
 markers, then a fill square and a cell inside the keep-out, a missing
-TopMetal2 marker and markers 10 um short.
+TopMetal2 marker and markers 10 um short. The antenna test draws a gate
+whose contact joins 400 um2 of Metal1, and sees it fail with no diode,
+pass with a diode on Metal1 and fail with a diode joined only through
+Metal2 (which the kit's own reading passes). It also sees the check fail
+on a deck that one edit no longer fits, on a missing GDS and on a
+klayout run that writes no report, a broken report or a short log.
 
 The scripts do not check scan capture, or shift timing, which sign-off
 judges in the ``shift`` mode. The simulation has two states, so an unknown
