@@ -192,6 +192,41 @@ and the slew at slow on bank 2's and bank 3's `A_CLK`, which the route
 ECO moved to their capture flops' leaves. The project's own checks and
 the ECO were not run on it. This is not a release.
 
+### Antenna diodes at the macros
+
+The head also gives every SRAM input pin, and every cell input that an SRAM
+output drives, an antenna diode on its own net (specification, section
+"Memories"). The kit's antenna rule, read on the GDS with the wires and
+gates inside the macros, counts each macro input's own wire and counts a
+driver only from the metal that joins it, which `check_antennas` does not
+see. A build of `ff73b28` from a clean checkout read 249 and 246 against
+200 on Metal5 at two lane SRAM address pins in that reading. The touch-up
+rounds also list capacitance misses on 10% more wire capacitance (5%
+before), since after that build's metal-only ECO a flop output read
+309.1 fF against its 300 fF.
+
+`scripts/check_antenna_strict.py` (`make antenna-strict`) runs that
+reading of the kit's antenna deck on a GDS, and `make signoff` and `make
+signoff-eco` run it on the frozen and the post-ECO GDS.
+
+Run of `0c5ab9e` (`make signoff SIGNOFF_FLAGS=--record` in a new clone,
+with a build folder that held synthesis, floorplan and global placement
+made from the same inputs; every later stage was built in the run):
+
+| figure | run of `0c5ab9e` |
+|---|---|
+| macro diodes placed, at placement / tree / global route / route ECO rounds | 4,124 / 37 / 16 / 171, 23, 17 and more |
+| macro pins without a diode within 45 um in the final layout | 3 tied pins at bank 2 and bank 3 (`A_BIST_DIN[45]`, `A_BM[45]`, `A_BIST_BM[57]`) |
+| frozen layout, `signoff` checks finished when this was written | all pass (antenna, routing, electrical, slack, LVS with no short, power, ir, gatesim, equiv, bench, coverage) but mutants (`tool:` row) |
+| post-ECO layout, `signoff --only electrical,slack,exceptions,frozen` on the run's ECO database | 4 of 4 pass: electrical (no capacitance miss), slack (setup +0.161 ns at slow, hold +0.049 ns at fast), exceptions (5,462 excepted endpoints), `frozen` (0 cells added, moved, removed or resized, 338 nets rerouted) |
+| ECO mapping | 147 spares in 43 groups, farthest row point 95.8 um from a free group; ECO route 278 nets, 0 router violations, 0 antenna nets |
+
+Not finished when this was written: the frozen layout's DRC, levels,
+goals and record in the run's `signoff`, the project's own checks after
+it, the whole `signoff` of the post-ECO layout, and the strict antenna
+reading on both GDS (started on each, each over half an hour). The head
+is therefore not signed off, and no figure of these is claimed here.
+
 ## Targets and results
 
 Release 1.1.1 and 1.1 figures come from their release runs (commits
@@ -347,8 +382,14 @@ Open:
   Release 1.1.1 from a register 0.17 to 0.27 ns after the mean.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
-- The kit's stricter antenna deck from the command's notes was not run on
-  either GDS; the command's antenna check passes on both.
+- The strict reading of the kit's antenna deck was not run on any
+  release's GDS. The head's diodes answer it (section "Antenna diodes at
+  the macros"), but the head is not released.
+- `runs/signoff.csv` still holds the Release 1.1.1 figures. The head
+  builds another layout, whose post-ECO sign-off reads 5,462 excepted
+  endpoints against the recorded 5,444 (`record` fails there, pending row
+  `westerly_trs_eco:record:excepted_endpoints`), until a whole `make
+  signoff SIGNOFF_FLAGS=--record` of the head is committed.
 - In Release 1.0 the post-ECO setup slack is small (+0.005 ns): the ECO's
   new branch of lane 1's `acc_pd[31]` runs beside the frozen
   `add_from_read` net of lane 1 set 1 and adds 17.9 fF of coupling to it
@@ -376,6 +417,7 @@ is missing.
 | `make eco-rtl`, `make eco` | the patched RTL and testbench copies; the metal-only ECO on the frozen routed database |
 | `make clock-report` | insertion delay, skew and sink slew per clock at each corner, and the tree's aims (fails on a missed aim) |
 | `make clock-picture` | the tree above its leaves, drawn into `runs/clock_tree.png` |
+| `make antenna-strict` | the strict reading of the kit's antenna deck on the filled GDS (`ANTENNA_GDS`), which counts a diode or driver only from the metal that joins it |
 | `make handoff` | from the post-ECO database and its sign-off run: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode and corner, with the check that each SDC names sign-off's reference registers |
 
 `build/` holds every result and is not committed.
