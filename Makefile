@@ -176,7 +176,6 @@ DETAIL_ROUTE_INPUTS := $(addprefix flow/scripts/,route_repair.tcl decap.tcl hold
   clock_tools.tcl)
 ROUTE_ECO_INPUTS := $(addprefix flow/scripts/,route_eco.tcl route_touchup.tcl route_eco_names.py stage_timing.tcl \
   hold_tools.tcl clock_tools.tcl)
-ROUTE_ANTENNA_INPUTS := flow/scripts/route_antennas.tcl flow/scripts/clock_tools.tcl
 FINISH_INPUTS := flow/scripts/final_report.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -189,11 +188,8 @@ $(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
 $(STAMPS)/route_eco: $(STAMPS)/detail_route FORCE
 	$(call write_stamp,$(STAMPS)/detail_route $(ROUTE_ECO_INPUTS),ROUTE ECO)
 
-$(STAMPS)/route_antennas: $(STAMPS)/route_eco FORCE
-	$(call write_stamp,$(STAMPS)/route_eco $(ROUTE_ANTENNA_INPUTS),ROUTE ANTENNAS)
-
-$(STAMPS)/finish: $(STAMPS)/route_antennas FORCE
-	$(call write_stamp,$(STAMPS)/route_antennas $(FINISH_INPUTS),FINISH)
+$(STAMPS)/finish: $(STAMPS)/route_eco FORCE
+	$(call write_stamp,$(STAMPS)/route_eco $(FINISH_INPUTS),FINISH)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
@@ -241,15 +237,9 @@ $(ROUND2_RESULTS)/5_route.odb: $(STAMPS)/route_eco $(RESULTS)/5_4_route_eco.odb
 $(ROUND3_RESULTS)/5_route.odb: $(STAMPS)/route_eco $(ROUND2_RESULTS)/5_route.odb
 	$(call route_eco_later_round,3,$(ROUND2_RESULTS)/5_route.odb,5_6_route_touchup,touchup)
 
-$(ROUND4_RESULTS)/5_route.odb: $(STAMPS)/route_eco $(ROUND3_RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route_eco $(ROUND3_RESULTS)/5_route.odb
 	$(call route_eco_later_round,4,$(ROUND3_RESULTS)/5_route.odb,5_7_route_touchup,touchup)
-
-# The last touch-up round's database gets antenna diodes with a margin
-# (route_antennas.tcl) and takes the name that the finish steps read.
-$(RESULTS)/5_route.odb: $(STAMPS)/route_antennas $(ROUND4_RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_route.spef
-	cp $(ROUND4_RESULTS)/5_route.odb $(RESULTS)/5_7_route_touchup.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_antennas.tcl RUN_LOG_NAME_STEM=5_8_route_antennas
+	cp $(ROUND4_RESULTS)/5_route.odb $(ROUND4_RESULTS)/5_route.spef $(RESULTS)/
 	$(BACKEND_ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish $(RESULTS)/5_route.odb

@@ -247,15 +247,6 @@ export ROUTE_TOUCHUP_MARGIN = 0.10
 # the routed wires (route_eco.tcl, SETUP BY SIZING).
 export ROUTE_TOUCHUP_SETUP_MARGIN = 0.1
 
-# ROUTE ANTENNAS
-# After the touch-up rounds every gate that check_antennas puts within
-# ROUTE_ANTENNA_MARGIN percent of the kit's ratio gets a diode
-# (route_antennas.tcl), since the kit's deck read on the GDS reads ratios a
-# little higher than check_antennas does. Each of ROUTE_ANTENNA_PASSES
-# passes reads the ratios again after the last one's routes.
-export ROUTE_ANTENNA_MARGIN = 10
-export ROUTE_ANTENNA_PASSES = 2
-
 # FINISH
 # The database holds no fill. Activ and metal fill go into the GDS afterwards
 # (gds_fill.py), and TopMetal2 carries only the supply taps. IR drop is left
