@@ -472,3 +472,14 @@ violation count.
      - not recorded
      - not run
      - 1.355
+   * - `Antenna diodes at the macros <antenna_diodes.rst>`_, the flow of
+       0c5ab9e
+     - post-ECO sign-off (28 passed, TM2.c open, the stale record row
+       removed); strict antenna reading fails on one scan input at 202.3;
+       frozen sign-off not seen to end
+     - +0.161 (sign-off, post-ECO)
+     - 0
+     - +0.049 (fast)
+     - not recorded
+     - 0 router violations; LVS passes with no short
+     - 1.381

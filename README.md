@@ -209,23 +209,19 @@ before), since after that build's metal-only ECO a flop output read
 reading of the kit's antenna deck on a GDS, and `make signoff` and `make
 signoff-eco` run it on the frozen and the post-ECO GDS.
 
-Run of `0c5ab9e` (`make signoff SIGNOFF_FLAGS=--record` in a new clone,
-with a build folder that held synthesis, floorplan and global placement
-made from the same inputs; every later stage was built in the run):
+The head's flow files are those of `0c5ab9e`. Its figures come from the
+run of `0c5ab9e` and from the sign-off run of the head on that run's build
+(run record "Antenna diodes at the macros"):
 
-| figure | run of `0c5ab9e` |
+| figure | head (flow of `0c5ab9e`) |
 |---|---|
 | macro diodes placed, at placement / tree / global route / route ECO rounds | 4,124 / 37 / 16 / 171, 23, 17 and more |
 | macro pins without a diode within 45 um in the final layout | 3 tied pins at bank 2 and bank 3 (`A_BIST_DIN[45]`, `A_BM[45]`, `A_BIST_BM[57]`) |
-| frozen layout, `signoff` checks finished when this was written | all pass (antenna, routing, electrical, slack, LVS with no short, power, ir, gatesim, equiv, bench, coverage) but mutants (`tool:` row) |
-| post-ECO layout, `signoff --only electrical,slack,exceptions,frozen` on the run's ECO database | 4 of 4 pass: electrical (no capacitance miss), slack (setup +0.161 ns at slow, hold +0.049 ns at fast), exceptions (5,462 excepted endpoints), `frozen` (0 cells added, moved, removed or resized, 338 nets rerouted) |
-| ECO mapping | 147 spares in 43 groups, farthest row point 95.8 um from a free group; ECO route 278 nets, 0 router violations, 0 antenna nets |
-
-Not finished when this was written: the frozen layout's DRC, levels,
-goals and record in the run's `signoff`, the project's own checks after
-it, the whole `signoff` of the post-ECO layout, and the strict antenna
-reading on both GDS (started on each, each over half an hour). The head
-is therefore not signed off, and no figure of these is claimed here.
+| strict antenna reading, frozen and post-ECO GDS (`make antenna-strict`) | FAIL on both: one gate, the `SCD` input of `g_lane[1].u_lane/first_q[6]`, at 202.3 against 200 on Metal5 (and so on TopMetal1 and TopMetal2, 6 items); `check_antennas` reads it at 199.80. No macro pin or pin driven by a macro is listed |
+| post-ECO layout, `signoff run signoff/westerly_trs_eco.toml --record` on that build | 28 checks passed, DRC open on TM2.c alone (`tool:` row); `record` failed only because the pending row for the old excepted-endpoint figure had nothing left under it; that row is removed, and `runs/signoff.csv` holds the run's figures (the ECO rows). Setup +0.161 ns at slow, hold +0.049 ns at fast, no slew or capacitance miss, 5,462 excepted endpoints, power 119.97 mW, LVS with no short, mutants pass, `frozen` passes |
+| post-ECO own checks | `check_lvs_shorts.py` PASS (no short reported); `check_spares_eco` PASS: 147 spares from 43 groups in use, farthest row point 95.8 um from a free group |
+| frozen layout, own checks | all PASS: utilization 46.7% (middle band 54.5%), decap 5.10%, 514 spare groups with the farthest row point 80.3 um, scan shift over 9,341 flops in 8 chains, TopMetal2 spacing, floorplan, keep-out, four-state reset |
+| frozen layout, `signoff run signoff/westerly_trs.toml --record` | not finished when this was written: every check that had ended passed (22 checks, among them electrical, slack, antenna, power, routing, ir and LVS with 11 of 11 and no short); gatesim, rtl, macros, mutants, DRC, levels, goals and record were still running. The run of `0c5ab9e` read the same for its finished checks, mutants open (`tool:` row). `runs/signoff.csv` therefore still holds Release 1.1.1's figures for the frozen configuration |
 
 ## Targets and results
 
@@ -382,14 +378,24 @@ Open:
   Release 1.1.1 from a register 0.17 to 0.27 ns after the mean.
 - `LANES` = 1 and 3 are synthesised and smoke-tested only; the testbench runs
   at 2.
-- The strict reading of the kit's antenna deck was not run on any
-  release's GDS. The head's diodes answer it (section "Antenna diodes at
-  the macros"), but the head is not released.
-- `runs/signoff.csv` still holds the Release 1.1.1 figures. The head
-  builds another layout, whose post-ECO sign-off reads 5,462 excepted
-  endpoints against the recorded 5,444 (`record` fails there, pending row
-  `westerly_trs_eco:record:excepted_endpoints`), until a whole `make
-  signoff SIGNOFF_FLAGS=--record` of the head is committed.
+- Strict antenna reading (pending rows `antenna_strict` and
+  `antenna_strict_eco`): on the head's frozen and post-ECO GDS it lists one
+  gate, the `SCD` input of `g_lane[1].u_lane/first_q[6]`, at 202.3 against
+  200 on Metal5, on a 1.3 mm scan link whose driver joins it only through
+  TopMetal1; `check_antennas` reads 199.80 there. The macro pins are clean
+  in that reading. The flow gives diodes only at the macros and where
+  `check_antennas` reads a violation; a diode step after the touch-up
+  rounds cleared the reading but broke setup and slew on its new routes
+  (run record "Antenna diodes at the macros"), so a step for pins near the
+  limit has to come before the touch-up rounds. No release's GDS has been
+  read this way.
+- `runs/signoff.csv` holds the head's post-ECO figures (the ECO rows, from
+  the run of the head on the build of `0c5ab9e`) and still Release 1.1.1's
+  frozen figures: the head's frozen sign-off with `--record` had not
+  finished, so `record` of the frozen configuration may fail on the head's
+  layout until it is renewed. The head is not signed off: the strict
+  antenna reading fails, and its frozen DRC and record were not seen to
+  end.
 - In Release 1.0 the post-ECO setup slack is small (+0.005 ns): the ECO's
   new branch of lane 1's `acc_pd[31]` runs beside the frozen
   `add_from_read` net of lane 1 set 1 and adds 17.9 fF of coupling to it
