@@ -96,9 +96,9 @@ Frozen layout: the own checks all pass (utilization 46.7%, north quad
 simulation; 10 TopMetal2 lines with no TM2.bR violation; floorplan and
 keep-out; control outputs known from cycle 8). ``signoff run
 signoff/westerly_trs.toml -j 4 --record`` ran beside the post-ECO run
-and had not ended when this record was written: the 22 checks that had
-ended (among them electrical, slack, antenna, power, routing, ir and LVS
-with 11 of 11 and no short) passed; gatesim, rtl, macros, mutants, DRC,
+and had not ended when this record was written: the 24 checks that had
+ended (among them electrical, slack, antenna, power, routing, ir, macros,
+rtl and LVS with 11 of 11 and no short) passed; gatesim, mutants, DRC,
 levels, goals and record had not ended, and no figure of them is claimed. The frozen rows of ``runs/signoff.csv`` are still Release
 1.1.1's.
 

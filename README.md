@@ -221,7 +221,7 @@ run of `0c5ab9e` and from the sign-off run of the head on that run's build
 | post-ECO layout, `signoff run signoff/westerly_trs_eco.toml --record` on that build | 28 checks passed, DRC open on TM2.c alone (`tool:` row); `record` failed only because the pending row for the old excepted-endpoint figure had nothing left under it; that row is removed, and `runs/signoff.csv` holds the run's figures (the ECO rows). Setup +0.161 ns at slow, hold +0.049 ns at fast, no slew or capacitance miss, 5,462 excepted endpoints, power 119.97 mW, LVS with no short, mutants pass, `frozen` passes |
 | post-ECO own checks | `check_lvs_shorts.py` PASS (no short reported); `check_spares_eco` PASS: 147 spares from 43 groups in use, farthest row point 95.8 um from a free group |
 | frozen layout, own checks | all PASS: utilization 46.7% (middle band 54.5%), decap 5.10%, 514 spare groups with the farthest row point 80.3 um, scan shift over 9,341 flops in 8 chains, TopMetal2 spacing, floorplan, keep-out, four-state reset |
-| frozen layout, `signoff run signoff/westerly_trs.toml --record` | not finished when this was written: every check that had ended passed (22 checks, among them electrical, slack, antenna, power, routing, ir and LVS with 11 of 11 and no short); gatesim, rtl, macros, mutants, DRC, levels, goals and record were still running. The run of `0c5ab9e` read the same for its finished checks, mutants open (`tool:` row). `runs/signoff.csv` therefore still holds Release 1.1.1's figures for the frozen configuration |
+| frozen layout, `signoff run signoff/westerly_trs.toml --record` | not finished when this was written: every check that had ended passed (24 checks, among them electrical, slack, antenna, power, routing, ir, macros, rtl and LVS with 11 of 11 and no short); gatesim, mutants, DRC, levels, goals and record were still running. The run of `0c5ab9e` read the same for its finished checks, mutants open (`tool:` row). `runs/signoff.csv` therefore still holds Release 1.1.1's figures for the frozen configuration |
 
 ## Targets and results
 
